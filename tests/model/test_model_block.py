@@ -221,3 +221,57 @@ def test_bucket_completes_every_slot():
     assert all(frame.kind == KIND_DATA for frame in block.egress)
     assert block.counters()["top"]["COMPLETIONS"] == 256
     assert sum(block.counters()[f"lane{lane}"]["BLOCKS"] for lane in range(4)) == 2048
+
+
+def test_malformed_frame_mid_beat_keeps_framing():
+    block = Block()
+    opens = [open_frame(0, 2, 0)] * 5
+    malformed = raw_data_frame(0, 255, 8, 3, [1] * 8, [7] * 8)
+    good = data_frame(0, 0, sparse({0: 1, 1: 2}))
+    beats = pack_stream(opens + [malformed, good, good])
+    assert malformed.length == 88
+    egress = block.feed_beats(beats)
+    assert egress == [data_frame(0, 0, sparse({0: 2, 1: 4}))]
+    assert block.counters()["codec"]["MALFORMED"] == 1
+
+
+def test_extreme_exponents():
+    block = Block()
+    frames = [open_frame(0, 1, 0), data_frame(0, 254, sparse({0: 1, 1: -1})),
+              open_frame(4, 2, 254), data_frame(4, 0, sparse({0: 7})), data_frame(4, 254, sparse({1: 7})),
+              open_frame(8, 2, 250), data_frame(8, 254, [7] * 32), data_frame(8, 254, [7] * 32)]
+    egress = block.feed_frames(frames)
+    assert egress[0] == data_frame(0, 28, sparse({0: 7, 1: -8}))
+    assert egress[1] == data_frame(4, 254, sparse({1: 7}))
+    assert egress[2] == data_frame(8, 254, [7] * 32)
+    assert block.counters()["lane0"] == {"ACC_SAT": 1, "SCALE_SAT": 1, "BLOCKS": 5}
+    assert block.feed_frames([save_frame(8)]) == [residual_frame(8, 0, [112] * 32)]
+
+
+def test_save_and_open_behind_completion():
+    block = Block()
+    block.feed_frames([open_frame(5, 1, 0), data_frame(5, 2, sparse({3: 5})), save_frame(5),
+                       open_frame(5, 1, 0), save_frame(5)])
+    assert block.egress_by_slot()[5] == [data_frame(5, 2, sparse({3: 5})), residual_frame(5, 0, [0] * 32),
+                                         residual_frame(5, 0, [0] * 32)]
+
+
+def test_tracker_data_through_rounds():
+    block = Block()
+    block.feed_frames([open_frame(200, 3, 77), data_frame(200, 77, [0] * 32)])
+    block.write_register(TOP, 0x04, 200)
+    assert block.read_register(TOP, 0x05) == 0x01_4D_01_03
+    block.feed_frames([data_frame(200, 77, [0] * 32)] * 2)
+    assert block.read_register(TOP, 0x05) == 0x01_4D_01_03
+    block.write_register(TOP, 0x04, 200)
+    assert block.read_register(TOP, 0x05) == 0x01_4D_00_03
+    block.core_reset()
+    block.write_register(TOP, 0x04, 200)
+    assert block.read_register(TOP, 0x05) == 0x00_4D_00_03
+
+
+def test_counters_wrap():
+    block = Block()
+    block.lanes[0].blocks = (1 << 32) - 1
+    block.feed_frames([open_frame(0, 2, 0), data_frame(0, 0, [0] * 32)])
+    assert block.read_register(2, 0x12) == 0
