@@ -112,6 +112,19 @@ class Block:
         else:
             raise RingError(f"address {address:#04x} at hop {hop} cannot be written")
 
+    def ring_read(self, hop, address):
+        try:
+            return self.read_register(hop, address), False
+        except RingError:
+            return 0, True
+
+    def ring_write(self, hop, address, value):
+        try:
+            self.write_register(hop, address, value)
+        except RingError:
+            return True
+        return False
+
     def core_reset(self):
         self.codec.reset()
         self.top.reset()

@@ -275,3 +275,12 @@ def test_counters_wrap():
     block.lanes[0].blocks = (1 << 32) - 1
     block.feed_frames([open_frame(0, 2, 0), data_frame(0, 0, [0] * 32)])
     assert block.read_register(2, 0x12) == 0
+
+
+def test_ring_error_flags():
+    block = Block()
+    assert block.ring_read(CODEC, 0x13) == (0, True)
+    assert block.ring_read(CODEC, 0x00) == (0x53470200, False)
+    assert block.ring_write(2, 0x12, 5) is True
+    assert block.ring_write(2, 0x02, 5) is False
+    assert block.ring_read(2, 0x02) == (5, False)
