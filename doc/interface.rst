@@ -87,7 +87,8 @@ values of 4 bits. Delta ``j`` lies at frame bits ``32 + j*w`` upward and value
 every later delta is the index minus the previous index minus one, so the
 indices are strictly increasing and a dense block has ``n`` = 32 and ``w`` = 0.
 Values are two's complement INT4 (-8 to 7) in index order. Coordinates that are
-not listed are zero. An ingress frame may list a zero value.
+not listed are zero. An ingress frame may list a zero value, and a data frame
+with ``n`` = 0 is a peer whose contribution is zero.
 
 .. table:: Residual frame header (kind 2)
 
@@ -327,7 +328,8 @@ shifts on 64 bits. Each completing block takes the next four outputs
 ``i`` uses byte ``i mod 8`` of ``o_(i div 8)``, byte ``b`` being bits
 ``[8b+7:8b]``. Completing blocks take their outputs in the order in which the
 lane accepts them, which is their order in the ingress stream among the frames
-of that lane.
+of that lane. Every completing block takes four steps, also when ``k`` = 0 and
+the bytes are not used.
 
 Loading a seed sets ``x = {32'h9E3779B9, seed}``. A core reset sets
 ``x = {32'h9E3779B9, 32'h0}`` and the core's copy of the seed to 0. The lane's
@@ -528,7 +530,7 @@ order. A save and an open are one transfer each.
    ``lo_kind``            2      1 requantized block, 2 saved residual beat
    ``lo_slot``            6      local slot
    ``lo_scale``           8      data: new scale, residual: ``r``
-   ``lo_beat``            2      residual: beat 0 to 3
+   ``lo_beat``            2      residual: beat 0 to 3, data: 0
    ``lo_data``            128    dense block or residual beat
    =====================  =====  =============================================================
 
@@ -650,14 +652,14 @@ unchanged, and a packet that returns with ``done`` = 0 had a hop count above 5.
    0x02     SEED             lane   rw      ring_rst_n   generator seed
    0x04     TRACK_SLOT       top    rw      ring_rst_n   a write starts a read of that slot's tracker entry
    0x05     TRACK_DATA       top    ro      ring_rst_n   ``{7'b0, open, exponent, arrived, expected}`` of the
-                                                         last TRACK_SLOT read
+                                                         slot that TRACK_SLOT names
    0x10     CLOSED_DROP      top    ro      both         data frames for a closed slot
    0x11     RESIDUAL_REJECT  top    ro      both         residual loads and saves rejected
    0x12     OPEN_ABORT       top    ro      both         opens of a slot whose round had started
-   0x13     COMPLETIONS      top    ro      both         completing blocks handed to a lane
+   0x13     COMPLETIONS      top    ro      both         last peers handed to a lane
    0x10     MALFORMED        codec  ro      both         malformed frames dropped
-   0x11     FRAMES_IN        codec  ro      both         well-formed ingress frames (data, residual, command)
-   0x12     FRAMES_OUT       codec  ro      both         egress frames sent
+   0x11     FRAMES_IN        codec  ro      both         well-formed data, residual and command frames parsed
+   0x12     FRAMES_OUT       codec  ro      both         data and residual frames sent on egress
    0x10     ACC_SAT          lane   ro      both         data blocks with a clamped contribution or sum
    0x11     SCALE_SAT        lane   ro      both         new scales saturated at 254
    0x12     BLOCKS           lane   ro      both         data blocks accepted
@@ -665,6 +667,16 @@ unchanged, and a packet that returns with ``done`` = 0 had a hop count above 5.
 
 The low byte of the lane's ID is ``LANE_COORDS``. Addresses that the table
 does not list for a node are unmapped.
+
+FRAMES_IN counts every well-formed frame that the parser decodes, including
+data for a closed slot and rejected loads and saves. Pads and malformed frames
+are not counted, nor is a malformed open, which changes no slot. FRAMES_OUT
+counts neither pads nor fill. BLOCKS counts every data block that the lane
+accepts, whatever its place in the round.
+
+TRACK_DATA holds the slot's entry as it stood when the TRACK_SLOT write
+reached the core. The fields of a slot that was never opened since power-up
+are unknown. A core reset leaves TRACK_SLOT and TRACK_DATA as they are.
 
 Every register has one owner domain. SEED and TRACK_SLOT live in ``ring_clk``
 flops and reach the core through a four-phase request and acknowledge
@@ -675,8 +687,10 @@ shows the same condition.
 The counters are 32 bits wide, wrap, count in ``clk`` flops that ``rst_n``
 clears, and are copied to ``ring_clk`` flops by a handshake that repeats
 without pause. ``ring_rst_n`` clears the copies. A read returns the latest
-copy, so a counter read within one copy period after an event or after a core
-reset can return the earlier value. "both" in the table means that each reset
+copy, so a read shortly after an event or after a core reset can return the
+earlier value. The copy is refreshed about every 8 ``ring_clk`` cycles, and a
+read at least 20 ``ring_clk`` cycles after the last event returns the final
+count. "both" in the table means that each reset
 clears its own side.
 
 
@@ -795,29 +809,37 @@ at least 4 ``ring_clk`` cycles.
 
 Each partition samples a reset pin through two synchronizer flops and two
 further flops, so the internal reset starts and ends four edges after the pin
-does. A pin edge inside a flop's setup window can be seen one cycle early or
-late, so a pin held low for ``L`` cycles gives an internal reset of at least
+does. A pin edge inside a flop's setup window can be seen one edge late, so a pin held low for ``L`` cycles gives an internal reset of at least
 ``L - 1`` cycles in every partition, and the partitions of one domain enter and
 leave reset no more than one cycle apart.
 
 Every flop that needs a reset is reset synchronously, so one edge of internal
-reset clears the pipelines and queues. The handshakes need no time of their
-own. A handshake source stays busy until the acknowledge of its last request
-has fallen, also after its own reset, and a destination that leaves reset
-while a request is raised takes that request again.
+reset clears the pipelines and queues. The longer lengths come from the
+handshakes between the domains. A handshake source that is reset drops its
+request, and it must stay in reset until its destination can no longer see
+the old request, which takes three destination cycles (two synchronizer flops
+and the capture flop). Otherwise the destination could take the old request
+after the source has raised a new one with new data, and capture data that is
+changing. A handshake source also stays busy after its reset until the
+acknowledge of its last request has fallen, and a destination that leaves
+reset while a request is raised takes that request again, so neither needs
+more time.
 
-The ring domain must see every core reset, because STATUS, the error flag and
-the seed push after the reset depend on it. It samples the core's internal
-reset through two flops on ``ring_clk``, and a level is certain to be sampled
-cleanly only when it covers two rising edges of ``ring_clk``, 10 ``clk``
-cycles. With the cycle lost at the pin, ``rst_n`` needs 11 cycles, and the
-specification's 16 leave 5 cycles of margin.
+The core is the source of the counter copies, whose destination is
+``ring_clk``. Three ``ring_clk`` cycles are 15 ``clk`` cycles, and with the
+cycle that can be lost at the pin, ``rst_n`` needs 16. The same 15 cycles
+cover two rising edges of ``ring_clk``, so the ring domain is certain to see
+the core reset (STATUS bit 0 and the error flag).
 
-The ring nodes pass words from one to the next without a ready. When two
-neighbouring nodes enter reset one cycle apart, a word can move from the one
-still running into the one that has just cleared, so each node must stay in
-reset for at least two edges to flush it. That needs ``ring_rst_n`` low for 3
-cycles, and the specification's 4 leave one cycle of margin.
+The ring is the source of SEED and TRACK_SLOT, whose destination is ``clk``,
+and three ``clk`` cycles are less than one ``ring_clk`` cycle. The ring nodes
+pass words from one to the next without a ready. When two neighbouring nodes
+enter reset one cycle apart, a word can move from the one still running into
+the one that has just cleared, so each node must stay in reset for two edges
+to flush it. A third edge lets an acknowledge that the core raised just before
+the reset reach the ring side while it is still in reset, so the first push
+after the reset is not taken for an old one. With the cycle lost at the pin,
+``ring_rst_n`` needs 4 ``ring_clk`` cycles.
 
 With both resets together, each domain follows its own rule above, and the
 order in which the two pins rise is free.
