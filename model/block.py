@@ -41,24 +41,29 @@ class Block:
         self.track_slot = 0
         self.track_data = 0
         self.egress = []
+        self.egress_sources = []
+        self.frames_seen = 0
         self.li_log = [[] for _ in range(LANES)]
         self.lo_log = [[] for _ in range(LANES)]
 
     def feed_beats(self, beats):
         start = len(self.egress)
         for beat in beats:
-            for dec in self.codec.ingress_beat(beat):
-                self._dispatch(dec)
+            self._accept(self.codec.parser.feed(beat))
         return self.egress[start:]
 
     def feed_frames(self, frames):
         start = len(self.egress)
+        self._accept(frames)
+        return self.egress[start:]
+
+    def _accept(self, frames):
         for frame in frames:
             if isinstance(frame, Pad):
                 continue
+            self.frames_seen += 1
             for dec in self.codec.ingress_frame(frame):
                 self._dispatch(dec)
-        return self.egress[start:]
 
     def _dispatch(self, dec):
         for lane, li in self.top.dispatch(dec):
@@ -68,6 +73,7 @@ class Block:
                 frame = self.codec.egress(self.top.collect(lane, lo))
                 if frame is not None:
                     self.egress.append(frame)
+                    self.egress_sources.append(self.frames_seen - 1)
 
     def egress_by_slot(self):
         frames = {}

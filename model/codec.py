@@ -75,7 +75,8 @@ class Codec:
             return data_frame(enc.slot, enc.scale, unpack_int4(enc.data))
         if enc.kind != KIND_RESIDUAL:
             raise ValueError(f"enc transfer of kind {enc.kind} is not defined")
-        if enc.beat != len(self.residual_beats) or (self.residual_beats and enc.slot != self.residual_beats[0].slot):
+        expected_slot = self.residual_beats[0].slot if self.residual_beats else enc.slot
+        if enc.beat != len(self.residual_beats) or enc.slot != expected_slot:
             raise ValueError(f"residual beat {enc.beat} of slot {enc.slot} out of order")
         self.residual_beats.append(enc)
         if enc.beat < 3:

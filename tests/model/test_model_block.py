@@ -1,7 +1,7 @@
 import pytest
 
 from model import (KIND_DATA, Block, Lane, RingError, data_frame, open_frame, pack_stream,
-                   raw_data_frame, residual_frame, save_frame)
+                   parse_stream, raw_data_frame, residual_frame, save_frame)
 
 TOP, CODEC = 0, 1
 
@@ -284,3 +284,14 @@ def test_ring_error_flags():
     assert block.ring_write(2, 0x12, 5) is True
     assert block.ring_write(2, 0x02, 5) is False
     assert block.ring_read(2, 0x02) == (5, False)
+
+
+def test_egress_sources_and_round_trip():
+    block = Block()
+    frames = [open_frame(0, 1, 0), open_frame(1, 2, 0), data_frame(1, 0, [1] * 32),
+              raw_data_frame(0, 255, 1, 0), data_frame(0, 0, [2] * 32), save_frame(0),
+              data_frame(1, 0, [1] * 32)]
+    block.feed_beats(pack_stream(frames))
+    assert [frame.slot for frame in block.egress] == [0, 0, 1]
+    assert block.egress_sources == [4, 5, 6]
+    assert parse_stream(pack_stream(block.egress)) == block.egress
