@@ -601,8 +601,10 @@ for example from peers in lockstep whose slots differ by multiples of four, the
 block runs at that lane's rate and the dispatch queues of the other lanes run
 empty. The specification guarantees the results in that case and no rate.
 
-The requantized block of a completing block leaves its lane (``lo_valid`` high)
-at most 12 cycles after the lane accepted that block. The latency from ingress
+The requantized block of a completing block leaves its lane at most 12 cycles
+after the lane accepted that block. ``lo_valid`` is set at the latest at the
+twelfth rising edge of ``clk`` after the edge at which ``li_valid`` and
+``li_ready`` were both high. The latency from ingress
 to egress is not specified.
 
 

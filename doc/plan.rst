@@ -1,0 +1,348 @@
+Design
+======
+
+Ottoman-SGC aggregates quantized sparse gradient blocks for one 200G port of
+the training NIC. Peers send blocks of 32 coordinates, each a header with an
+E8M0 scale, the sorted indices of its nonzero entries and their stochastically
+rounded INT4 values. The block adds every peer block of a slot into 32-bit
+accumulators, and when the last expected peer has arrived it requantizes the
+slot with error feedback and sends the result on its egress stream. It is built
+in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
+
+This chapter is the specification of the design. The behaviour at the ports
+and partition buses is defined in :doc:`interface`, the floorplan and clock
+tree in :doc:`floorplan`, and the port budgets in :doc:`budgets`.
+
+
+Partitions and names
+--------------------
+
+.. table:: Levels, clocks and parameters
+
+   ========================  ====================================================================
+   item                      name
+   ========================  ====================================================================
+   top level                 ``sgc_top``, also a sign-off level
+   codec partition           ``sgc_codec``, placed once as ``u_codec``
+   lane partition            ``sgc_lane``, placed four times as ``u_lane0`` to ``u_lane3``
+   core clock and reset      ``clk`` (1.0 GHz), ``rst_n``
+   ring clock and reset      ``ring_clk`` (200 MHz, asynchronous to ``clk``), ``ring_rst_n``
+   modes                     ``func``, and ``shift`` with both clocks at 100 MHz,
+                             ``scan_en`` = 1 and ``test_mode`` = 1
+   sizing parameter          ``LANE_COORDS`` in ``sgc_pkg``, coordinates per lane per cycle, 8
+   ========================  ====================================================================
+
+Every partition has the same clock, reset, ring and test port names. The codec
+parses and encodes the streams, the four lanes hold the slots and do all the
+arithmetic, and the top's own logic (the hub) tracks the slots and steers
+blocks between the codec and the lanes.
+
+
+Data flow
+---------
+
+An ingress beat enters the codec, which aligns the next frame to bit 0,
+decodes its header and moves the bit pointer by the frame's length, one frame
+per cycle. A data frame's deltas are unpacked and prefix-summed to indices,
+and its values are scattered into a dense 128-bit block of 32 INT4 values. The
+codec hands each well-formed frame to the top on ``dec``.
+
+The top looks the slot up in the tracker, tags a data block first or last,
+and queues it for lane ``slot[1:0]`` as local slot ``slot[7:2]``. Consecutive
+slots therefore rotate over the lanes. Each lane merges one block every
+``32 / LANE_COORDS`` cycles, four cycles at ``LANE_COORDS`` = 8, so four lanes
+merge one block per cycle.
+
+A lane that completes a slot sends the requantized block on ``lo``, and a save
+sends four residual beats. The top merges the four ``lo`` buses into one
+``enc`` stream, and the codec encodes each block with its minimal delta width,
+packs the frames into 256-bit beats, and sends them through its skid buffer on
+the egress stream.
+
+.. table:: Units and planned cells
+
+   ==========  ============================  =================================================================  ======
+   partition   unit                          function                                                           cells
+   ==========  ============================  =================================================================  ======
+   codec       ingress window and aligner    three-beat window, barrel shift of the next frame to bit 0         4,000
+   codec       frame parser                  header decode and bit pointer, one frame per cycle                 1,500
+   codec       delta decoder                 unpack ``n`` deltas of width ``w``, prefix sum to indices          3,000
+   codec       scatter crossbar              values to their coordinates, 32 by 32                              4,000
+   codec       encoder                       nonzero mask, compaction, deltas, minimal width                    5,500
+   codec       egress packer and skid        bit packing into beats, 64-beat buffer, credits                    3,300
+   top         slot tracker                  expected and arrived peers, exponent, open flags, forwarding       2,000
+   top         dispatch                      per-lane queues with room for transfers in flight                  3,000
+   top         collect                       per-lane output queues, merge to the encoder, egress credits       4,000
+   top         port buffers and test         buffers, scan and reset distribution                               300
+   lane        issue and aligner             word sequencing, shift by scale minus bucket exponent              3,500
+   lane        accumulator                   ``LANE_COORDS`` saturating 32-bit adders, read-add-write           1,500
+   lane        residual store                residual port scheduling, first-peer residual add                  1,500
+   lane        requantizer                   block maximum, new scale, rounding, residual, write buffer         13,800
+   all         ring node                     one per partition and one in the top                               700
+   ==========  ============================  =================================================================  ======
+
+The planned sizes are 22,000 cells for the codec, 21,000 per lane and 10,000
+for the top's own logic, 116,000 in all with 29 macros. They are corrected
+from the first synthesis, whose record is kept in ``runs/``.
+
+Sizing of ``LANE_COORDS``
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane handles a block as four words of eight coordinates, because the
+accumulator macros are 256 bits wide. ``LANE_COORDS`` can therefore be 8 or
+4, and values from 5 to 7 do not divide a word. At 4 each word takes two
+cycles, the last half word issues in cycle 8 after acceptance, its sums form
+in cycle 11, and the requantized block cannot leave before cycle 13, against
+the limit of 12 (see Lane pipeline). ``LANE_COORDS`` is 8, and the lane RTL is
+written for that value only.
+
+
+Memories
+--------
+
+.. table:: Macros
+
+   ======================  =====  ========  ======================================================  =========================
+   macro                   count  where     organisation                                            use
+   ======================  =====  ========  ======================================================  =========================
+   ``fakeram7_64x256``     16     lanes     four per lane, macro ``k`` holds word ``k``,            accumulators
+                                            address = local slot
+   ``fakeram_256x64``      8      lanes     two per lane, address = local slot * 4 + word,          residuals
+                                            macro 0 coordinates 0 to 3 of the word, macro 1 4 to 7
+   ``fakeregfile_64x64``   4      codec     one 256-bit beat across the four                        egress skid buffer
+   ``fakeregfile_128x64``  1      top       two slots a word                                        slot tracker
+   ======================  =====  ========  ======================================================  =========================
+
+Every macro sits behind a wrapper module (``sgc_acc_ram``, ``sgc_res_ram``,
+``sgc_skid_ram`` and ``sgc_tracker_ram``) with a behavioural model in
+``ram/``. All 29 are single-clock in use, and both clocks of a register file
+are ``clk``. Read data appears after the edge that samples the read.
+
+The sizes follow from the data:
+
+* A lane holds 64 local slots of 32 accumulators of 32 bits, 65,536 bits. A
+  word of eight accumulators is 256 bits, so each of the four words of a slot
+  gets its own 64-word macro. Word ``k`` of a block is read in cycle ``t`` and
+  written in ``t + 3``, and the next block of the lane reads that macro in
+  ``t + 4``, so the single port of each macro sees at most one read and one
+  write in every four cycles, never in the same cycle.
+* A lane holds 64 slots of 32 residuals of 16 bits, 32,768 bits, which is two
+  256-word macros of 64 bits. Side by side they give one word of eight
+  residuals (128 bits) per cycle, the rate at which a first peer consumes
+  them.
+* The tracker holds 256 slots of expected count, arrived count and exponent,
+  24 bits padded to 32, so two slots share a 64-bit word of one 128-word
+  register file. The 256 open flags are flops instead, so a reset clears them
+  in one edge and the tracker is usable in the first cycle after the reset.
+* The skid buffer holds 64 beats of 256 bits, four 64-word register files side
+  by side. The credit loop sets the depth (see Egress credits).
+
+
+Lane pipeline
+-------------
+
+The lane accepts a data block in one transfer and issues it as four words, one
+per cycle. Word ``k`` reads accumulator macro ``k`` in cycle ``t``, adds in
+``t + 1`` and ``t + 2``, and writes in ``t + 3``. The same word of the next
+block of that slot is read no earlier than ``t + 4`` and sees the new sum
+without a stall or a bypass. Back-to-back peers of one slot within a round are
+therefore accepted every four cycles.
+
+The first peer of a round reads the slot's residual word in place of the
+accumulator word and adds ``res << r`` to its aligned contribution. The last
+peer writes no accumulator and hands its 32 sums to the requantizer. Adding the
+residual with the first peer instead of the last gives the same sum unless a
+clamp occurs, and it keeps the residual memory off the path of a completing
+block, which then only writes.
+
+.. table:: Latency budget of a completing block, cycles after acceptance
+
+   =====  ===============================================================
+   cycle  work
+   =====  ===============================================================
+   0      block accepted (``li_valid`` and ``li_ready`` at this edge)
+   1-4    word ``k`` read from its accumulator or residual macro in cycle ``k + 1``
+   2-6    alignment and saturating adds, word ``k`` in cycles ``k + 2`` and ``k + 3``
+   7      last word folded into the block maximum
+   8      width of the maximum, ``k``, new scale and its saturation
+   9-11   shift by ``k``, rounding with the random bytes, clamp
+   12     ``lo_valid`` and the requantized block set at this edge
+   =====  ===============================================================
+
+The maximum of each word is folded in as its sums arrive, so only the fold of
+the last word lies after the adds. Cycle 7 is the one in which a peer that is
+not last writes its last word. The rounding error and the new residual are
+formed beside the rounding and go to the residual write buffer, which is off
+the latency path.
+
+Residual port and write buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two residual macros give one word per cycle, shared by first-peer reads,
+completion writes, loads, saves and open clears. A round of ``P`` peers takes
+four reads and four writes, eight port cycles, while the lane spends ``4P``
+cycles on its blocks. For ``P >= 2`` the port keeps up with one block every
+four cycles. A slot that expects one peer needs eight port cycles per block
+and runs at one block every eight cycles.
+
+The new residual of a completing block waits in a write buffer and is written
+in port cycles that first-peer reads leave free. The buffer holds four blocks.
+In the throughput workload every peer sends its slots in runs of 16, so the
+last peer's run completes four slots in each lane, and the next run's first
+peers follow at once and take every port cycle with their reads. The four
+completed residuals must wait in the buffer until the middle peers of that run
+leave the port free. A one-block buffer overflows here.
+
+Every buffer entry is checked against the slot of each new transfer. A first
+peer of a slot that has an entry takes its residual and ``r`` from the entry
+instead of the macros. A save, load or open of such a slot waits until the
+entry has been written. First-peer issue is held whenever the buffer could not
+take every completion still in flight, so it never overflows. A new round's
+first peer therefore never waits behind a completion of its own slot.
+
+Requantizer
+~~~~~~~~~~~
+
+The requantizer forms the block maximum from the OR of ``S XOR (S >>> 31)``
+over the 32 sums, finds ``k`` from its width, sets and saturates the new
+scale, and rounds every coordinate stochastically with a byte from the lane's
+xorshift64 generator. The arithmetic is defined bit for bit in
+:doc:`interface`. The generator steps four times per completing block, and the
+state, the seed copy and the reseeding rules live in the core domain.
+
+
+Flow control
+------------
+
+Every partition port is registered within one gate of the pin, and every
+ready comes from a flop. A receiver that drives a registered ready keeps room
+for every transfer that can already be in flight when it deasserts the ready,
+and stalls its sender that many entries before it is full.
+
+Slot tracker
+~~~~~~~~~~~~
+
+The tracker reads an entry in cycle ``t`` and writes it in ``t + 2``. A lookup
+whose tracker word matches an update still in flight takes the updated value,
+for both slots of the word, so peers of one slot or of one word can arrive in
+consecutive cycles. The open flags are read and written in the same pipeline.
+
+Dispatch
+~~~~~~~~
+
+The top queues each block for its lane, with room for the transfers that the
+codec can launch before it sees ``dec_ready`` fall. Two entries of each queue
+keep a lane busy when consecutive slots rotate over the lanes. When
+consecutive blocks go to one lane, that queue fills and stalls the whole
+ingress, which is the lockstep limit stated in :doc:`interface`.
+
+The top holds an offered ``li`` transfer stable until it is taken. The lane
+raises its registered ``li_ready`` for one cycle only when issue of that
+transfer can start at once. A block therefore never waits inside the lane, and
+the 12-cycle latency counts from acceptance.
+
+Collect and egress credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``lo`` has no ready, so the top takes every lane output into a two-entry
+queue per lane and merges the queues onto ``enc``, one transfer per cycle,
+residual beats first. A lane sends at most one block every four cycles, so
+four lanes never fill their queues with blocks. A save sends four beats in
+consecutive cycles, and two rules keep that from filling the queues. At most
+one save is in flight between dispatch and the encoder, and a save is
+dispatched only when no completing block is outstanding between dispatch and
+the encoder. Frames behind a waiting save wait too. While the save's beats
+pass, no other lane has a block to send.
+
+The codec's skid buffer absorbs back-pressure on ``out_ready``, because lane
+outputs cannot stall. Each frame reserves the most beats that it can touch,
+two for a data frame (at most 228 bits) and three for a residual frame (544
+bits), since no frame starts in the last 31 bits of a beat. The top hands a
+completing block or a save to a lane only when it holds that many credits, and
+the codec returns the whole reservation once the beat that holds the frame's
+last bit has left. Every beat held in the packer or the buffer belongs to a
+frame whose reservation is still held, and no frame touches more beats than it
+reserved, so the reservations outstanding bound the beats held. The pool is 63
+credits, one fewer than the buffer, which keeps one entry of margin for the
+beat that holds the end of one frame and the start of the next.
+
+With every slot expecting one peer, the four lanes complete one block every
+two cycles and reserve one credit per cycle. The credit loop runs from the
+reservation at dispatch through the lane's 12 cycles, the collect queues, the
+encoder and the buffer back to the top, a few tens of cycles, so 63 credits
+never limit the rate while ``out_ready`` is high.
+
+
+Register ring
+-------------
+
+A 16-bit ring on ``ring_clk`` visits a node in the top, the codec and each
+lane, in that order. Every node adds one register stage and decrements the
+hop count of a packet that is not yet done, so the four identical lanes need
+no identity pins. The packet format and the register map are in
+:doc:`interface`.
+
+Every register has one owner domain. Control written over the ring (SEED and
+TRACK_SLOT) lives in ``ring_clk`` flops and reaches ``clk`` through a
+four-phase request and acknowledge handshake (``sgc_handshake``). The counters
+live in ``clk`` flops and reach their ``ring_clk`` copies through the same kind
+of handshake, restarted as soon as the previous one completes. A write that
+finds its handshake busy is refused and marked busy in the returning header. A
+node whose core domain is in reset answers every access with the error flag.
+
+
+Clocks
+------
+
+``clk`` clocks every flop and macro of the datapath, and ``ring_clk`` clocks
+the ring nodes and the ring side of each handshake. The two domains meet only
+in ``sgc_handshake`` and ``sgc_sync``, whose two-flop synchronizers are the
+only crossing paths. Clock gates are the ICG cell behind ``sgc_clock_gate``,
+with the test enable driven by ``scan_en``, and they gate the wide enabled
+register banks.
+
+
+Resets
+------
+
+Each partition synchronizes ``rst_n`` and ``ring_rst_n`` itself in
+``sgc_reset_sync``: two synchronizer flops, then ``rst_early``, then ``rst``.
+Assertion is synchronized as well as release, so no flop has an asynchronous
+reset and every port signal changes only at a clock edge. Port flops
+(``in_ready``, ``out_valid``, ``li_ready``, ``dec_ready``) are cleared from
+``rst_early``, so they fall at the edge at which ``rst`` rises, and no port
+accepts a transfer while the logic behind it is in reset. All other flops
+reset synchronously from ``rst``, and only where the function needs it. In
+``test_mode`` both outputs follow the pin, so the scan controls the resets.
+
+The effect of each reset alone, and the derivation of the minimum lengths of
+16 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``,
+are given in :doc:`interface`.
+
+
+Test
+----
+
+The design is full scan with clock gating. Scan chains stay within one
+partition and one clock domain, so they need no lockup latches. Each lane and
+the codec have four ``clk`` chains and one ``ring_clk`` chain, and the top has
+two and one, 28 chains in all.
+
+.. table:: Scan port slices
+
+   ===================  ==========================================================
+   bits of ``scan_in``  chains
+   ===================  ==========================================================
+   [2:0]                top: [1:0] ``clk``, [2] ``ring_clk``
+   [7:3]                codec
+   [12:8]               lane 0
+   [17:13]              lane 1
+   [22:18]              lane 2
+   [27:23]              lane 3
+   ===================  ==========================================================
+
+Within a partition's slice, bits [3:0] are its ``clk`` chains and bit [4] its
+``ring_clk`` chain. ``scan_out`` has the same slices. The RTL ties the scan
+outputs low, and the chains are stitched by location after the first global
+placement. In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` high.
