@@ -1,0 +1,212 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. The first
+review gave DR-1 to DR-18. A second review of the changed plan gave R2-1 to
+R2-5, all of which held and are fixed in the specification. The runs named in
+the last column are described in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The codec returned one credit per beat while the top reserved two per
+       data frame. Dense frames of 160 bits share beats, so after about 46
+       completions the top held one credit, never two, and ingress stopped.
+     - serious
+     - The codec returns a frame's whole reservation once the beat holding
+       its last bit has left, and one skid entry stays out of the pool.
+     - top bench ``backpressure``
+   * - DR-2
+     - Resuming at the next beat after a malformed frame read a frame body as
+       a header. A malformed frame at bit 200 and a good one at bit 250 made
+       the good frame's values parse as a command or a forged block.
+     - serious
+     - A malformed frame is skipped by its encoded length, at most 725 bits,
+       and the first beat after a core reset starts with a header.
+     - top bench ``errors``
+   * - DR-3
+     - With one or two expected peers and back-to-back rounds, the next round
+       read the residual while the previous completion was still writing it,
+       so it used a stale residual or overran 12 cycles. A save or open right
+       behind a completion raced the same way.
+     - serious
+     - A residual write buffer. A first peer of that slot takes the residual
+       from the buffer, and a save, load or open waits until it is written.
+     - lane bench ``rounds``, top bench ``hazards``
+   * - DR-4
+     - With a registered ready the codec saw a stall one cycle late and had a
+       second frame in its output flop, so two or three frames reached a full
+       dispatch queue. Eight peers 32 slots apart send eight frames to one
+       lane in a row.
+     - serious
+     - Every receiver of a registered ready keeps room for the transfers in
+       flight, and the dispatch queues stall the codec before they are full.
+     - top bench ``lockstep``, ``backpressure``
+   * - DR-5
+     - The tracker's read-modify-write had no bypass. Two peers of one slot in
+       consecutive cycles both read ``arrived`` = 0, both were tagged first,
+       the second overwrote the first, and the round never completed.
+     - serious
+     - Updates in flight are forwarded to lookups of the same tracker word,
+       for both slots of the word.
+     - top bench ``hazards``
+   * - DR-6
+     - At ``LANE_COORDS`` = 4 the last half word issues in cycle 8, its sums
+       form in cycle 11, and the block leaves at cycle 13 or later. Values 5
+       to 7 do not divide a word.
+     - serious
+     - ``LANE_COORDS`` is 8 or 4, and 4 only if the lane still meets 12
+       cycles. It is 8.
+     - first synthesis record, lane bench ``latency``
+   * - DR-7
+     - Three 64x256 macros in a column need 140 um against a lane edge of
+       127 um, and rotating them turns their M4 stripes vertical.
+     - serious
+     - Two facing stacks of two accumulator macros with the datapath between
+       them, the residual macros back to back against the second stack, all
+       in R0 or MY.
+     - lane floorplan run, floorplan check in CI
+   * - DR-8
+     - The codec outline gave 49.3% utilization against the target of 46%.
+     - serious
+     - Lanes of 145 by 127.2 um, a middle column of 41.3 um, the codec 41.3 by
+       176.7 um and the hub 41.3 by 65.8 um, revised after the first
+       synthesis.
+     - utilization script on the placed codec and lane
+   * - DR-9
+     - Fixing hold at every partition input for data 50 ps before the clock
+       pin asks about 210 ps of hold delay per input at FF, about 8% of the
+       codec's cells before any other hold fix.
+     - serious
+     - Each partition input fixes hold for its earliest real launch less the
+       skew budget. SRAM clock pins arrive no later than the flops that drive
+       them.
+     - flat FF hold run and hold-buffer area script, planned for the first
+       full pass and not yet run
+   * - DR-10
+     - Skew budgets of 30 ps across partition pins and 60 ps inside left
+       nothing for the 5% derate on unshared clock paths, which adds 22 to
+       35 ps and gives 112 to 125 ps against 100 ps.
+     - serious
+     - 20 ps across partition pins, 50 ps inside, 30 ps for the derate.
+     - skew script, not yet run
+   * - DR-11
+     - ``in_ready`` from a synchronously reset flop took a beat at the edge
+       that applied a reset asserted in mid-cycle, and the beat was lost.
+     - minor
+     - Gating of ``in_ready`` and ``out_valid`` by the asynchronous reset was
+       planned, and is superseded by the fix of R2-5. A beat taken before
+       ``in_ready`` falls is discarded with the rest of the state.
+     - top bench ``reset_core``
+   * - DR-12
+     - Ring copies of registers disagreed with the core after a reset of one
+       domain, and a second write to a node whose handshake was busy was
+       lost.
+     - minor
+     - One owner domain per register, control pushed to the core again when
+       ``rst_n`` ends, counters copied to the ring, and a busy write marked in
+       the returning header.
+     - top bench ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``
+   * - DR-13
+     - A bucket exponent of 240 and a shift of 28 give a new scale of 268,
+       which wraps in E8M0.
+     - minor
+     - The new scale saturates at 254 and SCALE_SAT counts it. An ingress
+       scale of 255 is malformed.
+     - top bench ``errors``, lane bench ``extremes``
+   * - DR-14
+     - The unit table did not add up to the planned sizes, the die was not
+       exactly 4:3, and the hub is not at the centre of the four lanes.
+     - minor
+     - Table and sizes corrected. Lanes 0 and 3 reach the hub over 90 to
+       180 um of channel.
+     - first synthesis record
+   * - DR-15
+     - Eight save commands fit in one ingress beat, and the credits allowed
+       all eight. Each lane then sent eight residual beats in eight cycles,
+       up to four beats a cycle reached an encoder that takes one, and the
+       backlog of 21 beats overflowed the two-entry collect queues.
+     - serious
+     - At most one save between dispatch and the encoder, and the encoder
+       takes residual beats first.
+     - top bench ``residual``
+   * - DR-16
+     - When the last peer's run completes consecutive slots, each completion
+       read and wrote the residual on one port, and a bucket of eight peers
+       ran at 0.89 blocks a cycle (0.80 with four peers, 0.67 with two).
+     - serious
+     - The first peer reads the residual and adds it, so a completion only
+       writes. Loads and saves are rejected once a round has started. A slot
+       with one expected peer runs at half rate, as stated.
+     - top bench ``workload``, ``hazards``
+   * - DR-17
+     - Every header is 32 bits, so no frame can start in the last 31 bits of a
+       beat, and a zero bit left at bit 255 made the next header read as a
+       residual load.
+     - minor
+     - No frame starts in the last 31 bits. The sender fills them with zeros
+       and the parser skips to the next beat.
+     - top bench ``boundary``
+   * - DR-18
+     - Peers in lockstep at a slot stride that is a multiple of four send
+       eight blocks in a row to one lane, and two-entry dispatch queues then
+       run at 0.36 blocks a cycle.
+     - minor
+     - The throughput workload sends each peer's slots in interleaved runs of
+       16, and the lockstep case is stated as a limit with no rate.
+     - top bench ``workload``, ``lockstep``
+   * - R2-1
+     - Saves that arrive during a run of completions meet completing blocks
+       in the collect queues, so the save's four beats and the blocks
+       together overflow them.
+     - serious
+     - A save is dispatched only when no completing block is outstanding
+       between dispatch and the encoder. Frames behind it wait.
+     - top bench ``residual``
+   * - R2-2
+     - Once the shift ``k`` exceeds 15 the rounding error needs more than 16
+       bits, so the stored residual clamps and error feedback is lost.
+     - serious
+     - A residual exponent ``r = max(0, k - 15)`` per slot, carried in
+       residual frames and applied when the residual is added.
+     - lane bench ``extremes``, top bench ``residual``
+   * - R2-3
+     - In the throughput workload a lane completes four slots and then issues
+       four first peers that take every residual port cycle, so a one-block
+       write buffer overflows.
+     - serious
+     - A four-block buffer, same-slot checks on every entry, and first-peer
+       issue held whenever the buffer could overflow.
+     - lane bench ``wbuf``, top bench ``workload``
+   * - R2-4
+     - Blocks that wait in the lane's input skid room before issue add their
+       wait to the latency and exceed 12 cycles.
+     - serious
+     - The top holds an offered block stable and the lane pulses its
+       registered ready only when issue can start, so no block waits inside
+       the lane.
+     - lane bench ``latency``, top bench ``workload``
+   * - R2-5
+     - Gating ``in_ready`` and ``out_valid`` by an asynchronously asserted
+       reset changes them in mid-cycle and drives them into a neighbour that
+       is still running.
+     - serious
+     - Reset assertion is synchronized too, and the port signals fall from
+       flops at the edge at which the internal reset starts.
+     - top bench ``reset_core``, ``reset_both``
+
+One further finding was not taken. It held that the egress outputs cannot meet
+their output delay of 450 ps after 400 ps of clock insertion. The port budgets
+count from the mean clock arrival at the registers, because the transport
+engine is clocked from the same balanced distribution, so the insertion delay
+does not come out of the budget. The egress path keeps 520 ps for
+clock-to-output, the port driver and the wire, which the first placement must
+show.
