@@ -9,8 +9,9 @@ follows this chapter.
 
 Every result of the block equals the result of handling the ingress frames one
 at a time in stream order. The exceptions are the order of egress frames of
-different slots, the beat boundaries of the egress stream, and the moment at
-which a counter value reaches the ring. Each is described below.
+different slots, the beat boundaries of the egress stream, the moment at which
+a counter value reaches the ring, and the two outcomes of a reset that cuts a
+transfer between the clocks. Each is described below.
 
 
 Ports
@@ -129,9 +130,9 @@ The first ingress beat after a core reset begins with a header at bit 0. A
 pad header (kind 0, whatever its other bits) ends the beat, and the next frame
 starts at bit 0 of the next beat. A sender that has nothing more to put into a
 beat fills it with zeros, which is a pad. No frame starts at bit 225 or above
-within a beat, because the header would cross the beat boundary. When a frame
-ends at bit 225 or above, the parser skips to the next beat whatever those bits
-hold, and the sender must fill them with zeros.
+within a beat, because its header would cross the beat boundary. When the bits
+after a frame begin at bit 225 or above, the parser skips to the next beat
+whatever they hold, and the sender fills them with zeros.
 
 A data frame is malformed when any of these holds:
 
@@ -287,8 +288,8 @@ bits with one residual exponent ``r`` (0 to 15). The sum of a coordinate is
 A peer that is not last writes ``S`` into the accumulators. The last peer
 writes no accumulator and requantizes ``S``. A block counts one ACC_SAT event
 when any of its 32 coordinates was clamped, in the contribution or in the
-sum. The residual is added with the first peer rather than the last, so the
-result differs from a plain sum only when a clamp occurs.
+sum. Adding the residual with the first peer rather than the last changes the
+result only when a clamp occurs.
 
 Block maximum and new scale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,8 +303,8 @@ Over the 32 sums ``S_i`` of the completing block:
 * the new scale is ``s' = e + k``.
 
 When ``e + k`` is above 254, the new scale is 254, ``k`` becomes ``254 - e``,
-and the block counts one SCALE_SAT event. The values then clamp in the
-rounding below.
+and the block counts one SCALE_SAT event. Values that then fall outside the
+INT4 range clamp in the rounding below.
 
 Stochastic rounding
 ~~~~~~~~~~~~~~~~~~~
@@ -434,9 +435,9 @@ Egress order and credits
 ------------------------
 
 Egress frames of one slot leave in the order of the ingress frames that caused
-them. Frames of different slots can leave in any order. A save's residual
-frame leaves after the data frame of every round of that slot that completed
-before the save in the ingress stream.
+them. Frames of different slots can leave in any order, except that a save's
+residual frame leaves after the data frames of all completions ahead of the
+save in the ingress stream.
 
 The codec's egress skid buffer holds 64 beats. The top starts with 63 egress
 credits, one fewer than the buffer, to leave room for a beat that two frames
@@ -558,7 +559,7 @@ stalls internally as needed, and the stall is not visible except as time.
    * - open followed at once by data of that slot
      - the data is the first peer of the new round
    * - open of a slot whose round has started
-     - OPEN_ABORT, the partial sums are discarded, and frames of the old round already past the tracker are merged before the open takes effect in the lane
+     - OPEN_ABORT, blocks of the old round that passed the tracker before the open still write the accumulators, and the next data frame starts a round that ignores them
    * - open right behind a completing block of that slot
      - the completion's frame is sent, then the residual is cleared
    * - residual load or save while a round is in progress
@@ -568,7 +569,7 @@ stalls internally as needed, and the stall is not visible except as time.
    * - save right behind a completing block of that slot
      - accepted, the saved frame carries the new residual
    * - save during a run of completions
-     - accepted, its frame leaves after every completion ahead of it in the stream and before every completion behind it
+     - accepted, its frame leaves after the data frames of every completion ahead of it in the stream, and the order against completions of other slots behind it is free
    * - first peer right behind a completion of that slot
      - uses the new residual and ``r'`` of that completion
    * - several completing blocks in one lane
@@ -604,8 +605,8 @@ empty. The specification guarantees the results in that case and no rate.
 The requantized block of a completing block leaves its lane at most 12 cycles
 after the lane accepted that block. ``lo_valid`` is set at the latest at the
 twelfth rising edge of ``clk`` after the edge at which ``li_valid`` and
-``li_ready`` were both high. The latency from ingress
-to egress is not specified.
+``li_ready`` were both high. The latency from ingress to egress is not
+specified.
 
 
 Register ring
@@ -831,7 +832,8 @@ The core is the source of the counter copies, whose destination is
 ``ring_clk``. Three ``ring_clk`` cycles are 15 ``clk`` cycles, and with the
 cycle that can be lost at the pin, ``rst_n`` needs 16. The same 15 cycles
 cover two rising edges of ``ring_clk``, so the ring domain is certain to see
-the core reset (STATUS bit 0 and the error flag).
+the core reset, on which STATUS bit 0, the error flag and the seed push after
+the reset depend.
 
 The ring is the source of SEED and TRACK_SLOT, whose destination is ``clk``,
 and three ``clk`` cycles are less than one ``ring_clk`` cycle. The ring nodes
