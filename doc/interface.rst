@@ -435,9 +435,10 @@ Egress order and credits
 ------------------------
 
 Egress frames of one slot leave in the order of the ingress frames that caused
-them. Frames of different slots can leave in any order, except that a save's
-residual frame leaves after the data frames of all completions ahead of the
-save in the ingress stream.
+them. Frames of different slots can leave in any order, except around a save. A
+save's residual frame leaves after the data frames of all completions ahead of
+the save in the ingress stream and before those of all completions behind
+it.
 
 The codec's egress skid buffer holds 64 beats. The top starts with 63 egress
 credits, one fewer than the buffer, to leave room for a beat that two frames
@@ -492,11 +493,16 @@ that a kind does not use are free.
    ``enc_scale``          8      data: new scale, residual: ``r``
    ``enc_beat``           2      residual: beat 0 to 3
    ``enc_data``           128    dense block or residual beat
-   ``enc_credit``         4      codec to top: egress credits returned in this cycle
+   ``enc_credit``         4      codec to top: egress credits returned in this cycle, 0 to 15
    =====================  =====  =============================================================
 
 The four beats of a saved residual follow one another on ``enc`` in beat
 order without another transfer between them.
+
+One egress beat can hold the last bits of up to eight frames (eight 32-bit
+frames of zero blocks), whose reservations add up to 16 credits. The codec
+returns at most 15 in one cycle and carries the rest into the following
+cycles.
 
 .. table:: ``li``, top to lane
 
@@ -569,7 +575,7 @@ stalls internally as needed, and the stall is not visible except as time.
    * - save right behind a completing block of that slot
      - accepted, the saved frame carries the new residual
    * - save during a run of completions
-     - accepted, its frame leaves after the data frames of every completion ahead of it in the stream, and the order against completions of other slots behind it is free
+     - accepted, its frame leaves after the data frames of every completion ahead of it in the stream and before those of every completion behind it
    * - first peer right behind a completion of that slot
      - uses the new residual and ``r'`` of that completion
    * - several completing blocks in one lane

@@ -225,14 +225,31 @@ Slot tracker
 The tracker reads an entry in cycle ``t`` and writes it in ``t + 2``. A lookup
 whose tracker word matches an update still in flight takes the updated value,
 for both slots of the word, so peers of one slot or of one word can arrive in
-consecutive cycles. The open flags are read and written in the same pipeline.
+consecutive cycles. The open flags are flops set at the lookup, so the next
+lookup sees them without forwarding. A debug read for TRACK_SLOT takes the
+next lookup cycle ahead of the stream.
 
 Dispatch
 ~~~~~~~~
 
-The top queues each block for its lane, with room for the transfers that the
-codec can launch before it sees ``dec_ready`` fall. Two entries of each queue
-keep a lane busy when consecutive slots rotate over the lanes. When
+Frames from ``dec`` enter a two-entry buffer in the top. Because
+``dec_ready`` is a flop, the codec can make one more transfer after the top
+has decided to stall, so ``dec_ready`` stays high only while the buffer will
+hold at most one entry after the current cycle.
+
+An admission stage passes the frame at the head of that buffer into the
+tracker pipeline when three conditions hold:
+
+* its lane's queue has room for it and for the frame one stage ahead, counted
+  as if both went to the same lane,
+* the credits cover the worst-case reservation of both frames (2 for a data
+  frame, which may complete its round, 3 for a save),
+* no save rule holds it back (see Collect and egress credits).
+
+Each lane has a queue of three entries that shift towards the head, so that
+the head drives ``li`` from its own flops and holds the offered transfer until
+the lane takes it. Two entries keep a lane busy when consecutive slots rotate
+over the lanes, and the third covers the frame in the tracker pipeline. When
 consecutive blocks go to one lane, that queue fills and stalls the whole
 ingress, which is the lockstep limit stated in :doc:`interface`.
 
@@ -250,9 +267,10 @@ residual beats first. A lane sends at most one block every four cycles, so
 four lanes never fill their queues with blocks. A save sends four beats in
 consecutive cycles, and two rules keep that from filling the queues. At most
 one save is in flight between dispatch and the encoder, and a save is
-dispatched only when no completing block is outstanding between dispatch and
-the encoder. Frames behind a waiting save wait too. While the save's beats
-pass, no other lane has a block to send.
+dispatched only when no completing block is outstanding between the tracker
+and the encoder. Every frame behind a save waits until the save's last beat
+has reached the encoder. While the save's beats pass, no lane has a block to
+send, and the collect stage serves a lane that holds a residual beat first.
 
 The codec's skid buffer absorbs back-pressure on ``out_ready``, because lane
 outputs cannot stall. Each frame reserves the most beats that it can touch,
