@@ -1,0 +1,128 @@
+proc read_constraints {file} {
+  utl::redirectStringBegin
+  set failed [catch {read_sdc $file} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    error "constraints $file: $message"
+  }
+  set warnings [regexp -all -line {^\[WARNING} $log]
+  if {$warnings > 0} {
+    error "constraints $file: $warnings warnings, each a constraint that matches nothing or is dropped"
+  }
+}
+
+proc check_constraints {} {
+  utl::redirectStringBegin
+  set failed [catch {check_setup -verbose} message]
+  set log [string trim [utl::redirectStringEnd]]
+  if {$failed} {
+    error "check_setup: $message"
+  }
+  if {$log ne ""} {
+    puts $log
+    error "check_setup is not clean: unconstrained endpoints, unclocked registers, missing delays or loops"
+  }
+  puts "constraints: check_setup clean"
+}
+
+proc block_macros {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc find_macros_of {master_name} {
+  set found {}
+  foreach inst [block_macros] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc check_macros {orients} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set macros [block_macros]
+  set faults 0
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      puts "macro $name is not fixed ([$inst getPlacementStatus])"
+      incr faults
+    }
+    if {[$inst getOrient] ni $orients} {
+      puts "macro $name has orientation [$inst getOrient], allowed $orients"
+      incr faults
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "macro $name lies outside the core"
+      incr faults
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "macro $name is off the manufacturing grid"
+      incr faults
+    }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne $type)} {
+        puts "macro $name supply pin [[$iterm getMTerm] getName] is not on a $type net"
+        incr faults
+      }
+    }
+  }
+  set count [llength $macros]
+  for {set i 0} {$i < $count} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        puts "macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "$faults illegal macro placements"
+  }
+  puts "macros: $count legal"
+}
+
+proc check_supplies {stage} {
+  set faults 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        if {$faults < 10} {
+          puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+        }
+        incr faults
+      }
+    }
+  }
+  if {$faults > 0} {
+    error "$faults unconnected supply pins"
+  }
+  # cells lie off their rows until legalized, so before that only the grid and the macros are traced
+  foreach net {VDD VSS} {
+    if {$stage eq "legal"} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
+  }
+  puts "supplies: every supply pin connected"
+}
