@@ -598,7 +598,9 @@ With ``LANE_COORDS`` = 8 each lane merges one block every four cycles, so the
 four lanes together merge one block, 32 coordinates, per cycle when
 consecutive data frames go to different lanes and every slot expects two or
 more peers. The codec parses one frame per cycle. Peers of one slot within a
-round are accepted by its lane every four cycles without a stall.
+round are accepted by its lane every four cycles without a stall. The first
+peer of a new round of a slot can wait longer, until the residual of the
+previous round's completion has been formed.
 
 A slot that expects one peer is merged at one block every eight cycles in its
 lane, because each of its blocks both reads and writes the residual memory.

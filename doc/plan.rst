@@ -197,8 +197,12 @@ Every buffer entry is checked against the slot of each new transfer. A first
 peer of a slot that has an entry takes its residual and ``r`` from the entry
 instead of the macros. A save, load or open of such a slot waits until the
 entry has been written. First-peer issue is held whenever the buffer could not
-take every completion still in flight, so it never overflows. A new round's
-first peer therefore never waits behind a completion of its own slot.
+take every completion still in flight, so it never overflows.
+
+A first peer of a slot whose completion is still in the requantizer waits
+before acceptance until the new residual has been formed and entered in the
+buffer. This wait follows a completion of the same slot and is separate from
+the stall between peers of one round, which is zero.
 
 Requantizer
 ~~~~~~~~~~~
