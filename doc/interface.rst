@@ -333,13 +333,16 @@ of that lane. Every completing block takes four steps, also when ``k`` = 0 and
 the bytes are not used.
 
 Loading a seed sets ``x = {32'h9E3779B9, seed}``. A core reset sets
-``x = {32'h9E3779B9, 32'h0}`` and the core's copy of the seed to 0. The lane's
-SEED register (ring domain) is pushed to the core after each SEED write, when
-``ring_rst_n`` ends and when ``rst_n`` ends. The core reloads the generator
-only when the pushed value differs from its copy, and then stores it as its
-copy. After a core reset the lane takes no block until the first push after
-that reset has arrived, so a seed written before the reset is in force for the
-first block after it.
+``x = {32'h9E3779B9, 32'h0}`` and the core's copy of the seed to 0. The ring
+side of a lane pushes SEED to the core after every accepted SEED write (with
+the written value), when ``ring_rst_n`` ends, and when it sees the core reset
+end through its synchronizer. The core reloads the generator only when the
+pushed value differs from its copy, and then stores it as its copy. A reload
+falls between two completing blocks, never inside one, so every completing
+block takes its four outputs from one sequence. After a core reset the lane
+takes no transfer until the first push after that reset has arrived, whether
+or not its value differs from the copy, so a seed written before the reset is
+in force for the first block after it.
 
 Residual
 ~~~~~~~~
@@ -525,8 +528,26 @@ cycles.
 The top holds an offered ``li`` transfer stable until it is taken. The lane
 keeps a registered copy of the ``li`` fields and raises ``li_ready`` for one
 cycle only when it can start work on that transfer at once, so every wait
-happens before acceptance. A residual load is four ``li`` transfers in beat
-order. A save and an open are one transfer each.
+happens before acceptance. Every accepted transfer occupies the lane for four
+cycles, so acceptances are at least four cycles apart. A residual load is four
+``li`` transfers in beat order and takes at least 16 cycles. A save and an
+open are one transfer each. A transfer of kind 0 is taken and has no effect,
+and the top never sends one.
+
+The lane holds a transfer before acceptance in these cases:
+
+* a completing block or a first peer, while all four entries of the residual
+  write buffer are reserved (an entry is reserved when a completing block is
+  accepted and freed when its fourth residual word has been written),
+* a first peer, while a completing block of its slot is in flight, which ends
+  15 cycles after that block's acceptance,
+* a residual load beat or an open, while a completion of its slot is in
+  flight or a buffer entry holds its slot,
+* a save, while any completing block is in flight in the lane or a buffer
+  entry holds its slot,
+* every transfer, after a core reset until the first seed push has arrived.
+
+Peers that are neither first nor last are never held.
 
 .. table:: ``lo``, lane to top
 
@@ -541,8 +562,9 @@ order. A save and an open are one transfer each.
    ``lo_data``            128    dense block or residual beat
    =====================  =====  =============================================================
 
-A save gives four ``lo`` transfers of kind 2 in beat order. The top forms the
-global slot as ``{lo_slot, lane}``.
+A save gives four ``lo`` transfers of kind 2 in consecutive cycles in beat
+order, and they never meet a requantized block. The top forms the global slot
+as ``{lo_slot, lane}``.
 
 
 Requests that meet
@@ -600,7 +622,8 @@ consecutive data frames go to different lanes and every slot expects two or
 more peers. The codec parses one frame per cycle. Peers of one slot within a
 round are accepted by its lane every four cycles without a stall. The first
 peer of a new round of a slot can wait longer, until the residual of the
-previous round's completion has been formed.
+previous round's completion has been formed 15 cycles after that completion
+was accepted.
 
 A slot that expects one peer is merged at one block every eight cycles in its
 lane, because each of its blocks both reads and writes the residual memory.
@@ -611,9 +634,10 @@ block runs at that lane's rate and the dispatch queues of the other lanes run
 empty. The specification guarantees the results in that case and no rate.
 
 The requantized block of a completing block leaves its lane at most 12 cycles
-after the lane accepted that block. ``lo_valid`` is set at the latest at the
-twelfth rising edge of ``clk`` after the edge at which ``li_valid`` and
-``li_ready`` were both high. The latency from ingress to egress is not
+after the lane accepted that block. The latency is counted in rising edges of
+``clk`` from the edge at which ``li_valid`` and ``li_ready`` are both high to
+the first edge at which ``lo_valid`` of the requantized block is high. The
+lane's pipeline gives 10 for every block. The latency from ingress to egress is not
 specified.
 
 
@@ -692,8 +716,10 @@ are unknown. A core reset leaves TRACK_SLOT and TRACK_DATA as they are.
 Every register has one owner domain. SEED and TRACK_SLOT live in ``ring_clk``
 flops and reach the core through a four-phase request and acknowledge
 handshake. A write is refused as busy from the moment it is taken until that
-handshake has completed and its acknowledge has fallen again. STATUS bit 1
-shows the same condition.
+handshake has completed and its acknowledge has fallen again, and also while a
+push that a reset started is still running. STATUS bit 1 shows the busy flag
+of the node's handshake, and STATUS bit 0 the core reset as the ring side sees
+it through its synchronizer.
 
 The counters are 32 bits wide, wrap, count in ``clk`` flops that ``rst_n``
 clears, and are copied to ``ring_clk`` flops by a handshake that repeats

@@ -91,10 +91,10 @@ Sizing of ``LANE_COORDS``
 A lane handles a block as four words of eight coordinates, because the
 accumulator macros are 256 bits wide. ``LANE_COORDS`` can therefore be 8 or
 4, and values from 5 to 7 do not divide a word. At 4 each word takes two
-cycles, the last half word issues in cycle 8 after acceptance, its sums form
-in cycle 11, and the requantized block cannot leave before cycle 13, against
-the limit of 12 (see Lane pipeline). ``LANE_COORDS`` is 8, and the lane RTL is
-written for that value only.
+cycles, the last half word issues in cycle 8 after acceptance and its sums
+form in cycle 11. The requantizer that meets 10 cycles at 8 would then deliver
+the block at cycle 14, against the limit of 12 (see Lane pipeline).
+``LANE_COORDS`` is 8, and the lane RTL is written for that value only.
 
 
 Memories
@@ -155,25 +155,17 @@ residual with the first peer instead of the last gives the same sum unless a
 clamp occurs, and it keeps the residual memory off the path of a completing
 block, which then only writes.
 
-.. table:: Latency budget of a completing block, cycles after acceptance
-
-   =====  ===============================================================
-   cycle  work
-   =====  ===============================================================
-   0      block accepted (``li_valid`` and ``li_ready`` at this edge)
-   1-4    word ``k`` read from its accumulator or residual macro in cycle ``k + 1``
-   2-6    alignment and saturating adds, word ``k`` in cycles ``k + 2`` and ``k + 3``
-   7      last word folded into the block maximum
-   8      width of the maximum, ``k``, new scale and its saturation
-   9-11   shift by ``k``, rounding with the random bytes, clamp
-   12     ``lo_valid`` and the requantized block set at this edge
-   =====  ===============================================================
-
-The maximum of each word is folded in as its sums arrive, so only the fold of
-the last word lies after the adds. Cycle 7 is the one in which a peer that is
-not last writes its last word. The rounding error and the new residual are
-formed beside the rounding and go to the residual write buffer, which is off
-the latency path.
+A completing block must leave the lane within 12 cycles of its acceptance,
+counted from the acceptance edge to the first edge at which ``lo_valid`` is
+high. The four words are read in the four cycles after acceptance, and the
+sums of the last word form in cycle 7, two add cycles after its read data. The
+requantizer folds each word into the block maximum as its sums arrive, so
+after cycle 7 it needs only the last fold, the width with ``k`` and the new
+scale, and the rounding with its clamp before the output register. The lane's
+pipeline puts ``lo_valid`` on the tenth edge, two cycles inside the limit. The
+rounding error and the new residual are formed behind the rounding and go to
+the residual write buffer, off the latency path, where they are complete 15
+cycles after acceptance.
 
 Residual port and write buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -201,8 +193,11 @@ take every completion still in flight, so it never overflows.
 
 A first peer of a slot whose completion is still in the requantizer waits
 before acceptance until the new residual has been formed and entered in the
-buffer. This wait follows a completion of the same slot and is separate from
-the stall between peers of one round, which is zero.
+buffer, 15 cycles after the completion's acceptance. This wait follows a
+completion of the same slot and is separate from the stall between peers of
+one round, which is zero. Every ``li`` transfer occupies the lane for four
+cycles, so the lane decides on the next transfer no earlier than four cycles
+after the last acceptance.
 
 Requantizer
 ~~~~~~~~~~~
