@@ -21,5 +21,5 @@ set handle [open $report a]
 puts $handle $mix
 close $handle
 
-puts "placed timing: worst slack [format %.1f [sta::worst_slack_cmd max]] ps, total [format %.1f [sta::total_negative_slack_cmd max]] ps"
+puts "placed timing: worst slack [format %.1f [worst_slack -max]] ps, total negative slack [format %.1f [total_negative_slack -max]] ps"
 puts "placed $mix"

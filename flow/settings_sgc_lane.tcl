@@ -1,5 +1,5 @@
-set die_width 145.0
-set die_height 127.2
+set die_width 154.0
+set die_height 145.2
 set core_margin 0.54
 set min_layer M2
 set max_layer M6
@@ -17,4 +17,4 @@ set strap_pitch_m6 5.4
 set place_density 0.64
 set clk_chains 4
 set ring_chains 1
-set sync_flops *sync*
+set sync_flops *sync.*
