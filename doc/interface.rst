@@ -709,9 +709,14 @@ are not counted, nor is a malformed open, which changes no slot. FRAMES_OUT
 counts neither pads nor fill. BLOCKS counts every data block that the lane
 accepts, whatever its place in the round.
 
-TRACK_DATA holds the slot's entry as it stood when the TRACK_SLOT write
-reached the core. The fields of a slot that was never opened since power-up
-are unknown. A core reset leaves TRACK_SLOT and TRACK_DATA as they are.
+TRACK_SLOT holds the slot number in bits [7:0], and its other bits read as
+zero. After a TRACK_SLOT write, STATUS bit 1 of the top's node stays 1 until
+TRACK_DATA holds the entry of that slot as it stood when the write reached the
+core, so a read of TRACK_DATA after the bit has fallen returns it. A core
+reset ends the wait without an update. The fields of a slot that was never
+opened since power-up are unknown. A core reset leaves TRACK_SLOT and
+TRACK_DATA as they are. The codec has no writable register, and its STATUS
+bit 1 reads 0.
 
 Every register has one owner domain. SEED and TRACK_SLOT live in ``ring_clk``
 flops and reach the core through a four-phase request and acknowledge
