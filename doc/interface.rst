@@ -818,6 +818,11 @@ that was offered but not taken is lost. After the reset, ``in_ready`` rises
 when the codec can take the first beat, which must begin with a header. The
 lanes take no block until the seed push that follows the reset has arrived.
 
+Inside the block, ``dec_ready`` and ``li_ready`` are low in reset as well. The
+partitions enter and leave reset up to one cycle apart. A transfer on ``enc``
+or ``lo``, which have no ready, that reaches a partition already in reset is
+lost, and its sender is reset at the next edge, so no state depends on it.
+
 The ring keeps running through a core reset. An access to a node whose core is
 in reset returns with ``error`` set, and STATUS bit 0 of that node reads 1.
 Because the ring sees the core reset through a synchronizer, an access within

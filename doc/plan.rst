@@ -9,9 +9,8 @@ accumulators, and when the last expected peer has arrived it requantizes the
 slot with error feedback and sends the result on its egress stream. It is built
 in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
 
-This chapter is the specification of the design. The behaviour at the ports
-and partition buses is defined in :doc:`interface`, the floorplan and clock
-tree in :doc:`floorplan`, and the port budgets in :doc:`budgets`.
+The behaviour at the ports and partition buses is defined in
+:doc:`interface`, which is the reference for verification.
 
 
 Partitions and names
