@@ -130,6 +130,8 @@ class Lane:
             stored = self.residuals[li.slot]
             return [LoTransfer(KIND_RESIDUAL, li.slot, r, beat, pack_residuals(stored[8 * beat:8 * beat + 8]))
                     for beat in range(WORDS)]
+        if li.kind == 0:
+            return []
         raise ValueError(f"li transfer of kind {li.kind} is not defined")
 
     def run(self, transfers):

@@ -199,6 +199,11 @@ def test_seed_push():
     assert lane.generator.state == 0x9E3779B9_00000000
 
 
-def test_undefined_transfer():
+def test_kind_zero_has_no_effect():
+    lane = Lane()
+    lane.transfer(peer(0, 0, 0, {0: 1}, 1, 0))
+    assert lane.transfer(LiTransfer(0, slot=0, data=block({0: 7}))) == []
+    assert lane.accumulators[0][0] == 1
+    assert lane.blocks == 1
     with pytest.raises(ValueError):
-        Lane().transfer(LiTransfer(0))
+        lane.transfer(LiTransfer(4))
