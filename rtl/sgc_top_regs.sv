@@ -1,0 +1,181 @@
+module sgc_top_regs
+  import sgc_pkg::*;
+  import sgc_top_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 ring_clk,
+  input  logic                 ring_rst,
+
+  input  logic [RING_BITS-1:0] ring_in,
+  output logic [RING_BITS-1:0] ring_out,
+
+  // core events
+  input  logic                 closed_drop,
+  input  logic                 residual_reject,
+  input  logic                 open_abort,
+  input  logic                 completion,
+
+  // tracker debug read
+  output logic                 debug_start,
+  output logic [7:0]           debug_slot,
+  input  logic                 debug_done,
+  input  logic [31:0]          debug_value
+);
+
+  localparam logic [255:0] MAPPED = (256'h1 << 8'h00) | (256'h1 << 8'h01) | (256'h1 << 8'h04)
+                                  | (256'h1 << 8'h05) | (256'hf << 8'h10);
+  localparam logic [255:0] WRITABLE = 256'h1 << 8'h04;
+
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic [31:0]  reg_rdata;
+  logic         reg_busy;
+  logic         core_in_reset;
+
+  logic [31:0]  closed_drop_count;
+  logic [31:0]  residual_reject_count;
+  logic [31:0]  open_abort_count;
+  logic [31:0]  completion_count;
+  logic [127:0] counter_copy;
+
+  logic [7:0]   track_slot;
+  logic         track_pending;
+  logic         track_request_busy;
+  logic         result_pending;
+  logic         result_busy;
+  logic         result_valid;
+  logic [31:0]  track_data;
+
+  sgc_ring_node #(
+    .MAPPED   (MAPPED),
+    .WRITABLE (WRITABLE)
+  ) u_node (
+    .ring_clk  (ring_clk),
+    .rst       (ring_rst),
+    .ring_in   (ring_in),
+    .ring_out  (ring_out),
+    .reg_read  (),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_rdata (reg_rdata),
+    .reg_busy  (reg_busy),
+    .reg_error (core_in_reset)
+  );
+
+  sgc_sync u_core_reset_sync (
+    .clk (ring_clk),
+    .d   (rst),
+    .q   (core_in_reset)
+  );
+
+  // core counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      closed_drop_count <= 32'd0;
+      residual_reject_count <= 32'd0;
+      open_abort_count <= 32'd0;
+      completion_count <= 32'd0;
+    end else begin
+      closed_drop_count <= closed_drop_count + {31'd0, closed_drop};
+      residual_reject_count <= residual_reject_count + {31'd0, residual_reject};
+      open_abort_count <= open_abort_count + {31'd0, open_abort};
+      completion_count <= completion_count + {31'd0, completion};
+    end
+  end
+
+  // counter copies, refreshed back to back
+  sgc_handshake #(
+    .WIDTH (128)
+  ) u_counter_copy (
+    .src_clk   (clk),
+    .src_rst   (rst),
+    .src_start (1'b1),
+    .src_data  ({completion_count, open_abort_count, residual_reject_count, closed_drop_count}),
+    .src_busy  (),
+    .dst_clk   (ring_clk),
+    .dst_rst   (ring_rst),
+    .dst_valid (),
+    .dst_data  (counter_copy)
+  );
+
+  // TRACK_SLOT write, carried to the core
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      track_slot <= 8'd0;
+    end else if (reg_write) begin
+      track_slot <= reg_wdata[7:0];
+    end
+  end
+
+  sgc_handshake #(
+    .WIDTH (8)
+  ) u_track_request (
+    .src_clk   (ring_clk),
+    .src_rst   (ring_rst),
+    .src_start (reg_write),
+    .src_data  (reg_wdata[7:0]),
+    .src_busy  (track_request_busy),
+    .dst_clk   (clk),
+    .dst_rst   (rst),
+    .dst_valid (debug_start),
+    .dst_data  (debug_slot)
+  );
+
+  // tracker entry, carried back to the ring
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_pending <= 1'b0;
+    end else if (debug_done) begin
+      result_pending <= 1'b1;
+    end else if (!result_busy) begin
+      result_pending <= 1'b0;
+    end
+  end
+
+  sgc_handshake #(
+    .WIDTH (32)
+  ) u_track_result (
+    .src_clk   (clk),
+    .src_rst   (rst),
+    .src_start (result_pending),
+    .src_data  (debug_value),
+    .src_busy  (result_busy),
+    .dst_clk   (ring_clk),
+    .dst_rst   (ring_rst),
+    .dst_valid (result_valid),
+    .dst_data  (track_data)
+  );
+
+  // a write stays busy until its entry is back, which normally comes before
+  // the request handshake has finished; a core reset drops the wait
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      track_pending <= 1'b0;
+    end else if (reg_write) begin
+      track_pending <= 1'b1;
+    end else if (result_valid || core_in_reset) begin
+      track_pending <= 1'b0;
+    end
+  end
+
+  assign reg_busy = track_pending || track_request_busy;
+
+  // register read
+  always_comb begin
+    case (reg_addr)
+      8'h00: reg_rdata = TOP_ID;
+      8'h01: reg_rdata = {30'd0, reg_busy, core_in_reset};
+      8'h04: reg_rdata = {24'd0, track_slot};
+      8'h05: reg_rdata = track_data;
+      8'h10: reg_rdata = counter_copy[31:0];
+      8'h11: reg_rdata = counter_copy[63:32];
+      8'h12: reg_rdata = counter_copy[95:64];
+      8'h13: reg_rdata = counter_copy[127:96];
+      default: reg_rdata = 32'd0;
+    endcase
+  end
+
+endmodule
