@@ -1,0 +1,69 @@
+set_units -time ps -capacitance fF
+
+# clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the memories have a typical view only, so they take the larger derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+
+# mode
+# scan_en stays free, so shift and capture are both timed; test_mode puts the reset synchronizers under pin control
+set_case_analysis 1 [get_ports test_mode]
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# scan control and resets
+set_input_delay {*}$core -max 4300 [get_ports {scan_en rst_n}]
+set_input_delay {*}$core -min -10 [get_ports {scan_en rst_n}]
+set_input_delay {*}$ring -max 4300 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min -10 [get_ports ring_rst_n]
+
+# scan chains, bits 3:0 on clk and bit 4 on ring_clk
+set core_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core -max 4300 $core_chains_in
+set_input_delay {*}$core -min -10 $core_chains_in
+set_input_delay {*}$ring -max 4300 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -min -10 [get_ports {scan_in[4]}]
+set_output_delay {*}$core -max 4300 $core_chains_out
+set_output_delay {*}$core -min 0 $core_chains_out
+set_output_delay {*}$ring -max 4300 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
+
+# blocks from the top
+set block_in [get_ports -filter "direction == input" {li_*}]
+set_input_delay {*}$core -max 9700 $block_in
+set_input_delay {*}$core -min -10 $block_in
+set_output_delay {*}$core -max 9700 [get_ports li_ready]
+set_output_delay {*}$core -min 0 [get_ports li_ready]
+
+# requantized blocks and residual beats to the top
+set_output_delay {*}$core -max 9700 [get_ports {lo_*}]
+set_output_delay {*}$core -min 0 [get_ports {lo_*}]
+
+# register ring
+set_input_delay {*}$ring -max 8000 [get_ports {ring_in[*]}]
+set_input_delay {*}$ring -min -10 [get_ports {ring_in[*]}]
+set_output_delay {*}$ring -max 8000 [get_ports {ring_out[*]}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
+
+# crossings between clk and ring_clk
+# the clocks are asynchronous in capture as well, and every path between their registers ends in a synchronizer or in a
+# handshake register that a synchronized request enables, so bound each path to one core period and leave hold out
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]
