@@ -1,0 +1,271 @@
+Port budgets
+============
+
+Each partition is closed on its own against port budgets, and the assembled
+block is then closed flat. A budget is a port delay in the partition's SDC,
+counted from the mean clock arrival at the partition's registers
+(``at_mean_arrival`` of the sign-off helper). The clock trees of the top and
+of every partition are balanced to the same mean, so the insertion delay
+never appears in a budget, and a port delay is simply the time that the world
+outside the partition takes out of the cycle.
+
+Every partition port is registered within one gate of its pin, so the
+inside of a partition needs little of the cycle. Most of it is left to the
+outside, where the top's channels carry the long wires and take the hold
+buffers of the short ones.
+
+The constraints are in ``constraints/``, one file for each level and mode.
+The block's own port budgets are the specification's and are not derived
+here: ingress inputs 400 ps, egress outputs 450 ps, and the ring 2.0 ns each
+way against ``ring_clk``.
+
+
+Margins
+-------
+
+.. list-table:: Margins common to every level
+   :header-rows: 1
+
+   * - item
+     - value
+   * - setup uncertainty
+     - 30 ps
+   * - hold uncertainty
+     - 10 ps
+   * - derate
+     - 5% early and late, on cells and nets
+   * - derate on macros
+     - 10%, because the fakeram and fakeregfile views are typical only
+   * - driver at every input
+     - ``BUFx4_ASAP7_75t_R``
+   * - load at block outputs
+     - 5 fF
+   * - load at partition outputs
+     - 10 fF
+
+The load at a partition output stands for the first segment of channel wire,
+up to 50 um at 0.17 fF/um, and the input of the repeater at its end.
+
+
+Delays used
+-----------
+
+The figures below are read from the kit's LVT Liberty at 20 ps input slew,
+and the wire from the platform's average signal RC (32 ohm and 0.17 fF per
+um). Wires are taken as buffered every 100 um with ``BUFx8``, which gives
+about 0.75 ps/um at SS.
+
+.. table:: Element delays
+
+   ==========================================  =========  =========
+   element                                     SS (ps)    FF (ps)
+   ==========================================  =========  =========
+   scan flop ``SDFHx1``, clock to output       72         33
+   scan flop setup                             30         15
+   port buffer ``BUFx4`` into 10 fF            41         21
+   one gate                                    25         13
+   buffered wire, per 100 um                   75         40
+   ==========================================  =========  =========
+
+A register-to-pin path inside a partition is a flop, at most one gate and the
+port buffer, 140 ps at SS. A pin-to-register path is the input buffer, at
+most one gate and the setup, 95 ps.
+
+
+Channel lengths
+---------------
+
+The lengths come from the floorplan in :doc:`floorplan`: lanes of 145 by
+127.2 um in two columns, the codec and the hub in the middle column, and 12 um
+channels. Each is measured from the partition's pin group to the far side of
+the hub, since the hub's flops can stand anywhere in it.
+
+.. table:: Longest wire of each connection
+
+   ===================================  ==========  ===========
+   connection                           wire (um)   SS (ps)
+   ===================================  ==========  ===========
+   lane 1 or 2 to the hub               55          41
+   lane 0 or 3 to the hub               230         173
+   codec to the hub                     60          45
+   one ring hop                         300         225
+   south-edge pin to a partition pin    300         225
+   codec stream pin to its top pin      20          15
+   ===================================  ==========  ===========
+
+Lanes 0 and 3 reach the hub over 90 to 180 um of vertical channel, plus the
+12 um channel below the hub and up to 40 um inside it. The longest ring hop
+and the longest scan or reset wire both run from the south edge to the upper
+lanes.
+
+
+Block buses
+-----------
+
+The block buses ``li``, ``lo``, ``dec`` and ``enc``, with their readies and
+``enc_credit``, are timed between a partition and the hub. Each partition
+port is given 300 ps inside, uncertainty included, and the outside gets the
+rest of the cycle, 700 ps.
+
+.. list-table:: Worst block bus path at SS, lane 0 or 3
+   :header-rows: 1
+
+   * - part
+     - estimate (ps)
+     - budget (ps)
+   * - hub flop, gate and port buffer
+     - 140
+     -
+   * - channel
+     - 173
+     -
+   * - outside the lane, with 5% derate
+     - 329
+     - 700
+   * - inside the lane, with derate and uncertainty
+     - 130
+     - 300
+
+The outside keeps 371 ps of its 700 for repeaters, detours and the hold
+buffers that the top adds in the channels of lanes 1 and 2. The same budget
+holds for the codec, whose channel to the hub is shorter.
+
+For hold, each partition input is given the earliest real launch less the
+skew budget. The hub launches at FF after 33 ps in the flop and 21 ps in a
+port buffer, and a short channel adds nothing. The skew budget is 20 ps
+between partition clock pins plus 30 ps between a port register and its
+partition's mean, 50 ps in all. The earliest arrival is therefore 4 ps after
+the mean edge, and the minimum input delay is set to -10 ps. Partition outputs
+take a minimum output delay of 0 ps, because the top fixes any remaining hold
+in its channels.
+
+
+Stream ports of the codec
+-------------------------
+
+The top's ingress and egress ports connect straight to the codec's pins,
+which lie under them across the 12 um edge channel. The codec's budget is the
+block's budget plus the top's port buffer (41 ps), the wire (15 ps) and the
+20 ps between the two levels' mean arrivals.
+
+.. list-table:: Codec stream budgets in ``func``
+   :header-rows: 1
+
+   * - ports
+     - block (ps)
+     - codec (ps)
+   * - ``in_data``, ``in_valid``, ``out_ready``
+     - 400 in
+     - 480 in
+   * - ``in_ready``, ``out_data``, ``out_valid``
+     - 450 out
+     - 530 out
+
+The minimum is the block's 0 ps plus the port buffer at FF, less the 20 ps
+between the means, which rounds down to -10 ps as for the block buses.
+
+
+Ring
+----
+
+The ring runs at 5 ns, and each hop goes from one partition's ring register
+to the next partition's. Each partition ring port is given 2 ns inside and
+3 ns outside, which leaves 1.03 ns of channel between two partitions against
+the 225 ps of the longest hop. The codec's ``ring_in`` and lane 3's
+``ring_out`` meet the block's ring ports through the top, whose 2.0 ns each
+way plus the longest wire (225 ps) stays inside the partitions' 3 ns.
+
+
+Scan and test
+-------------
+
+In ``shift`` both clocks run at 10 ns and ``test_mode`` is held high. The
+mode leaves ``scan_en`` free, so both shift (``scan_en`` high) and capture
+(``scan_en`` low) are timed at 100 MHz. The block's scan ports have 4.0 ns
+each way, and the longest wire from the south edge to a partition adds
+225 ps, the port buffer 41 ps and the skew between means 20 ps. Partition
+scan ports, ``scan_en`` and the resets in ``shift`` are therefore given
+4.3 ns.
+
+In ``func`` the scan ports are still timed at the core period. The block's
+400 ps and 450 ps become 700 ps at a partition's ``scan_in`` and 750 ps at its
+``scan_out`` by the same additions. Bit 4 of a partition's scan slice, and
+bits 2, 7, 12, 17, 22 and 27 of the block's, are the ``ring_clk`` chains and
+are timed against ``ring_clk``.
+
+In ``shift`` the partition block buses and ring ports keep their inside
+budgets of 300 ps and 2 ns, so their port delays grow with the period to
+9.7 ns and 8.0 ns.
+
+
+Resets and crossings
+--------------------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous in ``func`` and enter only the
+two-flop synchronizers of ``sgc_reset_sync``. They are bounded by
+``set_max_delay -ignore_clock_latency`` with hold left out. The top bounds the
+wire from its pin to every partition pin to 500 ps, and each partition bounds
+its own wire to the synchronizer to 500 ps, so all synchronizers see a reset
+edge within one core cycle. In ``shift`` the synchronizers are bypassed and
+the reset pins are timed as ordinary inputs.
+
+``clk`` and ``ring_clk`` meet only in ``sgc_handshake`` and ``sgc_sync``.
+Every path from a register of one clock to the other clock is bounded to
+1.0 ns, with hold left out. A handshake's destination loads its data register
+two destination cycles after the request's first stage has sampled it, at
+least 2 ns after the source register was loaded, so 1.0 ns on the data path
+keeps a full core cycle of margin in both directions. The bounds start at
+registers only, so ``scan_en`` in ``shift``, whose delay is given against
+``clk``, reaches the ``ring_clk`` scan flops as an ordinary path of the same
+10 ns period.
+
+
+Budgets
+-------
+
+.. list-table:: Partition port delays, in ps from the mean clock arrival
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - ``func`` max
+     - ``shift`` max
+     - min
+   * - ``li``, ``lo``, ``dec``, ``enc``, their readies and ``enc_credit``
+     - ``clk``
+     - 700
+     - 9700
+     - -10 in, 0 out
+   * - codec stream inputs
+     - ``clk``
+     - 480
+     - 4100
+     - -10
+   * - codec stream outputs
+     - ``clk``
+     - 530
+     - 4100
+     - 0
+   * - ``ring_in``, ``ring_out``
+     - ``ring_clk``
+     - 3000
+     - 8000
+     - -10 in, 0 out
+   * - ``scan_in``
+     - its chain's
+     - 700
+     - 4300
+     - -10
+   * - ``scan_out``
+     - its chain's
+     - 750
+     - 4300
+     - 0
+   * - ``scan_en``, ``rst_n``, ``ring_rst_n``
+     - ``clk``, ``ring_clk`` for ``ring_rst_n``
+     - held low, or bounded as resets
+     - 4300
+     - -10
+
+``test_mode`` is held by case analysis in both modes, low in ``func`` and high
+in ``shift``. ``scan_en`` is held low in ``func``.
