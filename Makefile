@@ -1,0 +1,23 @@
+BUILD ?= build
+
+include tools/tools.mk
+include flow/synth.mk
+include flow/layout.mk
+
+# early sign-off of each level: constraints and taps on the synthesized netlist, or on a placed DEF that the layout hands in
+LANE_EARLY ?= $(LANE_SYNTH)/netlist.v
+CODEC_EARLY ?= $(CODEC_SYNTH)/netlist.v
+TOP_EARLY ?= $(TOP_SYNTH)/netlist.v
+
+early-lane: $(LANE_EARLY)
+	signoff run signoff/sgc_lane.toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/sgc_lane.early
+
+early-codec: $(CODEC_EARLY)
+	signoff run signoff/sgc_codec.toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/sgc_codec.early
+
+early-top: $(TOP_EARLY)
+	signoff run signoff/sgc_top.toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/sgc_top.early
+
+early: early-lane early-codec early-top
+
+.PHONY: early early-lane early-codec early-top

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Count the cells and area of a flat netlist by unit, the first level of each instance name."""
+import argparse
+import gzip
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+INSTANCE = re.compile(r"([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(.*\)", re.S)
+DECLARATION = ("module", "input", "output", "inout", "wire", "assign")
+AREA = re.compile(r"cell\s*\(\s*\"?(\w+)\"?\s*\)|area\s*:\s*([\d.]+)")
+
+
+def library_areas(paths):
+    areas = {}
+    for path in paths:
+        opener = gzip.open if path.suffix == ".gz" else open
+        with opener(path, "rt") as text:
+            cell = None
+            for match in AREA.finditer(text.read()):
+                if match[1]:
+                    cell = match[1]
+                elif cell and cell not in areas:
+                    areas[cell] = float(match[2])
+    return areas
+
+
+def unit_of(instance):
+    name = instance.lstrip("\\")
+    head = name.split(".", 1)[0] if "." in name else "(glue)"
+    return re.sub(r"\[\d+\]", "", head)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", type=Path)
+    parser.add_argument("libraries", type=Path, nargs="+")
+    args = parser.parse_args()
+
+    areas = library_areas(args.libraries)
+    cells, area, registers, macros = Counter(), defaultdict(float), Counter(), Counter()
+    text = re.sub(r"/\*.*?\*/|//[^\n]*", "", args.netlist.read_text(), flags=re.S)
+    for statement in text.replace("endmodule", ";").split(";"):
+        statement = statement.strip()
+        if not statement or statement.split()[0] in DECLARATION:
+            continue
+        match = INSTANCE.fullmatch(statement)
+        if not match:
+            sys.exit(f"{args.netlist}: statement not understood: {statement[:80]}")
+        cell, instance = match[1], match[2]
+        if cell not in areas:
+            sys.exit(f"{args.netlist}: cell {cell} of {instance} is in no library given")
+        unit = unit_of(instance)
+        if cell.startswith("fake"):
+            macros[unit] += 1
+        else:
+            cells[unit] += 1
+            area[unit] += areas[cell]
+            registers[unit] += cell.startswith(("DFF", "SDF"))
+
+    if not cells:
+        sys.exit(f"{args.netlist}: no cells found")
+    print(f"{'unit':28} {'cells':>8} {'registers':>10} {'area um2':>10} {'macros':>7}")
+    for unit in sorted(cells, key=lambda name: -cells[name]):
+        print(f"{unit:28} {cells[unit]:8} {registers[unit]:10} {area[unit]:10.1f} {macros[unit]:7}")
+    print(f"{'total':28} {sum(cells.values()):8} {sum(registers.values()):10} {sum(area.values()):10.1f} {sum(macros.values()):7}")
+
+
+if __name__ == "__main__":
+    main()

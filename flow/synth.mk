@@ -1,0 +1,32 @@
+SHARED_RTL := rtl/sgc_pkg.sv rtl/sgc_sync.sv rtl/sgc_reset_sync.sv rtl/sgc_clock_gate.sv rtl/sgc_handshake.sv rtl/sgc_ring_node.sv
+# a level's own package goes ahead of its units
+units = $(filter %_pkg.sv,$(wildcard rtl/$(1)_*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/$(1)_*.sv)) rtl/$(1).sv
+LANE_RTL := $(SHARED_RTL) rtl/sgc_acc_ram.sv rtl/sgc_res_ram.sv $(call units,sgc_lane)
+CODEC_RTL := $(SHARED_RTL) rtl/sgc_skid_ram.sv $(call units,sgc_codec)
+# the top reads the partitions' own files only for their ports
+TOP_RTL := $(SHARED_RTL) rtl/sgc_tracker_ram.sv $(call units,sgc_top) rtl/sgc_codec.sv rtl/sgc_lane.sv
+
+LANE_SYNTH := $(BUILD)/sgc_lane/synth
+CODEC_SYNTH := $(BUILD)/sgc_codec/synth
+TOP_SYNTH := $(BUILD)/sgc_top/synth
+
+$(LANE_SYNTH)/netlist.v: $(LANE_RTL) constraints/sgc_lane_func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,sgc_lane,$(LANE_SYNTH),constraints/sgc_lane_func.sdc,,$(LANE_RTL))
+
+$(CODEC_SYNTH)/netlist.v: $(CODEC_RTL) constraints/sgc_codec_func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,sgc_codec,$(CODEC_SYNTH),constraints/sgc_codec_func.sdc,,$(CODEC_RTL))
+
+$(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/sgc_top_func.sdc tools/synth.tcl tools/tools.mk
+	$(call synthesize,sgc_top,$(TOP_SYNTH),constraints/sgc_top_func.sdc,sgc_codec sgc_lane,$(TOP_RTL))
+
+synth-lane: $(LANE_SYNTH)/netlist.v
+synth-codec: $(CODEC_SYNTH)/netlist.v
+synth-top: $(TOP_SYNTH)/netlist.v
+synth: synth-lane synth-codec synth-top
+
+# the lane's netlist against its RTL; a later stage of the layout may hand its own netlist in
+LANE_PROVED ?= $(LANE_SYNTH)/netlist.v
+eqcheck-lane: $(LANE_SYNTH)/netlist.v $(LANE_PROVED)
+	$(call prove,sgc_lane,$(LANE_SYNTH),$(LANE_PROVED),$(BUILD)/sgc_lane/equivalence,clk ring_clk)
+
+.PHONY: synth synth-lane synth-codec synth-top eqcheck-lane
