@@ -14,6 +14,7 @@ module sgc_top_admit
   input  logic [1:0]              next_lane,
 
   input  logic [6:0]              credits,
+  input  logic [1:0]              reserving,
   input  logic                    completions_outstanding,
   input  logic                    save_in_flight,
 
@@ -39,13 +40,14 @@ module sgc_top_admit
   assign fill = lane_fill[head.slot[1:0]];
   assign room = !fill[2] && !(fill[1] && next_valid && (next_lane == head.slot[1:0]));
 
-  // credits, with the worst-case reservation of the frame one stage ahead
+  // credits, with the worst-case reservation of the frame one stage ahead and
+  // the reservation that is being taken now
   always_comb begin
-    need = 7'd0;
+    need = {5'b00000, reserving};
     if (head_data) begin
-      need = 7'd2;
+      need = need + 7'd2;
     end else if (head_save) begin
-      need = 7'd3;
+      need = need + 7'd3;
     end
     if (next_data) begin
       need = need + 7'd2;

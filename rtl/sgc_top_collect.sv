@@ -134,15 +134,11 @@ module sgc_top_collect
     if (rst) begin
       last_served <= 2'd0;
       enc_valid <= 1'b0;
-      sent_block <= 1'b0;
-      sent_save_end <= 1'b0;
     end else begin
       if (any && !residual_first) begin
         last_served <= pick;
       end
       enc_valid <= any;
-      sent_block <= any && (chosen.kind == KIND_DATA);
-      sent_save_end <= any && (chosen.kind == KIND_RESIDUAL) && (chosen.beat == 2'd3);
     end
   end
 
@@ -162,5 +158,8 @@ module sgc_top_collect
     enc_beat <= chosen.beat;
     enc_data <= chosen.data;
   end
+
+  assign sent_block = enc_valid && (enc_kind == KIND_DATA);
+  assign sent_save_end = enc_valid && (enc_kind == KIND_RESIDUAL) && (enc_beat == 2'd3);
 
 endmodule

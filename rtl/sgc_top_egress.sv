@@ -9,6 +9,7 @@ module sgc_top_egress (
   input  logic       sent_save_end,
 
   output logic [6:0] credits,
+  output logic [1:0] reserving,
   output logic       completions_outstanding,
   output logic       save_in_flight
 );
@@ -17,31 +18,31 @@ module sgc_top_egress (
   localparam logic [6:0] CREDITS = 7'd63;
 
   logic [3:0] returned;
-  logic [6:0] reserved;
+  logic       completion_taken;
+  logic       save_taken;
   logic [5:0] outstanding;
+  logic       save_pending;
 
+  // reservations are taken a cycle after the tracker finds them, off its late path
   always_ff @(posedge clk) begin
     if (rst) begin
       returned <= 4'd0;
+      completion_taken <= 1'b0;
+      save_taken <= 1'b0;
     end else begin
       returned <= enc_credit;
+      completion_taken <= completion;
+      save_taken <= save_accepted;
     end
   end
 
-  always_comb begin
-    reserved = 7'd0;
-    if (completion) begin
-      reserved = 7'd2;
-    end else if (save_accepted) begin
-      reserved = 7'd3;
-    end
-  end
+  assign reserving = {completion_taken || save_taken, save_taken};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= CREDITS;
     end else begin
-      credits <= credits + {3'b000, returned} - reserved;
+      credits <= credits + {3'b000, returned} - {5'b00000, reserving};
     end
   end
 
@@ -50,20 +51,22 @@ module sgc_top_egress (
     if (rst) begin
       outstanding <= 6'd0;
     end else begin
-      outstanding <= outstanding + {5'b0, completion} - {5'b0, sent_block};
+      outstanding <= outstanding + {5'b0, completion_taken} - {5'b0, sent_block};
     end
   end
 
-  assign completions_outstanding = (outstanding != 6'd0);
+  assign completions_outstanding = (outstanding != 6'd0) || completion_taken;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      save_in_flight <= 1'b0;
-    end else if (save_accepted) begin
-      save_in_flight <= 1'b1;
+      save_pending <= 1'b0;
+    end else if (save_taken) begin
+      save_pending <= 1'b1;
     end else if (sent_save_end) begin
-      save_in_flight <= 1'b0;
+      save_pending <= 1'b0;
     end
   end
+
+  assign save_in_flight = save_pending || save_taken;
 
 endmodule

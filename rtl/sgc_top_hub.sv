@@ -86,6 +86,7 @@ module sgc_top_hub
   logic                  sent_block;
   logic                  sent_save_end;
   logic [6:0]            credits;
+  logic [1:0]            reserving;
   logic                  completions_outstanding;
   logic                  save_in_flight;
 
@@ -136,6 +137,7 @@ module sgc_top_hub
     .next_op                 (next_op),
     .next_lane               (next_lane),
     .credits                 (credits),
+    .reserving               (reserving),
     .completions_outstanding (completions_outstanding),
     .save_in_flight          (save_in_flight),
     .pass                    (pass)
@@ -219,6 +221,7 @@ module sgc_top_hub
     .sent_block              (sent_block),
     .sent_save_end           (sent_save_end),
     .credits                 (credits),
+    .reserving               (reserving),
     .completions_outstanding (completions_outstanding),
     .save_in_flight          (save_in_flight)
   );

@@ -34,6 +34,7 @@ module sgc_top_regs
   logic         reg_busy;
   logic         core_in_reset;
 
+  logic [3:0]   events;
   logic [31:0]  closed_drop_count;
   logic [31:0]  residual_reject_count;
   logic [31:0]  open_abort_count;
@@ -71,7 +72,15 @@ module sgc_top_regs
     .q   (core_in_reset)
   );
 
-  // core counters
+  // core counters, a cycle behind their events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      events <= 4'd0;
+    end else begin
+      events <= {completion, open_abort, residual_reject, closed_drop};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       closed_drop_count <= 32'd0;
@@ -79,10 +88,10 @@ module sgc_top_regs
       open_abort_count <= 32'd0;
       completion_count <= 32'd0;
     end else begin
-      closed_drop_count <= closed_drop_count + {31'd0, closed_drop};
-      residual_reject_count <= residual_reject_count + {31'd0, residual_reject};
-      open_abort_count <= open_abort_count + {31'd0, open_abort};
-      completion_count <= completion_count + {31'd0, completion};
+      closed_drop_count <= closed_drop_count + {31'd0, events[0]};
+      residual_reject_count <= residual_reject_count + {31'd0, events[1]};
+      open_abort_count <= open_abort_count + {31'd0, events[2]};
+      completion_count <= completion_count + {31'd0, events[3]};
     end
   end
 
