@@ -69,6 +69,8 @@ module sgc_lane
   logic [PAYLOAD_BITS-1:0] residual_wdata;
   logic                    exponent_write;
   logic [3:0]              exponent_value;
+  logic                    block_start;
+  logic                    completion_start;
   logic                    bypass_hit;
   logic [PAYLOAD_BITS-1:0] bypass_data;
 
@@ -195,6 +197,8 @@ module sgc_lane
     .residual_wdata   (residual_wdata),
     .exponent_write   (exponent_write),
     .exponent_value   (exponent_value),
+    .block_start      (block_start),
+    .completion_start (completion_start),
     .s1_data          (s1_data),
     .s1_save          (s1_save),
     .s1_first         (s1_first),
@@ -261,10 +265,8 @@ module sgc_lane
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
-    .held_kind        (held_kind),
     .held_slot        (held_slot),
-    .held_last        (held_last),
-    .accept           (accept),
+    .completion_start (completion_start),
     .slot_pending     (slot_pending),
     .slot_buffered    (slot_buffered),
     .buffer_full      (buffer_full),
@@ -370,7 +372,7 @@ module sgc_lane
     .ring_out        (ring_out),
     .acc_sat_event   (acc_sat_event),
     .scale_sat_event (scale_sat_event),
-    .block_event     (accept && (held_kind == KIND_DATA)),
+    .block_event     (block_start),
     .seed_valid      (seed_valid),
     .seed            (seed)
   );

@@ -53,9 +53,9 @@ module sgc_lane_accum
   logic [255:0]            s2_operand;
   logic [255:0]            sum;
   logic [7:0]              sum_clamped;
-  logic                    word_clamped;
   logic                    sum_clk;
-  logic                    s3_clamped;
+  logic [LANE_COORDS:0]    s3_clamped;
+  logic                    block_clamped;
 
   // first peers start from the stored residual scaled by 2^r
   assign residual_word = bypass_hit ? bypass_data : residual_rdata;
@@ -100,8 +100,6 @@ module sgc_lane_accum
     );
   end
 
-  assign word_clamped = s2_clamped || (|sum_clamped);
-
   // stage 3
   sgc_clock_gate u_sum_gate (
     .clk     (clk),
@@ -117,7 +115,7 @@ module sgc_lane_accum
     s3_word <= s2_word;
     s3_exp <= s2_exp;
     s3_limit <= s2_limit;
-    s3_clamped <= (s2_word == 2'd0) ? word_clamped : (s3_clamped || word_clamped);
+    s3_clamped <= {s2_clamped, sum_clamped};
   end
 
   always_ff @(posedge clk) begin
@@ -128,7 +126,14 @@ module sgc_lane_accum
     end
   end
 
-  assign acc_sat_event = s3_data && (s3_word == 2'd3) && s3_clamped;
+  // one event per block with any clamped contribution or sum
+  always_ff @(posedge clk) begin
+    if (s3_data) begin
+      block_clamped <= (s3_word == 2'd0) ? (|s3_clamped) : (block_clamped || (|s3_clamped));
+    end
+  end
+
+  assign acc_sat_event = s3_data && (s3_word == 2'd3) && (block_clamped || (|s3_clamped));
 
   // word k is read in its issue cycle and written three cycles later, so the
   // next block of the slot, four cycles behind, reads the new sum

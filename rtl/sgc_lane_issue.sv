@@ -28,6 +28,8 @@ module sgc_lane_issue
   output logic [PAYLOAD_BITS-1:0] residual_wdata,
   output logic                    exponent_write,
   output logic [3:0]              exponent_value,
+  output logic                    block_start,
+  output logic                    completion_start,
 
   output logic                    s1_data,
   output logic                    s1_save,
@@ -122,6 +124,10 @@ module sgc_lane_issue
   assign is_save = issue_active && (issue_kind == KIND_COMMAND) && (issue_op == OP_SAVE);
   assign is_open = issue_active && (issue_kind == KIND_COMMAND) && (issue_op == OP_OPEN);
   assign is_load = issue_active && (issue_kind == KIND_RESIDUAL);
+
+  // counted one cycle after acceptance, to keep li_valid off long paths
+  assign block_start = is_data && (issue_word == 2'd0);
+  assign completion_start = block_start && issue_last;
 
   // memory requests of this cycle
   assign accumulator_read = is_data && !issue_first;

@@ -42,6 +42,9 @@ module sgc_lane_regs
   logic [31:0] scale_sat_count;
   logic [31:0] block_count;
   logic [95:0] counter_copy;
+  logic        acc_sat_seen;
+  logic        scale_sat_seen;
+  logic        block_seen;
 
   sgc_ring_node #(
     .MAPPED   (MAPPED),
@@ -107,18 +110,39 @@ module sgc_lane_regs
     .dst_data  (seed)
   );
 
-  // event counters
+  // event counters, one cycle behind their events
   always_ff @(posedge clk) begin
     if (rst) begin
-      acc_sat_count <= 32'h0;
-      scale_sat_count <= 32'h0;
-      block_count <= 32'h0;
+      acc_sat_seen <= 1'b0;
+      scale_sat_seen <= 1'b0;
+      block_seen <= 1'b0;
     end else begin
-      acc_sat_count <= acc_sat_count + {31'h0, acc_sat_event};
-      scale_sat_count <= scale_sat_count + {31'h0, scale_sat_event};
-      block_count <= block_count + {31'h0, block_event};
+      acc_sat_seen <= acc_sat_event;
+      scale_sat_seen <= scale_sat_event;
+      block_seen <= block_event;
     end
   end
+
+  sgc_lane_counter u_acc_sat_counter (
+    .clk        (clk),
+    .rst        (rst),
+    .event_seen (acc_sat_seen),
+    .count      (acc_sat_count)
+  );
+
+  sgc_lane_counter u_scale_sat_counter (
+    .clk        (clk),
+    .rst        (rst),
+    .event_seen (scale_sat_seen),
+    .count      (scale_sat_count)
+  );
+
+  sgc_lane_counter u_block_counter (
+    .clk        (clk),
+    .rst        (rst),
+    .event_seen (block_seen),
+    .count      (block_count)
+  );
 
   sgc_handshake #(
     .WIDTH (96)

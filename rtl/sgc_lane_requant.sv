@@ -63,14 +63,13 @@ module sgc_lane_requant
   logic                    rounded_high_clk;
   logic                    error_active;
   logic [1:0]              error_word;
-  logic [4:0]              error_shift;
+  logic [3:0]              error_shift;
   logic [3:0]              error_exponent;
   logic [5:0]              error_slot;
   logic [31:0]             error_values;
   logic [263:0]            error;
   logic [263:0]            error_q;
   logic                    error_clk;
-  logic [3:0]              narrow_exponent;
 
   assign feed = s3_data && s3_last;
 
@@ -226,7 +225,7 @@ module sgc_lane_requant
   assign block_scale = k_exp + {3'd0, k_shift};
   assign block_data = {values_high, values_low, rounded_low};
 
-  // new residual, one word a cycle: the error, then the shift by r' and the clamp
+  // new residual, one word a cycle: the shifted error, then the clamp
   always_ff @(posedge clk) begin
     if (rst) begin
       error_active <= 1'b0;
@@ -242,7 +241,7 @@ module sgc_lane_requant
 
   always_ff @(posedge clk) begin
     if (k_valid) begin
-      error_shift <= k_shift;
+      error_shift <= (k_shift > 5'd15) ? 4'd15 : k_shift[3:0];
       error_exponent <= (k_shift > 5'd15) ? 4'(k_shift - 5'd15) : 4'd0;
       error_slot <= k_slot;
     end
@@ -259,10 +258,11 @@ module sgc_lane_requant
 
   for (genvar i = 0; i < LANE_COORDS; i++) begin : g_error
     sgc_lane_error u_error (
-      .sum   (line[STAGES][32*i +: 32]),
-      .value (error_values[4*i +: 4]),
-      .shift (error_shift),
-      .error (error[33*i +: 33])
+      .sum      (line[STAGES][32*i +: 32]),
+      .value    (error_values[4*i +: 4]),
+      .exponent (error_exponent),
+      .shift    (error_shift),
+      .error    (error[33*i +: 33])
     );
   end
 
@@ -275,7 +275,7 @@ module sgc_lane_requant
 
   always_ff @(posedge error_clk) begin
     error_q <= error;
-    narrow_exponent <= error_exponent;
+    fill_exponent <= error_exponent;
     fill_word <= error_word;
     fill_slot <= error_slot;
   end
@@ -291,11 +291,8 @@ module sgc_lane_requant
   for (genvar i = 0; i < LANE_COORDS; i++) begin : g_narrow
     sgc_lane_narrow u_narrow (
       .error    (error_q[33*i +: 33]),
-      .shift    (narrow_exponent),
       .residual (fill_data[16*i +: 16])
     );
   end
-
-  assign fill_exponent = narrow_exponent;
 
 endmodule

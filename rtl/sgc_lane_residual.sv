@@ -5,10 +5,8 @@ module sgc_lane_residual
   input  logic                    rst,
   input  logic                    scan_en,
 
-  input  logic [1:0]              held_kind,
   input  logic [5:0]              held_slot,
-  input  logic                    held_last,
-  input  logic                    accept,
+  input  logic                    completion_start,
   output logic                    slot_pending,
   output logic                    slot_buffered,
   output logic                    buffer_full,
@@ -54,14 +52,12 @@ module sgc_lane_residual
   logic [3:0]              exponent [LOCAL_SLOTS];
   logic [ENTRIES-1:0]      match;
   logic [ENTRIES-1:0]      buffered;
-  logic                    completing;
   logic                    push;
   logic                    port_taken;
   logic                    drain;
   logic [PAYLOAD_BITS-1:0] selected;
   logic                    bypass_clk;
 
-  assign completing = accept && (held_kind == KIND_DATA) && held_last;
   assign push = fill_valid && (fill_word == 2'd3);
 
   // same-slot checks on every entry
@@ -157,7 +153,7 @@ module sgc_lane_residual
         entry_valid[tail] <= 1'b1;
         tail <= tail + 2'd1;
       end
-      inflight <= inflight + {2'd0, completing} - {2'd0, push};
+      inflight <= inflight + {2'd0, completion_start} - {2'd0, push};
     end
   end
 
@@ -180,7 +176,7 @@ module sgc_lane_residual
       pending <= '0;
     end else begin
       for (int s = 0; s < LOCAL_SLOTS; s++) begin
-        if (completing && (held_slot == 6'(s))) begin
+        if (completion_start && (issue_slot == 6'(s))) begin
           pending[s] <= 1'b1;
         end else if (push && (fill_slot == 6'(s))) begin
           pending[s] <= 1'b0;
