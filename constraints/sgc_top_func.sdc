@@ -65,6 +65,8 @@ set_output_delay {*}$ring -max 450 [get_ports $ring_chains_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_chains_out]
 
 # resets
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 # rst_n and ring_rst_n are asynchronous and feed two-flop synchronizers only, in the hub and in every partition,
 # so bound the wire to them and leave hold out
 set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
