@@ -532,7 +532,8 @@ happens before acceptance. Every accepted transfer occupies the lane for four
 cycles, so acceptances are at least four cycles apart. A residual load is four
 ``li`` transfers in beat order and takes at least 16 cycles. A save and an
 open are one transfer each. A transfer of kind 0 is taken and has no effect,
-and the top never sends one.
+and the top never sends one. ``li_first`` and ``li_last`` are 0 except on
+data blocks, and the other fields that a kind does not use are free.
 
 The lane holds a transfer before acceptance in these cases:
 
@@ -691,7 +692,7 @@ unchanged, and a packet that returns with ``done`` = 0 had a hop count above 5.
    0x10     CLOSED_DROP      top    ro      both         data frames for a closed slot
    0x11     RESIDUAL_REJECT  top    ro      both         residual loads and saves rejected
    0x12     OPEN_ABORT       top    ro      both         opens of a slot whose round had started
-   0x13     COMPLETIONS      top    ro      both         last peers handed to a lane
+   0x13     COMPLETIONS      top    ro      both         blocks that the tracker tagged last
    0x10     MALFORMED        codec  ro      both         malformed frames dropped
    0x11     FRAMES_IN        codec  ro      both         well-formed data, residual and command frames parsed
    0x12     FRAMES_OUT       codec  ro      both         data and residual frames sent on egress
@@ -702,6 +703,9 @@ unchanged, and a packet that returns with ``done`` = 0 had a hop count above 5.
 
 The low byte of the lane's ID is ``LANE_COORDS``. Addresses that the table
 does not list for a node are unmapped.
+
+The top counts COMPLETIONS, CLOSED_DROP, RESIDUAL_REJECT and OPEN_ABORT at
+the tracker lookup, before the lane takes the block.
 
 FRAMES_IN counts every well-formed frame that the parser decodes, including
 data for a closed slot and rejected loads and saves. Pads and malformed frames

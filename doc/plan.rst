@@ -260,8 +260,9 @@ Collect and egress credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``lo`` has no ready, so the top takes every lane output into a two-entry
-queue per lane and merges the queues onto ``enc``, one transfer per cycle,
-residual beats first. A lane sends at most one block every four cycles, so
+queue per lane and merges the queues onto ``enc``, one transfer per cycle. A
+lane that holds a residual beat anywhere in its queue is served first (the
+lowest such lane), and the other lanes are served round robin. A lane sends at most one block every four cycles, so
 four lanes never fill their queues with blocks. A save sends four beats in
 consecutive cycles, and two rules keep that from filling the queues. At most
 one save is in flight between dispatch and the encoder, and a save is
@@ -273,9 +274,11 @@ send, and the collect stage serves a lane that holds a residual beat first.
 The codec's skid buffer absorbs back-pressure on ``out_ready``, because lane
 outputs cannot stall. Each frame reserves the most beats that it can touch,
 two for a data frame (at most 228 bits) and three for a residual frame (544
-bits), since no frame starts in the last 31 bits of a beat. The top hands a
-completing block or a save to a lane only when it holds that many credits, and
-the codec returns the whole reservation once the beat that holds the frame's
+bits), since no frame starts in the last 31 bits of a beat. The tracker
+reserves the credits when it tags a block last or accepts a save, before the
+lane takes it, and admission has already checked that they are free. Admission
+cannot know whether a data frame completes its round, so every data frame
+waits for two free credits. The codec returns the whole reservation once the beat that holds the frame's
 last bit has left. Every beat held in the packer or the buffer belongs to a
 frame whose reservation is still held, and no frame touches more beats than it
 reserved, so the reservations outstanding bound the beats held. The pool is 63
@@ -296,7 +299,10 @@ A 16-bit ring on ``ring_clk`` visits a node in the top, the codec and each
 lane, in that order. Every node adds one register stage and decrements the
 hop count of a packet that is not yet done, so the four identical lanes need
 no identity pins. The packet format and the register map are in
-:doc:`interface`.
+:doc:`interface`. A node decodes the header of the word on ``ring_in`` in a
+few gates before its output register, so the ring inputs are not registered
+within one gate of the pin. The 2.0 ns ring budgets at 200 MHz cover this
+logic.
 
 Every register has one owner domain. Control written over the ring (SEED and
 TRACK_SLOT) lives in ``ring_clk`` flops and reaches ``clk`` through a
