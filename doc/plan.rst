@@ -96,6 +96,70 @@ the block at cycle 14, against the limit of 12 (see Lane pipeline).
 ``LANE_COORDS`` is 8, and the lane RTL is written for that value only.
 
 
+Sizes
+-----
+
+The sizes that are not set by the floorplan or the port budgets follow from
+the frame format and the arithmetic.
+
+.. list-table:: Sizes and their derivation
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - quantity
+     - size
+     - derivation
+   * - longest well-formed ingress data frame
+     - 320 bits
+     - ``n`` = 32 at ``w`` = 5, legal when every delta is 0
+   * - longest egress data frame
+     - 228 bits
+     - ``n`` listed values leave gaps that sum to at most ``32 - n``, so the
+       widest delta needs ``bitlen(32 - n)`` bits, and ``n * (w + 4)`` peaks
+       at ``n`` = 28, ``w`` = 3
+   * - residual frame
+     - 544 bits
+     - 32-bit header and 32 residuals of 16 bits
+   * - longest malformed skip
+     - 725 bits
+     - ``n`` = 63 and ``w`` = 7 read from the header
+   * - ingress window
+     - 3 beats
+     - a residual frame starting at bit 224 ends at bit 767
+   * - egress reservation
+     - 2 and 3 beats
+     - 228 bits from bit 224 end at bit 451, and 544 bits at bit 767
+   * - credit return per beat
+     - up to 16
+     - eight 32-bit frames can end in one beat
+   * - accumulator
+     - 32 bits
+     - 255 peers at ``d`` = 20 sum to at most ``255 * 8 * 2^20``, below
+       2^31, so a clamp needs peer scales far above the bucket exponent
+   * - shift ``k``
+     - 0 to 28
+     - a 32-bit sum needs up to 32 bits signed, four of which are kept
+   * - residual exponent ``r``
+     - 4 bits
+     - ``r' = k - 15`` is at most 13
+   * - tracker entry
+     - 24 bits
+     - expected, arrived and exponent of 8 bits, padded to 32, two a word
+   * - ``li`` and ``lo``
+     - 159 and 147 wires
+     - 128-bit payload with its fields, 306 per lane and 1,224 for four
+   * - ``dec`` and ``enc``
+     - 159 and 153 wires
+     - 128-bit payload with its fields, ``enc`` with the 4-bit credit return
+   * - ring packet
+     - 3 words
+     - a header with an 8-bit address and a 3-bit hop count for six nodes,
+       then 32 data bits in two 16-bit words
+   * - random bytes
+     - 4 outputs
+     - 32 coordinates take a byte each, eight from each 64-bit output
+
+
 Memories
 --------
 
