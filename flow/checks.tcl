@@ -26,26 +26,6 @@ proc check_constraints {} {
   puts "constraints: check_setup clean"
 }
 
-proc block_macros {} {
-  set macros {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend macros $inst
-    }
-  }
-  return $macros
-}
-
-proc find_macros_of {master_name} {
-  set found {}
-  foreach inst [block_macros] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend found [$inst getName]
-    }
-  }
-  return [lsort -dictionary $found]
-}
-
 proc check_macros {orients} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

@@ -1,6 +1,6 @@
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-LAYOUT_COMMON := flow/read_libraries.tcl flow/checks.tcl flow/supplies.tcl
+LAYOUT_COMMON := flow/read_libraries.tcl flow/checks.tcl flow/query.tcl flow/supplies.tcl
 OPENROAD ?= openroad
 PYTHON ?= python3
 
@@ -15,7 +15,7 @@ LAYOUT_ENV := FLOW_DIR=flow \
   PORT_BUFFER=BUFx2_ASAP7_75t_R \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*"
 
-# $(call layout_level,LEVEL,NAME,NETLIST,MACROS,GRID)
+# $(call layout_level,LEVEL,NAME,NETLIST,MACROS,GRID,FLOORPLAN INPUTS)
 define layout_level
 $(1)_LAYOUT := $(BUILD)/$(1)/layout
 $(1)_LAYOUT_ENV := $(LAYOUT_ENV) DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1)/layout NETLIST=$(3) GRID=$(5) \
@@ -24,7 +24,7 @@ $(1)_LAYOUT_ENV := $(LAYOUT_ENV) DESIGN=$(1) RESULTS_DIR=$(BUILD)/$(1)/layout NE
   LIB_FILES="$(LAYOUT_LIBS) $(foreach macro,$(4),$(LAYOUT_PLATFORM)/lib/NLDM/$(macro).lib)"
 
 $(BUILD)/$(1)/layout/1_floorplan.def: $(3) constraints/$(1)_func.sdc flow/settings_$(1).tcl $(LAYOUT_COMMON) \
-  flow/floorplan.tcl flow/macros_$(1).tcl flow/pins_$(1).tcl flow/taps.tcl flow/scan_swap.tcl flow/pdn_$(5).tcl
+  flow/floorplan.tcl flow/macros_$(1).tcl flow/pins_$(1).tcl flow/taps.tcl flow/scan_swap.tcl flow/pdn_$(5).tcl $(6)
 	$$(call layout_stage,$(1),floorplan)
 
 $(BUILD)/$(1)/layout/2_global_place.def: $(BUILD)/$(1)/layout/1_floorplan.def constraints/$(1)_shift.sdc \
@@ -63,6 +63,7 @@ grep -h "^macros:\|^supplies:\|^constraints:\|^scan \|^placed " $(BUILD)/$(1)/la
 endef
 
 $(eval $(call layout_level,sgc_lane,lane,$(LANE_SYNTH)/netlist.v,fakeram7_64x256 fakeram_256x64,partition))
+$(eval $(call layout_level,sgc_codec,codec,$(CODEC_SYNTH)/netlist.v,fakeregfile_64x64,partition,flow/south_edge.tcl))
 
 # the lane's flow through global placement, its shift constraints and the floorplan check, as CI runs them
 layout-ci: place-global-lane check-floorplan-lane

@@ -10,7 +10,7 @@ set acc_height [ord::dbu_to_microns [[$db findMaster fakeram7_64x256] getHeight]
 set residual_height [ord::dbu_to_microns [[$db findMaster fakeram_256x64] getHeight]]
 set core [[ord::get_db_block] getCoreArea]
 set west [ord::dbu_to_microns [$core xMin]]
-set south [ord::dbu_to_microns [$core yMin]]
+set south [track_up [ord::dbu_to_microns [$core yMin]]]
 
 # words 0 and 1 against the west edge, pins east
 place_macro -macro_name [lindex $accumulators 0] -location [list $west $south] -orientation MY

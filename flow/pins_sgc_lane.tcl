@@ -1,14 +1,3 @@
-proc port_bits {name} {
-  set bits {}
-  foreach port [get_ports -quiet $name] {
-    lappend bits [get_full_name $port]
-  }
-  if {$bits eq {}} {
-    error "no port $name"
-  }
-  return [lsort -dictionary $bits]
-}
-
 # top to bottom: blocks in, ring, clocks and test, blocks out
 set order {}
 foreach name {li_valid li_ready li_kind li_op li_slot li_scale li_exp li_first li_last li_beat li_data

@@ -3,6 +3,7 @@ set design $::env(DESIGN)
 set results $::env(RESULTS_DIR)
 source $flow/read_libraries.tcl
 source $flow/checks.tcl
+source $flow/query.tcl
 source $flow/settings_$design.tcl
 
 read_def $results/2_global_place.def

@@ -76,29 +76,57 @@ foreach inst [$block getInsts] {
   }
 }
 
-# order each domain along rows of bands, alternating direction, and cut it into balanced chains
-set band [expr {10 * 0.27}]
+# measure each flop along the scan port edge (u) and away from it (v)
+set die [$block getDieArea]
+set port_box [[$block findBTerm "scan_out\[0\]"] getBBox]
+if {[$port_box xMax] >= [$die xMax]} {
+  set edge east
+} elseif {[$port_box xMin] <= [$die xMin]} {
+  set edge west
+} elseif {[$port_box yMin] <= [$die yMin]} {
+  set edge south
+} else {
+  set edge north
+}
+proc edge_coordinates {inst edge die} {
+  lassign [$inst getLocation] x y
+  switch $edge {
+    east {return [list $y [expr {[$die xMax] - $x}]]}
+    west {return [list $y [expr {$x - [$die xMin]}]]}
+    south {return [list $x [expr {$y - [$die yMin]}]]}
+    north {return [list $x [expr {[$die yMax] - $y}]]}
+  }
+}
+
+# each chain takes a slice along the edge and runs out and back in an even number of bands,
+# so that it starts and ends beside the scan ports
+set band [ord::microns_to_dbu 2.7]
 set chain_index 0
 foreach {clock count} [list clk $clk_chains ring_clk $ring_chains] {
   set keyed {}
   foreach inst [dict get $domains $clock] {
-    lassign [$inst getLocation] x y
-    set row [expr {int([ord::dbu_to_microns $y] / $band)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $inst]
+    lappend keyed [list {*}[edge_coordinates $inst $edge $die] $inst]
   }
-  set ordered {}
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $entry 2]
-  }
-  set total [llength $ordered]
+  set keyed [lsort -integer -index 0 $keyed]
+  set total [llength $keyed]
   if {$total < $count} {
     error "scan stitch: $total $clock flops for $count chains"
   }
   for {set k 0} {$k < $count} {incr k} {
-    set first [expr {$k * $total / $count}]
-    set last [expr {($k + 1) * $total / $count - 1}]
-    set chain [lrange $ordered $first $last]
+    set slice [lrange $keyed [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+    set low [lindex $slice 0 0]
+    set width [expr {max(1, [lindex $slice end 0] - $low + 1)}]
+    set bands [expr {max(2, 2 * round($width / (2.0 * $band)))}]
+    set banded {}
+    foreach entry $slice {
+      lassign $entry u v inst
+      set index [expr {min($bands - 1, ($u - $low) * $bands / $width)}]
+      lappend banded [list $index [expr {$index % 2 ? -$v : $v}] $inst]
+    }
+    set chain {}
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $banded]] {
+      lappend chain [lindex $entry 2]
+    }
 
     # a synchronizer flop may not start or end a chain
     foreach end {0 end} {

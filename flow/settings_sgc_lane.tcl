@@ -1,4 +1,4 @@
-set die_width 154.0
+set die_width 154.032
 set die_height 145.2
 set core_margin 0.54
 set min_layer M2
