@@ -7,8 +7,8 @@ module sgc_lane_counter (
 
   logic low_full;
 
-  // The high half steps on a registered all-ones flag of the low half, so no
-  // carry runs through all 32 bits in one cycle.
+  // the high half steps on a registered all-ones flag of the low half, so no
+  // carry runs through all 32 bits in one cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= 32'h0;

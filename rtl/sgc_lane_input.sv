@@ -80,8 +80,8 @@ module sgc_lane_input
     endcase
   end
 
-  // The copy still shows the taken transfer for two cycles after li_ready,
-  // so a decision waits three cycles, which is also the issue length.
+  // the copy still shows the taken transfer for two cycles after li_ready,
+  // so a decision waits three cycles, which also covers the issue length
   assign go = held_valid && seeded && (wait_count == 2'd0) && allowed;
 
   always_ff @(posedge clk) begin

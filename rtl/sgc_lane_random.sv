@@ -28,8 +28,8 @@ module sgc_lane_random (
   assign first = step(state);
   assign second = step(first);
 
-  // A new seed is loaded only between two completing blocks, which take
-  // their four outputs in two consecutive cycles.
+  // a new seed is loaded only between two completing blocks, which take
+  // their four outputs in two consecutive cycles
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= {SEED_HIGH, 32'h0};

@@ -225,7 +225,7 @@ module sgc_lane_requant
   assign block_scale = k_exp + {3'd0, k_shift};
   assign block_data = {values_high, values_low, rounded_low};
 
-  // new residual, one word a cycle: the shifted error, then the clamp
+  // new residual one word a cycle, the shifted error and then the clamp
   always_ff @(posedge clk) begin
     if (rst) begin
       error_active <= 1'b0;

@@ -91,7 +91,7 @@ module sgc_lane_residual
     end
   end
 
-  // port: issue first, buffered writes in the free cycles
+  // issue requests first, buffered writes in the free cycles
   assign port_taken = residual_read || residual_write;
   assign drain = !port_taken && entry_valid[head];
   assign ram_ce = port_taken || drain;
