@@ -1,0 +1,38 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is in ps
+at the slow corner; synthesis slack is the synthesis tool's estimate of the
+layout, with ideal clocks and a 10% late derate. Area is standard cells alone,
+in um2. A dash marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - :doc:`synth_lane_first`
+     - lane
+     - synthesis, equivalence proved
+     - +2
+     - 0
+     - -
+     - -
+     - -
+     - 3,619
+   * - :doc:`synth_top_first`
+     - top
+     - synthesis
+     - +6
+     - 0
+     - -
+     - -
+     - -
+     - 1,983
