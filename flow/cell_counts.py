@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the cells and area of a flat netlist by unit, the first level of each instance name."""
+"""Count the cells and area of a flat netlist by unit, the first levels of each instance name."""
 import argparse
 import gzip
 import re
@@ -26,16 +26,17 @@ def library_areas(paths):
     return areas
 
 
-def unit_of(instance):
-    name = instance.lstrip("\\")
-    head = name.split(".", 1)[0] if "." in name else "(glue)"
-    return re.sub(r"\[\d+\]", "", head)
+def unit_of(instance, depth):
+    path = instance.lstrip("\\").split(".")[:-1][:depth]
+    return re.sub(r"\[\d+\]", "", ".".join(path)) or "(glue)"
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("libraries", type=Path, nargs="+")
+    parser.add_argument("--depth", type=int, default=1, help="levels of the instance name that make a unit")
+    parser.add_argument("--blocks", nargs="*", default=[], help="partitions that stand in the netlist as black boxes")
     args = parser.parse_args()
 
     areas = library_areas(args.libraries)
@@ -49,9 +50,12 @@ def main():
         if not match:
             sys.exit(f"{args.netlist}: statement not understood: {statement[:80]}")
         cell, instance = match[1], match[2]
+        if cell in args.blocks:
+            macros[unit_of(instance, args.depth)] += 1
+            continue
         if cell not in areas:
             sys.exit(f"{args.netlist}: cell {cell} of {instance} is in no library given")
-        unit = unit_of(instance)
+        unit = unit_of(instance, args.depth)
         if cell.startswith("fake"):
             macros[unit] += 1
         else:
