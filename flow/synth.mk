@@ -19,9 +19,19 @@ $(CODEC_SYNTH)/netlist.v: $(CODEC_RTL) constraints/sgc_codec_func.sdc tools/synt
 $(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/sgc_top_func.sdc tools/synth.tcl tools/tools.mk
 	$(call synthesize,sgc_top,$(TOP_SYNTH),constraints/sgc_top_func.sdc,sgc_codec sgc_lane,$(TOP_RTL))
 
-synth-lane: $(LANE_SYNTH)/netlist.v
-synth-codec: $(CODEC_SYNTH)/netlist.v
-synth-top: $(TOP_SYNTH)/netlist.v
+# cells by unit; the top's units lie one level down, in its hub
+$(LANE_SYNTH)/units.txt: $(LANE_SYNTH)/netlist.v flow/cell_counts.py
+	@python3 flow/cell_counts.py $< $(SLOW_LIBS) > $@ && tail -n 1 $@
+
+$(CODEC_SYNTH)/units.txt: $(CODEC_SYNTH)/netlist.v flow/cell_counts.py
+	@python3 flow/cell_counts.py $< $(SLOW_LIBS) > $@ && tail -n 1 $@
+
+$(TOP_SYNTH)/units.txt: $(TOP_SYNTH)/netlist.v flow/cell_counts.py
+	@python3 flow/cell_counts.py --depth 2 --blocks sgc_codec sgc_lane -- $< $(SLOW_LIBS) > $@ && tail -n 1 $@
+
+synth-lane: $(LANE_SYNTH)/units.txt
+synth-codec: $(CODEC_SYNTH)/units.txt
+synth-top: $(TOP_SYNTH)/units.txt
 synth: synth-lane synth-codec synth-top
 
 # the lane's netlist against its RTL; a later stage of the layout may hand its own netlist in
