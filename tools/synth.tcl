@@ -61,4 +61,3 @@ report_self_check > $out/self_check.txt
 
 write_netlist -flat -paths $out/netlist.v
 write_register_record -flat $out/registers.tsv
-write_reference -findings $out/reference.findings $out/reference.v

@@ -25,14 +25,18 @@ endef
 # the router takes OpenROAD's command line and scripts
 ROUTER_RUN := $(ROUTER) -no_init -no_splash -exit -threads $(THREADS)
 
-# $(call prove,TOP,SYNTHESIS FOLDER,NETLIST,FOLDER,CLOCKS)
+# $(call prove,TOP,SOURCES,SYNTHESIS FOLDER,NETLIST,FOLDER,CLOCKS)
+# The scan outputs are dropped on both sides, because the layout stitches the chains to them.
 # The checker refuses paths through links and inputs beside its job, so it runs in the real folder with copies one level down.
 define prove
-rm -rf $(4) && mkdir -p $(4)/inputs
-cp -r $(2)/reference.v $(2)/reference.v.boxes $(2)/stages $(4)/inputs/
-cp $(3) $(4)/inputs/netlist.v
-sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(call quoted,$(5))|" -e "s|@LIBRARIES@|$(call quoted,$(SLOW_LIBS))|" -e "s|@THREADS@|$(THREADS)|" \
-  tools/equivalence.yaml > $(4)/job.yaml
-cd $$(realpath $(4)) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; status=$$?; \
-  tail -n 20 equivalence.log; test $$status -eq 0
+rm -rf $(5) && mkdir -p $(5)/inputs
+$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+  --findings $(5)/reference.findings -o $(5)/inputs/reference.v $(2) > $(5)/reference.log 2>&1 \
+  || { tail -n 20 $(5)/reference.log; exit 1; }
+python3 flow/drop_ports.py $(4) $(1) scan_out > $(5)/inputs/netlist.v
+cp -r $(3)/stages $(5)/inputs/
+sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(call quoted,$(6))|" -e "s|@LIBRARIES@|$(call quoted,$(SLOW_LIBS))|" -e "s|@THREADS@|$(THREADS)|" \
+  tools/equivalence.yaml > $(5)/job.yaml
+cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; status=$$?; \
+  grep "Verdict" equivalence.log; test $$status -eq 0
 endef
