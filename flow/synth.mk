@@ -36,7 +36,7 @@ synth: synth-lane synth-codec synth-top
 
 # the lane's netlist against its RTL; a later stage of the layout may hand its own netlist in
 LANE_PROVED ?= $(LANE_SYNTH)/netlist.v
-eqcheck-lane: $(LANE_SYNTH)/netlist.v $(LANE_PROVED)
-	$(call prove,sgc_lane,$(LANE_SYNTH),$(LANE_PROVED),$(BUILD)/sgc_lane/equivalence,clk ring_clk)
+eqcheck-lane: $(LANE_SYNTH)/netlist.v $(LANE_PROVED) flow/drop_ports.py tools/equivalence.yaml
+	$(call prove,sgc_lane,$(LANE_RTL),$(LANE_SYNTH),$(LANE_PROVED),$(BUILD)/sgc_lane/equivalence,clk ring_clk)
 
 .PHONY: synth synth-lane synth-codec synth-top eqcheck-lane
