@@ -71,9 +71,11 @@ module sgc_lane_input
   end
 
   // issue conditions per kind
+  // every data block waits for a free write-buffer entry, not only a completing
+  // one, so the next peer of its slot never finds the buffer full
   always_comb begin
     case (held_kind)
-      KIND_DATA: allowed = !(held_first && slot_pending) && !((held_first || held_last) && buffer_full);
+      KIND_DATA: allowed = !(held_first && slot_pending) && !buffer_full;
       KIND_RESIDUAL: allowed = !slot_pending && !slot_buffered;
       KIND_COMMAND: allowed = (held_op == OP_SAVE) ? (completions_idle && !slot_buffered) : (!slot_pending && !slot_buffered);
       default: allowed = 1'b1;
