@@ -28,7 +28,7 @@ proc check_constraints {} {
 
 proc check_macros {orients} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
+  set die [$block getDieArea]
   set grid [[[ord::get_db] getTech] getManufacturingGrid]
   set macros [block_macros]
   set faults 0
@@ -43,8 +43,8 @@ proc check_macros {orients} {
       puts "macro $name has orientation [$inst getOrient], allowed $orients"
       incr faults
     }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-      puts "macro $name lies outside the core"
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      puts "macro $name lies outside the die"
       incr faults
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} {

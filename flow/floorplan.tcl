@@ -8,7 +8,6 @@ source $flow/settings_$design.tcl
 
 read_verilog $::env(NETLIST)
 link_design $design
-read_constraints $::env(SDC_FILE)
 
 # outline and rows
 set core_east [expr {$die_width - $core_margin}]
@@ -35,6 +34,8 @@ source $flow/taps.tcl
 source $flow/scan_swap.tcl
 source $flow/pdn_$::env(GRID).tcl
 
+# constraints are read once the flops are swapped, since exceptions on a flop do not follow it to its twin
+read_constraints $::env(SDC_FILE)
 check_macros {R0 MY}
 check_supplies floorplan
 write_def $results/1_floorplan.def

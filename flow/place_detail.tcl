@@ -4,11 +4,12 @@ set results $::env(RESULTS_DIR)
 source $flow/read_libraries.tcl
 source $flow/checks.tcl
 source $flow/query.tcl
-source $flow/settings_$design.tcl
 
 read_def $results/2_global_place.def
 source $flow/supplies.tcl
 read_constraints $::env(SDC_FILE)
+# settings after the constraints, whose own variables share the global scope
+source $flow/settings_$design.tcl
 source $::env(RC_TCL)
 # the kit prices clock wires at about 51 ohm/um, and the tree will run on M5 at 19
 set_wire_rc -clock -layer M5

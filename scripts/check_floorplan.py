@@ -289,8 +289,9 @@ def check(args):
         width, height = macros[component["master"]]["size"]
         area += width * height
     utilization = 100.0 * area / core_area
-    need(abs(utilization - targets["utilization_pct"]) <= targets["utilization_tolerance_pct"],
-         f"utilization {utilization:.1f}%, target {targets['utilization_pct']} +- {targets['utilization_tolerance_pct']}")
+    if "utilization_pct" in targets:
+        need(abs(utilization - targets["utilization_pct"]) <= targets["utilization_tolerance_pct"],
+             f"utilization {utilization:.1f}%, target {targets['utilization_pct']} +- {targets['utilization_tolerance_pct']}")
 
     # macros: count, orientation, keep-outs, pins toward logic
     blocks = {name: component for name, component in design["components"].items()
@@ -308,7 +309,7 @@ def check(args):
         need(orient in targets["macro_orientations"], f"macro {name} in {orient}")
         need(component["status"] in ("FIXED", "FIRM", "COVER"), f"macro {name} is {component['status']}")
         x0, y0, x1, y1 = boxes[name]
-        need(x0 >= core[0] and y0 >= core[1] and x1 <= core[2] and y1 <= core[3], f"macro {name} leaves the core")
+        need(x0 >= die[0] and y0 >= die[1] and x1 <= die[2] and y1 <= die[3], f"macro {name} leaves the die")
         for other, (a0, b0, a1, b1) in boxes.items():
             if other > name and x0 < a1 and a0 < x1 and y0 < b1 and b0 < y1:
                 faults.append(f"macros {name} and {other} overlap")
@@ -316,15 +317,40 @@ def check(args):
                      if a0 < x1 + keepout and x0 - keepout < a1 and b0 < y1 + keepout and y0 - keepout < b1]
         need(not intruders, f"{len(intruders)} cells inside the keep-out of {name}, such as {intruders[:3]}")
         sides = pin_side(macros[component["master"]])
-        if sides != {"west"}:
-            raise Fault(f"{component['master']} has pins on {sides}; only west-edge pins are handled")
-        facing = "east" if orient == "MY" else "west"
+        if len(sides) != 1 or sides <= {"north", "south"}:
+            continue
+        facing = sides.pop()
+        if orient == "MY":
+            facing = {"east": "west", "west": "east"}[facing]
         reach = round(targets["pin_clearance_um"] * dbu)
         strip = (x1, y0, x1 + reach, y1) if facing == "east" else (x0 - reach, y0, x0, y1)
-        need(strip[0] >= core[0] and strip[2] <= core[2], f"pins of macro {name} face the core edge")
+        need(strip[0] >= die[0] and strip[2] <= die[2], f"pins of macro {name} face the die edge")
         for other, (a0, b0, a1, b1) in boxes.items():
             if other != name and strip[0] < a1 and a0 < strip[2] and strip[1] < b1 and b0 < strip[3]:
                 faults.append(f"pins of macro {name} face macro {other}")
+
+    # channels between partitions, and between a partition and the die edge
+    partitions = {name: boxes[name] for name, component in blocks.items()
+                  if component["master"] in targets.get("partitions", [])}
+    widest = round(targets.get("max_channel_um", 0.0) * dbu)
+    for name, (x0, y0, x1, y1) in partitions.items():
+        gaps = {"west": x0 - die[0], "east": die[2] - x1, "south": y0 - die[1], "north": die[3] - y1}
+        for other, (a0, b0, a1, b1) in partitions.items():
+            if other == name:
+                continue
+            if b0 < y1 and y0 < b1:
+                if a1 <= x0:
+                    gaps["west"] = min(gaps["west"], x0 - a1)
+                if a0 >= x1:
+                    gaps["east"] = min(gaps["east"], a0 - x1)
+            if a0 < x1 and x0 < a1:
+                if b1 <= y0:
+                    gaps["south"] = min(gaps["south"], y0 - b1)
+                if b0 >= y1:
+                    gaps["north"] = min(gaps["north"], b0 - y1)
+        for side, gap in gaps.items():
+            if f"{name} {side}" not in targets.get("channel_exempt", []):
+                need(gap <= widest, f"channel {side} of {name} is {micron(gap):.3f} um, at most {micron(widest)}")
 
     # pins
     for name, pin in design["pins"].items():
