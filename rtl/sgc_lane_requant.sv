@@ -47,6 +47,7 @@ module sgc_lane_requant
   logic [5:0]              k_slot;
   logic [7:0]              k_exp;
   logic                    second_pair;
+  logic [3:0]              residual_exponent;
   logic [5:0]              outside_length;
   logic [30:0]             outside;
   logic [255:0]            line [1:STAGES];
@@ -125,7 +126,9 @@ module sgc_lane_requant
 
   assign scale_sat_event = k_valid && k_sat;
 
-  // sums wait here until k is known
+  // sums wait here until k is known, and enter the last stage already shifted by r'
+  assign residual_exponent = (k_shift > 5'd15) ? 4'(k_shift - 5'd15) : 4'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       line_valid <= '0;
@@ -143,6 +146,11 @@ module sgc_lane_requant
     if (n == 1) begin : g_first
       assign line_load = feed;
       assign line_in = s3_sum;
+    end else if (n == STAGES) begin : g_last
+      assign line_load = line_valid[n-1];
+      for (genvar i = 0; i < LANE_COORDS; i++) begin : g_lower
+        assign line_in[32*i +: 32] = $signed(line[n-1][32*i +: 32]) >>> residual_exponent;
+      end
     end else begin : g_next
       assign line_load = line_valid[n-1];
       assign line_in = line[n-1];
@@ -225,7 +233,7 @@ module sgc_lane_requant
   assign block_scale = k_exp + {3'd0, k_shift};
   assign block_data = {values_high, values_low, rounded_low};
 
-  // new residual one word a cycle, the shifted error and then the clamp
+  // new residual one word a cycle, the error and then the clamp
   always_ff @(posedge clk) begin
     if (rst) begin
       error_active <= 1'b0;
@@ -242,7 +250,7 @@ module sgc_lane_requant
   always_ff @(posedge clk) begin
     if (k_valid) begin
       error_shift <= (k_shift > 5'd15) ? 4'd15 : k_shift[3:0];
-      error_exponent <= (k_shift > 5'd15) ? 4'(k_shift - 5'd15) : 4'd0;
+      error_exponent <= residual_exponent;
       error_slot <= k_slot;
     end
   end
@@ -258,11 +266,10 @@ module sgc_lane_requant
 
   for (genvar i = 0; i < LANE_COORDS; i++) begin : g_error
     sgc_lane_error u_error (
-      .sum      (line[STAGES][32*i +: 32]),
-      .value    (error_values[4*i +: 4]),
-      .exponent (error_exponent),
-      .shift    (error_shift),
-      .error    (error[33*i +: 33])
+      .lowered (line[STAGES][32*i +: 32]),
+      .value   (error_values[4*i +: 4]),
+      .shift   (error_shift),
+      .error   (error[33*i +: 33])
     );
   end
 
