@@ -860,9 +860,10 @@ at least 4 ``ring_clk`` cycles.
 
 Each partition samples a reset pin through two synchronizer flops and two
 further flops, so the internal reset starts and ends four edges after the pin
-does. A pin edge inside a flop's setup window can be seen one edge late, so a pin held low for ``L`` cycles gives an internal reset of at least
-``L - 1`` cycles in every partition, and the partitions of one domain enter and
-leave reset no more than one cycle apart.
+does. A pin edge inside a flop's setup window can be seen one edge late, so a
+pin held low for ``L`` cycles gives an internal reset of at least ``L - 1``
+cycles in every partition, and the partitions of one domain enter and leave
+reset no more than one cycle apart.
 
 Every flop that needs a reset is reset synchronously, so one edge of internal
 reset clears the pipelines and queues. The longer lengths come from the
@@ -888,9 +889,9 @@ and three ``clk`` cycles are less than one ``ring_clk`` cycle. The ring nodes
 pass words from one to the next without a ready. When two neighbouring nodes
 enter reset one cycle apart, a word can move from the one still running into
 the one that has just cleared, so each node must stay in reset for two edges
-to flush it. A third edge lets an acknowledge that the core raised just before
-the reset reach the ring side while it is still in reset, so the first push
-after the reset is not taken for an old one. With the cycle lost at the pin,
+to flush it. A third edge lets an acknowledge that the core raised as the
+reset began reach the ring side while it is still in reset, so the first push
+after the reset is not mistaken for an old one and dropped. With the cycle lost at the pin,
 ``ring_rst_n`` needs 4 ``ring_clk`` cycles.
 
 With both resets together, each domain follows its own rule above, and the
