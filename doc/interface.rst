@@ -717,7 +717,8 @@ TRACK_SLOT holds the slot number in bits [7:0], and its other bits read as
 zero. After a TRACK_SLOT write, STATUS bit 1 of the top's node stays 1 until
 TRACK_DATA holds the entry of that slot as it stood when the write reached the
 core, so a read of TRACK_DATA after the bit has fallen returns it. A core
-reset ends the wait without an update. The fields of a slot that was never
+reset ends the wait at once, and the read can still complete after the reset
+with the entry as it stands then. The fields of a slot that was never
 opened since power-up are unknown. A core reset leaves TRACK_SLOT and
 TRACK_DATA as they are. The codec has no writable register, and its STATUS
 bit 1 reads 0.
