@@ -18,16 +18,16 @@ module sgc_ring_node
   input  logic                 reg_error
 );
 
-  // Register port timing, with the header of a packet for this node on ring_in
-  // in cycle h:
-  //   h    reg_busy and reg_error are sampled into the header. They must be
-  //        status flops, because reg_addr still shows the previous access.
-  //   h+1  reg_addr holds the address until the next packet for this node.
-  //        A read pulses reg_read, and reg_rdata is sampled at the end of this
-  //        cycle, all 32 bits at once.
-  //   h+3  an accepted write pulses reg_write with reg_wdata.
-  // A write is refused as busy while an earlier write is still on its way to
-  // reg_write, so a handshake started by reg_write never misses a second write.
+  // register port timing, with the header of a packet for this node on
+  // ring_in in cycle h:
+  //   h    reg_busy and reg_error are sampled into the header. they must come
+  //        from status flops, because reg_addr still shows the previous access.
+  //   h+1  reg_read pulses for a read, and reg_rdata is sampled at the end of
+  //        this cycle, all 32 bits at once. reg_addr holds from here until the
+  //        next packet for this node.
+  //   h+3  reg_write pulses for an accepted write, with reg_wdata.
+  // a write is refused as busy while an earlier write is still on its way to
+  // reg_write, so a handshake started by reg_write never misses a second one.
 
   logic [1:0]  data_left;
   logic        header;
