@@ -36,8 +36,8 @@ module sgc_top_collect
   logic                   output_enable;
   logic                   output_gclk;
 
-  // two-entry queue per lane; lo has no ready, so each lane must send at
-  // most one block in four cycles apart from the four beats of a save
+  // lo has no ready, so these two entries hold only while every lane sends at
+  // most one block in four cycles, apart from the four beats of a save
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     lane_result_t entry_even;
     lane_result_t entry_odd;

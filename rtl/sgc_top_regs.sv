@@ -158,8 +158,8 @@ module sgc_top_regs
     .dst_data  (track_data)
   );
 
-  // a write stays busy until its entry is back, which normally comes before
-  // the request handshake has finished; a core reset drops the wait
+  // a write stays busy until its entry is back, which normally happens before
+  // the request handshake has finished. a core reset drops the wait.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       track_pending <= 1'b0;
