@@ -62,9 +62,12 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_out[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 
 # crossings between clk and ring_clk
+# the partitions' timing models have pins on both clocks, so the bounds start at the top's own registers alone
+set core_registers [get_cells -filter "ref_name != sgc_lane && ref_name != sgc_codec" [all_registers -clock clk]]
+set ring_registers [get_cells -filter "ref_name != sgc_lane && ref_name != sgc_codec" [all_registers -clock ring_clk]]
 # the clocks are asynchronous in capture as well, and every path between their registers ends in a synchronizer or in a
 # handshake register that a synchronized request enables, so bound each path to one core period and leave hold out
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to [get_clocks clk]
+set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_registers -to [get_clocks clk]
