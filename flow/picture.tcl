@@ -5,6 +5,7 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(DEF_FILE)
 
 # cells and macros only, so the picture stays small
-save_image -resolution 0.2 \
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $width \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
   $::env(IMAGE)
