@@ -1,6 +1,6 @@
 set die_width 71.136
 set die_height 191.616
-set origin_x 165.984
+set origin_x 166.032
 set origin_y 12.0
 set core_margin 0.54
 set min_layer M2

@@ -63,7 +63,9 @@ def read_lefs(paths):
                 elif words[0] == "USE" and pin is not None:
                     pin_use = words[1]
                 elif words[0] == "RECT" and pin is not None and pin_use not in SUPPLY_USES:
-                    macros[name]["pins"].append(tuple(float(value) for value in words[1:5]))
+                    rect = tuple(float(value) for value in words[1:5])
+                    macros[name]["pins"].append(rect)
+                    macros[name].setdefault("pin_rects", {}).setdefault(pin, rect)
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                     pin = None
                 elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -222,6 +224,21 @@ class Netlist:
                         queue.append(output)
         return found
 
+    def upstream_pins(self, net):
+        """Pins on the first net upstream of this one that no buffer drives."""
+        for _ in range(64):
+            drivers = [(owner, pin) for owner, pin in self.nets[net]
+                       if owner == "PIN" or pin in ("Y", "QN", "GCLK") or not BUFFERS.match(self.master(owner))]
+            buffers = [(owner, pin) for owner, pin in self.nets[net]
+                       if owner != "PIN" and pin == "Y" and BUFFERS.match(self.master(owner))]
+            if buffers:
+                net = self.net_of.get((buffers[0][0], "A"))
+                if net is None:
+                    break
+                continue
+            return drivers
+        return []
+
     def clock_root(self, component):
         net = self.net_of.get((component, "CLK"))
         for _ in range(64):
@@ -376,6 +393,23 @@ def check(args):
         need(side == [expected], f"pin {name} on {side}, target {expected}")
         if "pin_span_um" in targets and expected in ("east", "west"):
             need(micron(die[3] - y) <= targets["pin_span_um"], f"pin {name} below the upper {targets['pin_span_um']} um")
+    if "stacked_partition" in targets:
+        netlist = Netlist(design)
+        stacked = targets["stacked_partition"]
+        origin = design["components"][stacked]
+        rects = macros[origin["master"]].get("pin_rects", {})
+        for name, pin in design["pins"].items():
+            if pin["use"] in SUPPLY_USES:
+                continue
+            net = netlist.port_net[name]
+            ends = netlist.loads_through_buffers(net, set(rects)) + netlist.upstream_pins(net)
+            inner = [pin_name for owner, pin_name in ends if owner == stacked and rects[pin_name][1] <= 0.0]
+            if not inner:
+                continue
+            x0, _, x1, _ = rects[inner[0]]
+            inner_x = origin["x"] + round((x0 + x1) / 2 * dbu)
+            port_x = pin["x"] + (pin["rects"][0][0] + pin["rects"][0][2]) // 2
+            need(abs(inner_x - port_x) <= 1, f"pin {name} is {micron(port_x - inner_x):+.3f} um off {stacked}/{inner[0]}")
     if "pin_order" in targets:
         edge = targets["pin_order_edge"]
         along = sorted((pin["x"] if edge in ("south", "north") else -pin["y"], name)
