@@ -1,0 +1,280 @@
+Floorplan
+=========
+
+The block is a 403.2 by 302.4 um rectangle, 4:3 with its long side on the
+south edge, where it abuts the transport engine. The four lanes fill a west
+and an east column, lanes 0 and 3 in the south. The middle column holds the
+codec, above a 12 um channel on the die edge, and the hub with the top's own
+logic and the slot tracker above the codec. All gaps between partitions are
+12 um channels. Every pin of the block lies on the south edge under the codec.
+
+.. table:: Partitions at the top (lower left corner, um)
+
+   ============  ====================  =================  ===========
+   instance      size                  origin             orientation
+   ============  ====================  =================  ===========
+   ``u_lane0``   154.032 x 145.2       0, 0               R0
+   ``u_lane1``   154.032 x 145.2       0, 157.2           R0
+   ``u_lane2``   154.032 x 145.2       249.168, 157.2     MY
+   ``u_lane3``   154.032 x 145.2       249.168, 0         MY
+   ``u_codec``   71.136 x 191.616      166.032, 12.0      R0
+   hub           71.136 x 86.784       166.032, 215.616   (top rows)
+   ============  ====================  =================  ===========
+
+Every partition size and origin is a multiple of 48 nm, the pitch of the M4
+and M5 tracks, so that partition pins fall on the top's routing tracks in
+both orientations.
+
+
+Sizes
+-----
+
+The outline follows from the first synthesis of each level and the
+utilization targets, counted as cells, taps and macros over the core. The
+placed area includes the scan flops, which are 0.073 um2 larger than the plain
+flops that synthesis maps, the tap and end cells, and the buffers of placement
+repair.
+
+.. table:: Area per level at the first placement
+
+   =================================  ==========  ==========  ==========
+   item                               lane        codec       hub
+   =================================  ==========  ==========  ==========
+   synthesized cells                  24,487      32,772      12,123
+   of which flops                     6,261       6,412       4,649
+   synthesized cell area (um2)        3,432       4,522       1,986
+   macro area (um2)                   7,629       936         281
+   placed cells and macros (um2)      11,886      6,141       2,928
+   utilization target                 54%         46%
+   core area (um2)                    22,008      13,332
+   =================================  ==========  ==========  ==========
+
+The core is the die less 0.54 um on every side, two rows. A lane core of
+22,008 um2 must also take the macro row, whose width is two accumulator
+macros, the 33 um datapath channel and a residual macro (116.2 um), plus a
+port strip of about 35 um. With the lane 145.2 um high, the middle column
+and the 4:3 outline then fix the rest:
+
+* die height = 2 x 145.2 + 12 = 302.4 um, and die width = 4/3 x 302.4 = 403.2 um,
+* middle column = 403.2 - 2 x 154.032 - 2 x 12 = 71.136 um,
+* codec height = 13,332 / 70.056 + 1.08 = 191.616 um, at 46.0%,
+* hub height = 302.4 - 191.616 - 2 x 12 = 86.784 um.
+
+The top's placed cells and the tracker take 2,928 um2, against the hub's
+6,174 um2. The first floorplan (lanes of 145 by 127.2 um, a 41.3 um middle
+column) was sized from the planned 0.11 um2 a cell. At the synthesized sizes
+it placed the lane at 66%, would have put the codec at 87%, and gave the hub
+less area than the top's cells, so the outline was enlarged by 29% in area.
+
+
+Lane
+----
+
+A lane is shown with its ports east, as ``u_lane0`` and ``u_lane1`` stand.
+The four accumulator macros stand in two stacks of two against the south
+edge, and the residual macros in a third stack back to back with the second.
+All macros are in R0 or MY, so their M4 supply bars stay horizontal under the
+M5 straps. The fakeram pins all lie on one side edge on M4, and every stack
+turns them toward logic.
+
+.. table:: Lane macros (lower left corner in the lane, um)
+
+   =====================  ================  ===============  ===========  =========
+   macro                  master            location         orientation  pins face
+   =====================  ================  ===============  ===========  =========
+   accumulator word 0     fakeram7_64x256   0.54, 0.576      MY           east
+   accumulator word 1     fakeram7_64x256   0.54, 47.376     MY           east
+   accumulator word 2     fakeram7_64x256   66.79, 0.576     R0           west
+   accumulator word 3     fakeram7_64x256   66.79, 47.376    R0           west
+   residual 0             fakeram_256x64    100.04, 0.576    MY           east
+   residual 1             fakeram_256x64    100.04, 42.576   MY           east
+   =====================  ================  ===============  ===========  =========
+
+The 33 um channel between the accumulator stacks holds the aligner and the
+adders, which read and write all four words, and the repeaters and hold
+buffers in front of the 1,060 macro inputs that face it. The requantizer, the
+ring node and the port flops fill the 36.7 um strip between the residual stack
+and the port edge and the 50 um strip above all stacks. Macros are stacked on
+the 48 nm grid of their M4 pins, which lifts the stacks 36 nm off the core
+edge.
+
+Each macro has a keep-out of 1.5 um east and west and 1.08 um north and
+south. Rows are cut there and a placement blockage covers it, so that no cell
+is left in it once placement is legal. Every row that remains is at least
+29 um long, and so takes tap cells.
+
+The 354 lane ports lie on the upper 40 um of the east edge, on M4 at a pitch
+of 0.096 um (two tracks), from y = 144.156 down to y = 110.268. From north to
+south they are the ``li`` bus in port order, ``ring_in``, ``clk``,
+``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``,
+``scan_in``, ``scan_out``, ``ring_out``, and the ``lo`` bus, each bus in
+ascending bits. The clock pin is at y = 127.356. Lanes 2 and 3 are the same
+layout mirrored, so their ports face west at the same heights.
+
+
+Codec
+-----
+
+The codec's stream pins lie on its south edge exactly above the matching pins
+of the block, the ingress pins under the parser in the west and the egress
+pins under the packer in the east. Its resets and its own scan slice
+(``scan_in[7:3]`` and ``scan_out[7:3]`` of the block) sit above the block's
+pins of the same name. The slots of the block's ring, clock and other scan
+pins stay free. The block buses ``dec`` and ``enc``, the ring and both clocks
+leave the north edge for the hub, 346 pins centred on the edge with ``dec``
+in the west and ``enc`` in the east. The clock pin is at x = 37.356 on the
+north edge. All codec pins are on M5 at a pitch of 0.096 um.
+
+The four skid buffer register files (fakeregfile_64x64, 8.36 by 28 um) stand
+in the south-east corner above the egress pins, as two facing pairs stacked
+one above the other. The west column is in MY and the east column in R0, so
+all pins face the 17.5 um channel between them, where the skid buffer's
+address and data logic is placed. Four macros in one row need 33.4 um of
+macro and two such channels, 68 um of the 70 um core, and would cut the
+parser off from the ingress pins, so the pairs are stacked instead. The pairs
+stand 10.8 um above the core edge, which leaves full rows below them for the
+egress output flops.
+
+
+Top
+---
+
+The lanes, the codec and the tracker are placed by master name and instance
+order, as ``place_macro`` would not take the east column, whose edge is not
+on the site grid. The slot tracker (fakeregfile_128x64) stands against the
+north edge in the middle of the hub, pins west. The top's own cells are
+placed in the hub and in the channels, where the placer puts the queues that
+face lanes 0 and 3. The top's rows run 0.54 um inside the die, and the rows
+in the vertical channels are 10.9 um long, each with a tap cell at both ends.
+
+The block's 610 pins are on M5 at a pitch of 0.096 um, in the transport
+engine's bit order. This is the pin order of the block.
+
+.. table:: Pin order on the south edge, west to east (pin centre x, um)
+
+   ===================  =====  ===================
+   pins                 count  x
+   ===================  =====  ===================
+   ``in_data[0:255]``   256    172.332 to 196.812
+   ``in_valid``         1      196.908
+   ``in_ready``         1      197.004
+   ``ring_in[0:15]``    16     197.100 to 198.540
+   ``clk``              1      198.636
+   ``ring_clk``         1      198.732
+   ``rst_n``            1      198.828
+   ``ring_rst_n``       1      198.924
+   ``scan_en``          1      199.020
+   ``test_mode``        1      199.116
+   ``scan_in[0:27]``    28     199.212 to 201.804
+   ``scan_out[0:27]``   28     201.900 to 204.492
+   ``ring_out[0:15]``   16     204.588 to 206.028
+   ``out_data[0:255]``  256    206.124 to 230.604
+   ``out_valid``        1      230.700
+   ``out_ready``        1      230.796
+   ===================  =====  ===================
+
+
+Layers and power
+----------------
+
+.. table:: Routing and supply layers
+
+   =========  ==================  ==========================================
+   level      signal and clock    supply
+   =========  ==================  ==========================================
+   lane       M2 to M6            M1, M2 rails; M5, M6 straps; pins on M6
+   codec      M2 to M6            M1, M2 rails; M5, M6 straps; pins on M6
+   top        M2 to M7            M1 to M7 in the hub and channels; M8, M9
+   =========  ==================  ==========================================
+
+Clock nets route on M4 and above. The partition grid has rails of 18 nm on M1
+and M2 along every row, M5 straps of 0.12 um and M6 straps of 0.288 um, one
+pair every 5.4 um, and its M6 straps are the partition's supply pins. The M5
+straps run on over the memories, whose obstructions stop at M4, and land on
+their M4 supply bars. At the top, M7 straps of 0.544 um every 10.8 um cross
+every partition's M6 pins, and M8 and M9 straps of 1.6 um every 21.6 um carry
+the supply from the bumps. The vias from M6 to M7 and from M8 to M9 are set
+to cut pitches of 78 and 114 nm, because the default arrays break the via
+spacing rules of the kit.
+
+The static IR drop budget is 3% a rail, 1% inside a partition and 2% at the
+top. It is checked on the routed layout at the specification's SRAM powers,
+which has not been run yet.
+
+
+Clock plan
+----------
+
+``clk`` enters at x = 198.636 on the south edge, under the codec. Its trunk
+runs north on M7 over the codec to a branch point in the channel between the
+codec and the hub, at (201.6, 209.6), and ``ring_clk`` runs beside it. From
+there one branch serves the codec's clock pin on its north edge and the hub,
+and two branches run west and east along that channel to the vertical
+channels and on to the lanes' clock pins.
+
+.. table:: Clock wire from the block pin (um)
+
+   ===============================  =========  ===========  =========
+   partition clock pin              trunk      branch       total
+   ===============================  =========  ===========  =========
+   ``u_codec``, (203.388, 203.616)  213        8            221
+   ``u_lane1``, ``u_lane2``         213        117          330
+   ``u_lane0``, ``u_lane3``         213        124          337
+   ===============================  =========  ===========  =========
+
+The trunk is the one wire that cannot be buffered, because the top has no
+rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 213 um
+have an Elmore delay of about 40 ps, well inside the 180 ps planned from the
+block pin to the partition pins. The tree then balances the codec and hub
+branches to the lanes' longer ones, within the 20 ps planned across partition
+pins. Inside a lane the clock pin is 33 um above the macro stacks and at most
+280 um of wire from the farthest flop. Inside the codec it is at most 224 um
+from the farthest flop, the egress flops on the south edge.
+
+
+Scan
+----
+
+Every flop is swapped for its scan twin of the same drive and threshold
+after the floorplan, because the placer's own scan replacement crashes on this
+kit. Synthesis maps no flop that has no scan twin. Chains are
+stitched after the first global placement, by location, and stay within one
+partition and one clock domain.
+
+.. table:: Chains per level
+
+   ======  ==========  ===============  ==================
+   level   ``clk``     ``ring_clk``     port edge
+   ======  ==========  ===============  ==================
+   lane    4           1                east
+   codec   4           1                south
+   top     2           1                south
+   ======  ==========  ===============  ==================
+
+The flops of a clock domain are sorted along the scan port edge and cut into
+chains of equal length, each a slice of the partition along that edge. Inside
+its slice a chain runs away from the edge and back in an even number of
+bands 2.7 um wide, so that it starts and ends beside the scan ports. A
+synchronizer flop (a stage of ``sgc_sync``) never starts or ends a chain.
+Chain outputs leave through a buffer, and ``scan_en`` is buffered as a tree
+by placement repair. Chains invert at every flop, because the scan flops have
+only an inverted output.
+
+
+Checks
+------
+
+Each stage of the flow stops when a constraint matches nothing or is
+dropped, when the timer finds an unconstrained endpoint, when a macro is not
+fixed, lies outside the die, overlaps another or is turned other than R0 or
+MY, or when a supply pin is not connected and the grid is not whole. The
+shift mode's constraints are checked on the same placement.
+
+``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings to
+the targets in ``scripts/floorplan_targets.toml``: outline and aspect,
+utilization, row lengths, macro count, orientation, keep-outs and pin
+clearance, channel widths, pin sides, spans, layers and order, pins stacked
+over the codec, routing and supply layers, and the scan chains (count per
+clock, balance, one clock each, synchronizer ends, every flop chained and on
+``scan_en``, and ``scan_en`` driven through a tree). CI runs the lane's flow
+through global placement and this check with ``make layout-ci``.
