@@ -15,9 +15,10 @@ All pins lie on the south edge in the transport engine's bit order, which is
 the block's pin order. From west to east they are:
 
 #. ingress: ``in_data[0]`` to ``in_data[255]``, ``in_valid``, ``in_ready``,
-#. ring, clocks and test: ``ring_in[15:0]`` in ascending order, ``clk``,
+#. ring, clocks and test: ``ring_in[0]`` to ``ring_in[15]``, ``clk``,
    ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``,
-   ``scan_in[27:0]``, ``scan_out[27:0]``, ``ring_out[15:0]``,
+   ``scan_in[0]`` to ``scan_in[27]``, ``scan_out[0]`` to ``scan_out[27]``,
+   ``ring_out[0]`` to ``ring_out[15]``,
 #. egress: ``out_data[0]`` to ``out_data[255]``, ``out_valid``,
    ``out_ready``.
 
@@ -97,7 +98,7 @@ Power
 The top carries the block's power on M8 and M9 straps over the whole die and
 takes them to the partitions through M7. The chip grid feeds the M9 straps at
 its bump pitch. The static IR drop limit of 3% per rail is shared as 1% inside
-each partition and 2% in the top. Signals use M1 to M7.
+each partition and 2% in the top. Signals stay on M7 and below.
 
 Hand-off
 --------

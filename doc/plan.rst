@@ -349,11 +349,15 @@ reserved, so the reservations outstanding bound the beats held. The pool is 63
 credits, one fewer than the buffer, which keeps one entry of margin for the
 beat that holds the end of one frame and the start of the next.
 
-With every slot expecting one peer, the four lanes complete one block every
-two cycles and reserve one credit per cycle. The credit loop runs from the
-reservation at dispatch through the lane's 12 cycles, the collect queues, the
-encoder and the buffer back to the top, a few tens of cycles, so 63 credits
-never limit the rate while ``out_ready`` is high.
+The credits limit the rate of a long run of completions. The credit loop runs
+from the reservation at the tracker through the lane's 10 cycles, the collect
+queue, the encoder's four stages, the packer and the skid buffer to the port,
+and back on ``enc_credit`` to the top, about 30 cycles. A run of completions at
+one per cycle reserves two credits per cycle, so 63 credits cover a loop of
+31 cycles, with no margin. Slots that expect one peer complete at most one
+block every two cycles and stay well inside the pool. In the throughput
+workload the last peers complete 256 slots in a row, and that run is where the
+measured merge rate falls short first.
 
 
 Register ring
