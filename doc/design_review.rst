@@ -127,7 +127,8 @@ the last column are described in :doc:`verification`.
        exactly 4:3, and the hub is not at the centre of the four lanes.
      - minor
      - Table and sizes corrected. Lanes 0 and 3 reach the hub over 90 to
-       180 um of channel.
+       180 um of channel, about 90 to 200 um in the outline revised after the
+       first synthesis.
      - first synthesis record
    * - DR-15
      - Eight save commands fit in one ingress beat, and the credits allowed
