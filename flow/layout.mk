@@ -1,6 +1,7 @@
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/asap7
+# the kit keeps a later release of one fast library beside the first, and only the first matches the others
 LAYOUT_LIBS_slow := $(foreach vt,LVT RVT SLVT,$(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
-LAYOUT_LIBS_fast := $(foreach vt,LVT RVT SLVT,$(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))
+LAYOUT_LIBS_fast := $(filter-out %_250407.lib.gz,  $(foreach vt,LVT RVT SLVT,$(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*)))
 LAYOUT_CELL_LEFS := $(foreach vt,R L SL,$(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LAYOUT_COMMON := flow/read_libraries.tcl flow/checks.tcl flow/query.tcl flow/supplies.tcl
 OPENROAD ?= openroad
