@@ -26,21 +26,21 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # scan control and resets
-set_input_delay {*}$core -max 4300 [get_ports {scan_en rst_n}]
+set_input_delay {*}$core -max 4400 [get_ports {scan_en rst_n}]
 set_input_delay {*}$core -min -10 [get_ports {scan_en rst_n}]
-set_input_delay {*}$ring -max 4300 [get_ports ring_rst_n]
+set_input_delay {*}$ring -max 4400 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min -10 [get_ports ring_rst_n]
 
 # scan chains, bits 3:0 on clk and bit 4 on ring_clk
 set core_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core -max 4300 $core_chains_in
+set_input_delay {*}$core -max 4400 $core_chains_in
 set_input_delay {*}$core -min -10 $core_chains_in
-set_input_delay {*}$ring -max 4300 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -max 4400 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min -10 [get_ports {scan_in[4]}]
-set_output_delay {*}$core -max 4300 $core_chains_out
+set_output_delay {*}$core -max 4400 $core_chains_out
 set_output_delay {*}$core -min 0 $core_chains_out
-set_output_delay {*}$ring -max 4300 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -max 4400 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
 # ingress stream

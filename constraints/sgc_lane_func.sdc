@@ -46,13 +46,13 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 # scan chains, bits 3:0 on clk and bit 4 on ring_clk
 set core_chains_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set core_chains_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core -max 700 $core_chains_in
+set_input_delay {*}$core -max 750 $core_chains_in
 set_input_delay {*}$core -min -10 $core_chains_in
-set_input_delay {*}$ring -max 700 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -max 750 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min -10 [get_ports {scan_in[4]}]
-set_output_delay {*}$core -max 750 $core_chains_out
+set_output_delay {*}$core -max 800 $core_chains_out
 set_output_delay {*}$core -min 0 $core_chains_out
-set_output_delay {*}$ring -max 750 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -max 800 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
 # resets
