@@ -75,28 +75,28 @@ most one gate and the setup, 95 ps.
 Channel lengths
 ---------------
 
-The lengths come from the floorplan in :doc:`floorplan`: lanes of 145 by
-127.2 um in two columns, the codec and the hub in the middle column, and 12 um
-channels. Each is measured from the partition's pin group to the far side of
-the hub, since the hub's flops can stand anywhere in it.
+The lengths come from the floorplan in :doc:`floorplan`: lanes of 154 by
+145.2 um in two columns, the codec and the hub (71 um wide) in the middle
+column, and 12 um channels. Each is measured from the partition's pin group to
+the far side of the hub, since the hub's flops can stand anywhere in it.
 
 .. table:: Longest wire of each connection
 
    ===================================  ==========  ===========
    connection                           wire (um)   SS (ps)
    ===================================  ==========  ===========
-   lane 1 or 2 to the hub               55          41
-   lane 0 or 3 to the hub               230         173
-   codec to the hub                     60          45
+   lane 1 or 2 to the hub               85          64
+   lane 0 or 3 to the hub               270         203
+   codec to the hub                     100         75
    one ring hop                         300         225
-   south-edge pin to a partition pin    300         225
+   south-edge pin to a partition pin    350         263
    codec stream pin to its top pin      20          15
    ===================================  ==========  ===========
 
-Lanes 0 and 3 reach the hub over 90 to 180 um of vertical channel, plus the
-12 um channel below the hub and up to 40 um inside it. The longest ring hop
-and the longest scan or reset wire both run from the south edge to the upper
-lanes.
+Lanes 0 and 3 reach the hub over 90 to 200 um of vertical channel, plus up
+to 71 um across it. The longest ring hop runs from the south edge to the top's
+ring node in the hub, and the longest scan or reset wire from the south edge,
+round the codec, to the pins of lanes 1 and 2.
 
 
 Block buses
@@ -117,16 +117,16 @@ rest of the cycle, 700 ps.
      - 140
      -
    * - channel
-     - 173
+     - 203
      -
    * - outside the lane, with 5% derate
-     - 329
+     - 360
      - 700
    * - inside the lane, with derate and uncertainty
      - 130
      - 300
 
-The outside keeps 371 ps of its 700 for repeaters, detours and the hold
+The outside keeps 340 ps of its 700 for repeaters, detours and the hold
 buffers that the top adds in the channels of lanes 1 and 2. The same budget
 holds for the codec, whose channel to the hub is shorter.
 
@@ -183,13 +183,13 @@ In ``shift`` both clocks run at 10 ns and ``test_mode`` is held high. The
 mode leaves ``scan_en`` free, so both shift (``scan_en`` high) and capture
 (``scan_en`` low) are timed at 100 MHz. The block's scan ports have 4.0 ns
 each way, and the longest wire from the south edge to a partition adds
-225 ps, the port buffer 41 ps and the skew between means 20 ps. Partition
+263 ps, the port buffer 41 ps and the skew between means 20 ps. Partition
 scan ports, ``scan_en`` and the resets in ``shift`` are therefore given
-4.3 ns.
+4.4 ns.
 
 In ``func`` the scan ports are still timed at the core period. The block's
-400 ps and 450 ps become 700 ps at a partition's ``scan_in`` and 750 ps at its
-``scan_out`` by the same additions. Bit 4 of a partition's scan slice, and
+400 ps and 450 ps become 750 ps at a partition's ``scan_in`` and 800 ps at
+its ``scan_out`` by the same additions. Bit 4 of a partition's scan slice, and
 bits 2, 7, 12, 17, 22 and 27 of the block's, are the ``ring_clk`` chains and
 are timed against ``ring_clk``.
 
@@ -253,18 +253,18 @@ Budgets
      - -10 in, 0 out
    * - ``scan_in``
      - its chain's
-     - 700
-     - 4300
+     - 750
+     - 4400
      - -10
    * - ``scan_out``
      - its chain's
-     - 750
-     - 4300
+     - 800
+     - 4400
      - 0
    * - ``scan_en``, ``rst_n``, ``ring_rst_n``
      - ``clk``, ``ring_clk`` for ``ring_rst_n``
      - held low, or bounded as resets
-     - 4300
+     - 4400
      - -10
 
 ``test_mode`` is held by case analysis in both modes, low in ``func`` and high
