@@ -16,3 +16,52 @@ model = ["ram/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["ram/fakeregfile_64x64.sv"]
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/sgc_top/synth/netlist.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sgc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sgc_top_shift.sdc"]
+
+# hardened partitions
+[[macro]]
+name = "sgc_codec"
+
+[[macro]]
+name = "sgc_lane"
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the layout swaps in the scan flops and stitches the chains; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own two-flop synchronizer in sgc_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds the reset pins steady while it pulses the clocks"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.request", "*.acknowledge", "u_hub.u_core_reset.rst_q"]
+reason = "handshake request and acknowledge, and the core's reset as the ring node reads it, each into a two-flop sgc_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.source_data"]
+reason = "handshake data stays in its source register from the request until the acknowledge, and the destination loads it only once the synchronized request is seen"
