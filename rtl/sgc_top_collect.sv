@@ -36,6 +36,24 @@ module sgc_top_collect
   logic                   output_enable;
   logic                   output_gclk;
 
+`ifndef SYNTHESIS
+  // from a random start state the queues mean nothing until a real reset. the
+  // four reset synchronizer flops can hold a false reset for four cycles at most.
+  int unsigned reset_cycles = 0;
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 4) begin
+        checked <= 1'b1;
+      end
+    end else begin
+      reset_cycles <= 0;
+    end
+  end
+`endif
+
   // lo has no ready, so these two entries hold only while every lane sends at
   // most one block in four cycles, apart from the four beats of a save
   for (genvar k = 0; k < LANES; k++) begin : g_lane
@@ -91,7 +109,7 @@ module sgc_top_collect
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-      if (!rst && lo_valid[k] && (count == 2'd2) && !pop[k]) begin
+      if (checked && !rst && lo_valid[k] && (count == 2'd2) && !pop[k]) begin
         $error("collect queue of lane %0d overflows", k);
       end
     end
