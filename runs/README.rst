@@ -36,3 +36,21 @@ in um2. A dash marks a figure that the stage does not give.
      - -
      - -
      - 1,983
+   * - :doc:`crossings_reset_bypass`
+     - lane
+     - global placement, crossings
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`early_signoff`
+     - all
+     - synthesis and global placement, early sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
