@@ -12,7 +12,7 @@ pin reaching registers all over the lane in ``func``::
 The test bypass ``rst = test_mode ? !rst_n_pin : rst_q`` was synthesized as a
 glitch-free multiplexer, an AO222 with the consensus term ``rst_n & !rst_q``.
 With ``test_mode`` held low the other two terms settle, but the consensus term
-still joins the pin to the reset of every register, so the check saw 452
+still joins the pin to the reset of every register, so the check saw 327
 paths from ``rst_n`` that the function never takes. Writing the multiplexer
 with ``&&`` and ``||`` gave the same netlist, and so did synthesizing with
 ``test_mode`` timed.
@@ -31,12 +31,12 @@ listed in ``signoff/*.toml``, with the reset pins as an ``other`` scheme in
      - before
      - after
    * - paths from ``rst_n`` to registers
-     - 452
+     - 328
      - 1
    * - unlisted crossings
      - 462
      - 0
-   * - endpoints under the reset bound (``excepted_endpoints``)
+   * - endpoints under exceptions (``excepted_endpoints``)
      - 1,198
      - 542
    * - crossings check
