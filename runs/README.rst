@@ -36,6 +36,33 @@ in um2. A dash marks a figure that the stage does not give.
      - -
      - -
      - 1,983
+   * - :doc:`place_first`
+     - lane
+     - detailed placement
+     - +17.0
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`place_first`
+     - codec
+     - detailed placement
+     - +36.9
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`place_first`
+     - top
+     - detailed placement
+     - +90.8
+     - 0
+     - -
+     - -
+     - -
+     - -
    * - :doc:`crossings_reset_bypass`
      - lane
      - global placement, crossings
