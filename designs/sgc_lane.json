@@ -66,7 +66,10 @@
       "+test=rounds",
       "+test=wbuf",
       "+test=extremes",
-      "+test=reset"
+      "+test=reset",
+      "+test=ring",
+      "+test=holds",
+      "+test=exponents"
     ]
   },
   "spec": "doc/interface.rst",

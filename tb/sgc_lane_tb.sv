@@ -20,6 +20,7 @@ module sgc_lane_tb;
   localparam logic [7:0] REG_STATUS = 8'h01;
   localparam logic [7:0] REG_SEED = 8'h02;
   localparam logic [7:0] REG_COUNTERS = 8'h10;
+  localparam logic [7:0] UNMAPPED [4] = '{8'h03, 8'h04, 8'h13, 8'hFF};
 
   // ring_clk runs 0.3% slow so that its edges walk across the clk cycle
   localparam real RING_PERIOD_NS = 5.016;
@@ -164,6 +165,7 @@ module sgc_lane_tb;
   longint completion_cycles [64][$];
   int stall_cycles = 0;
   int stall_pairs = 0;
+  longint previous_accept = -1;
 
   // inputs change at the falling edge, away from the edge that samples them
   task automatic offer(input int index);
@@ -193,17 +195,25 @@ module sgc_lane_tb;
         accepted++;
         last_progress = cycle;
         if (record[156:155] == 2'd1 && record[130]) completion_cycles[record[153:148]].push_back(cycle);
-        if (record[168] && index > 0) begin
+        if (previous_accept >= 0 && cycle - previous_accept < PEER_INTERVAL)
+          fail($sformatf("transfer %0d accepted %0d cycles after the one before", index, cycle - previous_accept));
+        if (record[168] && previous_accept >= 0) begin
           stall_pairs++;
-          if (cycle - accept_cycle[index - 1] > PEER_INTERVAL)
-            stall_cycles += int'(cycle - accept_cycle[index - 1]) - PEER_INTERVAL;
+          if (cycle - previous_accept > PEER_INTERVAL) stall_cycles += int'(cycle - previous_accept) - PEER_INTERVAL;
         end
+
+        // a transfer with no cause to wait is accepted as soon as the one before has its four cycles
+        if (record[169] && record[167:160] == 0 && previous_accept >= 0 && cycle - previous_accept != PEER_INTERVAL)
+          fail($sformatf("transfer %0d (kind %0d, first %0d, last %0d) held %0d cycles without cause", index,
+                         record[156:155], record[131], record[130], cycle - previous_accept - PEER_INTERVAL));
+        previous_accept = cycle;
       end
       @(negedge clk);
     end while (!taken && !driver_stop);
   endtask
 
   task automatic drive(input int first, input int last);
+    previous_accept = -1;
     @(negedge clk);
     for (int i = first; i < last && !driver_stop; i++) offer(i);
     li_valid = 1'b0;
@@ -334,10 +344,14 @@ module sgc_lane_tb;
 
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] value,
                              output bit lost);
+    ring_packet({1'b1, 3'd0, write, 3'b000, address}, value, lost);
+  endtask
+
+  task automatic ring_packet(input logic [15:0] header, input logic [31:0] value, output bit lost);
     logic [47:0] reply;
     int waited;
     returned.delete();
-    send_queue.push_back({1'b1, 3'd0, write, 3'b000, address, value});
+    send_queue.push_back({header, value});
     waited = 0;
     while (returned.size() == 0 && waited < 40) begin
       @(posedge ring_clk);
@@ -456,6 +470,58 @@ module sgc_lane_tb;
     run_segment(1, segment_end(0));
   endtask
 
+  // ring registers, pass-through packets, a busy write and a ring reset between two segments
+  task automatic test_ring();
+    bit lost;
+    logic [15:0] header;
+    run_segment(0, 0);
+
+    ring_expect(REG_ID, 32'h5347_0308, "ID");
+    ring_expect(REG_STATUS, 32'h0, "STATUS");
+    ring_check(1'b1, REG_ID, 32'h0, 3'b101, "ID write");
+    ring_check(1'b1, REG_STATUS, 32'h0, 3'b101, "STATUS write");
+    ring_check(1'b1, REG_COUNTERS + 8'd2, 32'h0, 3'b101, "BLOCKS write");
+    foreach (UNMAPPED[i]) begin
+      ring_check(1'b0, UNMAPPED[i], 32'hFFFF_FFFF, 3'b101, $sformatf("read of unmapped %02h", UNMAPPED[i]));
+      if (reply_data !== 32'h0) fail($sformatf("read of unmapped %02h returns %08h", UNMAPPED[i], reply_data));
+      ring_check(1'b1, UNMAPPED[i], 32'h1234_5678, 3'b101, $sformatf("write of unmapped %02h", UNMAPPED[i]));
+    end
+
+    // packets for other nodes, and answered ones, pass with their data
+    for (int hop = 1; hop < 8; hop++) begin
+      header = {1'b1, 3'(hop), hop[0], 3'b000, 8'(hop)};
+      ring_packet(header, 32'hC3C3_0000 + 32'(hop), lost);
+      if (lost || reply_header !== {1'b1, 3'(hop - 1), hop[0], 3'b000, 8'(hop)} || reply_data !== 32'hC3C3_0000 + 32'(hop))
+        fail($sformatf("packet with hop %0d returns %04h %08h", hop, reply_header, reply_data));
+      header = {1'b1, 3'(hop), hop[1], 1'b1, hop[2], hop[0], REG_SEED};
+      ring_packet(header, 32'h3C3C_0000 + 32'(hop), lost);
+      if (lost || reply_header !== header || reply_data !== 32'h3C3C_0000 + 32'(hop))
+        fail($sformatf("answered packet %04h returns %04h %08h", header, reply_header, reply_data));
+    end
+
+    // the second of two back-to-back writes finds the handshake busy
+    returned.delete();
+    send_queue.push_back({1'b1, 3'd0, 1'b1, 3'b000, REG_SEED, meta[8]});
+    send_queue.push_back({1'b1, 3'd0, 1'b1, 3'b000, REG_SEED, meta[9]});
+    repeat (12) @(posedge ring_clk);
+    if (returned.size() != 2) fail("back-to-back SEED writes did not both return");
+    else begin
+      if (returned[0][47:32] !== {1'b1, 3'd0, 1'b1, 3'b100, REG_SEED}) fail("first SEED write is not taken");
+      if (returned[1][47:32] !== {1'b1, 3'd0, 1'b1, 3'b110, REG_SEED}) fail("second SEED write is not refused as busy");
+    end
+    ring_settle();
+    ring_expect(REG_SEED, meta[8], "SEED after a busy write");
+
+    // ring reset alone at its minimum length, then the first access the node takes
+    ring_rst_n = 1'b0;
+    #(RING_RESET_CYCLES * RING_PERIOD_NS);
+    ring_rst_n = 1'b1;
+    ring_expect(REG_SEED, 32'h0, "SEED after a ring reset");
+    ring_settle();
+    check_counters(0);
+    run_segment(1, segment_end(0));
+  endtask
+
   initial begin
     $timeformat(-9, 3, " ns", 12);
     void'($value$plusargs("test=%s", test_name));
@@ -463,8 +529,9 @@ module sgc_lane_tb;
     load_case();
     power_on();
     case (test_name)
-      "latency", "rounds", "wbuf", "extremes": run_segment(0, 0);
+      "latency", "rounds", "wbuf", "extremes", "holds", "exponents": run_segment(0, 0);
       "reset": test_reset();
+      "ring": test_ring();
       default: fail({"unknown test ", test_name});
     endcase
     $display("FIGURE requant_latency_cycles %0d", worst_latency);

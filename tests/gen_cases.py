@@ -664,6 +664,22 @@ class LaneCase:
         self.transfers.append((li, idle, measure))
         self.outputs.extend((len(self.segments), lo) for lo in self.lane.transfer(li))
 
+    def never_held_in(self, index, segment_start):
+        # a peer that is neither first nor last is never held; any other transfer only when no
+        # completing block came within the last 16 transfers and at least 8 of those left the
+        # residual port free, so the write buffer has drained
+        li = self.transfers[index][0]
+        if li.kind == KIND_DATA and not li.first and not li.last:
+            return True
+        start = index - 16
+        if start < segment_start:
+            return False
+        window = [entry[0] for entry in self.transfers[start:index]]
+        if any(other.kind == KIND_DATA and other.last for other in window):
+            return False
+        middle = sum(1 for other in window if other.kind == KIND_DATA and not other.first and not other.last)
+        return middle >= 8
+
     def open(self, slot, idle=0):
         self.offer(LiTransfer(KIND_COMMAND, op=OP_OPEN, slot=slot), idle)
 
@@ -693,8 +709,16 @@ class LaneCase:
         self.lane.reset()
         self.lane.push_seed(self.seed)
 
+    def push(self, seed):
+        self.lane.push_seed(seed)
+
     def write(self, folder):
         self.end_segment()
+        free = []
+        starts = [0] + self.segments[:-1]
+        for index in range(len(self.transfers)):
+            segment_start = max(start for start in starts if start <= index)
+            free.append(index > segment_start and self.never_held_in(index, segment_start))
         folder.mkdir(parents=True, exist_ok=True)
         meta = [0] * 32
         meta[0] = FILE_MAGIC
@@ -709,8 +733,8 @@ class LaneCase:
                 meta[17 + 4 * index + j] = counters[name]
         write_hex(folder / "meta.hex", 32, meta)
         records = []
-        for li, idle, measure in self.transfers:
-            records.append(int(measure) << 168 | idle << 160 | li.kind << 155 | li.op << 154 | li.slot << 148
+        for (li, idle, measure), never_held in zip(self.transfers, free):
+            records.append(int(never_held) << 169 | int(measure) << 168 | idle << 160 | li.kind << 155 | li.op << 154 | li.slot << 148
                            | li.scale << 140 | li.exp << 132 | li.first << 131 | li.last << 130
                            | li.beat << 128 | li.data)
         write_hex(folder / "li.hex", LI_RECORD_BITS, records)
@@ -834,6 +858,15 @@ def lane_extremes():
         case.save(slot)
         case.data(slot, 131, 130, True, True, random_values(rng, 3))
         case.save(slot)
+
+    # a saturated scale leaves errors beyond 16 bits, which clamp in the stored residual
+    for slot, values in [(43, [7] * 32), (44, [-8] * 32), (45, [7, -8, 0, 5] * 8)]:
+        case.open(slot)
+        for peer in range(3):
+            case.data(slot, 254, 240, peer == 0, peer == 2, values)
+        case.save(slot)
+        case.data(slot, 240, 240, True, True, random_values(rng, 5))
+        case.save(slot)
     return case
 
 
@@ -842,6 +875,8 @@ def lane_reset():
     case = LaneCase("lane_reset", 0x600D5EED)
     for slot in range(12):
         case.open(slot)
+    for slot in range(4):
+        case.data(slot, 254, 230, True, True, [7, -8] * 16)
     for _ in range(3):
         for slot in range(12):
             case.round(rng, slot, 2, 80)
@@ -860,7 +895,94 @@ def lane_reset():
 
 TOP_CASES = [case_workload, case_backpressure, case_errors, case_residual, case_hazards, case_lockstep,
              case_reset_core, case_reset_ring, case_reset_both, case_ring, case_boundary]
-LANE_CASES = [lane_latency, lane_rounds, lane_wbuf, lane_extremes, lane_reset]
+def lane_ring():
+    rng = random.Random(2006)
+    case = LaneCase("lane_ring", 0x0F1E2D3C)
+    case.params[0:2] = [0x51515151, 0x2A2A2A2A]
+    for slot in range(8):
+        case.open(slot)
+    for _ in range(3):
+        for slot in range(8):
+            case.round(rng, slot, 2, 90)
+    case.end_segment()
+
+    # the first of two back-to-back SEED writes is taken, then a ring reset pushes seed 0
+    case.push(case.params[0])
+    case.push(0)
+    for _ in range(3):
+        for slot in range(8):
+            case.round(rng, slot, [1, 2][slot % 2], 90)
+    return case
+
+
+def lane_holds():
+    rng = random.Random(2007)
+    case = LaneCase("lane_holds", 0x3C3C3C3C)
+    for slot in [2, 34, 7, 39, 12]:
+        case.open(slot)
+
+    # two long rounds interleaved, so first, last and other transfers meet a drained buffer
+    case.data(2, 100, 100, True, False, random_values(rng, 32))
+    for _ in range(10):
+        case.data(2, 101, 100, False, False, random_values(rng, 32))
+    case.data(34, 100, 100, True, False, random_values(rng, 32))
+    for _ in range(10):
+        case.data(34, 99, 100, False, False, random_values(rng, 32))
+    case.data(2, 100, 100, False, True, random_values(rng, 32))
+    for _ in range(17):
+        case.data(34, 102, 100, False, False, random_values(rng, 32))
+    case.data(2, 100, 100, True, False, random_values(rng, 9))
+    case.save(7)
+    case.load(39, 5, [rng.randint(-32768, 32767) for _ in range(32)])
+    for _ in range(12):
+        case.data(34, 98, 100, False, False, random_values(rng, 32))
+    case.save(39)
+    case.data(34, 100, 100, False, True, random_values(rng, 32))
+    case.save(34)
+
+    # slots that share an address below bit 5 keep apart in both memories
+    for slot in [7, 39]:
+        case.data(slot, 100, 100, True, False, random_values(rng, 32))
+    for slot in [7, 39]:
+        case.data(slot, 100, 100, False, True, random_values(rng, 32))
+    for slot in [7, 39, 2]:
+        case.save(slot)
+    case.open(44)
+    for _ in range(3):
+        for slot in [12, 44]:
+            case.round(rng, slot, 2, 100)
+    for slot in [12, 44]:
+        case.save(slot)
+    return case
+
+
+def lane_exponents():
+    rng = random.Random(2008)
+    case = LaneCase("lane_exponents", 0x0E0E0E0E)
+    slots = list(range(64))
+    for slot in slots:
+        case.open(slot)
+    for slot in slots:
+        case.load(slot, slot % 16, [rng.randint(-2000, 2000) for _ in range(32)])
+    for slot in slots[::3]:
+        case.save(slot)
+
+    # shifts above 15 give a residual exponent of k - 15 that differs between slots
+    for slot in slots:
+        case.data(slot, 40 + slot % 12, 30, True, True, random_values(rng, 32))
+    for slot in slots[1::3]:
+        case.save(slot)
+    for slot in slots:
+        case.data(slot, 30, 30, True, False, random_values(rng, 4))
+    for slot in slots:
+        case.data(slot, 31, 30, False, True, random_values(rng, 4))
+    for slot in slots[2::3]:
+        case.save(slot)
+    return case
+
+
+LANE_CASES = [lane_latency, lane_rounds, lane_wbuf, lane_extremes, lane_reset, lane_ring, lane_holds,
+              lane_exponents]
 
 
 def main():
