@@ -410,13 +410,14 @@ module sgc_top_tb;
     frame_got = 0;
   endtask
 
-  task automatic wait_frames(input int limit_cycles);
+  // after the last expected frame, a quiet tail shows that nothing more arrives
+  task automatic wait_frames(input int limit_cycles, input int tail_cycles = 200);
     longint start;
     start = cycle;
     while (frames_received < frames_expected && cycle - start < limit_cycles) @(posedge clk);
     if (frames_received < frames_expected)
       fail($sformatf("%0d of %0d egress frames arrived", frames_received, frames_expected));
-    repeat (200) @(posedge clk);
+    repeat (tail_cycles) @(posedge clk);
     if (in_frame) fail("egress stream ends inside a frame");
     if (tail_bits != 0) fail($sformatf("%0d egress bits after a frame end or a pad are not zero", tail_bits));
     if (frames_received != frames_expected)
@@ -874,15 +875,79 @@ module sgc_top_tb;
     frames_expected = 1;
     start_drive(lane, 1, 1'b0);
     wait (!drive_busy);
-    wait_frames(2000);
+    wait_frames(2000, 20);
+    count_resets(kind);
+    blocks_since_reset[lane]++;
+    slot_open[lane] = 1'b1;
+    if (offset_ns % 8 == 7) check_reset_counters();
+  endtask
+
+  // what the core counted since its last reset, seen through the counter copies
+  int blocks_since_reset [4] = '{0, 0, 0, 0};
+  bit slot_open [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  task automatic count_resets(input int kind);
+    if (kind != 1) begin
+      blocks_since_reset = '{0, 0, 0, 0};
+      slot_open = '{1'b0, 1'b0, 1'b0, 1'b0};
+    end
+  endtask
+
+  task automatic check_reset_counters();
+    int completions;
+    repeat (100) @(posedge ring_clk);
+    completions = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_expect(2 + lane, REG_COUNTERS + 8'd2, 32'(blocks_since_reset[lane]), "BLOCKS");
+      completions += blocks_since_reset[lane];
+    end
+    ring_expect(0, REG_COUNTERS + 8'd3, 32'(completions), "COMPLETIONS");
+  endtask
+
+  // a reset of each kind at every offset into a TRACK_SLOT transfer, then a fresh debug read
+  task automatic reset_during_track(input int kind, input int offset_ns, input int lane);
+    logic [7:0] slot;
+    logic [31:0] value;
+    logic [31:0] previous_slot;
+    packet_t reply;
+    bit lost;
+    slot = 8'(4 * (lane + 10) + lane);
+    ring_read(0, REG_TRACK_SLOT, previous_slot);
+
+    @(posedge ring_clk);
+    start_resets(kind != 1, kind != 0, offset_ns + 0.3);
+    ring_access(0, 1'b1, REG_TRACK_SLOT, 32'(slot), reply, lost);
+    wait (!core_pulse_busy && !ring_pulse_busy);
+    if (kind != 0) begin
+      wait (ring_release_edges >= RING_FIRST_EDGE);
+      returned.delete();
+      ring_quiet = 1'b0;
+    end
+    repeat (4) @(posedge ring_clk);
+    count_resets(kind);
+
+    ring_read(0, REG_TRACK_SLOT, value);
+    if (kind != 0 && value !== 32'h0)
+      fail($sformatf("TRACK_SLOT reads %08h after a ring reset at %0d ns", value, offset_ns));
+    if (kind == 0 && value !== 32'(slot) && value !== previous_slot)
+      fail($sformatf("TRACK_SLOT reads %08h after a core reset at %0d ns", value, offset_ns));
+    ring_settle(0);
+    ring_write(0, REG_TRACK_SLOT, 32'(slot));
+    ring_settle(0);
+    ring_expect(0, REG_TRACK_DATA, {7'b0, slot_open[lane], 8'd100, 8'd0, 8'd1},
+                $sformatf("TRACK_DATA of slot %0d after a reset at %0d ns", slot, offset_ns));
+    if (offset_ns % 8 == 7) check_reset_counters();
   endtask
 
   task automatic test_reset_both();
     gap_percent = 0;
     ready_mode = 0;
-    for (int kind = 0; kind < 3; kind++)
+    for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset < 48; offset++)
         reset_during_transfer(kind, offset, (kind + offset) % 4);
+      for (int offset = 0; offset < 24; offset++)
+        reset_during_track(kind, offset, (kind + offset) % 4);
+    end
   endtask
 
   task automatic test_ring();
