@@ -17,7 +17,6 @@ module sgc_top_egress (
   // one skid entry stays out of the pool for the beat that two frames share
   localparam logic [6:0] CREDITS = 7'd63;
 
-  logic [3:0] returned;
   logic       completion_taken;
   logic       save_taken;
   logic [5:0] outstanding;
@@ -26,11 +25,9 @@ module sgc_top_egress (
   // reservations are taken a cycle after the tracker finds them, off its late path
   always_ff @(posedge clk) begin
     if (rst) begin
-      returned <= 4'd0;
       completion_taken <= 1'b0;
       save_taken <= 1'b0;
     end else begin
-      returned <= enc_credit;
       completion_taken <= completion;
       save_taken <= save_accepted;
     end
@@ -38,11 +35,13 @@ module sgc_top_egress (
 
   assign reserving = {completion_taken || save_taken, save_taken};
 
+  // returned credits count at once, since each of them shortens the loop that
+  // a run of completions needs to cover
   always_ff @(posedge clk) begin
     if (rst) begin
       credits <= CREDITS;
     end else begin
-      credits <= credits + {3'b000, returned} - {5'b00000, reserving};
+      credits <= credits + {3'b000, enc_credit} - {5'b00000, reserving};
     end
   end
 
