@@ -21,8 +21,9 @@ the last column are described in :doc:`verification`.
        data frame. Dense frames of 160 bits share beats, so after about 46
        completions the top held one credit, never two, and ingress stopped.
      - serious
-     - The codec returns a frame's whole reservation once the beat holding
-       its last bit has left, and one skid entry stays out of the pool.
+     - The codec returns the whole reservation of a frame, part of it when
+       the frame is packed and one credit for each beat it opened when that
+       beat has left, and one skid entry stays out of the pool.
      - top bench ``backpressure``
    * - DR-2
      - Resuming at the next beat after a malformed frame read a frame body as

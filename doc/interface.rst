@@ -444,14 +444,16 @@ the save in the ingress stream and before those of all completions behind
 it.
 
 The codec's egress skid buffer holds 64 beats. The top starts with 63 egress
-credits, one fewer than the buffer, to leave room for a beat that two frames
-share. It hands a completing block to its lane only when it holds 2 credits and
-reserves them, and a save only when it holds 3. The codec returns the whole
-reservation of a frame on ``enc_credit`` once the beat that holds the frame's
-last bit has left on ``out_data``. A frame never spans more beats than it
-reserved: 228 bits starting below bit 225 end within two beats, and 544 bits
-within three. Back-pressure on ``out_ready`` therefore stops the lanes only
-through the credits, and no frame is lost.
+credits, one fewer than the buffer, as a margin. It hands a completing block
+to its lane only when it holds 2 credits and reserves them, and a save only
+when it holds 3. A frame opens a beat when its
+bits come first in that beat. When the codec packs a frame, it returns on
+``enc_credit`` the part of the reservation that the frame did not use to open
+beats, and it returns one credit for each beat once that beat has left on
+``out_data``. A frame never opens more beats than it reserved, since 228 bits
+starting below bit 225 end within two beats and 544 bits within three.
+Back-pressure on ``out_ready`` therefore stops the lanes only through the
+credits, and no frame is lost.
 
 
 Partition buses
@@ -502,10 +504,8 @@ that a kind does not use are free.
 The four beats of a saved residual follow one another on ``enc`` in beat
 order without another transfer between them.
 
-One egress beat can hold the last bits of up to eight frames (eight 32-bit
-frames of zero blocks), whose reservations add up to 16 credits. The codec
-returns at most 15 in one cycle and carries the rest into the following
-cycles.
+The codec returns at most 15 credits in one cycle and carries any rest into
+the following cycles.
 
 .. table:: ``li``, top to lane
 

@@ -129,9 +129,10 @@ the frame format and the arithmetic.
    * - egress reservation
      - 2 and 3 beats
      - 228 bits from bit 224 end at bit 451, and 544 bits at bit 767
-   * - credit return per beat
-     - up to 16
-     - eight 32-bit frames can end in one beat
+   * - credit return per cycle
+     - up to 3
+     - the unused part of one packed data frame's reservation and the credit
+       of one departed beat
    * - accumulator
      - 32 bits
      - 255 peers at ``d`` = 20 sum to at most ``255 * 8 * 2^20``, below
@@ -342,22 +343,26 @@ bits), since no frame starts in the last 31 bits of a beat. The tracker
 reserves the credits when it tags a block last or accepts a save, before the
 lane takes it, and admission has already checked that they are free. Admission
 cannot know whether a data frame completes its round, so every data frame
-waits for two free credits. The codec returns the whole reservation once the beat that holds the frame's
-last bit has left. Every beat held in the packer or the buffer belongs to a
-frame whose reservation is still held, and no frame touches more beats than it
-reserved, so the reservations outstanding bound the beats held. The pool is 63
-credits, one fewer than the buffer, which keeps one entry of margin for the
-beat that holds the end of one frame and the start of the next.
+waits for two free credits.
 
-The credits limit the rate of a long run of completions. The credit loop runs
-from the reservation at the tracker through the lane's 10 cycles, the collect
-queue, the encoder's four stages, the packer and the skid buffer to the port,
-and back on ``enc_credit`` to the top, about 30 cycles. A run of completions at
-one per cycle reserves two credits per cycle, so 63 credits cover a loop of
-31 cycles, with no margin. Slots that expect one peer complete at most one
-block every two cycles and stay well inside the pool. In the throughput
-workload the last peers complete 256 slots in a row, and that run is where the
-measured merge rate falls short first.
+Every beat is owned by the frame that opens it, which is the frame whose bits
+come first in that beat. When the packer takes a frame, the codec returns at
+once the part of the reservation that the frame did not use to open beats, and
+it returns one credit for each beat when that beat has left on ``out_data``.
+The credits outstanding are then the reservations of the frames not yet
+packed plus one for every opened beat still in the codec, so the beats held
+never exceed the pool. The pool is 63 credits, one fewer than the buffer,
+which keeps one entry of margin.
+
+The credits set the rate of a long run of completions. A run at one
+completion per cycle holds two credits for each frame between the tracker and
+the packer, some 20 cycles of lane, collect queue and encoder, and one credit
+for each opened beat between the packer and the return, where a dense frame of
+160 bits opens 0.625 beats on average. That is about 46 credits, inside the
+pool. Returning a frame's whole reservation only after its last beat had left
+would hold two credits per frame over the whole loop of about 30 cycles,
+which 63 credits cover with no margin, and the throughput workload, whose last
+peers complete 256 slots in a row, then fell short of its merge rate.
 
 
 Register ring
