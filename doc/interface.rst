@@ -575,7 +575,7 @@ Requests that meet on one slot, tracker word, memory or handshake have the
 outcomes below. Wherever the table gives the result of stream order, the block
 stalls internally as needed, and the stall is not visible except as time.
 
-.. list-table:: Outcomes of meeting requests
+.. list-table:: Outcomes of requests on one resource
    :header-rows: 1
    :widths: 40 60
 
