@@ -104,7 +104,9 @@
     "fakeram7_64x256",
     "fakeram_256x64",
     "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_64x64",
+    "sgc_codec",
+    "sgc_lane"
   ],
   "platform": "asap7",
   "flow": null,
