@@ -1,5 +1,7 @@
 BUILD ?= build
 
+.DELETE_ON_ERROR:
+
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk

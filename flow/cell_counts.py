@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Count the cells and area of a flat netlist by unit, the first levels of each instance name."""
+"""Count the cells and area of a flat netlist by unit, the first levels of each instance name, and each threshold's share."""
 import argparse
 import gzip
 import re
@@ -36,11 +36,13 @@ def main():
     parser.add_argument("netlist", type=Path)
     parser.add_argument("libraries", type=Path, nargs="+")
     parser.add_argument("--depth", type=int, default=1, help="levels of the instance name that make a unit")
+    parser.add_argument("--max-slvt", type=float, help="fail if more than this percentage of the cells are SLVT")
     parser.add_argument("--blocks", nargs="*", default=[], help="partitions that stand in the netlist as black boxes")
     args = parser.parse_args()
 
     areas = library_areas(args.libraries)
     cells, area, registers, macros = Counter(), defaultdict(float), Counter(), Counter()
+    thresholds = Counter()
     text = re.sub(r"/\*.*?\*/|//[^\n]*", "", args.netlist.read_text(), flags=re.S)
     for statement in text.replace("endmodule", ";").split(";"):
         statement = statement.strip()
@@ -62,6 +64,7 @@ def main():
             cells[unit] += 1
             area[unit] += areas[cell]
             registers[unit] += cell.startswith(("DFF", "SDF"))
+            thresholds[re.search(r"_ASAP7_75t_(\w+)$", cell)[1] if "_ASAP7_" in cell else "other"] += 1
 
     if not cells:
         sys.exit(f"{args.netlist}: no cells found")
@@ -69,6 +72,12 @@ def main():
     for unit in sorted(cells, key=lambda name: -cells[name]):
         print(f"{unit:28} {cells[unit]:8} {registers[unit]:10} {area[unit]:10.1f} {macros[unit]:7}")
     print(f"{'total':28} {sum(cells.values()):8} {sum(registers.values()):10} {sum(area.values()):10.1f} {sum(macros.values()):7}")
+    total = sum(thresholds.values())
+    names = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
+    shares = {names.get(kind, kind): 100 * count / total for kind, count in thresholds.items()}
+    print("thresholds: " + ", ".join(f"{name} {share:.1f}%" for name, share in sorted(shares.items())))
+    if args.max_slvt is not None and shares.get("SLVT", 0) > args.max_slvt:
+        sys.exit(f"SLVT cells are {shares['SLVT']:.1f}% of the cells, over {args.max_slvt:g}%")
 
 
 if __name__ == "__main__":

@@ -21,13 +21,13 @@ $(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/sgc_top_func.sdc tools/synth.tcl 
 
 # cells by unit; the top's units lie one level down, in its hub
 $(LANE_SYNTH)/units.txt: $(LANE_SYNTH)/netlist.v flow/cell_counts.py
-	@python3 flow/cell_counts.py $< $(SLOW_LIBS) > $@ && tail -n 1 $@
+	@python3 flow/cell_counts.py --max-slvt 32 $< $(SLOW_LIBS) > $@ && tail -n 2 $@
 
 $(CODEC_SYNTH)/units.txt: $(CODEC_SYNTH)/netlist.v flow/cell_counts.py
-	@python3 flow/cell_counts.py $< $(SLOW_LIBS) > $@ && tail -n 1 $@
+	@python3 flow/cell_counts.py --max-slvt 32 $< $(SLOW_LIBS) > $@ && tail -n 2 $@
 
 $(TOP_SYNTH)/units.txt: $(TOP_SYNTH)/netlist.v flow/cell_counts.py
-	@python3 flow/cell_counts.py --depth 2 --blocks sgc_codec sgc_lane -- $< $(SLOW_LIBS) > $@ && tail -n 1 $@
+	@python3 flow/cell_counts.py --max-slvt 32 --depth 2 --blocks sgc_codec sgc_lane -- $< $(SLOW_LIBS) > $@ && tail -n 2 $@
 
 synth-lane: $(LANE_SYNTH)/units.txt
 synth-codec: $(CODEC_SYNTH)/units.txt
