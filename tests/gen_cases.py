@@ -529,7 +529,11 @@ def case_reset_core():
     case.segment(before)
     case.params[0] = case.segments[0][1] // 2
 
+    # completing blocks right behind the reset take the seed that the push after it brings
     after = Stream()
+    for slot in range(200, 204):
+        after.add(open_frame(slot, 1, 110))
+        after.add(data_frame(slot, 112, random_values(rng, 32)))
     after.add(data_frame(5, 110, random_values(rng, 4)))
     after.add(save_frame(6))
     traffic(after, rng, range(16, 48), 3, 2, 111)
@@ -645,6 +649,23 @@ def case_boundary():
         slot = slots[index % 32]
         nonzero = rng.choice([0, 1, 2, 5, 9, 17, 28, 32])
         stream.add(data_frame(slot, 120 + rng.randint(-1, 3), random_values(rng, nonzero)))
+
+    # every kind of frame at bit 224, the last bit at which a frame may start
+    last_starts = [residual_frame(slots[1], 9, [rng.randint(-32768, 32767) for _ in range(32)]),
+                   save_frame(slots[1]),
+                   data_frame(slots[2], 121, random_values(rng, 32)),
+                   open_frame(slots[3], 2, 119),
+                   raw_data_frame(slots[4], 255, 63, 7),
+                   data_frame(slots[3], 119, random_values(rng, 7)),
+                   raw_data_frame(slots[5], 120, 40, 3),
+                   residual_frame(slots[3], 2, [rng.randint(-32768, 32767) for _ in range(32)]),
+                   data_frame(slots[3], 119, random_values(rng, 3)),
+                   save_frame(slots[3])]
+    for frame in last_starts:
+        stream.fill()
+        for _ in range(7):
+            stream.add(save_frame(slots[6]))
+        stream.add(frame)
     case.segment(stream)
     return case
 
@@ -883,6 +904,8 @@ def lane_reset():
     case.end_segment()
     case.params[0] = len(case.transfers) // 2
     case.reset()
+    case.open(4)
+    case.data(4, 85, 81, True, True, random_values(rng, 32))
     for slot in range(4, 10):
         case.open(slot)
     for _ in range(2):
