@@ -1,0 +1,125 @@
+set flow $::env(FLOW_DIR)
+set design $::env(DESIGN)
+set results $::env(RESULTS_DIR)
+source $flow/route_libraries.tcl
+source $flow/checks.tcl
+source $flow/query.tcl
+source $flow/route_reports.tcl
+
+read_def $results/3_place.def
+# the timing graph is built here, so that its notes on the FF library are not taken for faults of the constraints
+report_worst_slack -max
+source $flow/supplies.tcl
+read_constraints $::env(SDC_FILE)
+source $flow/settings_$design.tcl
+source $::env(RC_TCL)
+# the kit prices clock wires at about 51 ohm/um, and the tree runs on M5 at 19
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+estimate_parasitics -placement
+
+# memories behind buffers of their own
+# The builder would give the memories a macro tree of their own, clocked apart from the flops that drive them. Each
+# memory clock pin (25 fF, a whole leaf of flops) gets a small buffer beside it instead, which the builder balances
+# with the flops.
+set block [ord::get_db_block]
+set clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_nets [[$block findBTerm [get_full_name $source]] getNet] [get_full_name $clock]
+  }
+}
+set memory_buffers {}
+foreach macro [block_macros] {
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![dict exists $clock_nets $net]} {
+      continue
+    }
+    set index [llength $memory_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_memory_$index]
+    set leaf_net [odb::dbNet_create $block clknet_memory_$index]
+    $leaf_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf_net
+    [$buffer findITerm Y] connect $leaf_net
+    [$buffer findITerm A] connect $net
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend memory_buffers [list $buffer [dict get $clock_nets $net] "[string map {\\ ""} [$macro getName]]/[[$iterm getMTerm] getName]"]
+  }
+}
+global_connect
+detailed_placement
+puts "clock tree: [llength $memory_buffers] memory clock buffers"
+
+# tree
+# BUFx12-class cells on M5 keep the insertion near 220 ps at SS; the skew bound stops the builder from spending
+# skew on setup, which the port budgets and the hold of the memories cannot afford
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -max_skew 40
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# memories ahead of the flops
+# A memory must not be clocked later than the flops that drive it, and its inputs need 50 ps of hold. Each memory
+# buffer is sized, and moved up one level where that serves, to bring the memory closest to 10 ps ahead of the mean
+# flop at SS.
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+foreach entry $memory_buffers {
+  lassign $entry buffer clock pin
+  set target [expr {[register_clock_mean $clock slow] - 10.0}]
+  set input [$buffer findITerm A]
+  set leaf [$input getNet]
+  set parent $leaf
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[regexp {^BUFx} [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  set best ""
+  foreach net [lsort -unique [list $leaf $parent]] {
+    $input disconnect
+    $input connect $net
+    foreach size $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set arrival [clock_arrival [get_pins $pin] $clock slow]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+        set best [list $net $size $arrival]
+      }
+    }
+  }
+  lassign $best net size arrival
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  puts [format "clock tree: %s as %s on %s, %.1f ps against %.1f" [$buffer getName] $size [$net getName] $arrival $target]
+}
+detailed_placement
+
+# budgets follow the tree
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing cts_built
+
+# setup at SS, then hold at FF with both corners loaded
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies legal
+
+estimate_parasitics -placement
+report_stage_timing cts
+report_clock_tree cts
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
