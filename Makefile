@@ -32,3 +32,4 @@ ci: layout-ci eqcheck-lane-placed early
 	done
 
 .PHONY: ci
+include flow/backend.mk
