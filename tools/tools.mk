@@ -40,3 +40,9 @@ sed -e "s|@TOP@|$(1)|" -e "s|@CLOCKS@|$(call quoted,$(6))|" -e "s|@LIBRARIES@|$(
 cd $$(realpath $(5)) && $(EQUIVALENCE) --config job.yaml > equivalence.log 2>&1; status=$$?; \
   grep "Verdict" equivalence.log; test $$status -eq 0
 endef
+
+# $(call simulate,TOP,DEFINES,SOURCES,CELL MODELS,PLUSARGS)
+# four-state simulation, compiled and run at once, which exits non-zero on $error, $fatal or a failed assertion.
+# cell models are library files, never tops, and run without their timing.
+simulate = $(SIMULATOR) sim --threads $(THREADS) --seed 1 --top $(1) $(addprefix +define+,$(2)) $(3) \
+  -nospecify $(addprefix -v ,$(4)) $(addprefix +,$(5))
