@@ -50,7 +50,7 @@ set_clock_latency 0 [all_clocks]
 # leave room for placement, wires and the scan flops
 set_timing_derate -late 1.10
 
-synthesize -stages $out/stages -removed $out/removed.txt
+synthesize -effort high -unknowns keep -stages $out/stages -removed $out/removed.txt
 
 report_results > $out/results.txt
 report_estimate -path_count 4 > $out/estimate.txt
