@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Slack is in ps
-at the slow corner; synthesis slack is the synthesis tool's estimate of the
-layout, with ideal clocks and a 10% late derate. Area is standard cells alone,
-in um2. A dash marks a figure that the stage does not give.
+at the slow corner. Synthesis slack is the synthesis tool's estimate of the
+layout, with ideal clocks and a 10% late derate, and that estimate gives no
+total. Area is standard cells alone, in um2. A dash marks a figure that the
+stage does not give.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +23,7 @@ in um2. A dash marks a figure that the stage does not give.
      - lane
      - synthesis, equivalence proved
      - +2
-     - 0
+     - -
      - -
      - -
      - -
@@ -31,7 +32,7 @@ in um2. A dash marks a figure that the stage does not give.
      - top
      - synthesis
      - +6
-     - 0
+     - -
      - -
      - -
      - -
@@ -81,3 +82,30 @@ in um2. A dash marks a figure that the stage does not give.
      - -
      - -
      - -
+   * - :doc:`synth_effort`
+     - lane
+     - synthesis
+     - +4
+     - -
+     - -
+     - -
+     - -
+     - 3,589
+   * - :doc:`synth_effort`
+     - codec
+     - synthesis
+     - -8
+     - -
+     - -
+     - -
+     - -
+     - 4,350
+   * - :doc:`synth_effort`
+     - top
+     - synthesis
+     - +1
+     - -
+     - -
+     - -
+     - -
+     - 1,969
