@@ -5,6 +5,7 @@ BUILD ?= build
 include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
+include flow/backend.mk
 
 # early sign-off of each level: constraints and taps on the synthesized netlist, or on a placed DEF that the layout hands in
 LANE_EARLY ?= $(LANE_SYNTH)/netlist.v
@@ -32,4 +33,3 @@ ci: layout-ci eqcheck-lane-placed early
 	done
 
 .PHONY: ci
-include flow/backend.mk
