@@ -81,8 +81,21 @@ the egress stream.
    ==========  ============================  =================================================================  ======
 
 The planned sizes are 22,000 cells for the codec, 21,000 per lane and 10,000
-for the top's own logic, 116,000 in all with 29 macros. They are corrected
-from the first synthesis, whose record is kept in ``runs/``.
+for the top's own logic, 116,000 in all with 29 macros. The first synthesis of
+each level at full RTL replaces them, and its records are kept in ``runs/``.
+
+.. table:: Planned and synthesized cells
+
+   ==========  =======  ===========================  =======
+   level       planned  first synthesis              ceiling
+   ==========  =======  ===========================  =======
+   codec       22,000   not yet recorded             44,000
+   lane        21,000   24,502                       42,000
+   top's own   10,000   11,878                       20,000
+   ==========  =======  ===========================  =======
+
+The outline was revised from these figures, as described in
+:doc:`floorplan`.
 
 Sizing of ``LANE_COORDS``
 ~~~~~~~~~~~~~~~~~~~~~~~~~
