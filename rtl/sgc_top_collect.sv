@@ -39,10 +39,15 @@ module sgc_top_collect
 `ifndef SYNTHESIS
   // from a random start state the queues mean nothing until a real reset. the
   // four reset synchronizer flops can hold a false reset for four cycles at most.
-  int unsigned reset_cycles = 0;
-  logic checked = 1'b0;
+  int unsigned reset_cycles;
+  logic checked;
 
-  always_ff @(posedge clk) begin
+  initial begin
+    reset_cycles = 0;
+    checked = 1'b0;
+  end
+
+  always @(posedge clk) begin
     if (rst === 1'b1) begin
       reset_cycles <= reset_cycles + 1;
       if (reset_cycles >= 4) begin

@@ -75,7 +75,10 @@ module sgc_top_hub
 
   logic [LANES-1:0]      push;
   lane_entry_t           entry;
-  logic [LANES-1:0][2:0] lane_fill;
+  logic [LANES-1:0][1:0] lane_fill;
+  logic [LANES-1:0]      request;
+  logic [LANES-1:0]      request_save;
+  logic [LANES-1:0]      grant;
 
   logic                  closed_drop;
   logic                  residual_reject;
@@ -85,8 +88,6 @@ module sgc_top_hub
 
   logic                  sent_block;
   logic                  sent_save_end;
-  logic [6:0]            credits;
-  logic [1:0]            reserving;
   logic                  completions_outstanding;
   logic                  save_in_flight;
 
@@ -136,8 +137,6 @@ module sgc_top_hub
     .next_kind               (next_kind),
     .next_op                 (next_op),
     .next_lane               (next_lane),
-    .credits                 (credits),
-    .reserving               (reserving),
     .completions_outstanding (completions_outstanding),
     .save_in_flight          (save_in_flight),
     .pass                    (pass)
@@ -171,23 +170,26 @@ module sgc_top_hub
   // dispatch queues
   for (genvar k = 0; k < LANES; k++) begin : g_dispatch
     sgc_top_dispatch u_dispatch (
-      .clk      (clk),
-      .rst      (rst),
-      .scan_en  (scan_en),
-      .push     (push[k]),
-      .entry    (entry),
-      .fill     (lane_fill[k]),
-      .li_valid (li_valid[k]),
-      .li_ready (li_ready[k]),
-      .li_kind  (li_kind[k]),
-      .li_op    (li_op[k]),
-      .li_slot  (li_slot[k]),
-      .li_scale (li_scale[k]),
-      .li_exp   (li_exp[k]),
-      .li_first (li_first[k]),
-      .li_last  (li_last[k]),
-      .li_beat  (li_beat[k]),
-      .li_data  (li_data[k])
+      .clk          (clk),
+      .rst          (rst),
+      .scan_en      (scan_en),
+      .push         (push[k]),
+      .entry        (entry),
+      .fill         (lane_fill[k]),
+      .request      (request[k]),
+      .request_save (request_save[k]),
+      .grant        (grant[k]),
+      .li_valid     (li_valid[k]),
+      .li_ready     (li_ready[k]),
+      .li_kind      (li_kind[k]),
+      .li_op        (li_op[k]),
+      .li_slot      (li_slot[k]),
+      .li_scale     (li_scale[k]),
+      .li_exp       (li_exp[k]),
+      .li_first     (li_first[k]),
+      .li_last      (li_last[k]),
+      .li_beat      (li_beat[k]),
+      .li_data      (li_data[k])
     );
   end
 
@@ -216,12 +218,13 @@ module sgc_top_hub
     .clk                     (clk),
     .rst                     (rst),
     .enc_credit              (enc_credit),
+    .request                 (request),
+    .request_save            (request_save),
+    .grant                   (grant),
     .completion              (completion),
     .save_accepted           (save_accepted),
     .sent_block              (sent_block),
     .sent_save_end           (sent_save_end),
-    .credits                 (credits),
-    .reserving               (reserving),
     .completions_outstanding (completions_outstanding),
     .save_in_flight          (save_in_flight)
   );
