@@ -261,6 +261,7 @@ class StreamParser:
         self.bits |= beat << self.count
         self.count += BEAT_BITS
         frames = []
+        # beats are appended whole, so a skip to the beat end never runs past the buffer
         while self.count:
             if self.phase > LAST_START:
                 self._skip(BEAT_BITS - self.phase)

@@ -64,6 +64,7 @@ class Top:
                                       first=int(first), last=int(last), data=dec.data))]
 
         if dec.kind == KIND_RESIDUAL:
+            # the decision on beat 0 holds for the whole frame, so a rejected load counts once
             if dec.beat == 0:
                 self.load_taken = self._residual_access(entry)
             if not self.load_taken:
