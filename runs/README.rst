@@ -37,6 +37,15 @@ stage does not give.
      - -
      - -
      - 1,983
+   * - :doc:`synth_codec_first`
+     - codec
+     - synthesis
+     - -8
+     - -
+     - -
+     - -
+     - -
+     - 4,350
    * - :doc:`place_first`
      - lane
      - detailed placement
