@@ -66,9 +66,9 @@ estimate misses the 1.0 ns clock by 8 ps.
 Four register files add 936 um2. SLVT cells are 5.1% of the cells.
 
 The ingress window and the egress side are the misses. The ingress queue
-holds whole beats in flops (1,029 registers) ahead of the aligner, and the
-packer and skid buffer carry 1,675 registers where the plan counted on the
-register files alone. The planned codec size is corrected to the measured
+holds four whole beats in flops (1,029 registers) ahead of the aligner, and
+the packer and skid buffer hold 1,675 registers beside the four register
+files. The planned codec size is corrected to the measured
 30,500 cells.
 
 The latest path is the parser's bit-pointer loop, a single-cycle recurrence
