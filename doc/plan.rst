@@ -89,7 +89,7 @@ each level at full RTL replaces them, and its records are kept in ``runs/``.
    ==========  =======  ===========================  =======
    level       planned  first synthesis              ceiling
    ==========  =======  ===========================  =======
-   codec       22,000   not yet recorded             44,000
+   codec       22,000   30,522                       44,000
    lane        21,000   24,502                       42,000
    top's own   10,000   11,878                       20,000
    ==========  =======  ===========================  =======
@@ -352,9 +352,10 @@ send, and the collect stage serves a lane that holds a residual beat first.
 The codec's skid buffer absorbs back-pressure on ``out_ready``, because lane
 outputs cannot stall. Each frame reserves the most beats that it can touch,
 two for a data frame (at most 228 bits) and three for a residual frame (544
-bits), since no frame starts in the last 31 bits of a beat. The tracker
-reserves the credits when it tags a block last or accepts a save, before the
-lane takes it, and admission has already checked that they are free. Admission
+bits), since no frame starts in the last 31 bits of a beat. The credits are
+reserved when a completing block or a save enters the head of its lane queue,
+which drives ``li``, and admission has already checked that they are free.
+Returned credits count in the cycle in which they arrive. Admission
 cannot know whether a data frame completes its round, so every data frame
 waits for two free credits.
 
@@ -368,8 +369,9 @@ never exceed the pool. The pool is 63 credits, one fewer than the buffer,
 which keeps one entry of margin.
 
 The credits set the rate of a long run of completions. A run at one
-completion per cycle holds two credits for each frame between the tracker and
-the packer, some 20 cycles of lane, collect queue and encoder, and one credit
+completion per cycle holds two credits for each frame between the head of its
+lane queue and the packer, some 20 cycles of lane, collect queue and encoder,
+and one credit
 for each opened beat between the packer and the return, where a dense frame of
 160 bits opens 0.625 beats on average. That is about 46 credits, inside the
 pool. Returning a frame's whole reservation only after its last beat had left
