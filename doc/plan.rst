@@ -262,6 +262,13 @@ peers follow at once and take every port cycle with their reads. The four
 completed residuals must wait in the buffer until the middle peers of that run
 leave the port free. A one-block buffer overflows here.
 
+An entry is reserved from the completing block's acceptance until its fourth
+word has been written, at least 15 cycles to form the residual and four to
+write it. A lane that completes a block every four cycles therefore needs five
+entries to take every completion without holding one. With four entries, one
+completion in four of such a run waits three cycles before acceptance, which
+the throughput workload shows in its run of 256 completions.
+
 Every buffer entry is checked against the slot of each new transfer. A first
 peer of a slot that has an entry takes its residual and ``r`` from the entry
 instead of the macros. A save, load or open of such a slot waits until the
