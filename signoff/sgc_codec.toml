@@ -23,6 +23,8 @@ build = "build"
 
 [files]
 synth = "$build/sgc_codec/synth/netlist.v"
+def = "$build/sgc_codec/layout/6_final.def"
+gds = "$build/sgc_codec/layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -14,6 +14,8 @@ build = "build"
 
 [files]
 synth = "$build/sgc_lane/synth/netlist.v"
+def = "$build/sgc_lane/layout/6_final.def"
+gds = "$build/sgc_lane/layout/6_final.gds"
 
 [[mode]]
 name = "func"

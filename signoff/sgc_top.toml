@@ -22,6 +22,8 @@ build = "build"
 
 [files]
 synth = "$build/sgc_top/synth/netlist.v"
+def = "$build/sgc_top/layout/6_final.def"
+gds = "$build/sgc_top/layout/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,9 +36,15 @@ sdc = ["constraints/sgc_top_shift.sdc"]
 # hardened partitions
 [[macro]]
 name = "sgc_codec"
+lef = "$build/sgc_codec/views/sgc_codec.lef"
+gds = "$build/sgc_codec/layout/6_final.gds"
+lib = { slow = "$build/sgc_codec/views/sgc_codec_slow.lib", typical = "$build/sgc_codec/views/sgc_codec_typical.lib", fast = "$build/sgc_codec/views/sgc_codec_fast.lib" }
 
 [[macro]]
 name = "sgc_lane"
+lef = "$build/sgc_lane/views/sgc_lane.lef"
+gds = "$build/sgc_lane/layout/6_final.gds"
+lib = { slow = "$build/sgc_lane/views/sgc_lane_slow.lib", typical = "$build/sgc_lane/views/sgc_lane_typical.lib", fast = "$build/sgc_lane/views/sgc_lane_fast.lib" }
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
