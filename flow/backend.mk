@@ -4,15 +4,16 @@ BACKEND_CELL_LIBS = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,\
 
 BACKEND_FILL := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 PYTHON_EXE ?= python3
-BACKEND_COMMON := $(LAYOUT_COMMON) flow/route_libraries.tcl flow/route_reports.tcl
+BACKEND_COMMON := $(LAYOUT_COMMON) flow/route_libraries.tcl flow/route_reports.tcl flow/route_modes.tcl
 
 # $(call backend_level,LEVEL,NAME,MACROS)
 define backend_level
-$(1)_BACKEND_ENV := $($(1)_LAYOUT_ENV) RCX_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(BACKEND_FILL)" \
+$(1)_BACKEND_ENV := $($(1)_LAYOUT_ENV) SHIFT_SDC_FILE=constraints/$(1)_shift.sdc RCX_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(BACKEND_FILL)" \
   SLOW_LIB_FILES="$(call BACKEND_CELL_LIBS,SS) $(call platform_libs,$(3))" \
   FAST_LIB_FILES="$(call BACKEND_CELL_LIBS,FF) $(call platform_libs,$(3))"
 
-$(BUILD)/$(1)/layout/4_cts.odb: $(BUILD)/$(1)/layout/3_place.def flow/cts.tcl $(BACKEND_COMMON)
+$(BUILD)/$(1)/layout/4_cts.odb: $(BUILD)/$(1)/layout/3_place.def flow/cts.tcl $(BACKEND_COMMON) \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 	$$(call backend_stage,$(1),cts,cts)
 
 $(BUILD)/$(1)/layout/5_1_grt.odb: $(BUILD)/$(1)/layout/4_cts.odb flow/route_global.tcl $(BACKEND_COMMON)

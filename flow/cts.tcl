@@ -5,6 +5,7 @@ source $flow/route_libraries.tcl
 source $flow/checks.tcl
 source $flow/query.tcl
 source $flow/route_reports.tcl
+source $flow/route_modes.tcl
 
 read_def $results/3_place.def
 # the timing graph is built here, so that its notes on the FF library are not taken for faults of the constraints
@@ -18,11 +19,37 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+
+# input ports that meet logic get a buffer at the pin
+# Sign-off wants a buffer between every switching port and its logic, and flops count as none.
+set register_pins {}
+foreach pin [all_registers -data_pins] {
+  dict set register_pins [get_full_name $pin] 1
+}
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  set logic 0
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    if {![dict exists $register_pins [get_full_name $pin]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set location [[$block findBTerm $name] getBBox]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+    -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers \
+    -location [list [ord::dbu_to_microns [$location xMin]] [ord::dbu_to_microns [$location yMin]]]
+}
+puts "clock tree: $port_buffers input ports buffered"
+
 # memories behind buffers of their own
 # The builder would give the memories a macro tree of their own, clocked apart from the flops that drive them. Each
 # memory clock pin (25 fF, a whole leaf of flops) gets a small buffer beside it instead, which the builder balances
 # with the flops.
-set block [ord::get_db_block]
 set clock_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -104,12 +131,11 @@ detailed_placement
 
 # budgets follow the tree
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 report_stage_timing cts_built
 
-# setup at SS, then hold at FF with both corners loaded
+# setup at SS, then hold at FF with both corners and both modes loaded
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -5,14 +5,14 @@ source $flow/route_libraries.tcl
 source $flow/checks.tcl
 source $flow/query.tcl
 source $flow/route_reports.tcl
+source $flow/route_modes.tcl
 
 read_db $results/5_2_route.odb
 # the timing graph is built here, so that its notes on the FF library are not taken for faults of the constraints
 report_worst_slack -max
 source $flow/supplies.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 
 # fill
 # plain fillers only, since decap cells put in after routing can break spacing to the wires
@@ -27,6 +27,7 @@ write_def $results/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $results/6_final.v
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
+read_spef $results/6_final.spef
 
 report_stage_timing final
 report_clock_tree final

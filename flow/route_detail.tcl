@@ -5,14 +5,14 @@ source $flow/route_libraries.tcl
 source $flow/checks.tcl
 source $flow/query.tcl
 source $flow/route_reports.tcl
+source $flow/route_modes.tcl
 
 read_db $results/5_1_grt.odb
 # the timing graph is built here, so that its notes on the FF library are not taken for faults of the constraints
 report_worst_slack -max
 source $flow/supplies.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 source $flow/settings_$design.tcl
 source $::env(RC_TCL)
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -20,7 +20,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # wires
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -droute_end_iter 64 -verbose 1
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_stage_timing route_first
 
 # one round of repair on extracted wires, since the estimates differ most on the short hold paths
@@ -42,6 +42,6 @@ puts "route: $markers router markers, $antennas antenna violations"
 write_db $results/5_2_route.odb
 write_def $results/5_2_route.def
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_stage_timing route
 report_clock_tree route

@@ -5,14 +5,14 @@ source $flow/route_libraries.tcl
 source $flow/checks.tcl
 source $flow/query.tcl
 source $flow/route_reports.tcl
+source $flow/route_modes.tcl
 
 read_db $results/4_cts.odb
 # the timing graph is built here, so that its notes on the FF library are not taken for faults of the constraints
 report_worst_slack -max
 source $flow/supplies.tcl
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+read_modes
 source $flow/settings_$design.tcl
 source $::env(RC_TCL)
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer

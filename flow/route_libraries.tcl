@@ -15,3 +15,5 @@ foreach lib $::env(FAST_LIB_FILES) {
 set_dont_use $::env(DONT_USE_CELLS)
 # the chains are stitched, so scan flops may now change drive and threshold
 unset_dont_use [get_lib_cells {*/SDFHx*}]
+# hold delay cells give the most delay for their area, and most hold repair is on the short scan paths
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7*}]

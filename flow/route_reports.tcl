@@ -1,8 +1,9 @@
+# standard cells without fillers and taps
 proc design_cell_area {} {
   set area 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
       set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     }
   }
