@@ -51,3 +51,30 @@ check-reset-x: $(foreach level,$(CHECK_LEVELS),check-reset-x-$(level))
 check-reset-x-netlist: $(foreach level,$(CHECK_LEVELS),check-reset-x-netlist-$(level))
 
 .PHONY: check-reset-x check-reset-x-netlist
+
+# scan shift through every chain of the stitched netlists
+scan_define_sgc_lane := SCAN_SHIFT_LANE
+scan_define_sgc_codec := SCAN_SHIFT_CODEC
+scan_chains_sgc_lane := 5
+scan_chains_sgc_codec := 5
+scan_chains_sgc_top := 28
+
+define scan_level
+$(CHECKS)/scan/$(1).chains: $$(reset_x_netlists_$(1)) checks/scan_chains.py
+	@mkdir -p $$(@D)
+	$(PYTHON) checks/scan_chains.py --top $(1) --chains $(scan_chains_$(1)) --table $$@.part --report $(CHECKS)/scan/$(1).rpt \
+	  $$(filter %.v,$$(reset_x_netlists_$(1)))
+	@mv $$@.part $$@
+
+check-scan-$(1): $(CHECKS)/scan/$(1).chains $(CHECK_CELL_MODELS) tb/scan_shift_tb.sv
+	$$(call run_bench,scan/$(1),scan_shift_tb,$(scan_define_$(1)),$$(reset_x_netlists_$(1)) tb/scan_shift_tb.sv,\
+	  chains=$(CHECKS)/scan/$(1).chains,scan_shift: $(1) pass)
+
+.PHONY: check-scan-$(1)
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_level,$(level))))
+
+# the top's run holds all 28 chains
+check-scan: check-scan-sgc_top
+
+.PHONY: check-scan
