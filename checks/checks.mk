@@ -78,3 +78,85 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_level,$(level))))
 check-scan: check-scan-sgc_top
 
 .PHONY: check-scan
+
+# layouts and parasitics of each level, and the views of the partitions that the top's layout read
+CHECK_MODES := func shift
+CHECK_CORNERS := slow fast
+CHECK_DEF_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.def
+CHECK_DEF_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.def
+CHECK_DEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.def
+CHECK_SPEF_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.spef
+CHECK_SPEF_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.spef
+CHECK_SPEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.spef
+CHECK_VIEWS_sgc_lane ?= $(BUILD)/sgc_lane/layout/sgc_lane
+CHECK_VIEWS_sgc_codec ?= $(BUILD)/sgc_codec/layout/sgc_codec
+CHECK_BLOCK_SPEFS = . $(CHECK_SPEF_sgc_top) u_codec $(CHECK_SPEF_sgc_codec) \
+  $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_SPEF_sgc_lane))
+
+# kit views of each level, with the partitions as blocks at the top
+CHECK_MACROS_sgc_lane := fakeram7_64x256 fakeram_256x64
+CHECK_MACROS_sgc_codec := fakeregfile_64x64
+CHECK_MACROS_sgc_top := fakeregfile_128x64
+CHECK_MACROS_block := $(foreach level,$(CHECK_LEVELS),$(CHECK_MACROS_$(level)))
+CHECK_TECH_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS)
+check_lefs = $(CHECK_TECH_LEFS) $(call platform_lefs,$(CHECK_MACROS_$(1))) \
+  $(if $(filter sgc_top,$(1)),$(CHECK_VIEWS_sgc_lane).lef $(CHECK_VIEWS_sgc_codec).lef)
+check_libs = $(LAYOUT_LIBS_$(2)) $(call platform_libs,$(CHECK_MACROS_$(1))) \
+  $(if $(filter sgc_top,$(1)),$(CHECK_VIEWS_sgc_lane)_$(2).lib $(CHECK_VIEWS_sgc_codec)_$(2).lib)
+
+# $(call check_session,SCRIPT,LEVEL,MODE,CORNER,LOG,SETTINGS)
+# one corner a session, as sign-off times them
+define check_session
+@mkdir -p $(dir $(5))
+@env CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_LEFS="$(call check_lefs,$(2))" \
+  CHECK_LIBS="$(call check_libs,$(2),$(4))" CHECK_SDC=constraints/$(if $(filter block,$(2)),sgc_top,$(2))_$(3).sdc \
+  CHECK_DEF= CHECK_NETLISTS= CHECK_TOP= CHECK_SPEFS= CHECK_BLOCKS="sgc_lane sgc_codec" RC_TCL=$(LAYOUT_PLATFORM)/setRC.tcl \
+  $(6) $(CHECK_TIMEOUT) $(ROUTER_RUN) $(1) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+endef
+
+# clock tree of every level from its layout, with its extracted parasitics once it has them, and of the block flat from
+# the final netlists and parasitics
+define clock_level
+$(CHECKS)/clock/$(1)_$(2)_$(3).tsv: $(CHECK_DEF_$(1)) checks/clock_tree.tcl checks/load_design.tcl
+	@echo "clock tree $(1) $(2) $(3)"
+	$$(call check_session,checks/clock_tree.tcl,$(1),$(2),$(3),$(CHECKS)/clock/$(1)_$(2)_$(3).log,\
+	  CHECK_DEF=$(CHECK_DEF_$(1)) CHECK_SPEFS="$(addprefix . ,$(wildcard $(CHECK_SPEF_$(1))))" CHECK_TABLE=$$@.part)
+	@mv $$@.part $$@
+endef
+
+define clock_block
+$(CHECKS)/clock/block_$(1)_$(2).tsv: $(CHECK_BLOCK_NETLISTS) $(filter-out . u_%,$(CHECK_BLOCK_SPEFS)) \
+  checks/clock_tree.tcl checks/load_design.tcl
+	@echo "clock tree block $(1) $(2)"
+	$$(call check_session,checks/clock_tree.tcl,block,$(1),$(2),$(CHECKS)/clock/block_$(1)_$(2).log,\
+	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS="$(CHECK_BLOCK_SPEFS)" CHECK_TABLE=$$@.part)
+	@mv $$@.part $$@
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(eval $(call clock_level,$(level),$(mode),$(corner))))))
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_block,$(mode),$(corner)))))
+
+CHECK_CLOCK_LEVELS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(CHECKS)/clock/$(level)_$(mode)_$(corner).tsv)))
+CHECK_CLOCK_BLOCK := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock/block_$(mode)_$(corner).tsv))
+
+# insertion, skew and clock slew of the block, flat with extracted parasitics
+check-clocks: $(CHECK_CLOCK_BLOCK) checks/clock_targets.py
+	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/clock/latency.rpt --flat $(CHECK_CLOCK_BLOCK)
+
+# the same from each level's layout, partitions joined to the top at their clock pins
+check-clocks-levels: $(CHECK_CLOCK_LEVELS) checks/clock_targets.py
+	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/clock/latency_levels.rpt \
+	  --top $(filter $(CHECKS)/clock/sgc_top_%,$(CHECK_CLOCK_LEVELS)) \
+	  --partition sgc_lane $(filter $(CHECKS)/clock/sgc_lane_%,$(CHECK_CLOCK_LEVELS)) \
+	  --partition sgc_codec $(filter $(CHECKS)/clock/sgc_codec_%,$(CHECK_CLOCK_LEVELS))
+
+# hold buffers and threshold mix of every level and of the block
+check-cells: $(foreach level,$(CHECK_LEVELS),$(CHECK_DEF_$(level))) checks/cell_mix.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON) checks/cell_mix.py --report $(CHECKS)/cells.rpt \
+	  --lef $(CHECK_TECH_LEFS) $(call platform_lefs,$(CHECK_MACROS_block)) $(CHECK_VIEWS_sgc_lane).lef $(CHECK_VIEWS_sgc_codec).lef \
+	  --level sgc_top $(CHECK_DEF_sgc_top) --level sgc_codec $(CHECK_DEF_sgc_codec) --level sgc_lane $(CHECK_DEF_sgc_lane)
+
+.PHONY: check-clocks check-clocks-levels check-cells

@@ -1,0 +1,83 @@
+proc need_file {path} {
+  if {![file readable $path]} {
+    error "missing input $path"
+  }
+}
+
+# read a command's output, and stop on any warning in it but those allowed
+proc read_strict {what command {allowed {}}} {
+  utl::redirectStringBegin
+  set failed [catch {uplevel 1 $command} message]
+  set log [utl::redirectStringEnd]
+  puts -nonewline $log
+  if {$failed} {
+    error "$what: $message"
+  }
+  set warnings {}
+  foreach {line id} [regexp -all -inline -line {^\[(?:WARNING|ERROR) ([A-Z]+-[0-9]+)\].*$} $log] {
+    if {$id ni $allowed} {
+      lappend warnings $line
+    }
+  }
+  if {[llength $warnings] > 0} {
+    error "$what: [llength $warnings] warnings, the first: [lindex $warnings 0]"
+  }
+}
+
+# libraries
+foreach file [concat $::env(CHECK_LEFS) $::env(CHECK_LIBS)] {
+  need_file $file
+}
+foreach lef $::env(CHECK_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+
+# one level from its layout, or the block flat from the netlists of every level
+if {$::env(CHECK_DEF) ne ""} {
+  need_file $::env(CHECK_DEF)
+  read_def $::env(CHECK_DEF)
+} else {
+  foreach netlist $::env(CHECK_NETLISTS) {
+    need_file $netlist
+    read_verilog $netlist
+  }
+  # partitions keep their level, since their parasitics are read by instance path
+  link_design -hier $::env(CHECK_TOP)
+}
+
+# parasitics ahead of the constraints, since the port budgets count from the mean clock arrival that the constraints
+# measure when they are read. extracted parasitics come as one file a level, with the instance path of each partition.
+need_file $::env(CHECK_SDC)
+set ::clock_tree_built 1
+if {$::env(CHECK_SPEFS) ne ""} {
+  foreach {path spef} $::env(CHECK_SPEFS) {
+    need_file $spef
+    if {$path eq "."} {
+      read_strict "parasitics $spef" [list read_spef $spef]
+    } else {
+      read_strict "parasitics $spef" [list read_spef -path $path $spef]
+    }
+  }
+  set parasitics extracted
+  # read flat, a partition's port nets are driven from the top, whose parasitics end at the partition pin, so the
+  # partition's own file cannot join their loads to a driver. the timer notes that once the constraints build the graph.
+  set allowed [expr {$::env(CHECK_DEF) eq "" ? {STA-3192} : {}}]
+  read_strict "constraints $::env(CHECK_SDC)" [list read_sdc $::env(CHECK_SDC)] $allowed
+  set_propagated_clock [all_clocks]
+} elseif {$::env(CHECK_DEF) ne ""} {
+  # the placement estimate needs the clocks first, and the tree is routed on M5, as the layout flow assumes
+  read_strict "constraints $::env(CHECK_SDC)" [list read_sdc $::env(CHECK_SDC)]
+  source $::env(RC_TCL)
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  read_strict "constraints $::env(CHECK_SDC)" [list read_sdc $::env(CHECK_SDC)]
+  set_propagated_clock [all_clocks]
+  set parasitics "placement estimate"
+} else {
+  error "a flat design needs the extracted parasitics of every level"
+}
+puts "design: [[ord::get_db_block] getName], $::env(CHECK_MODE) mode at $::env(CHECK_CORNER), parasitics $parasitics"
