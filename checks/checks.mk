@@ -160,3 +160,21 @@ check-cells: $(foreach level,$(CHECK_LEVELS),$(CHECK_DEF_$(level))) checks/cell_
 	  --level sgc_top $(CHECK_DEF_sgc_top) --level sgc_codec $(CHECK_DEF_sgc_codec) --level sgc_lane $(CHECK_DEF_sgc_lane)
 
 .PHONY: check-clocks check-clocks-levels check-cells
+
+# flat timing across both levels with extracted parasitics, setup at the slow corner and hold at the fast one
+define flat_timing
+$(CHECKS)/flat/$(1)_$(2).rpt: $(CHECK_BLOCK_NETLISTS) $(filter-out . u_%,$(CHECK_BLOCK_SPEFS)) \
+  checks/flat_timing.tcl checks/load_design.tcl
+	@echo "flat timing $(1) $(2)"
+	$$(call check_session,checks/flat_timing.tcl,block,$(1),$(2),$(CHECKS)/flat/$(1)_$(2).log,\
+	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS="$(CHECK_BLOCK_SPEFS)" CHECK_REPORT=$$@.part)
+	@mv $$@.part $$@
+	@grep -h "^flat timing" $$@
+endef
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_timing,$(mode),$(corner)))))
+
+check-flat: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
+
+checks: check-reset-x check-reset-x-netlist check-scan check-clocks check-cells check-flat
+
+.PHONY: checks check-flat
