@@ -33,3 +33,5 @@ ci: layout-ci eqcheck-lane-placed early
 	done
 
 .PHONY: ci
+
+include checks/checks.mk
