@@ -26,7 +26,7 @@ module reset_x_tb;
     forever #2.5 ring_clk = ~ring_clk;
   end
 
-  // resets released at first, asserted later; data inputs stay unknown while their valid is low
+  // resets released at first and asserted later, and data inputs unknown while their valid is low
   logic rst_n = 1'b1;
   logic ring_rst_n = 1'b1;
   logic [RING_BITS-1:0] ring_in = '0;
