@@ -100,6 +100,11 @@ Bad inputs
    * - clocks
      - lane layout with one leaf clock buffer swapped for a hold buffer
      - fails: skew 109.1 ps against 100, from 54.3 ps
+   * - clocks
+     - lane constraints with ``set_max_transition 50 -clock_path`` on ``clk``
+       added
+     - fails: 7 clock pins over 50 ps, largest 60.7 ps at
+       ``clkbuf_leaf_2_clk/A``
    * - cells
      - lane layout with every RVT cell swapped for SLVT
      - fails: SLVT 91.3% of the lane, 64.8% of the block
