@@ -34,4 +34,12 @@ ci: layout-ci eqcheck-lane-placed early
 
 .PHONY: ci
 
+# the project's test command: the reference model's tests, then what CI runs
+test-model:
+	python3 -m pytest -q tests/model
+
+test: test-model ci
+
+.PHONY: test test-model
+
 include checks/checks.mk
