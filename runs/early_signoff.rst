@@ -56,3 +56,12 @@ The bounds now start at the top's own registers.
 At the top the partitions had no timing views yet, so paths into and out of
 them, unconstrained endpoints behind them and whether each exception matches
 a path there were not judged.
+
+``make ci`` runs all of CI's steps in 4 min 53 s on four threads, with the
+lane synthesized, floorplanned and placed afresh. Its only failure is the
+top's design check, which finds a tool switch in the RTL::
+
+   fail rtl/tool_switches: 1 places where one tool reads other code than another, assertions aside:
+     rtl/sgc_top_collect.sv:39 `ifndef SYNTHESIS
+
+It was reported to the top's owner and is open.
