@@ -46,3 +46,9 @@ endef
 # cell models are library files, never tops, and run without their timing.
 simulate = $(SIMULATOR) sim --threads $(THREADS) --seed 1 --top $(1) $(addprefix +define+,$(2)) $(3) \
   -nospecify $(addprefix -v ,$(4)) $(addprefix +,$(5))
+
+# the checker's own names for the equivalence targets
+eqcheck-lane: equivalence-lane
+eqcheck-lane-placed: equivalence-lane-placed
+
+.PHONY: eqcheck-lane eqcheck-lane-placed
