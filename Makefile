@@ -1,4 +1,5 @@
 BUILD ?= build
+.DEFAULT_GOAL := synth
 
 .DELETE_ON_ERROR:
 
@@ -27,7 +28,7 @@ early: early-lane early-codec early-top
 
 # what CI runs on every landing: the sources and benches of each level, the lane through global placement with its
 # floorplan check, the proof of that netlist, and the early sign-off of every level
-ci: layout-ci eqcheck-lane-placed early
+ci: layout-ci equivalence-lane-placed early
 	for level in sgc_lane sgc_codec sgc_top; do \
 	  signoff run signoff/$$level.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/$$level.ci || exit 1; \
 	done

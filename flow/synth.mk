@@ -36,7 +36,7 @@ synth: synth-lane synth-codec synth-top
 
 # the lane's netlist against its RTL; a later stage of the layout may hand its own netlist in
 LANE_PROVED ?= $(LANE_SYNTH)/netlist.v
-eqcheck-lane: $(LANE_SYNTH)/netlist.v $(LANE_PROVED) flow/drop_ports.py tools/equivalence.yaml
+equivalence-lane: $(LANE_SYNTH)/netlist.v $(LANE_PROVED) flow/drop_ports.py tools/equivalence.yaml
 	$(call prove,sgc_lane,$(LANE_RTL),$(LANE_SYNTH),$(LANE_PROVED),$(BUILD)/sgc_lane/equivalence,clk ring_clk)
 
 # the same proof on the stitched netlist after global placement, the last netlist of the flow that CI runs
@@ -45,7 +45,7 @@ $(LANE_PLACED).v: $(LANE_PLACED).def flow/write_netlist.tcl
 	env $(sgc_lane_LAYOUT_ENV) DEF_FILE=$< NETLIST_OUT=$@ $(ROUTER_RUN) flow/write_netlist.tcl > $(LANE_PLACED).netlist.log 2>&1 \
 	  || { tail -n 20 $(LANE_PLACED).netlist.log; exit 1; }
 
-eqcheck-lane-placed: $(LANE_PLACED).v
-	$(MAKE) eqcheck-lane LANE_PROVED=$<
+equivalence-lane-placed: $(LANE_PLACED).v
+	$(MAKE) equivalence-lane LANE_PROVED=$<
 
-.PHONY: synth synth-lane synth-codec synth-top eqcheck-lane eqcheck-lane-placed
+.PHONY: synth synth-lane synth-codec synth-top equivalence-lane equivalence-lane-placed
