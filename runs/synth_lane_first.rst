@@ -93,7 +93,7 @@ cells.
 Equivalence
 -----------
 
-``make eqcheck-lane`` proved the netlist equal to the RTL in 6 s, with
+``make equivalence-lane`` proved the netlist equal to the RTL in 6 s, with
 ``scan_en`` held low and the six macros compared at their pins::
 
    Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
