@@ -470,6 +470,23 @@ def case_hazards():
     for peer in range(12):
         stream.add(data_frame(42 + peer % 2, 73, random_values(rng, 2)))
 
+    # back-to-back rounds whose shifts above 15 leave a residual exponent for the next first peer
+    stream.add(open_frame(48, 1, 20))
+    stream.add(open_frame(49, 2, 20))
+    stream.add(open_frame(50, 1, 20))
+    for peer in range(10):
+        stream.add(data_frame(48, 40 + peer % 5, random_values(rng, 32)))
+        stream.add(data_frame(49, 38 + peer % 7, random_values(rng, 32)))
+    stream.add(save_frame(48))
+    stream.add(save_frame(49))
+
+    # an open clears the residual exponent that a completion or a load left
+    stream.add(data_frame(49, 44, random_values(rng, 32)))
+    stream.add(residual_frame(50, 9, [rng.randint(-32768, 32767) for _ in range(32)]))
+    for slot in [48, 49, 50]:
+        stream.add(open_frame(slot, 1, 21))
+        stream.add(save_frame(slot))
+
     # a save, a load and an open right behind a completion
     for slot in [40, 41, 42]:
         for peer in range(1 if slot != 41 else 2):
@@ -622,6 +639,17 @@ def ending_pair(rng, slot, gap):
     return [spread_frame(rng, slot, n1, w1), spread_frame(rng, slot, n2, w2)]
 
 
+def filler_frames(rng, slot, bits):
+    # none, one or two data frames of exactly the given length
+    if bits == 0:
+        return []
+    for n in range(0, 33):
+        for w in range(0, 6):
+            if 32 + n * (w + 4) == bits:
+                return [spread_frame(rng, slot, n, w)]
+    return ending_pair(rng, slot, BEAT_BITS - bits)
+
+
 def spread_frame(rng, slot, n, w):
     spare = 32 - n
     deltas = []
@@ -641,14 +669,30 @@ def case_boundary():
     for slot in slots:
         stream.add(open_frame(slot, 1, 120))
     stream.fill()
-    for gap in range(1, 32):
+    for gap in list(range(1, 32)) * 2:
         for frame in ending_pair(rng, slots[gap % 32], gap):
             stream.add(frame)
         stream.fill(rng.getrandbits(32) if gap % 4 == 0 else 0)
+        if gap == 31:
+            stream.idle_beat()
     for index in range(400):
         slot = slots[index % 32]
         nonzero = rng.choice([0, 1, 2, 5, 9, 17, 28, 32])
         stream.add(data_frame(slot, 120 + rng.randint(-1, 3), random_values(rng, nonzero)))
+
+    # residual loads starting at every eighth bit of a beat that a frame can reach
+    stream.add(open_frame(slots[7], 1, 120))
+    stream.fill()
+    # each start twice, an idle beat apart, so that the frame ends in beats of both parities
+    for start in [0] + list(range(40, LAST_START + 1, 8)):
+        for repeat in range(2):
+            if repeat:
+                stream.idle_beat()
+            for frame in filler_frames(rng, slots[8], start):
+                stream.add(frame)
+            stream.add(residual_frame(slots[7], start % 16, [rng.randint(-32768, 32767) for _ in range(32)]))
+            stream.add(save_frame(slots[7]))
+            stream.fill()
 
     # every kind of frame at bit 224, the last bit at which a frame may start
     last_starts = [residual_frame(slots[1], 9, [rng.randint(-32768, 32767) for _ in range(32)]),
@@ -797,6 +841,17 @@ def lane_rounds():
         case.round(rng, 1, 1, 90)
     for _ in range(10):
         case.round(rng, 2, 2, 90)
+    for slot in [4, 5]:
+        case.open(slot)
+    for round_index in range(8):
+        case.data(4, 40 + round_index % 5, 20, True, True, random_values(rng, 32))
+        case.data(5, 37 + round_index % 6, 20, round_index % 2 == 0, round_index % 2 == 1, random_values(rng, 32))
+    case.save(4)
+    case.save(5)
+    case.load(5, 9, [rng.randint(-32768, 32767) for _ in range(32)])
+    for slot in [4, 5]:
+        case.open(slot)
+        case.save(slot)
     for _ in range(6):
         case.round(rng, 3, 1, 90)
         case.save(3)
