@@ -116,8 +116,8 @@ module sgc_top_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   always @(posedge clk) begin
-    if (cycle - last_progress > 20000) begin
-      fail("watchdog: no stream or ring progress for 20000 cycles");
+    if (cycle - last_progress > 5000) begin
+      fail("watchdog: no stream or ring progress for 5000 cycles");
       finish_run();
     end
     if (cycle > watchdog_cycles) begin
@@ -204,7 +204,6 @@ module sgc_top_tb;
 
   // port rules: in_ready and out_valid move only at clk edges, and stay low in a core reset
   realtime last_clk_edge = 0.0;
-  bit core_in_reset = 1'b1;
   int core_reset_edges = 0;
   bit port_checks = 1'b0;
 
@@ -264,11 +263,15 @@ module sgc_top_tb;
     case (ready_mode)
       0: out_ready <= 1'b1;
       1: out_ready <= percent() < 70;
+      // long stalls and short bursts
       default: begin
         if (ready_hold > 0) ready_hold--;
-        else begin
-          out_ready <= ~out_ready;
-          ready_hold = out_ready ? int'(next_random() % 160) : int'(next_random() % 40);
+        else if (out_ready) begin
+          out_ready <= 1'b0;
+          ready_hold = int'(next_random() % 160);
+        end else begin
+          out_ready <= 1'b1;
+          ready_hold = int'(next_random() % 40);
         end
       end
     endcase
@@ -327,6 +330,7 @@ module sgc_top_tb;
     int index;
     logic [FRAME_BITS-1:0] expected;
     logic [FRAME_BITS-1:0] mask;
+    int first_difference;
     slot = int'(frame_bits[15:8]);
     frames_received++;
     if (slot_queue[slot].size() == 0) begin
@@ -339,9 +343,13 @@ module sgc_top_tb;
     expected = frames[index][FRAME_BITS-1:0];
     mask = '1;
     mask = mask >> (FRAME_BITS - frame_length);
-    if (frame_length != int'(frames[index][559:544]) || (frame_bits & mask) !== expected)
-      fail($sformatf("egress frame %0d (slot %0d) differs: got header %08h length %0d, expected header %08h length %0d",
-                     index, slot, frame_bits[31:0], frame_length, expected[31:0], frames[index][559:544]));
+    if (frame_length != int'(frames[index][559:544]) || (frame_bits & mask) !== expected) begin
+      first_difference = 0;
+      while (first_difference < FRAME_BITS - 1 && (frame_bits[first_difference] & mask[first_difference]) === expected[first_difference])
+        first_difference++;
+      fail($sformatf("egress frame %0d (slot %0d) differs from frame bit %0d: got header %08h length %0d, expected header %08h length %0d",
+                     index, slot, first_difference, frame_bits[31:0], frame_length, expected[31:0], frames[index][559:544]));
+    end
   endtask
 
   task automatic parse_beat(input logic [BEAT_BITS-1:0] beat);
