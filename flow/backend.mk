@@ -22,7 +22,8 @@ $(BUILD)/$(1)/layout/5_1_grt.odb: $(BUILD)/$(1)/layout/4_cts.odb flow/route_glob
 $(BUILD)/$(1)/layout/5_2_route.odb: $(BUILD)/$(1)/layout/5_1_grt.odb flow/route_detail.tcl $(BACKEND_COMMON)
 	$$(call backend_stage,$(1),route_detail,route_detail)
 
-$(BUILD)/$(1)/layout/6_final.odb $(BUILD)/$(1)/layout/6_final.def $(BUILD)/$(1)/layout/6_final.v &: \
+$(BUILD)/$(1)/layout/6_final.odb $(BUILD)/$(1)/layout/6_final.def $(BUILD)/$(1)/layout/6_final.v \
+  $(BUILD)/$(1)/layout/6_final.spef &: \
   $(BUILD)/$(1)/layout/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON)
 	$$(call backend_stage,$(1),finish,finish)
 

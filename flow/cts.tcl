@@ -136,7 +136,7 @@ estimate_parasitics -placement
 report_stage_timing cts_built
 
 # setup at SS, then hold at FF with both corners and both modes loaded
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

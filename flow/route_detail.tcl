@@ -25,7 +25,7 @@ report_stage_timing route_first
 
 # one round of repair on extracted wires, since the estimates differ most on the short hold paths
 global_route -start_incremental
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental

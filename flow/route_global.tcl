@@ -25,7 +25,7 @@ report_stage_timing global_route_first
 # repair on the routes, then the routes of what moved
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
