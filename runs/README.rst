@@ -118,3 +118,21 @@ stage does not give.
      - -
      - -
      - 1,969
+   * - :doc:`lane_route_first`
+     - lane
+     - GDS, sign-off FAIL (routing, mutants, record)
+     - +2.5
+     - 0
+     - +10.9
+     - -
+     - 7 router markers
+     - 4,548
+   * - :doc:`checks_first`
+     - all
+     - the project's own checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
