@@ -36,29 +36,6 @@ module sgc_top_collect
   logic                   output_enable;
   logic                   output_gclk;
 
-`ifndef SYNTHESIS
-  // from a random start state the queues mean nothing until a real reset. the
-  // four reset synchronizer flops can hold a false reset for four cycles at most.
-  int unsigned reset_cycles;
-  logic checked;
-
-  initial begin
-    reset_cycles = 0;
-    checked = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (rst === 1'b1) begin
-      reset_cycles <= reset_cycles + 1;
-      if (reset_cycles >= 4) begin
-        checked <= 1'b1;
-      end
-    end else begin
-      reset_cycles <= 0;
-    end
-  end
-`endif
-
   // lo has no ready, so these two entries hold only while every lane sends at
   // most one block in four cycles, apart from the four beats of a save
   for (genvar k = 0; k < LANES; k++) begin : g_lane
@@ -112,13 +89,9 @@ module sgc_top_collect
       end
     end
 
-`ifndef SYNTHESIS
-    always_ff @(posedge clk) begin
-      if (checked && !rst && lo_valid[k] && (count == 2'd2) && !pop[k]) begin
-        $error("collect queue of lane %0d overflows", k);
-      end
-    end
-`endif
+    // an overflow here would lose a finished block, because lo has no ready
+    no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(lo_valid[k] && (count == 2'd2) && !pop[k]));
 
     assign head[k] = read_pointer ? entry_odd : entry_even;
     assign second = read_pointer ? entry_even : entry_odd;
