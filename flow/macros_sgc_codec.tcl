@@ -9,7 +9,8 @@ set height [ord::dbu_to_microns [$master getHeight]]
 set core [[ord::get_db_block] getCoreArea]
 set east [ord::dbu_to_microns [$core xMax]]
 set south [track_up [expr {[ord::dbu_to_microns [$core yMin]] + $skid_lift}]]
-set north [track_up [expr {$south + $height}]]
+# stacked macros keep four rows apart, because abutting register files break the M4 spacing along their seam
+set north [track_up [expr {$south + $height + 1.08}]]
 
 # two pairs in the south-east corner above the egress pins and the output flops; each pair faces
 # across a channel wide enough for tapped rows, pins toward the skid buffer logic
