@@ -56,7 +56,7 @@ module sgc_lane
   logic                    seeded;
   logic                    slot_pending;
   logic                    slot_buffered;
-  logic                    buffer_full;
+  logic                    residual_hold;
   logic                    completions_idle;
 
   logic [5:0]              issue_slot;
@@ -166,7 +166,7 @@ module sgc_lane
     .seeded           (seeded),
     .slot_pending     (slot_pending),
     .slot_buffered    (slot_buffered),
-    .buffer_full      (buffer_full),
+    .residual_hold    (residual_hold),
     .completions_idle (completions_idle)
   );
 
@@ -269,7 +269,7 @@ module sgc_lane
     .completion_start (completion_start),
     .slot_pending     (slot_pending),
     .slot_buffered    (slot_buffered),
-    .buffer_full      (buffer_full),
+    .residual_hold    (residual_hold),
     .completions_idle (completions_idle),
     .held_exponent    (held_exponent),
     .issue_slot       (issue_slot),

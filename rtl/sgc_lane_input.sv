@@ -32,7 +32,7 @@ module sgc_lane_input
   input  logic                    seeded,
   input  logic                    slot_pending,
   input  logic                    slot_buffered,
-  input  logic                    buffer_full,
+  input  logic                    residual_hold,
   input  logic                    completions_idle
 );
 
@@ -71,13 +71,14 @@ module sgc_lane_input
   end
 
   // issue conditions per kind
-  // every data block waits for a free write-buffer entry, not only a completing
-  // one, so the next peer of its slot never finds the buffer full
+  // only transfers that use the residual port wait for the write buffer, since a
+  // free port drains it as fast as completions fill it. a save already waits for an
+  // idle requantizer, which keeps the buffer below the hold.
   always_comb begin
     case (held_kind)
-      KIND_DATA: allowed = !(held_first && slot_pending) && !buffer_full;
-      KIND_RESIDUAL: allowed = !slot_pending && !slot_buffered;
-      KIND_COMMAND: allowed = (held_op == OP_SAVE) ? (completions_idle && !slot_buffered) : (!slot_pending && !slot_buffered);
+      KIND_DATA: allowed = !held_first || (!slot_pending && !residual_hold);
+      KIND_RESIDUAL: allowed = !slot_pending && !slot_buffered && !residual_hold;
+      KIND_COMMAND: allowed = (held_op == OP_SAVE) ? (completions_idle && !slot_buffered) : (!slot_pending && !slot_buffered && !residual_hold);
       default: allowed = 1'b1;
     endcase
   end

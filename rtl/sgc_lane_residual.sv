@@ -9,7 +9,7 @@ module sgc_lane_residual
   input  logic                    completion_start,
   output logic                    slot_pending,
   output logic                    slot_buffered,
-  output logic                    buffer_full,
+  output logic                    residual_hold,
   output logic                    completions_idle,
   output logic [3:0]              held_exponent,
 
@@ -47,17 +47,20 @@ module sgc_lane_residual
   logic [1:0]              tail;
   logic [1:0]              drain_word;
   logic [2:0]              inflight;
-  logic [2:0]              occupied;
+  logic [2:0]              reserved;
   logic [LOCAL_SLOTS-1:0]  pending;
   logic [3:0]              exponent [LOCAL_SLOTS];
   logic [ENTRIES-1:0]      match;
   logic [ENTRIES-1:0]      buffered;
+  logic                    allocate;
   logic                    push;
   logic                    port_taken;
+  logic                    word_ready;
   logic                    drain;
   logic [PAYLOAD_BITS-1:0] selected;
   logic                    bypass_clk;
 
+  assign allocate = fill_valid && (fill_word == 2'd0);
   assign push = fill_valid && (fill_word == 2'd3);
 
   // same-slot checks on every entry
@@ -66,16 +69,10 @@ module sgc_lane_residual
     assign buffered[e] = entry_valid[e] && (entry_slot[e] == held_slot);
   end
 
-  always_comb begin
-    occupied = 3'd0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      occupied = occupied + {2'd0, entry_valid[e]};
-    end
-  end
-
   assign slot_pending = pending[held_slot];
   assign slot_buffered = |buffered;
-  assign buffer_full = (inflight + occupied) >= 3'(ENTRIES);
+  // the requantizer's ten cycles ahead of the buffer absorb one more completion
+  assign residual_hold = reserved > 3'(ENTRIES);
   assign completions_idle = (inflight == 3'd0);
   assign held_exponent = exponent[held_slot];
 
@@ -92,8 +89,10 @@ module sgc_lane_residual
   end
 
   // issue requests first, buffered writes in the free cycles
+  // a word is written as soon as it is in the buffer, even while its block is still arriving
   assign port_taken = residual_read || residual_write;
-  assign drain = !port_taken && entry_valid[head];
+  assign word_ready = entry_valid[head] && !(fill_valid && (head == tail) && (drain_word >= fill_word));
+  assign drain = !port_taken && word_ready;
   assign ram_ce = port_taken || drain;
   assign ram_we = residual_write || drain;
   assign ram_addr = port_taken ? residual_address : {entry_slot[head], drain_word};
@@ -141,6 +140,7 @@ module sgc_lane_residual
       tail <= 2'd0;
       drain_word <= 2'd0;
       inflight <= 3'd0;
+      reserved <= 3'd0;
     end else begin
       if (drain) begin
         drain_word <= drain_word + 2'd1;
@@ -149,17 +149,20 @@ module sgc_lane_residual
           head <= head + 2'd1;
         end
       end
-      if (push) begin
+      if (allocate) begin
         entry_valid[tail] <= 1'b1;
+      end
+      if (push) begin
         tail <= tail + 2'd1;
       end
-      inflight <= inflight + {2'd0, completion_start} - {2'd0, push};
+      inflight <= inflight + {2'd0, completion_start} - {2'd0, allocate};
+      reserved <= reserved + {2'd0, completion_start} - {2'd0, drain && (drain_word == 2'd3)};
     end
   end
 
-  // an older entry of the pushed slot still drains but no longer feeds the bypass
+  // an older entry of the same slot still drains but no longer feeds the bypass
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (allocate) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (entry_valid[e] && (entry_slot[e] == fill_slot)) begin
           entry_live[e] <= 1'b0;
@@ -170,7 +173,7 @@ module sgc_lane_residual
     end
   end
 
-  // completions between acceptance and push
+  // completions between acceptance and their last buffered word
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= '0;
