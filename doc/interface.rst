@@ -856,8 +856,10 @@ with seed 0 in the first case and changes nothing in the second.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ring_rst_n`` for
-at least 4 ``ring_clk`` cycles.
+``rst_n`` must stay low for at least 17 ``clk`` cycles and ``ring_rst_n`` for
+at least 4 ``ring_clk`` cycles. Both lengths assume a ``ring_clk`` of at least
+188 MHz with ``clk`` at 1.0 GHz, which leaves the ring clock 6% of tolerance
+against the core clock.
 
 Each partition samples a reset pin through two synchronizer flops and two
 further flops, so the internal reset starts and ends four edges after the pin
@@ -879,9 +881,15 @@ reset while a request is raised takes that request again, so neither needs
 more time.
 
 The core is the source of the counter copies, whose destination is
-``ring_clk``. Three ``ring_clk`` cycles are 15 ``clk`` cycles, and with the
-cycle that can be lost at the pin, ``rst_n`` needs 16. The same 15 cycles
-cover two rising edges of ``ring_clk``, so the ring domain is certain to see
+``ring_clk``. The dropped request reaches the first synchronizer flop at the
+next ``ring_clk`` edge, or one edge later when it falls inside that flop's
+setup window, so the source must stay in reset for three ``ring_clk`` periods
+and one setup time (30 ps at SS). The clocks are asynchronous and their ratio
+is never exactly 5, so the 15 ``clk`` cycles of three nominal ``ring_clk``
+periods leave no margin. With the cycle that can be lost at the pin, 17
+cycles give at least 16 ns of internal reset, which covers three periods and
+the setup time down to a ``ring_clk`` of 188 MHz. The same 16 ns hold at
+least two rising edges of ``ring_clk``, so the ring domain is certain to see
 the core reset, on which STATUS bit 0, the error flag and the seed push after
 the reset depend.
 

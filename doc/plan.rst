@@ -433,7 +433,7 @@ reset synchronously from ``rst``, and only where the function needs it. In
 ``test_mode`` both outputs follow the pin, so the scan controls the resets.
 
 The effect of each reset alone, and the derivation of the minimum lengths of
-16 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``,
+17 ``clk`` cycles for ``rst_n`` and 4 ``ring_clk`` cycles for ``ring_rst_n``,
 are given in :doc:`interface`.
 
 
