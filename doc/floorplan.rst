@@ -31,18 +31,20 @@ Sizes
 
 The outline follows from the first synthesis of each level and the
 utilization targets, counted as cells, taps and macros over the core. The
-placed area includes the scan flops, which are 0.073 um2 larger than the plain
-flops that synthesis maps, the tap and end cells, and the buffers of placement
-repair.
+synthesized figures below are those of the first synthesis records of the
+lane, the codec and the top, the same that :doc:`plan` quotes, and the placed
+area is that of the first placement record. The placed area includes the scan
+flops, which are 0.073 um2 larger than the plain flops that synthesis maps,
+the tap and end cells, and the buffers of placement repair.
 
-.. table:: Area per level at the first placement
+.. table:: Area per level, first synthesis and first placement
 
    =================================  ==========  ==========  ==========
    item                               lane        codec       hub
    =================================  ==========  ==========  ==========
-   synthesized cells                  24,487      32,772      12,123
+   synthesized cells                  24,502      30,522      11,878
    of which flops                     6,261       6,412       4,649
-   synthesized cell area (um2)        3,432       4,522       1,986
+   synthesized cell area (um2)        3,619       4,350       1,983
    macro area (um2)                   7,629       936         281
    placed cells and macros (um2)      11,886      6,141       2,928
    utilization target                 54%         46%

@@ -82,9 +82,11 @@ the egress stream.
 
 The planned sizes are 22,000 cells for the codec, 21,000 per lane and 10,000
 for the top's own logic, 116,000 in all with 29 macros. The first synthesis of
-each level at full RTL replaces them, and its records are kept in ``runs/``.
+each level at full RTL replaces them. The table quotes the records *First
+synthesis of the lane*, *First synthesis of the codec* and *First synthesis
+of the top* in ``runs/``, which :doc:`floorplan` quotes as well.
 
-.. table:: Planned and synthesized cells
+.. table:: Planned cells and the first synthesis records
 
    ==========  =======  ===========================  =======
    level       planned  first synthesis              ceiling
