@@ -537,9 +537,10 @@ data blocks, and the other fields that a kind does not use are free.
 
 The lane holds a transfer before acceptance in these cases:
 
-* a completing block or a first peer, while all four entries of the residual
-  write buffer are reserved (an entry is reserved when a completing block is
-  accepted and freed when its fourth residual word has been written),
+* a first peer (also one that is last), a residual load beat or an open,
+  while five or more completing blocks are reserved (a completing block is
+  reserved from its acceptance until its fourth residual word has been
+  written),
 * a first peer, while a completing block of its slot is in flight, which ends
   15 cycles after that block's acceptance,
 * a residual load beat or an open, while a completion of its slot is in
@@ -548,7 +549,7 @@ The lane holds a transfer before acceptance in these cases:
   entry holds its slot,
 * every transfer, after a core reset until the first seed push has arrived.
 
-Peers that are neither first nor last are never held.
+Peers that are not first, middle and completing ones alike, are never held.
 
 .. table:: ``lo``, lane to top
 

@@ -264,18 +264,27 @@ peers follow at once and take every port cycle with their reads. The four
 completed residuals must wait in the buffer until the middle peers of that run
 leave the port free. A one-block buffer overflows here.
 
-An entry is reserved from the completing block's acceptance until its fourth
-word has been written, at least 15 cycles to form the residual and four to
-write it. A lane that completes a block every four cycles therefore needs five
-entries to take every completion without holding one. With four entries, one
-completion in four of such a run waits three cycles before acceptance, which
-the throughput workload shows in its run of 256 completions.
+A completing block is reserved from its acceptance until its fourth residual
+word has been written. Its buffer entry is taken when the first word leaves
+the requantizer, 10 cycles after acceptance, and each word is written in the
+first cycle after its arrival in which no issued transfer uses the port, so
+with a free port the reservation ends 14 cycles after acceptance. A lane that
+completes a block every four cycles therefore holds up to four reservations.
+
+Only transfers that use the residual port wait for the buffer. A first peer
+(also one that is last), a residual load beat and an open are held while five
+or more completing blocks are reserved. Middle peers and completing blocks
+that are not first peers are never held, so a run of completions is accepted
+every four cycles. Once five completions are reserved, no new transfer takes
+the port and it drains one word a cycle, which is the fastest rate at which
+completions can fill the buffer. The fifth reservation is still in the
+requantizer's ten cycles ahead of the buffer, so the four entries never
+overflow.
 
 Every buffer entry is checked against the slot of each new transfer. A first
 peer of a slot that has an entry takes its residual and ``r`` from the entry
 instead of the macros. A save, load or open of such a slot waits until the
-entry has been written. First-peer issue is held whenever the buffer could not
-take every completion still in flight, so it never overflows.
+entry has been written.
 
 A first peer of a slot whose completion is still in the requantizer waits
 before acceptance until the new residual has been formed and entered in the
