@@ -444,9 +444,10 @@ the save in the ingress stream and before those of all completions behind
 it.
 
 The codec's egress skid buffer holds 64 beats. The top starts with 63 egress
-credits, one fewer than the buffer, as a margin. It hands a completing block
-to its lane only when it holds 2 credits and reserves them, and a save only
-when it holds 3. A frame opens a beat when its
+credits, one fewer than the buffer, as a margin. A completing block or a save
+is offered to its lane only when 2 credits, or 3 for a save, are free, and it
+reserves them as it enters the head of its lane queue. No other point checks
+or reserves credits. A frame opens a beat when its
 bits come first in that beat. When the codec packs a frame, it returns on
 ``enc_credit`` the part of the reservation that the frame did not use to open
 beats, and it returns one credit for each beat once that beat has left on

@@ -332,20 +332,27 @@ has decided to stall, so ``dec_ready`` stays high only while the buffer will
 hold at most one entry after the current cycle.
 
 An admission stage passes the frame at the head of that buffer into the
-tracker pipeline when three conditions hold:
+tracker pipeline, one frame a cycle in stream order, when two conditions
+hold:
 
 * its lane's queue has room for it and for the frame one stage ahead, counted
   as if both went to the same lane,
-* the credits cover the worst-case reservation of both frames (2 for a data
-  frame, which may complete its round, 3 for a save),
 * no save rule holds it back (see Collect and egress credits).
 
-Each lane has a queue of three entries that shift towards the head, so that
-the head drives ``li`` from its own flops and holds the offered transfer until
-the lane takes it. Two entries keep a lane busy when consecutive slots rotate
-over the lanes, and the third covers the frame in the tracker pipeline. When
-consecutive blocks go to one lane, that queue fills and stalls the whole
-ingress, which is the lockstep limit stated in :doc:`interface`.
+Admission does not look at the egress credits. Each lane has a queue of three
+entries that shift towards the head, so that the head drives ``li`` from its
+own flops and holds the offered transfer until the lane takes it. Two entries
+keep a lane busy when consecutive slots rotate over the lanes, and the third
+covers the frame in the tracker pipeline. When consecutive blocks go to one
+lane, that queue fills and stalls the whole ingress, which is the lockstep
+limit stated in :doc:`interface`.
+
+A completing block or a save is offered to its lane only when 2 credits, or 3
+for a save, are free, and it reserves them as it enters the head of its lane
+queue. It enters only an empty head. One lane a cycle is granted its
+reservation, round robin over the lanes that wait for one. The blocks behind a
+waiting completion in that lane wait with it, and the other lanes go on. Other
+transfers enter the head as soon as it is free.
 
 The top holds an offered ``li`` transfer stable until it is taken. The lane
 raises its registered ``li_ready`` for one cycle only when issue of that
@@ -358,8 +365,9 @@ Collect and egress credits
 ``lo`` has no ready, so the top takes every lane output into a two-entry
 queue per lane and merges the queues onto ``enc``, one transfer per cycle. A
 lane that holds a residual beat anywhere in its queue is served first (the
-lowest such lane), and the other lanes are served round robin. A lane sends at most one block every four cycles, so
-four lanes never fill their queues with blocks. A save sends four beats in
+lowest such lane), and the other lanes are served round robin. A lane sends
+at most one block every four cycles, so four lanes never fill their queues
+with blocks. A save sends four beats in
 consecutive cycles, and two rules keep that from filling the queues. At most
 one save is in flight between dispatch and the encoder, and a save is
 dispatched only when no completing block is outstanding between the tracker
@@ -371,11 +379,9 @@ The codec's skid buffer absorbs back-pressure on ``out_ready``, because lane
 outputs cannot stall. Each frame reserves the most beats that it can touch,
 two for a data frame (at most 228 bits) and three for a residual frame (544
 bits), since no frame starts in the last 31 bits of a beat. The credits are
-reserved when a completing block or a save enters the head of its lane queue,
-which drives ``li``, and admission has already checked that they are free.
-Returned credits count in the cycle in which they arrive. Admission
-cannot know whether a data frame completes its round, so every data frame
-waits for two free credits.
+checked and reserved only at the head of a lane queue (see Dispatch), so the
+free count never falls below zero however many completing blocks wait behind
+busy lanes. Returned credits count in the cycle in which they arrive.
 
 Every beat is owned by the frame that opens it, which is the frame whose bits
 come first in that beat. When the packer takes a frame, the codec returns at
@@ -389,9 +395,8 @@ which keeps one entry of margin.
 The credits set the rate of a long run of completions. A run at one
 completion per cycle holds two credits for each frame between the head of its
 lane queue and the packer, some 20 cycles of lane, collect queue and encoder,
-and one credit
-for each opened beat between the packer and the return, where a dense frame of
-160 bits opens 0.625 beats on average. That is about 46 credits, inside the
+and one credit for each opened beat between the packer and the return, where a
+dense frame of 160 bits opens 0.625 beats on average. That is about 46 credits, inside the
 pool. Returning a frame's whole reservation only after its last beat had left
 would hold two credits per frame over the whole loop of about 30 cycles,
 which 63 credits cover with no margin, and the throughput workload, whose last
