@@ -86,17 +86,19 @@ the far side of the hub, since the hub's flops can stand anywhere in it.
    connection                           wire (um)   SS (ps)
    ===================================  ==========  ===========
    lane 1 or 2 to the hub               85          64
-   lane 0 or 3 to the hub               270         203
+   lane 0 or 3 to the hub               275         206
    codec to the hub                     100         75
-   one ring hop                         300         225
+   one ring hop                         343         257
    south-edge pin to a partition pin    350         263
    codec stream pin to its top pin      20          15
    ===================================  ==========  ===========
 
-Lanes 0 and 3 reach the hub over 90 to 200 um of vertical channel, plus up
-to 71 um across it. The longest ring hop runs from the south edge to the top's
-ring node in the hub, and the longest scan or reset wire from the south edge,
-round the codec, to the pins of lanes 1 and 2.
+Lanes 0 and 3 reach the lower edge of the hub over 71 to 105 um of vertical
+channel, and the far corner of the hub lies 275 um from their farthest pin.
+The longest ring hop runs from the block's ``ring_in`` pins on the south edge
+to the far corner of the hub, where the top's ring node can stand, and the
+longest scan or reset wire from the south edge, round the codec, to the pins
+of lanes 1 and 2.
 
 
 Block buses
@@ -117,16 +119,16 @@ rest of the cycle, 700 ps.
      - 140
      -
    * - channel
-     - 203
+     - 206
      -
    * - outside the lane, with 5% derate
-     - 360
+     - 363
      - 700
    * - inside the lane, with derate and uncertainty
      - 130
      - 300
 
-The outside keeps 340 ps of its 700 for repeaters, detours and the hold
+The outside keeps 337 ps of its 700 for repeaters, detours and the hold
 buffers that the top adds in the channels of lanes 1 and 2. The same budget
 holds for the codec, whose channel to the hub is shorter.
 
@@ -170,10 +172,11 @@ Ring
 
 The ring runs at 5 ns, and each hop goes from one partition's ring register
 to the next partition's. Each partition ring port is given 2 ns inside and
-3 ns outside, which leaves 1.03 ns of channel between two partitions against
-the 225 ps of the longest hop. The codec's ``ring_in`` and lane 3's
-``ring_out`` meet the block's ring ports through the top, whose 2.0 ns each
-way plus the longest wire (225 ps) stays inside the partitions' 3 ns.
+3 ns outside, which leaves 0.97 ns of channel between two partitions, after
+the 30 ps of uncertainty, against the 257 ps of the longest hop. The codec's
+``ring_in`` and lane 3's ``ring_out`` meet the block's ring ports through the
+top, whose 2.0 ns each way plus the longest wire (257 ps) stays inside the
+partitions' 3 ns.
 
 
 Scan and test

@@ -220,8 +220,8 @@ channels and on to the lanes' clock pins.
    partition clock pin              trunk      branch       total
    ===============================  =========  ===========  =========
    ``u_codec``, (203.388, 203.616)  213        8            221
-   ``u_lane1``, ``u_lane2``         213        117          330
-   ``u_lane0``, ``u_lane3``         213        124          337
+   ``u_lane1``, ``u_lane2``         213        123          336
+   ``u_lane0``, ``u_lane3``         213        130          343
    ===============================  =========  ===========  =========
 
 The trunk is the one wire that cannot be buffered, because the top has no
