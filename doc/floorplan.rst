@@ -133,9 +133,15 @@ one above the other. The west column is in MY and the east column in R0, so
 all pins face the 17.5 um channel between them, where the skid buffer's
 address and data logic is placed. Four macros in one row need 33.4 um of
 macro and two such channels, 68 um of the 70 um core, and would cut the
-parser off from the ingress pins, so the pairs are stacked instead. The pairs
-stand 10.8 um above the core edge, which leaves full rows below them for the
-egress output flops.
+parser off from the ingress pins, so the pairs are stacked instead.
+
+The register files' M4 pins lie on their side edges, so each pair is placed on
+the 48 nm grid of the M4 tracks. The lower pair stands at y = 11.376 um in the
+codec, the first grid point 10.8 um or more above the core edge, which leaves
+full rows below it for the egress output flops. The upper pair stands at
+y = 40.464 um, the first grid point 1.08 um above the lower pair. The four
+rows between the pairs are needed because abutting register files break the M4
+spacing rule along their seam.
 
 
 Top
