@@ -91,7 +91,6 @@ module sgc_codec
 
   logic                    count_malformed;
   logic                    count_frame;
-  logic [3:0]              count_frames_out;
 
   logic                    chunk_valid;
   logic [227:0]            chunk_bits;
@@ -102,8 +101,8 @@ module sgc_codec
 
   logic                    beat_valid;
   logic [BEAT_BITS-1:0]    beat_data;
-  logic [3:0]              beat_data_ends;
-  logic                    beat_residual_end;
+  logic [1:0]              early_credit;
+  logic                    frame_packed;
 
   // resets
   sgc_reset_sync u_reset (
@@ -275,8 +274,8 @@ module sgc_codec
     .chunk_residual     (chunk_residual),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
-    .beat_data_ends     (beat_data_ends),
-    .beat_residual_end  (beat_residual_end)
+    .early_credit       (early_credit),
+    .frame_packed       (frame_packed)
   );
 
   sgc_codec_skid u_skid (
@@ -286,13 +285,11 @@ module sgc_codec
     .scan_en            (scan_en),
     .beat_valid         (beat_valid),
     .beat_data          (beat_data),
-    .beat_data_ends     (beat_data_ends),
-    .beat_residual_end  (beat_residual_end),
+    .early_credit       (early_credit),
     .out_data           (out_data),
     .out_valid          (out_valid),
     .out_ready          (out_ready),
-    .enc_credit         (enc_credit),
-    .count_frames       (count_frames_out)
+    .enc_credit         (enc_credit)
   );
 
   // registers
@@ -303,7 +300,7 @@ module sgc_codec
     .ring_rst           (ring_rst),
     .count_malformed    (count_malformed),
     .count_frame        (count_frame),
-    .count_frames_out   (count_frames_out),
+    .count_frame_out    (frame_packed),
     .ring_in            (ring_in),
     .ring_out           (ring_out)
   );

@@ -14,16 +14,15 @@ module sgc_codec_packer
 
   output logic                     beat_valid,
   output logic [BEAT_BITS-1:0]     beat_data,
-  output logic [3:0]               beat_data_ends,
-  output logic                     beat_residual_end
+  output logic [1:0]               early_credit,
+  output logic                     frame_packed
 );
 
   logic [7:0]             fill;
   logic [BEAT_BITS-1:0]   partial;
-  logic [3:0]             partial_data_ends;
-  logic                   partial_residual_end;
   logic                   partial_clock;
   logic                   beat_clock;
+  logic [1:0]             residual_opened;
 
   logic                   restart;
   logic [7:0]             base;
@@ -31,16 +30,12 @@ module sgc_codec_packer
   logic [BEAT_BITS-1:0]   kept;
   logic [2*BEAT_BITS-1:0] merged;
   logic [9:0]             total;
-  logic                   data_end;
-  logic                   residual_end;
   logic                   emit;
   logic [BEAT_BITS-1:0]   emit_data;
-  logic [3:0]             emit_data_ends;
-  logic                   emit_residual_end;
   logic [BEAT_BITS-1:0]   next_partial;
   logic [7:0]             next_fill;
-  logic [3:0]             next_data_ends;
-  logic                   next_residual_end;
+  logic [1:0]             opened;
+  logic [1:0]             frame_opened;
 
   // a frame never starts in the last 31 bits of a beat
   assign restart = chunk_start && (fill > 8'd224);
@@ -49,40 +44,41 @@ module sgc_codec_packer
   assign kept = restart || (fill == 8'd0) ? '0 : partial;
   assign merged = placed | {{BEAT_BITS{1'b0}}, kept};
   assign total = {2'd0, base} + {1'b0, chunk_length};
-  assign data_end = chunk_end && !chunk_residual;
-  assign residual_end = chunk_end && chunk_residual;
 
   always_comb begin
     emit = 1'b0;
     emit_data = partial;
-    emit_data_ends = partial_data_ends;
-    emit_residual_end = partial_residual_end;
     next_partial = merged[BEAT_BITS-1:0];
     next_fill = total[7:0];
-    next_data_ends = partial_data_ends + {3'd0, data_end};
-    next_residual_end = partial_residual_end || residual_end;
     if (!chunk_valid) begin
       emit = fill != 8'd0;
       next_fill = 8'd0;
-      next_data_ends = 4'd0;
-      next_residual_end = 1'b0;
     end else if (restart) begin
       emit = 1'b1;
-      next_data_ends = {3'd0, data_end};
-      next_residual_end = residual_end;
     end else if (total[9:8] != 2'd0) begin
       emit = 1'b1;
       emit_data = merged[BEAT_BITS-1:0];
       next_partial = merged[2*BEAT_BITS-1:BEAT_BITS];
-      if (total[7:0] == 8'd0) begin
-        emit_data_ends = partial_data_ends + {3'd0, data_end};
-        emit_residual_end = partial_residual_end || residual_end;
-        next_data_ends = 4'd0;
-        next_residual_end = 1'b0;
-      end else begin
-        next_data_ends = {3'd0, data_end};
-        next_residual_end = residual_end;
+    end
+  end
+
+  // Beats that a chunk opens, the one it starts in and the one it runs into.
+  // Each of them returns its own credit when it leaves, so the rest of the
+  // frame's reservation goes back as soon as the frame is packed.
+  assign opened = {1'b0, (fill == 8'd0) || restart} + {1'b0, (total[9:8] != 2'd0) && (total[7:0] != 8'd0)};
+  assign frame_opened = chunk_start ? opened : residual_opened + opened;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      residual_opened <= 2'd0;
+      early_credit <= 2'd0;
+      frame_packed <= 1'b0;
+    end else begin
+      if (chunk_valid) begin
+        residual_opened <= frame_opened;
       end
+      early_credit <= !(chunk_valid && chunk_end) ? 2'd0 : chunk_residual ? 2'd3 - frame_opened : 2'd2 - frame_opened;
+      frame_packed <= chunk_valid && chunk_end;
     end
   end
 
@@ -90,12 +86,8 @@ module sgc_codec_packer
   always_ff @(posedge clk) begin
     if (rst) begin
       fill <= 8'd0;
-      partial_data_ends <= 4'd0;
-      partial_residual_end <= 1'b0;
     end else begin
       fill <= next_fill;
-      partial_data_ends <= next_data_ends;
-      partial_residual_end <= next_residual_end;
     end
   end
 
@@ -128,8 +120,6 @@ module sgc_codec_packer
 
   always_ff @(posedge beat_clock) begin
     beat_data <= emit_data;
-    beat_data_ends <= emit_data_ends;
-    beat_residual_end <= emit_residual_end;
   end
 
 endmodule

@@ -8,7 +8,7 @@ module sgc_codec_regs
 
   input  logic                  count_malformed,
   input  logic                  count_frame,
-  input  logic [3:0]            count_frames_out,
+  input  logic                  count_frame_out,
 
   input  logic [RING_BITS-1:0]  ring_in,
   output logic [RING_BITS-1:0]  ring_out
@@ -39,7 +39,7 @@ module sgc_codec_regs
     end else begin
       malformed <= malformed + {31'd0, count_malformed};
       frames_in <= frames_in + {31'd0, count_frame};
-      frames_out <= frames_out + {28'd0, count_frames_out};
+      frames_out <= frames_out + {31'd0, count_frame_out};
     end
   end
 

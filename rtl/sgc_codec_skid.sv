@@ -8,35 +8,28 @@ module sgc_codec_skid
 
   input  logic                     beat_valid,
   input  logic [BEAT_BITS-1:0]     beat_data,
-  input  logic [3:0]               beat_data_ends,
-  input  logic                     beat_residual_end,
+  input  logic [1:0]               early_credit,
 
   output logic [BEAT_BITS-1:0]     out_data,
   output logic                     out_valid,
   input  logic                     out_ready,
 
-  output logic [3:0]               enc_credit,
-  output logic [3:0]               count_frames
+  output logic [3:0]               enc_credit
 );
-
-  localparam int ENTRIES = 64;
 
   logic [6:0]           write_pointer;
   logic [6:0]           read_pointer;
   logic                 stored;
-  logic [4:0]           ends [ENTRIES];
   logic                 reading;
   logic                 read_any;
   logic                 read_held;
   logic                 in_flight;
   logic [BEAT_BITS-1:0] read_data;
-  logic [4:0]           read_ends;
 
   logic [1:0]           queued;
   logic                 queue_head;
   logic [1:0]           queue_clock;
   logic [BEAT_BITS-1:0] queue_data [2];
-  logic [4:0]           queue_ends [2];
   logic                 queue_any;
   logic                 pop_if_ready;
   logic                 pop_if_held;
@@ -44,11 +37,9 @@ module sgc_codec_skid
   logic [1:0]           queued_if_held;
 
   logic                 output_clock;
-  logic [4:0]           out_ends;
-  logic [4:0]           left_ends;
+  logic                 left;
   logic [7:0]           pending;
   logic [3:0]           returned;
-  logic [7:0]           left_credits;
 
   // skid buffer, one beat across four register files
   for (genvar part = 0; part < 4; part++) begin : g_part
@@ -61,13 +52,6 @@ module sgc_codec_skid
       .raddr (read_pointer[5:0]),
       .rdata (read_data[64*part +: 64])
     );
-  end
-
-  // frame ends per beat, beside the macros
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      ends[write_pointer[5:0]] <= {beat_residual_end, beat_data_ends};
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -98,12 +82,6 @@ module sgc_codec_skid
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reading) begin
-      read_ends <= ends[read_pointer[5:0]];
-    end
-  end
-
   // queue behind the read port
   for (genvar slot = 0; slot < 2; slot++) begin : g_queue
     sgc_clock_gate u_gate (
@@ -114,15 +92,12 @@ module sgc_codec_skid
     );
 
     logic [BEAT_BITS-1:0] held_data;
-    logic [4:0]           held_ends;
 
     always_ff @(posedge queue_clock[slot]) begin
       held_data <= read_data;
-      held_ends <= read_ends;
     end
 
     assign queue_data[slot] = held_data;
-    assign queue_ends[slot] = held_ends;
   end
 
   assign queued_if_ready = queued + {1'b0, in_flight} - {1'b0, pop_if_ready};
@@ -148,7 +123,6 @@ module sgc_codec_skid
 
   always_ff @(posedge output_clock) begin
     out_data <= queue_data[queue_head];
-    out_ends <= queue_ends[queue_head];
   end
 
   always_ff @(posedge clk) begin
@@ -159,25 +133,25 @@ module sgc_codec_skid
     end
   end
 
-  // credits of the frames that end in a beat once it has left
+  // Every beat returns one credit once it has left, and the packer returns
+  // what a frame reserved beyond the beats it opened. At most 15 go back in
+  // a cycle and the rest wait.
   always_ff @(posedge clk) begin
     if (rst) begin
-      left_ends <= 5'd0;
+      left <= 1'b0;
     end else begin
-      left_ends <= (out_valid && out_ready) ? out_ends : 5'd0;
+      left <= out_valid && out_ready;
     end
   end
 
-  assign left_credits = {3'd0, left_ends[3:0], 1'b0} + {6'd0, left_ends[4], left_ends[4]};
   assign returned = (pending > 8'd15) ? 4'd15 : pending[3:0];
-  assign count_frames = left_ends[3:0] + {3'd0, left_ends[4]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 8'd0;
       enc_credit <= 4'd0;
     end else begin
-      pending <= pending - {4'd0, returned} + left_credits;
+      pending <= pending - {4'd0, returned} + {6'd0, early_credit} + {7'd0, left};
       enc_credit <= returned;
     end
   end
