@@ -41,7 +41,7 @@ the last column are described in :doc:`verification`.
      - serious
      - A residual write buffer. A first peer of that slot takes the residual
        from the buffer, and a save, load or open waits until it is written.
-     - lane bench ``rounds``, top bench ``hazards``
+     - lane bench ``rounds`` and ``holds``, top bench ``hazards``
    * - DR-4
      - With a registered ready the codec saw a stall one cycle late and had a
        second frame in its output flop, so two or three frames reached a full
@@ -81,7 +81,7 @@ the last column are described in :doc:`verification`.
      - Lanes of 145 by 127.2 um, a middle column of 41.3 um, the codec 41.3 by
        176.7 um and the hub 41.3 by 65.8 um, revised after the first
        synthesis.
-     - utilization script on the placed codec and lane
+     - floorplan check on the placed lane and codec, first placement record
    * - DR-9
      - Fixing hold at every partition input for data 50 ps before the clock
        pin asks about 210 ps of hold delay per input at FF, about 8% of the
@@ -90,15 +90,18 @@ the last column are described in :doc:`verification`.
      - Each partition input fixes hold for its earliest real launch less the
        skew budget. SRAM clock pins arrive no later than the flops that drive
        them.
-     - flat FF hold run and hold-buffer area script, planned for the first
-       full pass and not yet run
+     - hold-buffer area check in the first run of the project's checks, and
+       the first routed lane at FF. The flat FF hold run waits for the routed
+       top and has not run.
    * - DR-10
      - Skew budgets of 30 ps across partition pins and 60 ps inside left
        nothing for the 5% derate on unshared clock paths, which adds 22 to
        35 ps and gives 112 to 125 ps against 100 ps.
      - serious
      - 20 ps across partition pins, 50 ps inside, 30 ps for the derate.
-     - skew script, not yet run
+     - clock check per partition in the first run of the project's checks.
+       The skew across both levels waits for the top's clock tree and has
+       not run.
    * - DR-11
      - ``in_ready`` from a synchronously reset flop took a beat at the edge
        that applied a reset asserted in mid-cycle, and the beat was lost.
@@ -115,7 +118,8 @@ the last column are described in :doc:`verification`.
      - One owner domain per register, control pushed to the core again when
        ``rst_n`` ends, counters copied to the ring, and a busy write marked in
        the returning header.
-     - top bench ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``
+     - top bench ``ring``, ``reset_core``, ``reset_ring``, ``reset_both``,
+       lane bench ``ring`` and ``reset``
    * - DR-13
      - A bucket exponent of 240 and a shift of 28 give a new scale of 268,
        which wraps in E8M0.
@@ -127,10 +131,10 @@ the last column are described in :doc:`verification`.
      - The unit table did not add up to the planned sizes, the die was not
        exactly 4:3, and the hub is not at the centre of the four lanes.
      - minor
-     - Table and sizes corrected. Lanes 0 and 3 reach the hub over 90 to
-       180 um of channel, about 90 to 200 um in the outline revised after the
-       first synthesis.
-     - first synthesis record
+     - Table and sizes corrected. In the outline revised after the first
+       synthesis, lanes 0 and 3 reach the hub's lower edge over 71 to 105 um
+       of vertical channel.
+     - first synthesis records, first placement record
    * - DR-15
      - Eight save commands fit in one ingress beat, and the credits allowed
        all eight. Each lane then sent eight residual beats in eight cycles,
@@ -179,7 +183,7 @@ the last column are described in :doc:`verification`.
      - serious
      - A residual exponent ``r = max(0, k - 15)`` per slot, carried in
        residual frames and applied when the residual is added.
-     - lane bench ``extremes``, top bench ``residual``
+     - lane bench ``extremes`` and ``exponents``, top bench ``residual``
    * - R2-3
      - In the throughput workload a lane completes four slots and then issues
        four first peers that take every residual port cycle, so a one-block
@@ -187,7 +191,7 @@ the last column are described in :doc:`verification`.
      - serious
      - A four-block buffer, same-slot checks on every entry, and first-peer
        issue held whenever the buffer could overflow.
-     - lane bench ``wbuf``, top bench ``workload``
+     - lane bench ``wbuf`` and ``holds``, top bench ``workload``
    * - R2-4
      - Blocks that wait in the lane's input skid room before issue add their
        wait to the latency and exceed 12 cycles.
