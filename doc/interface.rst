@@ -48,6 +48,10 @@ raise and drop ``in_valid`` and change ``in_data`` in any cycle. Once
 taken. The only exception is a core reset, which drops ``out_valid`` at once
 (see Resets).
 
+``in_ready`` is high while the codec holds fewer than four beats, counted from
+the oldest beat that the parser still needs. Beats that lie wholly inside a
+malformed frame that is being skipped are taken and dropped.
+
 
 Stream frames
 -------------
@@ -161,9 +165,11 @@ which every delta is below ``2^w``. A block of zeros gives a 32-bit frame with
 scale. The longest egress data frame is 228 bits (``n`` = 28, ``w`` = 3).
 
 Frames are packed back to back with the same rule on the last 31 bits of a
-beat as on ingress. When the packer has no next frame, it sends the partly
-filled beat with the rest zero, which is a pad. Egress beat boundaries
-therefore depend on timing, and a checker compares frames, not beats.
+beat as on ingress. In every cycle in which the packer receives no new frame,
+it sends the partly filled beat at once with the rest zero, which is a pad.
+Egress beat boundaries therefore depend on timing, and a checker compares
+frames, not beats. A saved residual reaches the packer in four consecutive
+cycles, so a residual frame is never cut by such a pad.
 
 Example of a data frame
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,14 +453,16 @@ The codec's egress skid buffer holds 64 beats. The top starts with 63 egress
 credits, one fewer than the buffer, as a margin. A completing block or a save
 is offered to its lane only when 2 credits, or 3 for a save, are free, and it
 reserves them as it enters the head of its lane queue. No other point checks
-or reserves credits. A frame opens a beat when its
-bits come first in that beat. When the codec packs a frame, it returns on
-``enc_credit`` the part of the reservation that the frame did not use to open
-beats, and it returns one credit for each beat once that beat has left on
-``out_data``. A frame never opens more beats than it reserved, since 228 bits
-starting below bit 225 end within two beats and 544 bits within three.
-Back-pressure on ``out_ready`` therefore stops the lanes only through the
-credits, and no frame is lost.
+or reserves credits.
+
+A frame opens a beat when it is the first frame to place bits in it. When the
+codec has packed a frame's last bit, it returns on ``enc_credit`` the part of
+the reservation that the frame did not use to open beats, three cycles later.
+It returns one credit for each beat two cycles after the edge at which that
+beat left on ``out_data``. A frame never opens more beats than it reserved,
+since 228 bits starting below bit 225 end within two beats and 544 bits within
+three. Back-pressure on ``out_ready`` therefore stops the lanes only through
+the credits, and no frame is lost.
 
 
 Partition buses
@@ -488,6 +496,12 @@ A well-formed data frame is one ``dec`` transfer, a residual frame four in
 beat order, and a command one. Malformed frames and pads give none. Fields
 that a kind does not use are free.
 
+The codec offers a frame on ``dec`` seven cycles after the ingress beat that
+holds its last bit was taken, and holds every field until the transfer. A
+malformed header is skipped without waiting for the frame's body. Behind its
+``dec`` flops the codec keeps room for one more frame, so it loses none
+whatever ``dec_ready`` does.
+
 .. table:: ``enc``, top to codec
 
    =====================  =====  =============================================================
@@ -506,7 +520,9 @@ The four beats of a saved residual follow one another on ``enc`` in beat
 order without another transfer between them.
 
 The codec returns at most 15 credits in one cycle and carries any rest into
-the following cycles.
+the following cycles. With an empty skid buffer and ``out_ready`` high,
+``out_valid`` rises nine cycles after the ``enc`` transfer of a requantized
+block, and eight after the first beat of a saved residual.
 
 .. table:: ``li``, top to lane
 
@@ -712,8 +728,10 @@ the tracker lookup, before the lane takes the block.
 FRAMES_IN counts every well-formed frame that the parser decodes, including
 data for a closed slot and rejected loads and saves. Pads and malformed frames
 are not counted, nor is a malformed open, which changes no slot. FRAMES_OUT
-counts neither pads nor fill. BLOCKS counts every data block that the lane
-accepts, whatever its place in the round.
+counts neither pads nor fill. It counts a frame when the frame's last bit is
+packed, so under egress back-pressure it can lead the frames seen on
+``out_data`` by as many frames as the skid buffer holds. BLOCKS counts every
+data block that the lane accepts, whatever its place in the round.
 
 TRACK_SLOT holds the slot number in bits [7:0], and its other bits read as
 zero. After a TRACK_SLOT write, STATUS bit 1 of the top's node stays 1 until
