@@ -413,6 +413,14 @@ def case_residual():
         if index == 25:
             stream.add(save_frame(run[24]))
 
+    # a residual exponent in every slot, then saves, then opens that clear them
+    for slot in range(256):
+        stream.add(open_frame(slot, 2, 90))
+    for slot in range(256):
+        stream.add(residual_frame(slot, 2 * (slot % 8) + parity(slot >> 2), [rng.randint(-9, 9) for _ in range(32)]))
+    for slot in range(256):
+        stream.add(save_frame(slot))
+
     # a burst of saves and opens after a bucket
     exponents = [90] * 256
     for slot in range(256):
@@ -1034,22 +1042,38 @@ def lane_holds():
     return case
 
 
+def parity(value):
+    return bin(value).count("1") & 1
+
+
 def lane_exponents():
     rng = random.Random(2008)
     case = LaneCase("lane_exponents", 0x0E0E0E0E)
     slots = list(range(64))
+
+    # residual exponents that differ between any two slots one address bit apart
     for slot in slots:
         case.open(slot)
-    for slot in slots:
-        case.load(slot, slot % 16, [rng.randint(-2000, 2000) for _ in range(32)])
-    for slot in slots[::3]:
+    for order in (slots, slots[::-1]):
+        for slot in order:
+            case.load(slot, 2 * (slot % 8) + parity(slot), [rng.randint(-2000, 2000) for _ in range(32)])
+        for slot in slots:
+            case.save(slot)
+    for slot in slots[::-1]:
+        case.open(slot)
+    for slot in slots[::7]:
         case.save(slot)
 
-    # shifts above 15 give a residual exponent of k - 15 that differs between slots
-    for slot in slots:
-        case.data(slot, 40 + slot % 12, 30, True, True, random_values(rng, 32))
-    for slot in slots[1::3]:
-        case.save(slot)
+    # completions whose shift k = 16 + 2 (slot mod 4) + parity leaves r' = k - 15
+    for order in (slots, slots[::-1]):
+        for slot in order:
+            values = random_values(rng, 32, -6, 6)
+            values[slot % 32] = 7
+            case.data(slot, 30 + 16 + 2 * (slot % 4) + parity(slot), 30, True, True, values)
+        for slot in slots:
+            case.save(slot)
+
+    # first peers that shift the stored residual by r'
     for slot in slots:
         case.data(slot, 30, 30, True, False, random_values(rng, 4))
     for slot in slots:
