@@ -108,10 +108,15 @@ module sgc_lane_tb;
     if (errors >= 20) finish_run();
   endtask
 
+  // a failing run also ends with an error status, for simulators that report only that
   task automatic finish_run();
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "%0d checks failed", errors);
+    end
   endtask
 
   always @(posedge clk) begin

@@ -107,10 +107,15 @@ module sgc_top_tb;
     if (errors >= 20) finish_run();
   endtask
 
+  // a failing run also ends with an error status, for simulators that report only that
   task automatic finish_run();
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "%0d checks failed", errors);
+    end
   endtask
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -855,8 +860,9 @@ module sgc_top_tb;
     ring_write(hop, REG_SEED, seed_before);
     ring_settle(hop);
 
+    // the resets fall at a different point of the clk cycle in each step
     @(posedge ring_clk);
-    start_resets(kind != 1, kind != 0, offset_ns + 0.3);
+    start_resets(kind != 1, kind != 0, offset_ns + 0.05 + 0.1 * (offset_ns % 9));
     ring_access(hop, 1'b1, REG_SEED, seed_new, reply, lost);
     wait (!core_pulse_busy && !ring_pulse_busy);
     if (kind != 0) begin
@@ -923,7 +929,7 @@ module sgc_top_tb;
     ring_read(0, REG_TRACK_SLOT, previous_slot);
 
     @(posedge ring_clk);
-    start_resets(kind != 1, kind != 0, offset_ns + 0.3);
+    start_resets(kind != 1, kind != 0, offset_ns + 0.05 + 0.1 * (offset_ns % 9));
     ring_access(0, 1'b1, REG_TRACK_SLOT, 32'(slot), reply, lost);
     wait (!core_pulse_busy && !ring_pulse_busy);
     if (kind != 0) begin
