@@ -80,7 +80,7 @@ The lengths come from the floorplan in :doc:`floorplan`: lanes of 154 by
 column, and 12 um channels. Each is measured from the partition's pin group to
 the far side of the hub, since the hub's flops can stand anywhere in it.
 
-.. table:: Longest wire of each connection
+.. table:: Longest wire of each connection, estimated from the floorplan
 
    ===================================  ==========  ===========
    connection                           wire (um)   SS (ps)

@@ -64,9 +64,9 @@ and the 4:3 outline then fix the rest:
 
 The top's placed cells and the tracker take 2,928 um2, against the hub's
 6,174 um2. The first floorplan (lanes of 145 by 127.2 um, a 41.3 um middle
-column) was sized from the planned 0.11 um2 a cell. At the synthesized sizes
-it placed the lane at 66%, would have put the codec at 87%, and gave the hub
-less area than the top's cells, so the outline was enlarged by 29% in area.
+column) was sized from the planned 0.11 um2 a cell. On that outline the first
+placement record places the lane at 65.5% and estimates the codec at 87% and
+the hub at 108%, so the outline was enlarged by 29% in area.
 
 
 Lane
@@ -206,8 +206,9 @@ to cut pitches of 78 and 114 nm, because the default arrays break the via
 spacing rules of the kit.
 
 The static IR drop budget is 3% a rail, 1% inside a partition and 2% at the
-top. It is checked on the routed layout at the specification's SRAM powers,
-which has not been run yet.
+top. It is checked on the routed layout at the specification's SRAM powers.
+The sign-off of the first routed lane gives 0.56% at 37.8 mW. The codec and
+the top have not been checked yet.
 
 
 Clock plan
@@ -238,6 +239,12 @@ branches to the lanes' longer ones, within the 20 ps planned across partition
 pins. Inside a lane the clock pin is 33 um above the macro stacks and at most
 280 um of wire from the farthest flop. Inside the codec it is at most 224 um
 from the farthest flop, the egress flops on the south edge.
+
+On the routed partitions, the first run of the project's checks measures 184
+to 248 ps of insertion from the lane's clock pin and 192 to 255 ps from the
+codec's, at SS with the derates. The top's own tree is not built yet, so the
+insertion from the block pin and the skew across partitions have not been
+measured.
 
 
 Scan
