@@ -28,9 +28,10 @@ module sgc_codec_encoder
   logic [7:0]               taken_scale;
   logic [1:0]               taken_beat;
   logic [PAYLOAD_BITS-1:0]  taken_data;
+  logic [COORDS-1:0]        taken_nonzero;
   logic                     taken_clock;
 
-  logic [COORDS-1:0]        nonzero;
+  logic [5:0]               zeros_upto [6][COORDS];
   logic [5:0]               zeros_below [COORDS+1];
 
   logic                     counted_valid;
@@ -103,14 +104,28 @@ module sgc_codec_encoder
     taken_scale <= enc_scale;
     taken_beat <= enc_beat;
     taken_data <= enc_data;
+    for (int i = 0; i < COORDS; i++) begin
+      taken_nonzero[i] <= enc_data[4*i +: 4] != 4'd0;
+    end
   end
 
-  // zero coordinates below each coordinate
+  // zero coordinates below each coordinate, as a prefix tree
   always_comb begin
+    for (int i = 0; i < COORDS; i++) begin
+      zeros_upto[0][i] = {5'd0, !taken_nonzero[i]};
+    end
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < COORDS; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          zeros_upto[level+1][i] = zeros_upto[level][i] + zeros_upto[level][((i >> level) << level) - 1];
+        end else begin
+          zeros_upto[level+1][i] = zeros_upto[level][i];
+        end
+      end
+    end
     zeros_below[0] = 6'd0;
     for (int i = 0; i < COORDS; i++) begin
-      nonzero[i] = taken_data[4*i +: 4] != 4'd0;
-      zeros_below[i+1] = zeros_below[i] + {5'd0, !nonzero[i]};
+      zeros_below[i+1] = zeros_upto[5][i];
     end
   end
 
@@ -135,7 +150,7 @@ module sgc_codec_encoder
     counted_scale <= taken_scale;
     counted_beat <= taken_beat;
     counted_data <= taken_data;
-    counted_nonzero <= nonzero;
+    counted_nonzero <= taken_nonzero;
     for (int i = 0; i < COORDS; i++) begin
       counted_zeros[i] <= zeros_below[i][4:0];
     end
@@ -292,7 +307,7 @@ module sgc_codec_encoder
       end
     end else begin
       header = {5'd0, built_width, built_scale, built_slot, built_count, KIND_DATA};
-      frame = {196'd0, header} | {36'd0, built_gaps, 32'd0} | ({100'd0, built_values} << ({1'b0, built_gap_total} + 9'd32));
+      frame = {196'd0, header} | {36'd0, built_gaps, 32'd0} | {196'({68'd0, built_values} << built_gap_total), 32'd0};
       length = 9'd32 + {1'b0, built_gap_total} + {1'b0, built_count, 2'd0};
     end
   end

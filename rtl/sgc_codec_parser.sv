@@ -90,7 +90,10 @@ module sgc_codec_parser
   // frame end as a stream address
   assign delta_bits = ({3'b0, count} & {9{width[0]}}) + ({2'b0, count, 1'b0} & {9{width[1]}}) + ({1'b0, count, 2'b0} & {9{width[2]}});
   assign header_end = pointer + 12'd32;
-  assign data_end = header_end + {4'b0, count, 2'b0} + {3'b0, delta_bits};
+  // Since w + 4 runs from 4 to 11, its bits 2 and 3 are !w[2] and w[2], so
+  // the 4n and 8n terms are a choice, not a sum, and the adder has one
+  // operand fewer.
+  assign data_end = header_end + ({6'b0, count} & {12{width[0]}}) + ({5'b0, count, 1'b0} & {12{width[1]}}) + (width[2] ? {3'b0, count, 3'b0} : {4'b0, count, 2'b0});
   assign residual_end = pointer + 12'd544;
 
   assign pad_next = {pointer[11:8] + 4'd1, 8'd0};
