@@ -79,7 +79,7 @@ module sgc_codec
   logic [1:0]              indexed_beat;
   logic                    indexed_malformed;
   logic [COORDS-1:0]       indexed_listed;
-  logic [COORDS*5-1:0]     indexed_positions;
+  logic [COORDS*5-1:0]     indexed_zeros;
   logic [PAYLOAD_BITS-1:0] indexed_values;
 
   logic                    block_valid;
@@ -194,7 +194,7 @@ module sgc_codec
     .indexed_beat       (indexed_beat),
     .indexed_malformed  (indexed_malformed),
     .indexed_listed     (indexed_listed),
-    .indexed_positions  (indexed_positions),
+    .indexed_zeros      (indexed_zeros),
     .indexed_values     (indexed_values)
   );
 
@@ -209,7 +209,7 @@ module sgc_codec
     .indexed_beat       (indexed_beat),
     .indexed_malformed  (indexed_malformed),
     .indexed_listed     (indexed_listed),
-    .indexed_positions  (indexed_positions),
+    .indexed_zeros      (indexed_zeros),
     .indexed_values     (indexed_values),
     .block_valid        (block_valid),
     .block_kind         (block_kind),

@@ -20,12 +20,13 @@ module sgc_codec_delta
   output logic [1:0]               indexed_beat,
   output logic                     indexed_malformed,
   output logic [COORDS-1:0]        indexed_listed,
-  output logic [COORDS*5-1:0]      indexed_positions,
+  output logic [COORDS*5-1:0]      indexed_zeros,
   output logic [PAYLOAD_BITS-1:0]  indexed_values
 );
 
-  // Indices are prefix sums of (delta + 1), kept modulo 32 with a sticky
-  // flag for a sum past 31, in a Sklansky tree split over two stages.
+  // Index j is j plus the sum of the first j + 1 deltas, and that sum is the
+  // number of unlisted coordinates below it. The sums are kept modulo 32 with
+  // a sticky carry, in a Sklansky tree split over two stages.
   logic             stage_clock;
   logic [2:0]       width;
   logic [4:0]       delta [COORDS];
@@ -72,13 +73,11 @@ module sgc_codec_delta
     end
   end
 
-  // gaps, then levels 1, 2 and 4
+  // levels 1, 2 and 4
   always_comb begin
-    sum_low[0][0] = delta[0];
-    over_low[0][0] = 1'b0;
-    for (int j = 1; j < COORDS; j++) begin
-      sum_low[0][j] = delta[j] + 5'd1;
-      over_low[0][j] = delta[j] == 5'd31;
+    for (int j = 0; j < COORDS; j++) begin
+      sum_low[0][j] = delta[j];
+      over_low[0][j] = 1'b0;
     end
     for (int level = 0; level < 3; level++) begin
       for (int j = 0; j < COORDS; j++) begin
@@ -135,7 +134,7 @@ module sgc_codec_delta
   always_comb begin
     for (int j = 0; j < COORDS; j++) begin
       listed[j] = count > j[5:0];
-      overflow[j] = over_high[2][j];
+      overflow[j] = over_high[2][j] || (sum_high[2][j] > 5'(31 - j));
     end
   end
 
@@ -156,7 +155,7 @@ module sgc_codec_delta
     indexed_malformed <= partial_malformed || index_error;
     indexed_listed <= listed;
     for (int j = 0; j < COORDS; j++) begin
-      indexed_positions[5*j +: 5] <= sum_high[2][j];
+      indexed_zeros[5*j +: 5] <= sum_high[2][j];
     end
     indexed_values <= partial_values;
   end

@@ -12,7 +12,7 @@ module sgc_codec_scatter
   input  logic [1:0]               indexed_beat,
   input  logic                     indexed_malformed,
   input  logic [COORDS-1:0]        indexed_listed,
-  input  logic [COORDS*5-1:0]      indexed_positions,
+  input  logic [COORDS*5-1:0]      indexed_zeros,
   input  logic [PAYLOAD_BITS-1:0]  indexed_values,
 
   output logic                     block_valid,
@@ -24,9 +24,10 @@ module sgc_codec_scatter
 );
 
   logic                    stage_clock;
-  logic [COORDS-1:0]       hit [COORDS];
+  logic [COORDS-1:0]       move_valid [6];
+  logic [3:0]              move_value [6][COORDS];
+  logic [4:0]              move_zeros [6][COORDS];
   logic [PAYLOAD_BITS-1:0] dense;
-  logic [3:0]              coordinate;
 
   sgc_clock_gate u_stage_gate (
     .clk     (clk),
@@ -35,23 +36,30 @@ module sgc_codec_scatter
     .gclk    (stage_clock)
   );
 
-  // one-hot position of every listed value
+  // Expansion, the encoder's compaction run backwards. Listed value j moves
+  // up by the zeros below its index, one bit of that count per step from the
+  // highest, and no two ever meet.
   always_comb begin
+    move_valid[0] = indexed_listed;
     for (int j = 0; j < COORDS; j++) begin
+      move_value[0][j] = indexed_values[4*j +: 4];
+      move_zeros[0][j] = indexed_zeros[5*j +: 5];
+    end
+    for (int step = 0; step < 5; step++) begin
       for (int i = 0; i < COORDS; i++) begin
-        hit[i][j] = indexed_listed[j] && (indexed_positions[5*j +: 5] == i[4:0]);
+        if ((i >= (16 >> step)) && move_valid[step][i - (16 >> step)] && move_zeros[step][i - (16 >> step)][4 - step]) begin
+          move_valid[step+1][i] = 1'b1;
+          move_value[step+1][i] = move_value[step][i - (16 >> step)];
+          move_zeros[step+1][i] = move_zeros[step][i - (16 >> step)];
+        end else begin
+          move_valid[step+1][i] = move_valid[step][i] && !move_zeros[step][i][4 - step];
+          move_value[step+1][i] = move_value[step][i];
+          move_zeros[step+1][i] = move_zeros[step][i];
+        end
       end
     end
-  end
-
-  // crossbar
-  always_comb begin
     for (int i = 0; i < COORDS; i++) begin
-      coordinate = 4'd0;
-      for (int j = 0; j < COORDS; j++) begin
-        coordinate = coordinate | (indexed_values[4*j +: 4] & {4{hit[i][j]}});
-      end
-      dense[4*i +: 4] = coordinate;
+      dense[4*i +: 4] = move_value[5][i] & {4{move_valid[5][i]}};
     end
   end
 
