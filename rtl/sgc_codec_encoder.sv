@@ -20,8 +20,8 @@ module sgc_codec_encoder
   output logic                     chunk_residual
 );
 
-  // Frames are built in four stages: zero counts, compaction, deltas and
-  // width, then assembly. Residual beats pass through unchanged.
+  // A residual beat counts as a block without zeros, so it passes the
+  // compaction unchanged and has no deltas.
   logic                     taken_valid;
   logic                     taken_residual;
   logic [7:0]               taken_slot;
@@ -32,7 +32,9 @@ module sgc_codec_encoder
   logic                     taken_clock;
 
   logic [5:0]               zeros_upto [6][COORDS];
-  logic [5:0]               zeros_below [COORDS+1];
+  logic [COORDS-1:0]        run [5];
+  logic [4:0]               run_found;
+  logic [2:0]               width;
 
   logic                     counted_valid;
   logic                     counted_residual;
@@ -43,11 +45,13 @@ module sgc_codec_encoder
   logic [COORDS-1:0]        counted_nonzero;
   logic [4:0]               counted_zeros [COORDS];
   logic [5:0]               counted_count;
+  logic [2:0]               counted_width;
   logic                     counted_clock;
 
   logic [COORDS-1:0]        move_valid [6];
   logic [3:0]               move_value [6][COORDS];
   logic [4:0]               move_zeros [6][COORDS];
+  logic [7:0]               gap_total;
 
   logic                     packed_valid;
   logic                     packed_residual;
@@ -57,26 +61,15 @@ module sgc_codec_encoder
   logic [PAYLOAD_BITS-1:0]  packed_data;
   logic [COORDS*5-1:0]      packed_zeros;
   logic [5:0]               packed_count;
+  logic [2:0]               packed_width;
+  logic [7:0]               packed_gap_total;
   logic                     packed_clock;
 
+  logic [COORDS-1:0]        listed;
   logic [4:0]               gap [COORDS];
-  logic [4:0]               gap_bits;
-  logic [2:0]               width;
   logic [159:0]             gap_field;
-  logic [7:0]               gap_total;
-
-  logic                     built_valid;
-  logic                     built_residual;
-  logic [7:0]               built_slot;
-  logic [7:0]               built_scale;
-  logic [1:0]               built_beat;
-  logic [PAYLOAD_BITS-1:0]  built_values;
-  logic [159:0]             built_gaps;
-  logic [7:0]               built_gap_total;
-  logic [5:0]               built_count;
-  logic [2:0]               built_width;
-  logic                     built_clock;
-
+  logic [PAYLOAD_BITS-1:0]  listed_values;
+  logic [195:0]             body;
   logic [31:0]              header;
   logic [227:0]             frame;
   logic [8:0]               length;
@@ -105,7 +98,7 @@ module sgc_codec_encoder
     taken_beat <= enc_beat;
     taken_data <= enc_data;
     for (int i = 0; i < COORDS; i++) begin
-      taken_nonzero[i] <= enc_data[4*i +: 4] != 4'd0;
+      taken_nonzero[i] <= (enc_kind == KIND_RESIDUAL) || (enc_data[4*i +: 4] != 4'd0);
     end
   end
 
@@ -123,9 +116,38 @@ module sgc_codec_encoder
         end
       end
     end
-    zeros_below[0] = 6'd0;
+  end
+
+  // Smallest width. A delta is the run of zeros right below a nonzero
+  // coordinate, so w reaches k when some nonzero value has 2^(k-1) zeros
+  // below it.
+  always_comb begin
     for (int i = 0; i < COORDS; i++) begin
-      zeros_below[i+1] = zeros_upto[5][i];
+      run[0][i] = (i >= 1) && !taken_nonzero[(i + COORDS - 1) % COORDS];
+    end
+    for (int level = 1; level < 5; level++) begin
+      for (int i = 0; i < COORDS; i++) begin
+        run[level][i] = (i >= (1 << level)) && run[level-1][i] && run[level-1][(i + COORDS - (1 << (level - 1))) % COORDS];
+      end
+    end
+    for (int level = 0; level < 5; level++) begin
+      run_found[level] = (run[level] & taken_nonzero) != '0;
+    end
+  end
+
+  always_comb begin
+    if (run_found[4]) begin
+      width = 3'd5;
+    end else if (run_found[3]) begin
+      width = 3'd4;
+    end else if (run_found[2]) begin
+      width = 3'd3;
+    end else if (run_found[1]) begin
+      width = 3'd2;
+    end else if (run_found[0]) begin
+      width = 3'd1;
+    end else begin
+      width = 3'd0;
     end
   end
 
@@ -151,10 +173,12 @@ module sgc_codec_encoder
     counted_beat <= taken_beat;
     counted_data <= taken_data;
     counted_nonzero <= taken_nonzero;
-    for (int i = 0; i < COORDS; i++) begin
-      counted_zeros[i] <= zeros_below[i][4:0];
+    counted_zeros[0] <= 5'd0;
+    for (int i = 1; i < COORDS; i++) begin
+      counted_zeros[i] <= zeros_upto[5][i-1][4:0];
     end
-    counted_count <= 6'd32 - zeros_below[COORDS];
+    counted_count <= 6'd32 - zeros_upto[5][COORDS-1];
+    counted_width <= width;
   end
 
   // Compaction. Each nonzero coordinate moves down by its zero count, one
@@ -180,6 +204,18 @@ module sgc_codec_encoder
     end
   end
 
+  // bits of all deltas, n * w
+  always_comb begin
+    case (counted_width)
+      3'd1: gap_total = {2'd0, counted_count};
+      3'd2: gap_total = {1'd0, counted_count, 1'd0};
+      3'd3: gap_total = {2'd0, counted_count} + {1'd0, counted_count, 1'd0};
+      3'd4: gap_total = {counted_count, 2'd0};
+      3'd5: gap_total = {counted_count, 2'd0} + {2'd0, counted_count};
+      default: gap_total = 8'd0;
+    endcase
+  end
+
   sgc_clock_gate u_packed_gate (
     .clk     (clk),
     .enable  (counted_valid),
@@ -195,56 +231,40 @@ module sgc_codec_encoder
     end
   end
 
-  // residual beats keep their payload in place
   always_ff @(posedge packed_clock) begin
     packed_residual <= counted_residual;
     packed_slot <= counted_slot;
     packed_scale <= counted_scale;
     packed_beat <= counted_beat;
     packed_count <= counted_count;
+    packed_width <= counted_width;
+    packed_gap_total <= gap_total;
     for (int i = 0; i < COORDS; i++) begin
-      packed_data[4*i +: 4] <= counted_residual ? counted_data[4*i +: 4] : move_value[5][i] & {4{move_valid[5][i]}};
+      packed_data[4*i +: 4] <= move_value[5][i];
       packed_zeros[5*i +: 5] <= move_zeros[5][i];
     end
   end
 
   // deltas are the growth of the zero count between listed values
   always_comb begin
-    gap_bits = 5'd0;
     for (int j = 0; j < COORDS; j++) begin
+      listed[j] = {1'b0, packed_count} > j[6:0];
       if (j == 0) begin
         gap[j] = packed_zeros[4:0];
       end else begin
         gap[j] = packed_zeros[5*j +: 5] - packed_zeros[5*(j-1) +: 5];
       end
-      if ({1'b0, packed_count} <= j[6:0]) begin
+      if (!listed[j]) begin
         gap[j] = 5'd0;
       end
-      gap_bits = gap_bits | gap[j];
-    end
-  end
-
-  // smallest width that holds every delta
-  always_comb begin
-    if (gap_bits[4]) begin
-      width = 3'd5;
-    end else if (gap_bits[3]) begin
-      width = 3'd4;
-    end else if (gap_bits[2]) begin
-      width = 3'd3;
-    end else if (gap_bits[1]) begin
-      width = 3'd2;
-    end else if (gap_bits[0]) begin
-      width = 3'd1;
-    end else begin
-      width = 3'd0;
+      listed_values[4*j +: 4] = packed_data[4*j +: 4] & {4{listed[j]}};
     end
   end
 
   always_comb begin
     gap_field = '0;
     for (int j = 0; j < COORDS; j++) begin
-      case (width)
+      case (packed_width)
         3'd1: gap_field[j] = gap[j][0];
         3'd2: gap_field[2*j +: 2] = gap[j][1:0];
         3'd3: gap_field[3*j +: 3] = gap[j][2:0];
@@ -256,83 +276,45 @@ module sgc_codec_encoder
     end
   end
 
-  always_comb begin
-    case (width)
-      3'd1: gap_total = {2'd0, packed_count};
-      3'd2: gap_total = {1'd0, packed_count, 1'd0};
-      3'd3: gap_total = {2'd0, packed_count} + {1'd0, packed_count, 1'd0};
-      3'd4: gap_total = {packed_count, 2'd0};
-      3'd5: gap_total = {packed_count, 2'd0} + {2'd0, packed_count};
-      default: gap_total = 8'd0;
-    endcase
-  end
-
-  sgc_clock_gate u_built_gate (
-    .clk     (clk),
-    .enable  (packed_valid),
-    .scan_en (scan_en),
-    .gclk    (built_clock)
-  );
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      built_valid <= 1'b0;
-    end else begin
-      built_valid <= packed_valid;
-    end
-  end
-
-  always_ff @(posedge built_clock) begin
-    built_residual <= packed_residual;
-    built_slot <= packed_slot;
-    built_scale <= packed_scale;
-    built_beat <= packed_beat;
-    built_values <= packed_data;
-    built_gaps <= gap_field;
-    built_gap_total <= gap_total;
-    built_count <= packed_count;
-    built_width <= width;
-  end
-
   // frame assembly
-  always_comb begin
-    if (built_residual) begin
-      header = {12'd0, built_scale[3:0], built_slot, 6'd0, KIND_RESIDUAL};
-      if (built_beat == 2'd0) begin
-        frame = {68'd0, built_values, header};
-        length = 9'd160;
-      end else begin
-        frame = {100'd0, built_values};
-        length = 9'd128;
-      end
-    end else begin
-      header = {5'd0, built_width, built_scale, built_slot, built_count, KIND_DATA};
-      frame = {196'd0, header} | {36'd0, built_gaps, 32'd0} | {196'({68'd0, built_values} << built_gap_total), 32'd0};
-      length = 9'd32 + {1'b0, built_gap_total} + {1'b0, built_count, 2'd0};
-    end
-  end
+  assign body = {36'd0, gap_field} | 196'({68'd0, listed_values} << packed_gap_total);
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      chunk_valid <= 1'b0;
+  always_comb begin
+    if (packed_residual) begin
+      header = {12'd0, packed_scale[3:0], packed_slot, 6'd0, KIND_RESIDUAL};
     end else begin
-      chunk_valid <= built_valid;
+      header = {5'd0, packed_width, packed_scale, packed_slot, packed_count, KIND_DATA};
+    end
+    if (packed_residual && (packed_beat != 2'd0)) begin
+      frame = {100'd0, listed_values};
+      length = 9'd128;
+    end else begin
+      frame = {body, header};
+      length = packed_residual ? 9'd160 : 9'd32 + {1'b0, packed_gap_total} + {1'b0, packed_count, 2'd0};
     end
   end
 
   sgc_clock_gate u_chunk_gate (
     .clk     (clk),
-    .enable  (built_valid),
+    .enable  (packed_valid),
     .scan_en (scan_en),
     .gclk    (chunk_clock)
   );
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chunk_valid <= 1'b0;
+    end else begin
+      chunk_valid <= packed_valid;
+    end
+  end
+
   always_ff @(posedge chunk_clock) begin
     chunk_bits <= frame;
     chunk_length <= length;
-    chunk_start <= !built_residual || (built_beat == 2'd0);
-    chunk_end <= !built_residual || (built_beat == 2'd3);
-    chunk_residual <= built_residual;
+    chunk_start <= !packed_residual || (packed_beat == 2'd0);
+    chunk_end <= !packed_residual || (packed_beat == 2'd3);
+    chunk_residual <= packed_residual;
   end
 
 endmodule
