@@ -1,0 +1,244 @@
+set flow $::env(FLOW_DIR)
+set design $::env(DESIGN)
+set results $::env(RESULTS_DIR)
+source $flow/route_libraries.tcl
+source $flow/checks.tcl
+source $flow/query.tcl
+source $flow/route_reports.tcl
+source $flow/route_modes.tcl
+
+read_def $results/3_place.def
+# the timing graph is built here, so that its notes on the FF library are not taken for faults of the constraints
+report_worst_slack -max
+source $flow/supplies.tcl
+read_constraints $::env(SDC_FILE)
+source $flow/settings_$design.tcl
+source $::env(RC_TCL)
+# the kit prices clock wires at about 51 ohm/um, and the tree runs on M5 at 19
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+proc port_location {name} {
+  set box [[[ord::get_db_block] findBTerm $name] getBBox]
+  list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]
+}
+
+proc driver_pin {net} {
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return $pin
+  }
+  return ""
+}
+
+# ports get a buffer at the pin
+# Sign-off wants a buffer between every switching port and what it meets, a flop or a partition pin as well as a gate.
+set port_buffers 0
+foreach port [all_inputs -no_clocks] {
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1 && [get_property [get_cells -of_objects $loads] is_buffer]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -location [port_location [get_full_name $port]] \
+    -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers
+}
+foreach port [all_outputs] {
+  set driver [driver_pin [get_nets -of_objects $port]]
+  if {$driver ne "" && [get_property [get_cells -of_objects $driver] is_buffer]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $port] -location [port_location [get_full_name $port]] \
+    -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers
+}
+puts "clock tree: $port_buffers ports buffered"
+
+# clk trunk
+# The clock pin lies under the codec. Its root buffer stands in the south channel beside the pin, and the trunk runs
+# north on M7 over the codec, with no rows to buffer it, to the branch buffer in the channel between the codec and the hub.
+set codec [$block findInst [lindex [find_macros_of sgc_codec] 0]]
+set clock_x [lindex [port_location clk] 0]
+set branch_y [expr {[ord::dbu_to_microns [[$codec getBBox] yMax]] + $channel / 2.0}]
+set root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets clk] -location [list $clock_x $core_margin] \
+  -buffer_name clk_root -net_name clk_port]
+# a buffer goes in right after the driver, so the root's loads stay on their net behind the branch
+set branch [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects [get_pins [get_full_name $root]/Y]] \
+  -location [list $clock_x $branch_y] -buffer_name clk_branch -net_name clk_trunk]
+set trunk [get_nets -of_objects [get_pins [get_full_name $root]/Y]]
+set_net_routing -layers M7 $trunk
+detailed_placement
+foreach inst [list $root $branch] {
+  set_dont_touch $inst
+  [$block findInst [get_full_name $inst]] setPlacementStatus FIRM
+}
+set_dont_touch $trunk
+set_dont_touch [get_nets clk]
+foreach inst [list $root $branch] {
+  lassign [[$block findInst [get_full_name $inst]] getLocation] x y
+  puts [format "clock tree: %s at (%.2f, %.2f)" [get_full_name $inst] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# trees below the branch and from the ring_clk pin
+# The builder balances the partitions by the clock tree delay that their views give, and the top's own flops and the
+# tracker's clock pins below them.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -max_skew 25
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# clock tree delay inside a partition at a given clock slew, midway between its earliest and its latest register
+proc block_tree_delay {master pin slew} {
+  foreach file $::env(SLOW_LIB_FILES) {
+    if {[string match *.gz $file]} {
+      continue
+    }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set start [string first "cell (\"$master\")" $text]
+    if {$start < 0} {
+      continue
+    }
+    set start [string first "pin(\"$pin\")" $text $start]
+    if {$start < 0} {
+      error "clock tree: the view of $master has no pin $pin"
+    }
+    set delays {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+      set at [string first "timing_type : $kind;" $text $start]
+      if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)} $text -> template values]} {
+        error "clock tree: the view of $master gives no $kind at $pin"
+      }
+      if {![regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+        error "clock tree: the view of $master has no template $template"
+      }
+      set slews [split $index ,]
+      set values [split $values ,]
+      set i 0
+      while {$i < [llength $slews] - 2 && $slew > [lindex $slews [expr {$i + 1}]]} {
+        incr i
+      }
+      set x0 [lindex $slews $i]
+      set x1 [lindex $slews [expr {$i + 1}]]
+      set y0 [lindex $values $i]
+      set y1 [lindex $values [expr {$i + 1}]]
+      lappend delays [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+    }
+    return [expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}]
+  }
+  error "clock tree: no slow view holds $master"
+}
+
+# a sink's own buffer, sized and moved up a level where that serves, to bring the sink closest to its target at SS
+proc tune_sink_buffer {buffer clock pins target} {
+  set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set input [$buffer findITerm A]
+  set leaf [$input getNet]
+  set parent $leaf
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      set above [[$driver findITerm A] getNet]
+      if {[regexp {^BUFx} [[$driver getMaster] getName]] && ![$above isDoNotTouch]} {
+        set parent $above
+      }
+    }
+  }
+  set best ""
+  foreach net [lsort -unique [list $leaf $parent]] {
+    $input disconnect
+    $input connect $net
+    foreach size $sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set arrival [clock_arrival [lindex $pins 0] $clock slow]
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
+        set best [list $net $size $arrival]
+      }
+    }
+  }
+  lassign $best net size arrival
+  $input disconnect
+  $input connect $net
+  $buffer swapMaster [[ord::get_db] findMaster $size]
+  estimate_parasitics -placement
+  return $best
+}
+
+# partitions and memories against the top's flops
+# Each partition's registers should arrive with the top's own, so its clock pin is set ahead of the top's mean by the
+# partition's own tree. The tracker's clock pins are set 10 ps ahead, so that it is never clocked after the flops that
+# drive it.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "clock tree: [$net getName] has no driver"
+}
+
+set sink_buffers 0
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  set mean [register_clock_mean $name slow]
+  puts [format "clock tree: %s flops of the top at %.1f ps on average at SS" $name $mean]
+  set groups {}
+  foreach cell [get_cells -filter "is_macro == 1 || is_memory == 1"] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin is_clock] && [clock_arrival $pin $name slow] ne ""} {
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+  }
+  dict for {net pins} $groups {
+    # a sink shares no buffer with another, so that each can be moved on its own
+    set odb_net [$block findNet $net]
+    if {[llength [$odb_net getITerms]] > [llength $pins] + 1} {
+      set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+        -buffer_name clk_sink_[incr sink_buffers] -net_name clk_sink_net_$sink_buffers]
+      set driver [$block findInst [get_full_name $buffer]]
+    } else {
+      set driver [net_driver $odb_net]
+    }
+    set first [lindex $pins 0]
+    set cell [get_cells -of_objects $first]
+    if {[get_property $cell is_memory]} {
+      set inside 0.0
+      set target [expr {$mean - 10.0}]
+    } else {
+      set inside [block_tree_delay [get_property $cell ref_name] [get_property $first name] \
+        [get_property $first slew_max_rise]]
+      set target [expr {$mean - $inside}]
+    }
+    lassign [tune_sink_buffer $driver $name $pins $target] chosen size arrival
+    puts [format "clock tree: %s by %s as %s, %.1f ps against %.1f, registers at %.1f" \
+      [join [lmap pin $pins {get_full_name $pin}]] [$driver getName] $size $arrival $target [expr {$arrival + $inside}]]
+  }
+}
+detailed_placement
+
+# budgets follow the tree
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+report_stage_timing cts_built
+
+# setup at SS, then hold at FF with both corners and both modes loaded
+# The hold buffers land on the top's own nets, so the short paths from the lanes beside the hub are padded in the
+# channels and the hub.
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies legal
+
+estimate_parasitics -placement
+report_stage_timing cts
+report_clock_tree cts
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
