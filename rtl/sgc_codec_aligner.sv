@@ -34,10 +34,10 @@ module sgc_codec_aligner
   logic [31:2]            coarse_header;
   logic [1:0]             coarse_beat;
   logic                   coarse_malformed;
-  logic [190:0]           coarse_deltas;
-  logic [158:0]           coarse_values;
-  logic [4:0]             delta_fine;
-  logic [4:0]             value_fine;
+  logic [222:0]           coarse_deltas;
+  logic [190:0]           coarse_values;
+  logic [5:0]             delta_fine;
+  logic [5:0]             value_fine;
 
   sgc_clock_gate u_stage_gate (
     .clk     (clk),
@@ -46,7 +46,8 @@ module sgc_codec_aligner
     .gclk    (stage_clock)
   );
 
-  // coarse rotation of the window in 32-bit steps, wrapping at beat 3
+  // Coarse rotation of the window in 64-bit steps, wrapping at beat 3. The
+  // value address sum ends this cycle, so only its top four bits steer it.
   assign value_address = item_body_address + {1'b0, item_value_offset};
   assign doubled = {window, window};
 
@@ -63,10 +64,10 @@ module sgc_codec_aligner
     coarse_header <= item_header;
     coarse_beat <= item_beat;
     coarse_malformed <= item_malformed;
-    coarse_deltas <= 191'(doubled >> {item_body_address[9:5], 5'd0});
-    coarse_values <= 159'(doubled >> {value_address[9:5], 5'd0});
-    delta_fine <= item_body_address[4:0];
-    value_fine <= value_address[4:0];
+    coarse_deltas <= 223'(doubled >> {item_body_address[9:6], 6'd0});
+    coarse_values <= 191'(doubled >> {value_address[9:6], 6'd0});
+    delta_fine <= item_body_address[5:0];
+    value_fine <= value_address[5:0];
   end
 
   always_ff @(posedge clk) begin
