@@ -222,6 +222,7 @@ module sgc_codec
   sgc_codec_decout u_decout (
     .clk                (clk),
     .rst                (rst),
+    .rst_early          (rst_early),
     .scan_en            (scan_en),
     .stall              (stall),
     .block_valid        (block_valid),

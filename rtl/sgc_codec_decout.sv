@@ -3,6 +3,7 @@ module sgc_codec_decout
 (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     rst_early,
   input  logic                     scan_en,
   output logic                     stall,
 
@@ -80,17 +81,25 @@ module sgc_codec_decout
     {dec_kind, dec_op, dec_slot, dec_scale, dec_count, dec_beat, dec_data} <= spare_valid ? spare : word;
   end
 
+  // dec_valid falls at the edge at which the core's reset starts
+  always_ff @(posedge clk) begin
+    if (rst_early) begin
+      dec_valid <= 1'b0;
+    end else if (dec_ready) begin
+      dec_valid <= spare_valid || push;
+    end else begin
+      dec_valid <= dec_valid || spare_valid || push;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      dec_valid <= 1'b0;
       spare_valid <= 1'b0;
       stall <= 1'b0;
     end else if (dec_ready) begin
-      dec_valid <= spare_valid || push;
       spare_valid <= spare_valid && push;
       stall <= spare_valid && push;
     end else begin
-      dec_valid <= dec_valid || spare_valid || push;
       spare_valid <= dec_valid ? (spare_valid || push) : (spare_valid && push);
       stall <= dec_valid ? (spare_valid || push) : (spare_valid && push);
     end
