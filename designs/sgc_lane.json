@@ -62,6 +62,7 @@
     "seconds": 5,
     "timescale": "1ns/1ps",
     "plusargs": [
+      "+test=workload",
       "+test=latency",
       "+test=rounds",
       "+test=wbuf",

@@ -534,7 +534,7 @@ module sgc_lane_tb;
     load_case();
     power_on();
     case (test_name)
-      "latency", "rounds", "wbuf", "extremes", "holds", "exponents": run_segment(0, 0);
+      "workload", "latency", "rounds", "wbuf", "extremes", "holds", "exponents": run_segment(0, 0);
       "reset": test_reset();
       "ring": test_ring();
       default: fail({"unknown test ", test_name});

@@ -818,6 +818,18 @@ class LaneCase:
         write_hex(folder / "lo.hex", LO_RECORD_BITS, records)
 
 
+def lane_workload():
+    # lane 0's share of the top's workload bucket, then rounds of one slot offered back to back
+    top = case_workload()
+    case = LaneCase("lane_workload", top.seeds[0])
+    for li in top.block.li_log[0]:
+        case.offer(li)
+    rng = random.Random(2009)
+    for slot in range(16):
+        case.round(rng, slot, 8, 120, nonzero=32)
+    return case
+
+
 def lane_latency():
     rng = random.Random(2001)
     case = LaneCase("lane_latency", 0x0BADCAFE)
@@ -1083,7 +1095,7 @@ def lane_exponents():
     return case
 
 
-LANE_CASES = [lane_latency, lane_rounds, lane_wbuf, lane_extremes, lane_reset, lane_ring, lane_holds,
+LANE_CASES = [lane_workload, lane_latency, lane_rounds, lane_wbuf, lane_extremes, lane_reset, lane_ring, lane_holds,
               lane_exponents]
 
 
