@@ -30,6 +30,7 @@ module sgc_codec_encoder
   logic [PAYLOAD_BITS-1:0]  taken_data;
   logic [COORDS-1:0]        taken_nonzero;
   logic                     taken_clock;
+  logic [COORDS-1:0]        kept;
 
   logic [5:0]               zeros_upto [6][COORDS];
   logic [COORDS-1:0]        run [5];
@@ -98,14 +99,16 @@ module sgc_codec_encoder
     taken_beat <= enc_beat;
     taken_data <= enc_data;
     for (int i = 0; i < COORDS; i++) begin
-      taken_nonzero[i] <= (enc_kind == KIND_RESIDUAL) || (enc_data[4*i +: 4] != 4'd0);
+      taken_nonzero[i] <= enc_data[4*i +: 4] != 4'd0;
     end
   end
+
+  assign kept = taken_nonzero | {COORDS{taken_residual}};
 
   // zero coordinates below each coordinate, as a prefix tree
   always_comb begin
     for (int i = 0; i < COORDS; i++) begin
-      zeros_upto[0][i] = {5'd0, !taken_nonzero[i]};
+      zeros_upto[0][i] = {5'd0, !kept[i]};
     end
     for (int level = 0; level < 5; level++) begin
       for (int i = 0; i < COORDS; i++) begin
@@ -123,7 +126,7 @@ module sgc_codec_encoder
   // below it.
   always_comb begin
     for (int i = 0; i < COORDS; i++) begin
-      run[0][i] = (i >= 1) && !taken_nonzero[(i + COORDS - 1) % COORDS];
+      run[0][i] = (i >= 1) && !kept[(i + COORDS - 1) % COORDS];
     end
     for (int level = 1; level < 5; level++) begin
       for (int i = 0; i < COORDS; i++) begin
@@ -131,7 +134,7 @@ module sgc_codec_encoder
       end
     end
     for (int level = 0; level < 5; level++) begin
-      run_found[level] = (run[level] & taken_nonzero) != '0;
+      run_found[level] = (run[level] & kept) != '0;
     end
   end
 
@@ -172,7 +175,7 @@ module sgc_codec_encoder
     counted_scale <= taken_scale;
     counted_beat <= taken_beat;
     counted_data <= taken_data;
-    counted_nonzero <= taken_nonzero;
+    counted_nonzero <= kept;
     counted_zeros[0] <= 5'd0;
     for (int i = 1; i < COORDS; i++) begin
       counted_zeros[i] <= zeros_upto[5][i-1][4:0];
