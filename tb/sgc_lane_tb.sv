@@ -165,7 +165,6 @@ module sgc_lane_tb;
 
   // li driver, holding each transfer until li_ready
   int accepted = 0;
-  longint accept_cycle [0:MAX_TRANSFERS];
   bit driver_stop = 1'b0;
   longint completion_cycles [64][$];
   int stall_cycles = 0;
@@ -179,7 +178,7 @@ module sgc_lane_tb;
     record = transfers[index];
     repeat (int'(record[167:160])) begin
       li_valid = 1'b0;
-      li_data = {4{32'hDEAD_BEEF}};
+      li_data = {4{32'hA5A5_5A5A}};
       @(negedge clk);
     end
     li_valid = 1'b1;
@@ -196,7 +195,6 @@ module sgc_lane_tb;
       @(posedge clk);
       taken = li_ready === 1'b1;
       if (taken) begin
-        accept_cycle[index] = cycle;
         accepted++;
         last_progress = cycle;
         if (record[156:155] == 2'd1 && record[130]) completion_cycles[record[153:148]].push_back(cycle);
