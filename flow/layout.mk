@@ -83,13 +83,15 @@ $(eval $(call layout_level,sgc_codec,codec,$(CODEC_SYNTH)/netlist.v,\
   $(call platform_lefs,fakeregfile_64x64),\
   $(call platform_libs,fakeregfile_64x64),$(call platform_libs,fakeregfile_64x64),partition,flow/south_edge.tcl))
 
-# the top reads the placed partitions as blocks
+# the top reads the routed partitions as blocks, from the views that the back end writes, in this build folder or in
+# another one that hands finished partitions in
+TOP_PARTS ?= $(BUILD)
+TOP_BLOCK_VIEWS := $(foreach level,sgc_lane sgc_codec,$(foreach view,.lef _slow.lib _fast.lib,$(TOP_PARTS)/$(level)/views/$(level)$(view)))
 $(eval $(call layout_level,sgc_top,top,$(TOP_SYNTH)/netlist.v,\
-  $(call platform_lefs,fakeregfile_128x64) $(LANE_LAYOUT)/sgc_lane.lef $(CODEC_LAYOUT)/sgc_codec.lef,\
-  $(call platform_libs,fakeregfile_128x64) $(LANE_LAYOUT)/sgc_lane_slow.lib $(CODEC_LAYOUT)/sgc_codec_slow.lib,\
-  $(call platform_libs,fakeregfile_128x64) $(LANE_LAYOUT)/sgc_lane_fast.lib $(CODEC_LAYOUT)/sgc_codec_fast.lib,top,\
-  flow/south_edge.tcl $(LANE_LAYOUT)/sgc_lane.lef $(LANE_LAYOUT)/sgc_lane_slow.lib $(CODEC_LAYOUT)/sgc_codec.lef \
-  $(CODEC_LAYOUT)/sgc_codec_slow.lib))
+  $(call platform_lefs,fakeregfile_128x64) $(TOP_PARTS)/sgc_lane/views/sgc_lane.lef $(TOP_PARTS)/sgc_codec/views/sgc_codec.lef,\
+  $(call platform_libs,fakeregfile_128x64) $(TOP_PARTS)/sgc_lane/views/sgc_lane_slow.lib $(TOP_PARTS)/sgc_codec/views/sgc_codec_slow.lib,\
+  $(call platform_libs,fakeregfile_128x64) $(TOP_PARTS)/sgc_lane/views/sgc_lane_fast.lib $(TOP_PARTS)/sgc_codec/views/sgc_codec_fast.lib,top,\
+  flow/south_edge.tcl $(TOP_BLOCK_VIEWS)))
 
 # the lane's flow through global placement, its shift constraints and the floorplan check, as CI runs them
 layout-ci: place-global-lane check-floorplan-lane
