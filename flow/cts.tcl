@@ -138,6 +138,8 @@ report_stage_timing cts_built
 # setup at SS, then hold at FF with both corners and both modes loaded
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+# delay cells on long wires can break the slew limit, which hold repair does not watch
+repair_design -slew_margin 5
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -20,8 +21,8 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     lefdef = options.lefdef_config
-    # the LEF paths of the technology file count from the DEF's folder, so they are given in full here
-    lefdef.lef_files = args.lef
+    # the reader takes LEF paths from the DEF's folder, so every path is made absolute
+    lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
     # cells come in empty, named after their masters, and take their shapes from the cells' GDS below
     lefdef.macro_resolution_mode = 2
 

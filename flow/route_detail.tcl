@@ -27,6 +27,8 @@ report_stage_timing route_first
 global_route -start_incremental
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+# delay cells on long wires can break the slew limit, which hold repair does not watch
+repair_design -slew_margin 5
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \

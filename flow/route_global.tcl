@@ -27,6 +27,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+# delay cells on long wires can break the slew limit, which hold repair does not watch
+repair_design -slew_margin 5
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
