@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/backend.mk
+include flow/top.mk
 
 # early sign-off of each level: constraints and taps on the synthesized netlist, or on a placed DEF that the layout hands in
 LANE_EARLY ?= $(LANE_SYNTH)/netlist.v
