@@ -229,8 +229,10 @@ report_stage_timing cts_built
 # setup at SS, then hold at FF with both corners and both modes loaded
 # The hold buffers land on the top's own nets, so the short paths from the lanes beside the hub are padded in the
 # channels and the hub.
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
+# delay cells on the long channel wires can break the slew limit, which hold repair does not watch
+repair_design -slew_margin 5
 detailed_placement
 check_placement -verbose
 global_connect
