@@ -223,6 +223,18 @@ module sgc_top_tb;
       fail("in_ready or out_valid is unknown out of reset");
   end
 
+  // an offered egress beat holds until it is taken, unless a core reset drops it
+  logic offered = 1'b0;
+  logic [BEAT_BITS-1:0] offered_data;
+
+  always @(posedge clk) begin
+    if (port_checks && offered && rst_n === 1'b1 && core_reset_edges == 0
+        && (out_valid !== 1'b1 || out_data !== offered_data))
+      fail("an egress beat changed or left before it was taken");
+    offered = out_valid === 1'b1 && out_ready !== 1'b1;
+    offered_data = out_data;
+  end
+
   always @(in_ready or out_valid) begin
     if (port_checks && $realtime != last_clk_edge)
       fail("in_ready or out_valid changed between clk edges");
