@@ -160,7 +160,8 @@ module sgc_lane_residual
     end
   end
 
-  // an older entry of the same slot still drains but no longer feeds the bypass
+  // entries drain oldest first, so the macros end with the newest residual of a slot.
+  // an older entry of that slot stays until written but no longer feeds the bypass.
   always_ff @(posedge clk) begin
     if (allocate) begin
       for (int e = 0; e < ENTRIES; e++) begin
