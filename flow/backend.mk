@@ -22,9 +22,12 @@ $(BUILD)/$(1)/layout/5_1_grt.odb: $(BUILD)/$(1)/layout/4_cts.odb flow/route_glob
 $(BUILD)/$(1)/layout/5_2_route.odb: $(BUILD)/$(1)/layout/5_1_grt.odb flow/route_detail.tcl $(BACKEND_COMMON)
 	$$(call backend_stage,$(1),route_detail,route_detail)
 
+$(BUILD)/$(1)/layout/5_3_eco.odb: $(BUILD)/$(1)/layout/5_2_route.odb flow/eco.tcl $(BACKEND_COMMON)
+	$$(call backend_stage,$(1),eco,eco)
+
 $(BUILD)/$(1)/layout/6_final.odb $(BUILD)/$(1)/layout/6_final.def $(BUILD)/$(1)/layout/6_final.v \
   $(BUILD)/$(1)/layout/6_final.spef &: \
-  $(BUILD)/$(1)/layout/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON)
+  $(BUILD)/$(1)/layout/5_3_eco.odb flow/finish.tcl $(BACKEND_COMMON)
 	$$(call backend_stage,$(1),finish,finish)
 
 $(BUILD)/$(1)/layout/6_final.gds: $(BUILD)/$(1)/layout/6_final.def flow/finish_gds.py
@@ -47,10 +50,11 @@ $(BUILD)/$(1)/views/$(1)_fast.lib: $(BUILD)/$(1)/layout/6_final.odb flow/views.t
 cts-$(2): $(BUILD)/$(1)/layout/4_cts.odb
 route-global-$(2): $(BUILD)/$(1)/layout/5_1_grt.odb
 route-$(2): $(BUILD)/$(1)/layout/5_2_route.odb
+eco-$(2): $(BUILD)/$(1)/layout/5_3_eco.odb
 final-$(2): $(BUILD)/$(1)/layout/6_final.odb $(BUILD)/$(1)/layout/6_final.gds
 views-$(2): $(foreach view,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib,$(BUILD)/$(1)/views/$(view))
 
-.PHONY: cts-$(2) route-global-$(2) route-$(2) final-$(2) views-$(2)
+.PHONY: cts-$(2) route-global-$(2) route-$(2) eco-$(2) final-$(2) views-$(2)
 endef
 
 # $(call backend_stage,LEVEL,SCRIPT,LOG)
@@ -59,7 +63,7 @@ define backend_stage
 @echo "back end $(1): $(3)"
 @env $($(1)_BACKEND_ENV) $(ROUTER_RUN) flow/$(2).tcl > $(BUILD)/$(1)/layout/$(3).log 2>&1 \
   || { tail -n 40 $(BUILD)/$(1)/layout/$(3).log; exit 1; }
-@grep -h "^clock tree\|^cts\|timing:\|^route\|^antenna\|^final\|^views" $(BUILD)/$(1)/layout/$(3).log || true
+@grep -h "^clock tree\|^cts\|timing:\|^route\|^eco\|^antenna\|^final\|^views" $(BUILD)/$(1)/layout/$(3).log || true
 endef
 
 # $(call backend_view,LEVEL,CORNER,LIBRARIES)

@@ -22,9 +22,10 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 
 # input ports that meet logic get a buffer at the pin
-# Sign-off wants a buffer between every switching port and its logic, and flops count as none.
+# Sign-off wants a buffer between every switching port and its logic, and only flops count as none (a clock
+# gate's enable is logic).
 set register_pins {}
-foreach pin [all_registers -data_pins] {
+foreach pin [all_registers -edge_triggered -data_pins] {
   dict set register_pins [get_full_name $pin] 1
 }
 set port_buffers 0

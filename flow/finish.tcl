@@ -7,7 +7,7 @@ source $flow/query.tcl
 source $flow/route_reports.tcl
 source $flow/route_modes.tcl
 
-read_db $results/5_2_route.odb
+read_db $results/5_3_eco.odb
 # the timing graph is built here, so that its notes on the FF library are not taken for faults of the constraints
 report_worst_slack -max
 source $flow/supplies.tcl

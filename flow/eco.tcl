@@ -1,0 +1,109 @@
+set flow $::env(FLOW_DIR)
+set design $::env(DESIGN)
+set results $::env(RESULTS_DIR)
+source $flow/route_libraries.tcl
+source $flow/checks.tcl
+source $flow/query.tcl
+source $flow/route_reports.tcl
+source $flow/route_modes.tcl
+
+read_db $results/5_2_route.odb
+# the timing graph is built here, so that its notes on the FF library are not taken for faults of the constraints
+report_worst_slack -max
+source $flow/supplies.tcl
+set ::clock_tree_built 1
+read_modes
+source $flow/settings_$design.tcl
+source $::env(RC_TCL)
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+report_stage_timing eco_start
+
+# rounds on the routed database
+# The last detailed route moves wires after the repair that it follows, and sign-off extracts them again, so a
+# round keeps 8 ps of both setup and hold and stops once 3 ps is left everywhere or after three rounds.
+proc take_out_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Hold repair gives up on a few ends (RSZ-0064), such as a chain's first flop behind its scan input, where the
+# window between hold at FF and setup at SS is narrower than a delay cell. Such an end's flop first takes its
+# faster-threshold twin, whose setup time is shorter, and then the first of these cells that clears both checks,
+# the fast thresholds first since they slow down least at SS.
+set end_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+proc end_clear {name} {
+  set pin [get_pins $name]
+  expr {[get_property $pin slack_min] >= 0.0 && [get_property $pin slack_max] >= 0.0}
+}
+
+proc mend_hold_end {pin} {
+  global end_cells eco_cells
+  set name [get_full_name $pin]
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [[$flop getMaster] getName]
+  foreach suffix {SL L} {
+    if {[regexp {^(SDFHx[0-9]+_ASAP7_75t_)} $master -> stem]} {
+      $flop swapMaster [[ord::get_db] findMaster $stem$suffix]
+      if {[end_clear $name]} {
+        return $stem$suffix
+      }
+    }
+  }
+  foreach cell $end_cells {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $name -buffer_name eco_hold_[incr eco_cells] \
+      -net_name eco_hold_net_$eco_cells]
+    if {[end_clear $name]} {
+      return "[[$flop getMaster] getName] and $cell"
+    }
+    take_out_buffer [sta::sta_to_db_inst $buffer]
+  }
+  $flop swapMaster [[ord::get_db] findMaster $master]
+  return "left short"
+}
+
+set eco_cells 0
+set mended {}
+for {set round 1} {$round <= 3} {incr round} {
+  if {[worst_slack -max] >= 3.0 && [worst_slack -min] >= 3.0} {
+    break
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 8 -repair_tns 100
+  repair_timing -hold -hold_margin 8
+  foreach pin [all_registers -data_pins] {
+    if {[get_property $pin slack_min] < 0.0} {
+      lappend mended "[get_full_name $pin] [mend_hold_end $pin]"
+    }
+  }
+  repair_design -slew_margin 5
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
+    -droute_end_iter 64 -verbose 1
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  report_stage_timing eco_$round
+}
+puts "eco: [expr {$round - 1}] rounds"
+foreach line $mended {
+  puts "eco: hold end $line"
+}
+
+check_placement -verbose
+global_connect
+check_supplies legal
+set markers [route_markers $results/route_drc.rpt]
+set antennas [check_antennas -report_file $results/antenna.rpt]
+puts "route: $markers router markers, $antennas antenna violations"
+
+write_db $results/5_3_eco.odb
+report_stage_timing eco
+report_clock_tree eco
