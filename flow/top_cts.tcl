@@ -164,7 +164,36 @@ proc tune_sink_buffer {buffer clock pins target} {
   $input connect $net
   $buffer swapMaster [[ord::get_db] findMaster $size]
   estimate_parasitics -placement
-  return $best
+
+  # a sink that stays early takes one more buffer in front, kept only if it brings the sink closer
+  if {$arrival < $target - 5.0} {
+    set name [$buffer getName]
+    set stage [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/A] \
+      -buffer_name ${name}_delay -net_name ${name}_delay]
+    set stage [[ord::get_db_block] findInst [get_full_name $stage]]
+    set kept ""
+    foreach delay_size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
+      $stage swapMaster [[ord::get_db] findMaster $delay_size]
+      estimate_parasitics -placement
+      set delayed [clock_arrival [lindex $pins 0] $clock slow]
+      if {abs($delayed - $target) < abs($arrival - $target)} {
+        set arrival $delayed
+        set kept $delay_size
+      }
+    }
+    if {$kept ne ""} {
+      $stage swapMaster [[ord::get_db] findMaster $kept]
+      set size "$kept and $size"
+    } else {
+      set between [$input getNet]
+      $input disconnect
+      $input connect $net
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $between
+    }
+    estimate_parasitics -placement
+  }
+  return [list $net $size $arrival]
 }
 
 # partitions and memories against the top's flops
