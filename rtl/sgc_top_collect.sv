@@ -4,6 +4,7 @@ module sgc_top_collect
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                rst_n,
   input  logic                                scan_en,
 
   input  logic [LANES-1:0]                    lo_valid,
@@ -89,8 +90,10 @@ module sgc_top_collect
       end
     end
 
-    // an overflow here would lose a finished block, because lo has no ready
-    no_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    // an overflow here would lose a finished block, because lo has no ready.
+    // the check waits for the reset pin as well, because from a random start the
+    // synchronized reset can read 0 before the pin's reset has reached it.
+    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || (rst !== 1'b0))
       !(lo_valid[k] && (count == 2'd2) && !pop[k]));
 
     assign head[k] = read_pointer ? entry_odd : entry_even;

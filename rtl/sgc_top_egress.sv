@@ -3,6 +3,7 @@ module sgc_top_egress
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_n,
 
   input  logic [3:0]       enc_credit,
   input  logic [LANES-1:0] request,
@@ -27,6 +28,7 @@ module sgc_top_egress
   logic       saving;
   logic [6:0] need;
   logic       granted;
+  logic [6:0] reserved;
   logic       completion_seen;
   logic       save_seen;
   logic [5:0] outstanding;
@@ -46,6 +48,8 @@ module sgc_top_egress
   assign need = saving ? 7'd3 : 7'd2;
   assign granted = request[pick] && (credits >= need);
 
+  assign reserved = granted ? need : 7'd0;
+
   for (genvar k = 0; k < LANES; k++) begin : g_grant
     assign grant[k] = granted && (pick == k);
   end
@@ -55,12 +59,19 @@ module sgc_top_egress
       credits <= CREDITS;
       last_granted <= 2'd0;
     end else begin
-      credits <= credits + {3'b000, enc_credit} - (granted ? need : 7'd0);
+      credits <= credits + {3'b000, enc_credit} - reserved;
       if (granted) begin
         last_granted <= pick;
       end
     end
   end
+
+  // a grant only takes credits that are free, and the codec returns no more than
+  // was reserved, so the free count stays between 0 and the pool. the check waits
+  // for the reset pin as well, because from a random start rst itself may read 0.
+  free_credits_in_pool: assert property (@(posedge clk) disable iff (!rst_n || (rst !== 1'b0))
+    ({1'b0, credits} + {4'b0000, enc_credit} >= {1'b0, reserved})
+    && ({1'b0, credits} + {4'b0000, enc_credit} - {1'b0, reserved} <= {1'b0, CREDITS}));
 
   // completing blocks between the tracker and the encoder, which a save waits for
   always_ff @(posedge clk) begin

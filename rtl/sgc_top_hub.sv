@@ -197,6 +197,7 @@ module sgc_top_hub
   sgc_top_collect u_collect (
     .clk           (clk),
     .rst           (rst),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .lo_valid      (lo_valid),
     .lo_kind       (lo_kind),
@@ -217,6 +218,7 @@ module sgc_top_hub
   sgc_top_egress u_egress (
     .clk                     (clk),
     .rst                     (rst),
+    .rst_n                   (rst_n),
     .enc_credit              (enc_credit),
     .request                 (request),
     .request_save            (request_save),
