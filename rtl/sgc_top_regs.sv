@@ -44,9 +44,12 @@ module sgc_top_regs
   logic [7:0]   track_slot;
   logic         track_pending;
   logic         track_request_busy;
+  logic         ring_in_reset;
+  logic         track_reset;
   logic         result_pending;
   logic         result_busy;
   logic         result_valid;
+  logic [31:0]  result;
   logic [31:0]  track_data;
 
   sgc_ring_node #(
@@ -119,6 +122,17 @@ module sgc_top_regs
     end
   end
 
+  // the core side of a tracker read is also reset while the ring is in reset, so
+  // that no reply to a request from before a ring reset is launched or raised
+  // after it. a destination that leaves reset would otherwise take it again.
+  sgc_sync u_ring_reset_sync (
+    .clk (clk),
+    .d   (ring_rst),
+    .q   (ring_in_reset)
+  );
+
+  assign track_reset = rst || ring_in_reset;
+
   sgc_handshake #(
     .WIDTH (8)
   ) u_track_request (
@@ -128,14 +142,14 @@ module sgc_top_regs
     .src_data  (reg_wdata[7:0]),
     .src_busy  (track_request_busy),
     .dst_clk   (clk),
-    .dst_rst   (rst),
+    .dst_rst   (track_reset),
     .dst_valid (debug_start),
     .dst_data  (debug_slot)
   );
 
   // tracker entry, carried back to the ring
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (track_reset) begin
       result_pending <= 1'b0;
     end else if (debug_done) begin
       result_pending <= 1'b1;
@@ -148,14 +162,14 @@ module sgc_top_regs
     .WIDTH (32)
   ) u_track_result (
     .src_clk   (clk),
-    .src_rst   (rst),
+    .src_rst   (track_reset),
     .src_start (result_pending),
     .src_data  (debug_value),
     .src_busy  (result_busy),
     .dst_clk   (ring_clk),
     .dst_rst   (ring_rst),
     .dst_valid (result_valid),
-    .dst_data  (track_data)
+    .dst_data  (result)
   );
 
   // a write stays busy until its entry is back, which normally happens before
@@ -167,6 +181,16 @@ module sgc_top_regs
       track_pending <= 1'b1;
     end else if (result_valid || core_in_reset) begin
       track_pending <= 1'b0;
+    end
+  end
+
+  // an entry counts only while its read is pending, so one that arrives after a
+  // ring or core reset has ended the wait is dropped
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      track_data <= 32'd0;
+    end else if (result_valid && track_pending) begin
+      track_data <= result;
     end
   end
 
