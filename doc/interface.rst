@@ -619,6 +619,10 @@ stalls internally as needed, and the stall is not visible except as time.
      - accepted, its frame leaves after the data frames of every completion ahead of it in the stream and before those of every completion behind it
    * - first peer right behind a completion of that slot
      - uses the new residual and ``r'`` of that completion
+   * - completion of a slot while the residual of an earlier completion of
+       that slot still waits to be written
+     - the next first peer uses the newest completion's residual and ``r'``,
+       and the residual memory ends with the newest residual
    * - several completing blocks in one lane
      - generator outputs are taken in stream order
    * - ring access to a node whose core is in reset

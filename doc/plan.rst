@@ -283,8 +283,17 @@ overflow.
 
 Every buffer entry is checked against the slot of each new transfer. A first
 peer of a slot that has an entry takes its residual and ``r`` from the entry
-instead of the macros. A save, load or open of such a slot waits until the
-entry has been written.
+instead of the macros. A save, load or open of such a slot waits until no
+entry of the slot is left.
+
+Several entries can hold one slot, up to all four, when the slot completes
+again while first peers of other slots keep the port busy. Only the newest
+entry of a slot is used. A first peer takes its residual from the newest
+entry, and its ``r`` from the slot's residual exponent, which the newest
+completion set when its fourth word entered the buffer. Entries are written
+to the macros in order of age, all four words of one entry before the next,
+so the macros end with the newest residual and an older entry never
+overwrites a newer one. No completion replaces or cancels an older entry.
 
 A first peer of a slot whose completion is still in the requantizer waits
 before acceptance until the new residual has been formed and entered in the
@@ -381,7 +390,12 @@ two for a data frame (at most 228 bits) and three for a residual frame (544
 bits), since no frame starts in the last 31 bits of a beat. The credits are
 checked and reserved only at the head of a lane queue (see Dispatch), so the
 free count never falls below zero however many completing blocks wait behind
-busy lanes. Returned credits count in the cycle in which they arrive.
+busy lanes, and because the codec returns no more than was reserved it never
+exceeds the pool. An assertion in the top checks both bounds in every cycle
+out of reset. Returned credits count in the cycle in which they arrive.
+Credits come back as beats leave on ``out_data``, whatever the lanes do, so a
+frame that waits for credits waits only as long as ``out_ready`` holds the
+egress back, and no deadlock can form.
 
 Every beat is owned by the frame that opens it, which is the frame whose bits
 come first in that beat. When the packer takes a frame, the codec returns at
