@@ -740,12 +740,13 @@ data block that the lane accepts, whatever its place in the round.
 TRACK_SLOT holds the slot number in bits [7:0], and its other bits read as
 zero. After a TRACK_SLOT write, STATUS bit 1 of the top's node stays 1 until
 TRACK_DATA holds the entry of that slot as it stood when the write reached the
-core, so a read of TRACK_DATA after the bit has fallen returns it. A core
-reset ends the wait at once, and the read can still complete after the reset
-with the entry as it stands then. The fields of a slot that was never
-opened since power-up are unknown. A core reset leaves TRACK_SLOT and
-TRACK_DATA as they are. The codec has no writable register, and its STATUS
-bit 1 reads 0.
+core, so a read of TRACK_DATA after the bit has fallen returns it. The fields
+of a slot that was never opened since power-up are unknown. A core reset that
+cuts a read ends the wait at once, and STATUS bit 1 falls. TRACK_SLOT keeps
+the written slot, and TRACK_DATA keeps its old value or takes the entry read
+before the core reset, whichever the reply reached first. The codec has no
+writable register, any write to it returns ``error``, and its STATUS bit 1
+reads 0.
 
 Every register has one owner domain. SEED and TRACK_SLOT live in ``ring_clk``
 flops and reach the core through a four-phase request and acknowledge
@@ -876,6 +877,15 @@ so a packet that the top's node takes is served throughout the ring.
 When ``ring_rst_n`` cuts a SEED handshake, the core may or may not have taken
 the new seed. The push of 0 that follows the ring reset reloads the generator
 with seed 0 in the first case and changes nothing in the second.
+
+When ``ring_rst_n`` cuts a TRACK_SLOT read, the reply is dropped. After the
+ring reset TRACK_SLOT and TRACK_DATA both read 0 until the next accepted
+TRACK_SLOT write, which is answered as usual. The core sees the ring reset
+through a two-flop synchronizer and holds its side of the TRACK_SLOT
+handshakes in reset while it lasts, so no reply from before the ring reset is
+sent after it. The ring side also loads TRACK_DATA only from a reply that
+arrives while a read is pending, and the ring reset clears that flag. The
+minimum length of ``ring_rst_n`` is therefore unchanged by this path.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

@@ -436,6 +436,9 @@ live in ``clk`` flops and reach their ``ring_clk`` copies through the same kind
 of handshake, restarted as soon as the previous one completes. A write that
 finds its handshake busy is refused and marked busy in the returning header. A
 node whose core domain is in reset answers every access with the error flag.
+The core side of the TRACK_SLOT handshakes also takes the ring reset, through
+a two-flop synchronizer, so a ring reset drops a debug read that it cuts
+instead of loading TRACK_DATA after the reset with an old entry.
 
 
 Clocks
