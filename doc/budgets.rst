@@ -206,11 +206,36 @@ Resets and crossings
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous in ``func`` and enter only the
 two-flop synchronizers of ``sgc_reset_sync``. They are bounded by
-``set_max_delay -ignore_clock_latency`` with hold left out. The top bounds the
-wire from its pin to every partition pin to 500 ps, and each partition bounds
-its own wire to the synchronizer to 500 ps, so all synchronizers see a reset
-edge within one core cycle. In ``shift`` the synchronizers are bypassed and
-the reset pins are timed as ordinary inputs.
+``set_max_delay -ignore_clock_latency`` with hold left out, from the pin to
+the first flop of every synchronizer and, at the top, to every partition's
+reset pin. Their input delay is set against the ideal clock edge, not the
+mean clock arrival, because the mean arrival would be added to the start of
+the bounded path, which ``-ignore_clock_latency`` does not take off again.
+
+.. table:: Reset wire bounds in ``func``
+
+   ===============  ========  ==============  ==================
+   reset            top (ps)  partition (ps)  skew and window
+   ===============  ========  ==============  ==================
+   ``rst_n``        400       250             100 + 60
+   ``ring_rst_n``   500       500             100 + 60
+   ===============  ========  ==============  ==================
+
+The partitions of one domain must enter and leave reset no more than one
+cycle apart. Two synchronizers of the core see one edge of ``rst_n`` at most
+400 + 250 = 650 ps apart by wire, their clocks differ by at most the 100 ps
+skew limit, and the synchronizer flop's setup and hold window is about 60 ps
+at SS. The 810 ps in all are less than the 1 ns period, so no two
+synchronizers catch the edge more than one edge apart. For the ring,
+1,160 ps against 5 ns gives the same. The bounds end at the synchronizers,
+because synthesis does not carry the case analysis of ``test_mode`` through
+the kept bypass cells and would otherwise size the whole reset tree for the
+bound. A partition bound of 100 ps was not taken, because most of a
+partition's figure is the hold delay that ``shift`` asks on the same wire.
+The back end must keep that hold repair inside 250 ps.
+
+In ``shift`` the synchronizers are bypassed and the reset pins are timed as
+ordinary inputs.
 
 ``clk`` and ``ring_clk`` meet only in ``sgc_handshake`` and ``sgc_sync``.
 Every path from a register of one clock to the other clock is bounded to

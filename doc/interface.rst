@@ -900,7 +900,8 @@ further flops, so the internal reset starts and ends four edges after the pin
 does. A pin edge inside a flop's setup window can be seen one edge late, so a
 pin held low for ``L`` cycles gives an internal reset of at least ``L - 1``
 cycles in every partition, and the partitions of one domain enter and leave
-reset no more than one cycle apart.
+reset no more than one cycle apart, which the reset wire bounds derived in
+:doc:`budgets` ensure.
 
 Every flop that needs a reset is reset synchronously, so one edge of internal
 reset clears the pipelines and queues. The longer lengths come from the
