@@ -183,7 +183,8 @@ the last column are described in :doc:`verification`.
      - serious
      - A residual exponent ``r = max(0, k - 15)`` per slot, carried in
        residual frames and applied when the residual is added.
-     - lane bench ``extremes`` and ``exponents``, top bench ``residual``
+     - lane bench ``extremes``, ``exponents`` and ``rounds``, top bench
+       ``residual`` and ``hazards``
    * - R2-3
      - In the throughput workload a lane completes four slots and then issues
        four first peers that take every residual port cycle, so a one-block
@@ -191,7 +192,8 @@ the last column are described in :doc:`verification`.
      - serious
      - A four-block buffer, same-slot checks on every entry, and first-peer
        issue held whenever the buffer could overflow.
-     - lane bench ``wbuf`` and ``holds``, top bench ``workload``
+     - lane bench ``wbuf``, ``holds`` and ``workload``, top bench
+       ``workload``
    * - R2-4
      - Blocks that wait in the lane's input skid room before issue add their
        wait to the latency and exceed 12 cycles.
@@ -199,7 +201,8 @@ the last column are described in :doc:`verification`.
      - The top holds an offered block stable and the lane pulses its
        registered ready only when issue can start, so no block waits inside
        the lane.
-     - lane bench ``latency``, top bench ``workload``
+     - latency limit in every lane bench run, with completing blocks offered
+       back to back in ``wbuf`` and ``workload``
    * - R2-5
      - Gating ``in_ready`` and ``out_valid`` by an asynchronously asserted
        reset changes them in mid-cycle and drives them into a neighbour that
@@ -207,7 +210,8 @@ the last column are described in :doc:`verification`.
      - serious
      - Reset assertion is synchronized too, and the port signals fall from
        flops at the edge at which the internal reset starts.
-     - top bench ``reset_core``, ``reset_both``
+     - port check in every top bench run, with ``rst_n`` falling inside the
+       cycle in ``reset_core`` and ``reset_both``
 
 One further finding was not taken. It held that the egress outputs cannot meet
 their output delay of 450 ps after 400 ps of clock insertion. The port budgets
@@ -216,3 +220,115 @@ engine is clocked from the same balanced distribution, so the insertion delay
 does not come out of the budget. The egress path keeps 520 ps for
 clock-to-output, the port driver and the wire, which the first placement must
 show.
+
+
+Review of the revised plan
+--------------------------
+
+The plan then changed: the outline was revised from the first synthesis,
+credits return early, the lane holds a transfer before acceptance and buffers
+its residual writes, and reset assertion is synchronized. The changed plan was
+reviewed again by reviewers who had no part in it and got only the
+requirements and the plan. Their findings are R3-1 to R3-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - A write-buffer entry was held from a completion's acceptance until its
+       fourth word was written, at least 19 cycles, while a lane completes a
+       block every 4 cycles. A run of completions was accepted at cycles 0,
+       4, 8, 12, 19 and so on, 0.84 blocks a cycle over four lanes, and the
+       workload's runs of 16 gave 0.914 at two peers a round.
+     - serious
+     - Residual words are written as they leave the requantizer, so a
+       reservation ends 14 cycles after acceptance on a free port. Only first
+       peers, loads and opens are held, at five reservations, and a
+       completing block that is not a first peer is never held.
+     - top bench ``workload``, lane bench ``workload``, ``wbuf`` and
+       ``holds``
+   * - R3-2
+     - Admission checked only a frame and the one ahead against the free
+       credits, and nothing checked the reservation at the lane queue head.
+       With ``out_ready`` low and 2 credits free, two last peers behind a
+       busy lane's head and one for another lane all passed admission and
+       reserved 6 credits, leaving the free count at -4.
+     - serious
+     - Credits are checked and reserved only as a completing block or a save
+       enters its lane queue head, and admission does not look at them. The
+       plan and the interface state the same rule. An assertion in the top
+       holds the free count between 0 and 63 in every cycle.
+     - the credit assertion in every top bench run, which fires in
+       ``backpressure`` when the credit check is taken out. A directed run of
+       the review's case is not yet written.
+   * - R3-3
+     - A slot with one expected peer completed again while first peers of
+       other slots kept the residual port busy. The completion accepted at
+       cycle 33 found two buffer entries of its slot, formed at 15 and 31,
+       and neither the source of its residual nor the order of the two
+       writes was defined. Writing the older entry last leaves a stale
+       residual in the macros.
+     - serious
+     - The newest entry of a slot feeds its next first peer, entries are
+       written oldest first with all four words together, and a save, load
+       or open waits until no entry of the slot is left. The lane was already
+       built this way, and the plan and the interface now say so.
+     - no bench run reaches two entries of one slot yet. A directed lane run
+       is requested.
+   * - R3-4
+     - The ``rst_n`` minimum of 16 cycles rested on three ``ring_clk``
+       periods being exactly 15 ``clk`` cycles. At a ``ring_clk`` of 199 MHz
+       they are 15.08 ns, so a counter handshake source could leave reset
+       while its destination still saw the old request.
+     - minor
+     - ``rst_n`` is held for at least 17 cycles, which covers three
+       ``ring_clk`` periods and the synchronizer's setup window for a
+       ``ring_clk`` of 188 MHz or more.
+     - the reset runs of both benches and the project's reset check, once
+       they use 17 cycles, which they do not yet
+   * - R3-5
+     - Reset wires were bounded to 500 ps in the top and 500 ps in each
+       partition, so two synchronizers could see one reset edge about 1.1 ns
+       apart. The top's can catch it at edge E0 while a lane's sees it inside
+       the setup window of E1 and catches it at E2, two cycles apart against
+       the stated one.
+     - minor
+     - ``rst_n`` is bounded to 400 ps in the top and 250 ps in each
+       partition, 810 ps with skew and the synchronizer window, inside one
+       cycle. ``ring_rst_n`` keeps 500 ps at both levels.
+     - the reset bounds of the constraints, timed at every layout stage and
+       by sign-off
+   * - R3-6
+     - No outcome was given for a ring reset that cuts a TRACK_SLOT read. A
+       destination that leaves reset while a request is raised takes it
+       again, so TRACK_DATA could hold the old slot's entry while TRACK_SLOT
+       reads 0.
+     - minor
+     - The core side of the TRACK_SLOT handshakes takes the ring reset
+       through a synchronizer, and the ring side loads TRACK_DATA only while
+       a read is pending, so both registers read 0 after a ring reset.
+     - top bench ``reset_both`` sweeps ring resets across a TRACK_SLOT
+       transfer. Its check of TRACK_DATA before the next write is not yet
+       in the bench.
+   * - R3-7
+     - The plan and the floorplan quoted different cell counts for the same
+       first synthesis (codec 30,522 and 32,772, lane 24,502 and 24,487, top
+       11,878 and 12,123).
+     - minor
+     - Both chapters quote the first synthesis records of the three levels.
+     - first synthesis records
+   * - R3-8
+     - The floorplan placed the codec register files 10.8 um above the core
+       edge, at y = 11.34 um, 12 nm off the 48 nm grid of their M4 pins.
+     - minor
+     - The placement script already puts each pair on the first grid point
+       above its target. The floorplan now gives those positions, 11.376 and
+       40.464 um.
+     - the placed codec's macro positions. No check in CI holds a macro to
+       the grid.
