@@ -306,6 +306,12 @@ def case_errors():
             stream.add(data_frame(slot, 100 + rng.randint(-2, 2), random_values(rng, rng.randint(1, 32))))
             stream.add(DataFrame(slot, 101, 1, 5, [31], [-3], reserved=0xA8000000))
 
+    # a frame wider than it needs to be, listing zero values, is well formed
+    for slot in slots[:4]:
+        values = random_values(rng, 6)
+        stream.add(wide_frame(slot, 100, values, 5, listed_zeros=[i for i in range(0, 32, 7) if not values[i]]))
+        stream.add(wide_frame(slot, 99, random_values(rng, 12), 5))
+
     # a malformed frame ending at bit 172, then a good frame across the beat boundary whose
     # bits from 256 on read as a residual header to a parser that resumes at the beat
     stream.fill()
