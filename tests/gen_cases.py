@@ -3,6 +3,7 @@ import argparse
 import random
 import shutil
 import sys
+import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -1105,9 +1106,25 @@ LANE_CASES = [lane_workload, lane_latency, lane_rounds, lane_wbuf, lane_extremes
               lane_exponents]
 
 
+def compare(written, committed):
+    differences = []
+    for path in sorted(written.iterdir()):
+        other = committed / path.name
+        if not other.is_file():
+            differences.append(f"{other} is missing")
+        elif path.read_bytes() != other.read_bytes():
+            differences.append(f"{other} differs from what the model gives now")
+    for path in sorted(committed.iterdir()) if committed.is_dir() else []:
+        if not (written / path.name).exists():
+            differences.append(f"{path} is not written by the generator")
+    return differences
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the reference model.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--check", action="store_true",
+                        help="write into a scratch folder and fail where the files in --out differ")
     parser.add_argument("cases", nargs="*", help="case names, default all")
     args = parser.parse_args()
     builders = {builder.__name__.removeprefix("case_"): builder for builder in TOP_CASES}
@@ -1116,13 +1133,25 @@ def main():
     unknown = [name for name in names if name not in builders]
     if unknown:
         parser.error(f"unknown case: {', '.join(unknown)}")
-    for name in names:
-        case = builders[name]()
-        folder = args.out / name
-        if folder.exists():
-            shutil.rmtree(folder)
-        case.write(folder)
-        print(f"{name}: written to {folder.relative_to(ROOT) if folder.is_relative_to(ROOT) else folder}")
+    failed = []
+    with tempfile.TemporaryDirectory() as scratch:
+        for name in names:
+            case = builders[name]()
+            folder = Path(scratch) / name if args.check else args.out / name
+            if folder.exists():
+                shutil.rmtree(folder)
+            case.write(folder)
+            if not args.check:
+                print(f"{name}: written to {folder.relative_to(ROOT) if folder.is_relative_to(ROOT) else folder}")
+                continue
+            differences = compare(folder, args.out / name)
+            for difference in differences:
+                print(difference)
+            if differences:
+                failed.append(name)
+    if args.check:
+        print(f"{len(names) - len(failed)} passed, {len(failed)} failed")
+        sys.exit(1 if failed else 0)
 
 
 if __name__ == "__main__":
