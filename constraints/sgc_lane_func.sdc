@@ -56,10 +56,18 @@ set_output_delay {*}$ring -max 800 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[4]}]
 
 # resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-# rst_n and ring_rst_n are asynchronous and feed two-flop synchronizers only, so bound the wire to them and leave hold out
-set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# the reset pins are asynchronous, so their delay counts from the clock edge itself and not from the mean arrival of
+# the tree, which would otherwise come out of the bounds below
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+# rst_n and ring_rst_n feed two-flop synchronizers only, so bound the wire to their first flops and leave hold out.
+# rst_n takes 250 ps of the 650 ps that the core synchronizers of the block may differ by, so that no two of them see
+# one reset edge more than a clk cycle apart. ring_rst_n keeps 500 ps against the 5 ns ring period.
+# the bounds end at the synchronizers because synthesis does not carry the case analysis of test_mode through their
+# test bypass, and would otherwise size the whole reset tree to them.
+set synchronizers [get_pins -hierarchical *meta*/D]
+set_max_delay 250 -ignore_clock_latency -from [get_ports rst_n] -to $synchronizers
+set_max_delay 500 -ignore_clock_latency -from [get_ports ring_rst_n] -to $synchronizers
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk

@@ -65,11 +65,21 @@ set_output_delay {*}$ring -max 450 [get_ports $ring_chains_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_chains_out]
 
 # resets
-set_input_delay {*}$core 0 [get_ports rst_n]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
-# rst_n and ring_rst_n are asynchronous and feed two-flop synchronizers only, in the hub and in every partition,
-# so bound the wire to them and leave hold out
-set_max_delay 500 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# the reset pins are asynchronous, so their delay counts from the clock edge itself and not from the mean arrival of
+# the tree, which would otherwise come out of the bounds below
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+# rst_n and ring_rst_n feed two-flop synchronizers only, in the hub and in every partition, so bound the wire to the
+# hub's synchronizers and to the partition pins and leave hold out. rst_n takes 400 ps here and 250 ps in each
+# partition, so the core synchronizers of the block see one reset edge within 650 ps of each other and no two of them
+# more than a clk cycle apart. ring_rst_n keeps 500 ps against the 5 ns ring period.
+# the bounds end at the synchronizers because synthesis does not carry the case analysis of test_mode through their
+# test bypass, and would otherwise size the whole reset tree to them.
+set synchronizers [get_pins -hierarchical *meta*/D]
+set_max_delay 400 -ignore_clock_latency -from [get_ports rst_n] \
+  -to [concat $synchronizers [get_pins {u_codec/rst_n u_lane*/rst_n}]]
+set_max_delay 500 -ignore_clock_latency -from [get_ports ring_rst_n] \
+  -to [concat $synchronizers [get_pins {u_codec/ring_rst_n u_lane*/ring_rst_n}]]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # crossings between clk and ring_clk
