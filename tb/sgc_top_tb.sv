@@ -463,8 +463,6 @@ module sgc_top_tb;
   packet_t receiving;
   bit ring_quiet = 1'b1;
   int ring_release_edges = 0;
-  longint packets_sent = 0;
-  longint packets_lost = 0;
 
   // the top's node takes words from the sixth edge after ring_rst_n rises
   always @(posedge ring_clk) begin
@@ -480,7 +478,6 @@ module sgc_top_tb;
           if (send_queue.size() > 0 && ring_release_edges >= RING_FIRST_EDGE - 1) begin
             sending = send_queue.pop_front();
             ring_in <= sending.header;
-            packets_sent++;
             send_word = 1;
           end else ring_in <= '0;
         end
@@ -539,10 +536,7 @@ module sgc_top_tb;
       waited++;
     end
     lost = returned.size() == 0;
-    if (lost) begin
-      reply = '0;
-      packets_lost++;
-    end else reply = returned.pop_front();
+    reply = lost ? '0 : returned.pop_front();
   endtask
 
   function automatic string node_name(input int hop);
@@ -628,19 +622,29 @@ module sgc_top_tb;
     end
   endtask
 
+  function automatic string counter_name(input int hop, input int index);
+    string top_names [4] = '{"CLOSED_DROP", "RESIDUAL_REJECT", "OPEN_ABORT", "COMPLETIONS"};
+    string codec_names [3] = '{"MALFORMED", "FRAMES_IN", "FRAMES_OUT"};
+    string lane_names [3] = '{"ACC_SAT", "SCALE_SAT", "BLOCKS"};
+    case (hop)
+      0: return top_names[index];
+      1: return codec_names[index];
+      default: return lane_names[index];
+    endcase
+  endfunction
+
   // counters are copied to the ring continuously, so wait out one copy period before reading
   task automatic check_counters(input int segment);
     int base;
     repeat (100) @(posedge ring_clk);
     base = COUNTER_WORDS * segment;
     for (int j = 0; j < 4; j++)
-      ring_expect(0, REG_COUNTERS + 8'(j), counters[base + j], $sformatf("counter %02h", REG_COUNTERS + j));
+      ring_expect(0, REG_COUNTERS + 8'(j), counters[base + j], counter_name(0, j));
     for (int j = 0; j < 3; j++)
-      ring_expect(1, REG_COUNTERS + 8'(j), counters[base + 4 + j], $sformatf("counter %02h", REG_COUNTERS + j));
+      ring_expect(1, REG_COUNTERS + 8'(j), counters[base + 4 + j], counter_name(1, j));
     for (int lane = 0; lane < 4; lane++)
       for (int j = 0; j < 3; j++)
-        ring_expect(2 + lane, REG_COUNTERS + 8'(j), counters[base + 8 + 4 * lane + j],
-                    $sformatf("counter %02h", REG_COUNTERS + j));
+        ring_expect(2 + lane, REG_COUNTERS + 8'(j), counters[base + 8 + 4 * lane + j], counter_name(2 + lane, j));
   endtask
 
   // a slot never opened has only its open flag defined
