@@ -695,6 +695,16 @@ def case_boundary():
         nonzero = rng.choice([0, 1, 2, 5, 9, 17, 28, 32])
         stream.add(data_frame(slot, 120 + rng.randint(-1, 3), random_values(rng, nonzero)))
 
+    # runs of completions one cycle apart, which the packer puts back to back on egress
+    burst = list(range(128, 192))
+    for slot in burst:
+        stream.add(open_frame(slot, 2, 120))
+    for _ in range(8):
+        for slot in burst:
+            stream.add(data_frame(slot, 120, random_values(rng, rng.randint(1, 32))))
+        for slot in burst:
+            stream.add(data_frame(slot, 120, random_values(rng, rng.randint(1, 32))))
+
     # residual loads starting at every eighth bit of a beat that a frame can reach
     stream.add(open_frame(slots[7], 1, 120))
     stream.fill()
