@@ -20,8 +20,11 @@ $(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_cts.odb flow/route_global.tcl $(BACKE
 $(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/5_1_grt.odb flow/route_detail.tcl $(BACKEND_COMMON)
 	$(call backend_stage,sgc_top,route_detail,route_detail)
 
+$(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb flow/eco.tcl $(BACKEND_COMMON)
+	$(call backend_stage,sgc_top,eco,eco)
+
 $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.def $(TOP_LAYOUT)/6_final.v $(TOP_LAYOUT)/6_final.spef &: \
-  $(TOP_LAYOUT)/5_2_route.odb flow/finish.tcl $(BACKEND_COMMON)
+  $(TOP_LAYOUT)/5_3_eco.odb flow/finish.tcl $(BACKEND_COMMON)
 	$(call backend_stage,sgc_top,finish,finish)
 
 # the top's layout with the partitions' own inside
@@ -41,7 +44,8 @@ $(TOP_LAYOUT)/sgc_top_final.png: $(TOP_LAYOUT)/6_final.def flow/picture.tcl
 cts-top: $(TOP_LAYOUT)/4_cts.odb
 route-global-top: $(TOP_LAYOUT)/5_1_grt.odb
 route-top: $(TOP_LAYOUT)/5_2_route.odb
+eco-top: $(TOP_LAYOUT)/5_3_eco.odb
 final-top: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.gds
 picture-final-top: $(TOP_LAYOUT)/sgc_top_final.png
 
-.PHONY: cts-top route-global-top route-top final-top picture-final-top
+.PHONY: cts-top route-global-top route-top eco-top final-top picture-final-top
