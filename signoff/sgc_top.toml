@@ -66,8 +66,8 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.request", "*.acknowledge", "u_hub.u_core_reset.rst_q"]
-reason = "handshake request and acknowledge, and the core's reset as the ring node reads it, each into a two-flop sgc_sync"
+from = ["*.request", "*.acknowledge", "u_hub.u_core_reset.rst_q", "u_hub.u_ring_reset.rst_q"]
+reason = "handshake request and acknowledge, the core's reset as the ring node reads it, and the ring's reset as the tracker debug handshake reads it, each into a two-flop sgc_sync"
 
 [[crossing]]
 scheme = "qualified"
