@@ -174,17 +174,23 @@ proc tune_sink_buffer {buffer clock pins target} {
     set kept ""
     foreach delay_size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
       $stage swapMaster [[ord::get_db] findMaster $delay_size]
-      estimate_parasitics -placement
-      set delayed [clock_arrival [lindex $pins 0] $clock slow]
-      if {abs($delayed - $target) < abs($arrival - $target)} {
-        set arrival $delayed
-        set kept $delay_size
+      foreach sink_size $sizes {
+        $buffer swapMaster [[ord::get_db] findMaster $sink_size]
+        estimate_parasitics -placement
+        set delayed [clock_arrival [lindex $pins 0] $clock slow]
+        if {abs($delayed - $target) < abs($arrival - $target)} {
+          set arrival $delayed
+          set kept [list $delay_size $sink_size]
+        }
       }
     }
     if {$kept ne ""} {
-      $stage swapMaster [[ord::get_db] findMaster $kept]
-      set size "$kept and $size"
+      lassign $kept delay_size size
+      $stage swapMaster [[ord::get_db] findMaster $delay_size]
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      set size "$delay_size and $size"
     } else {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
       set between [$input getNet]
       $input disconnect
       $input connect $net
