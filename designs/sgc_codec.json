@@ -96,7 +96,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=ring",
-      "+test=boundary"
+      "+test=boundary",
+      "+test=credits"
     ]
   },
   "spec": "doc/interface.rst",

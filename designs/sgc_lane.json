@@ -70,7 +70,8 @@
       "+test=reset",
       "+test=ring",
       "+test=holds",
-      "+test=exponents"
+      "+test=exponents",
+      "+test=entries"
     ]
   },
   "spec": "doc/interface.rst",

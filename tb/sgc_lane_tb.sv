@@ -10,7 +10,7 @@ module sgc_lane_tb;
   localparam int META_WORDS = 32;
   localparam logic [31:0] FILE_MAGIC = 32'h5347_4331;
   localparam logic [31:0] END_MARK = 32'h454E_4421;
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 17;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_FIRST_EDGE = 6;
   localparam int LATENCY_LIMIT = 12;
@@ -532,7 +532,7 @@ module sgc_lane_tb;
     load_case();
     power_on();
     case (test_name)
-      "workload", "latency", "rounds", "wbuf", "extremes", "holds", "exponents": run_segment(0, 0);
+      "workload", "latency", "rounds", "wbuf", "extremes", "holds", "exponents", "entries": run_segment(0, 0);
       "reset": test_reset();
       "ring": test_ring();
       default: fail({"unknown test ", test_name});

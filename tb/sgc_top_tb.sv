@@ -25,7 +25,7 @@ module sgc_top_tb;
   localparam int META_TRACK_SLOTS = 40;
 
   // reset lengths and ring timing of the specification
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 17;
   localparam int RING_RESET_CYCLES = 4;
   localparam int RING_FIRST_EDGE = 6;
   localparam int RING_NODES = 6;
@@ -245,6 +245,7 @@ module sgc_top_tb;
   int accepted_beats = 0;
   longint accept_cycle [0:MAX_BEATS];
   bit ingress_stop = 1'b0;
+  longint last_accept = 0;
 
   // inputs change at the falling edge, away from the edge that samples them
   task automatic drive_beats(input int first, input int count, input bit record_times);
@@ -264,6 +265,7 @@ module sgc_top_tb;
         if (taken) begin
           accepted_beats++;
           last_progress = cycle;
+          last_accept = cycle;
           if (record_times) accept_cycle[first + i] = cycle;
         end
         @(negedge clk);
@@ -275,11 +277,21 @@ module sgc_top_tb;
   // egress back-pressure
   int ready_mode = 0;
   int ready_hold = 0;
+  bit ready_released = 1'b0;
 
   always @(posedge clk) begin
     case (ready_mode)
       0: out_ready <= 1'b1;
       1: out_ready <= percent() < 70;
+
+      // held low until the ingress has stood still for 300 cycles, then high
+      3: begin
+        if (!ready_released && accepted_beats > 0 && cycle - last_accept > 300) begin
+          ready_released = 1'b1;
+          $display("egress released at cycle %0d, after %0d ingress beats", cycle, accepted_beats);
+        end
+        out_ready <= ready_released;
+      end
       // long stalls and short bursts
       default: begin
         if (ready_hold > 0) ready_hold--;
@@ -959,6 +971,10 @@ module sgc_top_tb;
     ring_read(0, REG_TRACK_SLOT, value);
     if (kind != 0 && value !== 32'h0)
       fail($sformatf("TRACK_SLOT reads %08h after a ring reset at %0d ns", value, offset_ns));
+    if (kind != 0) begin
+      ring_read(0, REG_TRACK_DATA, value);
+      if (value !== 32'h0) fail($sformatf("TRACK_DATA reads %08h after a ring reset at %0d ns", value, offset_ns));
+    end
     if (kind == 0 && value !== 32'(slot) && value !== previous_slot)
       fail($sformatf("TRACK_SLOT reads %08h after a core reset at %0d ns", value, offset_ns));
     ring_settle(0);
@@ -1110,6 +1126,7 @@ module sgc_top_tb;
       "reset_both": test_reset_both();
       "ring": test_ring();
       "boundary": test_boundary();
+      "credits": test_traffic(0, 3);
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -502,6 +502,20 @@ def case_hazards():
         stream.add(open_frame(slot, 1, 21))
         stream.add(save_frame(slot))
 
+    # several write buffer entries of one slot: a one-peer slot and first peers of other slots of its lane
+    single = 202
+    first_peers = list(range(58, 128, 4)) + list(range(206, 256, 4))
+    stream.add(open_frame(single, 1, 100))
+    for slot in first_peers:
+        stream.add(open_frame(slot, 2, 100))
+    stream.add(residual_frame(single, 0, [rng.randint(-4000, 4000) for _ in range(32)]))
+    others = iter(first_peers)
+    for round_index in range(12):
+        stream.add(data_frame(single, 100, random_values(rng, 32)))
+        for _ in range(3 if round_index < 4 else 1):
+            stream.add(data_frame(next(others), 100, random_values(rng, 32)))
+    stream.add(save_frame(single))
+
     # a save, a load and an open right behind a completion
     for slot in [40, 41, 42]:
         for peer in range(1 if slot != 41 else 2):
@@ -521,6 +535,37 @@ def case_hazards():
     for peer in range(4):
         for slot in range(128, 192):
             stream.add(data_frame(slot, 80 + peer, random_values(rng, 2)))
+    case.segment(stream)
+    return case
+
+
+def case_credits():
+    # completions that fill the egress buffer while out_ready is low, then last peers of two lanes
+    rng = random.Random(1212)
+    case = TopCase("credits", random_seeds(rng))
+    stream = Stream()
+    fillers = list(range(0, 128))
+    waiting = [131, 135, 129]
+    busy = [139, 143]
+    for slot in fillers:
+        stream.add(open_frame(slot, 1, 60))
+    for slot in waiting:
+        stream.add(open_frame(slot, 2, 60))
+    for slot in busy:
+        stream.add(open_frame(slot, 8, 60))
+    for slot in waiting + busy:
+        stream.add(data_frame(slot, 60, random_values(rng, 32)))
+    for slot in fillers[:84]:
+        stream.add(data_frame(slot, 60, random_values(rng, 32, -7, 7)))
+    for _ in range(4):
+        for slot in busy:
+            stream.add(data_frame(slot, 61, random_values(rng, 32)))
+    for slot in waiting:
+        stream.add(data_frame(slot, 59, random_values(rng, 32)))
+    for slot in fillers[84:]:
+        stream.add(data_frame(slot, 60, random_values(rng, 32, -7, 7)))
+    for slot in waiting + fillers[:84]:
+        stream.add(save_frame(slot))
     case.segment(stream)
     return case
 
@@ -1009,7 +1054,7 @@ def lane_reset():
 
 
 TOP_CASES = [case_workload, case_backpressure, case_errors, case_residual, case_hazards, case_lockstep,
-             case_reset_core, case_reset_ring, case_reset_both, case_ring, case_boundary]
+             case_reset_core, case_reset_ring, case_reset_both, case_ring, case_boundary, case_credits]
 def lane_ring():
     rng = random.Random(2006)
     case = LaneCase("lane_ring", 0x0F1E2D3C)
@@ -1071,6 +1116,56 @@ def lane_holds():
     return case
 
 
+def lane_entries():
+    # several write buffer entries of one slot, while first peers of other slots keep the residual port busy
+    rng = random.Random(2010)
+    case = LaneCase("lane_entries", 0x24682468)
+    one, two = 5, 9
+    others = [slot for slot in range(12, 60)]
+    for slot in [one, two] + others:
+        case.open(slot)
+    case.load(one, 0, [rng.randint(-4000, 4000) for _ in range(32)])
+    queue = iter(others * 8)
+
+    def busy(count):
+        for _ in range(count):
+            case.data(next(queue), 100, 100, True, False, random_values(rng, 32))
+
+    def single(slot):
+        case.data(slot, 100, 100, True, True, random_values(rng, 32))
+
+    for _ in range(3):
+        single(one)
+        busy(3)
+    case.save(one)
+    for _ in range(2):
+        single(one)
+        busy(3)
+    case.save(one)
+    for _ in range(10):
+        single(one)
+        busy(3)
+    case.save(one)
+    case.load(two, 3, [rng.randint(-4000, 4000) for _ in range(32)])
+    for _ in range(8):
+        single(one)
+        busy(1)
+        single(two)
+        busy(1)
+    case.save(one)
+    case.save(two)
+    for slot in [one, two]:
+        case.load(slot, 12, [rng.choice([-1, 1]) * rng.randint(20000, 32767) for _ in range(32)])
+    for _ in range(6):
+        single(one)
+        busy(1)
+        single(two)
+        busy(3)
+    case.save(one)
+    case.save(two)
+    return case
+
+
 def parity(value):
     return bin(value).count("1") & 1
 
@@ -1113,7 +1208,7 @@ def lane_exponents():
 
 
 LANE_CASES = [lane_workload, lane_latency, lane_rounds, lane_wbuf, lane_extremes, lane_reset, lane_ring, lane_holds,
-              lane_exponents]
+              lane_exponents, lane_entries]
 
 
 def compare(written, committed):
