@@ -41,9 +41,11 @@ foreach port [all_inputs -no_clocks] {
     continue
   }
   set location [[$block findBTerm $name] getBBox]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $port] \
     -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers \
-    -location [list [ord::dbu_to_microns [$location xMin]] [ord::dbu_to_microns [$location yMin]]]
+    -location [list [ord::dbu_to_microns [$location xMin]] [ord::dbu_to_microns [$location yMin]]]]
+  # setup repair would take a port buffer out again on a tight input path
+  set_dont_touch [get_cells [$buffer getName]]
 }
 puts "clock tree: $port_buffers input ports buffered"
 

@@ -40,9 +40,10 @@ proc take_out_buffer {buffer} {
 # faster-threshold twin, whose setup time is shorter, and then the first of these cells that clears both checks,
 # the fast thresholds first since they slow down least at SS.
 set end_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+# sign-off read such ends up to 1.2 ps worse than the back end, so an end counts as clear with 2 ps to spare
 proc end_clear {name} {
   set pin [get_pins $name]
-  expr {[get_property $pin slack_min] >= 0.0 && [get_property $pin slack_max] >= 0.0}
+  expr {[get_property $pin slack_min] >= 2.0 && [get_property $pin slack_max] >= 2.0}
 }
 
 proc mend_hold_end {pin} {
@@ -80,7 +81,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin 8 -repair_tns 100
   repair_timing -hold -hold_margin 8
   foreach pin [all_registers -data_pins] {
-    if {[get_property $pin slack_min] < 0.0} {
+    if {[get_property $pin slack_min] < 2.0} {
       lappend mended "[get_full_name $pin] [mend_hold_end $pin]"
     }
   }
