@@ -264,9 +264,9 @@ requirements and the plan. Their findings are R3-1 to R3-8.
        enters its lane queue head, and admission does not look at them. The
        plan and the interface state the same rule. An assertion in the top
        holds the free count between 0 and 63 in every cycle.
-     - the credit assertion in every top bench run, which fires in
-       ``backpressure`` when the credit check is taken out. A directed run of
-       the review's case is not yet written.
+     - top bench ``credits``, and the credit assertion in every top bench
+       run, which fires in ``backpressure`` when the credit check is taken
+       out
    * - R3-3
      - A slot with one expected peer completed again while first peers of
        other slots kept the residual port busy. The completion accepted at
@@ -279,8 +279,7 @@ requirements and the plan. Their findings are R3-1 to R3-8.
        written oldest first with all four words together, and a save, load
        or open waits until no entry of the slot is left. The lane was already
        built this way, and the plan and the interface now say so.
-     - no bench run reaches two entries of one slot yet. A directed lane run
-       is requested.
+     - lane bench ``entries``, top bench ``hazards``
    * - R3-4
      - The ``rst_n`` minimum of 16 cycles rested on three ``ring_clk``
        periods being exactly 15 ``clk`` cycles. At a ``ring_clk`` of 199 MHz
@@ -290,8 +289,8 @@ requirements and the plan. Their findings are R3-1 to R3-8.
      - ``rst_n`` is held for at least 17 cycles, which covers three
        ``ring_clk`` periods and the synchronizer's setup window for a
        ``ring_clk`` of 188 MHz or more.
-     - the reset runs of both benches and the project's reset check, once
-       they use 17 cycles, which they do not yet
+     - top bench ``reset_core`` and ``reset_both``, lane bench ``reset``, all
+       at 17 cycles. The project's reset check still holds ``rst_n`` for 16.
    * - R3-5
      - Reset wires were bounded to 500 ps in the top and 500 ps in each
        partition, so two synchronizers could see one reset edge about 1.1 ns
@@ -313,9 +312,8 @@ requirements and the plan. Their findings are R3-1 to R3-8.
      - The core side of the TRACK_SLOT handshakes takes the ring reset
        through a synchronizer, and the ring side loads TRACK_DATA only while
        a read is pending, so both registers read 0 after a ring reset.
-     - top bench ``reset_both`` sweeps ring resets across a TRACK_SLOT
-       transfer. Its check of TRACK_DATA before the next write is not yet
-       in the bench.
+     - top bench ``reset_both``, which sweeps ring resets across a
+       TRACK_SLOT transfer and reads both registers before the next write
    * - R3-7
      - The plan and the floorplan quoted different cell counts for the same
        first synthesis (codec 30,522 and 32,772, lane 24,502 and 24,487, top
