@@ -91,17 +91,17 @@ the last column are described in :doc:`verification`.
        skew budget. SRAM clock pins arrive no later than the flops that drive
        them.
      - hold-buffer area check in the first run of the project's checks, and
-       the first routed lane at FF. The flat FF hold run waits for the routed
-       top and has not run.
+       the lane's passing sign-off at FF. The flat FF hold run waits for the
+       routed top and has not run.
    * - DR-10
      - Skew budgets of 30 ps across partition pins and 60 ps inside left
        nothing for the 5% derate on unshared clock paths, which adds 22 to
        35 ps and gives 112 to 125 ps against 100 ps.
      - serious
      - 20 ps across partition pins, 50 ps inside, 30 ps for the derate.
-     - clock check per partition in the first run of the project's checks.
-       The skew across both levels waits for the top's clock tree and has
-       not run.
+     - clock check per partition in the first run of the project's checks,
+       and the lane's passing sign-off. The skew across both levels waits for
+       the routed top and has not run.
    * - DR-11
      - ``in_ready`` from a synchronously reset flop took a beat at the edge
        that applied a reset asserted in mid-cycle, and the beat was lost.

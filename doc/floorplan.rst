@@ -207,8 +207,8 @@ spacing rules of the kit.
 
 The static IR drop budget is 3% a rail, 1% inside a partition and 2% at the
 top. It is checked on the routed layout at the specification's SRAM powers.
-The sign-off of the first routed lane gives 0.56% at 37.8 mW. The codec and
-the top have not been checked yet.
+The lane's passing sign-off gives 0.54% at 38.9 mW. The codec and the top
+have not been checked yet.
 
 
 Clock plan
