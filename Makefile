@@ -27,11 +27,14 @@ early: early-lane early-codec early-top
 
 .PHONY: early early-lane early-codec early-top
 
-# what CI runs on every landing: the sources and benches of each level, the lane through global placement with its
+CI_JOBS ?= 12
+
+# what CI runs on every landing: the sources, benches, coverage and mutants of each level, the lane through global placement with its
 # floorplan check, the proof of that netlist, and the early sign-off of every level
 ci: layout-ci equivalence-lane-placed early
 	for level in sgc_lane sgc_codec sgc_top; do \
-	  signoff run signoff/$$level.toml -D build=$(BUILD) --only lock,design,bench --out $(BUILD)/signoff/$$level.ci || exit 1; \
+	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff/$$level.ci || exit 1; \
 	done
 
 .PHONY: ci
