@@ -39,9 +39,10 @@ ci: layout-ci equivalence-lane-placed early
 
 .PHONY: ci
 
-# the project's test command: the reference model's tests, then what CI runs
+# the project's test command: the reference model's tests and the vectors it gives, then what CI runs
 test-model:
 	python3 -m pytest -q tests/model
+	python3 tests/gen_cases.py --check
 
 test: test-model ci
 
