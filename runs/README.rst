@@ -136,3 +136,12 @@ stage does not give.
      - -
      - -
      - -
+   * - :doc:`top_route`
+     - top
+     - GDS, sign-off slack, electrical and clocks PASS
+     - +63.1
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 2,994
