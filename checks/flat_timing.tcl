@@ -1,5 +1,21 @@
 source [file join [file dirname [info script]] load_design.tcl]
 
+# read flat, the top's reset bounds reach through each partition to its own synchronizers, where the block's budget is
+# the top's bound and the partition's together: 400 + 250 ps for rst_n and 500 + 500 ps for ring_rst_n
+if {$::env(CHECK_DEF) eq "" && $::env(CHECK_MODE) eq "func"} {
+  set inner {}
+  foreach pin [get_pins -hierarchical *meta*/D] {
+    if {[string match {u_codec/*} [get_full_name $pin]] || [string match {u_lane*} [get_full_name $pin]]} {
+      lappend inner $pin
+    }
+  }
+  if {[llength $inner] == 0} {
+    error "no partition synchronizer found for the flat reset bounds"
+  }
+  set_max_delay 650 -ignore_clock_latency -from [get_ports rst_n] -to $inner
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $inner
+}
+
 # the partitions' memories have typical views only and take the larger derate, as in the partitions' own constraints,
 # which the flat session does not read
 set memories [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]

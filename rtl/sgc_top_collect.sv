@@ -92,8 +92,10 @@ module sgc_top_collect
 
     // an overflow here would lose a finished block, because lo has no ready.
     // the check waits for the reset pin as well, because from a random start the
-    // synchronized reset can read 0 before the pin's reset has reached it.
-    no_overflow: assert property (@(posedge clk) disable iff (!rst_n || (rst !== 1'b0))
+    // synchronized reset can read 0 before the pin's reset has reached it, and it
+    // skips unknown queue state, which a four-state start holds until the first reset.
+    no_overflow: assert property (@(posedge clk)
+      disable iff (!rst_n || (rst !== 1'b0) || $isunknown({lo_valid[k], count, pop[k]}))
       !(lo_valid[k] && (count == 2'd2) && !pop[k]));
 
     assign head[k] = read_pointer ? entry_odd : entry_even;

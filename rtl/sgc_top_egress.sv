@@ -68,8 +68,10 @@ module sgc_top_egress
 
   // a grant only takes credits that are free, and the codec returns no more than
   // was reserved, so the free count stays between 0 and the pool. the check waits
-  // for the reset pin as well, because from a random start rst itself may read 0.
-  free_credits_in_pool: assert property (@(posedge clk) disable iff (!rst_n || (rst !== 1'b0))
+  // for the reset pin as well, because from a random start rst itself may read 0,
+  // and skips the unknown counts of a four-state start before the first reset.
+  free_credits_in_pool: assert property (@(posedge clk)
+    disable iff (!rst_n || (rst !== 1'b0) || $isunknown({credits, enc_credit, reserved}))
     ({1'b0, credits} + {4'b0000, enc_credit} >= {1'b0, reserved})
     && ({1'b0, credits} + {4'b0000, enc_credit} - {1'b0, reserved} <= {1'b0, CREDITS}));
 

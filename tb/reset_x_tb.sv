@@ -8,7 +8,7 @@ module reset_x_tb;
   localparam int LANES = 4;
 
   // minimum reset lengths of the specification
-  localparam int CORE_RESET_CYCLES = 16;
+  localparam int CORE_RESET_CYCLES = 17;
   localparam int RING_RESET_CYCLES = 4;
 
   // state runs unknown for a while before the resets, then is watched after them
