@@ -127,6 +127,15 @@ stage does not give.
      - -
      - 7 router markers
      - 4,548
+   * - :doc:`lane_signoff_pass`
+     - lane
+     - GDS, SIGNOFF PASS
+     - +18.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 4,551
    * - :doc:`checks_first`
      - all
      - the project's own checks
