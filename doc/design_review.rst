@@ -90,9 +90,10 @@ the last column are described in :doc:`verification`.
      - Each partition input fixes hold for its earliest real launch less the
        skew budget. SRAM clock pins arrive no later than the flops that drive
        them.
-     - hold-buffer area check in the first run of the project's checks, and
-       the lane's passing sign-off at FF. The flat FF hold run waits for the
-       routed top and has not run.
+     - hold-buffer area check in the first run of the project's checks, the
+       lane's passing sign-off at FF, and the flat FF hold of the top's first
+       run to GDS (+11.1 ps, an estimate on a copy of the constraints). The
+       project's flat check has not run on it.
    * - DR-10
      - Skew budgets of 30 ps across partition pins and 60 ps inside left
        nothing for the 5% derate on unshared clock paths, which adds 22 to
@@ -100,8 +101,9 @@ the last column are described in :doc:`verification`.
      - serious
      - 20 ps across partition pins, 50 ps inside, 30 ps for the derate.
      - clock check per partition in the first run of the project's checks,
-       and the lane's passing sign-off. The skew across both levels waits for
-       the routed top and has not run.
+       the lane's passing sign-off, and the flat skew of the top's first run
+       to GDS (83.5 ps, an estimate). The project's clock check has not run
+       on the whole block.
    * - DR-11
      - ``in_ready`` from a synchronously reset flop took a beat at the edge
        that applied a reset asserted in mid-cycle, and the beat was lost.
@@ -289,8 +291,8 @@ requirements and the plan. Their findings are R3-1 to R3-8.
      - ``rst_n`` is held for at least 17 cycles, which covers three
        ``ring_clk`` periods and the synchronizer's setup window for a
        ``ring_clk`` of 188 MHz or more.
-     - top bench ``reset_core`` and ``reset_both``, lane bench ``reset``, all
-       at 17 cycles. The project's reset check still holds ``rst_n`` for 16.
+     - top bench ``reset_core`` and ``reset_both``, lane bench ``reset`` and
+       the project's four-state reset check, all at 17 cycles
    * - R3-5
      - Reset wires were bounded to 500 ps in the top and 500 ps in each
        partition, so two synchronizers could see one reset edge about 1.1 ns
@@ -302,7 +304,8 @@ requirements and the plan. Their findings are R3-1 to R3-8.
        partition, 810 ps with skew and the synchronizer window, inside one
        cycle. ``ring_rst_n`` keeps 500 ps at both levels.
      - the reset bounds of the constraints, timed at every layout stage and
-       by sign-off
+       by sign-off, and held to 650 ps from the block pin in the project's
+       flat check
    * - R3-6
      - No outcome was given for a ring reset that cuts a TRACK_SLOT read. A
        destination that leaves reset while a request is raised takes it

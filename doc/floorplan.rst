@@ -242,9 +242,14 @@ from the farthest flop, the egress flops on the south edge.
 
 On the routed partitions, the first run of the project's checks measures 184
 to 248 ps of insertion from the lane's clock pin and 192 to 255 ps from the
-codec's, at SS with the derates. The top's own tree is not built yet, so the
-insertion from the block pin and the skew across partitions have not been
-measured.
+codec's, at SS with the derates. The top's first run to GDS (record *The top
+from the partitions' final views to GDS*) builds the trunk as 209 um of
+unbuffered M7 to a branch buffer at (198.61, 209.52) and sets each partition
+clock pin ahead of the top's registers by its view's tree delay. Flat across
+both levels it gives 343.6 to 441.0 ps of ``clk`` insertion and 83.5 ps of
+skew with the derates at SS. These figures rest on the partitions' timing
+views and a copy of the constraints, and are estimates until the block's
+sign-off.
 
 
 Scan
