@@ -215,8 +215,9 @@ Clock plan
 ----------
 
 ``clk`` enters at x = 198.636 on the south edge, under the codec. Its trunk
-runs north on M7 over the codec to a branch point in the channel between the
-codec and the hub, at (201.6, 209.6), and ``ring_clk`` runs beside it. From
+runs north on M7 over the codec to a branch buffer in the channel between
+the codec and the hub, at (198.61, 209.52). ``ring_clk`` has its own tree up
+the west channel. From
 there one branch serves the codec's clock pin on its north edge and the hub,
 and two branches run west and east along that channel to the vertical
 channels and on to the lanes' clock pins.
@@ -226,13 +227,15 @@ channels and on to the lanes' clock pins.
    ===============================  =========  ===========  =========
    partition clock pin              trunk      branch       total
    ===============================  =========  ===========  =========
-   ``u_codec``, (203.388, 203.616)  213        8            221
-   ``u_lane1``, ``u_lane2``         213        123          336
-   ``u_lane0``, ``u_lane3``         213        130          343
+   ``u_codec``, (203.388, 203.616)  210        11           221
+   ``u_lane1``                      210        120          330
+   ``u_lane2``                      210        126          336
+   ``u_lane0``                      210        127          337
+   ``u_lane3``                      210        133          343
    ===============================  =========  ===========  =========
 
 The trunk is the one wire that cannot be buffered, because the top has no
-rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 213 um
+rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 210 um
 have an Elmore delay of about 40 ps, well inside the 180 ps planned from the
 block pin to the partition pins. The tree then balances the codec and hub
 branches to the lanes' longer ones, within the 20 ps planned across partition
@@ -243,9 +246,9 @@ from the farthest flop, the egress flops on the south edge.
 On the routed partitions, the first run of the project's checks measures 184
 to 248 ps of insertion from the lane's clock pin and 192 to 255 ps from the
 codec's, at SS with the derates. The top's first run to GDS (record *The top
-from the partitions' final views to GDS*) builds the trunk as 209 um of
-unbuffered M7 to a branch buffer at (198.61, 209.52) and sets each partition
-clock pin ahead of the top's registers by its view's tree delay. Flat across
+from the partitions' final views to GDS*) builds the trunk as planned and sets
+each partition clock pin ahead of the top's registers by its view's tree
+delay. Flat across
 both levels it gives 343.6 to 441.0 ps of ``clk`` insertion and 83.5 ps of
 skew with the derates at SS. These figures rest on the partitions' timing
 views and a copy of the constraints, and are estimates until the block's
