@@ -163,6 +163,22 @@ constraints' reset bounds read as 400 ps to the hub's synchronizers and
 of the block's, SLVT 4.9% and 4.2%) and ``make check-scan`` shifts through all
 28 chains.
 
+The whole sign-off run on this layout (20.5 minutes) ends in SIGNOFF FAIL,
+with 27 groups passed, DRC, LVS, the grid, IR drop, routing and power among
+them, and three failed::
+
+   FAIL  crossings    7 of 8 items passed, 74 s
+           fail reset/rst_n: ring_rst_n reaches u_codec.ring_rst_n, which is no flip-flop, ...
+   FAIL  levels       0 of 2 items passed, 0 s
+           fail sgc_codec: no run of its own has judged this GDS; see 'signoff help levels'
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for sgc_top: run once with --record, and commit it
+
+The reset pins of the top end at the partitions' reset pins, which the reset
+scheme of the crossing check does not take as synchronizers. The partitions'
+own whole runs have not passed on the GDS files that the top merges, and the
+top has no recorded row yet.
+
 Not checked
 -----------
 
@@ -170,8 +186,7 @@ Not checked
 constraints in ``func``: read flat, the reset bounds name the partitions'
 pins, which are hierarchical there, and the timer drops them with a warning.
 The flat figures above come from a copy with those bounds rewritten and are
-not the checks' own. The whole sign-off run, and with it DRC, LVS, the grid,
-IR drop and power, has not been run on this layout. All top figures rest on
+not the checks' own. All top figures rest on
 the partitions' timing views and the tracker's typical-only view, and are
 estimates until sign-off.
 
