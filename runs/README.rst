@@ -147,7 +147,7 @@ stage does not give.
      - -
    * - :doc:`top_route`
      - top
-     - GDS, sign-off slack, electrical and clocks PASS
+     - GDS, sign-off FAIL (crossings, levels, record)
      - +63.1
      - 0
      - +12.4
