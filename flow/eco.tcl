@@ -35,10 +35,10 @@ proc take_out_buffer {buffer} {
   odb::dbNet_destroy $output
 }
 
-# Hold repair gives up on a few ends (RSZ-0064), such as a chain's first flop behind its scan input, where the
-# window between hold at FF and setup at SS is narrower than a delay cell. Such an end's flop first takes its
-# faster-threshold twin, whose setup time is shorter, and then the first of these cells that clears both checks,
-# the fast thresholds first since they slow down least at SS.
+# Repair gives up on a few ends (RSZ-0064), such as a chain's first flop behind its scan input, where the window
+# between hold at FF and setup at SS is narrower than a delay cell. Such an end's flop first takes its
+# faster-threshold twin, whose setup and hold times are shorter, and an end still short of hold then takes the first
+# of these cells that clears both checks, the fast thresholds first since they slow down least at SS.
 set end_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 # sign-off read such ends up to 1.2 ps worse than the back end, so an end counts as clear with 2 ps to spare
 proc end_clear {name} {
@@ -46,7 +46,7 @@ proc end_clear {name} {
   expr {[get_property $pin slack_min] >= 2.0 && [get_property $pin slack_max] >= 2.0}
 }
 
-proc mend_hold_end {pin} {
+proc mend_end {pin} {
   global end_cells eco_cells
   set name [get_full_name $pin]
   set flop [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -58,6 +58,10 @@ proc mend_hold_end {pin} {
         return $stem$suffix
       }
     }
+  }
+  if {[get_property [get_pins $name] slack_min] >= 2.0} {
+    $flop swapMaster [[ord::get_db] findMaster $master]
+    return "left short"
   }
   foreach cell $end_cells {
     set buffer [insert_buffer -buffer_cell $cell -load_pins $name -buffer_name eco_hold_[incr eco_cells] \
@@ -81,8 +85,8 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_timing -setup -setup_margin 8 -repair_tns 100
   repair_timing -hold -hold_margin 8
   foreach pin [all_registers -data_pins] {
-    if {[get_property $pin slack_min] < 2.0} {
-      lappend mended "[get_full_name $pin] [mend_hold_end $pin]"
+    if {[get_property $pin slack_min] < 2.0 || [get_property $pin slack_max] < 2.0} {
+      lappend mended "[get_full_name $pin] [mend_end $pin]"
     }
   }
   repair_design -slew_margin 5
@@ -95,7 +99,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "eco: [expr {$round - 1}] rounds"
 foreach line $mended {
-  puts "eco: hold end $line"
+  puts "eco: end $line"
 }
 
 check_placement -verbose
