@@ -14,7 +14,7 @@ set macro_halo_y 1.08
 set skid_channel 17.5
 set skid_lift 10.8
 set tap_distance 25
-set strap_pitch_m5 5.4
+set strap_pitch_m5 2.7
 set strap_pitch_m6 5.4
 set place_density 0.56
 set clk_chains 4
