@@ -53,6 +53,13 @@ stage = "layout"
 reason = "the layout swaps in the scan flops and stitches the chains; the RTL ties scan_out low"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_codec.rst_n", "u_codec.ring_rst_n", "u_lane*.rst_n", "u_lane*.ring_rst_n"]
+modes = ["func"]
+reason = "the reset pins of the hardened partitions, each of which synchronizes both resets inside in its own sgc_reset_sync; the crossings check of each partition's own sign-off judges those synchronizers"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
