@@ -55,32 +55,39 @@ foreach port [all_outputs] {
 }
 puts "clock tree: $port_buffers ports buffered"
 
-# clk trunk
-# The clock pin lies under the codec. Its root buffer stands in the south channel beside the pin, and the trunk runs
-# north on M7 over the codec, with no rows to buffer it, to the branch buffer in the channel between the codec and the hub.
-set codec [$block findInst [lindex [find_macros_of sgc_codec] 0]]
-set clock_x [lindex [port_location clk] 0]
-set branch_y [expr {[ord::dbu_to_microns [[$codec getBBox] yMax]] + $channel / 2.0}]
-set root [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets clk] -location [list $clock_x $core_margin] \
-  -buffer_name clk_root -net_name clk_port]
-# a buffer goes in right after the driver, so the root's loads stay on their net behind the branch
-set branch [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets -of_objects [get_pins [get_full_name $root]/Y]] \
-  -location [list $clock_x $branch_y] -buffer_name clk_branch -net_name clk_trunk]
-set trunk [get_nets -of_objects [get_pins [get_full_name $root]/Y]]
-set_net_routing -layers M7 $trunk
-detailed_placement
-foreach inst [list $root $branch] {
-  set_dont_touch $inst
-  [$block findInst [get_full_name $inst]] setPlacementStatus FIRM
+# clock trunks
+# Both clock pins lie under the codec. Each clock's root buffer stands in the south channel beside its pin, and its
+# trunk runs north on M7 over the codec, with no rows to buffer it, to a branch buffer in the channel between the codec
+# and the hub. The ring_clk trunk keeps 2.4 um east of the clk trunk, so that the two clocks, which are asynchronous,
+# do not run on neighbouring tracks.
+proc build_trunk {clock offset cell} {
+  global block channel core_margin
+  set codec [$block findInst [lindex [find_macros_of sgc_codec] 0]]
+  set x [expr {[lindex [port_location $clock] 0] + $offset}]
+  set branch_y [expr {[ord::dbu_to_microns [[$codec getBBox] yMax]] + $channel / 2.0}]
+  set root [insert_buffer -buffer_cell $cell -net [get_nets $clock] -location [list $x $core_margin] \
+    -buffer_name ${clock}_root -net_name ${clock}_port]
+  # a buffer goes in right after the driver, so the root's loads stay on their net behind the branch
+  set branch [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins [get_full_name $root]/Y]] \
+    -location [list $x $branch_y] -buffer_name ${clock}_branch -net_name ${clock}_trunk]
+  set trunk [get_nets -of_objects [get_pins [get_full_name $root]/Y]]
+  set_net_routing -layers M7 $trunk
+  set_dont_touch $trunk
+  set_dont_touch [get_nets $clock]
+  list $root $branch
 }
-set_dont_touch $trunk
-set_dont_touch [get_nets clk]
-foreach inst [list $root $branch] {
-  lassign [[$block findInst [get_full_name $inst]] getLocation] x y
+
+set trunk_buffers [concat [build_trunk clk 0.0 BUFx16f_ASAP7_75t_L] [build_trunk ring_clk 2.4 BUFx12f_ASAP7_75t_L]]
+detailed_placement
+foreach inst $trunk_buffers {
+  set_dont_touch $inst
+  set odb_inst [$block findInst [get_full_name $inst]]
+  $odb_inst setPlacementStatus FIRM
+  lassign [$odb_inst getLocation] x y
   puts [format "clock tree: %s at (%.2f, %.2f)" [get_full_name $inst] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# trees below the branch and from the ring_clk pin
+# trees below the branches
 # The builder balances the partitions by the clock tree delay that their views give, and the top's own flops and the
 # tracker's clock pins below them.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
