@@ -198,8 +198,8 @@ Layers and power
 Clock nets route on M4 and above. The partition grid has rails of 18 nm on M1
 and M2 along every row, M5 straps of 0.12 um and M6 straps of 0.288 um, one
 pair every 5.4 um, and its M6 straps are the partition's supply pins. The
-codec has its M5 pairs every 2.7 um, because at 5.4 um the static drop at its
-register files was 1.24%, above its 1% share. The M5
+codec has its M5 pairs every 2.7 um, because at 5.4 um its first sign-off run
+gave a static drop of 1.24% at its register files, above its 1% share. The M5
 straps run on over the memories, whose obstructions stop at M4, and land on
 their M4 supply bars. At the top, M7 straps of 0.544 um every 10.8 um cross
 every partition's M6 pins, and M8 and M9 straps of 1.6 um every 21.6 um carry
