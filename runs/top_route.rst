@@ -58,8 +58,14 @@ pin's slew. The tracker's clock pins are set 10 ps ahead of the mean.
      - 396.6
      - 
 
-The top's own flops averaged 406.6 ps. ``ring_clk`` has its own tree from its
-pin, up the west channel, with its partition pins set the same way.
+The top's own flops averaged 406.6 ps. In this run ``ring_clk`` had its own
+tree from its pin up the west channel, with its partition pins set the same
+way. A later run gives it a trunk of its own over the codec, 2.4 um east of
+the clk trunk, as the floorplan's clock plan has it. That moves the ring's
+registers from 283 to 247 ps at SS after routing, and leaves ``clk`` as it was:
+sign-off's three timing groups pass again with setup +68.3 ps and hold
++12.4 ps, and flat ``ring_clk`` skew falls from 37.2 to 29.4 ps. The picture
+is of that run.
 
 Faults found
 ------------
