@@ -39,6 +39,11 @@ LANE_PROVED ?= $(LANE_SYNTH)/netlist.v
 equivalence-lane: $(LANE_SYNTH)/netlist.v $(LANE_PROVED) flow/drop_ports.py tools/equivalence.yaml
 	$(call prove,sgc_lane,$(LANE_RTL),$(LANE_SYNTH),$(LANE_PROVED),$(BUILD)/sgc_lane/equivalence,clk ring_clk)
 
+# the codec's netlist against its RTL, in the same way
+CODEC_PROVED ?= $(CODEC_SYNTH)/netlist.v
+equivalence-codec: $(CODEC_SYNTH)/netlist.v $(CODEC_PROVED) flow/drop_ports.py tools/equivalence.yaml
+	$(call prove,sgc_codec,$(CODEC_RTL),$(CODEC_SYNTH),$(CODEC_PROVED),$(BUILD)/sgc_codec/equivalence,clk ring_clk)
+
 # the same proof on the stitched netlist after global placement, the last netlist of the flow that CI runs
 LANE_PLACED := $(BUILD)/sgc_lane/layout/2_global_place
 $(LANE_PLACED).v: $(LANE_PLACED).def flow/write_netlist.tcl
@@ -48,4 +53,4 @@ $(LANE_PLACED).v: $(LANE_PLACED).def flow/write_netlist.tcl
 equivalence-lane-placed: $(LANE_PLACED).v
 	$(MAKE) equivalence-lane LANE_PROVED=$<
 
-.PHONY: synth synth-lane synth-codec synth-top equivalence-lane equivalence-lane-placed
+.PHONY: synth synth-lane synth-codec synth-top equivalence-lane equivalence-codec equivalence-lane-placed
