@@ -209,8 +209,9 @@ spacing rules of the kit.
 
 The static IR drop budget is 3% a rail, 1% inside a partition and 2% at the
 top. It is checked on the routed layout at the specification's SRAM powers.
-The lane's passing sign-off gives 0.54% at 38.9 mW. The codec and the top
-have not been checked yet.
+The lane's passing sign-off gives 0.54% at 38.9 mW, and the codec's last
+sign-off run 0.60% on VDD and 0.56% on VSS. The top's first whole sign-off
+run passes its IR check, and its record gives no figure.
 
 
 Clock plan
