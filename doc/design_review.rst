@@ -91,7 +91,7 @@ the last column are described in :doc:`verification`.
        skew budget. SRAM clock pins arrive no later than the flops that drive
        them.
      - hold-buffer area check in the first run of the project's checks, the
-       lane's passing sign-off at FF, and the flat FF hold of the top's first
+       sign-off runs of the lane and the codec at FF, and the flat FF hold of the top's first
        run to GDS (+11.1 ps, an estimate on a copy of the constraints). The
        project's flat check has not run on it.
    * - DR-10
@@ -331,5 +331,6 @@ requirements and the plan. Their findings are R3-1 to R3-8.
      - The placement script already puts each pair on the first grid point
        above its target. The floorplan now gives those positions, 11.376 and
        40.464 um.
-     - the placed codec's macro positions. No check in CI holds a macro to
-       the grid.
+     - the macro positions of the placed codec, and no router marker in the
+       routed codec's last sign-off run. No check in CI holds a macro to the
+       grid.
