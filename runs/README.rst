@@ -136,6 +136,15 @@ stage does not give.
      - 0
      - 0
      - 4,551
+   * - :doc:`codec_route_first`
+     - codec
+     - GDS, sign-off FAIL (rtl only)
+     - +1.9
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 4,638
    * - :doc:`checks_first`
      - all
      - the project's own checks
