@@ -75,11 +75,20 @@ everywhere, in up to three rounds. In this build the lane left the route
 stage with +15.7 ps and the ECO stage had nothing to do.
 
 
+Clean rebuild
+-------------
+
+The lane was then rebuilt from synthesis in a fresh build folder with the
+scripts of ``f51024d`` (port buffers kept through later repairs, the ECO
+stage's faster flop twins) and signed off again. It gives SIGNOFF PASS with
+29 checks passed, ``record`` included: setup +17.9 ps at SS, hold +7.4 ps at
+FF, mean insertion 212 ps, skew 21.7 ps, port register skew 15.5 ps, clock
+slew 31 ps, cell area 4,530 um2 with 6.3% hold cells, 38.9 mW and 0.53% drop.
+The ECO stage found nothing to repair.
+
+
 Not checked
 -----------
 
-The lane was signed off on the build of commit ``0d93f1a``. The following
-commit keeps port buffers through later repairs and changes the ECO stage's
-hold margin at mended ends, which the lane did not use, so a rebuild is
-expected to give the same layout within a few ps. The lane's figures inside
-the top (flat timing, skew across partitions) are not part of this run.
+The lane's figures inside the top (flat timing, skew across partitions) are
+not part of these runs.
