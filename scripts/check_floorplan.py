@@ -336,6 +336,9 @@ def check(args):
         sides = pin_side(macros[component["master"]])
         if len(sides) != 1 or sides <= {"north", "south"}:
             continue
+        grid = round(targets.get("macro_grid_um", 0.0) * dbu)
+        need(not grid or y0 % grid == 0,
+             f"macro {name} stands at y = {y0 / dbu} um, off the {targets.get('macro_grid_um')} um grid of its side pins")
         facing = sides.pop()
         if orient == "MY":
             facing = {"east": "west", "west": "east"}[facing]
