@@ -262,6 +262,114 @@ foreach clock [all_clocks] {
 }
 detailed_placement
 
+# scan chains by the leaves of the tree
+# A hop between two flops of one leaf buffer shares the whole clock path and needs no hold cell, while a hop between
+# leaves pays for the derate on both branches below their common buffer. Each of the top's chains keeps its flops and
+# its ends, and its flops are grouped by leaf, the groups in the order in which the chain first visited them.
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_load [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# the load on a net that leads, through buffers or not, to a scan output
+proc tail_load {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {[llength [$out getBTerms]] > 0 && [string match scan_out* [[lindex [$out getBTerms] 0] getName]]} {
+      return $iterm
+    }
+    if {[tail_load $out] ne ""} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set chains [expr {$clk_chains + $ring_chains}]
+for {set index 0} {$index < $chains} {incr index} {
+  set head [[[$block findBTerm "scan_in\[$index\]"] getNet] getName]
+  set first [scan_load [$block findNet $head]]
+  if {$first eq ""} {
+    error "scan order: scan_in\[$index\] reaches no scan input"
+  }
+  set head_net [$first getNet]
+  set flops {}
+  set hop $first
+  while {$hop ne ""} {
+    set flop [$hop getInst]
+    lappend flops $flop
+    set out [[$flop findITerm QN] getNet]
+    set hop [scan_load $out]
+  }
+  set tail [tail_load $out]
+  if {$tail eq ""} {
+    error "scan order: the chain through [$out getName] reaches no scan output"
+  }
+
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set order [concat {*}[dict values $groups]]
+  foreach end {0 end} {
+    if {[string match $sync_flops [[lindex $order $end] getName]]} {
+      for {set i 1} {$i < [llength $order] - 1} {incr i} {
+        if {![string match $sync_flops [[lindex $order $i] getName]]} {
+          set moved [lindex $order $end]
+          lset order $end [lindex $order $i]
+          lset order $i $moved
+          break
+        }
+      }
+    }
+  }
+
+  set net $head_net
+  foreach flop $order {
+    set input [$flop findITerm SI]
+    $input disconnect
+    $input connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  $tail disconnect
+  $tail connect $net
+  puts "scan order: chain $index, [llength $order] flops under [dict size $groups] leaves"
+}
+
+# buffers that drove only the old hops
+set swept 1
+while {$swept > 0} {
+  set swept 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] eq "NULL"} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      incr swept
+    }
+  }
+}
+
 # budgets follow the tree
 set ::clock_tree_built 1
 read_modes
