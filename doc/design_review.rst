@@ -331,6 +331,6 @@ requirements and the plan. Their findings are R3-1 to R3-8.
      - The placement script already puts each pair on the first grid point
        above its target. The floorplan now gives those positions, 11.376 and
        40.464 um.
-     - the macro positions of the placed codec, and no router marker in the
-       routed codec's last sign-off run. No check in CI holds a macro to the
-       grid.
+     - floorplan check, which holds every side-pin macro of the lane and
+       the codec to the 48 nm grid, and no router marker in the routed
+       codec's last sign-off run

@@ -246,9 +246,20 @@ pins. Inside a lane the clock pin is 33 um above the macro stacks and at most
 280 um of wire from the farthest flop. Inside the codec it is at most 224 um
 from the farthest flop, the egress flops on the south edge.
 
+Each partition's ``clk`` tree is built at SS on M5 from LVT buffers (BUFx12f
+down to BUFx4) with a skew bound of 40 ps, and ``ring_clk`` gets a two-level
+tree of its own. A memory clock pin carries 25 fF, the load of a whole leaf,
+so each gets a buffer of its own before the tree is built. The builder
+balances it like a flop, and the buffer is then sized and, where that serves,
+fed from one level up, so that the memory is clocked about 10 ps ahead of the
+mean flop and never after the flops that drive it. On the signed-off lane the
+memories sit 1 to 13 ps ahead of the mean flop at SS (record *Lane signed
+off* and the record of the first routed lane).
+
 On the routed partitions, the first run of the project's checks measures 184
 to 248 ps of insertion from the lane's clock pin and 192 to 255 ps from the
-codec's, at SS with the derates. The top's first run to GDS (record *The top
+codec's, at SS with the derates. The lane's passing sign-off gives a mean of
+213 ps at SS and 23.1 ps of skew with the derates. The top's first run to GDS (record *The top
 from the partitions' final views to GDS*) builds the trunk as planned and sets
 each partition clock pin ahead of the top's registers by its view's tree
 delay. Flat across
@@ -299,7 +310,7 @@ shift mode's constraints are checked on the same placement.
 ``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings to
 the targets in ``scripts/floorplan_targets.toml``: outline and aspect,
 utilization, row lengths, macro count, orientation, keep-outs and pin
-clearance, channel widths, pin sides, spans, layers and order, pins stacked
+clearance, side-pin macros on the 48 nm M4 grid, channel widths, pin sides, spans, layers and order, pins stacked
 over the codec, routing and supply layers, and the scan chains (count per
 clock, balance, one clock each, synchronizer ends, every flop chained and on
 ``scan_en``, and ``scan_en`` driven through a tree). CI runs the lane's flow
