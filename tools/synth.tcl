@@ -42,7 +42,7 @@ set options [list -top $top]
 foreach box $boxes {
   lappend options -blackbox $box
 }
-read_rtl {*}$options {*}$sources
+read_rtl -arrays $::env(SYNTH_ARRAYS) {*}$options {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # The port budgets count from the registers' mean clock arrival, so the depth of the tree must not come off them.

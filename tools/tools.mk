@@ -13,10 +13,18 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(platform)/lib/NLDM/asap7sc7p
   $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(platform)/lib/NLDM/$(macro).lib)
 quoted = $(subst $(space),$(comma)$(space),$(foreach word,$(1),'$(word)'))
 
+# Sign-off reads the RTL with slang, which names the bits of an unpacked array by counting over the whole array from its
+# last element. A level with registers in such arrays is read and proved under those names, so that the rtl check pairs
+# them with the right RTL bits. The other levels keep names by element, which leaves their netlists unchanged.
+SLANG_NAMED := sgc_codec
+array_names = $(if $(filter $(1),$(SLANG_NAMED)),bits,words)
+reference_names = $(if $(filter $(1),$(SLANG_NAMED)),slang,verilog)
+
 # $(call synthesize,TOP,FOLDER,SDC,BLACKBOXES,SOURCES)
 define synthesize
 mkdir -p $(2)
 SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" SYNTH_SOURCES="$(5)" SYNTH_THREADS=$(THREADS) \
+  SYNTH_ARRAYS=$(call array_names,$(1)) \
   TMPDIR=/tmp $(SYNTHESIS) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
   || { tail -n 40 $(2)/synth.log; exit 1; }
 grep -h "FLOW-040\|PROOF-001" $(2)/synth.log
@@ -30,7 +38,7 @@ ROUTER_RUN := $(ROUTER) -no_init -no_splash -exit -threads $(THREADS)
 # The checker refuses paths through links and inputs beside its job, so it runs in the real folder with copies one level down.
 define prove
 rm -rf $(5) && mkdir -p $(5)/inputs
-$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+$(SYNTHESIS) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --names $(call reference_names,$(1)) --remove-port scan_out \
   --findings $(5)/reference.findings -o $(5)/inputs/reference.v $(2) > $(5)/reference.log 2>&1 \
   || { tail -n 20 $(5)/reference.log; exit 1; }
 python3 flow/drop_ports.py $(4) $(1) scan_out > $(5)/inputs/netlist.v
@@ -50,5 +58,6 @@ simulate = $(SIMULATOR) sim --threads $(THREADS) --seed 1 --top $(1) $(addprefix
 # the checker's own names for the equivalence targets
 eqcheck-lane: equivalence-lane
 eqcheck-lane-placed: equivalence-lane-placed
+eqcheck-codec: equivalence-codec
 
-.PHONY: eqcheck-lane eqcheck-lane-placed
+.PHONY: eqcheck-lane eqcheck-lane-placed eqcheck-codec
