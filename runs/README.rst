@@ -163,3 +163,12 @@ stage does not give.
      - 0
      - 0
      - 2,994
+   * - :doc:`top_scan_order`
+     - top
+     - GDS, sign-off slack, electrical and clocks PASS
+     - +64.8
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 2,863
