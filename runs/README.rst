@@ -7,6 +7,9 @@ layout, with ideal clocks and a 10% late derate, and that estimate gives no
 total. Area is standard cells alone, in um2. A dash marks a figure that the
 stage does not give.
 
+The RTL is frozen at commit 628e460, as :doc:`rtl_freeze` records with the
+runs that called for its last changes.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,0 +1,82 @@
+RTL freeze
+==========
+
+The RTL (``rtl/`` and ``ram/``) is frozen at commit 628e460. Every later
+change to it carries a written reason from a report, a review or a failing
+test, in its commit message and in a run record here.
+
+The last changes before the freeze each answered a run, a review finding or a
+failing test:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commit
+     - reason
+   * - reset synchronizer bypass built from kept kit cells
+     - 2780719
+     - the crossings check of the first early runs found ``rst_n`` reaching
+       about 450 lane registers through a consensus term of the bypass mux
+       (:doc:`crossings_reset_bypass`)
+   * - early egress credit return in the codec, credits reserved when a
+       block enters a lane's ``li`` register
+     - 39f48b3, 195f887
+     - the top bench's workload run measured a merge rate of 0.988 against
+       the specification's 0.99
+   * - residual words written as they arrive, and only residual-port users
+       held at five reserved completions
+     - 29b4e6b
+     - the same workload run: every fourth completing block of a lane waited
+       7 cycles instead of 4
+   * - newest buffer entry of a slot feeds the bypass, entries written oldest
+       first
+     - e4a7b0f
+     - review finding R3-3 (two buffer entries of one slot)
+   * - TRACK_SLOT reply dropped when a ring reset cuts the read
+     - d3c328f
+     - review finding R3-6
+   * - credit pool assertion, collect overflow assertion
+     - c235232, 1f408b4
+     - review finding R3-2, and the design check's rule against code that only
+       one tool reads
+   * - the top's assertions skip unknown state
+     - 628e460
+     - the four-state reset check (``make check-reset-x``) failed on the
+       assertions before the first reset
+
+At the freeze every level passed ``signoff run --only
+lock,design,bench,coverage,mutants`` (working tree of the same RTL, before
+the last assertion change):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - sgc_lane
+     - 99.5%
+     - 99.5%
+     - 90%
+     - 85%
+   * - sgc_codec
+     - 100.0%
+     - 99.5%
+     - 90%
+     - 95%
+   * - sgc_top
+     - 99.8%
+     - 99.6%
+     - 90%
+     - 90%
+
+The outline of every level is recorded in the plan (``doc/plan.rst``, RTL
+freeze) from the sizes that ``doc/floorplan.rst`` derives from the measured
+cell and macro area at the utilization targets: the lane 154.032 by
+145.2 um, the codec 71.136 by 191.616 um and the block 403.2 by 302.4 um.
+
+The outline has not been added to the specification's limits
+(``signoff/*.limits.toml``), which the project copies and does not edit.
