@@ -29,10 +29,11 @@ failing test:
      - 29b4e6b
      - the same workload run: every fourth completing block of a lane waited
        7 cycles instead of 4
-   * - newest buffer entry of a slot feeds the bypass, entries written oldest
-       first
-     - e4a7b0f
-     - review finding R3-3 (two buffer entries of one slot)
+   * - none for review finding R3-3 (two buffer entries of one slot)
+     - 29b4e6b
+     - a directed simulation showed that the lane as changed for the workload
+       run already feeds the bypass from the newest entry of a slot and writes
+       entries oldest first, so only a comment stating the rule was added
    * - TRACK_SLOT reply dropped when a ring reset cuts the read
      - d3c328f
      - review finding R3-6

@@ -39,12 +39,14 @@ name = "sgc_codec"
 lef = "$build/sgc_codec/views/sgc_codec.lef"
 gds = "$build/sgc_codec/layout/6_final.gds"
 lib = { slow = "$build/sgc_codec/views/sgc_codec_slow.lib", typical = "$build/sgc_codec/views/sgc_codec_typical.lib", fast = "$build/sgc_codec/views/sgc_codec_fast.lib" }
+report = "$build/signoff/sgc_codec/report.json"
 
 [[macro]]
 name = "sgc_lane"
 lef = "$build/sgc_lane/views/sgc_lane.lef"
 gds = "$build/sgc_lane/layout/6_final.gds"
 lib = { slow = "$build/sgc_lane/views/sgc_lane_slow.lib", typical = "$build/sgc_lane/views/sgc_lane_typical.lib", fast = "$build/sgc_lane/views/sgc_lane_fast.lib" }
+report = "$build/signoff/sgc_lane/report.json"
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
