@@ -134,8 +134,8 @@ detailed_placement
 
 # budgets follow the tree
 set ::clock_tree_built 1
-read_modes
 estimate_parasitics -placement
+read_modes
 report_stage_timing cts_built
 
 # setup at SS, then hold at FF with both corners and both modes loaded

@@ -28,6 +28,7 @@ write_verilog -remove_cells $::env(FILL_CELLS) $results/6_final.v
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
+read_modes
 
 report_stage_timing final
 report_clock_tree final

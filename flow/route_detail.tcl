@@ -21,6 +21,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -droute_end_iter 64 -verbose 1
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_modes
 report_stage_timing route_first
 
 # one round of repair on extracted wires, since the estimates differ most on the short hold paths
@@ -45,5 +46,6 @@ write_db $results/5_2_route.odb
 write_def $results/5_2_route.def
 
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_modes
 report_stage_timing route
 report_clock_tree route

@@ -20,6 +20,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # routes and congestion
 global_route -congestion_report_file $results/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_modes
 report_stage_timing global_route_first
 
 # repair on the routes, then the routes of what moved
@@ -36,6 +37,7 @@ global_connect
 check_supplies legal
 
 estimate_parasitics -global_routing
+read_modes
 report_stage_timing global_route
 report_clock_tree global_route
 

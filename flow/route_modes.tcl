@@ -1,5 +1,6 @@
 # Each mode is read into a mode of its own and timed at both corners, so that repairs see the reset and scan paths
-# of shift as well as the functional ones.
+# of shift as well as the functional ones. The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read, so they are read again whenever the parasitics change.
 proc read_mode {mode file} {
   utl::redirectStringBegin
   set failed [catch {read_sdc -mode $mode $file} message]

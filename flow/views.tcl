@@ -25,9 +25,9 @@ set sink [open $view_sdc w]
 puts $sink [join $lines "\n"]
 close $sink
 set ::clock_tree_built 1
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "slow"} {
