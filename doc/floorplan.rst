@@ -17,8 +17,8 @@ logic and the slot tracker above the codec. All gaps between partitions are
    ``u_lane1``   154.032 x 145.2       0, 157.2           R0
    ``u_lane2``   154.032 x 145.2       249.168, 157.2     MY
    ``u_lane3``   154.032 x 145.2       249.168, 0         MY
-   ``u_codec``   71.136 x 191.616      166.032, 12.0      R0
-   hub           71.136 x 86.784       166.032, 215.616   (top rows)
+   ``u_codec``   71.136 x 176.256      166.032, 12.0      R0
+   hub           71.136 x 102.144      166.032, 200.256   (top rows)
    ============  ====================  =================  ===========
 
 Every partition size and origin is a multiple of 48 nm, the pitch of the M4
@@ -59,11 +59,17 @@ and the 4:3 outline then fix the rest:
 
 * die height = 2 x 145.2 + 12 = 302.4 um, and die width = 4/3 x 302.4 = 403.2 um,
 * middle column = 403.2 - 2 x 154.032 - 2 x 12 = 71.136 um,
-* codec height = 13,332 / 70.056 + 1.08 = 191.616 um, at 46.0%,
-* hub height = 302.4 - 191.616 - 2 x 12 = 86.784 um.
+* codec height = 12,337 / 70.056 + 1.08 = 177.2 um, rounded down to 176.256 um,
+* hub height = 302.4 - 176.256 - 2 x 12 = 102.144 um.
+
+The codec was first 191.616 um high, sized for its first synthesis. Its RTL
+then shrank to 25,902 cells, and the routed codec took 42.4% of that core.
+Its routed cells, taps and macros take 5,675 um2, so a core of 12,337 um2 meets
+46%. The height is rounded down to a multiple of 0.192 um, the common pitch of
+the M4 and M6 tracks, and the routed codec on it reads 46.3% (core 12,254 um2).
 
 The top's placed cells and the tracker take 2,928 um2, against the hub's
-6,174 um2. The first floorplan (lanes of 145 by 127.2 um, a 41.3 um middle
+7,266 um2. The first floorplan (lanes of 145 by 127.2 um, a 41.3 um middle
 column) was sized from the planned 0.11 um2 a cell. On that outline the first
 placement record places the lane at 65.5% and estimates the codec at 87% and
 the hub at 108%, so the outline was enlarged by 29% in area.
