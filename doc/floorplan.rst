@@ -225,7 +225,8 @@ Clock plan
 
 ``clk`` enters at x = 198.636 on the south edge, under the codec. Its trunk
 runs north on M7 over the codec to a branch buffer in the channel between
-the codec and the hub, at (198.61, 209.52). ``ring_clk`` has a trunk of its
+the codec and the hub, at (198.61, 194.256) in the middle of that channel.
+``ring_clk`` has a trunk of its
 own beside it, 2.4 um to the east, and a tree of its own above. From
 there one branch serves the codec's clock pin on its north edge and the hub,
 and two branches run west and east along that channel to the vertical
@@ -236,20 +237,20 @@ channels and on to the lanes' clock pins.
    ===============================  =========  ===========  =========
    partition clock pin              trunk      branch       total
    ===============================  =========  ===========  =========
-   ``u_codec``, (203.388, 203.616)  210        11           221
-   ``u_lane1``                      210        120          330
-   ``u_lane2``                      210        126          336
-   ``u_lane0``                      210        127          337
-   ``u_lane3``                      210        133          343
+   ``u_codec``, (203.388, 188.256)  195        11           206
+   ``u_lane0``                      195        112          307
+   ``u_lane3``                      195        118          313
+   ``u_lane1``                      195        135          330
+   ``u_lane2``                      195        141          336
    ===============================  =========  ===========  =========
 
 The trunk is the one wire that cannot be buffered, because the top has no
-rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 210 um
-have an Elmore delay of about 40 ps, well inside the 180 ps planned from the
+rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 195 um
+have an Elmore delay of about 36 ps, well inside the 180 ps planned from the
 block pin to the partition pins. The tree then balances the codec and hub
 branches to the lanes' longer ones, within the 20 ps planned across partition
 pins. Inside a lane the clock pin is 33 um above the macro stacks and at most
-280 um of wire from the farthest flop. Inside the codec it is at most 224 um
+280 um of wire from the farthest flop. Inside the codec it is at most 214 um
 from the farthest flop, the egress flops on the south edge.
 
 Each partition's ``clk`` tree is built at SS on M5 from LVT buffers (BUFx12f
@@ -265,14 +266,13 @@ off* and the record of the first routed lane).
 On the routed partitions, the first run of the project's checks measures 184
 to 248 ps of insertion from the lane's clock pin and 192 to 255 ps from the
 codec's, at SS with the derates. The lane's passing sign-off gives a mean of
-213 ps at SS and 23.1 ps of skew with the derates. The top's first run to GDS (record *The top
-from the partitions' final views to GDS*) builds the trunk as planned and sets
-each partition clock pin ahead of the top's registers by its view's tree
-delay. Flat across
-both levels it gives 343.6 to 441.0 ps of ``clk`` insertion and 83.5 ps of
-skew with the derates at SS. These figures rest on the partitions' timing
-views and a copy of the constraints, and are estimates until the block's
-sign-off.
+213 ps at SS and 23.1 ps of skew with the derates. The top's first run to
+GDS (record *The top from the partitions' final views to GDS*), made on the
+codec of 191.616 um with a trunk of 209 um, sets each partition clock pin
+ahead of the top's registers by its view's tree delay. Flat across both
+levels it gives 343.6 to 441.0 ps of ``clk`` insertion and 83.5 ps of skew
+with the derates at SS. These figures rest on the partitions' timing views
+and a copy of the constraints, and are estimates until the block's sign-off.
 
 
 Scan
