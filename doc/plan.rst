@@ -496,3 +496,45 @@ Within a partition's slice, bits [3:0] are its ``clk`` chains and bit [4] its
 outputs low, and the chains are stitched by location after the first global
 placement. In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` high.
+
+
+RTL freeze
+----------
+
+The RTL in ``rtl/`` and ``ram/`` is frozen at commit 628e460. Every later
+change to it must carry a written reason from a report, a review finding or a
+failing test, in its commit message and in a record in ``runs/``. The record
+*RTL freeze* lists the last changes before the freeze and the reason for each.
+
+The outline of every level is fixed at the freeze. The core of a partition is
+its die less 0.54 um on every side, and its utilization counts placed cells,
+taps and macros over the core rows.
+
+.. table:: Outline at the RTL freeze
+
+   =========  ==================  ==================  ==========  ==========  ======
+   level      die (um)            core (um)           core (um2)  placed      target
+   =========  ==================  ==================  ==========  ==========  ======
+   sgc_lane   154.032 x 145.2     152.952 x 144.12    22,008      55.7%       54%
+   sgc_codec  71.136 x 176.256    70.056 x 175.176    12,254      46.3%       46%
+   sgc_top    403.2 x 302.4       402.12 x 301.32     121,156     hub 40%
+   =========  ==================  ==================  ==========  ==========  ======
+
+The lane's width holds its macro row (two accumulator macros, the 33 um
+datapath channel and a residual macro, 116.2 um) and a port strip of about
+35 um, and its height gives the core that the first synthesis asked at 54%.
+The lane's passing sign-off places 12,258 um2 of cells, taps and macros,
+55.7% of its core and inside the 54 +- 3% target, so the lane keeps this
+size.
+
+The rest follows from the lanes and the 4:3 outline. The die is
+2 x 145.2 + 12 = 302.4 um high and 4/3 x 302.4 = 403.2 um wide, which leaves a
+middle column of 403.2 - 2 x 154.032 - 2 x 12 = 71.136 um. The codec's routed
+cells, taps and macros take 5,675 um2, which at 46% asks a core of 12,337 um2
+and a die 177.2 um high. The height is rounded down to 176.256 um, a multiple
+of 0.192 um so that the codec's M4 and M6 tracks land on the top's, and the
+codec's first routed layout on it reads 46.3%, a figure that no run record
+holds yet. The hub takes the remaining 302.4 - 176.256 - 2 x 12 = 102.144 um of
+the column, 7,266 um2, against the 2,928 um2 of the top's own cells and the
+tracker at the first placement. :doc:`floorplan` places every partition
+within this outline.
