@@ -89,6 +89,38 @@ from the M5 straps that cross them. Halving the codec's M5 strap pitch to
 2.7 um doubles those crossings and brought the drop to 0.60%.
 
 
+Outline
+-------
+
+The codec reads 42.4% utilization in sign-off's placement figure, against its
+46% target, because its RTL shrank after the outline was sized. A codec of
+71.136 x 176.256 um was routed from the same flow in a separate build folder.
+It routes with no overflow and no marker and reads 46.3%, and
+``--only slack,placement,electrical,routing,ir,clocks`` passes on it (setup
++5.3 ps, hold +1.8 ps, drop 0.60%). Its whole run was not made, and the final
+runs are built on the 191.616 um outline, so the outline was kept and the
+codec's utilization stays an open miss at 42.4%.
+
+.. list-table:: Codec outline
+   :header-rows: 1
+
+   * - outline (um)
+     - utilization
+     - setup
+     - hold
+     - checks run
+   * - 71.136 x 191.616
+     - 42.4%
+     - +1.9 ps
+     - +3.3 ps
+     - whole run
+   * - 71.136 x 176.256
+     - 46.3%
+     - +5.3 ps
+     - +1.8 ps
+     - six checks
+
+
 Open
 ----
 
@@ -96,4 +128,5 @@ Open
 ``partial_over``). All 436 outputs, every clock, reset and macro input are
 proved equal to the RTL, and ``equiv`` proves the final netlist equal to the
 synthesized one, so the difference lies between the RTL and synthesis and is
-not changed by the layout.
+not changed by the layout. Synthesis has since been changed for it, and the
+codec's whole run on the new netlist was not made in this record.
