@@ -134,7 +134,7 @@ the last column are described in :doc:`verification`.
        exactly 4:3, and the hub is not at the centre of the four lanes.
      - minor
      - Table and sizes corrected. In the outline revised after the first
-       synthesis, lanes 0 and 3 reach the hub's lower edge over 56 to 90 um
+       synthesis, lanes 0 and 3 reach the hub's lower edge over 71 to 105 um
        of vertical channel.
      - first synthesis records, first placement record
    * - DR-15
