@@ -81,7 +81,8 @@ the last column are described in :doc:`verification`.
      - Lanes of 145 by 127.2 um, a middle column of 41.3 um, the codec 41.3 by
        176.7 um and the hub 41.3 by 65.8 um, revised after the first
        synthesis.
-     - floorplan check on the placed lane and codec, first placement record
+     - floorplan check on the placed lane and codec, first placement record.
+       The codec, whose RTL shrank since, now reads 42.4%, an open miss.
    * - DR-9
      - Fixing hold at every partition input for data 50 ps before the clock
        pin asks about 210 ps of hold delay per input at FF, about 8% of the
