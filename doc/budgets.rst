@@ -4,10 +4,10 @@ Port budgets
 Each partition is closed on its own against port budgets, and the assembled
 block is then closed flat. A budget is a port delay in the partition's SDC,
 counted from the mean clock arrival at the partition's registers
-(``at_mean_arrival``, which the sign-off command provides). The clock trees of the top and
-of every partition are balanced to the same mean, so the insertion delay
-never appears in a budget, and a port delay is simply the time that the world
-outside the partition takes out of the cycle.
+(``at_mean_arrival``, which the sign-off command provides). The clock trees of
+the top and of every partition are balanced to the same mean, so the insertion
+delay never appears in a budget, and a port delay is simply the time that the
+world outside the partition takes out of the cycle.
 
 Every partition port is registered within one gate of its pin, so the
 inside of a partition needs little of the cycle. Most of it is left to the
