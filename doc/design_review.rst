@@ -92,9 +92,9 @@ the last column are described in :doc:`verification`.
        skew budget. SRAM clock pins arrive no later than the flops that drive
        them.
      - hold-buffer area check in the first run of the project's checks, the
-       sign-off runs of the lane and the codec at FF, and the flat FF hold of the top's first
-       run to GDS (+11.1 ps, an estimate on a copy of the constraints). The
-       project's flat check has not run on it.
+       sign-off runs of the lane and the codec at FF, and the flat FF hold of
+       the top's first run to GDS (+11.1 ps, an estimate on a copy of the
+       constraints). The project's flat check has not run on it.
    * - DR-10
      - Skew budgets of 30 ps across partition pins and 60 ps inside left
        nothing for the 5% derate on unshared clock paths, which adds 22 to

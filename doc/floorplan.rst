@@ -267,14 +267,13 @@ off* and the record of the first routed lane).
 On the routed partitions, the first run of the project's checks measures 184
 to 248 ps of insertion from the lane's clock pin and 192 to 255 ps from the
 codec's, at SS with the derates. The lane's passing sign-off gives a mean of
-213 ps at SS and 23.1 ps of skew with the derates. The top's first run to GDS (record *The top
-from the partitions' final views to GDS*) builds the trunk as planned and sets
-each partition clock pin ahead of the top's registers by its view's tree
-delay. Flat across
-both levels it gives 343.6 to 441.0 ps of ``clk`` insertion and 83.5 ps of
-skew with the derates at SS. These figures rest on the partitions' timing
-views and a copy of the constraints, and are estimates until the block's
-sign-off.
+213 ps at SS and 23.1 ps of skew with the derates. The top's first run to GDS
+(record *The top from the partitions' final views to GDS*) builds the trunk as
+planned and sets each partition clock pin ahead of the top's registers by its
+view's tree delay. Flat across both levels it gives 343.6 to 441.0 ps of
+``clk`` insertion and 83.5 ps of skew with the derates at SS. These figures
+rest on the partitions' timing views and a copy of the constraints, and are
+estimates until the block's sign-off.
 
 
 Scan
@@ -318,8 +317,9 @@ shift mode's constraints are checked on the same placement.
 ``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings to
 the targets in ``scripts/floorplan_targets.toml``: outline and aspect,
 utilization, row lengths, macro count, orientation, keep-outs and pin
-clearance, side-pin macros on the 48 nm M4 grid, channel widths, pin sides, spans, layers and order, pins stacked
-over the codec, routing and supply layers, and the scan chains (count per
-clock, balance, one clock each, synchronizer ends, every flop chained and on
-``scan_en``, and ``scan_en`` driven through a tree). CI runs the lane's flow
-through global placement and this check with ``make layout-ci``.
+clearance, side-pin macros on the 48 nm M4 grid, channel widths, pin sides,
+spans, layers and order, pins stacked over the codec, routing and supply
+layers, and the scan chains (count per clock, balance, one clock each,
+synchronizer ends, every flop chained and on ``scan_en``, and ``scan_en``
+driven through a tree). CI runs the lane's flow through global placement and
+this check with ``make layout-ci``.

@@ -56,11 +56,12 @@ report gives per partition instance and per macro clock pin.
 Resets and start-up
 -------------------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, active low, and
-can be driven in any order. ``rst_n`` must be held low for at least 17
-``clk`` cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with the
-clocks running. These lengths hold while ``ring_clk`` runs at 188 MHz or more
-with ``clk`` at 1.0 GHz. Each domain can be reset alone while the other keeps running.
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, active low, and can
+be driven in any order. ``rst_n`` must be held low for at least 17 ``clk``
+cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with the clocks
+running. These lengths hold while ``ring_clk`` runs at 188 MHz or more with
+``clk`` at 1.0 GHz. Each domain can be reset alone while the other keeps
+running.
 
 A typical start-up is:
 

@@ -935,8 +935,8 @@ enter reset one cycle apart, a word can move from the one still running into
 the one that has just cleared, so each node must stay in reset for two edges
 to flush it. A third edge lets an acknowledge that the core raised as the
 reset began reach the ring side while it is still in reset, so the first push
-after the reset is not mistaken for an old one and dropped. With the cycle lost at the pin,
-``ring_rst_n`` needs 4 ``ring_clk`` cycles.
+after the reset is not mistaken for an old one and dropped. With the cycle
+lost at the pin, ``ring_rst_n`` needs 4 ``ring_clk`` cycles.
 
 With both resets together, each domain follows its own rule above, and the
 order in which the two pins rise is free.

@@ -406,15 +406,16 @@ packed plus one for every opened beat still in the codec, so the beats held
 never exceed the pool. The pool is 63 credits, one fewer than the buffer,
 which keeps one entry of margin.
 
-The credits set the rate of a long run of completions. A run at one
-completion per cycle holds two credits for each frame between the head of its
-lane queue and the packer, some 20 cycles of lane, collect queue and encoder,
-and one credit for each opened beat between the packer and the return, where a
-dense frame of 160 bits opens 0.625 beats on average. That is about 46 credits, inside the
-pool. Returning a frame's whole reservation only after its last beat had left
-would hold two credits per frame over the whole loop of about 30 cycles,
-which 63 credits cover with no margin, and the throughput workload, whose last
-peers complete 256 slots in a row, then fell short of its merge rate.
+The credits set the rate of a long run of completions. A run at one completion
+per cycle holds two credits for each frame between the head of its lane queue
+and the packer, some 20 cycles of lane, collect queue and encoder, and one
+credit for each opened beat between the packer and the return, where a dense
+frame of 160 bits opens 0.625 beats on average. That is about 46 credits,
+inside the pool. Returning a frame's whole reservation only after its last
+beat had left would hold two credits per frame over the whole loop of about 30
+cycles, which 63 credits cover with no margin, and the throughput workload,
+whose last peers complete 256 slots in a row, then fell short of its merge
+rate.
 
 
 Register ring
