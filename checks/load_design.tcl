@@ -15,7 +15,13 @@ proc read_strict {what command {allowed {}}} {
   }
   set warnings {}
   foreach {line id} [regexp -all -inline -line {^\[(?:WARNING|ERROR) ([A-Z]+-[0-9]+)\].*$} $log] {
-    if {$id ni $allowed} {
+    set known 0
+    foreach {allowed_id pattern} $allowed {
+      if {$id eq $allowed_id && [regexp -- $pattern $line]} {
+        set known 1
+      }
+    }
+    if {!$known} {
       lappend warnings $line
     }
   }
@@ -64,7 +70,12 @@ if {$::env(CHECK_SPEFS) ne ""} {
   set parasitics extracted
   # read flat, a partition's port nets are driven from the top, whose parasitics end at the partition pin, so the
   # partition's own file cannot join their loads to a driver. the timer notes that once the constraints build the graph.
-  set allowed [expr {$::env(CHECK_DEF) eq "" ? {STA-3192} : {}}]
+  # the top's reset bounds end at the partitions' reset pins, which are hierarchical when read flat, so the timer drops
+  # those ends; flat_timing.tcl bounds the same paths to the partitions' synchronizers instead.
+  set allowed {}
+  if {$::env(CHECK_DEF) eq ""} {
+    set allowed {STA-3192 {.*} STA-3440 {no path can end at 'u_(codec|lane[0-3])/(ring_)?rst_n'}}
+  }
   read_strict "constraints $::env(CHECK_SDC)" [list read_sdc $::env(CHECK_SDC)] $allowed
   set_propagated_clock [all_clocks]
 } elseif {$::env(CHECK_DEF) ne ""} {
