@@ -88,8 +88,8 @@ CHECK_DEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.def
 CHECK_SPEF_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.spef
 CHECK_SPEF_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.spef
 CHECK_SPEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.spef
-CHECK_VIEWS_sgc_lane ?= $(BUILD)/sgc_lane/layout/sgc_lane
-CHECK_VIEWS_sgc_codec ?= $(BUILD)/sgc_codec/layout/sgc_codec
+CHECK_VIEWS_sgc_lane ?= $(BUILD)/sgc_lane/views/sgc_lane
+CHECK_VIEWS_sgc_codec ?= $(BUILD)/sgc_codec/views/sgc_codec
 CHECK_BLOCK_SPEFS = . $(CHECK_SPEF_sgc_top) u_codec $(CHECK_SPEF_sgc_codec) \
   $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_SPEF_sgc_lane))
 
