@@ -76,8 +76,8 @@ Channel lengths
 ---------------
 
 The lengths come from the floorplan in :doc:`floorplan`: lanes of 154 by
-145.2 um in two columns, the codec and the hub (71 um wide) in the middle
-column, and 12 um channels. Each is measured from the partition's pin group to
+145.2 um in two columns, the codec (176.256 um high) and the hub (102.144 um
+high), both 71 um wide, in the middle column, and 12 um channels. Each is measured from the partition's pin group to
 the far side of the hub, since the hub's flops can stand anywhere in it.
 
 .. table:: Longest wire of each connection, estimated from the floorplan
@@ -87,13 +87,13 @@ the far side of the hub, since the hub's flops can stand anywhere in it.
    ===================================  ==========  ===========
    lane 1 or 2 to the hub               85          64
    lane 0 or 3 to the hub               275         206
-   codec to the hub                     100         75
+   codec to the hub                     114         86
    one ring hop                         343         257
    south-edge pin to a partition pin    350         263
    codec stream pin to its top pin      20          15
    ===================================  ==========  ===========
 
-Lanes 0 and 3 reach the lower edge of the hub over 71 to 105 um of vertical
+Lanes 0 and 3 reach the lower edge of the hub over 56 to 90 um of vertical
 channel, and the far corner of the hub lies 275 um from their farthest pin.
 The longest ring hop runs from the block's ``ring_in`` pins on the south edge
 to the far corner of the hub, where the top's ring node can stand, and the

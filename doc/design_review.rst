@@ -82,7 +82,8 @@ the last column are described in :doc:`verification`.
        176.7 um and the hub 41.3 by 65.8 um, revised after the first
        synthesis.
      - floorplan check on the placed lane and codec, first placement record.
-       The codec, whose RTL shrank since, now reads 42.4%, an open miss.
+       The codec's RTL shrank later, and the codec was shortened to
+       176.256 um, where it reads 46.3%.
    * - DR-9
      - Fixing hold at every partition input for data 50 ps before the clock
        pin asks about 210 ps of hold delay per input at FF, about 8% of the
@@ -135,7 +136,7 @@ the last column are described in :doc:`verification`.
        exactly 4:3, and the hub is not at the centre of the four lanes.
      - minor
      - Table and sizes corrected. In the outline revised after the first
-       synthesis, lanes 0 and 3 reach the hub's lower edge over 71 to 105 um
+       synthesis, lanes 0 and 3 reach the hub's lower edge over 56 to 90 um
        of vertical channel.
      - first synthesis records, first placement record
    * - DR-15

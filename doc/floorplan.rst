@@ -17,8 +17,8 @@ logic and the slot tracker above the codec. All gaps between partitions are
    ``u_lane1``   154.032 x 145.2       0, 157.2           R0
    ``u_lane2``   154.032 x 145.2       249.168, 157.2     MY
    ``u_lane3``   154.032 x 145.2       249.168, 0         MY
-   ``u_codec``   71.136 x 191.616      166.032, 12.0      R0
-   hub           71.136 x 86.784       166.032, 215.616   (top rows)
+   ``u_codec``   71.136 x 176.256      166.032, 12.0      R0
+   hub           71.136 x 102.144      166.032, 200.256   (top rows)
    ============  ====================  =================  ===========
 
 Every partition size and origin is a multiple of 48 nm, the pitch of the M4
@@ -59,19 +59,20 @@ and the 4:3 outline then fix the rest:
 
 * die height = 2 x 145.2 + 12 = 302.4 um, and die width = 4/3 x 302.4 = 403.2 um,
 * middle column = 403.2 - 2 x 154.032 - 2 x 12 = 71.136 um,
-* codec height = 191.616 um, whose core of 13,332 um2 held the first placed
-  codec at 46.0%,
-* hub height = 302.4 - 191.616 - 2 x 12 = 86.784 um.
+* codec height = 5,646 / 0.46 / 70.056 + 1.08 = 176.3 um, rounded down to
+  176.256 um,
+* hub height = 302.4 - 176.256 - 2 x 12 = 102.144 um.
 
-The codec's RTL later shrank to 25,902 cells, and its routed layout reads
-42.4% of this core, below its 46% target (record *Routed codec and its
-sign-off runs*). A codec of 71.136 x 176.256 um reads 46.3% and passed six of
-the sign-off checks in the same record, but the outline was kept at
-191.616 um, on which the final runs are built, and the codec's utilization is
-an open miss.
+The codec was first 191.616 um high, sized for its first synthesis, which its
+first placement filled to 46.0%. Its RTL then shrank, and the routed codec
+took 42.4% of that core with 5,646 um2 of cells, taps and macros (record
+*Routed codec and its sign-off runs*). The height is rounded down to a
+multiple of 0.192 um, the common pitch of the M4 and M6 tracks, and the
+routed codec on it reads 46.3% in the same record. The final runs are built
+on this outline.
 
 The top's placed cells and the tracker take 2,928 um2, against the hub's
-6,174 um2. The first floorplan (lanes of 145 by 127.2 um, a 41.3 um middle
+7,266 um2. The first floorplan (lanes of 145 by 127.2 um, a 41.3 um middle
 column) was sized from the planned 0.11 um2 a cell. On that outline the first
 placement record places the lane at 65.5% and estimates the codec at 87% and
 the hub at 108%, so the outline was enlarged by 29% in area.
@@ -227,7 +228,8 @@ Clock plan
 
 ``clk`` enters at x = 198.636 on the south edge, under the codec. Its trunk
 runs north on M7 over the codec to a branch buffer in the channel between
-the codec and the hub, at (198.61, 209.52). ``ring_clk`` has a trunk of its
+the codec and the hub, at (198.61, 194.256) in the middle of that channel.
+``ring_clk`` has a trunk of its
 own beside it, 2.4 um to the east, and a tree of its own above. From
 there one branch serves the codec's clock pin on its north edge and the hub,
 and two branches run west and east along that channel to the vertical
@@ -238,20 +240,20 @@ channels and on to the lanes' clock pins.
    ===============================  =========  ===========  =========
    partition clock pin              trunk      branch       total
    ===============================  =========  ===========  =========
-   ``u_codec``, (203.388, 203.616)  210        11           221
-   ``u_lane1``                      210        120          330
-   ``u_lane2``                      210        126          336
-   ``u_lane0``                      210        127          337
-   ``u_lane3``                      210        133          343
+   ``u_codec``, (203.388, 188.256)  195        11           206
+   ``u_lane0``                      195        112          307
+   ``u_lane3``                      195        118          313
+   ``u_lane1``                      195        135          330
+   ``u_lane2``                      195        141          336
    ===============================  =========  ===========  =========
 
 The trunk is the one wire that cannot be buffered, because the top has no
-rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 210 um
-have an Elmore delay of about 40 ps, well inside the 180 ps planned from the
+rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 195 um
+have an Elmore delay of about 36 ps, well inside the 180 ps planned from the
 block pin to the partition pins. The tree then balances the codec and hub
 branches to the lanes' longer ones, within the 20 ps planned across partition
 pins. Inside a lane the clock pin is 33 um above the macro stacks and at most
-280 um of wire from the farthest flop. Inside the codec it is at most 224 um
+280 um of wire from the farthest flop. Inside the codec it is at most 214 um
 from the farthest flop, the egress flops on the south edge.
 
 Each partition's ``clk`` tree is built at SS on M5 from LVT buffers (BUFx12f
@@ -267,13 +269,13 @@ off* and the record of the first routed lane).
 On the routed partitions, the first run of the project's checks measures 184
 to 248 ps of insertion from the lane's clock pin and 192 to 255 ps from the
 codec's, at SS with the derates. The lane's passing sign-off gives a mean of
-213 ps at SS and 23.1 ps of skew with the derates. The top's first run to GDS
-(record *The top from the partitions' final views to GDS*) builds the trunk as
-planned and sets each partition clock pin ahead of the top's registers by its
-view's tree delay. Flat across both levels it gives 343.6 to 441.0 ps of
-``clk`` insertion and 83.5 ps of skew with the derates at SS. These figures
-rest on the partitions' timing views and a copy of the constraints, and are
-estimates until the block's sign-off.
+213 ps at SS and 23.1 ps of skew with the derates. The top's first run to
+GDS (record *The top from the partitions' final views to GDS*), made on the
+codec of 191.616 um with a trunk of 209 um, sets each partition clock pin
+ahead of the top's registers by its view's tree delay. Flat across both
+levels it gives 343.6 to 441.0 ps of ``clk`` insertion and 83.5 ps of skew
+with the derates at SS. These figures rest on the partitions' timing views
+and a copy of the constraints, and are estimates until the block's sign-off.
 
 
 Scan

@@ -517,8 +517,8 @@ taps and macros over the core rows.
    level      die (um)            core (um)           core (um2)  placed      target
    =========  ==================  ==================  ==========  ==========  ======
    sgc_lane   154.032 x 145.2     152.952 x 144.12    22,008      55.7%       54%
-   sgc_codec  71.136 x 191.616    70.056 x 190.536    13,332      42.4%       46%
-   sgc_top    403.2 x 302.4       402.12 x 301.32     121,156     hub 47%
+   sgc_codec  71.136 x 176.256    70.056 x 175.176    12,254      46.3%       46%
+   sgc_top    403.2 x 302.4       402.12 x 301.32     121,156     hub 40%
    =========  ==================  ==================  ==========  ==========  ======
 
 The lane's width holds its macro row (two accumulator macros, the 33 um
@@ -532,12 +532,12 @@ The rest follows from the lanes and the 4:3 outline. The die is
 2 x 145.2 + 12 = 302.4 um high and 4/3 x 302.4 = 403.2 um wide, which leaves a
 middle column of 403.2 - 2 x 154.032 - 2 x 12 = 71.136 um. The codec was
 sized from its first synthesis and placed at 46.0% of a 191.616 um die. Its
-RTL then shrank, and its routed layout reads 42.4%, outside the 46 +- 3%
-target. At 46% its routed cells, taps and macros (5,646 um2) would ask a die
-of 176.256 um, the next lower multiple of 0.192 um, so that the codec's M4
-and M6 tracks land on the top's. That outline was routed in a trial but not
-signed off, so the codec stays at 191.616 um and its utilization is an open
-miss. The hub takes the remaining 302.4 - 191.616 - 2 x 12 = 86.784 um of the
-column, 6,174 um2, against the 2,928 um2 of the top's own cells and the
+RTL then shrank, and its routed layout read 42.4% there. At 46% its routed
+cells, taps and macros (5,646 um2) ask a die of 176.3 um, which is rounded
+down to 176.256 um, a multiple of 0.192 um, so that the codec's M4 and M6
+tracks land on the top's. The routed codec on it reads 46.3% (record *Routed
+codec and its sign-off runs*), and the final runs are built on this outline.
+The hub takes the remaining 302.4 - 176.256 - 2 x 12 = 102.144 um of the
+column, 7,266 um2, against the 2,928 um2 of the top's own cells and the
 tracker at the first placement. :doc:`floorplan` places every partition
 within this outline.
