@@ -148,6 +148,33 @@ runs that called for its last changes.
      - 0
      - 0
      - 4,638
+   * - :doc:`final_signoff`
+     - lane
+     - GDS, SIGNOFF PASS
+     - +7.3
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 4,558
+   * - :doc:`final_signoff`
+     - codec
+     - GDS, SIGNOFF PASS
+     - +5.3
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 4,670
+   * - :doc:`final_signoff`
+     - top
+     - GDS, SIGNOFF PASS
+     - +109.5
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 2,831
    * - :doc:`checks_first`
      - all
      - the project's own checks

@@ -97,9 +97,8 @@ The codec reads 42.4% utilization in sign-off's placement figure, against its
 71.136 x 176.256 um was routed from the same flow in a separate build folder.
 It routes with no overflow and no marker and reads 46.3%, and
 ``--only slack,placement,electrical,routing,ir,clocks`` passes on it (setup
-+5.3 ps, hold +1.8 ps, drop 0.60%). Its whole run was not made, and the final
-runs are built on the 191.616 um outline, so the outline was kept and the
-codec's utilization stays an open miss at 42.4%.
++5.3 ps, hold +1.8 ps, drop 0.60%). The final runs are built on this shorter
+outline, and the codec's whole run on it passes at 46.3% (:doc:`final_signoff`).
 
 .. list-table:: Codec outline
    :header-rows: 1
