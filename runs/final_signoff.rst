@@ -1,9 +1,11 @@
 Final sign-off of every level
 =============================
 
-Every level was built from a clean clone of main at 6398468, whose RTL,
+Every level was built from a clean clone of main at 6398468 in one build
+folder. Its later commits, up to ea4e7bd, were pulled before the top's run and
+the checks, and change only ``checks/``, ``doc/`` and ``runs/``; the RTL,
 constraints, flow and sign-off settings are those of the commit that adds this
-record, in one build folder: both partitions to GDS and views
+record. The steps were both partitions to GDS and views
 (``make final-lane views-lane final-codec views-codec``, five minutes on two
 jobs of four threads), the lane's and the codec's whole sign-off runs with
 ``--record``, the top on those very layouts (``make final-top``, four minutes),
