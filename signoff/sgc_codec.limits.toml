@@ -30,3 +30,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+[[goal]]
+figure = "die_area_um2"                     # outline at RTL freeze: 71.136 x 176.256 um, sized at 46% utilization
+max = 12560

@@ -39,3 +39,7 @@ max = 12
 [[goal]]
 figure = "bench_same_slot_stall_cycles"     # input stalls under back-to-back peers of one slot
 max = 0
+
+[[goal]]
+figure = "die_area_um2"                     # outline at RTL freeze: 154.032 x 145.2 um, sized at 54% utilization
+max = 22400

@@ -83,3 +83,7 @@ load_ff = 5.0
 figure = "merge_rate"               # peer blocks merged per cycle, as a share of the planned lanes x coordinates / 32
 value = "bench_merged_coords_per_cycle / (4 * bench_lane_coords_per_cycle)"
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"                     # outline at RTL freeze: 403.2 x 302.4 um, 4:3 from the lanes and 12 um channels
+max = 122000
