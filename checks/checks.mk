@@ -90,8 +90,7 @@ CHECK_SPEF_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.spef
 CHECK_SPEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.spef
 CHECK_VIEWS_sgc_lane ?= $(BUILD)/sgc_lane/views/sgc_lane
 CHECK_VIEWS_sgc_codec ?= $(BUILD)/sgc_codec/views/sgc_codec
-CHECK_BLOCK_SPEFS = . $(CHECK_SPEF_sgc_top) u_codec $(CHECK_SPEF_sgc_codec) \
-  $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_SPEF_sgc_lane))
+CHECK_PARTITION_SPEFS = u_codec $(CHECK_SPEF_sgc_codec) $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_SPEF_sgc_lane))
 
 # kit views of each level, with the partitions as blocks at the top
 CHECK_MACROS_sgc_lane := fakeram7_64x256 fakeram_256x64
@@ -124,12 +123,21 @@ $(CHECKS)/clock/$(1)_$(2)_$(3).tsv: $(CHECK_DEF_$(1)) checks/clock_tree.tcl chec
 	@mv $$@.part $$@
 endef
 
+# the block read flat takes the levels' parasitics joined at the partition pins into one file, so that each net through
+# a partition pin is one network from its driver to every load, whichever level either lies in
+CHECK_FLAT_SPEF = $(CHECKS)/flat/sgc_top.spef
+
+$(CHECK_FLAT_SPEF): $(CHECK_SPEF_sgc_top) $(CHECK_SPEF_sgc_codec) $(CHECK_SPEF_sgc_lane) checks/merge_spef.py
+	@mkdir -p $(@D)
+	$(PYTHON) checks/merge_spef.py --top $(CHECK_SPEF_sgc_top) --partitions $(CHECK_PARTITION_SPEFS) \
+	  --report $(CHECKS)/flat/sgc_top_spef.rpt -o $@.part || { rm -f $@.part; exit 1; }
+	@mv $@.part $@
+
 define clock_block
-$(CHECKS)/clock/block_$(1)_$(2).tsv: $(CHECK_BLOCK_NETLISTS) $(filter-out . u_%,$(CHECK_BLOCK_SPEFS)) \
-  checks/clock_tree.tcl checks/load_design.tcl
+$(CHECKS)/clock/block_$(1)_$(2).tsv: $(CHECK_BLOCK_NETLISTS) $(CHECK_FLAT_SPEF) checks/clock_tree.tcl checks/load_design.tcl
 	@echo "clock tree block $(1) $(2)"
 	$$(call check_session,checks/clock_tree.tcl,block,$(1),$(2),$(CHECKS)/clock/block_$(1)_$(2).log,\
-	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS="$(CHECK_BLOCK_SPEFS)" CHECK_TABLE=$$@.part)
+	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS=". $(CHECK_FLAT_SPEF)" CHECK_TABLE=$$@.part)
 	@mv $$@.part $$@
 endef
 
@@ -163,11 +171,10 @@ check-cells: $(foreach level,$(CHECK_LEVELS),$(CHECK_DEF_$(level))) checks/cell_
 
 # flat timing across both levels with extracted parasitics, setup at the slow corner and hold at the fast one
 define flat_timing
-$(CHECKS)/flat/$(1)_$(2).rpt: $(CHECK_BLOCK_NETLISTS) $(filter-out . u_%,$(CHECK_BLOCK_SPEFS)) \
-  checks/flat_timing.tcl checks/load_design.tcl
+$(CHECKS)/flat/$(1)_$(2).rpt: $(CHECK_BLOCK_NETLISTS) $(CHECK_FLAT_SPEF) checks/flat_timing.tcl checks/load_design.tcl
 	@echo "flat timing $(1) $(2)"
 	$$(call check_session,checks/flat_timing.tcl,block,$(1),$(2),$(CHECKS)/flat/$(1)_$(2).log,\
-	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS="$(CHECK_BLOCK_SPEFS)" CHECK_REPORT=$$@.part)
+	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS=". $(CHECK_FLAT_SPEF)" CHECK_REPORT=$$@.part)
 	@mv $$@.part $$@
 	@grep -h "^flat timing" $$@
 endef

@@ -55,7 +55,8 @@ if {$::env(CHECK_DEF) ne ""} {
 }
 
 # parasitics ahead of the constraints, since the port budgets count from the mean clock arrival that the constraints
-# measure when they are read. extracted parasitics come as one file a level, with the instance path of each partition.
+# measure when they are read. a partition's file is read under its instance path, or every level comes in the one
+# file of checks/merge_spef.py, in which each net through a partition pin is a single network under the top's name.
 need_file $::env(CHECK_SDC)
 set ::clock_tree_built 1
 if {$::env(CHECK_SPEFS) ne ""} {
@@ -68,16 +69,51 @@ if {$::env(CHECK_SPEFS) ne ""} {
     }
   }
   set parasitics extracted
-  # read flat, a partition's port nets are driven from the top, whose parasitics end at the partition pin, so the
-  # partition's own file cannot join their loads to a driver. the timer notes that once the constraints build the graph.
   # the top's reset bounds end at the partitions' reset pins, which are hierarchical when read flat, so the timer drops
   # those ends; flat_timing.tcl bounds the same paths to the partitions' synchronizers instead.
   set allowed {}
   if {$::env(CHECK_DEF) eq ""} {
-    set allowed {STA-3192 {.*} STA-3440 {no path can end at 'u_(codec|lane[0-3])/(ring_)?rst_n'}}
+    set allowed {STA-3440 {no path can end at 'u_(codec|lane[0-3])/(ring_)?rst_n'}}
   }
   read_strict "constraints $::env(CHECK_SDC)" [list read_sdc $::env(CHECK_SDC)] $allowed
   set_propagated_clock [all_clocks]
+
+  # every driver with a load must have its extracted network. a net without a load has none, so only the drivers of
+  # such nets may stay bare.
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set annotation [utl::redirectStringEnd]
+  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated_count]
+      || ![regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial_count]} {
+    error "parasitic annotation: unparsed report\n$annotation"
+  }
+  set unannotated {}
+  set bare_loaded {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} {
+      continue
+    }
+    lappend unannotated [get_pins $name]
+    # the pin's net is read across the hierarchy, so that the loads on the other level count too
+    utl::redirectStringBegin
+    report_net $name
+    set net_report [utl::redirectStringEnd]
+    if {![regexp {Number of loads: ([0-9]+)} $net_report -> loads]} {
+      error "parasitic annotation: no load count for $name"
+    }
+    if {$loads > 0} {
+      lappend bare_loaded $name
+    }
+  }
+  if {[llength $unannotated] != $unannotated_count} {
+    error "parasitic annotation: $unannotated_count drivers counted, [llength $unannotated] listed"
+  }
+  if {[llength $bare_loaded] > 0 || $partial_count > 0} {
+    set first [join [lrange $bare_loaded 0 4] ", "]
+    error "parasitic annotation: [llength $bare_loaded] loaded nets without parasitics ($first),\
+      $partial_count drivers with parasitics in part"
+  }
 } elseif {$::env(CHECK_DEF) ne ""} {
   # the placement estimate needs the clocks first, and the tree is routed on M5, as the layout flow assumes
   read_strict "constraints $::env(CHECK_SDC)" [list read_sdc $::env(CHECK_SDC)]

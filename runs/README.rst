@@ -202,3 +202,21 @@ runs that called for its last changes.
      - 0
      - 0
      - 2,863
+   * - :doc:`flat_parasitics`
+     - all
+     - flat timing in ``func``, parasitics of both levels joined
+     - +45.3
+     - 0
+     - +12.4
+     - -
+     - -
+     - -
+   * - :doc:`flat_parasitics`
+     - all
+     - flat timing in ``shift``, parasitics of both levels joined
+     - +726.3
+     - 0
+     - +12.4
+     - -
+     - -
+     - -
