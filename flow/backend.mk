@@ -12,7 +12,7 @@ $(1)_BACKEND_ENV := $($(1)_LAYOUT_ENV) SHIFT_SDC_FILE=constraints/$(1)_shift.sdc
   SLOW_LIB_FILES="$(call BACKEND_CELL_LIBS,SS) $(call platform_libs,$(3))" \
   FAST_LIB_FILES="$(call BACKEND_CELL_LIBS,FF) $(call platform_libs,$(3))"
 
-$(BUILD)/$(1)/layout/4_cts.odb: $(BUILD)/$(1)/layout/3_place.def flow/cts.tcl $(BACKEND_COMMON) \
+$(BUILD)/$(1)/layout/4_cts.odb: $(BUILD)/$(1)/layout/3_place.def flow/cts.tcl flow/scan_order.tcl $(BACKEND_COMMON) \
   constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 	$$(call backend_stage,$(1),cts,cts)
 

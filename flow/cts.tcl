@@ -132,6 +132,10 @@ foreach entry $memory_buffers {
 }
 detailed_placement
 
+# scan chains by the leaves of the tree
+source $flow/scan_order.tcl
+order_scan_chains [expr {$clk_chains + $ring_chains}] $sync_flops
+
 # budgets follow the tree
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -10,8 +10,8 @@ sgc_top_BACKEND_ENV := $(sgc_top_LAYOUT_ENV) SHIFT_SDC_FILE=constraints/sgc_top_
   FAST_LIB_FILES="$(call BACKEND_CELL_LIBS,FF) $(call platform_libs,fakeregfile_128x64) $(call top_views,_fast.lib)"
 
 # clock trees, then the routing and finishing stages that the partitions use as well
-$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.def flow/top_cts.tcl $(BACKEND_COMMON) $(call top_views,_fast.lib) \
-  constraints/sgc_top_func.sdc constraints/sgc_top_shift.sdc
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/3_place.def flow/top_cts.tcl flow/scan_order.tcl $(BACKEND_COMMON) \
+  $(call top_views,_fast.lib) constraints/sgc_top_func.sdc constraints/sgc_top_shift.sdc
 	$(call backend_stage,sgc_top,top_cts,cts)
 
 $(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_cts.odb flow/route_global.tcl $(BACKEND_COMMON)

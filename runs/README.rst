@@ -220,3 +220,30 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`partition_scan_order`
+     - lane
+     - GDS, sign-off slack, electrical and power PASS
+     - +16.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 4,343
+   * - :doc:`partition_scan_order`
+     - codec
+     - GDS, sign-off slack, electrical and power PASS
+     - +4.3
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 4,521
+   * - :doc:`partition_scan_order`
+     - top
+     - GDS, sign-off slack and electrical PASS
+     - +108.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 2,876
