@@ -306,6 +306,15 @@ Chain outputs leave through a buffer, and ``scan_en`` is buffered as a tree
 by placement repair. Chains invert at every flop, because the scan flops have
 only an inverted output.
 
+Once the clock tree is built, every level regroups each of its chains by clock
+leaf. A chain keeps its flops, its scan ports and its length, and its flops
+are grouped by the leaf buffer at their clock pin, in the order in which the
+stitched chain first reached each leaf. A hop inside one leaf shares the whole
+clock path and needs no hold cell, while a hop between leaves pays for the
+derate on both branches below their common buffer. The records *Scan chains
+of the top regrouped by clock leaf* and *Scan chains of the partitions
+regrouped by clock leaf* give the hold cells saved.
+
 
 Checks
 ------
@@ -318,7 +327,8 @@ shift mode's constraints are checked on the same placement.
 
 ``scripts/check_floorplan.py`` holds a placed DEF and the flow's settings to
 the targets in ``scripts/floorplan_targets.toml``: outline and aspect,
-utilization, row lengths, macro count, orientation, keep-outs and pin
+utilization within 3 points of its target (the project's own tolerance, for a
+mis-sized floorplan), row lengths, macro count, orientation, keep-outs and pin
 clearance, side-pin macros on the 48 nm M4 grid, channel widths, pin sides,
 spans, layers and order, pins stacked over the codec, routing and supply
 layers, and the scan chains (count per clock, balance, one clock each,

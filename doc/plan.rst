@@ -508,25 +508,42 @@ failing test, in its commit message and in a record in ``runs/``. The record
 *RTL freeze* lists the last changes before the freeze and the reason for each.
 
 The outline of every level is fixed at the freeze. The core of a partition is
-its die less 0.54 um on every side, and its utilization counts placed cells,
-taps and macros over the core rows.
+its die less 0.54 um on every side.
+
+Utilization is counted as placed cells, taps and macros over the core rows,
+fill and decap excluded, and is judged on the signed-off layout, with the clock
+tree, hold cells and the repairs of every later stage in place. That is the
+figure that sign-off's placement check gives. The figure at detailed
+placement, before the tree, is given beside it. The specification gives the
+targets as whole percents without a tolerance, so a partition whose signed-off
+figure does not round to its target is a listed miss in ``signoff/pending``.
+The floorplan check of CI holds the globally placed design to within 3 points
+of the target, a tolerance of the project's own, which catches a mis-sized
+floorplan early but says nothing about the final figure.
 
 .. table:: Outline at the RTL freeze
 
-   =========  ==================  ==================  ==========  ==========  ======
-   level      die (um)            core (um)           core (um2)  placed      target
-   =========  ==================  ==================  ==========  ==========  ======
-   sgc_lane   154.032 x 145.2     152.952 x 144.12    22,008      55.7%       54%
-   sgc_codec  71.136 x 176.256    70.056 x 175.176    12,254      46.3%       46%
+   =========  ==================  ==================  ==========  =========  ==========  ======
+   level      die (um)            core (um)           core (um2)  placed     signed off  target
+   =========  ==================  ==================  ==========  =========  ==========  ======
+   sgc_lane   154.032 x 145.2     152.952 x 144.12    22,008      53.9%      54.7%       54%
+   sgc_codec  71.136 x 176.256    70.056 x 175.176    12,254      43.0%      45.1%       46%
    sgc_top    403.2 x 302.4       402.12 x 301.32     121,156     hub 40%
-   =========  ==================  ==================  ==========  ==========  ======
+   =========  ==================  ==================  ==========  =========  ==========  ======
+
+The placed and signed-off figures are those of the record *Scan chains of the
+partitions regrouped by clock leaf*. Both partitions miss their targets by
+under one point on the signed-off basis, the lane over and the codec under,
+and both are listed. The outlines were sized on different bases, the lane's
+from its first synthesis and the codec's from its routed layout, before the
+partitions' scan chains were regrouped by clock leaf. The regrouping took
+205 um2 of hold cells out of the lane and 124 um2 out of the codec, which
+brought the lane from 55.7% to 54.7% and the codec from 46.3% to 45.1%. The
+outlines are locked, so neither is resized.
 
 The lane's width holds its macro row (two accumulator macros, the 33 um
 datapath channel and a residual macro, 116.2 um) and a port strip of about
 35 um, and its height gives the core that the first synthesis asked at 54%.
-The lane's passing sign-off places 12,258 um2 of cells, taps and macros,
-55.7% of its core and inside the 54 +- 3% target, so the lane keeps this
-size.
 
 The rest follows from the lanes and the 4:3 outline. The die is
 2 x 145.2 + 12 = 302.4 um high and 4/3 x 302.4 = 403.2 um wide, which leaves a
@@ -535,8 +552,8 @@ sized from its first synthesis and placed at 46.0% of a 191.616 um die. Its
 RTL then shrank, and its routed layout read 42.4% there. At 46% its routed
 cells, taps and macros (5,646 um2) ask a die of 176.3 um, which is rounded
 down to 176.256 um, a multiple of 0.192 um, so that the codec's M4 and M6
-tracks land on the top's. The routed codec on it reads 46.3% (record *Routed
-codec and its sign-off runs*), and the final runs are built on this outline.
+tracks land on the top's. The routed codec on it read 46.3% (record *Routed
+codec and its sign-off runs*) until its chains were regrouped by leaf.
 The hub takes the remaining 302.4 - 176.256 - 2 x 12 = 102.144 um of the
 column, 7,266 um2, against the 2,928 um2 of the top's own cells and the
 tracker at the first placement. :doc:`floorplan` places every partition
