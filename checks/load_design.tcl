@@ -94,7 +94,12 @@ if {$::env(CHECK_SPEFS) ne ""} {
     if {$name eq "" || [string match Found* $name]} {
       continue
     }
-    lappend unannotated [get_pins $name]
+    set pin [get_pins $name]
+    lappend unannotated $pin
+    # an output left without a net has no load
+    if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+      continue
+    }
     # the pin's net is read across the hierarchy, so that the loads on the other level count too
     utl::redirectStringBegin
     report_net $name

@@ -210,42 +210,51 @@ extraction reads these ends up to 2.3 ps worse.
      - port budget (750 ps in)
      - no round, 8.1 ps
      - +7.3 ps
-     - to come
+     - +149.1 ps (``u_lane1``)
    * - lane setup
      - after
      - ``scan_in[0]``, ``u_accum.s3_sum[37]$_DFF_P_/SI``
      - port budget (750 ps in)
      - no round, 17.6 ps
      - +16.7 ps
-     - to come
+     - +177.0 ps (``u_lane1``)
    * - codec setup
      - before
      - ``dec_ready``, ``u_decout.dec_valid$_SDFF_PP0_/D``
      - port budget (700 ps in)
      - mended, left at 7.2 ps
      - +5.3 ps
-     - to come
+     - +412.5 ps or more
    * - codec setup
      - after
      - ``scan_in[0]``, ``u_ingress.g_entry[2].stored[225]$_DFF_P_/SI``
      - port budget (750 ps in)
      - not touched, 5.3 ps
      - +4.3 ps
-     - to come
+     - +279.6 ps
    * - codec hold
      - before
      - ``scan_in[2]``, ``u_skid.out_data[2]$_DFF_P_/SI``
      - port budget (-10 ps in)
      - mended, left at the 4 ps floor (4.1 ps)
      - +1.8 ps
-     - to come
+     - +39.8 ps
    * - codec hold
      - after
      - ``scan_in[3]``, ``u_skid.out_data[85]$_DFF_P_/SI``
      - port budget (-10 ps in)
      - not touched, at the 4 ps floor (4.1 ps)
      - +3.0 ps
-     - to come
+     - +39.8 ps
+
+The flat column reads the same endpoint in the flat check's session of both
+builds (``checks/flat_timing.tcl`` with the joined parasitics), setup at SS in
+``func`` and hold at FF, the worst of the four lanes for the lane. In the flat
+block these inputs come from the block's own scan ports at 400 ps and from the
+hub's registers, so the partitions' 700 and 750 ps input budgets, which leave
+room for the channels, give way to real wires with 150 to 400 ps to spare. For
+``dec_ready`` the worst path to the end starts at the codec's own reset
+register, so the path through the port reads at least that.
 
 Five of the six are the first flop of a chain behind its scan input, which
 the regrouping keeps in place, and the sixth is the ``dec_ready`` handshake
