@@ -336,3 +336,71 @@ requirements and the plan. Their findings are R3-1 to R3-8.
      - floorplan check, which holds every side-pin macro of the lane and
        the codec to the 48 nm grid, and no router marker in the routed
        codec's last sign-off run
+
+Review of the signed-off build
+------------------------------
+
+The first build that passed sign-off at every level was reviewed in turn. Its
+findings are C-1 to C-4, each with the run that measured it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C-1
+     - The flat check read each level's parasitics on its own and allowed
+       the timer's note about loads not joined to their drivers on any net.
+       A lane's ``lo_data[0]`` has 0.364 fF inside the lane and 7.750 fF up
+       the channel. With the channel part missing, the read gave no warning
+       and timed the path 56.5 ps early. Read in the other order, OpenSTA left
+       all 2,292 boundary nets annotated in part and 3,951 endpoints up to
+       110.6 ps early.
+     - serious
+     - The levels' files are joined into one, in which each net through a
+       partition pin is one network from its driver to every load. The
+       allowance is removed, and a loaded net without parasitics or a driver
+       annotated in part stops the session. The figures before were right
+       (+45.3 and +12.4 ps).
+     - ``make check-flat``, record *Flat timing with the parasitics of both
+       levels joined*
+   * - C-2
+     - The partitions padded their scan hops in the order stitched before the
+       tree: 5,160 hold cells in each lane and 4,481 in the codec, 26,530 in
+       the block (6.4% of cell area), and the lane grew from 53.9% at
+       placement to 55.7% at sign-off.
+     - moderate
+     - Every level regroups its chains by clock leaf once the tree is built,
+       with chain count, ports and lengths kept and no synchronizer at an
+       end. The block has 11,035 hold cells (2.9% of cell area), and the lane
+       reads 54.7% at sign-off.
+     - ``make check-scan`` on all 28 chains, sign-off's ``equiv`` and
+       ``power``, record *Scan chains of the partitions regrouped by clock
+       leaf*
+   * - C-3
+     - The plan called the lane's 55.7% inside a 54 +- 3% target, but the 3
+       points are the floorplan check's own tolerance, and the two
+       partitions' outlines were sized on different bases.
+     - minor
+     - Utilization is judged on the signed-off layout for both partitions,
+       with the placed figure beside it, and the check's tolerance is named
+       as the project's own. The lane (54.7% against 54%) and the codec
+       (45.1% against 46%) stand in ``signoff/pending`` as misses, since the
+       outlines are locked.
+     - sign-off's placement figure in the final run, :doc:`plan`
+       (*RTL freeze*)
+   * - C-4
+     - The thinnest margins were at partition ports: setup +7.3 ps in the
+       lane and +5.3 ps in the codec at SS, hold +1.8 ps in the codec at FF.
+     - minor
+     - All are port budget paths, the first flop of a chain behind its scan
+       input or the codec's ``dec_ready``. In the flat block the same ends
+       read 149 to 413 ps of setup and about 40 ps of hold. The ECO stage
+       stops at a 4 ps floor of its own timing, and the codec's hold end sits
+       on it. No margin target is added.
+     - record *Scan chains of the partitions regrouped by clock leaf*
+       (*Thin margins*)
