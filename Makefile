@@ -50,17 +50,18 @@ test: test-model ci
 
 # the whole sign-off from a clean checkout: both partitions to GDS and views, their sign-off runs, the top built on
 # those very layouts and signed off, then the project's own checks. one whole run at a time, since a run of the top
-# takes about 25 GB.
+# takes about 25 GB. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 signoff-lane: final-lane views-lane
-	signoff run signoff/sgc_lane.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sgc_lane
+	signoff run signoff/sgc_lane.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sgc_lane
 
 signoff-codec: final-codec views-codec
-	signoff run signoff/sgc_codec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sgc_codec
+	signoff run signoff/sgc_codec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sgc_codec
 
 signoff-top: final-top
-	signoff run signoff/sgc_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/sgc_top
+	signoff run signoff/sgc_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sgc_top
 
 signoff:
 	$(MAKE) signoff-lane
