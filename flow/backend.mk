@@ -47,14 +47,18 @@ $(BUILD)/$(1)/views/$(1)_typical.lib: $(BUILD)/$(1)/layout/6_final.odb flow/view
 $(BUILD)/$(1)/views/$(1)_fast.lib: $(BUILD)/$(1)/layout/6_final.odb flow/views.tcl
 	$$(call backend_view,$(1),fast,$(call BACKEND_CELL_LIBS,FF) $(call platform_libs,$(3)))
 
+$(BUILD)/$(1)/layout/$(1)_final.png: $(BUILD)/$(1)/layout/6_final.gds flow/gds_picture.py
+	$(PYTHON_EXE) flow/gds_picture.py --gds $$< --layers $(LAYOUT_PLATFORM)/KLayout/asap7.lyp --out $$@
+
 cts-$(2): $(BUILD)/$(1)/layout/4_cts.odb
 route-global-$(2): $(BUILD)/$(1)/layout/5_1_grt.odb
 route-$(2): $(BUILD)/$(1)/layout/5_2_route.odb
 eco-$(2): $(BUILD)/$(1)/layout/5_3_eco.odb
 final-$(2): $(BUILD)/$(1)/layout/6_final.odb $(BUILD)/$(1)/layout/6_final.gds
+picture-final-$(2): $(BUILD)/$(1)/layout/$(1)_final.png
 views-$(2): $(foreach view,$(1).lef $(1)_slow.lib $(1)_typical.lib $(1)_fast.lib,$(BUILD)/$(1)/views/$(view))
 
-.PHONY: cts-$(2) route-global-$(2) route-$(2) eco-$(2) final-$(2) views-$(2)
+.PHONY: cts-$(2) route-global-$(2) route-$(2) eco-$(2) final-$(2) views-$(2) picture-final-$(2)
 endef
 
 # $(call backend_stage,LEVEL,SCRIPT,LOG)

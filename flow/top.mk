@@ -41,11 +41,14 @@ $(TOP_LAYOUT)/sgc_top_final.png: $(TOP_LAYOUT)/6_final.def flow/picture.tcl
 	  -threads $(THREADS) -exit flow/picture.tcl > $(TOP_LAYOUT)/picture_final.log 2>&1 \
 	  || { tail -n 20 $(TOP_LAYOUT)/picture_final.log; exit 1; }
 
+$(TOP_LAYOUT)/sgc_top_gds.png: $(TOP_LAYOUT)/6_final.gds flow/gds_picture.py
+	$(PYTHON_EXE) flow/gds_picture.py --gds $< --layers $(LAYOUT_PLATFORM)/KLayout/asap7.lyp --size 800 --out $@
+
 cts-top: $(TOP_LAYOUT)/4_cts.odb
 route-global-top: $(TOP_LAYOUT)/5_1_grt.odb
 route-top: $(TOP_LAYOUT)/5_2_route.odb
 eco-top: $(TOP_LAYOUT)/5_3_eco.odb
 final-top: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.gds
-picture-final-top: $(TOP_LAYOUT)/sgc_top_final.png
+picture-final-top: $(TOP_LAYOUT)/sgc_top_final.png $(TOP_LAYOUT)/sgc_top_gds.png
 
 .PHONY: cts-top route-global-top route-top eco-top final-top picture-final-top
