@@ -72,3 +72,4 @@ signoff:
 .PHONY: signoff signoff-lane signoff-codec signoff-top
 
 include checks/checks.mk
+include flow/handoff.mk

@@ -1,0 +1,211 @@
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_PARTITIONS := sgc_lane sgc_codec
+HANDOFF_LEVELS := sgc_top $(HANDOFF_PARTITIONS)
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_TIMEOUT := timeout 1800
+STA ?= sta
+
+# the commit that the views are built from, marked when the working tree differs from it
+HANDOFF_COMMIT := $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain),-dirty)
+
+handoff_kit = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+HANDOFF_MACROS_sgc_lane := fakeram7_64x256 fakeram_256x64
+HANDOFF_MACROS_sgc_codec := fakeregfile_64x64
+HANDOFF_MACROS_sgc_top := fakeregfile_128x64
+handoff_lefs = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) \
+  $(call platform_lefs,$(HANDOFF_MACROS_$(1))) $(if $(filter sgc_top,$(1)),$(call top_views,.lef))
+handoff_libs = $(call BACKEND_CELL_LIBS,$(call handoff_kit,$(2))) $(call platform_libs,$(HANDOFF_MACROS_$(1))) \
+  $(if $(filter sgc_top,$(1)),$(call top_views,_$(2).lib))
+handoff_views = $(if $(filter sgc_top,$(1)),$(call top_views,_$(2).lib) $(call top_views,.lef))
+handoff_final = $(BUILD)/$(1)/layout/6_final$(2)
+
+HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+HANDOFF_STA = $(STA) -no_splash -exit -threads $(THREADS)
+
+# $(call handoff_session,COMMAND,SCRIPT,LOG,SETTINGS)
+define handoff_session
+@mkdir -p $(dir $(3))
+@env $(4) $(HANDOFF_TIMEOUT) $(1) $(2) > $(3) 2>&1 || { tail -n 20 $(3); echo "failed, see $(3)"; exit 1; }
+endef
+
+# $(call handoff_stamp,FILES): the commit that each file was built from, for the manifest
+define handoff_stamp
+@for file in $(patsubst $(HANDOFF)/%,%,$(1)); do \
+  mkdir -p $(HANDOFF_WORK)/stamps/$$(dirname $$file) && echo $(HANDOFF_COMMIT) > $(HANDOFF_WORK)/stamps/$$file; done
+endef
+
+# port budgets of each level, mode and corner as plain numbers: the mean clock arrival is measured on the final layout
+# as sign-off measures it, the constraints are written out with it, and a chip's timer then reads them on the netlist
+# and parasitics, where every port must keep the slack that it had in the measuring session
+define handoff_sdc
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks &: \
+  $(call handoff_final,$(1),.def) $(call handoff_final,$(1),.spef) $(call handoff_views,$(1),$(3)) \
+  constraints/$(1)_$(2).sdc handoff/budgets.tcl handoff/session.tcl
+	@echo "hand-off budgets $(1) $(2) $(3)"
+	$$(call handoff_session,$(HANDOFF_OPENROAD),handoff/budgets.tcl,$(HANDOFF_WORK)/$(1)_$(2)_$(3).budgets.log,\
+	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LEFS="$(call handoff_lefs,$(1))" \
+	  HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_DEF=$(call handoff_final,$(1),.def) \
+	  HANDOFF_SPEF=$(call handoff_final,$(1),.spef) HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	  HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks)
+
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals constraints/$(1)_$(2).sdc handoff/write_sdc.py
+	@mkdir -p $$(@D)
+	$(PYTHON) handoff/write_sdc.py --sdc constraints/$(1)_$(2).sdc --arrivals $$< --corner $(3) \
+	  --commit $(HANDOFF_COMMIT) --out $$@
+	$$(call handoff_stamp,$$@)
+
+$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
+  $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks $(call handoff_views,$(1),$(3)) handoff/read_sdc.tcl handoff/session.tcl
+	@echo "hand-off read $(1) $(2) $(3)"
+	$$(call handoff_session,$(HANDOFF_STA),handoff/read_sdc.tcl,$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).log,\
+	  HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_NETLISTS=$(HANDOFF)/$(1)/$(1).v HANDOFF_TOP=$(1) \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+	  HANDOFF_EXPECTED=$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks HANDOFF_SLACKS=$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).slacks \
+	  HANDOFF_PORTS_SDC=$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).ports.sdc HANDOFF_REPORT=$$@.part)
+	@mv $$@.part $$@
+	@grep -h "^worst\|^ports" $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+
+# final netlist and parasitics of every level
+define handoff_copy
+$(HANDOFF)/$(1)/$(1).v: $(call handoff_final,$(1),.v)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_stamp,$$@)
+
+$(HANDOFF)/$(1)/$(1).spef: $(call handoff_final,$(1),.spef)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_stamp,$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(level))))
+
+$(HANDOFF)/sgc_top/sgc_top.gds: $(TOP_LAYOUT)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_stamp,$@)
+
+# partition abstracts as the back end wrote them, each timing view marked as an estimate, since the memories inside
+# have typical views only
+HANDOFF_ESTIMATE := estimate: the memories inside have typical timing views only, derated by 10 percent
+define handoff_partition
+$(HANDOFF)/$(1)/$(1).lef: $(TOP_PARTS)/$(1)/views/$(1).lef
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_stamp,$$@)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: \
+  $(TOP_PARTS)/$(1)/views/$(1)_%.lib handoff/mark_estimate.py
+	@mkdir -p $$(@D)
+	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $$< $$@
+	$$(call handoff_stamp,$$@)
+endef
+$(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition,$(level))))
+
+# the resets are asynchronous in func, where internal bounds alone time them, and the timing view gives them only the
+# setup of the synchronizers' first stage
+HANDOFF_ASYNC_func := rst_n ring_rst_n
+HANDOFF_ASYNC_shift :=
+
+# the block's abstract and timing views, one mode and corner a session, each from the hand-off constraints of its mode
+# and corner without their port drivers, which the model would otherwise count into every arc
+define handoff_block
+$(HANDOFF_WORK)/sgc_top_$(1)_$(2).lib $(if $(filter func_slow,$(1)_$(2)),$(HANDOFF)/sgc_top/sgc_top.lef) &: \
+  $(TOP_LAYOUT)/6_final.odb $(HANDOFF)/sgc_top/sgc_top.spef $(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).sdc \
+  $(call handoff_views,sgc_top,$(2)) handoff/block_views.tcl handoff/session.tcl
+	@echo "hand-off views sgc_top $(1) $(2)"
+	$$(call handoff_session,$(ROUTER_RUN),handoff/block_views.tcl,$(HANDOFF_WORK)/sgc_top_views_$(1)_$(2).log,\
+	  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LEFS="$(call handoff_lefs,sgc_top)" \
+	  HANDOFF_LIBS="$(call handoff_libs,sgc_top,$(2))" HANDOFF_ODB=$(TOP_LAYOUT)/6_final.odb \
+	  HANDOFF_SPEF=$(HANDOFF)/sgc_top/sgc_top.spef HANDOFF_SDC=$(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).sdc \
+	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/sgc_top_views_$(1)_$(2).sdc HANDOFF_LIB=$(HANDOFF_WORK)/sgc_top_$(1)_$(2).lib \
+	  HANDOFF_LEF=$(if $(filter func_slow,$(1)_$(2)),$(HANDOFF)/sgc_top/sgc_top.lef))
+	$(if $(filter func_slow,$(1)_$(2)),$$(call handoff_stamp,$(HANDOFF)/sgc_top/sgc_top.lef))
+
+$(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).lib: $(HANDOFF_WORK)/sgc_top_$(1)_$(2).lib handoff/mark_estimate.py
+	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $$< $$@
+	$$(call handoff_stamp,$$@)
+
+# the block read as a chip reads it: its abstract and timing view under one instance, timed against the budgets
+$(HANDOFF_WORK)/read/sgc_top_block_$(1)_$(2).rpt: $(HANDOFF)/sgc_top/sgc_top.lef $(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).lib \
+  $(HANDOFF_WORK)/chip.v $(HANDOFF_WORK)/read/sgc_top_$(1)_$(2).rpt $(HANDOFF_WORK)/sgc_top_$(1)_$(2).layout.slacks \
+  $(call handoff_final,sgc_top,.def) handoff/read_block.tcl handoff/session.tcl
+	@echo "hand-off read sgc_top abstract and timing view $(1) $(2)"
+	$$(call handoff_session,$(HANDOFF_OPENROAD),handoff/read_block.tcl,$(HANDOFF_WORK)/read/sgc_top_block_$(1)_$(2).log,\
+	  HANDOFF_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) $(HANDOFF)/sgc_top/sgc_top.lef" \
+	  HANDOFF_LIBS="$(call BACKEND_CELL_LIBS,$(call handoff_kit,$(2))) $(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).lib" \
+	  HANDOFF_NETLISTS=$(HANDOFF_WORK)/chip.v HANDOFF_DEF=$(call handoff_final,sgc_top,.def) \
+	  HANDOFF_PORTS_SDC=$(HANDOFF_WORK)/read/sgc_top_$(1)_$(2).ports.sdc \
+	  HANDOFF_EXPECTED=$(HANDOFF_WORK)/sgc_top_$(1)_$(2).layout.slacks HANDOFF_UNCOMPARED="$(HANDOFF_ASYNC_$(1))" \
+	  HANDOFF_SLACKS=$(HANDOFF_WORK)/read/sgc_top_block_$(1)_$(2).slacks HANDOFF_REPORT=$$@.part)
+	@mv $$@.part $$@
+	@grep -h "^ports\|^abstract" $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_block,$(mode),$(corner)))))
+
+$(HANDOFF_WORK)/chip.v: $(HANDOFF)/sgc_top/sgc_top.v handoff/one_instance.py
+	@mkdir -p $(@D)
+	$(PYTHON) handoff/one_instance.py --netlist $< --module sgc_top --out $@
+
+# clock latency per partition instance and per memory clock pin, from the flat clock tables of the checks and the
+# partitions' clock pins in the top's own table, judged against the specification's limits by the checks' own script
+HANDOFF_CLOCK_CORNERS := slow fast
+HANDOFF_CLOCK_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
+  $(CHECKS)/clock/block_$(mode)_$(corner).tsv))
+HANDOFF_CLOCK_TOP := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
+  $(CHECKS)/clock/sgc_top_$(mode)_$(corner).tsv))
+HANDOFF_MEMORY_PINS := 34
+
+$(HANDOFF)/reports/clock_latency.rpt $(HANDOFF)/reports/clock_latency.tsv &: $(HANDOFF_CLOCK_FLAT) $(HANDOFF_CLOCK_TOP) \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).v) handoff/clock_latency.py checks/clock_targets.py
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@rm -f $(HANDOFF_WORK)/clock_targets.rpt
+	$(PYTHON) checks/clock_targets.py --report $(HANDOFF_WORK)/clock_targets.rpt --flat $(HANDOFF_CLOCK_FLAT) \
+	  > $(HANDOFF_WORK)/clock_targets.log 2>&1; echo $$? > $(HANDOFF_WORK)/clock_targets.status
+	$(PYTHON) handoff/clock_latency.py --flat $(HANDOFF_CLOCK_FLAT) --top $(HANDOFF_CLOCK_TOP) \
+	  --netlist $(foreach level,$(HANDOFF_LEVELS),$(level)=$(HANDOFF)/$(level)/$(level).v) \
+	  --targets $(HANDOFF_WORK)/clock_targets.rpt --targets-status $(HANDOFF_WORK)/clock_targets.status \
+	  --memory-pins $(HANDOFF_MEMORY_PINS) --commit $(HANDOFF_COMMIT) \
+	  --out $(HANDOFF)/reports/clock_latency.rpt --table $(HANDOFF)/reports/clock_latency.tsv
+	$(call handoff_stamp,$(HANDOFF)/reports/clock_latency.rpt $(HANDOFF)/reports/clock_latency.tsv)
+
+# flat timing of the block across both levels, as the checks report it
+HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
+  $(HANDOFF)/reports/flat_$(mode)_$(corner).rpt))
+$(HANDOFF_FLAT): $(HANDOFF)/reports/flat_%.rpt: $(CHECKS)/flat/%.rpt
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_stamp,$@)
+
+HANDOFF_VIEWS := $(HANDOFF)/sgc_top/sgc_top.gds $(HANDOFF)/sgc_top/sgc_top.lef \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib)) \
+  $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).spef \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc))) \
+  $(foreach level,$(HANDOFF_PARTITIONS),$(HANDOFF)/$(level)/$(level).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
+HANDOFF_READS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/read/$(level)_$(mode)_$(corner).rpt))) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/read/sgc_top_block_$(mode)_$(corner).rpt))
+HANDOFF_DOCS := $(HANDOFF)/budgets.rst $(HANDOFF)/integration.rst
+
+$(HANDOFF)/reports/read_views.rpt: $(HANDOFF_READS)
+	@mkdir -p $(@D)
+	cat $^ > $@
+	$(call handoff_stamp,$@)
+
+$(HANDOFF_DOCS): $(HANDOFF)/%.rst: doc/%.rst
+	@mkdir -p $(@D)
+	cp $< $@
+	$(call handoff_stamp,$@)
+
+$(HANDOFF)/manifest.tsv: $(HANDOFF_VIEWS) $(HANDOFF)/reports/clock_latency.rpt $(HANDOFF_FLAT) \
+  $(HANDOFF)/reports/read_views.rpt $(HANDOFF_DOCS) handoff/manifest.py
+	$(PYTHON) handoff/manifest.py --root $(HANDOFF) --stamps $(HANDOFF_WORK)/stamps --out $@
+
+handoff: $(HANDOFF)/manifest.tsv
+
+.PHONY: handoff
