@@ -289,11 +289,31 @@ Budgets
      - 800
      - 4400
      - 0
-   * - ``scan_en``, ``rst_n``, ``ring_rst_n``
-     - ``clk``, ``ring_clk`` for ``ring_rst_n``
-     - held low, or bounded as resets
+   * - ``scan_en``
+     - ``clk``
+     - held low
      - 4400
-     - -10
+     - -10 in ``shift``
+   * - ``rst_n``
+     - ``clk``
+     - 0 from the clock edge, 250 to the synchronizers
+     - 4400
+     - -10 in ``shift``, hold not timed in ``func``
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 0 from the clock edge, 500 to the synchronizers
+     - 4400
+     - -10 in ``shift``, hold not timed in ``func``
+   * - ``test_mode``
+     -
+     - held low
+     - held high
+     -
 
-``test_mode`` is held by case analysis in both modes, low in ``func`` and high
-in ``shift``. ``scan_en`` is held low in ``func``.
+Bit 4 of each partition's ``scan_in`` and ``scan_out`` belongs to the
+``ring_clk`` chain and bits 3 to 0 to the ``clk`` chains. In ``func`` the
+resets' input delay counts from the ideal clock edge and their wire is bounded
+by ``set_max_delay -ignore_clock_latency``, as described under Resets and
+crossings. Every other figure counts from the mean clock arrival, and the
+hand-off constraints give it as a plain number at each corner, as
+:doc:`integration` describes.

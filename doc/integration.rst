@@ -105,8 +105,190 @@ each partition and 2% in the top. Signals stay on M7 and below.
 Hand-off
 --------
 
-The block is handed over as GDS, LEF, Liberty, a gate netlist, SPEF and SDC
-per mode, with the partition abstracts and their port budgets, the clock
-latency report, and the flat timing reports at every corner and mode. The
-Makefile builds every view from a clean checkout. The tools that run each step
-are listed in ``tools/README.rst``.
+``make handoff`` builds the views that chip integration takes into
+``build/handoff`` (the make variable ``HANDOFF`` names another folder). It
+starts from the final databases that ``make signoff`` leaves and builds
+whatever is missing through the same targets. ``manifest.tsv`` lists every
+file with its level, mode, corner and size, what it is, whether it rests on
+estimates, and the commit it was built from, marked ``-dirty`` when the
+working tree differed from that commit. The tools that run each step are
+listed in ``tools/README.rst``.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - file
+     - contents
+     - modes and corners
+   * - ``sgc_top/sgc_top.gds``
+     - the block's layout with the partitions' own layouts merged in
+     - all
+   * - ``sgc_top/sgc_top.lef``
+     - abstract: 403.2 by 302.4 um, 610 signal pins, ``VDD`` and ``VSS``
+       pins on the M8 and M9 straps, every layer from M1 to M9 obstructed
+     - all
+   * - ``sgc_top/sgc_top_MODE_CORNER.lib``
+     - timing view of the block, with ``clk`` and ``ring_clk``
+     - ``func`` and ``shift``, slow, typical and fast
+   * - ``LEVEL/LEVEL.v``
+     - final netlist of the top and of each partition, without fill cells
+     - all
+   * - ``LEVEL/LEVEL.spef``
+     - parasitics extracted from each level's final layout
+     - all
+   * - ``LEVEL/LEVEL_MODE_CORNER.sdc``
+     - constraints of each level, port budgets as plain numbers
+     - ``func`` and ``shift``, slow, typical and fast
+   * - ``sgc_lane/sgc_lane.lef``, ``sgc_codec/sgc_codec.lef``
+     - partition abstracts, as the top's layout read them
+     - all
+   * - ``sgc_lane/sgc_lane_CORNER.lib``, ``sgc_codec/sgc_codec_CORNER.lib``
+     - partition timing views, as the top's layout read them
+     - ``func``, slow, typical and fast
+   * - ``reports/clock_latency.rpt``, ``reports/clock_latency.tsv``
+     - insertion from each clock port to every partition instance's clock
+       pin, its flops and every memory clock pin, and the skew across the
+       block against the limits
+     - ``func`` and ``shift``, slow and fast
+   * - ``reports/flat_MODE_slow.rpt``, ``reports/flat_MODE_fast.rpt``
+     - flat setup at slow and hold at fast across both levels: worst paths
+       overall and through each partition boundary, the nearest lane's
+       boundary paths and the parasitic annotation
+     - ``func`` and ``shift``
+   * - ``reports/read_views.rpt``
+     - the views as a chip's timer read them
+     - all
+   * - ``budgets.rst``, ``integration.rst``
+     - the partitions' port budgets with their derivation, and this chapter
+     -
+
+The slow corner is the kit's SS libraries at 0.63 V and 100 C, typical is TT
+and fast is FF. The kit has one set of extraction rules, so one parasitics
+file serves every corner. To time the block flat, link the three netlists
+with ``sgc_top`` on top, read the top's parasitics first and then each
+partition's with ``read_spef -path`` and the instance name. Read the other
+way round, OpenSTA annotates the nets through the partition pins only in
+part, and says nothing. The partition views are the back end's own, written
+one corner a session, since a session with several corners gives the fast
+view the slow clock-to-output.
+
+Port budgets in the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints in ``constraints/`` count each port delay from the mean
+clock arrival at the level's own registers, which the sign-off command's
+helper measures on the layout while the file is read. A chip flow has no
+such helper, so the hand-off constraints give every port delay as a plain
+number against the ideal clock edge at the clock port, one file for each mode
+and corner. The arrival is that of the register nearest the mean, measured on
+the final layout and parasitics in the way that sign-off measures it. A
+``-max`` delay adds the register's late arrival to an input's budget and
+takes it off an output's, and a ``-min`` delay does the same with the early
+arrival, which is how the timer counts a reference pin. Each file names the
+register and both arrivals in a comment, and sets ``set_propagated_clock``
+itself, because its numbers hold only for the routed tree. The file names the
+script and the commit that wrote it.
+
+.. table:: Mean clock arrival at the top's own registers (build of a12f8ac)
+
+   ============  ========  ==========  ================
+   clock         corner    mean (ps)   early, late (ps)
+   ============  ========  ==========  ================
+   ``clk``       slow      365.7       337.8, 393.6
+   ``clk``       typical   271.6       251.7, 291.4
+   ``clk``       fast      219.0       203.6, 234.4
+   ``ring_clk``  slow      219.9       204.2, 235.7
+   ``ring_clk``  typical   166.3       154.8, 177.8
+   ``ring_clk``  fast      136.1       126.9, 145.2
+   ============  ========  ==========  ================
+
+At the slow corner the ingress inputs therefore take ``-max 793.628`` (400 ps
+after a late arrival of 393.6 ps) and ``-min 337.808``, and the egress
+outputs ``-max 56.372`` and ``-min -337.808``. The partitions' files are
+built the same way from their own registers, and :doc:`budgets` derives
+their budgets.
+
+Timing views of the block
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each timing view of the block is written by the router from the top's final
+database and parasitics, with the partitions by their own timing views, in a
+session that loads one corner. Its constraints are the hand-off file of that
+mode and corner without the ``set_driving_cell`` line, because the model
+counts the clock port's driver into every arc. Every arc counts from the
+clock edge at the block's clock pin, with the block's clock tree inside:
+
+- An input's setup and hold arcs hold the delay from the pin to its
+  registers less the clock insertion to them, with the registers' setup or
+  hold time. The block's 5% derates, and 10% on the memories, are already in
+  them, and no clock uncertainty is.
+- An output's clock-to-output arcs hold the insertion and the delay from the
+  register to the pin, without derates. The early figure stands in the group
+  that has an ``sdf_cond``, the late one in the group without.
+- ``min_clock_tree_path`` and ``max_clock_tree_path`` of ``clk`` and
+  ``ring_clk`` give the insertion for the chip's clock tree.
+- In ``func``, ``rst_n`` and ``ring_rst_n`` carry only the setup of the
+  first synchronizer stage, and ``scan_en`` and ``test_mode`` are held low
+  and carry no arc. The block bounds the reset wire from the pin inside.
+  ``shift`` holds ``test_mode`` high and times the scan ports and resets.
+
+A chip timer that puts the budgets on the pins as plain numbers, with the
+block's own 5% derates on cell and net delays and its clock uncertainty,
+therefore reproduces the block's port slack. The read of the views below
+checks this at every corner.
+
+What the chip provides
+~~~~~~~~~~~~~~~~~~~~~~
+
+- ``clk`` and ``ring_clk`` at the block's pins ahead of the chip's own
+  registers by the block's mean insertion, so that the budgets keep their
+  meaning. The table above and the clock latency report give it.
+- Data at the inputs within 400 ps of the mean clock arrival and no earlier
+  than that arrival (0 ps for hold), and outputs captured by registers that
+  allow 450 ps, with 2.0 ns each way on the ring against ``ring_clk``.
+- A driver at each input no weaker than ``BUFx4_ASAP7_75t_R`` and at most
+  5 fF at each output, as the budgets assume.
+- ``rst_n`` and ``ring_rst_n`` as asynchronous inputs, false paths in the
+  chip's timing, held as described under Resets and start-up. The block
+  bounds its own wire from each pin to every synchronizer, 650 ps for
+  ``rst_n`` and 1,000 ps for ``ring_rst_n``.
+- ``scan_en`` and ``test_mode`` low in ``func``, and ``test_mode`` high with
+  both clocks at 100 MHz in ``shift``.
+- ``VDD`` and ``VSS`` on the M9 straps, within the top's 2% share of the IR
+  drop limit.
+
+Estimates and gaps
+~~~~~~~~~~~~~~~~~~
+
+The memories have typical timing views only, which every corner uses with a
+10% derate. Every timing view of the block and the partitions, the flat
+timing reports and the sign-off slack that the budgets were closed to rest
+on them and are estimates, as the manifest and each timing view's comment
+mark them. The clock latency report rests on them only through the
+memories' clock pin capacitance. The GDS holds the memories as cells
+without layout, since the kit gives none, so the chip merges its own. The
+abstract has no antenna figures. The netlists contain the tap cells, which
+have no timing view, so a timer reads them as empty boxes.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` reads every view once as a chip flow would, and fails on
+any fault. Each hand-off constraint file is read by OpenSTA on its level's
+netlist and parasitics at its corner, the top with the partitions' timing
+views. The read fails on any warning from the constraints (a name that
+matches nothing, for one), on a driver with loads but no parasitics, and on
+anything that ``check_setup -verbose`` reports, such as an unconstrained
+endpoint or an input without a delay. Every port's setup and hold slack must
+then equal, to 0.05 ps, its slack in the session that read the files in
+``constraints/`` on the layout.
+
+The block's abstract and each of its timing views are read in OpenROAD
+under a one-instance netlist made from the block's netlist ports. The
+outline must equal the layout's die, the pins of the abstract, the timing
+view and the netlist must agree, and ``VDD`` and ``VSS`` must have pins on
+M8 and M9. The budgets are then put on the chip's ports with the block's own
+derates and uncertainty, and no data port may come out more than 10 ps better
+than on the layout. The clock ports are left out, and so are the resets in
+``func``, where only the block's inner bounds time them. The results are in
+``runs/handoff.rst``.
