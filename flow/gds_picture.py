@@ -1,4 +1,4 @@
-"""Render a GDS as a small PNG, with only the signal metals and the macros visible."""
+"""Render a GDS as a small PNG of two routing layers, on which the macros show as gaps."""
 import argparse
 
 import klayout.lay as lay
@@ -6,7 +6,7 @@ import klayout.lay as lay
 parser = argparse.ArgumentParser()
 parser.add_argument("--gds", required=True)
 parser.add_argument("--layers", required=True, help="layer properties file of the kit")
-parser.add_argument("--show", default="20/0,30/0,40/0,50/0,60/0,70/0", help="layer/datatype pairs to draw")
+parser.add_argument("--show", default="40/0,60/0", help="layer/datatype pairs to draw, M4 and M6 by default")
 parser.add_argument("--size", type=int, default=600, help="pixels along the longer side")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -15,7 +15,7 @@ view = lay.LayoutView()
 view.load_layout(args.gds, True)
 view.load_layer_props(args.layers)
 
-# metals only, since the fill and the wells cover everything else
+# two metals only, since the fill, the wells and the lower metals cover everything at this size
 shown = set(args.show.split(","))
 layer = view.begin_layers()
 while not layer.at_end():
