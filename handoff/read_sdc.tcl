@@ -28,8 +28,11 @@ foreach line [split $annotation "\n"] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
-  set net [get_nets -of_objects [get_pins $name]]
-  if {[llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
+  # an output left without a net has no load either
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {[llength $net] == 0} {
+    incr unloaded
+  } elseif {[llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
     incr unloaded
   } else {
     lappend faults "$name drives loads without parasitics"
