@@ -30,7 +30,7 @@ foreach line [split $annotation "\n"] {
   }
   # an output left without a net has no load either
   set net [get_nets -quiet -of_objects [get_pins $name]]
-  if {[llength $net] == 0} {
+  if {[llength $net] == 0 || $net eq "NULL"} {
     incr unloaded
   } elseif {[llength [get_pins -of_objects $net]] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0} {
     incr unloaded
