@@ -247,3 +247,69 @@ runs that called for its last changes.
      - 0
      - 0
      - 2,876
+   * - :doc:`release_1_0`
+     - lane
+     - SIGNOFF PASS, recorded and at release
+     - +16.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 4,343
+   * - :doc:`release_1_0`
+     - codec
+     - SIGNOFF PASS, recorded and at release
+     - +4.3
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 4,521
+   * - :doc:`release_1_0`
+     - top
+     - SIGNOFF PASS, recorded and at release, levels included
+     - +108.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 2,876
+   * - :doc:`release_1_0`
+     - all
+     - flat timing, both modes, own checks pass
+     - +13.9
+     - 0
+     - +10.8
+     - -
+     - -
+     - -
+   * - :doc:`handoff`
+     - all
+     - every hand-off view built and read
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+
+Pictures
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - picture
+     - what it shows
+     - build
+   * - ``sgc_top_final.png``
+     - the routed top with the partitions as blocks and its clock nets
+     - release build of 5b3e4c5 (:doc:`release_1_0`), ``make picture-final-top``
+   * - ``sgc_top_gds.png``, ``sgc_lane_final.png``, ``sgc_codec_final.png``
+     - M4 and M6 of each level's final GDS, the block's with the partitions
+       merged
+     - release build of 5b3e4c5, ``make picture-final-top``, ``-lane`` and
+       ``-codec`` with ``flow/gds_picture.py`` of 292abc7
+   * - ``sgc_lane_placed.png``, ``sgc_codec_placed.png``, ``sgc_top_placed.png``
+     - the first placement of each level
+     - :doc:`place_first`

@@ -1,13 +1,14 @@
 Hand-off views
 ==============
 
-The first ``make handoff`` ran on the final databases of a clean build of
-a12f8ac, all three levels to GDS and views in one build folder, with the
-project's flat checks of the same build. The hand-off scripts were those that
-this record is committed with. The views, the reports, the reads of the
-views and the project's flat and clock checks that they copy were built in 22
-minutes on four threads, one session at a time, into an empty folder. Every
-view read clean.
+The hand-off was built with ``make handoff`` at 74b5c31 on the final
+databases of the release build (:doc:`release_1_0`), a clean clone of 5b3e4c5
+built with ``make signoff``. The views, the reports and the reads of the views
+were built in 19 minutes on four threads, one session at a time, into an empty
+folder, and every view read clean. The manifest names 74b5c31, with a clean
+working tree, for every file. The first ``make handoff`` ran on a clean build of
+a12f8ac, before the partitions' chains were regrouped, and its figures are
+named where they are quoted below.
 
 .. list-table:: Views and their sizes
    :header-rows: 1
@@ -17,7 +18,7 @@ view read clean.
      - size
    * - merged GDS of the block
      - ``sgc_top.gds``
-     - 192.0 MB
+     - 191.2 MB
    * - abstracts
      - ``sgc_top.lef``, ``sgc_lane.lef``, ``sgc_codec.lef``
      - 95, 59 and 136 kB
@@ -29,10 +30,10 @@ view read clean.
      - 0.9 to 1.0 MB, 2.4 to 2.5 MB each
    * - final netlists
      - ``sgc_top.v``, ``sgc_lane.v``, ``sgc_codec.v``
-     - 3.7, 5.9 and 5.4 MB
+     - 3.8, 5.7 and 5.3 MB
    * - parasitics
      - ``sgc_top.spef``, ``sgc_lane.spef``, ``sgc_codec.spef``
-     - 30.5, 44.0 and 41.5 MB
+     - 30.8, 44.0 and 41.5 MB
    * - constraints, two modes at three corners for each level
      - 18 files ``LEVEL_MODE_CORNER.sdc``
      - 4.6 to 6.3 kB each
@@ -54,12 +55,12 @@ arrival of the flops behind it. ``shift`` gives the same figures.
    ==========  ===============  ======  ========  =====  ======
    instance    clock pin        flops   earliest  mean   latest
    ==========  ===============  ======  ========  =====  ======
-   top         -                4,402   333.0     365.8  401.2
-   u_codec     130.7, 149.8     5,699   326.6     362.4  402.0
-   u_lane0     148.0, 169.1     6,028   330.6     366.4  409.0
-   u_lane1     144.0, 165.7     6,028   325.2     361.1  404.0
-   u_lane2     143.2, 164.8     6,028   324.0     359.9  402.6
-   u_lane3     153.8, 175.8     6,028   336.4     372.6  415.7
+   top         -                4,402   361.4     398.3  436.9
+   u_codec     167.4, 191.4     5,699   364.9     403.1  446.7
+   u_lane0     190.4, 218.2     6,028   370.4     408.2  453.7
+   u_lane1     187.5, 213.8     6,028   368.3     405.5  450.4
+   u_lane2     183.7, 210.0     6,028   364.5     401.7  446.5
+   u_lane3     189.0, 215.9     6,028   369.7     407.3  452.4
    ==========  ===============  ======  ========  =====  ======
 
 .. table:: ``clk`` at the fast corner
@@ -67,12 +68,12 @@ arrival of the flops behind it. ``shift`` gives the same figures.
    ==========  ===============  ======  ========  =====  ======
    instance    clock pin        flops   earliest  mean   latest
    ==========  ===============  ======  ========  =====  ======
-   top         -                4,402   200.3     219.1  245.1
-   u_codec     83.8, 95.8       5,699   199.3     221.0  245.4
-   u_lane0     100.1, 114.1     6,028   208.2     229.9  254.7
-   u_lane1     100.2, 115.3     6,028   208.0     230.2  255.5
-   u_lane2     99.5, 114.5      6,028   207.0     229.1  254.3
-   u_lane3     105.3, 120.2     6,028   213.5     235.6  260.7
+   top         -                4,402   223.0     244.4  266.8
+   u_codec     106.6, 121.6     5,699   222.6     245.8  273.0
+   u_lane0     121.2, 138.4     6,028   228.2     250.8  277.0
+   u_lane1     120.5, 137.1     6,028   227.7     250.0  276.0
+   u_lane2     118.5, 135.1     6,028   225.7     248.1  274.0
+   u_lane3     118.8, 135.4     6,028   225.9     248.3  274.2
    ==========  ===============  ======  ========  =====  ======
 
 .. table:: Earliest and latest memory clock pin of each kind, ``clk``
@@ -80,28 +81,28 @@ arrival of the flops behind it. ``shift`` gives the same figures.
    ====================  =====  ===============================  ======  =====================================  ======
    memory                pins   earliest pin at SS               early   latest pin at SS                       late
    ====================  =====  ===============================  ======  =====================================  ======
-   fakeram7_64x256       16     u_lane2 ``g_acc[3]``             320.3   u_lane3 ``g_acc[0]``                   407.3
-   fakeram_256x64        8      u_lane2 ``u_res_ram1``           329.5   u_lane3 ``u_res_ram0``                 393.8
-   fakeregfile_64x64     8      u_codec ``g_part[3]`` ``rclk``   326.6   u_codec ``g_part[3]`` ``wclk``         383.7
-   fakeregfile_128x64    2      tracker ``wclk``                 328.2   tracker ``rclk``                       374.8
+   fakeram7_64x256       16     u_lane2 ``g_acc[3]``             360.1   u_lane0 ``g_acc[0]``                   441.2
+   fakeram_256x64        8      u_lane2 ``u_res_ram1``           369.5   u_lane0 ``u_res_ram0``                 432.3
+   fakeregfile_64x64     8      u_codec ``g_part[3]`` ``rclk``   361.0   u_codec ``g_part[2]`` ``wclk``         425.4
+   fakeregfile_128x64    2      tracker ``wclk``                 352.2   tracker ``rclk``                       410.6
    ====================  =====  ===============================  ======  =====================================  ======
 
-At the fast corner the same kinds span 207.3 to 259.1, 209.7 to 248.1, 201.6
-to 236.4 and 196.7 to 224.4 ps. All 34 memory clock pins of the 29 macros are
+At the fast corner the same kinds span 225.6 to 273.2, 228.2 to 264.5, 222.9
+to 262.8 and 218.7 to 254.1 ps. All 34 memory clock pins of the 29 macros are
 listed in the report, each register file with its read and its write clock.
-``ring_clk`` reaches 1,373 flops at 193.1 to 236.5 ps at SS, and the
-partitions' ``ring_clk`` pins at 116.2 to 164.8 ps.
+``ring_clk`` reaches 1,373 flops at 197.5 to 239.3 ps at SS, and the
+partitions' ``ring_clk`` pins at 118.7 to 170.4 ps.
 
 ::
 
-   clk func: insertion 415.7 ps against 600, met; skew 81.8 ps against 100, met
-   ring_clk func: insertion 236.5 ps against 600, met; skew 31.0 ps against 100, met
-   clk shift: insertion 415.7 ps against 600, met; skew 81.8 ps against 100, met
-   ring_clk shift: insertion 236.5 ps against 600, met; skew 31.0 ps against 100, met
+   clk func: insertion 453.7 ps against 600, met; skew 88.5 ps against 100, met
+   ring_clk func: insertion 239.3 ps against 600, met; skew 29.4 ps against 100, met
+   clk shift: insertion 453.7 ps against 600, met; skew 88.5 ps against 100, met
+   ring_clk shift: insertion 239.3 ps against 600, met; skew 29.4 ps against 100, met
 
 The skew is the checks' own figure, with the derates on the paths that two
-sinks do not share. Its worst pair is a flop of lane 3's residual stage, late,
-against lane 2's accumulator word 3, early.
+sinks do not share. Its worst pair is a flop of lane 0's residual stage, late,
+against the tracker's write clock, early.
 
 Flat timing
 -----------
@@ -111,16 +112,16 @@ the parasitics of both levels joined at the partition pins.
 
 ::
 
-   flat timing func slow, setup: worst slack 45.3 ps, total 0.0 ps, 0 of 77638 endpoints failing
-   flat timing func fast, hold: worst slack 12.4 ps, total 0.0 ps, 0 of 76819 endpoints failing
-   flat timing shift slow, setup: worst slack 726.3 ps, total 0.0 ps, 0 of 104929 endpoints failing
-   flat timing shift fast, hold: worst slack 12.4 ps, total 0.0 ps, 0 of 104129 endpoints failing
+   flat timing func slow, setup: worst slack 13.9 ps, total 0.0 ps, 0 of 77638 endpoints failing
+   flat timing func fast, hold: worst slack 10.8 ps, total 0.0 ps, 0 of 76819 endpoints failing
+   flat timing shift slow, setup: worst slack 721.2 ps, total 0.0 ps, 0 of 104929 endpoints failing
+   flat timing shift fast, hold: worst slack 10.8 ps, total 0.0 ps, 0 of 104129 endpoints failing
 
-At FF the worst hold through a partition boundary is 30.6 ps, from
-``scan_in[4]`` into the codec. The nearest lane, the one with the least wire
-on its boundary nets, is lane 2, whose worst boundary hold is 64.9 ps in and
-51.3 ps out. These figures rest on the memories' typical-only views and are
-estimates.
+At FF the worst hold through a partition boundary is 29.9 ps, into the codec.
+The nearest lane, the one with the least wire on its boundary nets, is lane 2,
+whose worst boundary hold is 73.4 ps in and 58.4 ps out (``lo_data[38]`` into
+the hub's collect queue). These figures rest on the memories' typical-only
+views and are estimates.
 
 Reading the views
 -----------------
@@ -128,21 +129,24 @@ Reading the views
 Each of the 18 hand-off constraint files read clean on its netlist and
 parasitics, and every port's slack equalled the measuring session's to within
 0.001 ps, but for the codec's files in ``shift``, which differed by up to
-0.009 ps (the setup slack of ``in_data[204]`` at SS). The read allows
-0.05 ps.
+0.009 ps. The read allows 0.05 ps.
 
 .. table:: Worst slack in the reads, in ps
 
    ==========  =======  ==========  =========  =========
    level       mode     SS setup    FF hold    TT hold
    ==========  =======  ==========  =========  =========
-   sgc_top     func     110.3       13.2       23.5
-   sgc_top     shift    753.9       13.2       23.5
-   sgc_lane    func     9.0         8.0        21.6
-   sgc_lane    shift    19.5        8.0        21.6
-   sgc_codec   func     7.1         2.6        15.6
-   sgc_codec   shift    7.1         2.6        15.6
+   sgc_top     func     107.5       13.1       24.4
+   sgc_top     shift    758.4       13.1       24.4
+   sgc_lane    func     19.7        8.1        21.1
+   sgc_lane    shift    20.0        8.1        21.1
+   sgc_codec   func     3.8         4.3        16.1
+   sgc_codec   shift    3.8         4.3        16.1
    ==========  =======  ==========  =========  =========
+
+The reads time each level in OpenSTA on its own, from the hand-off files, so
+their worst slack can differ from sign-off's by a fraction of a ps (codec
+setup 3.8 against 4.3 ps).
 
 The block's abstract read under one instance with 610 signal pins matching
 the timing views and the netlist, ``VDD`` and ``VSS`` on M8 and M9, and 15
@@ -152,14 +156,22 @@ through the timing view than on the layout (``out_data`` 29.7 to 31.7 ps at
 SS), while the inputs agreed within 7 ps (``in_data`` within 2 ps). The
 model's clock-to-output arcs carry no derate, whereas its setup and hold arcs
 already contain the block's derates. With the block's own 5% derates added to
-the read, as the constraints set them, every data port agreed within the
-following:
+the read, as the constraints set them, every data port of the a12f8ac build
+agreed within the following:
 
 ::
 
    func slow:  most pessimistic setup at scan_in[9], 229.4 ps through the timing view against 235.9 ps on the layout
    func slow:  most optimistic hold at scan_in[9], 157.6 ps through the timing view against 152.0 ps on the layout
    shift fast: most optimistic hold at scan_in[26], 61.4 ps through the timing view against 57.2 ps on the layout
+
+On the release build the widest differences are on the ring inputs:
+
+::
+
+   func slow:  most pessimistic setup at ring_in[15], 2323.2 ps through the timing view against 2328.0 ps on the layout
+   func slow:  most optimistic hold at ring_in[15], 199.2 ps through the timing view against 194.1 ps on the layout
+   func fast:  most optimistic hold at ring_in[15], 95.5 ps through the timing view against 91.9 ps on the layout
 
 The read now holds every data port to at most 10 ps better than the layout,
 and the integration notes state the derates that the chip puts on the
