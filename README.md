@@ -14,37 +14,67 @@ partition, four identical lane partitions and a top with the slot tracker, with
 
 ![The routed top with the partitions as blocks and the clock trunk over the codec](runs/sgc_top_final.png)
 
-The picture is `runs/sgc_top_final.png` from the run in `runs/top_route.rst`.
+The picture is `runs/sgc_top_final.png` from the release build below. The
+routed metals of each level are in `runs/sgc_lane_final.png`,
+`runs/sgc_codec_final.png` and `runs/sgc_top_gds.png`, from the same build.
 
 ## Status
 
-Every level passes its sign-off: the lane, the codec and the top each gave
-SIGNOFF PASS on one build from a clean clone, and the project's own checks
-passed on the same build (`runs/final_signoff.rst`). The RTL is frozen at
-628e460 (`runs/rtl_freeze.rst`). The figures below come from that run.
+Release 1.0. Every figure below comes from one build of a clean clone of
+5b3e4c5, whose whole sign-off runs with `--record` gave SIGNOFF PASS at the
+lane, the codec and the top, and whose `make checks` passed. The same build,
+brought forward to dd9388b (the recorded figures), passed
+`signoff run --release` at every level, and at 74b5c31 built every hand-off
+view with `make handoff`. The commits after 5b3e4c5 add the recorded figures,
+records, documents, picture rules and the hand-off scripts, and change no layout
+stage, view or sign-off configuration. The record is `runs/release_1_0.rst`. The RTL is
+frozen at 628e460 (`runs/rtl_freeze.rst`).
 
 | target (specification) | limit | measured |
 |---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +7.3 ps, codec +5.3 ps, top +109.5 ps, flat +45.3 ps |
-| hold at FF | no violation | lane +8.0 ps, codec +1.8 ps, top +12.7 ps, flat +12.4 ps (both modes) |
-| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 320.3 to 415.7 ps |
-| clock skew, partition boundaries included, SS with derates | at most 100 ps | 81.8 ps |
-| hold buffers | under 10% of cell area | 6.4% of the block |
-| SLVT share | at most 32% of cells | 4.4% of the block |
-| utilization (cells, taps and macros over the core) | lane 54%, codec 46% | 55.7%, 46.3% (53.9% for the lane at placement) |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +16.7 ps, codec +4.3 ps, top +108.0 ps, flat +13.9 ps |
+| hold at FF | no violation | lane +7.6 ps, codec +3.0 ps, top +12.9 ps, flat +10.8 ps (both modes) |
+| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 352.2 to 453.7 ps |
+| clock skew, partition boundaries included, SS with derates | at most 100 ps | 88.5 ps |
+| hold buffers | under 10% of cell area | 2.9% of the block |
+| SLVT share | at most 32% of cells | 4.7% of the block |
+| utilization (cells, taps and macros over the core, signed-off layout) | lane 54%, codec 46% | lane 54.7%, codec 45.1% (53.9% and 43.0% at placement), both listed as misses |
 | outline | 4:3, long side south | 403.2 x 302.4 um |
 | top channels | at most 12 um | 12 um |
-| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.53%, codec 0.60%, top 1.9% |
+| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.53%, codec 0.60%, top 1.90% |
 | merge rate (top bench, workload) | at least 0.99 | 0.998 (31.949 of 32 coordinates a cycle) |
 | requantization latency (lane bench) | at most 12 cycles | 10 cycles |
 | stall between peers of one slot (lane bench) | 0 | 0 |
-| cells | about 116,000 planned | 134,304 over all levels (lane 24,158 x 4, codec 25,789, top 11,918) |
+| cells | about 116,000 planned | 134,304 synthesized over all levels (lane 24,158 x 4, codec 25,789, top 11,918), 157,375 placed |
 
-The memories have typical-only timing views, timed with a 10% derate, so every
-figure that passes through a memory rests on that model. The lane's
-utilization ends 1.7 points over its 54% once the clock tree and hold cells are
-in. No SDC limits the clock slew with `set_max_transition -clock_path`, so
-that check of the project's own did not apply.
+Open items:
+
+- Utilization misses its target in both partitions on the signed-off basis,
+  the lane by 0.7 points over and the codec by 0.9 under. The outlines are
+  locked, and both stand in `signoff/pending` with their causes (`doc/plan.rst`,
+  RTL freeze).
+- The memories have typical-only timing views, timed with a 10% derate, so every
+  figure that passes through a memory, the hand-off Liberty included, is an
+  estimate.
+- No SDC limits the clock slew with `set_max_transition -clock_path`, so that
+  check of the project's own does not apply. The largest clock slew of the
+  block is 83.7 ps at SS.
+
+## Hand-off
+
+`make handoff` builds the views that chip integration takes into
+`build/handoff`, from the databases that `make signoff` leaves, with a
+manifest of every file, its corner and mode and its commit. `doc/integration.rst`
+describes each view and what the chip must provide.
+
+| view | files |
+|---|---|
+| block layout | `sgc_top.gds`, with the partitions merged in |
+| abstracts | `sgc_top.lef` (supply pins on M8 and M9), `sgc_lane.lef`, `sgc_codec.lef` |
+| timing views | `sgc_top_MODE_CORNER.lib` at SS, TT and FF in `func` and `shift`, and each partition's at the three corners |
+| netlists and parasitics | the final netlist and SPEF of every level |
+| constraints | stand-alone SDC of every level, mode and corner, budgets as plain numbers |
+| reports | clock latency per partition instance and memory clock pin, flat timing in both modes, the views as a chip's timer read them |
 
 ## Use
 
@@ -58,7 +88,10 @@ each step.
 | `make test` | the test command: the reference model's tests, the lane through global placement with its floorplan check and proof, early sign-off of every level, and the sources, benches, coverage and mutants of every level |
 | `make synth-lane`, `synth-codec`, `synth-top` | synthesis of one level |
 | `make place-lane`, `final-lane`, `views-lane` (and `codec`, `top`) | layout stages, GDS and hand-off views |
+| `make signoff` | every level from a clean checkout to GDS, its whole sign-off run and `make checks` (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make checks` | the project's own checks: four-state reset, scan shift, clock targets, cell mix and flat timing |
+| `make handoff` | the hand-off views and reports |
+| `make picture-final-lane` (and `codec`, `top`) | a picture of the final GDS |
 | `signoff run signoff/sgc_lane.toml` | the sign-off of one level |
 
 Builds go to `build/`, which CI starts empty.
