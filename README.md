@@ -27,8 +27,9 @@ brought forward to dd9388b (the recorded figures), passed
 `signoff run --release` at every level, and at 74b5c31 built every hand-off
 view with `make handoff`. The commits after 5b3e4c5 add the recorded figures,
 records, documents, picture rules and the hand-off scripts, and change no layout
-stage, view or sign-off configuration. The record is `runs/release_1_0.rst`. The RTL is
-frozen at 628e460 (`runs/rtl_freeze.rst`).
+stage, view or sign-off configuration. `make test` (CI) passed on a clean
+clone of 74b5c31. The record is `runs/release_1_0.rst`. The RTL is frozen at
+628e460 (`runs/rtl_freeze.rst`).
 
 | target (specification) | limit | measured |
 |---|---|---|
@@ -45,7 +46,7 @@ frozen at 628e460 (`runs/rtl_freeze.rst`).
 | merge rate (top bench, workload) | at least 0.99 | 0.998 (31.949 of 32 coordinates a cycle) |
 | requantization latency (lane bench) | at most 12 cycles | 10 cycles |
 | stall between peers of one slot (lane bench) | 0 | 0 |
-| cells | about 116,000 planned | 134,304 synthesized over all levels (lane 24,158 x 4, codec 25,789, top 11,918), 157,375 placed |
+| cells | about 116,000 planned | 134,304 logic cells over all levels as sign-off counts them (synthesized: lane 24,158 x 4, codec 25,789, top 11,918), 157,375 placed |
 
 Open items:
 
