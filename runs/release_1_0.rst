@@ -7,7 +7,9 @@ clean clone of main at 5b3e4c5 into an empty build folder with
 ``make signoff SIGNOFF_FLAGS=--record`` on eight cores, which builds both
 partitions to GDS and views, runs each level's whole sign-off one at a time,
 builds the top on those very layouts and runs ``make checks``. The whole
-command took 58.5 minutes. The recorded figures were committed as dd9388b,
+command took 58.5 minutes, of which the runs with ``--record`` took about 10
+minutes for the lane, 10 for the codec and 26 for the top, each on eight
+cores. The recorded figures were committed as dd9388b,
 the clone was brought forward to it, and each level's whole sign-off was run
 again with ``--release``, on the same build. The hand-off's read of its
 constraints then stopped on an output without a net in the lane (fixed in
