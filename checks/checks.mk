@@ -167,7 +167,19 @@ check-cells: $(foreach level,$(CHECK_LEVELS),$(CHECK_DEF_$(level))) checks/cell_
 	  --lef $(CHECK_TECH_LEFS) $(call platform_lefs,$(CHECK_MACROS_block)) $(CHECK_VIEWS_sgc_lane).lef $(CHECK_VIEWS_sgc_codec).lef \
 	  --level sgc_top $(CHECK_DEF_sgc_top) --level sgc_codec $(CHECK_DEF_sgc_codec) --level sgc_lane $(CHECK_DEF_sgc_lane)
 
-.PHONY: check-clocks check-clocks-levels check-cells
+# utilization of the partitions on their final layouts, with the placed figure beside it
+CHECK_PLACED_sgc_lane ?= $(BUILD)/sgc_lane/layout/3_place.def
+CHECK_PLACED_sgc_codec ?= $(BUILD)/sgc_codec/layout/3_place.def
+CHECK_UTILIZATION_LEVELS := sgc_lane sgc_codec
+
+check-utilization: $(foreach level,$(CHECK_UTILIZATION_LEVELS),$(CHECK_DEF_$(level)) $(CHECK_PLACED_$(level))) \
+  scripts/check_utilization.py scripts/check_floorplan.py scripts/floorplan_targets.toml
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_utilization.py --targets scripts/floorplan_targets.toml --report $(CHECKS)/utilization.rpt \
+	  --lef $(LAYOUT_CELL_LEFS) $(call platform_lefs,$(foreach level,$(CHECK_UTILIZATION_LEVELS),$(CHECK_MACROS_$(level)))) \
+	  $(foreach level,$(CHECK_UTILIZATION_LEVELS),--level $(level) $(CHECK_DEF_$(level)) $(CHECK_PLACED_$(level)))
+
+.PHONY: check-clocks check-clocks-levels check-cells check-utilization
 
 # flat timing across both levels with extracted parasitics, setup at the slow corner and hold at the fast one
 define flat_timing
@@ -182,6 +194,6 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call fl
 
 check-flat: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
 
-checks: check-reset-x check-reset-x-netlist check-scan check-clocks check-cells check-flat
+checks: check-reset-x check-reset-x-netlist check-scan check-clocks check-cells check-flat check-utilization
 
 .PHONY: checks check-flat

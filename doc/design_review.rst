@@ -404,3 +404,53 @@ findings are C-1 to C-4, each with the run that measured it.
        on it. No margin target is added.
      - record *Scan chains of the partitions regrouped by clock leaf*
        (*Thin margins*)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 met every target of the specification but utilization, and its
+two misses were reviewed against the reasons recorded for them. The findings
+are E-1 to E-3, each with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E-1
+     - The codec's miss was left standing because its outline was locked,
+       but the locked die area goal is a ceiling and not a fixed outline. At
+       45.1% on a 12,538 um2 outline, an outline about 2% smaller meets 46%
+       and still passes that ceiling.
+     - moderate
+     - The codec's outline is sized down to its target on the signed-off
+       basis. Its width, its column and its south edge stay, so the channels
+       stay 12 um and the south pins keep their places, and the height that
+       it frees goes to the hub above it.
+     - the codec's whole sign-off and ``make check-utilization`` in
+       ``make checks``, record *Area recovery*
+   * - E-2
+     - The lane grows 0.8 points between placement and sign-off, from
+       53.93% to 54.75%, inside a fixed outline, so it ends over its target.
+       The hold cells alone are 109.4 um2, half a point of the core.
+     - moderate
+     - The growth between the placed and the final layout is broken down
+       by kind, with the area of each, and recovered at its largest causes.
+       No logic, flop, scan chain, clock gate or macro is removed.
+     - the lane's whole sign-off and ``make check-utilization`` in
+       ``make checks``, record *Area recovery*
+   * - E-3
+     - No check read utilization on the final layouts. Only the globally
+       placed lane was checked, in CI, and only against the project's own
+       tolerance of 3 points.
+     - minor
+     - ``make checks`` reads the final layouts of both partitions on
+       sign-off's basis, gives the placed figure beside each, and fails when
+       a figure taken to one decimal does not round to its target. A layout
+       that cannot be read fails the check.
+     - ``make check-utilization``, which gives sign-off's figures on the
+       layouts of release 1.0 and fails both partitions there

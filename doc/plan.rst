@@ -514,12 +514,19 @@ Utilization is counted as placed cells, taps and macros over the core rows,
 fill and decap excluded, and is judged on the signed-off layout, with the clock
 tree, hold cells and the repairs of every later stage in place. That is the
 figure that sign-off's placement check gives. The figure at detailed
-placement, before the tree, is given beside it. The specification gives the
-targets as whole percents without a tolerance, so a partition whose signed-off
-figure does not round to its target is a listed miss in ``signoff/pending``.
-The floorplan check of CI holds the globally placed design to within 3 points
-of the target, a tolerance of the project's own, which catches a mis-sized
-floorplan early but says nothing about the final figure.
+placement, before the tree, is given beside it.
+
+The specification gives both targets in whole percent, so a signed-off figure
+that rounds to its target meets it. Taken to one decimal, the lane meets 54%
+from 53.5% to 54.4% and the codec meets 46% from 45.5% to 46.4%. The layout
+aims at the target itself and does not spend the rounding as a margin.
+``make checks`` reads both partitions' final layouts on this basis, with the
+placed figure beside each, and fails when either figure lies outside its
+bounds. A partition outside its bounds is a listed miss in
+``signoff/pending``. The floorplan check holds the globally placed design to
+within 3 points of the target. These 3 points are an early tolerance of the
+project's own, which catches a mis-sized floorplan but says nothing about the
+final figure.
 
 .. table:: Outline at the RTL freeze
 

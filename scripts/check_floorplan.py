@@ -56,7 +56,7 @@ def read_lefs(paths):
                 elif words[0] == "SIZE":
                     macros[name]["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS" and macros[name]["class"] is None:
-                    macros[name]["class"] = words[1]
+                    macros[name]["class"] = " ".join(word for word in words[1:] if word != ";")
                 elif words[0] == "PIN":
                     pin = words[1]
                     pin_use = "SIGNAL"
@@ -77,6 +77,8 @@ def read_def(path):
     design = {"rows": [], "components": {}, "pins": {}, "nets": {}, "supply_layers": set()}
     section = None
     statement = []
+    declared = {}
+    ended = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -85,9 +87,14 @@ def read_def(path):
             if section is None:
                 keyword = words[0]
                 if keyword == "END" and words[1:] == ["DESIGN"]:
+                    ended = True
                     break
                 if keyword in DEF_SECTIONS:
                     section = keyword
+                    if len(words) > 1 and words[1].isdigit():
+                        declared[section] = int(words[1])
+                elif keyword == "DESIGN":
+                    design["name"] = words[1]
                 elif keyword == "UNITS":
                     design["dbu"] = int(words[3])
                 elif keyword == "DIEAREA":
@@ -112,8 +119,10 @@ def read_def(path):
                 raise Fault(f"{path}:{number}: cannot read {' '.join(statement[:4])}")
             parse_statement(design, section, statement, f"{path}:{number}")
             statement = []
-    if section is not None or "die" not in design or "dbu" not in design:
+    if not ended or section is not None or "die" not in design or "dbu" not in design:
         raise Fault(f"{path}: incomplete DEF")
+    if declared.get("COMPONENTS", 0) != len(design["components"]):
+        raise Fault(f"{path}: {len(design['components'])} components read, {declared.get('COMPONENTS', 0)} declared")
     return design
 
 
@@ -154,6 +163,32 @@ def parse_statement(design, section, words, where):
             if word in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD") and index + 1 < len(words):
                 if re.fullmatch(r"M\d+|Pad", words[index + 1]):
                     design["supply_layers"].add(words[index + 1])
+
+
+def core_box(design):
+    """Bounding box of the rows, the top row included."""
+    if not design["rows"]:
+        raise Fault("DEF has no rows")
+    row_ys = sorted({y for _, y, _ in design["rows"]})
+    if len(row_ys) < 2:
+        raise Fault("DEF has a single row height")
+    row_height = min(b - a for a, b in zip(row_ys, row_ys[1:]))
+    return (min(x for x, _, _ in design["rows"]), row_ys[0],
+            max(x + width for x, _, width in design["rows"]), row_ys[-1] + row_height)
+
+
+def occupied_area(design, macros):
+    """Area in um2 of cells, taps and macros, with fill and decap (spacers) left out."""
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    for name, component in design["components"].items():
+        master = macros.get(component["master"])
+        if master is None or master["size"] is None:
+            raise Fault(f"no LEF for {component['master']} of {name}")
+        kind = {"BLOCK": "macros", "CORE WELLTAP": "taps", "CORE SPACER": None}.get(master["class"], "cells")
+        if kind:
+            width, height = master["size"]
+            areas[kind] += width * height
+    return areas
 
 
 def layer_number(layer):
@@ -287,28 +322,20 @@ def check(args):
              f"die aspect {die_size[0] / die_size[1]:.4f}, target {targets['aspect']:.4f}")
 
     # rows and utilization
-    if not design["rows"]:
-        raise Fault("DEF has no rows")
-    core = (min(x for x, _, _ in design["rows"]), min(y for _, y, _ in design["rows"]),
-            max(x + width for x, _, width in design["rows"]), max(y for _, y, _ in design["rows"]))
-    row_ys = sorted({y for _, y, _ in design["rows"]})
-    row_height = min(b - a for a, b in zip(row_ys, row_ys[1:]))
-    core = (core[0], core[1], core[2], core[3] + row_height)
+    core = core_box(design)
     core_area = micron(core[2] - core[0]) * micron(core[3] - core[1])
     short_rows = [width for _, _, width in design["rows"] if micron(width) < targets["min_row_um"]]
     need(not short_rows, f"{len(short_rows)} rows shorter than {targets['min_row_um']} um, which get no taps")
-    area = 0.0
     for name, component in design["components"].items():
-        if component["master"] not in macros:
-            raise Fault(f"no LEF for {component['master']} of {name}")
         if component["status"] == "UNPLACED":
             faults.append(f"{name} is not placed")
-        width, height = macros[component["master"]]["size"]
-        area += width * height
-    utilization = 100.0 * area / core_area
+    utilization = 100.0 * sum(occupied_area(design, macros).values()) / core_area
+    # early tolerance of the project's own
     if "utilization_pct" in targets:
-        need(abs(utilization - targets["utilization_pct"]) <= targets["utilization_tolerance_pct"],
-             f"utilization {utilization:.1f}%, target {targets['utilization_pct']} +- {targets['utilization_tolerance_pct']}")
+        tolerance = targets["early_utilization_tolerance_pct"]
+        need(abs(utilization - targets["utilization_pct"]) <= tolerance,
+             f"utilization {utilization:.1f}%, outside the early tolerance of {tolerance} points around "
+             f"{targets['utilization_pct']}%")
 
     # macros: count, orientation, keep-outs, pins toward logic
     blocks = {name: component for name, component in design["components"].items()
@@ -319,8 +346,7 @@ def check(args):
          float(setting("macro_halo_y")) >= targets["macro_keepout_um"], "macro halo in the settings is under the keep-out")
     boxes = {name: box_of(component, macros, dbu) for name, component in blocks.items()}
     cells = [(name, box_of(component, macros, dbu)) for name, component in design["components"].items()
-             if name not in blocks and macros[component["master"]]["class"] != "CORE WELLTAP"
-             and not component["master"].startswith("TAPCELL")]
+             if name not in blocks and macros[component["master"]]["class"] != "CORE WELLTAP"]
     for name, component in blocks.items():
         orient = ORIENTATIONS[component["orient"]]
         need(orient in targets["macro_orientations"], f"macro {name} in {orient}")
