@@ -22,7 +22,8 @@ report_stage_timing eco_start
 
 # rounds on the routed database
 # The last detailed route moves wires after the repair that it follows, and sign-off extracts them again, so a
-# round keeps 8 ps of both setup and hold and stops once 4 ps is left everywhere or after three rounds.
+# round keeps 8 ps of setup, mends every end left under 4 ps of hold or setup, and stops once 4 ps is left everywhere
+# or after three rounds.
 proc take_out_buffer {buffer} {
   set input [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm Y] getNet]
@@ -154,7 +155,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -start_incremental
   repair_timing -setup -setup_margin 8 -repair_tns 100
-  repair_timing -hold -hold_margin 8
+  repair_timing -hold -hold_margin -0.01
   foreach pin [all_registers -data_pins] {
     if {[get_property $pin slack_min] < 4.0 || [get_property $pin slack_max] < 4.0} {
       lappend mended "[get_full_name $pin] [mend_end $pin]"
