@@ -17,8 +17,8 @@ logic and the slot tracker above the codec. All gaps between partitions are
    ``u_lane1``   154.032 x 145.2       0, 157.2           R0
    ``u_lane2``   154.032 x 145.2       249.168, 157.2     MY
    ``u_lane3``   154.032 x 145.2       249.168, 0         MY
-   ``u_codec``   71.136 x 176.256      166.032, 12.0      R0
-   hub           71.136 x 102.144      166.032, 200.256   (top rows)
+   ``u_codec``   71.136 x 169.152      166.032, 12.0      R0
+   hub           71.136 x 109.248      166.032, 193.152   (top rows)
    ============  ====================  =================  ===========
 
 Every partition size and origin is a multiple of 48 nm, the pitch of the M4
@@ -59,20 +59,35 @@ and the 4:3 outline then fix the rest:
 
 * die height = 2 x 145.2 + 12 = 302.4 um, and die width = 4/3 x 302.4 = 403.2 um,
 * middle column = 403.2 - 2 x 154.032 - 2 x 12 = 71.136 um,
-* codec height = 5,646 / 0.46 / 70.056 + 1.08 = 176.3 um, rounded down to
-  176.256 um,
-* hub height = 302.4 - 176.256 - 2 x 12 = 102.144 um.
+* codec height = 5,409 / 0.46 / 70.038 = 167.9 um of rows, which is 622
+  rows of 0.27 um, plus 2 x 0.54 um, rounded up to 169.152 um,
+* hub height = 302.4 - 169.152 - 2 x 12 = 109.248 um.
+
+Utilization is counted over the rows, as sign-off counts it. A codec row is
+1,297 sites of 54 nm, 70.038 um of the 70.056 um between the margins, and the
+rows take whole multiples of 0.27 um of the height.
 
 The codec was first 191.616 um high, sized for its first synthesis, which its
 first placement filled to 46.0%. Its RTL then shrank, and the routed codec
 took 42.4% of that core with 5,646 um2 of cells, taps and macros (record
-*Routed codec and its sign-off runs*). The height is rounded down to a
-multiple of 0.192 um, the common pitch of the M4 and M6 tracks, and the
-routed codec on it reads 46.3% in the same record. The final runs are built
-on this outline.
+*Routed codec and its sign-off runs*), so it was cut to 176.256 um. Regrouping
+the scan chains by clock leaf then took 124 um2 of hold cells out, and the
+signed-off codec of release 1.0 read 45.1% there. The height is now sized on
+the signed-off layout of the current back end, which pads hold only where
+sign-off needs it and recovers area after global routing (record *Area
+recovery*). Its cells, taps and macros take 5,409 um2 (4,408 of cells, 64 of
+taps and 936 of macros). The width, the column and the south edge stay, so
+the south pins keep their places and the hub takes the height that the codec
+gives up.
+
+The height is a multiple of 0.192 um, the common pitch of the M4 and M6
+tracks. In R0 at y = 12.0 um the codec's M4 tracks fall on the top's whatever
+its height, and its M6 tracks lie half a pitch off the top's, which no wire
+sees because the codec's abstract blocks M1 to M6 over its whole area. The
+height would set the track positions only in a codec mirrored north to south.
 
 The top's placed cells and the tracker take 2,928 um2, against the hub's
-7,266 um2. The first floorplan (lanes of 145 by 127.2 um, a 41.3 um middle
+7,771 um2. The first floorplan (lanes of 145 by 127.2 um, a 41.3 um middle
 column) was sized from the planned 0.11 um2 a cell. On that outline the first
 placement record places the lane at 65.5% and estimates the codec at 87% and
 the hub at 108%, so the outline was enlarged by 29% in area.
@@ -228,7 +243,7 @@ Clock plan
 
 ``clk`` enters at x = 198.636 on the south edge, under the codec. Its trunk
 runs north on M7 over the codec to a branch buffer in the channel between
-the codec and the hub, at (198.61, 194.256) in the middle of that channel.
+the codec and the hub, at (198.61, 187.152) in the middle of that channel.
 ``ring_clk`` has a trunk of its
 own beside it, 2.4 um to the east, and a tree of its own above. From
 there one branch serves the codec's clock pin on its north edge and the hub,
@@ -240,20 +255,20 @@ channels and on to the lanes' clock pins.
    ===============================  =========  ===========  =========
    partition clock pin              trunk      branch       total
    ===============================  =========  ===========  =========
-   ``u_codec``, (203.388, 188.256)  195        11           206
-   ``u_lane0``                      195        112          307
-   ``u_lane3``                      195        118          313
-   ``u_lane1``                      195        135          330
-   ``u_lane2``                      195        141          336
+   ``u_codec``, (203.388, 181.152)  188        11           199
+   ``u_lane0``                      188        105          293
+   ``u_lane3``                      188        111          299
+   ``u_lane1``                      188        142          330
+   ``u_lane2``                      188        148          336
    ===============================  =========  ===========  =========
 
 The trunk is the one wire that cannot be buffered, because the top has no
-rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 195 um
-have an Elmore delay of about 36 ps, well inside the 180 ps planned from the
+rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 188 um
+have an Elmore delay of about 33 ps, well inside the 180 ps planned from the
 block pin to the partition pins. The tree then balances the codec and hub
 branches to the lanes' longer ones, within the 20 ps planned across partition
 pins. Inside a lane the clock pin is 33 um above the macro stacks and at most
-280 um of wire from the farthest flop. Inside the codec it is at most 214 um
+280 um of wire from the farthest flop. Inside the codec it is at most 207 um
 from the farthest flop, the egress flops on the south edge.
 
 Each partition's ``clk`` tree is built at SS on M5 from LVT buffers (BUFx12f

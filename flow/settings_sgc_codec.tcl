@@ -1,5 +1,5 @@
 set die_width 71.136
-set die_height 176.256
+set die_height 169.152
 set origin_x 166.032
 set origin_y 12.0
 set core_margin 0.54
