@@ -76,7 +76,7 @@ Channel lengths
 ---------------
 
 The lengths come from the floorplan in :doc:`floorplan`: lanes of 154 by
-145.2 um in two columns, the codec (176.256 um high) and the hub (102.144 um
+145.2 um in two columns, the codec (169.152 um high) and the hub (109.248 um
 high), both 71 um wide, in the middle column, and 12 um channels. Each is measured from the partition's pin group to
 the far side of the hub, since the hub's flops can stand anywhere in it.
 
@@ -87,7 +87,7 @@ the far side of the hub, since the hub's flops can stand anywhere in it.
    ===================================  ==========  ===========
    lane 1 or 2 to the hub               85          64
    lane 0 or 3 to the hub               275         206
-   codec to the hub                     114         86
+   codec to the hub                     121         91
    one ring hop                         343         257
    south-edge pin to a partition pin    350         263
    codec stream pin to its top pin      20          15

@@ -440,7 +440,12 @@ are E-1 to E-3, each with the run that covers it.
      - moderate
      - The growth between the placed and the final layout is broken down
        by kind, with the area of each, and recovered at its largest causes.
-       No logic, flop, scan chain, clock gate or macro is removed.
+       Hold repair no longer pads ends that already meet hold, cells with
+       setup to spare are sized down after global routing, and hold cells
+       that the extracted routes leave with surplus slack are taken out or
+       made lighter. The lane's hold cells fell from 109.4 to 29.3 um2, and
+       it reads 54.24%. No logic, flop, scan chain, clock gate or macro is
+       removed.
      - the lane's whole sign-off and ``make check-utilization`` in
        ``make checks``, record *Area recovery*
    * - E-3

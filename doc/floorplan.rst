@@ -59,8 +59,9 @@ and the 4:3 outline then fix the rest:
 
 * die height = 2 x 145.2 + 12 = 302.4 um, and die width = 4/3 x 302.4 = 403.2 um,
 * middle column = 403.2 - 2 x 154.032 - 2 x 12 = 71.136 um,
-* codec height = 5,409 / 0.46 / 70.038 = 167.9 um of rows, which is 622
-  rows of 0.27 um, plus 2 x 0.54 um, rounded up to 169.152 um,
+* codec height = 5,398 / 0.46 / 70.038 = 167.5 um of rows, 621 or 622
+  rows of 0.27 um with the placement's spread, plus 2 x 0.54 um, rounded up
+  to 168.768 or 169.152 um, of which 169.152 um reads nearer 46%,
 * hub height = 302.4 - 169.152 - 2 x 12 = 109.248 um.
 
 Utilization is counted over the rows, as sign-off counts it. A codec row is
@@ -75,7 +76,7 @@ the scan chains by clock leaf then took 124 um2 of hold cells out, and the
 signed-off codec of release 1.0 read 45.1% there. The height is now sized on
 the signed-off layout of the current back end, which pads hold only where
 sign-off needs it and recovers area after global routing (record *Area
-recovery*). Its cells, taps and macros take 5,409 um2 (4,408 of cells, 64 of
+recovery*). Its cells, taps and macros take 5,398 um2 (4,397 of cells, 64 of
 taps and 936 of macros). The width, the column and the south edge stay, so
 the south pins keep their places and the hub takes the height that the codec
 gives up.

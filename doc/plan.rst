@@ -528,25 +528,21 @@ within 3 points of the target. These 3 points are an early tolerance of the
 project's own, which catches a mis-sized floorplan but says nothing about the
 final figure.
 
-.. table:: Outline at the RTL freeze
+.. table:: Outline and utilization
 
-   =========  ==================  ==================  ==========  =========  ==========  ======
-   level      die (um)            core (um)           core (um2)  placed     signed off  target
-   =========  ==================  ==================  ==========  =========  ==========  ======
-   sgc_lane   154.032 x 145.2     152.952 x 144.12    22,008      53.9%      54.7%       54%
-   sgc_codec  71.136 x 176.256    70.056 x 175.176    12,254      43.0%      45.1%       46%
-   sgc_top    403.2 x 302.4       402.12 x 301.32     121,156     hub 40%
-   =========  ==================  ==================  ==========  =========  ==========  ======
+   =========  ==================  ===================  ==========  =========  ==========  ======
+   level      die (um)            core rows (um)       core (um2)  placed     signed off  target
+   =========  ==================  ===================  ==========  =========  ==========  ======
+   sgc_lane   154.032 x 145.2     152.928 x 143.91     22,008      53.93%     54.24%      54%
+   sgc_codec  71.136 x 169.152    70.038 x 167.94      11,762      44.83%     45.89%      46%
+   sgc_top    403.2 x 302.4       402.12 x 301.32      121,156     -          -           -
+   =========  ==================  ===================  ==========  =========  ==========  ======
 
-The placed and signed-off figures are those of the record *Scan chains of the
-partitions regrouped by clock leaf*. Both partitions miss their targets by
-under one point on the signed-off basis, the lane over and the codec under,
-and both are listed. The outlines were sized on different bases, the lane's
-from its first synthesis and the codec's from its routed layout, before the
-partitions' scan chains were regrouped by clock leaf. The regrouping took
-205 um2 of hold cells out of the lane and 124 um2 out of the codec, which
-brought the lane from 55.7% to 54.7% and the codec from 46.3% to 45.1%. The
-outlines are locked, so neither is resized.
+The placed and signed-off figures are those of release 1.1 (record *Area
+recovery*), and both partitions meet their targets. The core is counted over
+the rows, as sign-off counts it. The lane's outline was fixed at the RTL
+freeze. The codec's was sized down after release 1.0 on its signed-off
+layout, since its locked die area is a ceiling and not a fixed outline.
 
 The lane's width holds its macro row (two accumulator macros, the 33 um
 datapath channel and a residual macro, 116.2 um) and a port strip of about
@@ -556,12 +552,17 @@ The rest follows from the lanes and the 4:3 outline. The die is
 2 x 145.2 + 12 = 302.4 um high and 4/3 x 302.4 = 403.2 um wide, which leaves a
 middle column of 403.2 - 2 x 154.032 - 2 x 12 = 71.136 um. The codec was
 sized from its first synthesis and placed at 46.0% of a 191.616 um die. Its
-RTL then shrank, and its routed layout read 42.4% there. At 46% its routed
-cells, taps and macros (5,646 um2) ask a die of 176.3 um, which is rounded
-down to 176.256 um, a multiple of 0.192 um, so that the codec's M4 and M6
-tracks land on the top's. The routed codec on it read 46.3% (record *Routed
-codec and its sign-off runs*) until its chains were regrouped by leaf.
-The hub takes the remaining 302.4 - 176.256 - 2 x 12 = 102.144 um of the
-column, 7,266 um2, against the 2,928 um2 of the top's own cells and the
-tracker at the first placement. :doc:`floorplan` places every partition
+RTL then shrank, and it was cut to 176.256 um on its routed layout before
+its scan chains were regrouped by clock leaf, which left release 1.0 at
+45.1%. On the back end of release 1.1 its signed-off cells, taps and macros
+take about 5,400 um2, which at 46% ask 621 or 622 rows of 0.27 um. With the
+two margins of 0.54 um and the height a multiple of 0.192 um, that is
+168.768 or 169.152 um. Both were built to the final layout, and their final cell
+areas differ with the placement by more than a row is worth, so the one that
+reads nearer 46% on its own final layout, 169.152 um at 45.89% against
+46.15%, was kept. Its width, its column and its south edge stay, so its south
+pins keep their places. The hub takes the remaining
+302.4 - 169.152 - 2 x 12 = 109.248 um of the column, 7,771 um2, against the
+2,722 um2 of the top's own cells at release 1.1. :doc:`floorplan` places
+every partition
 within this outline.

@@ -292,6 +292,42 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`area_recovery`
+     - lane
+     - SIGNOFF PASS, recorded, 54.24% utilization
+     - +16.3
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 4,230
+   * - :doc:`area_recovery`
+     - codec
+     - SIGNOFF PASS, recorded, 45.89% on 71.136 x 169.152 um
+     - +10.2
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 4,397
+   * - :doc:`area_recovery`
+     - top
+     - SIGNOFF PASS, recorded, levels included
+     - +57.1
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 2,722
+   * - :doc:`area_recovery`
+     - all
+     - flat timing, both modes, own checks pass with the utilization check
+     - +33.0
+     - 0
+     - +4.6
+     - -
+     - -
+     - -
 
 Pictures
 --------
