@@ -340,12 +340,12 @@ Pictures
      - build
    * - ``sgc_top_final.png``
      - the routed top with the partitions as blocks and its clock nets
-     - release build of 5b3e4c5 (:doc:`release_1_0`), ``make picture-final-top``
+     - release build of 7cb6528 (:doc:`release_1_1`), ``make picture-final-top``
    * - ``sgc_top_gds.png``, ``sgc_lane_final.png``, ``sgc_codec_final.png``
      - M4 and M6 of each level's final GDS, the block's with the partitions
        merged
-     - release build of 5b3e4c5, ``make picture-final-top``, ``-lane`` and
-       ``-codec`` with ``flow/gds_picture.py`` of 292abc7
+     - release build of 7cb6528, ``make picture-final-top``, ``-lane`` and
+       ``-codec``
    * - ``sgc_lane_placed.png``, ``sgc_codec_placed.png``, ``sgc_top_placed.png``
      - the first placement of each level
      - :doc:`place_first`
