@@ -12,7 +12,7 @@ that rounds to its target meets it (lane 53.5% to 54.4%, codec 45.5% to
 46.4%), while the layout aims at the target itself. Utilization is cells, taps
 and macros over the core rows of the final layout, as sign-off counts it, and
 ``make check-utilization`` now reads it on both partitions (E-3 in
-:doc:`../doc/design_review`).
+``doc/design_review.rst``).
 
 The figures of this release come from one build of a clean clone of 7cb6528
 with ``make signoff SIGNOFF_FLAGS=--record``. Every level passed and
@@ -99,7 +99,7 @@ instead of 604 (15.4 um2)::
 Of the 29.5 um2 of hold cells left, 24.3 um2 sit behind input ports, on the
 block buses, whose capture flops see the -10 ps minimum input delay and the
 derates on unshared clock paths. A minimum input delay of 0 ps took another
-9.2 um2 out, but was not taken, because the budget (:doc:`../doc/budgets`) is
+9.2 um2 out, but was not taken, because the budget (``doc/budgets.rst``) is
 the top's and its derivation stands. Moving the clock gate of ``u_input`` to
 the mean arrival gave nothing, since its flops already sit there (220.1
 against 221.5 ps).
@@ -278,7 +278,7 @@ Top
 
 The top's outline, lanes, channels and south pins are unchanged, and the
 floorplan check passes at every level. The clock trunk over the codec is
-188 um long in place of 195 (:doc:`../doc/floorplan`). The top runs the same
+188 um long in place of 195 (``doc/floorplan.rst``). The top runs the same
 routing and ECO scripts, so its area recovery sized 5,764 cells down
 (46.2 um2) on paths with slack to spare, and it no longer pads hold beyond
 the need. Its hold cells fell from 119.3 to 3.4 um2. Setup at the top fell
