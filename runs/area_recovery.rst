@@ -368,9 +368,20 @@ Results
    * - figure
      - release 1.0
      - release 1.1
-   * - top cell area, hold buffers
-     - 2,876.1 um2, 119.3 um2 (4.1%)
-     - 2,722.5 um2, 3.4 um2 (0.1%)
+   * - top utilization placed and signed off, partitions counted as macros
+     - 86.60%, 86.91%
+     - 86.18%, 86.36%
+   * - top cell area, placed and signed off
+     - 2,499.8, 2,876.1 um2
+     - 2,500.8, 2,722.5 um2
+   * - top growth by kind, placed to final
+     - repair buffers 152.8, hold cells 119.3, clock tree 67.1, port buffers
+       38.0, repair logic 10.8, sizing -6.5, removed -6.4 um2
+     - repair buffers 146.3, clock tree 69.7, port buffers 38.1, repair
+       logic 12.2, hold cells 3.4, sizing -40.0, removed -9.1 um2
+   * - top hold buffers, share of its cell area
+     - 119.3 um2, 4.1%
+     - 3.4 um2, 0.1%
    * - block power on the workload
      - 197.8 mW
      - 196.8 mW
