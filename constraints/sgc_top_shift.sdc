@@ -6,6 +6,12 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
 
+# clock edges
+# a slow edge lengthens every stage of a tree, and 70 ps at every stage keeps the deepest path of the block
+# inside its insertion limit. both clocks run on trees built alike, so both take the same limit in every mode.
+set_max_transition 70 -clock_path [get_clocks clk]
+set_max_transition 70 -clock_path [get_clocks ring_clk]
+
 # on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -12,6 +12,20 @@ proc read_constraints {file} {
   }
 }
 
+# constraints before the tree
+# The clocks are ideal nets until the tree is built, so their slew limits are left out of the copy that placement
+# reads. With them, the placer's repairs weigh the edges of the ideal nets, and placement moves for nothing.
+proc read_ideal_constraints {file} {
+  set source [open $file]
+  set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_max_transition\M.*-clock_path}]
+  close $source
+  set copy [file join $::env(RESULTS_DIR) ideal_[file tail $file]]
+  set sink [open $copy w]
+  puts $sink [join $lines "\n"]
+  close $sink
+  read_constraints $copy
+}
+
 proc check_constraints {} {
   utl::redirectStringBegin
   set failed [catch {check_setup -verbose} message]

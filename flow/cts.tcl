@@ -11,7 +11,9 @@ read_def $results/3_place.def
 # the timing graph is built here, so that its notes on the FF library are not taken for faults of the constraints
 report_worst_slack -max
 source $flow/supplies.tcl
-read_constraints $::env(SDC_FILE)
+# the clock slew limits come in with the modes once the tree stands, since the builder would take them as its aim
+# at the registers, a looser one than the libraries' own pace that it aims at without them
+read_ideal_constraints $::env(SDC_FILE)
 source $flow/settings_$design.tcl
 source $::env(RC_TCL)
 # the kit prices clock wires at about 51 ohm/um, and the tree runs on M5 at 19

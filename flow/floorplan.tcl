@@ -35,7 +35,7 @@ source $flow/scan_swap.tcl
 source $flow/pdn_$::env(GRID).tcl
 
 # constraints are read once the flops are swapped, since exceptions on a flop do not follow it to its twin
-read_constraints $::env(SDC_FILE)
+read_ideal_constraints $::env(SDC_FILE)
 check_macros {R0 MY}
 check_supplies floorplan
 write_def $results/1_floorplan.def

@@ -7,7 +7,7 @@ source $flow/query.tcl
 
 read_def $results/1_floorplan.def
 source $flow/supplies.tcl
-read_constraints $::env(SDC_FILE)
+read_ideal_constraints $::env(SDC_FILE)
 # settings after the constraints, whose own variables share the global scope
 source $flow/settings_$design.tcl
 source $::env(RC_TCL)
