@@ -82,7 +82,42 @@ proc report_clock_tree {stage} {
       }
     }
   }
+  # the slowest edge of each tree, whichever corner gives it
+  foreach clock [all_clocks] {
+    lassign [clock_slew_worst $clock] pin slew
+    set line [format "%s %s: slowest clock edge %.1f ps at %s" $stage [get_full_name $clock] $slew $pin]
+    puts $line
+    puts $handle $line
+  }
   close $handle
+}
+
+# largest slew over every pin that a clock reaches, from its port through buffers, inverters and gates to the sinks
+proc clock_slew_worst {clock} {
+  set worst [list "" 0.0]
+  set pending [get_nets -of_objects [get_property $clock sources]]
+  set visited {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited [get_full_name $net]]} {
+      continue
+    }
+    dict set visited [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > [lindex $worst 1]} {
+        set worst [list [get_full_name $pin] $slew]
+      }
+      set cell [get_cells -of_objects $pin]
+      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter] && ![get_property $cell is_clock_gate]} {
+        continue
+      }
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend pending {*}[get_nets -quiet -of_objects $output]
+      }
+    }
+  }
+  return $worst
 }
 
 # rise arrival at a clock pin, midway between early and late, or empty where the clock does not reach it
