@@ -61,7 +61,10 @@ puts "clock tree: $port_buffers ports buffered"
 # Both clock pins lie under the codec. Each clock's root buffer stands in the south channel beside its pin, and its
 # trunk runs north on M7 over the codec, with no rows to buffer it, to a branch buffer in the channel between the codec
 # and the hub. The ring_clk trunk keeps 2.4 um east of the clk trunk, so that the two clocks, which are asynchronous,
-# do not run on neighbouring tracks.
+# do not run on neighbouring tracks. Each trunk is drawn five tracks wide (0.16 um, a width that M7 allows), since at
+# the single width its resistance alone gave 78 ps edges at the branch buffer at SS.
+create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
+
 proc build_trunk {clock offset cell} {
   global block channel core_margin
   set codec [$block findInst [lindex [find_macros_of sgc_codec] 0]]
@@ -74,12 +77,13 @@ proc build_trunk {clock offset cell} {
     -location [list $x $branch_y] -buffer_name ${clock}_branch -net_name ${clock}_trunk]
   set trunk [get_nets -of_objects [get_pins [get_full_name $root]/Y]]
   set_net_routing -layers M7 $trunk
+  assign_ndr -ndr clock_trunk -net [get_full_name $trunk]
   set_dont_touch $trunk
   set_dont_touch [get_nets $clock]
   list $root $branch
 }
 
-set trunk_buffers [concat [build_trunk clk 0.0 BUFx16f_ASAP7_75t_L] [build_trunk ring_clk 2.4 BUFx12f_ASAP7_75t_L]]
+set trunk_buffers [concat [build_trunk clk 0.0 BUFx16f_ASAP7_75t_L] [build_trunk ring_clk 2.4 BUFx16f_ASAP7_75t_L]]
 detailed_placement
 foreach inst $trunk_buffers {
   set_dont_touch $inst
@@ -96,6 +100,80 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -max_skew 25
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# edges of the top's trees
+# The builder sizes its buffers for balance, and one that drove a channel wire to the lanes' clock pins left 68 ps
+# edges at its far loads on the routed layout, against the limit of 70 ps. Each buffer whose loads see an edge over
+# 50 ps at SS by the placement estimate is sized up, from the port downwards, until they do not or it is the largest
+# cell of the tree. A branch buffer keeps its place and size, and its slow loads, the far side of the hub, are split
+# off behind a buffer of their own.
+set clock_edge_target 50.0
+set tree_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc load_edge {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+set branches [lmap {root branch} $trunk_buffers {get_full_name $branch}]
+set sized 0
+foreach clock [all_clocks] {
+  set pending [get_nets -of_objects [get_property $clock sources]]
+  set visited {}
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {[dict exists $visited [get_full_name $net]]} {
+      continue
+    }
+    dict set visited [get_full_name $net] 1
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set index [lsearch -exact $tree_sizes [[$inst getMaster] getName]]
+      while {$index >= 0 && $index < [llength $tree_sizes] - 1 && ![$inst isDoNotTouch]
+             && [load_edge $net] > $clock_edge_target} {
+        incr index
+        $inst swapMaster [[ord::get_db] findMaster [lindex $tree_sizes $index]]
+        estimate_parasitics -placement
+        incr sized
+      }
+      # a branch buffer is held in place, so its slow far loads are driven instead by a buffer halfway to them
+      if {[get_full_name [get_cells -of_objects $driver]] in $branches && [load_edge $net] > $clock_edge_target} {
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+          if {[get_property $pin slew_max] > $clock_edge_target} {
+            lappend far $pin
+            lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+          }
+        }
+        lassign [$inst getLocation] x y
+        set middle [list [ord::dbu_to_microns [expr {int(($x + $sum_x / [llength $far]) / 2)}]] \
+          [ord::dbu_to_microns [expr {int(($y + $sum_y / [llength $far]) / 2)}]]]
+        set name [get_full_name [get_cells -of_objects $driver]]_far
+        insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far -location $middle -buffer_name $name -net_name $name
+        estimate_parasitics -placement
+        incr sized
+        puts [format "clock tree: %d loads of %s behind %s at (%.1f, %.1f)" [llength $far] [get_full_name $net] $name {*}$middle]
+      }
+    }
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
+        lappend pending {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock tree: $sized steps of sizing for edges of $clock_edge_target ps"
 
 # clock tree delay inside a partition at a given clock slew, midway between its earliest and its latest register
 proc block_tree_delay {master pin slew} {
@@ -140,7 +218,17 @@ proc block_tree_delay {master pin slew} {
   error "clock tree: no slow view holds $master"
 }
 
-# a sink's own buffer, sized and moved up a level where that serves, to bring the sink closest to its target at SS
+# slowest edge at a sink buffer's input and at the sinks it drives
+proc sink_edge {buffer pins} {
+  set worst [get_property [get_pins [string map {\\ ""} [$buffer getName]]/A] slew_max]
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# a sink's own buffer, sized and moved up a level where that serves, to bring the sink closest to its target at SS.
+# a choice that keeps the edges within their target goes ahead of any that does not.
 proc tune_sink_buffer {buffer clock pins target} {
   set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
   set input [$buffer findITerm A]
@@ -163,8 +251,10 @@ proc tune_sink_buffer {buffer clock pins target} {
       $buffer swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
       set arrival [clock_arrival [lindex $pins 0] $clock slow]
-      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
-        set best [list $net $size $arrival]
+      set over [expr {[sink_edge $buffer $pins] > $::clock_edge_target}]
+      if {$best eq "" || $over < [lindex $best 3]
+          || ($over == [lindex $best 3] && abs($arrival - $target) < abs([lindex $best 2] - $target))} {
+        set best [list $net $size $arrival $over]
       }
     }
   }
@@ -187,7 +277,7 @@ proc tune_sink_buffer {buffer clock pins target} {
         $buffer swapMaster [[ord::get_db] findMaster $sink_size]
         estimate_parasitics -placement
         set delayed [clock_arrival [lindex $pins 0] $clock slow]
-        if {abs($delayed - $target) < abs($arrival - $target)} {
+        if {abs($delayed - $target) < abs($arrival - $target) && [sink_edge $buffer $pins] <= $::clock_edge_target} {
           set arrival $delayed
           set kept [list $delay_size $sink_size]
         }
