@@ -266,9 +266,17 @@ channels and on to the lanes' clock pins.
 The trunk is the one wire that cannot be buffered, because the top has no
 rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 188 um
 have an Elmore delay of about 33 ps, well inside the 180 ps planned from the
-block pin to the partition pins. The tree then balances the codec and hub
-branches to the lanes' longer ones, within the 20 ps planned across partition
-pins. Inside a lane the clock pin is 33 um above the macro stacks and at most
+block pin to the partition pins. At that single width its resistance alone
+slowed the edge at the branch buffer to 78.6 ps at SS, over the clock slew
+limit of 70 ps (:doc:`plan`). Each trunk is therefore drawn 0.16 um wide,
+five tracks and a width that M7 allows, and its root and branch buffers are
+BUFx16f. The edge at the branch buffer is then about 51 ps. The tree then
+balances the codec and hub branches to the lanes' longer ones, within the
+20 ps planned across partition pins. Once the tree is built, each of the
+top's tree buffers whose loads see an edge over 50 ps at SS by the placement
+estimate is sized up. The branch buffers keep their place and size, so the
+``ring_clk`` branch's loads on the far side of the hub are driven by a
+buffer of their own, halfway to them. Inside a lane the clock pin is 33 um above the macro stacks and at most
 280 um of wire from the farthest flop. Inside the codec it is at most 207 um
 from the farthest flop, the egress flops on the south edge.
 

@@ -33,6 +33,16 @@ at 100 MHz. Inside the block the insertion delay from the clock pin to any
 flop or macro clock pin is at most 600 ps and the skew at most 100 ps, across
 the partitions included.
 
+Every clock path inside the block is limited to a slew of 70 ps at every
+corner, and the hand-off constraints carry the same limit
+(``set_max_transition -clock_path``, derived in :doc:`plan`). The block is
+timed with each clock pin driven by a ``BUFx4_ASAP7_75t_R``, which gives
+``clk`` and ``ring_clk`` an edge of about 20 ps at SS and 10 ps at FF at
+the pin, and its latency report holds for that edge. The chip must deliver
+both clocks within the 70 ps limit. A slower edge than the one timed delays
+the block's root buffers by about 0.2 ps for each ps of slew, which the
+chip's tree must allow for.
+
 The port budgets count from the mean clock arrival at the block's registers,
 because the transport engine is clocked from the same balanced distribution.
 The chip's clock tree must therefore reach the block's clock pin earlier than

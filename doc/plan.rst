@@ -452,6 +452,74 @@ only crossing paths. Clock gates are the ICG cell behind ``sgc_clock_gate``,
 with the test enable driven by ``scan_en``, and they gate the wide enabled
 register banks.
 
+Clock slew
+~~~~~~~~~~
+
+Every clock path is limited to a slew of 70 ps at every corner, for ``clk``
+and ``ring_clk`` in ``func`` and ``shift``, by ``set_max_transition
+-clock_path`` in the constraints of every level. Both clocks run on trees
+built alike, so they share the limit. The slow corner binds, because the
+same trees have their slowest edges there. The limit is the smallest of three
+bounds.
+
+The first bound is the kit's characterization. The clock-pin tables of the
+scan flops (SDFH) and the clock gate (ICG) span 5 to 320 ps of clock slew,
+and those of the memories used (``fakeram7_64x256``, ``fakeram_256x64``,
+``fakeregfile_64x64`` and ``fakeregfile_128x64``) span 9 to 227 ps, measured
+from 20% to 80% where the cells measure from 10% to 90%. Outside them the
+timing is extrapolated. The memories' tables are flat over their range
+(``fakeram7_64x256`` gives 218 ps from clock to output and 50 ps of setup and
+hold at any slew), so a memory's timing does not follow its clock slew at all
+within the range. This bound is 227 ps.
+
+The second bound is the duty cycle. At 1.0 GHz each phase lasts 500 ps. An
+edge with a 10% to 90% slew S takes about 1.25 S from rail to rail, and the
+flop then needs its minimum pulse width, which for SDFHx1 at SS is 56 ps up
+to 40 ps of slew and equals the slew from 80 ps upwards (80.6 ps at 80 ps).
+With 1.25 S + S within 500 ps the bound is 222 ps. ``ring_clk`` and both
+clocks in ``shift`` have longer phases.
+
+The third bound comes from the insertion and skew budget, and it binds. The
+plan reaches the partition clock pins in 180 ps (:doc:`floorplan`) and a
+partition's registers about 220 ps later at SS, with element delays read at
+20 ps of input slew. With the 100 ps of skew above that mean, 100 ps of the
+600 ps insertion limit is left for slower edges. A stage's delay grows with
+its input slew: a BUFx12f into 23 fF takes 29.5 ps at 20 ps and 39.0 ps at
+80 ps at SS, 0.159 ps for each ps of slew, or 0.166 ps with the late derate.
+The deepest path of the block has twelve stages, so edges of L at every stage
+add 12 x 0.166 x (L - 20) ps, which stays within 100 ps up to L = 70 ps. On
+stages that two registers do not share, the same growth adds its derate to
+the skew, 9.5 ps at the limit, within the 30 ps that the skew budget keeps
+for the derate.
+
+At the typical corner the same cells give edges about 1.4 times sharper
+(BUFx12f into 23 fF with a 40 ps input: 21.2 ps against 30.2 ps at SS), so
+the limit lies near 50 ps there, inside the 60 ps that sign-off allows at
+register clock pins on this kit.
+
+The trees are built at SS to keep a margin under the limit, since global
+routing and the ECO rounds can slow an edge. The top's trunks are drawn five
+tracks wide on M7 for this, and its buffers are sized for edges of 50 ps
+(:doc:`floorplan`). The slowest edges of the routed trees, read on each
+level's final layout with its extracted parasitics at SS, are the same in
+both modes:
+
+.. table:: Slowest clock edges at SS
+
+   =========  ============  ==========  ===================================  ======
+   level      clock         edge (ps)   pin                                  margin
+   =========  ============  ==========  ===================================  ======
+   sgc_lane   ``clk``       61.8        ``clkbuf_leaf_1_clk/A``              8.2
+   sgc_lane   ``ring_clk``  34.8        a ring register's clock pin          35.2
+   sgc_codec  ``clk``       56.9        ``clkbuf_leaf_3_u_delta__0709_/A``   13.1
+   sgc_codec  ``ring_clk``  47.9        ``clkbuf_2_2__f_ring_clk/A``         22.1
+   sgc_top    ``clk``       57.9        ``clkbuf_leaf_8_clk_port531/A``      12.1
+   sgc_top    ``ring_clk``  50.4        ``ring_clk_branch534/A``             19.6
+   =========  ============  ==========  ===================================  ======
+
+The lane keeps the thinnest margin, at a leaf buffer on the net that also
+clocks the accumulator's clock gates.
+
 
 Resets
 ------
