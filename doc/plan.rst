@@ -501,8 +501,8 @@ The trees are built at SS to keep a margin under the limit, since global
 routing and the ECO rounds can slow an edge. The top's trunks are drawn five
 tracks wide on M7 for this, and its buffers are sized for edges of 50 ps
 (:doc:`floorplan`). The slowest edges of the routed trees, read on each
-level's final layout with its extracted parasitics at SS, are the same in
-both modes:
+level's final layout with its extracted parasitics at SS (record *Clock slew
+limit*), are the same in both modes:
 
 .. table:: Slowest clock edges at SS
 
