@@ -36,18 +36,23 @@ define handoff_stamp
   mkdir -p $(HANDOFF_WORK)/stamps/$$(dirname $$file) && echo $(HANDOFF_COMMIT) > $(HANDOFF_WORK)/stamps/$$file; done
 endef
 
+# sign-off's report of each level on the same layouts, whose worst slack at each mode and corner every read of the
+# hand-off files must give to within the tolerance, in ps
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
+HANDOFF_SIGNOFF_TOLERANCE := 0.05
+
 # port budgets of each level, mode and corner as plain numbers: the mean clock arrival is measured on the final layout
 # as sign-off measures it, the constraints are written out with it, and a chip's timer then reads them on the netlist
 # and parasitics, where every port must keep the slack that it had in the measuring session
 define handoff_sdc
 $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks &: \
-  $(call handoff_final,$(1),.def) $(call handoff_final,$(1),.spef) $(call handoff_views,$(1),$(3)) \
+  $(call handoff_final,$(1),.def) $(HANDOFF)/$(1)/$(1).spef $(call handoff_views,$(1),$(3)) \
   constraints/$(1)_$(2).sdc handoff/budgets.tcl handoff/session.tcl
 	@echo "hand-off budgets $(1) $(2) $(3)"
 	$$(call handoff_session,$(HANDOFF_OPENROAD),handoff/budgets.tcl,$(HANDOFF_WORK)/$(1)_$(2)_$(3).budgets.log,\
 	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LEFS="$(call handoff_lefs,$(1))" \
 	  HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_DEF=$(call handoff_final,$(1),.def) \
-	  HANDOFF_SPEF=$(call handoff_final,$(1),.spef) HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_SDC=constraints/$(1)_$(2).sdc \
 	  HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks)
 
 $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals constraints/$(1)_$(2).sdc handoff/write_sdc.py
@@ -57,11 +62,14 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals cons
 	$$(call handoff_stamp,$$@)
 
 $(HANDOFF_WORK)/read/$(1)_$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
-  $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks $(call handoff_views,$(1),$(3)) handoff/read_sdc.tcl handoff/session.tcl
+  $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks $(call handoff_views,$(1),$(3)) $(HANDOFF_SIGNOFF)/$(1)/report.json \
+  handoff/read_sdc.tcl handoff/session.tcl
 	@echo "hand-off read $(1) $(2) $(3)"
 	$$(call handoff_session,$(HANDOFF_STA),handoff/read_sdc.tcl,$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).log,\
 	  HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_NETLISTS=$(HANDOFF)/$(1)/$(1).v HANDOFF_TOP=$(1) \
 	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+	  HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)/report.json HANDOFF_SIGNOFF_KEY=$(2)_$(call handoff_kit,$(3)) \
+	  HANDOFF_SIGNOFF_TOLERANCE=$(HANDOFF_SIGNOFF_TOLERANCE) \
 	  HANDOFF_EXPECTED=$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks HANDOFF_SLACKS=$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).slacks \
 	  HANDOFF_PORTS_SDC=$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).ports.sdc HANDOFF_REPORT=$$@.part)
 	@mv $$@.part $$@
@@ -77,12 +85,22 @@ $(HANDOFF)/$(1)/$(1).v: $(call handoff_final,$(1),.v)
 	cp $$< $$@
 	$$(call handoff_stamp,$$@)
 
-$(HANDOFF)/$(1)/$(1).spef: $(call handoff_final,$(1),.spef)
-	@mkdir -p $$(@D)
-	cp $$< $$@
-	$$(call handoff_stamp,$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(level))))
+
+# parasitics of every level extracted as sign-off extracts them, since the router's own extraction reads about a tenth
+# more capacitance and times the clock trees differently
+define handoff_extract
+$(HANDOFF)/$(1)/$(1).spef: $(call handoff_final,$(1),.def) $(call handoff_lefs,$(1)) handoff/extract.tcl
+	@echo "hand-off parasitics $(1)"
+	@mkdir -p $$(@D)
+	$$(call handoff_session,$(HANDOFF_OPENROAD),handoff/extract.tcl,$(HANDOFF_WORK)/$(1)_extract.log,\
+	  HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_DEF=$(call handoff_final,$(1),.def) \
+	  HANDOFF_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules HANDOFF_SPEF=$$@.part)
+	@mv $$@.part $$@
+	$$(call handoff_stamp,$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_extract,$(level))))
 
 $(HANDOFF)/sgc_top/sgc_top.gds: $(TOP_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)

@@ -13,6 +13,11 @@ read_strict "parasitics" [list read_spef $::env(HANDOFF_SPEF)]
 set ::clock_tree_built 1
 read_strict "constraints" [list read_sdc $::env(HANDOFF_SDC)]
 set_propagated_clock [all_clocks]
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# parasitics again, since the nets reduced while the constraints measured the arrivals keep the load they had then
+read_strict "parasitics" [list read_spef $::env(HANDOFF_SPEF)]
 
 # the register nearest the mean arrival of each clock, from which every port budget counts
 set table [open $::env(HANDOFF_ARRIVALS) w]

@@ -8,6 +8,8 @@ foreach netlist $::env(HANDOFF_NETLISTS) {
 link_design $::env(HANDOFF_TOP)
 read_strict "parasitics" [list read_spef $::env(HANDOFF_SPEF)]
 read_strict "constraints" [list read_sdc $::env(HANDOFF_SDC)]
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 set report [open $::env(HANDOFF_REPORT) w]
 puts $report "constraints $::env(HANDOFF_SDC)"
@@ -56,9 +58,25 @@ if {$setup ne ""} {
   lappend faults "check_setup: [lindex [split $setup "\n"] 0]"
 }
 
-# worst slack of the mode at this corner
+# worst slack of the mode at this corner, against sign-off's on the same layout
+package require json
+set source [open $::env(HANDOFF_SIGNOFF)]
+set figures [dict get [json::json2dict [read $source]] figures]
+close $source
 foreach {check delay} {setup max hold min} {
-  puts $report [format "worst %s slack %.1f ps" $check [worst_slack -$delay]]
+  set key ${check}_slack_$::env(HANDOFF_SIGNOFF_KEY)_ns
+  set slack [worst_slack -$delay]
+  if {![dict exists $figures $key]} {
+    puts $report [format "worst %s slack %.3f ps, sign-off gives none" $check $slack]
+    lappend faults "no $key in $::env(HANDOFF_SIGNOFF)"
+    continue
+  }
+  set signoff [expr {[dict get $figures $key] * 1000.0}]
+  puts $report [format "worst %s slack %.3f ps, sign-off %.3f ps" $check $slack $signoff]
+  if {abs($slack - $signoff) > $::env(HANDOFF_SIGNOFF_TOLERANCE)} {
+    lappend faults [format "worst %s slack %.3f ps, %.3f ps from sign-off's %.3f ps" $check $slack \
+      [expr {$slack - $signoff}] $signoff]
+  }
 }
 
 # every port's slack as in the session that measured the budgets on the layout
