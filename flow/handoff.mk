@@ -129,6 +129,14 @@ $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition,$(level)))
 HANDOFF_ASYNC_func := rst_n ring_rst_n
 HANDOFF_ASYNC_shift :=
 
+# a Liberty input is one lumped capacitance, so the timing view cannot give the delay of a driver into a long port net
+# as the routed net gives it. the views carry that residual as pessimism, in ps, and the read of each view allows it to
+# come out at most the rounding figure better than the layout
+HANDOFF_MARGIN_SETUP := 1.5
+HANDOFF_MARGIN_HOLD := 4.5
+HANDOFF_MARGIN_OUTPUT := 0.5
+HANDOFF_ROUNDING := 0.1
+
 # the block's abstract and timing views, one mode and corner a session, each from the hand-off constraints of its mode
 # and corner without their port drivers, which the model would otherwise count into every arc
 define handoff_block
@@ -144,8 +152,10 @@ $(HANDOFF_WORK)/sgc_top_$(1)_$(2).lib $(if $(filter func_slow,$(1)_$(2)),$(HANDO
 	  HANDOFF_LEF=$(if $(filter func_slow,$(1)_$(2)),$(HANDOFF)/sgc_top/sgc_top.lef))
 	$(if $(filter func_slow,$(1)_$(2)),$$(call handoff_stamp,$(HANDOFF)/sgc_top/sgc_top.lef))
 
-$(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).lib: $(HANDOFF_WORK)/sgc_top_$(1)_$(2).lib handoff/mark_estimate.py
-	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $$< $$@
+$(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).lib: $(HANDOFF_WORK)/sgc_top_$(1)_$(2).lib handoff/view_margin.py handoff/mark_estimate.py
+	$(PYTHON) handoff/view_margin.py --setup $(HANDOFF_MARGIN_SETUP) --hold $(HANDOFF_MARGIN_HOLD) \
+	  --output $(HANDOFF_MARGIN_OUTPUT) $$< $(HANDOFF_WORK)/sgc_top_$(1)_$(2).margin.lib
+	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $(HANDOFF_WORK)/sgc_top_$(1)_$(2).margin.lib $$@
 	$$(call handoff_stamp,$$@)
 
 # the block read as a chip reads it: its abstract and timing view under one instance, timed against the budgets
@@ -159,6 +169,7 @@ $(HANDOFF_WORK)/read/sgc_top_block_$(1)_$(2).rpt: $(HANDOFF)/sgc_top/sgc_top.lef
 	  HANDOFF_NETLISTS=$(HANDOFF_WORK)/chip.v HANDOFF_DEF=$(call handoff_final,sgc_top,.def) \
 	  HANDOFF_PORTS_SDC=$(HANDOFF_WORK)/read/sgc_top_$(1)_$(2).ports.sdc \
 	  HANDOFF_EXPECTED=$(HANDOFF_WORK)/sgc_top_$(1)_$(2).layout.slacks HANDOFF_UNCOMPARED="$(HANDOFF_ASYNC_$(1))" \
+	  HANDOFF_ROUNDING=$(HANDOFF_ROUNDING) \
 	  HANDOFF_SLACKS=$(HANDOFF_WORK)/read/sgc_top_block_$(1)_$(2).slacks HANDOFF_REPORT=$$@.part)
 	@mv $$@.part $$@
 	@grep -h "^ports\|^abstract" $$@

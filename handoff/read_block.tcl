@@ -87,8 +87,8 @@ puts $report [format "abstract: %.3f by %.3f um, %d signal pins, supplies %s, %d
   [llength [$master getObstructions]]]
 
 # the budgets at the chip's ports, timed through the timing view, against the same ports on the layout. the clock
-# ports and the resets that only internal bounds constrain are left out, and a port may come out at most 10 ps better
-# than on the layout.
+# ports and the resets that only internal bounds constrain are left out. a port may come out worse, and better only
+# by the rounding figure.
 read_strict "port constraints" [list read_sdc $::env(HANDOFF_PORTS_SDC)]
 set expected {}
 set source [open $::env(HANDOFF_EXPECTED)]
@@ -107,7 +107,7 @@ foreach port [get_ports *] {
     if {($want eq "-") != ($have eq "-")} {
       lappend faults "$check at $name: $have through the timing view, $want on the layout"
     } elseif {$want ne "-"} {
-      lappend differences [list [expr {$have - $want}] $check $name $have $want]
+      lappend differences [list [expr {$have - $want}] $check $name $have $want [get_property $port direction]]
     }
   }
 }
@@ -117,13 +117,24 @@ if {[llength $differences] == 0} {
 set differences [lsort -real -index 0 $differences]
 foreach {label entry} [list pessimistic [lindex $differences 0] optimistic [lindex $differences end]] {
   lassign $entry difference check name have want
-  puts $report [format "ports: most %s %s at %s, %.1f ps through the timing view against %.1f ps on the layout" \
+  puts $report [format "ports: most %s %s at %s, %.3f ps through the timing view against %.3f ps on the layout" \
     $label $check $name $have $want]
 }
+foreach direction {input output} {
+  foreach check {setup hold} {
+    set found [lsearch -all -inline -index 5 [lsearch -all -inline -index 1 $differences $check] $direction]
+    if {[llength $found] > 0} {
+      puts $report [format "ports: %s %s through the timing view less the layout, %.3f to %.3f ps over %d ports" \
+        $direction $check [lindex $found 0 0] [lindex $found end 0] [llength $found]]
+    }
+  }
+}
+set rounding $::env(HANDOFF_ROUNDING)
 foreach entry $differences {
   lassign $entry difference check name have want
-  if {$difference > 10.0} {
-    lappend faults [format "%s at %s is %.1f ps better through the timing view than on the layout" $check $name $difference]
+  if {$difference > $rounding} {
+    lappend faults [format "%s at %s is %.3f ps better through the timing view than on the layout, against %.3f ps" \
+      $check $name $difference $rounding]
   }
 }
 puts $report "ports: [llength $differences] slacks compared, left out [join $skipped {, }]"
