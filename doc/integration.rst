@@ -144,7 +144,8 @@ listed in ``tools/README.rst``.
      - final netlist of the top and of each partition, without fill cells
      - all
    * - ``LEVEL/LEVEL.spef``
-     - parasitics extracted from each level's final layout
+     - parasitics of each level's final layout, extracted as sign-off
+       extracts them
      - all
    * - ``LEVEL/LEVEL_MODE_CORNER.sdc``
      - constraints of each level, port budgets as plain numbers
@@ -174,7 +175,17 @@ listed in ``tools/README.rst``.
 
 The slow corner is the kit's SS libraries at 0.63 V and 100 C, typical is TT
 and fast is FF. The kit has one set of extraction rules, so one parasitics
-file serves every corner. To time the block flat, link the three netlists
+file serves every corner.
+
+The parasitics are extracted in OpenROAD from each level's final DEF with the
+kit's rules, with coupling capacitance kept and the kit's via resistance on
+every cut layer (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7,
+6.3 on V8 and V9), since the technology LEF gives the cuts none. This is how
+sign-off extracts them, and the files equal sign-off's own but for the header.
+The router's own extraction, which the layout flow writes as
+``6_final.spef``, reads about 10% more capacitance and is not handed over.
+
+To time the block flat, link the three netlists
 with ``sgc_top`` on top, read the top's parasitics first and then each
 partition's with ``read_spef -path`` and the instance name. Read the other
 way round, OpenSTA annotates the nets through the partition pins only in
@@ -242,10 +253,32 @@ clock edge at the block's clock pin, with the block's clock tree inside:
   and carry no arc. The block bounds the reset wire from the pin inside.
   ``shift`` holds ``test_mode`` high and times the scan ports and resets.
 
+A Liberty input is one lumped capacitance, so a chip's driver into a view's
+pin sees that capacitance and not the routed port net, and the view's own
+delay from the pin counts the net as driven by an ideal ramp. The two do not
+add up to the delay of the same driver into the routed net. Read with sign-off's
+parasitics on the release 1.1 build, the unmargined views gave the inputs up to
+4.3 ps better hold (``ring_in[2]``) and 1.2 ps better setup
+(``in_data[139]``), and the outputs up to 0.4 ps better hold
+(``scan_out[12]``) than the layout. The views carry this residual as
+pessimism, the same at every mode and corner:
+
+.. table:: Margins in the block's timing views
+
+   ===============================================  ==========
+   arc                                              margin
+   ===============================================  ==========
+   hold check of every input                        +4.5 ps
+   setup check of every input                       +1.5 ps
+   early clock-to-output arc of every output        -0.5 ps
+   ===============================================  ==========
+
 A chip timer that puts the budgets on the pins as plain numbers, with the
 block's own 5% derates on cell and net delays and its clock uncertainty,
-therefore reproduces the block's port slack. The read of the views below
-checks this at every corner.
+therefore reads each port's slack as on the layout or worse, by at most the
+margin and the spread of the residual (up to 7.8 ps on an input's setup and
+5.8 ps on its hold). The read of the views below checks this at every mode
+and corner.
 
 What the chip provides
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -280,25 +313,36 @@ without layout, since the kit gives none, so the chip merges its own. The
 abstract has no antenna figures. The netlists contain the tap cells, which
 have no timing view, so a timer reads them as empty boxes.
 
+The partition timing views are the back end's own, written from the router's
+extraction, and carry no margin. Read under one instance against the
+partition's layout with sign-off's parasitics, the codec's fast view gives its
+inputs up to 8.4 ps better hold (``in_data``) than the layout. They are handed
+over as the top's layout and sign-off read them, and are not compared by
+``make handoff``. Flat timing across both levels does not use them.
+
 Reading the views
 ~~~~~~~~~~~~~~~~~
 
 ``make handoff`` reads every view once as a chip flow would, and fails on
 any fault. Each hand-off constraint file is read by OpenSTA on its level's
 netlist and parasitics at its corner, the top with the partitions' timing
-views. The read fails on any warning from the constraints (a name that
+views. Each session loads one corner and enables recovery, removal and
+clock gating checks, as sign-off does. The read fails on any warning from the constraints (a name that
 matches nothing, for one), on a driver with loads but no parasitics, and on
 anything that ``check_setup -verbose`` reports, such as an unconstrained
 endpoint or an input without a delay. Every port's setup and hold slack must
 then equal, to 0.05 ps, its slack in the session that read the files in
-``constraints/`` on the layout.
+``constraints/`` on the layout, and the worst setup and hold slack must equal
+sign-off's for that level, mode and corner, from the ``report.json`` of the
+sign-off run on the same build, to 0.05 ps.
 
 The block's abstract and each of its timing views are read in OpenROAD
 under a one-instance netlist made from the block's netlist ports. The
 outline must equal the layout's die, the pins of the abstract, the timing
 view and the netlist must agree, and ``VDD`` and ``VSS`` must have pins on
 M8 and M9. The budgets are then put on the chip's ports with the block's own
-derates and uncertainty, and no data port may come out more than 10 ps better
-than on the layout. The clock ports are left out, and so are the resets in
-``func``, where only the block's inner bounds time them. The results are in
-``runs/handoff.rst``.
+derates and uncertainty, and no data port may come out more than 0.1 ps
+better than on the layout, which covers the rounding of the view's tables to
+0.01 ps and of the constraints to 0.001 ps. The clock ports are left out, and
+so are the resets in ``func``, where only the block's inner bounds time them.
+The results are in ``runs/handoff.rst`` and ``runs/handoff_hold.rst``.
