@@ -97,6 +97,12 @@ foreach line [lrange [split [string trim [read $source]] "\n"] 1 end] {
 }
 close $source
 set skipped [concat [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}] $::env(HANDOFF_UNCOMPARED)]
+# ports that case analysis holds constant have no path to compare
+foreach port [get_ports *] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    lappend skipped [get_full_name $port]
+  }
+}
 set differences {}
 foreach port [get_ports *] {
   set name [get_full_name $port]
@@ -117,6 +123,9 @@ if {[llength $differences] == 0} {
 set differences [lsort -real -index 0 $differences]
 foreach {label entry} [list pessimistic [lindex $differences 0] optimistic [lindex $differences end]] {
   lassign $entry difference check name have want
+  if {$label eq "optimistic" && $difference <= 0} {
+    set label "narrowly pessimistic"
+  }
   puts $report [format "ports: most %s %s at %s, %.3f ps through the timing view against %.3f ps on the layout" \
     $label $check $name $have $want]
 }
