@@ -35,7 +35,7 @@ def read_table(path):
             if line.startswith("# "):
                 words = line[2:].split()
                 header = dict(zip(words[0:6:2], words[1:6:2]))
-            elif fields[0] == "limit" and len(fields) == 3:
+            elif (fields[0] == "limit" and len(fields) == 3) or (fields[0] == "cells" and len(fields) == 4):
                 continue
             elif len(fields) == 7:
                 kind, clock, pin, parent, early, late, _ = fields
