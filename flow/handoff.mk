@@ -78,13 +78,12 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
-# final netlist and parasitics of every level
+# final netlist of every level
 define handoff_copy
 $(HANDOFF)/$(1)/$(1).v: $(call handoff_final,$(1),.v)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call handoff_stamp,$$@)
-
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(level))))
 
