@@ -261,24 +261,26 @@ parasitics on the release 1.1 build, the unmargined views gave the inputs up to
 4.3 ps better hold (``ring_in[2]``) and 1.2 ps better setup
 (``in_data[139]``), and the outputs up to 0.4 ps better hold
 (``scan_out[12]``) than the layout. The views carry this residual as
-pessimism, the same at every mode and corner:
+pessimism, the same at every mode and corner, with about 0.5 ps to spare for
+later layouts:
 
 .. table:: Margins in the block's timing views
 
    ===============================================  ==========
    arc                                              margin
    ===============================================  ==========
-   hold check of every input                        +4.5 ps
-   setup check of every input                       +1.5 ps
-   early clock-to-output arc of every output        -0.5 ps
+   hold check of every input                        +5.0 ps
+   setup check of every input                       +2.0 ps
+   early clock-to-output arc of every output        -1.0 ps
    ===============================================  ==========
 
 A chip timer that puts the budgets on the pins as plain numbers, with the
 block's own 5% derates on cell and net delays and its clock uncertainty,
 therefore reads each port's slack as on the layout or worse, by at most the
-margin and the spread of the residual (up to 7.8 ps on an input's setup and
-5.8 ps on its hold). The read of the views below checks this at every mode
-and corner.
+margin and the spread of the residual (up to 8.3 ps on an input's setup and
+6.3 ps on its hold). The read of the views below checks this at every mode
+and corner. A layout whose residual outgrows a margin fails that read, and
+the margin is then raised.
 
 What the chip provides
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -315,10 +317,12 @@ have no timing view, so a timer reads them as empty boxes.
 
 The partition timing views are the back end's own, written from the router's
 extraction, and carry no margin. Read under one instance against the
-partition's layout with sign-off's parasitics, the codec's fast view gives its
-inputs up to 8.4 ps better hold (``in_data``) than the layout. They are handed
-over as the top's layout and sign-off read them, and are not compared by
-``make handoff``. Flat timing across both levels does not use them.
+partition's layout with sign-off's parasitics, the codec's views give its
+inputs up to 8.4 ps better hold at FF (``in_data``) and its outputs up to
+14.4 ps better hold at SS than the layout, and the lane's up to 4.1 and
+7.1 ps. They are handed over as the top's layout and sign-off read them, and
+are not compared by ``make handoff``. Flat timing across both levels does not
+use them.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~

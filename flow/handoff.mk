@@ -129,11 +129,12 @@ HANDOFF_ASYNC_func := rst_n ring_rst_n
 HANDOFF_ASYNC_shift :=
 
 # a Liberty input is one lumped capacitance, so the timing view cannot give the delay of a driver into a long port net
-# as the routed net gives it. the views carry that residual as pessimism, in ps, and the read of each view allows it to
-# come out at most the rounding figure better than the layout
-HANDOFF_MARGIN_SETUP := 1.5
-HANDOFF_MARGIN_HOLD := 4.5
-HANDOFF_MARGIN_OUTPUT := 0.5
+# as the routed net gives it. the views carry that residual as pessimism, in ps, with about half a ps over the largest
+# residual of release 1.1 for layouts to come, and the read of each view allows a port to come out at most the rounding
+# figure better than the layout
+HANDOFF_MARGIN_SETUP := 2.0
+HANDOFF_MARGIN_HOLD := 5.0
+HANDOFF_MARGIN_OUTPUT := 1.0
 HANDOFF_ROUNDING := 0.1
 
 # the block's abstract and timing views, one mode and corner a session, each from the hand-off constraints of its mode
