@@ -328,6 +328,15 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`handoff_hold`
+     - all
+     - hand-off rebuilt on the release 1.1 build, every read equal to sign-off
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Pictures
 --------

@@ -1,0 +1,257 @@
+Hand-off hold against sign-off
+==============================
+
+The hand-off of release 1.1 (:doc:`handoff`) read better hold at FF than
+sign-off at every level when each level was timed from its hand-off netlist,
+parasitics and constraints: 4.1 against 2.4 ps at the codec, 4.1 against
+3.6 ps at the lane and 7.2 against 4.9 ps at the top. The comparison of the
+block's timing views with the layout allowed a port to read up to 10 ps
+better, and ``scan_in[2]`` read 2.8 ps better hold. This record finds the
+cause, fixes the parasitics, holds every read to sign-off's figures and every
+boundary arc to the layout, and rebuilds the hand-off. All figures come from
+the release 1.1 build of 7cb6528, its sign-off reports and its hand-off.
+
+Cause
+-----
+
+The hand-off carried each level's ``6_final.spef``, which the router writes
+with its own extractor at the end of the layout flow. Sign-off extracts
+afresh in OpenROAD from the final DEF with the kit's rules, with the kit's
+via resistance on every cut layer and coupling capacitance kept. The
+technology LEF gives the cuts no resistance, and the router's extractor
+takes none of these settings. On the same layouts the two give:
+
+.. table:: Parasitics of the release 1.1 layouts
+
+   =========  ===============  ===============  ====================
+   level      router (pF)      sign-off (pF)    net capacitance,
+                                                median ratio
+   =========  ===============  ===============  ====================
+   sgc_codec  39.57            36.38            0.905
+   sgc_lane   49.99            46.29            0.887
+   sgc_top    38.91            36.55            0.888
+   =========  ===============  ===============  ====================
+
+Sign-off's resistance is 1.9% higher on the median net. Its three files
+(``SS``, ``TT``, ``FF``) are identical, since the kit has one set of rules.
+
+The codec's worst FF hold end in ``func`` shows both effects. Sign-off
+reports 2.4 ps from ``scan_in[2]`` through three hold cells to
+``u_skid.out_data[8]$_DFF_P_/SI``. The same end read from the release 1.1
+hand-off files gives 4.3 ps, and its worst end (``enc_data[54]``) 4.1 ps:
+
+.. table:: ``scan_in[2]`` to ``u_skid.out_data[8]$_DFF_P_/SI``, ``func`` at FF, in ps
+
+   ==============================================  ========  ========
+   figure                                          sign-off  hand-off
+   ==============================================  ========  ========
+   input delay, ``-min``                           109.7     108.451
+   data arrival at ``SI``                          166.6     166.0
+   capture clock at ``CLK``                        146.3     143.8
+   ``clkbuf_1_0__f_clk`` stage                     26.8      25.1
+   ``clkbuf_leaf_2_clk`` stage                     24.4      23.3
+   required time                                   164.2     161.7
+   slack                                           2.4       4.3
+   ==============================================  ========  ========
+
+The hold cells' net after ``hold4498`` has 0.243 fF grounded in the router's
+file and 0.192 fF in sign-off's, of which 0.119 fF is coupling. The data path
+is therefore 0.6 ps faster at sign-off, while the longer clock nets, with
+the via resistance, clock the capture flop 2.5 ps later. The budgets were
+measured on the router's parasitics too, so the input delay came out 1.25 ps
+early. The input delay is the reference register's early arrival less
+10 ps. With sign-off's own ``FF.spef`` in place of the hand-off's, the
+release 1.1 constraint file gives 1.184 ps on this end, and once the budgets
+are measured on the same parasitics the read gives 2.392 ps, sign-off's
+figure to the last digit.
+
+The other candidates were checked and are not the cause. The hand-off
+constraints carry sign-off's own derates (5% early and late, 10% on the
+memories, which have typical views only). Sign-off reads the kit's NLDM
+libraries of each corner, with its own copies of the sequential libraries
+that drop the ``when`` condition of the clock gates' clock arc. The reads use
+the stock libraries and still give sign-off's worst slack in every mode and
+corner, so on this design the condition changes no worst path. Recovery, removal and clock gating checks, which
+sign-off enables, changed nothing on the codec at FF and are now enabled in
+every read. Each session loads one corner, as sign-off does.
+
+Fix
+---
+
+``handoff/extract.tcl`` extracts each level in OpenROAD from its final DEF
+with the kit's rules, the kit's via resistance on each cut layer and coupling
+capacitance kept. Its three files equal sign-off's ``FF.spef`` of the same
+build but for the header lines. The budgets are measured on them, with the
+parasitics read again after the constraints as sign-off reads them. Each
+read of a hand-off constraint file now also compares its worst setup and hold
+with the figures of the level's sign-off ``report.json`` for its mode and
+corner, and fails on a difference over 0.05 ps.
+
+The block's timing views, written from the new parasitics, still read better
+than the layout at some ports. The worst is hold at ``ring_in[2]`` at FF,
+127.5 ps through the view against 123.2 ps on the layout. On the layout, the
+``BUFx4_ASAP7_75t_R`` driver into the routed port net takes 22.2 ps and the
+path from the port to the flop 132.7 ps. Through the view, the same driver
+into the pin's lumped 20.8 fF takes 14.5 ps, and the view's hold arc stands
+for 144.4 ps from the pin to the flop, since the view was written without
+the driver. A Liberty pin cannot hold the routed net, so this residual
+cannot be removed where it arises. The views carry it as pessimism: ``handoff/view_margin.py`` adds
+5.0 ps to every input's hold check and 2.0 ps to every setup check, and
+takes 1.0 ps off every output's early clock-to-output arc. That is the
+largest residual of any mode and corner with about 0.5 ps to spare for the
+next layouts. The comparison in ``handoff/read_block.tcl`` now fails where
+a port reads more than 0.1 ps better than the layout, in place of 10 ps, and
+leaves out the ports that case analysis holds constant. The integration
+notes give the margins and the reason.
+
+The comparison was seen to fail once through make, at fc4e1c2, on the
+``func`` view at FF built without the hold margin
+(``make -W handoff/view_margin.py build/handoff/work/read/sgc_top_block_func_fast.rpt HANDOFF_MARGIN_HOLD=0``)::
+
+   ports: input hold through the timing view less the layout, -1.096 to 4.268 ps over 304 ports
+   fault: hold at ring_in[2] is 4.268 ps better through the timing view than on the layout, against 0.100 ps
+   Error: read_block.tcl, 150 sgc_top views: 39 faults, the first: hold at ring_in[6] is 0.422 ps better through the timing view than on the layout, against 0.100 ps
+
+Results
+-------
+
+Each of the 18 reads of a hand-off constraint file now gives sign-off's
+worst setup and hold of its level, mode and corner to within 0.001 ps, at
+the typical corner too. Release 1.1's figures are those that its reads
+printed, to 0.1 ps.
+
+.. table:: Worst slack of the reads against sign-off, in ps (difference in brackets)
+
+   =========  =====  ========  =============  ================  ========  ============  ===============
+   level      mode   SS setup  release 1.1    now               FF hold   release 1.1   now
+                     sign-off                                   sign-off
+   =========  =====  ========  =============  ================  ========  ============  ===============
+   sgc_top    func   57.096    53.3 (-3.8)    57.096 (0.000)    4.929     7.2 (+2.3)    4.929 (0.000)
+   sgc_top    shift  768.987   763.1 (-5.9)   768.987 (0.000)   4.929     7.2 (+2.3)    4.929 (0.000)
+   sgc_lane   func   16.349    17.5 (+1.2)    16.350 (+0.001)   3.555     4.1 (+0.5)    3.555 (0.000)
+   sgc_lane   shift  25.358    24.9 (-0.5)    25.359 (+0.001)   3.555     4.1 (+0.5)    3.555 (0.000)
+   sgc_codec  func   10.166    10.0 (-0.2)    10.165 (-0.001)   2.392     4.1 (+1.7)    2.392 (0.000)
+   sgc_codec  shift  30.482    27.8 (-2.7)    30.481 (-0.001)   2.392     4.1 (+1.7)    2.392 (0.000)
+   =========  =====  ========  =============  ================  ========  ============  ===============
+
+The block's timing views are compared port by port with the top's layout.
+The table gives the largest amount by which a port reads better through the
+view than on the layout, so a negative figure means that every port reads
+worse. ``shift`` gives the same figures as ``func``.
+
+.. list-table:: Block timing views less the layout, ``func``, largest per check, in ps
+   :header-rows: 1
+
+   * - views
+     - corner
+     - input hold
+     - input setup
+     - output hold
+     - output setup
+   * - release 1.1
+     - SS
+     - +2.68
+     - +0.30
+     - +0.46
+     - -0.22
+   * - release 1.1
+     - FF
+     - +2.87
+     - +0.15
+     - +0.26
+     - -0.13
+   * - release 1.1
+     - TT
+     - +2.82
+     - +0.27
+     - +0.26
+     - -0.11
+   * - sign-off's parasitics, no margin
+     - SS
+     - +3.88
+     - +1.22
+     - +0.41
+     - -0.33
+   * - sign-off's parasitics, no margin
+     - FF
+     - +4.27
+     - +1.05
+     - +0.26
+     - -0.19
+   * - sign-off's parasitics, no margin
+     - TT
+     - +4.22
+     - +1.13
+     - +0.19
+     - -0.14
+   * - now, with the margins
+     - SS
+     - -1.12
+     - -0.78
+     - -0.54
+     - -0.33
+   * - now, with the margins
+     - FF
+     - -0.73
+     - -0.95
+     - -0.69
+     - -0.19
+   * - now, with the margins
+     - TT
+     - -0.78
+     - -0.87
+     - -0.76
+     - -0.14
+
+The largest figures of release 1.1 stood at ``scan_in[2]``. With sign-off's
+parasitics and no margin they stood at ``ring_in[2]`` (input hold),
+``in_data[139]`` (input setup) and ``scan_out[12]`` (output hold).
+
+With the margins, the most pessimistic data port reads 7.8 ps worse setup
+(at TT) and 6.3 ps worse hold (at SS) than the layout, and ``rst_n`` in
+``shift`` 8.3 ps worse setup.
+
+``make handoff`` at 6669fbb built every view, report and read into an empty
+folder of the release 1.1 build in 1,229 s on four threads, one session at a
+time, and every read was clean. The commit after it, 7f9c549, raised the
+margins to the figures above, and ``make -W handoff/view_margin.py handoff``
+then rebuilt the six block views' margins, their reads and the manifest in
+45 s, again clean. The manifest lists 49 files with a clean working tree,
+each built at 6669fbb or 7f9c549. The release 1.1 hand-off took 1,053 s
+(:doc:`handoff`). The extraction adds about 10 s a level, and the
+comparison with sign-off's figures nothing measurable.
+
+Not checked
+-----------
+
+The partition timing views (``sgc_lane_CORNER.lib``, ``sgc_codec_CORNER.lib``)
+are the back end's own, written from the router's extraction, and the top's
+layout and sign-off read them. They carry no margin and ``make handoff``
+does not compare them, so the rule that no boundary arc reads better than
+the layout is not met for them. Read under one instance against each
+partition's layout with sign-off's parasitics, outside make, they gave:
+
+.. table:: Partition views less the layout, ``func``, largest per check, in ps
+
+   =========  ======  ==========  ===========  ===========  ============
+   partition  corner  input hold  input setup  output hold  output setup
+   =========  ======  ==========  ===========  ===========  ============
+   sgc_codec  FF      +8.4        +2.9         +6.6         +2.6
+   sgc_codec  SS      +11.1       +2.0         +14.4        +1.6
+   sgc_lane   FF      +4.1        +0.2         +2.5         +1.6
+   sgc_lane   SS      +5.1        +1.0         +7.1         +1.5
+   =========  ======  ==========  ===========  ===========  ============
+
+Written from sign-off's parasitics, the codec's fast view still gives
+6.2 ps better input hold, the residual that the block's views carry as
+margin. The top's sign-off therefore reads the partition boundaries through
+views that can be a few ps optimistic. Flat timing across both levels does
+not use them. Run with the hand-off's parasitics in place of the router's, the project's
+flat timing of this build gives 4.5 ps of hold at FF and 41.7 ps of setup at
+SS in ``func``, against 4.6 and 33.0 ps with the router's, which the checks
+still read.
+
+The margins were set on the release 1.1 layouts and were not tried on
+another build. The failure of the comparison was shown on the hold margin
+alone. The reads of release 1.1 are compared at the 0.1 ps that their
+reports gave.
