@@ -183,7 +183,7 @@ every cut layer (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7,
 6.3 on V8 and V9), since the technology LEF gives the cuts none. This is how
 sign-off extracts them, and the files equal sign-off's own but for the header.
 The router's own extraction, which the layout flow writes as
-``6_final.spef``, reads about 10% more capacitance and is not handed over.
+``6_final.spef``, reads 6% to 9% more capacitance in all and is not handed over.
 
 To time the block flat, link the three netlists
 with ``sgc_top`` on top, read the top's parasitics first and then each
