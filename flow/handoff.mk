@@ -87,7 +87,7 @@ $(HANDOFF)/$(1)/$(1).v: $(call handoff_final,$(1),.v)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(level))))
 
-# parasitics of every level extracted as sign-off extracts them, since the router's own extraction reads about a tenth
+# parasitics of every level extracted as sign-off extracts them, since the router's own extraction reads 6% to 9%
 # more capacitance and times the clock trees differently
 define handoff_extract
 $(HANDOFF)/$(1)/$(1).spef: $(call handoff_final,$(1),.def) $(call handoff_lefs,$(1)) handoff/extract.tcl

@@ -217,7 +217,7 @@ time, and every read was clean. The commit after it, 7f9c549, raised the
 margins to the figures above, and ``make -W handoff/view_margin.py handoff``
 then rebuilt the six block views' margins, their reads and the manifest in
 45 s, again clean. The manifest lists 49 files with a clean working tree,
-each built at 6669fbb or 7f9c549. The release 1.1 hand-off took 1,053 s
+each built at 6669fbb or 7f9c549, and the integration notes at 523b111. The release 1.1 hand-off took 1,053 s
 (:doc:`handoff`). The extraction adds about 10 s a level, and the
 comparison with sign-off's figures nothing measurable.
 
