@@ -104,8 +104,19 @@ a port reads more than 0.1 ps better than the layout, in place of 10 ps, and
 leaves out the ports that case analysis holds constant. The integration
 notes give the margins and the reason.
 
-The comparison was seen to fail once through make, at fc4e1c2, on the
-``func`` view at FF built without the hold margin
+The comparison with sign-off was seen to fail once through make, at e63a545,
+on the codec's ``func`` read at FF in a scratch hand-off folder given the
+router's parasitics, as release 1.1 carried them
+(``make HANDOFF=DIR DIR/work/read/sgc_codec_func_fast.rpt`` with
+``DIR/sgc_codec/sgc_codec.spef`` copied from ``6_final.spef``)::
+
+   worst setup slack 86.948 ps, sign-off 85.535 ps
+   worst hold slack 4.064 ps, sign-off 2.392 ps
+   fault: worst setup slack 86.948 ps, 1.413 ps from sign-off's 85.535 ps
+   fault: worst hold slack 4.064 ps, 1.672 ps from sign-off's 2.392 ps
+
+The comparison of the views with the layout was seen to fail once through
+make, at fc4e1c2, on the ``func`` view at FF built without the hold margin
 (``make -W handoff/view_margin.py build/handoff/work/read/sgc_top_block_func_fast.rpt HANDOFF_MARGIN_HOLD=0``)::
 
    ports: input hold through the timing view less the layout, -1.096 to 4.268 ps over 304 ports
@@ -252,6 +263,6 @@ SS in ``func``, against 4.6 and 33.0 ps with the router's, which the checks
 still read.
 
 The margins were set on the release 1.1 layouts and were not tried on
-another build. The failure of the comparison was shown on the hold margin
-alone. The reads of release 1.1 are compared at the 0.1 ps that their
+another build. The failure of the view comparison was shown on the hold
+margin alone. The reads of release 1.1 are compared at the 0.1 ps that their
 reports gave.
