@@ -106,19 +106,11 @@ $(HANDOFF)/sgc_top/sgc_top.gds: $(TOP_LAYOUT)/6_final.gds
 	cp $< $@
 	$(call handoff_stamp,$@)
 
-# partition abstracts as the back end wrote them, each timing view marked as an estimate, since the memories inside
-# have typical views only
-HANDOFF_ESTIMATE := estimate: the memories inside have typical timing views only, derated by 10 percent
+# partition abstracts as the back end wrote them
 define handoff_partition
 $(HANDOFF)/$(1)/$(1).lef: $(TOP_PARTS)/$(1)/views/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
-	$$(call handoff_stamp,$$@)
-
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: \
-  $(TOP_PARTS)/$(1)/views/$(1)_%.lib handoff/mark_estimate.py
-	@mkdir -p $$(@D)
-	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $$< $$@
 	$$(call handoff_stamp,$$@)
 endef
 $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition,$(level))))
@@ -128,57 +120,75 @@ $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition,$(level)))
 HANDOFF_ASYNC_func := rst_n ring_rst_n
 HANDOFF_ASYNC_shift :=
 
-# a Liberty input is one lumped capacitance, so the timing view cannot give the delay of a driver into a long port net
-# as the routed net gives it. the views carry that residual as pessimism, in ps, with about half a ps over the largest
-# residual of release 1.1 for layouts to come, and the read of each view allows a port to come out at most the rounding
-# figure better than the layout
-HANDOFF_MARGIN_SETUP := 2.0
-HANDOFF_MARGIN_HOLD := 5.0
-HANDOFF_MARGIN_OUTPUT := 1.0
+# a Liberty input is one lumped capacitance, so a timing view cannot give the delay of a driver into a long port net
+# as the routed net gives it. each level's views carry that residual as pessimism, in ps, with about half a ps over the
+# largest residual of release 1.1 for layouts to come: on every input's setup and hold check, off every output's early
+# clock-to-output arc and on its late one. the read of each view allows a port to come out at most the rounding figure
+# better than the layout.
+HANDOFF_MARGINS_sgc_top := 2.0 5.0 1.0 0
+HANDOFF_MARGINS_sgc_codec := 2.0 9.5 2.0 0.5
+HANDOFF_MARGINS_sgc_lane := 1.0 2.5 1.0 0.5
 HANDOFF_ROUNDING := 0.1
+HANDOFF_SUPPLY_LAYERS_sgc_top := M8 M9
+HANDOFF_SUPPLY_LAYERS_sgc_codec := M6
+HANDOFF_SUPPLY_LAYERS_sgc_lane := M6
+handoff_margins = --setup $(word 1,$(1)) --hold $(word 2,$(1)) --output $(word 3,$(1)) --output-late $(word 4,$(1))
 
-# the block's abstract and timing views, one mode and corner a session, each from the hand-off constraints of its mode
-# and corner without their port drivers, which the model would otherwise count into every arc
-define handoff_block
-$(HANDOFF_WORK)/sgc_top_$(1)_$(2).lib $(if $(filter func_slow,$(1)_$(2)),$(HANDOFF)/sgc_top/sgc_top.lef) &: \
-  $(TOP_LAYOUT)/6_final.odb $(HANDOFF)/sgc_top/sgc_top.spef $(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).sdc \
-  $(call handoff_views,sgc_top,$(2)) handoff/block_views.tcl handoff/session.tcl
-	@echo "hand-off views sgc_top $(1) $(2)"
-	$$(call handoff_session,$(ROUTER_RUN),handoff/block_views.tcl,$(HANDOFF_WORK)/sgc_top_views_$(1)_$(2).log,\
-	  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_LEFS="$(call handoff_lefs,sgc_top)" \
-	  HANDOFF_LIBS="$(call handoff_libs,sgc_top,$(2))" HANDOFF_ODB=$(TOP_LAYOUT)/6_final.odb \
-	  HANDOFF_SPEF=$(HANDOFF)/sgc_top/sgc_top.spef HANDOFF_SDC=$(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).sdc \
-	  HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/sgc_top_views_$(1)_$(2).sdc HANDOFF_LIB=$(HANDOFF_WORK)/sgc_top_$(1)_$(2).lib \
-	  HANDOFF_LEF=$(if $(filter func_slow,$(1)_$(2)),$(HANDOFF)/sgc_top/sgc_top.lef))
-	$(if $(filter func_slow,$(1)_$(2)),$$(call handoff_stamp,$(HANDOFF)/sgc_top/sgc_top.lef))
+# timing views of every level from its final database and the hand-off parasitics, one mode and corner a session, each
+# from the hand-off constraints of its mode and corner without their port drivers, which the model would otherwise
+# count into every arc. the views are marked as estimates, since the memories inside have typical views only.
+HANDOFF_ESTIMATE := estimate: the memories inside have typical timing views only, derated by 10 percent
 
-$(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).lib: $(HANDOFF_WORK)/sgc_top_$(1)_$(2).lib handoff/view_margin.py handoff/mark_estimate.py
-	$(PYTHON) handoff/view_margin.py --setup $(HANDOFF_MARGIN_SETUP) --hold $(HANDOFF_MARGIN_HOLD) \
-	  --output $(HANDOFF_MARGIN_OUTPUT) $$< $(HANDOFF_WORK)/sgc_top_$(1)_$(2).margin.lib
-	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $(HANDOFF_WORK)/sgc_top_$(1)_$(2).margin.lib $$@
+# $(call handoff_view,LEVEL,MODE,CORNER,VIEW)
+define handoff_view
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).lib $(if $(filter sgc_top_func_slow,$(1)_$(2)_$(3)),$(HANDOFF)/sgc_top/sgc_top.lef) &: \
+  $(call handoff_final,$(1),.odb) $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
+  $(call handoff_views,$(1),$(3)) handoff/block_views.tcl handoff/session.tcl
+	@echo "hand-off views $(1) $(2) $(3)"
+	$$(call handoff_session,$(ROUTER_RUN),handoff/block_views.tcl,$(HANDOFF_WORK)/$(1)_views_$(2)_$(3).log,\
+	  HANDOFF_LEVEL=$(1) HANDOFF_LIBRARY=$(basename $(notdir $(4))) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	  HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
+	  HANDOFF_ODB=$(call handoff_final,$(1),.odb) HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)_views_$(2)_$(3).sdc \
+	  HANDOFF_LIB=$(HANDOFF_WORK)/$(1)_$(2)_$(3).lib \
+	  HANDOFF_LEF=$(if $(filter sgc_top_func_slow,$(1)_$(2)_$(3)),$(HANDOFF)/sgc_top/sgc_top.lef))
+	$(if $(filter sgc_top_func_slow,$(1)_$(2)_$(3)),$$(call handoff_stamp,$(HANDOFF)/sgc_top/sgc_top.lef))
+
+$(4): $(HANDOFF_WORK)/$(1)_$(2)_$(3).lib handoff/view_margin.py handoff/mark_estimate.py
+	@mkdir -p $$(@D)
+	$(PYTHON) handoff/view_margin.py $(call handoff_margins,$(HANDOFF_MARGINS_$(1))) $$< \
+	  $(HANDOFF_WORK)/$(1)_$(2)_$(3).margin.lib
+	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $(HANDOFF_WORK)/$(1)_$(2)_$(3).margin.lib $$@
 	$$(call handoff_stamp,$$@)
 
-# the block read as a chip reads it: its abstract and timing view under one instance, timed against the budgets
-$(HANDOFF_WORK)/read/sgc_top_block_$(1)_$(2).rpt: $(HANDOFF)/sgc_top/sgc_top.lef $(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).lib \
-  $(HANDOFF_WORK)/chip.v $(HANDOFF_WORK)/read/sgc_top_$(1)_$(2).rpt $(HANDOFF_WORK)/sgc_top_$(1)_$(2).layout.slacks \
-  $(call handoff_final,sgc_top,.def) handoff/read_block.tcl handoff/session.tcl
-	@echo "hand-off read sgc_top abstract and timing view $(1) $(2)"
-	$$(call handoff_session,$(HANDOFF_OPENROAD),handoff/read_block.tcl,$(HANDOFF_WORK)/read/sgc_top_block_$(1)_$(2).log,\
-	  HANDOFF_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) $(HANDOFF)/sgc_top/sgc_top.lef" \
-	  HANDOFF_LIBS="$(call BACKEND_CELL_LIBS,$(call handoff_kit,$(2))) $(HANDOFF)/sgc_top/sgc_top_$(1)_$(2).lib" \
-	  HANDOFF_NETLISTS=$(HANDOFF_WORK)/chip.v HANDOFF_DEF=$(call handoff_final,sgc_top,.def) \
-	  HANDOFF_PORTS_SDC=$(HANDOFF_WORK)/read/sgc_top_$(1)_$(2).ports.sdc \
-	  HANDOFF_EXPECTED=$(HANDOFF_WORK)/sgc_top_$(1)_$(2).layout.slacks HANDOFF_UNCOMPARED="$(HANDOFF_ASYNC_$(1))" \
+# the level read as a chip reads it: its abstract and timing view under one instance, timed against the budgets
+$(HANDOFF_WORK)/read/$(1)_block_$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).lef $(4) $(HANDOFF_WORK)/chip_$(1).v \
+  $(HANDOFF_WORK)/read/$(1)_$(2)_$(3).rpt $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks $(call handoff_final,$(1),.def) \
+  handoff/read_block.tcl handoff/session.tcl
+	@echo "hand-off read $(1) abstract and timing view $(2) $(3)"
+	$$(call handoff_session,$(HANDOFF_OPENROAD),handoff/read_block.tcl,$(HANDOFF_WORK)/read/$(1)_block_$(2)_$(3).log,\
+	  HANDOFF_LEVEL=$(1) HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS_$(1))" \
+	  HANDOFF_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) $(HANDOFF)/$(1)/$(1).lef" \
+	  HANDOFF_LIBS="$(call BACKEND_CELL_LIBS,$(call handoff_kit,$(3))) $(4)" \
+	  HANDOFF_NETLISTS=$(HANDOFF_WORK)/chip_$(1).v HANDOFF_DEF=$(call handoff_final,$(1),.def) \
+	  HANDOFF_PORTS_SDC=$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).ports.sdc \
+	  HANDOFF_EXPECTED=$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks HANDOFF_UNCOMPARED="$(HANDOFF_ASYNC_$(2))" \
 	  HANDOFF_ROUNDING=$(HANDOFF_ROUNDING) \
-	  HANDOFF_SLACKS=$(HANDOFF_WORK)/read/sgc_top_block_$(1)_$(2).slacks HANDOFF_REPORT=$$@.part)
+	  HANDOFF_SLACKS=$(HANDOFF_WORK)/read/$(1)_block_$(2)_$(3).slacks HANDOFF_REPORT=$$@.part)
 	@mv $$@.part $$@
 	@grep -h "^ports\|^abstract" $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_block,$(mode),$(corner)))))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view,sgc_top,$(mode),$(corner),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib))))
+$(foreach level,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view,$(level),func,$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib))))
 
-$(HANDOFF_WORK)/chip.v: $(HANDOFF)/sgc_top/sgc_top.v handoff/one_instance.py
-	@mkdir -p $(@D)
-	$(PYTHON) handoff/one_instance.py --netlist $< --module sgc_top --out $@
+define handoff_chip
+$(HANDOFF_WORK)/chip_$(1).v: $(HANDOFF)/$(1)/$(1).v handoff/one_instance.py
+	@mkdir -p $$(@D)
+	$(PYTHON) handoff/one_instance.py --netlist $$< --module $(1) --out $$@
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_chip,$(level))))
 
 # clock latency per partition instance and per memory clock pin, from the flat clock tables of the checks and the
 # partitions' clock pins in the top's own table, judged against the specification's limits by the checks' own script
@@ -218,7 +228,8 @@ HANDOFF_VIEWS := $(HANDOFF)/sgc_top/sgc_top.gds $(HANDOFF)/sgc_top/sgc_top.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
 HANDOFF_READS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_WORK)/read/$(level)_$(mode)_$(corner).rpt))) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/read/sgc_top_block_$(mode)_$(corner).rpt))
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/read/sgc_top_block_$(mode)_$(corner).rpt)) \
+  $(foreach level,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/read/$(level)_block_func_$(corner).rpt))
 HANDOFF_DOCS := $(HANDOFF)/budgets.rst $(HANDOFF)/integration.rst
 
 $(HANDOFF)/reports/read_views.rpt: $(HANDOFF_READS)

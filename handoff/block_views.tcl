@@ -49,10 +49,11 @@ proc add_strap_pins {path layer} {
   close $sink
 }
 
-write_timing_model -library_name sgc_top_$::env(HANDOFF_MODE)_$corner -cell_name sgc_top $::env(HANDOFF_LIB)
+set level $::env(HANDOFF_LEVEL)
+write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $level $::env(HANDOFF_LIB)
 if {$::env(HANDOFF_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
   add_strap_pins $::env(HANDOFF_LEF) M8
 }
 
-puts "views: sgc_top $::env(HANDOFF_MODE) $corner written"
+puts "views: $level $::env(HANDOFF_MODE) $corner written"

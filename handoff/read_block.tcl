@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] session.tcl]
 foreach lef $::env(HANDOFF_LEFS) {
   read_strict "abstract $lef" [list read_lef $lef]
 }
+set level $::env(HANDOFF_LEVEL)
 foreach lib $::env(HANDOFF_LIBS) {
-  if {[string match */sgc_top_* $lib]} {
+  if {[string match */${level}_* $lib]} {
     read_strict "timing view $lib" [list read_liberty $lib]
   } else {
     read_liberty $lib
@@ -21,9 +22,9 @@ puts $report "abstract and timing view [lindex $::env(HANDOFF_LEFS) end] [lindex
 set faults {}
 
 # outline against the layout's die
-set master [[ord::get_db] findMaster sgc_top]
+set master [[ord::get_db] findMaster $level]
 if {$master eq "NULL"} {
-  error "no sgc_top in the abstract"
+  error "no $level in the abstract"
 }
 set source [open $::env(HANDOFF_DEF)]
 set header [read $source 200000]
@@ -40,7 +41,8 @@ if {abs($width - $lef_width) > 1e-3 || abs($height - $lef_height) > 1e-3} {
   lappend faults "abstract is $lef_width by $lef_height um, the layout $width by $height"
 }
 
-# signal pins of the abstract, the timing view and the netlist agree, and the supplies have pins on M8 and M9
+# signal pins of the abstract, the timing view and the netlist agree, and the supplies have pins on the layers where
+# the level above joins them
 set abstract {}
 set supplies {}
 foreach mterm [$master getMTerms] {
@@ -54,7 +56,7 @@ foreach mterm [$master getMTerms] {
     }
     set layers [lsort -unique $layers]
     dict set supplies [$mterm getName] $layers
-    foreach layer {M8 M9} {
+    foreach layer $::env(HANDOFF_SUPPLY_LAYERS) {
       if {$layer ni $layers} {
         lappend faults "supply [$mterm getName] has no pin on $layer"
       }
@@ -67,7 +69,7 @@ if {[lsort [dict keys $supplies]] ne {VDD VSS}} {
   lappend faults "supply pins [dict keys $supplies], not VDD and VSS"
 }
 # the timing view lists each bus as a whole and bit by bit, and only the bits are compared
-set timing [lmap pin [get_lib_pins */sgc_top/*] {get_name $pin}]
+set timing [lmap pin [get_lib_pins */$level/*] {get_name $pin}]
 set buses [lsort -unique [lmap name $timing {expr {[regexp {^(.*)\[[0-9]+\]$} $name -> bus] ? $bus : [continue]}}]]
 set timing [lmap name $timing {expr {$name in $buses ? [continue] : $name}}]
 set netlist [lmap port [get_ports *] {get_full_name $port}]
@@ -155,6 +157,6 @@ foreach fault $faults {
 }
 close $report
 if {[llength $faults] > 0} {
-  error "sgc_top views: [llength $faults] faults, the first: [lindex $faults 0]"
+  error "$level views: [llength $faults] faults, the first: [lindex $faults 0]"
 }
-puts "read: sgc_top abstract and timing view read clean"
+puts "read: $level abstract and timing view read clean"

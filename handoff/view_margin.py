@@ -10,6 +10,8 @@ TYPE = re.compile(r"^\s*timing_type\s*:\s*(\w+)\s*;")
 RELATED = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"\s*;')
 TABLE = re.compile(r"^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\s*\(")
 NUMBER = re.compile(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?")
+TEMPLATE = re.compile(r"^\s*lu_table_template\s*\(\s*(\w+)\s*\)\s*\{")
+INDEX = re.compile(r'^\s*index_([12])\s*\(\s*"([^"]*)"\s*\)\s*;')
 
 CHECKS = {"setup_rising": "setup", "setup_falling": "setup", "recovery_rising": "setup", "recovery_falling": "setup",
           "hold_rising": "hold", "hold_falling": "hold", "removal_rising": "hold", "removal_falling": "hold"}
@@ -36,12 +38,33 @@ def tables(lines, start, end, kinds):
             yield index, group_end(lines, index)
 
 
-def table_values(lines, start, end):
+def read_templates(lines):
+    templates = {}
+    for index, line in enumerate(lines):
+        match = TEMPLATE.match(line)
+        if match:
+            axes = {}
+            for inner in range(index + 1, group_end(lines, index)):
+                found = INDEX.match(lines[inner])
+                if found:
+                    axes[found.group(1)] = [float(number) for number in NUMBER.findall(found.group(2))]
+            templates[match.group(1)] = axes
+    return templates
+
+
+def table_points(lines, start, end, templates):
+    # each value keyed by its slew and load, so that two tables on different templates compare where they meet
+    name = re.search(r"\(\s*(\w+)\s*\)", lines[start]).group(1)
+    axes = templates.get(name)
     text = "".join(lines[start:end + 1])
     inside = re.search(r"values\s*\((.*?)\)\s*;", text, re.S)
-    if not inside:
-        raise ViewError(f"line {start + 1}: table without values")
-    return [float(number) for number in NUMBER.findall(inside.group(1))]
+    if axes is None or not inside:
+        raise ViewError(f"line {start + 1}: table without template or values")
+    rows = [[float(number) for number in NUMBER.findall(row)] for row in re.findall(r'"([^"]*)"', inside.group(1))]
+    first, second = axes.get("1", [0.0]), axes.get("2", [0.0])
+    if len(rows) != len(first) or any(len(row) != len(second) for row in rows):
+        raise ViewError(f"line {start + 1}: values do not fit template {name}")
+    return {(x, y): value for x, row in zip(first, rows) for y, value in zip(second, row)}
 
 
 def shift_table(lines, start, end, amount):
@@ -58,6 +81,7 @@ def shift_table(lines, start, end, amount):
 
 def apply(lines, margins):
     counts = {"setup": 0, "hold": 0, "output": 0}
+    templates = read_templates(lines)
     index = 0
     while index < len(lines):
         match = PIN.match(lines[index])
@@ -96,20 +120,27 @@ def apply(lines, margins):
             elif kind not in {"min_pulse_width", "minimum_period", "min_clock_tree_path", "max_clock_tree_path"}:
                 raise ViewError(f"{pin}: no margin is known for a {kind} arc")
 
-        # the timer takes the earlier of an output's two clock-to-output arcs for hold, which comes earlier still
+        # the timer takes the earlier of an output's two clock-to-output arcs for hold, which comes earlier still, and
+        # the later one for setup, which comes later still
         for (related, kind), found in pairs.items():
             if len(found) != 2:
                 raise ViewError(f"{pin}: {len(found)} {kind} arcs from {related}, where an early and a late one are expected")
-            means = []
+            points = []
             for start, close in found:
-                values = [value for table in tables(lines, start, close, {"cell_rise", "cell_fall"})
-                          for value in table_values(lines, *table)]
-                if not values:
-                    raise ViewError(f"{pin}: a {kind} arc from {related} without delays")
-                means.append(sum(values) / len(values))
-            early = found[0] if means[0] <= means[1] else found[1]
+                delays = {}
+                for table in tables(lines, start, close, {"cell_rise", "cell_fall"}):
+                    edge = TABLE.match(lines[table[0]]).group(1)
+                    delays.update({(edge, *point): value for point, value in table_points(lines, *table, templates).items()})
+                points.append(delays)
+            common = set(points[0]) & set(points[1])
+            if not common:
+                raise ViewError(f"{pin}: the two {kind} arcs from {related} share no point of their tables")
+            lower = [sum(delays[point] for point in common) for delays in points]
+            early, late = found if lower[0] <= lower[1] else found[::-1]
             for table in tables(lines, *early, {"cell_rise", "cell_fall"}):
                 shift_table(lines, *table, -margins["output"])
+            for table in tables(lines, *late, {"cell_rise", "cell_fall"}):
+                shift_table(lines, *table, margins["late"])
             counts["output"] += 1
         index = end + 1
     return counts
@@ -120,6 +151,7 @@ def main():
     parser.add_argument("--setup", type=float, required=True, help="ps added to every input's setup check")
     parser.add_argument("--hold", type=float, required=True, help="ps added to every input's hold check")
     parser.add_argument("--output", type=float, required=True, help="ps taken from every output's early delay")
+    parser.add_argument("--output-late", type=float, required=True, help="ps added to every output's late delay")
     parser.add_argument("source")
     parser.add_argument("target")
     arguments = parser.parse_args()
@@ -127,7 +159,8 @@ def main():
     with open(arguments.source) as handle:
         lines = handle.readlines()
     try:
-        counts = apply(lines, {"setup": arguments.setup, "hold": arguments.hold, "output": arguments.output})
+        counts = apply(lines, {"setup": arguments.setup, "hold": arguments.hold, "output": arguments.output,
+                               "late": arguments.output_late})
     except ViewError as error:
         print(f"view_margin: {arguments.source}: {error}", file=sys.stderr)
         return 1
@@ -136,7 +169,7 @@ def main():
         return 1
     with open(arguments.target, "w") as handle:
         handle.writelines(lines)
-    print(f"view_margin: {counts['setup']} setup and {counts['hold']} hold checks, {counts['output']} early output arcs")
+    print(f"view_margin: {counts['setup']} setup and {counts['hold']} hold checks, {counts['output']} outputs")
     return 0
 
 
