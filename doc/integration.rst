@@ -154,7 +154,7 @@ listed in ``tools/README.rst``.
      - partition abstracts, as the top's layout read them
      - all
    * - ``sgc_lane/sgc_lane_CORNER.lib``, ``sgc_codec/sgc_codec_CORNER.lib``
-     - partition timing views, as the top's layout read them
+     - partition timing views, written as the block's are
      - ``func``, slow, typical and fast
    * - ``reports/clock_latency.rpt``, ``reports/clock_latency.tsv``
      - insertion from each clock port to every partition instance's clock
@@ -189,9 +189,9 @@ To time the block flat, link the three netlists
 with ``sgc_top`` on top, read the top's parasitics first and then each
 partition's with ``read_spef -path`` and the instance name. Read the other
 way round, OpenSTA annotates the nets through the partition pins only in
-part, and says nothing. The partition views are the back end's own, written
-one corner a session, since a session with several corners gives the fast
-view the slow clock-to-output.
+part, and says nothing. Every timing view is written one corner a session,
+since a session with several corners gives the fast view the slow
+clock-to-output.
 
 Port budgets in the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,12 +229,13 @@ outputs ``-max 56.372`` and ``-min -337.808``. The partitions' files are
 built the same way from their own registers, and :doc:`budgets` derives
 their budgets.
 
-Timing views of the block
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Timing views
+~~~~~~~~~~~~
 
 Each timing view of the block is written by the router from the top's final
-database and parasitics, with the partitions by their own timing views, in a
-session that loads one corner. Its constraints are the hand-off file of that
+database and the hand-off parasitics, with the partitions by their own timing
+views, in a session that loads one corner. The partitions' views are written
+the same way from their own final databases, in ``func``. Its constraints are the hand-off file of that
 mode and corner without the ``set_driving_cell`` line, because the model
 counts the clock port's driver into every arc. Every arc counts from the
 clock edge at the block's clock pin, with the block's clock tree inside:
@@ -255,32 +256,36 @@ clock edge at the block's clock pin, with the block's clock tree inside:
 
 A Liberty input is one lumped capacitance, so a chip's driver into a view's
 pin sees that capacitance and not the routed port net, and the view's own
-delay from the pin counts the net as driven by an ideal ramp. The two do not
-add up to the delay of the same driver into the routed net. Read with sign-off's
-parasitics on the release 1.1 build, the unmargined views gave the inputs up to
-4.3 ps better hold (``ring_in[2]``) and 1.2 ps better setup
+delay from the pin is found without that driver. The two do not add up to
+the delay of the same driver into the routed net. Read with sign-off's
+parasitics on the release 1.1 build, the unmargined views of the block gave
+the inputs up to 4.3 ps better hold (``ring_in[2]``) and 1.2 ps better setup
 (``in_data[139]``), and the outputs up to 0.4 ps better hold
-(``scan_out[12]``) than the layout. The views carry this residual as
-pessimism, the same at every mode and corner, with about 0.5 ps to spare for
-later layouts:
+(``scan_out[12]``) than the layout. The codec's gave its inputs up to 9.1 ps
+better hold, on the wide ingress bus, and its outputs 1.4 ps better hold and
+0.2 ps better setup, and the lane's up to 2.2, 0.3 and 0.0 ps. Each level's
+views carry this residual as pessimism, the same at every mode and corner,
+with about 0.5 ps to spare for later layouts:
 
-.. table:: Margins in the block's timing views
+.. table:: Margins in the timing views, in ps
 
-   ===============================================  ==========
-   arc                                              margin
-   ===============================================  ==========
-   hold check of every input                        +5.0 ps
-   setup check of every input                       +2.0 ps
-   early clock-to-output arc of every output        -1.0 ps
-   ===============================================  ==========
+   ===========================================  =========  =========  =========
+   arc                                          sgc_top    sgc_codec  sgc_lane
+   ===========================================  =========  =========  =========
+   setup check of every input                   +2.0       +2.0       +1.0
+   hold check of every input                    +5.0       +9.5       +2.5
+   early clock-to-output arc of every output    -1.0       -2.0       -1.0
+   late clock-to-output arc of every output     0          +0.5       +0.5
+   ===========================================  =========  =========  =========
 
 A chip timer that puts the budgets on the pins as plain numbers, with the
-block's own 5% derates on cell and net delays and its clock uncertainty,
+level's own 5% derates on cell and net delays and its clock uncertainty,
 therefore reads each port's slack as on the layout or worse, by at most the
-margin and the spread of the residual (up to 8.3 ps on an input's setup and
-6.3 ps on its hold). The read of the views below checks this at every mode
-and corner. A layout whose residual outgrows a margin fails that read, and
-the margin is then raised.
+margin and the spread of the residual. At the block that is up to 8.3 ps on
+an input's setup and 6.3 ps on its hold, and at the codec up to 13.6 and
+26.1 ps. The read of the views below checks this at every mode and corner. A
+layout whose residual outgrows a margin fails that read, and the margin is
+then raised.
 
 What the chip provides
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -315,14 +320,13 @@ without layout, since the kit gives none, so the chip merges its own. The
 abstract has no antenna figures. The netlists contain the tap cells, which
 have no timing view, so a timer reads them as empty boxes.
 
-The partition timing views are the back end's own, written from the router's
-extraction, and carry no margin. Read under one instance against the
-partition's layout with sign-off's parasitics, the codec's views give its
-inputs up to 8.4 ps better hold at FF (``in_data``) and its outputs up to
-14.4 ps better hold at SS than the layout, and the lane's up to 4.1 and
-7.1 ps. They are handed over as the top's layout and sign-off read them, and
-are not compared by ``make handoff``. Flat timing across both levels does not
-use them.
+The top's layout and its sign-off read the partitions through the back end's
+own timing views, which are written from the router's extraction and carry
+no margin, and which the hand-off does not carry. Read under one instance
+against the partition's layout with sign-off's parasitics, the codec's give
+its inputs up to 8.4 ps better hold at FF (``in_data``) and its outputs up
+to 14.4 ps better hold at SS than the layout, and the lane's up to 4.1 and
+7.1 ps. Flat timing across both levels does not use them.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -331,22 +335,24 @@ Reading the views
 any fault. Each hand-off constraint file is read by OpenSTA on its level's
 netlist and parasitics at its corner, the top with the partitions' timing
 views. Each session loads one corner and enables recovery, removal and
-clock gating checks, as sign-off does. The read fails on any warning from the constraints (a name that
-matches nothing, for one), on a driver with loads but no parasitics, and on
-anything that ``check_setup -verbose`` reports, such as an unconstrained
-endpoint or an input without a delay. Every port's setup and hold slack must
+clock gating checks, as sign-off does. The read fails on any warning from
+the constraints (a name that matches nothing, for one), on a driver with
+loads but no parasitics, and on anything that ``check_setup -verbose``
+reports, such as an unconstrained endpoint or an input without a delay. Every port's setup and hold slack must
 then equal, to 0.05 ps, its slack in the session that read the files in
 ``constraints/`` on the layout, and the worst setup and hold slack must equal
 sign-off's for that level, mode and corner, from the ``report.json`` of the
 sign-off run on the same build, to 0.05 ps.
 
-The block's abstract and each of its timing views are read in OpenROAD
-under a one-instance netlist made from the block's netlist ports. The
+Each level's abstract and each of its timing views are read in OpenROAD
+under a one-instance netlist made from the level's netlist ports. The
 outline must equal the layout's die, the pins of the abstract, the timing
 view and the netlist must agree, and ``VDD`` and ``VSS`` must have pins on
-M8 and M9. The budgets are then put on the chip's ports with the block's own
-derates and uncertainty, and no data port may come out more than 0.1 ps
-better than on the layout, which covers the rounding of the view's tables to
-0.01 ps and of the constraints to 0.001 ps. The clock ports are left out, and
-so are the resets in ``func``, where only the block's inner bounds time them.
-The results are in ``runs/handoff.rst`` and ``runs/handoff_hold.rst``.
+M8 and M9 at the block and on M6 at a partition. The budgets are then put on
+the ports with the level's own derates and uncertainty, and no data port
+may come out more than 0.1 ps better than on the layout, which covers the
+rounding of the view's tables to 0.01 ps and of the constraints to
+0.001 ps. The clock ports and the ports that case analysis holds are left
+out, and so are the resets in ``func``, where only the level's inner bounds
+time them. The results are in ``runs/handoff.rst`` and
+``runs/handoff_hold.rst``.
