@@ -87,22 +87,43 @@ read of a hand-off constraint file now also compares its worst setup and hold
 with the figures of the level's sign-off ``report.json`` for its mode and
 corner, and fails on a difference over 0.05 ps.
 
-The block's timing views, written from the new parasitics, still read better
-than the layout at some ports. The worst is hold at ``ring_in[2]`` at FF,
+The timing views, written from the new parasitics, still read better than
+the layout at some ports. The worst is hold at ``ring_in[2]`` at FF,
 127.5 ps through the view against 123.2 ps on the layout. On the layout, the
 ``BUFx4_ASAP7_75t_R`` driver into the routed port net takes 22.2 ps and the
 path from the port to the flop 132.7 ps. Through the view, the same driver
 into the pin's lumped 20.8 fF takes 14.5 ps, and the view's hold arc stands
 for 144.4 ps from the pin to the flop, since the view was written without
 the driver. A Liberty pin cannot hold the routed net, so this residual
-cannot be removed where it arises. The views carry it as pessimism: ``handoff/view_margin.py`` adds
-5.0 ps to every input's hold check and 2.0 ps to every setup check, and
-takes 1.0 ps off every output's early clock-to-output arc. That is the
-largest residual of any mode and corner with about 0.5 ps to spare for the
-next layouts. The comparison in ``handoff/read_block.tcl`` now fails where
-a port reads more than 0.1 ps better than the layout, in place of 10 ps, and
-leaves out the ports that case analysis holds constant. The integration
-notes give the margins and the reason.
+cannot be removed where it arises. The views carry it as pessimism.
+``handoff/view_margin.py`` adds a margin to every input's setup and hold
+check, takes one off every output's early clock-to-output arc and adds one to
+its late arc. Each level's margin is the largest residual of any mode and
+corner with about 0.5 ps to spare for the next layouts:
+
+.. table:: Margins, in ps
+
+   ===========================  =======  =========  ========
+   arc                          sgc_top  sgc_codec  sgc_lane
+   ===========================  =======  =========  ========
+   input setup                  +2.0     +2.0       +1.0
+   input hold                   +5.0     +9.5       +2.5
+   early clock-to-output        -1.0     -2.0       -1.0
+   late clock-to-output         0        +0.5       +0.5
+   ===========================  =======  =========  ========
+
+The hand-off used to copy the partitions' timing views from the back end,
+which writes them from the router's extraction. It now writes them from the
+hand-off parasitics, as it writes the block's, and reads each of the 12 views
+under one instance against its level's layout. The comparison in
+``handoff/read_block.tcl`` now fails where a port reads more than 0.1 ps
+better than the layout, in place of 10 ps, and leaves out the ports that
+case analysis holds constant. The two arcs of an output are told apart
+where their tables meet, because the lane's ``ring_out[13]`` and
+``ring_out[14]`` have them on different load indices. Taken by the mean of
+their values, the margins went to the wrong arcs there, and the read failed
+at 0.71 ps better setup. The integration notes give the margins and the
+reason.
 
 The comparison with sign-off was seen to fail once through make, at e63a545,
 on the codec's ``func`` read at FF in a scratch hand-off folder given the
@@ -115,13 +136,22 @@ router's parasitics, as release 1.1 carried them
    fault: worst setup slack 86.948 ps, 1.413 ps from sign-off's 85.535 ps
    fault: worst hold slack 4.064 ps, 1.672 ps from sign-off's 2.392 ps
 
-The comparison of the views with the layout was seen to fail once through
-make, at fc4e1c2, on the ``func`` view at FF built without the hold margin
+The comparison of the views with the layout was seen to fail through make,
+at fc4e1c2, on the block's ``func`` view at FF built without the hold
+margin
 (``make -W handoff/view_margin.py build/handoff/work/read/sgc_top_block_func_fast.rpt HANDOFF_MARGIN_HOLD=0``)::
 
    ports: input hold through the timing view less the layout, -1.096 to 4.268 ps over 304 ports
    fault: hold at ring_in[2] is 4.268 ps better through the timing view than on the layout, against 0.100 ps
    Error: read_block.tcl, 150 sgc_top views: 39 faults, the first: hold at ring_in[6] is 0.422 ps better through the timing view than on the layout, against 0.100 ps
+
+It failed again at 479dc95 on every partition view built without margins
+(``HANDOFF_MARGINS_sgc_codec="0 0 0 0"``, and the same for the lane), for
+instance::
+
+   ports: input hold through the timing view less the layout, -9.197 to 6.217 ps over 429 ports
+   fault: hold at in_data[157] is 6.217 ps better through the timing view than on the layout, against 0.100 ps
+   Error: read_block.tcl, 161 sgc_codec views: 368 faults, the first: hold at dec_count[4] is 0.100 ps better through the timing view than on the layout, against 0.100 ps
 
 Results
 -------
@@ -214,6 +244,147 @@ worse. ``shift`` gives the same figures as ``func``.
      - -0.76
      - -0.14
 
+.. list-table:: Partition timing views less the layout, ``func``, largest per check, in ps
+   :header-rows: 1
+
+   * - views
+     - level
+     - corner
+     - input hold
+     - input setup
+     - output hold
+     - output setup
+   * - back end's views, as release 1.1 handed them over
+     - sgc_codec
+     - SS
+     - +11.10
+     - +1.98
+     - +14.41
+     - +1.57
+   * - back end's views, as release 1.1 handed them over
+     - sgc_codec
+     - FF
+     - +8.41
+     - +2.91
+     - +6.60
+     - +2.60
+   * - back end's views, as release 1.1 handed them over
+     - sgc_codec
+     - TT
+     - +10.06
+     - +2.13
+     - +9.45
+     - +2.33
+   * - back end's views, as release 1.1 handed them over
+     - sgc_lane
+     - SS
+     - +5.06
+     - +0.96
+     - +7.13
+     - +1.47
+   * - back end's views, as release 1.1 handed them over
+     - sgc_lane
+     - FF
+     - +4.14
+     - +0.24
+     - +2.51
+     - +1.58
+   * - back end's views, as release 1.1 handed them over
+     - sgc_lane
+     - TT
+     - +4.50
+     - +0.34
+     - +4.14
+     - +1.36
+   * - sign-off's parasitics, no margin
+     - sgc_codec
+     - SS
+     - +9.08
+     - +1.21
+     - +1.27
+     - -0.12
+   * - sign-off's parasitics, no margin
+     - sgc_codec
+     - FF
+     - +6.22
+     - +1.40
+     - +1.37
+     - +0.17
+   * - sign-off's parasitics, no margin
+     - sgc_codec
+     - TT
+     - +7.83
+     - +1.41
+     - +1.39
+     - +0.16
+   * - sign-off's parasitics, no margin
+     - sgc_lane
+     - SS
+     - +1.92
+     - +0.30
+     - +0.30
+     - -0.07
+   * - sign-off's parasitics, no margin
+     - sgc_lane
+     - FF
+     - +1.96
+     - +0.23
+     - +0.26
+     - +0.01
+   * - sign-off's parasitics, no margin
+     - sgc_lane
+     - TT
+     - +2.18
+     - +0.20
+     - +0.30
+     - -0.02
+   * - now, with the margins
+     - sgc_codec
+     - SS
+     - -0.42
+     - -0.79
+     - -0.63
+     - -0.65
+   * - now, with the margins
+     - sgc_codec
+     - FF
+     - -3.28
+     - -0.60
+     - -0.53
+     - -0.36
+   * - now, with the margins
+     - sgc_codec
+     - TT
+     - -1.67
+     - -0.59
+     - -0.51
+     - -0.36
+   * - now, with the margins
+     - sgc_lane
+     - SS
+     - -0.58
+     - -0.70
+     - -0.65
+     - -0.59
+   * - now, with the margins
+     - sgc_lane
+     - FF
+     - -0.54
+     - -0.77
+     - -0.69
+     - -0.51
+   * - now, with the margins
+     - sgc_lane
+     - TT
+     - -0.32
+     - -0.80
+     - -0.65
+     - -0.55
+
+The back end's views were compared outside make, with the same read, since
+release 1.1 compared none. Their worst ports are the codec's ingress inputs
+(``in_data``) for hold and its outputs to the top at SS.
+
 The largest figures of release 1.1 stood at ``scan_in[2]``. With sign-off's
 parasitics and no margin they stood at ``ring_in[2]`` (input hold),
 ``in_data[139]`` (input setup) and ``scan_out[12]`` (output hold).
@@ -222,47 +393,29 @@ With the margins, the most pessimistic data port reads 7.8 ps worse setup
 (at TT) and 6.3 ps worse hold (at SS) than the layout, and ``rst_n`` in
 ``shift`` 8.3 ps worse setup.
 
-``make handoff`` at 6669fbb built every view, report and read into an empty
-folder of the release 1.1 build in 1,229 s on four threads, one session at a
-time, and every read was clean. The commit after it, 7f9c549, raised the
-margins to the figures above, and ``make -W handoff/view_margin.py handoff``
-then rebuilt the six block views' margins, their reads and the manifest in
-45 s, again clean. The manifest lists 49 files with a clean working tree,
-each built at 6669fbb or 7f9c549, and the integration notes at 523b111. The release 1.1 hand-off took 1,053 s
-(:doc:`handoff`). The extraction adds about 10 s a level, and the
-comparison with sign-off's figures nothing measurable.
+``make handoff`` at 7cf2d3c built every view, report and read into an empty
+folder of the release 1.1 build in 1,196 s on four threads, one session at a
+time, against 1,053 s for the release 1.1 hand-off (:doc:`handoff`). Every
+read was clean, and the manifest lists 49 files, each built at 7cf2d3c with a
+clean working tree. The extraction takes about 10 s a level and the six
+partition views about a minute, and the comparison with sign-off's figures
+adds nothing measurable. Earlier builds of the same flow, at 6669fbb with
+the block's margins only, took 1,229 s and 1,105 s on a busier machine.
 
 Not checked
 -----------
 
-The partition timing views (``sgc_lane_CORNER.lib``, ``sgc_codec_CORNER.lib``)
-are the back end's own, written from the router's extraction, and the top's
-layout and sign-off read them. They carry no margin and ``make handoff``
-does not compare them, so the rule that no boundary arc reads better than
-the layout is not met for them. Read under one instance against each
-partition's layout with sign-off's parasitics, outside make, they gave:
-
-.. table:: Partition views less the layout, ``func``, largest per check, in ps
-
-   =========  ======  ==========  ===========  ===========  ============
-   partition  corner  input hold  input setup  output hold  output setup
-   =========  ======  ==========  ===========  ===========  ============
-   sgc_codec  FF      +8.4        +2.9         +6.6         +2.6
-   sgc_codec  SS      +11.1       +2.0         +14.4        +1.6
-   sgc_lane   FF      +4.1        +0.2         +2.5         +1.6
-   sgc_lane   SS      +5.1        +1.0         +7.1         +1.5
-   =========  ======  ==========  ===========  ===========  ============
-
-Written from sign-off's parasitics, the codec's fast view still gives
-6.2 ps better input hold, the residual that the block's views carry as
-margin. The top's sign-off therefore reads the partition boundaries through
-views that can be a few ps optimistic. Flat timing across both levels does
-not use them. Run with the hand-off's parasitics in place of the router's, the project's
-flat timing of this build gives 4.5 ps of hold at FF and 41.7 ps of setup at
-SS in ``func``, against 4.6 and 33.0 ps with the router's, which the checks
-still read.
+The top's layout and its sign-off read the partitions through the back end's
+own views, those of the first rows of the partition table, which are written
+from the router's extraction and carry no margin. The top's sign-off
+therefore reads the partition boundaries through views that are up to
+8.4 ps optimistic on hold at FF. Flat timing across both levels does not use
+them. Run with the hand-off's parasitics in place of the router's, the
+project's flat timing of this build gives 4.5 ps of hold at FF and 41.7 ps
+of setup at SS in ``func``, against 4.6 and 33.0 ps with the router's, which
+the checks still read. Mending the back end's views changes what the top's
+layout reads, and needs the top rebuilt and signed off again.
 
 The margins were set on the release 1.1 layouts and were not tried on
-another build. The failure of the view comparison was shown on the hold
-margin alone. The reads of release 1.1 are compared at the 0.1 ps that their
+another build. The reads of release 1.1 are compared at the 0.1 ps that their
 reports gave.
