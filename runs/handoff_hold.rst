@@ -71,17 +71,18 @@ memories, which have typical views only). Sign-off reads the kit's NLDM
 libraries of each corner, with its own copies of the sequential libraries
 that drop the ``when`` condition of the clock gates' clock arc. The reads use
 the stock libraries and still give sign-off's worst slack in every mode and
-corner, so on this design the condition changes no worst path. Recovery, removal and clock gating checks, which
-sign-off enables, changed nothing on the codec at FF and are now enabled in
-every read. Each session loads one corner, as sign-off does.
+corner, so on this design the condition changes no worst path. Recovery,
+removal and clock gating checks, which sign-off enables, changed nothing on
+the codec at FF and are now enabled in every read. Each session loads one
+corner, as sign-off does.
 
 Fix
 ---
 
 ``handoff/extract.tcl`` extracts each level in OpenROAD from its final DEF
 with the kit's rules, the kit's via resistance on each cut layer and coupling
-capacitance kept. Its three files equal sign-off's ``FF.spef`` of the same
-build but for the header lines. The budgets are measured on them, with the
+capacitance kept. Its file of each level equals sign-off's parasitics of
+the same build (``SS``, ``TT`` and ``FF`` alike) but for the header lines. The budgets are measured on them, with the
 parasitics read again after the constraints as sign-off reads them. Each
 read of a hand-off constraint file now also compares its worst setup and hold
 with the figures of the level's sign-off ``report.json`` for its mode and
@@ -399,8 +400,9 @@ time, against 1,053 s for the release 1.1 hand-off (:doc:`handoff`). Every
 read was clean, and the manifest lists 49 files, each built at 7cf2d3c with a
 clean working tree. The extraction takes about 10 s a level and the six
 partition views about a minute, and the comparison with sign-off's figures
-adds nothing measurable. Earlier builds of the same flow, at 6669fbb with
-the block's margins only, took 1,229 s and 1,105 s on a busier machine.
+adds nothing measurable. Earlier builds with the block's views alone
+compared, at cc711d0 and 6669fbb, took 1,105 s and 1,229 s, the second on a
+busier machine.
 
 Not checked
 -----------
