@@ -96,14 +96,19 @@ if {$::env(CHECK_SPEFS) ne ""} {
     }
     set pin [get_pins $name]
     lappend unannotated $pin
-    # an output left without a net has no load
-    if {[llength [get_nets -quiet -of_objects $pin]] == 0} {
+    # an output left without a net has no load. the timer gives such a pin the net NULL.
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
       continue
     }
-    # the pin's net is read across the hierarchy, so that the loads on the other level count too
+    # the net goes to report_net as an object, since its name would need the escapes of its bus indices again. the
+    # report counts the loads across the hierarchy, so those on the other level count too.
     utl::redirectStringBegin
-    report_net $name
+    set failed [catch {report_net $net} message]
     set net_report [utl::redirectStringEnd]
+    if {$failed} {
+      error "parasitic annotation: no report of the net at $name: $message"
+    }
     if {![regexp {Number of loads: ([0-9]+)} $net_report -> loads]} {
       error "parasitic annotation: no load count for $name"
     }
