@@ -82,6 +82,8 @@ check-scan: check-scan-sgc_top
 # layouts and parasitics of each level, and the views of the partitions that the top's layout read
 CHECK_MODES := func shift
 CHECK_CORNERS := slow fast
+CHECK_CLOCK_CORNERS := slow typical fast
+CHECK_SDC_DIR ?= constraints
 CHECK_DEF_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.def
 CHECK_DEF_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.def
 CHECK_DEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.def
@@ -100,26 +102,34 @@ CHECK_MACROS_block := $(foreach level,$(CHECK_LEVELS),$(CHECK_MACROS_$(level)))
 CHECK_TECH_LEFS := $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS)
 check_lefs = $(CHECK_TECH_LEFS) $(call platform_lefs,$(CHECK_MACROS_$(1))) \
   $(if $(filter sgc_top,$(1)),$(CHECK_VIEWS_sgc_lane).lef $(CHECK_VIEWS_sgc_codec).lef)
-check_libs = $(LAYOUT_LIBS_$(2)) $(call platform_libs,$(CHECK_MACROS_$(1))) \
+
+# cell libraries of each corner
+CHECK_KIT_slow := SS
+CHECK_KIT_typical := TT
+CHECK_KIT_fast := FF
+check_libs = $(call BACKEND_CELL_LIBS,$(CHECK_KIT_$(2))) $(call platform_libs,$(CHECK_MACROS_$(1))) \
   $(if $(filter sgc_top,$(1)),$(CHECK_VIEWS_sgc_lane)_$(2).lib $(CHECK_VIEWS_sgc_codec)_$(2).lib)
+
+check_sdc = $(CHECK_SDC_DIR)/$(if $(filter block,$(1)),sgc_top,$(1))_$(2).sdc
 
 # $(call check_session,SCRIPT,LEVEL,MODE,CORNER,LOG,SETTINGS)
 # one corner a session, as sign-off times them
 define check_session
 @mkdir -p $(dir $(5))
 @env CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_LEFS="$(call check_lefs,$(2))" \
-  CHECK_LIBS="$(call check_libs,$(2),$(4))" CHECK_SDC=constraints/$(if $(filter block,$(2)),sgc_top,$(2))_$(3).sdc \
+  CHECK_LIBS="$(call check_libs,$(2),$(4))" CHECK_SDC=$(call check_sdc,$(2),$(3)) \
   CHECK_DEF= CHECK_NETLISTS= CHECK_TOP= CHECK_SPEFS= CHECK_BLOCKS="sgc_lane sgc_codec" RC_TCL=$(LAYOUT_PLATFORM)/setRC.tcl \
   $(6) $(CHECK_TIMEOUT) $(ROUTER_RUN) $(1) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
 endef
 
-# clock tree of every level from its layout, with its extracted parasitics once it has them, and of the block flat from
-# the final netlists and parasitics
+# clock tree of every level from its final layout and extracted parasitics, and of the block flat from the final netlists
+# and parasitics
 define clock_level
-$(CHECKS)/clock/$(1)_$(2)_$(3).tsv: $(CHECK_DEF_$(1)) checks/clock_tree.tcl checks/load_design.tcl
+$(CHECKS)/clock/$(1)_$(2)_$(3).tsv: $(CHECK_DEF_$(1)) $(CHECK_SPEF_$(1)) $(call check_sdc,$(1),$(2)) checks/clock_tree.tcl \
+  checks/load_design.tcl
 	@echo "clock tree $(1) $(2) $(3)"
 	$$(call check_session,checks/clock_tree.tcl,$(1),$(2),$(3),$(CHECKS)/clock/$(1)_$(2)_$(3).log,\
-	  CHECK_DEF=$(CHECK_DEF_$(1)) CHECK_SPEFS="$(addprefix . ,$(wildcard $(CHECK_SPEF_$(1))))" CHECK_TABLE=$$@.part)
+	  CHECK_DEF=$(CHECK_DEF_$(1)) CHECK_SPEFS=". $(CHECK_SPEF_$(1))" CHECK_TABLE=$$@.part)
 	@mv $$@.part $$@
 endef
 
@@ -134,18 +144,19 @@ $(CHECK_FLAT_SPEF): $(CHECK_SPEF_sgc_top) $(CHECK_SPEF_sgc_codec) $(CHECK_SPEF_s
 	@mv $@.part $@
 
 define clock_block
-$(CHECKS)/clock/block_$(1)_$(2).tsv: $(CHECK_BLOCK_NETLISTS) $(CHECK_FLAT_SPEF) checks/clock_tree.tcl checks/load_design.tcl
+$(CHECKS)/clock/block_$(1)_$(2).tsv: $(CHECK_BLOCK_NETLISTS) $(CHECK_FLAT_SPEF) $(call check_sdc,block,$(1)) \
+  checks/clock_tree.tcl checks/load_design.tcl
 	@echo "clock tree block $(1) $(2)"
 	$$(call check_session,checks/clock_tree.tcl,block,$(1),$(2),$(CHECKS)/clock/block_$(1)_$(2).log,\
 	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS=". $(CHECK_FLAT_SPEF)" CHECK_TABLE=$$@.part)
 	@mv $$@.part $$@
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
   $(eval $(call clock_level,$(level),$(mode),$(corner))))))
 $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_block,$(mode),$(corner)))))
 
-CHECK_CLOCK_LEVELS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+CHECK_CLOCK_LEVELS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
   $(CHECKS)/clock/$(level)_$(mode)_$(corner).tsv)))
 CHECK_CLOCK_BLOCK := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock/block_$(mode)_$(corner).tsv))
 
@@ -153,12 +164,19 @@ CHECK_CLOCK_BLOCK := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORN
 check-clocks: $(CHECK_CLOCK_BLOCK) checks/clock_targets.py
 	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/clock/latency.rpt --flat $(CHECK_CLOCK_BLOCK)
 
-# the same from each level's layout, partitions joined to the top at their clock pins
-check-clocks-levels: $(CHECK_CLOCK_LEVELS) checks/clock_targets.py
-	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/clock/latency_levels.rpt \
-	  --top $(filter $(CHECKS)/clock/sgc_top_%,$(CHECK_CLOCK_LEVELS)) \
-	  --partition sgc_lane $(filter $(CHECKS)/clock/sgc_lane_%,$(CHECK_CLOCK_LEVELS)) \
-	  --partition sgc_codec $(filter $(CHECKS)/clock/sgc_codec_%,$(CHECK_CLOCK_LEVELS))
+CHECK_CLOCK_TABLES = --top $(filter $(CHECKS)/clock/sgc_top_%,$(CHECK_CLOCK_LEVELS)) \
+  --partition sgc_lane $(filter $(CHECKS)/clock/sgc_lane_%,$(CHECK_CLOCK_LEVELS)) \
+  --partition sgc_codec $(filter $(CHECKS)/clock/sgc_codec_%,$(CHECK_CLOCK_LEVELS))
+
+# each level's own tree, and beside it the block's, from the levels joined at the partitions' clock pins and read flat
+check-clocks-levels: $(CHECK_CLOCK_LEVELS) $(CHECK_CLOCK_BLOCK) checks/clock_targets.py
+	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/clock/latency_levels.rpt --corners $(CHECK_CLOCK_CORNERS) \
+	  $(CHECK_CLOCK_TABLES) --flat $(CHECK_CLOCK_BLOCK)
+
+# slew at every clock tree pin of each level, against the clock path limit of that level's constraints
+check-clock-slew: $(CHECK_CLOCK_LEVELS) checks/clock_targets.py
+	$(PYTHON) checks/clock_targets.py --slew --report $(CHECKS)/clock/slew.rpt --corners $(CHECK_CLOCK_CORNERS) \
+	  $(CHECK_CLOCK_TABLES)
 
 # hold buffers and threshold mix of every level and of the block
 check-cells: $(foreach level,$(CHECK_LEVELS),$(CHECK_DEF_$(level))) checks/cell_mix.py
@@ -179,7 +197,7 @@ check-utilization: $(foreach level,$(CHECK_UTILIZATION_LEVELS),$(CHECK_DEF_$(lev
 	  --lef $(LAYOUT_CELL_LEFS) $(call platform_lefs,$(foreach level,$(CHECK_UTILIZATION_LEVELS),$(CHECK_MACROS_$(level)))) \
 	  $(foreach level,$(CHECK_UTILIZATION_LEVELS),--level $(level) $(CHECK_DEF_$(level)) $(CHECK_PLACED_$(level)))
 
-.PHONY: check-clocks check-clocks-levels check-cells check-utilization
+.PHONY: check-clocks check-clocks-levels check-clock-slew check-cells check-utilization
 
 # flat timing across both levels with extracted parasitics, setup at the slow corner and hold at the fast one
 define flat_timing
@@ -194,6 +212,7 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call fl
 
 check-flat: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
 
-checks: check-reset-x check-reset-x-netlist check-scan check-clocks check-cells check-flat check-utilization
+checks: check-reset-x check-reset-x-netlist check-scan check-clocks check-clocks-levels check-clock-slew check-cells check-flat \
+  check-utilization
 
 .PHONY: checks check-flat

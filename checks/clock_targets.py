@@ -37,6 +37,7 @@ def number(text, path, pin):
 def read_table(path):
     header = {}
     limits = {}
+    cells = {}
     rows = []
     with open(path) as handle:
         for line_number, line in enumerate(handle, 1):
@@ -46,7 +47,9 @@ def read_table(path):
                 header = dict(zip(words[0:8:2], words[1:8:2]))
                 header["parasitics"] = " ".join(words[7:])
             elif fields[0] == "limit" and len(fields) == 3:
-                limits[fields[1]] = float(fields[2])
+                limits[fields[1]] = number(fields[2], path, "limit")
+            elif fields[0] == "cells" and len(fields) == 4:
+                cells[fields[1]] = (int(number(fields[2], path, "cells")), number(fields[3], path, "cells"))
             elif len(fields) == 7:
                 kind, clock, pin, parent, early, late, slew = fields
                 rows.append(Node(kind, clock, pin, parent, number(early, path, pin), number(late, path, pin),
@@ -57,7 +60,7 @@ def read_table(path):
         raise TableError(f"{path}: no header")
     if not rows:
         raise TableError(f"{path}: no clock pins")
-    return header, limits, rows
+    return header, limits, cells, rows
 
 
 def graft(top_rows, partitions, key):
@@ -71,7 +74,7 @@ def graft(top_rows, partitions, key):
         if master not in partitions or key not in partitions[master]:
             raise TableError(f"no {key[0]} {key[1]} table of {master} for {node.pin}")
         instance, port = node.pin.rsplit("/", 1)
-        _, _, rows = partitions[master][key]
+        _, _, _, rows = partitions[master][key]
         roots = [row for row in rows if row.kind == "port" and row.clock == node.clock]
         if len(roots) != 1 or roots[0].pin != port:
             raise TableError(f"{node.pin} carries {node.clock}, which does not enter {master} at {port}")
@@ -128,27 +131,70 @@ def worst_skew(nodes, root):
     return worst
 
 
-def judge(key, limits, rows, lines):
-    mode, corner = key
-    failures = []
+def link(rows, where):
+    # each clock's tree from its port, with the children of every pin
     by_pin = {}
     for node in rows:
+        node.children = []
         if node.pin in by_pin:
-            raise TableError(f"{mode} {corner}: {node.pin} appears twice")
+            raise TableError(f"{where}: {node.pin} appears twice")
         by_pin[node.pin] = node
+    trees = {}
     for clock in sorted({node.clock for node in rows}):
         nodes = [node for node in rows if node.clock == clock]
         roots = [node for node in nodes if node.kind == "port"]
         if len(roots) != 1:
-            raise TableError(f"{mode} {corner}: {clock} has {len(roots)} ports")
+            raise TableError(f"{where}: {clock} has {len(roots)} ports")
         roots[0].early = roots[0].early or 0.0
         roots[0].late = roots[0].late or 0.0
         for node in nodes:
             if node.kind == "port":
                 continue
             if node.parent not in by_pin:
-                raise TableError(f"{mode} {corner}: {node.pin} hangs from {node.parent}, which is not in the tree")
+                raise TableError(f"{where}: {node.pin} hangs from {node.parent}, which is not in the tree")
             by_pin[node.parent].children.append(node)
+        trees[clock] = (roots[0], nodes)
+    return trees
+
+
+def depths(root):
+    # cells passed from the clock port, counted at their outputs
+    depth = {root.pin: 0}
+    stack = [root]
+    while stack:
+        node = stack.pop()
+        for child in node.children:
+            passed = node.kind == "tree" and child.kind == "tree" and \
+                child.pin.rsplit("/", 1)[0] == node.pin.rsplit("/", 1)[0]
+            depth[child.pin] = depth[node.pin] + passed
+            stack.append(child)
+    return depth
+
+
+def slew_figures(where, clock, limits, nodes):
+    # the largest clock slew of a tree against the clock path limit of the constraints, and what fails
+    unread = [node.pin for node in nodes if node.slew is None]
+    if unread:
+        raise TableError(f"{where}: {clock} has no slew at {len(unread)} pins, first {unread[0]}")
+    worst = max(nodes, key=lambda node: node.slew)
+    limit = limits.get(clock)
+    failure = None
+    if limit is None:
+        over = []
+        failure = f"{clock} {where}: no clock path limit in the constraints, largest clock slew {worst.slew:.1f} ps " \
+                  f"at {worst.pin}"
+    else:
+        over = [node for node in nodes if node.slew > limit]
+        if over:
+            failure = f"{clock} {where}: clock slew over {limit:.1f} ps at {len(over)} pins, largest {worst.slew:.1f} " \
+                      f"at {worst.pin}"
+    return worst, limit, over, failure
+
+
+def judge(key, limits, rows, lines, slew=True):
+    mode, corner = key
+    failures = []
+    for clock, (root, nodes) in link(rows, f"{mode} {corner}").items():
         sinks = [node for node in nodes if node.kind in SINKS]
         blocks = [node for node in nodes if node.kind.startswith("block:")]
         if blocks:
@@ -163,7 +209,7 @@ def judge(key, limits, rows, lines):
         latest = max(sinks, key=lambda node: node.late)
         earliest = min(sinks, key=lambda node: node.early)
         middles = [(node.early + node.late) / 2 for node in sinks]
-        skew, late_pin, early_pin = worst_skew(nodes, roots[0])
+        skew, late_pin, early_pin = worst_skew(nodes, root)
         lines.append(f"{clock} {mode} {corner}: {len(sinks)} sinks, insertion {earliest.early:.1f} to {latest.late:.1f} ps "
                      f"(latest {latest.pin}), skew {skew:.1f} ps with the derates on unshared paths "
                      f"({late_pin} late against {early_pin} early), {max(middles) - min(middles):.1f} ps between "
@@ -179,20 +225,16 @@ def judge(key, limits, rows, lines):
         for node in sorted((node for node in sinks if node.kind == "macro"), key=lambda node: node.pin):
             lines.append(f"  memory {node.pin}: {node.early:.1f} to {node.late:.1f} ps")
 
-        slewed = [node for node in nodes if node.slew is not None]
-        if not slewed:
-            raise TableError(f"{mode} {corner}: {clock} has no slew")
-        steepest = max(slewed, key=lambda node: node.slew)
-        if clock in limits:
-            over = [node for node in slewed if node.slew > limits[clock]]
-            lines.append(f"  clock slew at {len(slewed)} pins, largest {steepest.slew:.1f} ps at {steepest.pin}, "
-                         f"limit {limits[clock]:.1f}, {len(over)} over")
-            if over:
-                failures.append(f"{clock} {mode} {corner}: clock slew over {limits[clock]:.1f} ps at {len(over)} pins, "
-                                f"largest {steepest.slew:.1f} at {steepest.pin}")
-        else:
-            lines.append(f"  clock slew at {len(slewed)} pins, largest {steepest.slew:.1f} ps at {steepest.pin}, "
-                         f"no clock path limit in the constraints")
+        if slew:
+            worst, limit, over, failure = slew_figures(f"{mode} {corner}", clock, limits, nodes)
+            if limit is None:
+                lines.append(f"  clock slew at {len(nodes)} pins, largest {worst.slew:.1f} ps at {worst.pin}, "
+                             f"no clock path limit in the constraints")
+            else:
+                lines.append(f"  clock slew at {len(nodes)} pins, largest {worst.slew:.1f} ps at {worst.pin}, "
+                             f"limit {limit:.1f}, {len(over)} over")
+            if failure:
+                failures.append(failure)
 
         if corner == "slow":
             if latest.late > INSERTION_LIMIT:
@@ -204,14 +246,105 @@ def judge(key, limits, rows, lines):
     return failures
 
 
+def own_tree(level, key, cells, rows):
+    # a level's own tree from its clock port: registers and memories as sinks, partitions' clock pins apart
+    mode, corner = key
+    figures = {}
+    for clock, (root, nodes) in link(rows, f"{level} {mode} {corner}").items():
+        unreached = [node.pin for node in nodes if node.kind != "port" and (node.early is None or node.late is None)]
+        if unreached:
+            raise TableError(f"{level} {mode} {corner}: {clock} does not reach {len(unreached)} pins, first "
+                             f"{unreached[0]}")
+        sinks = [node for node in nodes if node.kind in SINKS]
+        blocks = [node for node in nodes if node.kind.startswith("block:")]
+        if not sinks:
+            raise TableError(f"{level} {mode} {corner}: {clock} reaches no sink")
+        if clock not in cells:
+            raise TableError(f"{level} {mode} {corner}: no tree cells of {clock}")
+        depth = depths(root)
+        ends = [depth[node.pin] for node in sinks + blocks]
+        skew, _, _ = worst_skew(nodes, root)
+        figures[clock] = {
+            "sinks": len(sinks), "blocks": blocks, "depth": (min(ends), max(ends)), "cells": cells[clock],
+            "early": min(node.early for node in sinks), "late": max(node.late for node in sinks), "skew": skew}
+    return figures
+
+
+def block_tree(key, rows):
+    mode, corner = key
+    figures = {}
+    for clock, (root, nodes) in link(rows, f"block {mode} {corner}").items():
+        sinks = [node for node in nodes if node.kind in SINKS]
+        if not sinks or any(node.early is None or node.late is None for node in sinks):
+            raise TableError(f"block {mode} {corner}: {clock} reaches no sink, or not every one")
+        skew, _, _ = worst_skew(nodes, root)
+        figures[clock] = {"sinks": len(sinks), "early": min(node.early for node in sinks),
+                          "late": max(node.late for node in sinks), "skew": skew}
+    return figures
+
+
+def level_table(levels, joined, flat, modes, corners, lines):
+    # every level's own tree, then the block's from the levels joined and read flat
+    lines.append(f"{'level':12s} {'clock':9s} {'mode':6s} {'corner':8s} {'sinks':>6s} {'depth':>6s} {'cells':>6s} "
+                 f"{'area um2':>9s} {'insertion ps':>16s} {'skew ps':>8s}")
+    for mode in modes:
+        for corner in corners:
+            key = (mode, corner)
+            clocks = sorted({clock for level in levels for clock in levels[level].get(key, {})})
+            for clock in clocks:
+                for level in levels:
+                    if key not in levels[level] or clock not in levels[level][key]:
+                        raise TableError(f"{level} {mode} {corner}: no tree of {clock}")
+                    entry = levels[level][key][clock]
+                    count, area = entry["cells"]
+                    lines.append(f"{level:12s} {clock:9s} {mode:6s} {corner:8s} {entry['sinks']:6d} "
+                                 f"{entry['depth'][0]:>3d}-{entry['depth'][1]:<2d} {count:6d} {area:9.1f} "
+                                 f"{entry['early']:7.1f} to {entry['late']:5.1f} {entry['skew']:8.1f}")
+                    if entry["blocks"]:
+                        lines.append(f"{'':12s} {clock:9s} {mode:6s} {corner:8s} {len(entry['blocks']):6d} "
+                                     f"{'':6s} {'':6s} {'':9s} {min(node.early for node in entry['blocks']):7.1f} to "
+                                     f"{max(node.late for node in entry['blocks']):5.1f} {'':8s}  partition clock pins")
+                for name, table in (("block joined", joined), ("block flat", flat)):
+                    if key not in table:
+                        continue
+                    if clock not in table[key]:
+                        raise TableError(f"{name} {mode} {corner}: no tree of {clock}")
+                    entry = table[key][clock]
+                    lines.append(f"{name:12s} {clock:9s} {mode:6s} {corner:8s} {entry['sinks']:6d} {'':6s} {'':6s} "
+                                 f"{'':9s} {entry['early']:7.1f} to {entry['late']:5.1f} {entry['skew']:8.1f}")
+
+
+def slew_table(tables, modes, corners, lines):
+    # the largest clock slew of every level's own tree, each level with the constraints of its own layout
+    failures = []
+    lines.append(f"{'level':10s} {'clock':9s} {'mode':6s} {'corner':8s} {'pins':>6s} {'slew ps':>8s} {'limit ps':>9s} "
+                 f"{'margin ps':>10s}  pin")
+    for level in tables:
+        for mode in modes:
+            for corner in corners:
+                if (mode, corner) not in tables[level]:
+                    raise TableError(f"no {mode} {corner} table of {level}")
+                _, limits, _, rows = tables[level][(mode, corner)]
+                for clock, (_, nodes) in link(rows, f"{level} {mode} {corner}").items():
+                    where = f"{level} {mode} {corner}"
+                    worst, limit, over, failure = slew_figures(where, clock, limits, nodes)
+                    limit_text = "-" if limit is None else f"{limit:.1f}"
+                    margin_text = "-" if limit is None else f"{limit - worst.slew:.1f}"
+                    lines.append(f"{level:10s} {clock:9s} {mode:6s} {corner:8s} {len(nodes):6d} {worst.slew:8.1f} "
+                                 f"{limit_text:>9s} {margin_text:>10s}  {worst.pin}")
+                    if failure:
+                        failures.append(failure)
+    return failures
+
+
 def keyed(paths):
     tables = {}
     for path in paths:
-        header, limits, rows = read_table(path)
+        header, limits, cells, rows = read_table(path)
         key = (header["mode"], header["corner"])
         if key in tables:
-            raise TableError(f"two {key[0]} {key[1]} tables: {tables[key][3]} and {path}")
-        tables[key] = (header, limits, rows, path)
+            raise TableError(f"two {key[0]} {key[1]} tables: {tables[key][4]} and {path}")
+        tables[key] = (header, limits, cells, rows, path)
     return tables
 
 
@@ -221,6 +354,7 @@ def main():
     parser.add_argument("--flat", nargs="+", default=[], help="tables of the block read flat")
     parser.add_argument("--top", nargs="+", default=[], help="tables of the top with its partitions as blocks")
     parser.add_argument("--partition", nargs="+", action="append", default=[], metavar="MASTER TABLE")
+    parser.add_argument("--slew", action="store_true", help="judge the clock slew of every level's own tables")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     arguments = parser.parse_args()
@@ -228,27 +362,50 @@ def main():
     lines = []
     failures = []
     try:
-        if bool(arguments.flat) == bool(arguments.top):
-            raise TableError("give either the flat tables or the top's")
-        if arguments.flat:
-            tables = {key: (limits, rows) for key, (_, limits, rows, _) in keyed(arguments.flat).items()}
+        if arguments.flat and not arguments.top:
+            tables = {key: entry[1:4] for key, entry in keyed(arguments.flat).items()}
+            for mode in arguments.modes:
+                for corner in arguments.corners:
+                    if (mode, corner) not in tables:
+                        raise TableError(f"no {mode} {corner} table")
+                    limits, _, rows = tables[(mode, corner)]
+                    failures += judge((mode, corner), limits, rows, lines)
+        elif arguments.top:
+            levels = {}
+            for master, *paths in [["top"] + arguments.top] + arguments.partition:
+                entries = {key: entry[:4] for key, entry in keyed(paths).items()}
+                names = {entry[0].get("level") for entry in entries.values()}
+                if len(names) != 1 or None in names:
+                    raise TableError(f"the tables of {master} name {len(names)} levels")
+                if master != "top" and names != {master}:
+                    raise TableError(f"the tables given for {master} are of {names.pop()}")
+                levels[names.pop()] = entries
+            if arguments.slew:
+                failures += slew_table(levels, arguments.modes, arguments.corners, lines)
+            else:
+                top = next(iter(levels))
+                partitions = {level: entries for level, entries in levels.items() if level != top}
+                own = {level: {} for level in levels}
+                joined = {}
+                joined_lines = []
+                for mode in arguments.modes:
+                    for corner in arguments.corners:
+                        key = (mode, corner)
+                        for level, entries in levels.items():
+                            if key not in entries:
+                                raise TableError(f"no {mode} {corner} table of {level}")
+                            _, _, cells, rows = entries[key]
+                            own[level][key] = own_tree(level, key, cells, rows)
+                        # the specification's insertion and skew are judged on the levels joined, and the clock
+                        # slew on each level alone
+                        rows = graft(levels[top][key][3], partitions, key)
+                        failures += judge(key, {}, rows, joined_lines, slew=False)
+                        joined[key] = block_tree(key, rows)
+                flat = {key: block_tree(key, entry[3]) for key, entry in keyed(arguments.flat).items()}
+                level_table(own, joined, flat, arguments.modes, arguments.corners, lines)
+                lines += [""] + joined_lines
         else:
-            partitions = {}
-            for master, *paths in arguments.partition:
-                partitions[master] = {key: entry[:3] for key, entry in keyed(paths).items()}
-            tables = {}
-            for key, (_, limits, rows, _) in keyed(arguments.top).items():
-                merged = dict(limits)
-                for master in partitions:
-                    if key in partitions[master]:
-                        merged.update(partitions[master][key][1])
-                tables[key] = (merged, graft(rows, partitions, key))
-        for mode in arguments.modes:
-            for corner in arguments.corners:
-                if (mode, corner) not in tables:
-                    raise TableError(f"no {mode} {corner} table")
-                limits, rows = tables[(mode, corner)]
-                failures += judge((mode, corner), limits, rows, lines)
+            raise TableError("give the flat tables, or the top's with those of its partitions")
     except (TableError, OSError) as error:
         print(f"clock targets: {error}", file=sys.stderr)
         return 1

@@ -47,6 +47,7 @@ foreach clock [all_clocks] {
     lappend pending [list [get_nets -of_objects $port] [get_full_name $port]]
   }
   set sinks 0
+  set tree_cells {}
   set visited {}
   set reached {}
   while {[llength $pending] > 0} {
@@ -85,6 +86,7 @@ foreach clock [all_clocks] {
         error "clock $name reaches [get_full_name $pin], a data pin of a register, from $parent"
       } else {
         record $table tree $name $pin $parent
+        dict set tree_cells [get_full_name $cell] [get_property [get_lib_cells -of_objects $cell] area]
         foreach output [get_pins -of_objects $cell -filter "direction == output"] {
           record $table tree $name $output [get_full_name $pin]
           set driven [get_nets -quiet -of_objects $output]
@@ -98,6 +100,11 @@ foreach clock [all_clocks] {
   if {$sinks == 0} {
     error "clock $name reaches no register"
   }
+  set area 0.0
+  foreach cell_area [dict values $tree_cells] {
+    set area [expr {$area + $cell_area}]
+  }
+  puts $table [join [list cells $name [dict size $tree_cells] [format %.3f $area]] "\t"]
   puts "clock tree: $name, $sinks sinks"
 }
 close $table
