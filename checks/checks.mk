@@ -154,15 +154,17 @@ endef
 
 $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
   $(eval $(call clock_level,$(level),$(mode),$(corner))))))
-$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call clock_block,$(mode),$(corner)))))
+$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),$(eval $(call clock_block,$(mode),$(corner)))))
 
 CHECK_CLOCK_LEVELS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
   $(CHECKS)/clock/$(level)_$(mode)_$(corner).tsv)))
-CHECK_CLOCK_BLOCK := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/clock/block_$(mode)_$(corner).tsv))
+CHECK_CLOCK_BLOCK := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
+  $(CHECKS)/clock/block_$(mode)_$(corner).tsv))
 
 # insertion, skew and clock slew of the block, flat with extracted parasitics
 check-clocks: $(CHECK_CLOCK_BLOCK) checks/clock_targets.py
-	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/clock/latency.rpt --flat $(CHECK_CLOCK_BLOCK)
+	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/clock/latency.rpt --corners $(CHECK_CLOCK_CORNERS) \
+	  --flat $(CHECK_CLOCK_BLOCK)
 
 CHECK_CLOCK_TABLES = --top $(filter $(CHECKS)/clock/sgc_top_%,$(CHECK_CLOCK_LEVELS)) \
   --partition sgc_lane $(filter $(CHECKS)/clock/sgc_lane_%,$(CHECK_CLOCK_LEVELS)) \
