@@ -262,11 +262,11 @@ def own_tree(level, key, cells, rows):
         if clock not in cells:
             raise TableError(f"{level} {mode} {corner}: no tree cells of {clock}")
         depth = depths(root)
-        ends = [depth[node.pin] for node in sinks + blocks]
         skew, _, _ = worst_skew(nodes, root)
         figures[clock] = {
-            "sinks": len(sinks), "blocks": blocks, "depth": (min(ends), max(ends)), "cells": cells[clock],
-            "early": min(node.early for node in sinks), "late": max(node.late for node in sinks), "skew": skew}
+            "sinks": len(sinks), "depth": [depth[node.pin] for node in sinks], "cells": cells[clock],
+            "early": min(node.early for node in sinks), "late": max(node.late for node in sinks), "skew": skew,
+            "blocks": blocks, "block_depth": [depth[node.pin] for node in blocks]}
     return figures
 
 
@@ -277,10 +277,16 @@ def block_tree(key, rows):
         sinks = [node for node in nodes if node.kind in SINKS]
         if not sinks or any(node.early is None or node.late is None for node in sinks):
             raise TableError(f"block {mode} {corner}: {clock} reaches no sink, or not every one")
+        depth = depths(root)
         skew, _, _ = worst_skew(nodes, root)
-        figures[clock] = {"sinks": len(sinks), "early": min(node.early for node in sinks),
-                          "late": max(node.late for node in sinks), "skew": skew}
+        figures[clock] = {"sinks": len(sinks), "depth": [depth[node.pin] for node in sinks],
+                          "early": min(node.early for node in sinks), "late": max(node.late for node in sinks),
+                          "skew": skew}
     return figures
+
+
+def spread(values):
+    return f"{min(values):>3d}-{max(values):<2d}"
 
 
 def level_table(levels, joined, flat, modes, corners, lines):
@@ -298,11 +304,12 @@ def level_table(levels, joined, flat, modes, corners, lines):
                     entry = levels[level][key][clock]
                     count, area = entry["cells"]
                     lines.append(f"{level:12s} {clock:9s} {mode:6s} {corner:8s} {entry['sinks']:6d} "
-                                 f"{entry['depth'][0]:>3d}-{entry['depth'][1]:<2d} {count:6d} {area:9.1f} "
+                                 f"{spread(entry['depth'])} {count:6d} {area:9.1f} "
                                  f"{entry['early']:7.1f} to {entry['late']:5.1f} {entry['skew']:8.1f}")
                     if entry["blocks"]:
                         lines.append(f"{'':12s} {clock:9s} {mode:6s} {corner:8s} {len(entry['blocks']):6d} "
-                                     f"{'':6s} {'':6s} {'':9s} {min(node.early for node in entry['blocks']):7.1f} to "
+                                     f"{spread(entry['block_depth'])} {'':6s} {'':9s} "
+                                     f"{min(node.early for node in entry['blocks']):7.1f} to "
                                      f"{max(node.late for node in entry['blocks']):5.1f} {'':8s}  partition clock pins")
                 for name, table in (("block joined", joined), ("block flat", flat)):
                     if key not in table:
@@ -310,8 +317,9 @@ def level_table(levels, joined, flat, modes, corners, lines):
                     if clock not in table[key]:
                         raise TableError(f"{name} {mode} {corner}: no tree of {clock}")
                     entry = table[key][clock]
-                    lines.append(f"{name:12s} {clock:9s} {mode:6s} {corner:8s} {entry['sinks']:6d} {'':6s} {'':6s} "
-                                 f"{'':9s} {entry['early']:7.1f} to {entry['late']:5.1f} {entry['skew']:8.1f}")
+                    lines.append(f"{name:12s} {clock:9s} {mode:6s} {corner:8s} {entry['sinks']:6d} "
+                                 f"{spread(entry['depth'])} {'':6s} {'':9s} {entry['early']:7.1f} to {entry['late']:5.1f} "
+                                 f"{entry['skew']:8.1f}")
 
 
 def slew_table(tables, modes, corners, lines):
