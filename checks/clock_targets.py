@@ -327,14 +327,18 @@ def slew_table(tables, modes, corners, lines):
     failures = []
     lines.append(f"{'level':10s} {'clock':9s} {'mode':6s} {'corner':8s} {'pins':>6s} {'slew ps':>8s} {'limit ps':>9s} "
                  f"{'margin ps':>10s}  pin")
+    clocks = {node.clock for entries in tables.values() for entry in entries.values() for node in entry[3]}
     for level in tables:
         for mode in modes:
             for corner in corners:
                 if (mode, corner) not in tables[level]:
                     raise TableError(f"no {mode} {corner} table of {level}")
                 _, limits, _, rows = tables[level][(mode, corner)]
-                for clock, (_, nodes) in link(rows, f"{level} {mode} {corner}").items():
-                    where = f"{level} {mode} {corner}"
+                where = f"{level} {mode} {corner}"
+                trees = link(rows, where)
+                if set(trees) != clocks:
+                    raise TableError(f"{where}: no tree of {', '.join(sorted(clocks - set(trees)))}")
+                for clock, (_, nodes) in trees.items():
                     worst, limit, over, failure = slew_figures(where, clock, limits, nodes)
                     limit_text = "-" if limit is None else f"{limit:.1f}"
                     margin_text = "-" if limit is None else f"{limit - worst.slew:.1f}"
