@@ -20,8 +20,9 @@ $(TOP_LAYOUT)/5_1_grt.odb: $(TOP_LAYOUT)/4_cts.odb flow/route_global.tcl $(BACKE
 $(TOP_LAYOUT)/5_2_route.odb: $(TOP_LAYOUT)/5_1_grt.odb flow/route_detail.tcl $(BACKEND_COMMON)
 	$(call backend_stage,sgc_top,route_detail,route_detail)
 
-$(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb flow/eco.tcl $(BACKEND_COMMON)
+$(TOP_LAYOUT)/5_3_eco.odb: $(TOP_LAYOUT)/5_2_route.odb flow/eco.tcl flow/top_eco.tcl $(BACKEND_COMMON)
 	$(call backend_stage,sgc_top,eco,eco)
+	$(call backend_stage,sgc_top,top_eco,eco_lanes)
 
 $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.def $(TOP_LAYOUT)/6_final.v $(TOP_LAYOUT)/6_final.spef &: \
   $(TOP_LAYOUT)/5_3_eco.odb flow/finish.tcl $(BACKEND_COMMON)
