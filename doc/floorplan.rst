@@ -276,7 +276,21 @@ balances the codec and hub branches to the lanes' longer ones, within the
 top's tree buffers whose loads see an edge over 50 ps at SS by the placement
 estimate is sized up. The branch buffers keep their place and size, so the
 ``ring_clk`` branch's loads on the far side of the hub are driven by a
-buffer of their own, halfway to them. Inside a lane the clock pin is 33 um above the macro stacks and at most
+buffer of their own, halfway to them.
+
+The placement estimate cannot see that the hub logic in the band above the
+codec leaves no tracks for a clock wire that crosses it. On the routed
+layout the feed of lane 3, which shares a net with lane 0 and the hub's
+tree, goes about 60 um round that band, which sets lane 3's clock pin 14 ps
+after the other lanes'. The top's ECO stage therefore reads the lanes' clock
+pins on the extracted wires, and a lane pin more than 5 ps from the lanes'
+median takes the size of its sink buffer that brings it nearest, with the
+edges at that buffer and at the pin at most 60 ps. Lane 3's sink buffer
+then becomes a BUFx6f, the four lane pins arrive within 1.5 ps of one
+another, and the edge at its input, 59.4 ps, is the slowest of the top's
+trees.
+
+Inside a lane the clock pin is 33 um above the macro stacks and at most
 280 um of wire from the farthest flop. Inside the codec it is at most 207 um
 from the farthest flop, the egress flops on the south edge.
 

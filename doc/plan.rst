@@ -513,7 +513,7 @@ limit*), are the same in both modes:
    sgc_lane   ``ring_clk``  34.8        a ring register's clock pin          35.2
    sgc_codec  ``clk``       56.9        ``clkbuf_leaf_3_u_delta__0709_/A``   13.1
    sgc_codec  ``ring_clk``  47.9        ``clkbuf_2_2__f_ring_clk/A``         22.1
-   sgc_top    ``clk``       57.9        ``clkbuf_leaf_8_clk_port531/A``      12.1
+   sgc_top    ``clk``       59.4        ``clkbuf_leaf_4_clk_port531/A``      10.6
    sgc_top    ``ring_clk``  50.4        ``ring_clk_branch534/A``             19.6
    =========  ============  ==========  ===================================  ======
 
