@@ -87,19 +87,14 @@ $(HANDOFF)/$(1)/$(1).v: $(call handoff_final,$(1),.v)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy,$(level))))
 
-# parasitics of every level extracted as sign-off extracts them, since the router's own extraction reads 6% to 9%
-# more capacitance and times the clock trees differently
-define handoff_extract
-$(HANDOFF)/$(1)/$(1).spef: $(call handoff_final,$(1),.def) $(call handoff_lefs,$(1)) handoff/extract.tcl
-	@echo "hand-off parasitics $(1)"
+# parasitics of every level as the back end extracts them for its views and the checks, as sign-off extracts them
+define handoff_parasitics
+$(HANDOFF)/$(1)/$(1).spef: $(call handoff_final,$(1),_rcx.spef)
 	@mkdir -p $$(@D)
-	$$(call handoff_session,$(HANDOFF_OPENROAD),handoff/extract.tcl,$(HANDOFF_WORK)/$(1)_extract.log,\
-	  HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_DEF=$(call handoff_final,$(1),.def) \
-	  HANDOFF_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules HANDOFF_SPEF=$$@.part)
-	@mv $$@.part $$@
+	cp $$< $$@
 	$$(call handoff_stamp,$$@)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_extract,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_parasitics,$(level))))
 
 $(HANDOFF)/sgc_top/sgc_top.gds: $(TOP_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
@@ -120,23 +115,18 @@ $(foreach level,$(HANDOFF_PARTITIONS),$(eval $(call handoff_partition,$(level)))
 HANDOFF_ASYNC_func := rst_n ring_rst_n
 HANDOFF_ASYNC_shift :=
 
-# a Liberty input is one lumped capacitance, so a timing view cannot give the delay of a driver into a long port net
-# as the routed net gives it. each level's views carry that residual as pessimism, in ps, with about half a ps over the
-# largest residual of release 1.1 for layouts to come: on every input's setup and hold check, off every output's early
-# clock-to-output arc and on its late one. the read of each view allows a port to come out at most the rounding figure
-# better than the layout.
-HANDOFF_MARGINS_sgc_top := 2.0 5.0 1.0 0
-HANDOFF_MARGINS_sgc_codec := 2.0 9.5 2.0 0.5
-HANDOFF_MARGINS_sgc_lane := 1.0 2.5 1.0 0.5
+# the block's own views carry margins as the partitions' do (flow/backend.mk). the read of each view allows a port to
+# come out at most the rounding figure better than the layout.
+VIEW_MARGINS_sgc_top := 2.0 5.0 1.0 0
 HANDOFF_ROUNDING := 0.1
 HANDOFF_SUPPLY_LAYERS_sgc_top := M8 M9
 HANDOFF_SUPPLY_LAYERS_sgc_codec := M6
 HANDOFF_SUPPLY_LAYERS_sgc_lane := M6
-handoff_margins = --setup $(word 1,$(1)) --hold $(word 2,$(1)) --output $(word 3,$(1)) --output-late $(word 4,$(1))
 
-# timing views of every level from its final database and the hand-off parasitics, one mode and corner a session, each
+# timing views of the block from its final database and the hand-off parasitics, one mode and corner a session, each
 # from the hand-off constraints of its mode and corner without their port drivers, which the model would otherwise
-# count into every arc. the views are marked as estimates, since the memories inside have typical views only.
+# count into every arc. the partitions' views are the back end's, which the top's layout and sign-off read. every view
+# is marked as an estimate, since the memories inside have typical timing views only.
 HANDOFF_ESTIMATE := estimate: the memories inside have typical timing views only, derated by 10 percent
 
 # $(call handoff_view,LEVEL,MODE,CORNER,VIEW)
@@ -154,13 +144,23 @@ $(HANDOFF_WORK)/$(1)_$(2)_$(3).lib $(if $(filter sgc_top_func_slow,$(1)_$(2)_$(3
 	  HANDOFF_LEF=$(if $(filter sgc_top_func_slow,$(1)_$(2)_$(3)),$(HANDOFF)/sgc_top/sgc_top.lef))
 	$(if $(filter sgc_top_func_slow,$(1)_$(2)_$(3)),$$(call handoff_stamp,$(HANDOFF)/sgc_top/sgc_top.lef))
 
-$(4): $(HANDOFF_WORK)/$(1)_$(2)_$(3).lib handoff/view_margin.py handoff/mark_estimate.py
+$(4): $(HANDOFF_WORK)/$(1)_$(2)_$(3).lib flow/view_margin.py handoff/mark_estimate.py
 	@mkdir -p $$(@D)
-	$(PYTHON) handoff/view_margin.py $(call handoff_margins,$(HANDOFF_MARGINS_$(1))) $$< \
+	$(PYTHON) flow/view_margin.py $(call view_margins,$(VIEW_MARGINS_$(1))) $$< \
 	  $(HANDOFF_WORK)/$(1)_$(2)_$(3).margin.lib
 	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $(HANDOFF_WORK)/$(1)_$(2)_$(3).margin.lib $$@
 	$$(call handoff_stamp,$$@)
+endef
 
+define handoff_partition_view
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(TOP_PARTS)/$(1)/views/$(1)_$(2).lib handoff/mark_estimate.py
+	@mkdir -p $$(@D)
+	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $$< $$@
+	$$(call handoff_stamp,$$@)
+endef
+
+# $(call handoff_block_read,LEVEL,MODE,CORNER,VIEW)
+define handoff_block_read
 # the level read as a chip reads it: its abstract and timing view under one instance, timed against the budgets
 $(HANDOFF_WORK)/read/$(1)_block_$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).lef $(4) $(HANDOFF_WORK)/chip_$(1).v \
   $(HANDOFF_WORK)/read/$(1)_$(2)_$(3).rpt $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks $(call handoff_final,$(1),.def) \
@@ -179,9 +179,11 @@ $(HANDOFF_WORK)/read/$(1)_block_$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).lef $(4) $(H
 	@grep -h "^ports\|^abstract" $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_view,sgc_top,$(mode),$(corner),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib))))
+  $(eval $(call handoff_view,sgc_top,$(mode),$(corner),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib))\
+  $(eval $(call handoff_block_read,sgc_top,$(mode),$(corner),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib))))
 $(foreach level,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_view,$(level),func,$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib))))
+  $(eval $(call handoff_partition_view,$(level),$(corner)))\
+  $(eval $(call handoff_block_read,$(level),func,$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib))))
 
 define handoff_chip
 $(HANDOFF_WORK)/chip_$(1).v: $(HANDOFF)/$(1)/$(1).v handoff/one_instance.py

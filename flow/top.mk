@@ -28,6 +28,9 @@ $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.def $(TOP_LAYOUT)/6_final.v $(TO
   $(TOP_LAYOUT)/5_3_eco.odb flow/finish.tcl $(BACKEND_COMMON)
 	$(call backend_stage,sgc_top,finish,finish)
 
+$(TOP_LAYOUT)/6_final_rcx.spef: $(TOP_LAYOUT)/6_final.def $(call top_views,.lef) flow/extract.tcl
+	$(call backend_extract,sgc_top)
+
 # the top's layout with the partitions' own inside
 $(TOP_LAYOUT)/6_final.gds: $(TOP_LAYOUT)/6_final.def $(TOP_BLOCK_GDS) flow/top_gds.py
 	$(PYTHON_EXE) flow/top_gds.py --def $< --top sgc_top --tech $(LAYOUT_PLATFORM)/KLayout/asap7.lyt \
@@ -49,7 +52,7 @@ cts-top: $(TOP_LAYOUT)/4_cts.odb
 route-global-top: $(TOP_LAYOUT)/5_1_grt.odb
 route-top: $(TOP_LAYOUT)/5_2_route.odb
 eco-top: $(TOP_LAYOUT)/5_3_eco.odb
-final-top: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.gds
+final-top: $(TOP_LAYOUT)/6_final.odb $(TOP_LAYOUT)/6_final.gds $(TOP_LAYOUT)/6_final_rcx.spef
 picture-final-top: $(TOP_LAYOUT)/sgc_top_final.png $(TOP_LAYOUT)/sgc_top_gds.png
 
 .PHONY: cts-top route-global-top route-top eco-top final-top picture-final-top

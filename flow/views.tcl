@@ -25,11 +25,11 @@ set sink [open $view_sdc w]
 puts $sink [join $lines "\n"]
 close $sink
 set ::clock_tree_built 1
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_spef $::env(SPEF_FILE)
 read_constraints $view_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(MODEL_FILE)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
