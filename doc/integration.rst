@@ -154,7 +154,7 @@ listed in ``tools/README.rst``.
      - partition abstracts, as the top's layout read them
      - all
    * - ``sgc_lane/sgc_lane_CORNER.lib``, ``sgc_codec/sgc_codec_CORNER.lib``
-     - partition timing views, written as the block's are
+     - partition timing views, as the top's layout and sign-off read them
      - ``func``, slow, typical and fast
    * - ``reports/clock_latency.rpt``, ``reports/clock_latency.tsv``
      - insertion from each clock port to every partition instance's clock
@@ -182,8 +182,11 @@ kit's rules, with coupling capacitance kept and the kit's via resistance on
 every cut layer (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7,
 6.3 on V8 and V9), since the technology LEF gives the cuts none. This is how
 sign-off extracts them, and the files equal sign-off's own but for the header.
-The router's own extraction, which the layout flow writes as
-``6_final.spef``, reads 6% to 9% more capacitance in all and is not handed over.
+The back end extracts each level once, as ``6_final_rcx.spef``, and the
+partitions' timing views, the project's checks and the hand-off read that
+file. The router's own extraction, which the last layout stage writes as
+``6_final.spef`` for its own reports, reads 6% to 9% more capacitance in all
+and is not handed over.
 
 To time the block flat, link the three netlists
 with ``sgc_top`` on top, read the top's parasitics first and then each
@@ -234,11 +237,14 @@ Timing views
 
 Each timing view of the block is written by the router from the top's final
 database and the hand-off parasitics, with the partitions by their own timing
-views, in a session that loads one corner. The partitions' views are written
-the same way from their own final databases, in ``func``. Its constraints are the hand-off file of that
-mode and corner without the ``set_driving_cell`` line, because the model
-counts the clock port's driver into every arc. Every arc counts from the
-clock edge at the block's clock pin, with the block's clock tree inside:
+views, in a session that loads one corner. Its constraints are the hand-off
+file of that mode and corner without the ``set_driving_cell`` line, because
+the model counts the clock port's driver into every arc. The partitions' views
+are written by the back end from their own final databases and the same
+parasitics, one corner a session, in ``func``, from the files in
+``constraints/`` without that line. The top's layout and sign-off read the
+very files that are handed over. Every arc counts from the clock edge at the
+block's clock pin, with the block's clock tree inside:
 
 - An input's setup and hold arcs hold the delay from the pin to its
   registers less the clock insertion to them, with the registers' setup or
@@ -320,13 +326,12 @@ without layout, since the kit gives none, so the chip merges its own. The
 abstract has no antenna figures. The netlists contain the tap cells, which
 have no timing view, so a timer reads them as empty boxes.
 
-The top's layout and its sign-off read the partitions through the back end's
-own timing views, which are written from the router's extraction and carry
-no margin, and which the hand-off does not carry. Read under one instance
-against the partition's layout with sign-off's parasitics, the codec's give
-its inputs up to 8.4 ps better hold at FF (``in_data``) and its outputs up
-to 14.4 ps better hold at SS than the layout, and the lane's up to 4.1 and
-7.1 ps. Flat timing across both levels does not use them.
+The top's layout and its sign-off read the partitions through the very views
+that are handed over, margins included, so no partition boundary reads better
+at the top than in flat timing. The codec's inputs read worse, by up to 17 ps
+of hold at FF on the ingress bus, where the codec's hold margin covers the
+widest spread of the lumped-pin residual. The top's hold repair mends a few of
+these inputs, and ``runs/handoff_hold.rst`` gives the figures.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
