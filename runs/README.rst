@@ -337,6 +337,15 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`handoff_hold`
+     - top
+     - rebuilt on the partition views with margins, sign-off timing passes, clock slew check fails at the trunk
+     - +70.4
+     - 0
+     - +1.4
+     - -
+     - -
+     - 2,724
 
 Pictures
 --------

@@ -404,20 +404,199 @@ adds nothing measurable. Earlier builds with the block's views alone
 compared, at cc711d0 and 6669fbb, took 1,105 s and 1,229 s, the second on a
 busier machine.
 
+Partition views of the back end
+-------------------------------
+
+The top's layout and its sign-off read the partitions through the back
+end's own views, which ``flow/views.tcl`` wrote from the router's extraction
+without margins. Since 4ecc852 the back end extracts every level's final
+layout once, as sign-off does, into ``6_final_rcx.spef``
+(``flow/extract.tcl``, moved from ``handoff/``). It writes the partitions'
+views from that file, one corner a session, and puts the margins of the
+table above on them (``flow/view_margin.py``, also moved). The hand-off
+copies these parasitics and partition views in place of its own, and the
+checks read the same parasitics since b13971a. The new extraction of the
+top equals sign-off's ``SS.spef`` of the same layout but for its 12 header
+lines.
+
+``make views-lane views-codec final-top`` rebuilt both partitions' views and
+the whole top, whose floorplan reads the views, in 5 min 39 s on four threads.
+This was done at 4ecc852 in the build folder of 7d26344, with the H-1 trees.
+The partition layouts did not change. The figures before are those of the top
+that the build held, built on the back end's views as 7d26344 wrote them by
+the same scripts with one more ECO step, which resizes the clock buffer at a
+lane's clock pin. Each partition view was read under one instance against its
+layout in a scratch hand-off folder, as ``make handoff`` reads it (``make
+HANDOFF=DIR HANDOFF_SIGNOFF_TOLERANCE=1000
+DIR/work/read/LEVEL_block_func_CORNER.rpt``). The tolerance stands in for
+sign-off reports of these layouts, which the build lacks. The old views fail
+that read at every corner, for instance::
+
+   Error: read_block.tcl, 161 sgc_codec views: 862 faults, the first: setup at out_data[153] is 0.113 ps better through the timing view than on the layout, against 0.100 ps
+
+.. list-table:: Back end's partition views less the layout, ``func``, largest per check, in ps
+   :header-rows: 1
+
+   * - views
+     - level
+     - corner
+     - input hold
+     - input setup
+     - output hold
+     - output setup
+   * - 7d26344
+     - sgc_codec
+     - SS
+     - +10.60
+     - +2.06
+     - +9.63
+     - +1.39
+   * - 7d26344
+     - sgc_codec
+     - FF
+     - +8.47
+     - +2.06
+     - +4.13
+     - +2.50
+   * - 7d26344
+     - sgc_codec
+     - TT
+     - +9.81
+     - +1.75
+     - +5.82
+     - +2.21
+   * - 7d26344
+     - sgc_lane
+     - SS
+     - +5.10
+     - +0.91
+     - +6.48
+     - +1.41
+   * - 7d26344
+     - sgc_lane
+     - FF
+     - +4.08
+     - +0.14
+     - +2.78
+     - +1.72
+   * - 7d26344
+     - sgc_lane
+     - TT
+     - +4.49
+     - +0.22
+     - +4.02
+     - +1.73
+   * - 4ecc852
+     - sgc_codec
+     - SS
+     - -1.01
+     - -0.78
+     - -0.62
+     - -0.64
+   * - 4ecc852
+     - sgc_codec
+     - FF
+     - -3.35
+     - -0.63
+     - -0.45
+     - -0.36
+   * - 4ecc852
+     - sgc_codec
+     - TT
+     - -1.78
+     - -0.58
+     - -0.51
+     - -0.37
+   * - 4ecc852
+     - sgc_lane
+     - SS
+     - -0.39
+     - -0.70
+     - -0.64
+     - -0.66
+   * - 4ecc852
+     - sgc_lane
+     - FF
+     - -0.31
+     - -0.78
+     - -0.69
+     - -0.45
+   * - 4ecc852
+     - sgc_lane
+     - TT
+     - -0.37
+     - -0.80
+     - -0.66
+     - -0.45
+
+The top was then timed by sign-off alone
+(``signoff run signoff/sgc_top.toml -D build=build -j 4 --only timing``,
+8 checks passed in both runs), and the checks were run on the same layouts.
+The boundary rows give the worst hold at FF in ``func`` of any path through
+a partition's data pins. At the top they were read in an OpenSTA session of the
+top's netlist with the views and sign-off's ``FF.spef``, whose worst hold is
+within 0.2 ps of sign-off's, and flat from the checks' report. Flat timing before is given on the router's parasitics, which the
+checks read then, and on sign-off's.
+
+.. list-table:: The top before and after, in ps
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - sign-off, worst setup, ``func`` at SS
+     - 30.3
+     - 70.4
+   * - sign-off, worst hold, ``func`` at FF
+     - 7.0
+     - 1.4 (``in_data[244]`` into ``u_codec``)
+   * - flat, worst setup, ``func`` at SS
+     - 23.3 (router), 29.9 (sign-off's)
+     - 41.2
+   * - flat, worst hold, ``func`` at FF
+     - 4.6 (router), 4.2 (sign-off's)
+     - 2.6 (top's own ``u_hub.u_tracker.u_ram``)
+   * - hold buffers at the top
+     - 90, 5.2 um2, 0.2%
+     - 59, 3.4 um2, 0.1%
+   * - ``u_codec`` inputs, hold through the view, flat
+     - 16.0, 12.4
+     - 1.3, 18.4
+   * - ``u_codec`` outputs, hold through the view, flat
+     - 7.9, 9.4
+     - 9.9, 11.9
+   * - lane inputs, hold through the view less flat
+     - +1.7 to +2.0
+     - -2.7 to -2.5
+   * - lane outputs, hold through the view less flat
+     - -0.4 to 0.0
+     - -1.0 to -0.6
+
+Before, every partition's inputs read 1.7 to 3.6 ps better hold at the top
+than flat. Now no boundary reads better, and the codec's inputs read 17.1 ps
+worse, which is the codec's 9.5 ps hold margin and the spread of the
+lumped-pin residual over the ingress bus. The top's ECO stage mended six
+hold ends on these margins, four of them ``u_codec/in_data`` bits. The flat
+hold at FF fell to 2.6 ps on a path inside the top, whose layout was placed
+and built again, and stays positive.
+
 Not checked
 -----------
 
-The top's layout and its sign-off read the partitions through the back end's
-own views, those of the first rows of the partition table, which are written
-from the router's extraction and carry no margin. The top's sign-off
-therefore reads the partition boundaries through views that are up to
-8.4 ps optimistic on hold at FF. Flat timing across both levels does not use
-them. Run with the hand-off's parasitics in place of the router's, the
-project's flat timing of this build gives 4.5 ps of hold at FF and 41.7 ps
-of setup at SS in ``func``, against 4.6 and 33.0 ps with the router's, which
-the checks still read. Mending the back end's views changes what the top's
-layout reads, and needs the top rebuilt and signed off again.
+The rebuilt top breaks the clock slew limit of H-1, so ``make
+check-clocks`` and ``make check-clock-slew`` fail on it. The trunk into
+``clk_branch532/A`` takes 136.7 ps at SS on sign-off's parasitics (95.6 ps
+on the router's), and ``ring_clk_branch534/A`` 70.2 ps. On the top before,
+the same pins read 73.1 and 75.8 ps on sign-off's parasitics, over the
+limit as well, against 50.7 and 50.4 ps on the router's, which the checks
+read until b13971a. The partitions' trees stay under the limit, with 63.1 ps
+at worst (the lane's ``clkbuf_leaf_1_clk/A`` at SS). ``make
+check-clocks-levels``, ``check-flat``, ``check-utilization`` and
+``check-cells`` pass. The whole ``make handoff`` was not run, since its read
+against sign-off needs sign-off reports of these layouts, and the
+partitions' sign-off was not run again, since their layouts did not change.
 
-The margins were set on the release 1.1 layouts and were not tried on
-another build. The reads of release 1.1 are compared at the 0.1 ps that their
+The margins were set on the release 1.1 layouts. On the partitions of
+7d26344 they leave every port at least 0.3 ps worse than the layout, and the
+block's own views were not written on that build. The reads of release 1.1 are compared at the 0.1 ps that their
 reports gave.
