@@ -271,7 +271,9 @@ the inputs up to 4.3 ps better hold (``ring_in[2]``) and 1.2 ps better setup
 better hold, on the wide ingress bus, and its outputs 1.4 ps better hold and
 0.2 ps better setup, and the lane's up to 2.2, 0.3 and 0.0 ps. Each level's
 views carry this residual as pessimism, the same at every mode and corner,
-with about 0.5 ps to spare for later layouts:
+with about 0.5 ps to spare for later layouts. The block's hold margin was
+raised from 5.0 ps to 6.7 ps when the top, placed again over the partition
+views with their margins, gave ``scan_in[10]`` a residual of 6.2 ps at SS:
 
 .. table:: Margins in the timing views, in ps
 
@@ -279,7 +281,7 @@ with about 0.5 ps to spare for later layouts:
    arc                                          sgc_top    sgc_codec  sgc_lane
    ===========================================  =========  =========  =========
    setup check of every input                   +2.0       +2.0       +1.0
-   hold check of every input                    +5.0       +9.5       +2.5
+   hold check of every input                    +6.7       +9.5       +2.5
    early clock-to-output arc of every output    -1.0       -2.0       -1.0
    late clock-to-output arc of every output     0          +0.5       +0.5
    ===========================================  =========  =========  =========
@@ -287,11 +289,11 @@ with about 0.5 ps to spare for later layouts:
 A chip timer that puts the budgets on the pins as plain numbers, with the
 level's own 5% derates on cell and net delays and its clock uncertainty,
 therefore reads each port's slack as on the layout or worse, by at most the
-margin and the spread of the residual. At the block that is up to 8.3 ps on
-an input's setup and 6.3 ps on its hold, and at the codec up to 13.6 and
-26.1 ps. The read of the views below checks this at every mode and corner. A
-layout whose residual outgrows a margin fails that read, and the margin is
-then raised.
+margin and the spread of the residual. At the block that is up to 9.0 ps on an
+input's setup (12.2 ps at ``rst_n`` in ``shift``) and 7.7 ps on its hold, and
+at the codec up to 13.6 and 26.1 ps. The read of the views below checks this
+at every mode and corner. A layout whose residual outgrows a margin fails that
+read, and the margin is then raised.
 
 What the chip provides
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -117,7 +117,7 @@ HANDOFF_ASYNC_shift :=
 
 # the block's own views carry margins as the partitions' do (flow/backend.mk). the read of each view allows a port to
 # come out at most the rounding figure better than the layout.
-VIEW_MARGINS_sgc_top := 2.0 5.0 1.0 0
+VIEW_MARGINS_sgc_top := 2.0 6.7 1.0 0
 HANDOFF_ROUNDING := 0.1
 HANDOFF_SUPPLY_LAYERS_sgc_top := M8 M9
 HANDOFF_SUPPLY_LAYERS_sgc_codec := M6

@@ -580,6 +580,21 @@ hold ends on these margins, four of them ``u_codec/in_data`` bits. The flat
 hold at FF fell to 2.6 ps on a path inside the top, whose layout was placed
 and built again, and stays positive.
 
+The hand-off's reads of the rebuilt top were run against the top's sign-off
+run above, with the partition views copied from the back end. Each of the six
+reads of a constraint file gave sign-off's worst setup and hold exactly (for
+instance 70.361 and 6.994 ps at SS, 242.642 and 1.400 ps at FF, in
+``func``). The read of the block's own views then failed at SS and TT in both
+modes::
+
+   fault: hold at scan_in[10] is 1.185 ps better through the timing view than on the layout, against 0.100 ps
+   fault: hold at scan_in[27] is 0.208 ps better through the timing view than on the layout, against 0.100 ps
+
+The new top's largest hold residual is 6.2 ps at ``scan_in[10]``, over the
+5.0 ps margin set on release 1.1, so the block's hold margin was raised to
+6.7 ps. All six reads are then clean, with every input at least 0.5 ps worse
+hold than on the layout and every output at least 0.03 ps worse setup.
+
 Not checked
 -----------
 
