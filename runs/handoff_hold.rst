@@ -595,6 +595,15 @@ The new top's largest hold residual is 6.2 ps at ``scan_in[10]``, over the
 6.7 ps. All six reads are then clean, with every input at least 0.5 ps worse
 hold than on the layout and every output at least 0.03 ps worse setup.
 
+The lane and the codec were then timed by sign-off alone as well, on their
+unchanged layouts (lane 19.2 ps of setup at SS and 3.1 ps of hold at FF,
+codec 9.5 and 2.6 ps). ``make handoff HANDOFF=DIR HANDOFF_SIGNOFF=DIR2``,
+with ``DIR2`` naming the three timing runs, then completed the scratch folder
+in 577 s. All 18 reads of a constraint file gave sign-off's worst setup and
+hold to within 0.001 ps, and all 12 view reads were clean. The manifest
+lists 49 files. The folder was built up in steps over 7d26344 to 69f016a, so
+its stamps name several commits, and some of them ``-dirty``.
+
 Not checked
 -----------
 
@@ -607,11 +616,12 @@ limit as well, against 50.7 and 50.4 ps on the router's, which the checks
 read until b13971a. The partitions' trees stay under the limit, with 63.1 ps
 at worst (the lane's ``clkbuf_leaf_1_clk/A`` at SS). ``make
 check-clocks-levels``, ``check-flat``, ``check-utilization`` and
-``check-cells`` pass. The whole ``make handoff`` was not run, since its read
-against sign-off needs sign-off reports of these layouts, and the
-partitions' sign-off was not run again, since their layouts did not change.
+``check-cells`` pass. Sign-off was run for timing alone at every level, and
+no whole sign-off or clean ``make handoff`` into an empty folder was run on
+this build.
 
-The margins were set on the release 1.1 layouts. On the partitions of
-7d26344 they leave every port at least 0.3 ps worse than the layout, and the
-block's own views were not written on that build. The reads of release 1.1 are compared at the 0.1 ps that their
-reports gave.
+The margins were set on the release 1.1 layouts. On the layouts of this build
+they leave every partition port at least 0.3 ps worse than the layout, and
+every port of the block at least 0.03 ps worse once its hold margin was
+raised. The reads of release 1.1 are compared at the 0.1 ps that their reports
+gave.
