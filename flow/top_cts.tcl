@@ -58,32 +58,52 @@ foreach port [all_outputs] {
 puts "clock tree: $port_buffers ports buffered"
 
 # clock trunks
-# Both clock pins lie under the codec. Each clock's root buffer stands in the south channel beside its pin, and its
-# trunk runs north on M7 over the codec, with no rows to buffer it, to a branch buffer in the channel between the codec
-# and the hub. The ring_clk trunk keeps 2.4 um east of the clk trunk, so that the two clocks, which are asynchronous,
-# do not run on neighbouring tracks. Each trunk is drawn five tracks wide (0.16 um, a width that M7 allows), since at
-# the single width its resistance alone gave 78 ps edges at the branch buffer at SS.
+# Both clock pins lie under the codec, which has no rows, so the 186 um from the south channel to the channel between
+# the codec and the hub cannot be buffered on the way. Sign-off's extraction prices M7 at its single width whatever the
+# wire's own, 12.5 ohm/um, and a straight trunk over the codec gave 70 ps edges at its branch buffer at SS, 137 ps with
+# a detour. Each trunk therefore turns into a vertical channel beside the codec, clk the west one and ring_clk the east
+# one, so that the two clocks, which are asynchronous, never run side by side. Two relay buffers in that channel cut it
+# into three legs of equal length, about 88 um, and each leg keeps the five-track width of M7 and a length bound
+# against detours.
 create_ndr -name clock_trunk -width {M7 0.16} -spacing {M7 0.072}
 
-proc build_trunk {clock offset cell} {
+proc build_trunk {clock offset side cell} {
   global block channel core_margin
   set codec [$block findInst [lindex [find_macros_of sgc_codec] 0]]
+  set box [$codec getBBox]
   set x [expr {[lindex [port_location $clock] 0] + $offset}]
-  set branch_y [expr {[ord::dbu_to_microns [[$codec getBBox] yMax]] + $channel / 2.0}]
+  set branch_y [expr {[ord::dbu_to_microns [$box yMax]] + $channel / 2.0}]
+  if {$side eq "west"} {
+    set relay_x [expr {[ord::dbu_to_microns [$box xMin]] - $channel / 2.0}]
+  } else {
+    set relay_x [expr {[ord::dbu_to_microns [$box xMax]] + $channel / 2.0}]
+  }
+  set across [expr {abs($relay_x - $x)}]
+  set leg [expr {(2.0 * $across + $branch_y - $core_margin) / 3.0}]
   set root [insert_buffer -buffer_cell $cell -net [get_nets $clock] -location [list $x $core_margin] \
     -buffer_name ${clock}_root -net_name ${clock}_port]
   # a buffer goes in right after the driver, so the root's loads stay on their net behind the branch
   set branch [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins [get_full_name $root]/Y]] \
     -location [list $x $branch_y] -buffer_name ${clock}_branch -net_name ${clock}_trunk]
-  set trunk [get_nets -of_objects [get_pins [get_full_name $root]/Y]]
-  set_net_routing -layers M7 $trunk
-  assign_ndr -ndr clock_trunk -net [get_full_name $trunk]
-  set_dont_touch $trunk
+  set relays {}
+  foreach step {2 1} {
+    set y [expr {$core_margin + $step * $leg - $across}]
+    set relays [linsert $relays 0 [insert_buffer -buffer_cell $cell \
+      -net [get_nets -of_objects [get_pins [get_full_name $root]/Y]] -location [list $relay_x $y] \
+      -buffer_name ${clock}_relay -net_name ${clock}_feed]]
+  }
+  foreach driver [concat [list $root] $relays] {
+    set net [get_nets -of_objects [get_pins [get_full_name $driver]/Y]]
+    set_net_routing -layers M6-M7 -max_length [expr {round($leg + 10.0)}] $net
+    assign_ndr -ndr clock_trunk -net [get_full_name $net]
+    set_dont_touch $net
+  }
   set_dont_touch [get_nets $clock]
-  list $root $branch
+  concat [list $root] $relays [list $branch]
 }
 
-set trunk_buffers [concat [build_trunk clk 0.0 BUFx16f_ASAP7_75t_L] [build_trunk ring_clk 2.4 BUFx16f_ASAP7_75t_L]]
+set trunk_buffers [concat [build_trunk clk 0.0 west BUFx16f_ASAP7_75t_L] \
+  [build_trunk ring_clk 2.4 east BUFx16f_ASAP7_75t_L]]
 detailed_placement
 foreach inst $trunk_buffers {
   set_dont_touch $inst
@@ -118,7 +138,7 @@ proc load_edge {net} {
   return $worst
 }
 
-set branches [lmap {root branch} $trunk_buffers {get_full_name $branch}]
+set branches [lmap {root lower upper branch} $trunk_buffers {get_full_name $branch}]
 set sized 0
 foreach clock [all_clocks] {
   set pending [get_nets -of_objects [get_property $clock sources]]
