@@ -243,52 +243,57 @@ Clock plan
 ----------
 
 ``clk`` enters at x = 198.636 on the south edge, under the codec. Its trunk
-runs north on M7 over the codec to a branch buffer in the channel between
-the codec and the hub, at (198.61, 187.152) in the middle of that channel.
-``ring_clk`` has a trunk of its
-own beside it, 2.4 um to the east, and a tree of its own above. From
-there one branch serves the codec's clock pin on its north edge and the hub,
-and two branches run west and east along that channel to the vertical
-channels and on to the lanes' clock pins.
+runs west along the south channel, north up the vertical channel between the
+codec and ``u_lane0``, and east along the channel between the codec and the
+hub to a branch buffer at (199.26, 187.11) in the middle of that channel.
+``ring_clk`` enters 2.4 um to the east and takes the east vertical channel
+instead, so the two asynchronous clocks never run side by side, and it has a
+tree of its own above. From the branch buffers one branch serves the codec's
+clock pin on its north edge and the hub, and two branches run west and east
+along that channel to the vertical channels and on to the lanes' clock pins.
 
 .. table:: Clock wire from the block pin (um)
 
    ===============================  =========  ===========  =========
    partition clock pin              trunk      branch       total
    ===============================  =========  ===========  =========
-   ``u_codec``, (203.388, 181.152)  188        11           199
-   ``u_lane0``                      188        105          293
-   ``u_lane3``                      188        111          299
-   ``u_lane1``                      188        142          330
-   ``u_lane2``                      188        148          336
+   ``u_codec``, (203.388, 181.152)  264        11           275
+   ``u_lane0``                      264        105          369
+   ``u_lane3``                      264        111          375
+   ``u_lane1``                      264        142          406
+   ``u_lane2``                      264        148          412
    ===============================  =========  ===========  =========
 
-The trunk is the one wire that cannot be buffered, because the top has no
-rows over the codec. On M7, at 12.5 ohm and 0.15 fF a micron, its 188 um
-have an Elmore delay of about 33 ps, well inside the 180 ps planned from the
-block pin to the partition pins. At that single width its resistance alone
-slowed the edge at the branch buffer to 78.6 ps at SS, over the clock slew
-limit of 70 ps (:doc:`plan`). Each trunk is therefore drawn 0.16 um wide,
-five tracks and a width that M7 allows, and its root and branch buffers are
-BUFx16f. The edge at the branch buffer is then about 51 ps. The tree then
-balances the codec and hub branches to the lanes' longer ones, within the
-20 ps planned across partition pins. Once the tree is built, each of the
-top's tree buffers whose loads see an edge over 50 ps at SS by the placement
-estimate is sized up. The branch buffers keep their place and size, so the
-``ring_clk`` branch's loads on the far side of the hub are driven by a
-buffer of their own, halfway to them.
+No rows lie over the codec, so a trunk cannot be buffered there. The
+extraction that sign-off uses holds one width for each layer and prices M7
+at 12.5 ohm a micron whatever the drawn width. A straight trunk of 188 um
+over the codec, drawn 0.16 um wide, therefore gave an edge of 70 ps at the
+branch buffer at SS, the clock slew limit (:doc:`plan`), and 137 ps where
+the router detoured it. The trunk runs through a vertical channel instead,
+where two relay buffers cut it into three legs of about 88 um. The root,
+relay and branch buffers are BUFx16f, whose input of 2.3 fF is small beside
+the 10 to 14 fF of a leg's wire. Each leg keeps the 0.16 um width on M7,
+which the router's own extraction counts, and a length bound of its planned
+length plus 10 um, so that the router does not detour it. On sign-off's
+parasitics the edges at the relay and branch buffer inputs are then 29 to 41
+ps at SS (``make check-clock-slew`` on the top built with this trunk). The
+longer trunk and the relays raise the flat insertion at SS by 40 to 52 ps,
+and put the partition clock pins about 207 ps from the block pin, against
+the 180 ps of the plan. The tree then balances the codec and hub branches to
+the lanes' longer ones, within the 20 ps planned across partition pins. Once
+the tree is built, each of the top's tree buffers whose loads see an edge
+over 50 ps at SS by the placement estimate is sized up. The branch buffers
+keep their place and size, so the ``ring_clk`` branch's loads on the far
+side of the hub are driven by a buffer of their own, halfway to them.
 
 The placement estimate cannot see that the hub logic in the band above the
 codec leaves no tracks for a clock wire that crosses it. On the routed
 layout the feed of lane 3, which shares a net with lane 0 and the hub's
-tree, goes about 60 um round that band, which sets lane 3's clock pin 14 ps
+tree, can go about 60 um round that band, which sets lane 3's clock pin well
 after the other lanes'. The top's ECO stage therefore reads the lanes' clock
 pins on the extracted wires, and a lane pin more than 5 ps from the lanes'
 median takes the size of its sink buffer that brings it nearest, with the
-edges at that buffer and at the pin at most 60 ps. Lane 3's sink buffer
-then becomes a BUFx6f, the four lane pins arrive within 1.5 ps of one
-another, and the edge at its input, 59.4 ps, is the slowest of the top's
-trees.
+edges at that buffer and at the pin at most 60 ps.
 
 Inside a lane the clock pin is 33 um above the macro stacks and at most
 280 um of wire from the farthest flop. Inside the codec it is at most 207 um

@@ -498,11 +498,12 @@ the limit lies near 50 ps there, inside the 60 ps that sign-off allows at
 register clock pins on this kit.
 
 The trees are built at SS to keep a margin under the limit, since global
-routing and the ECO rounds can slow an edge. The top's trunks are drawn five
-tracks wide on M7 for this, and its buffers are sized for edges of 50 ps
-(:doc:`floorplan`). The slowest edges of the routed trees, read on each
-level's final layout with its extracted parasitics at SS (record *Clock slew
-limit*), are the same in both modes:
+routing and the ECO rounds can slow an edge. The top's trunks are cut into
+legs of about 88 um by relay buffers in the vertical channels for this, and
+its buffers are sized for edges of 50 ps (:doc:`floorplan`). The slowest
+edges of the routed trees, read on each level's final layout with its
+extracted parasitics at SS (record *Clock slew limit*), are the same in both
+modes:
 
 .. table:: Slowest clock edges at SS
 
