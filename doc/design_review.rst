@@ -459,3 +459,61 @@ are E-1 to E-3, each with the run that covers it.
        that cannot be read fails the check.
      - ``make check-utilization``, which gives sign-off's figures on the
        layouts of release 1.0 and fails both partitions there
+
+Review of release 1.1
+---------------------
+
+Release 1.1 met every target of the specification. Its hand-off was then read
+as chip integration reads it, and three of the items that its record left open
+were found to be weaknesses of the block. The findings are H-1 to H-3, each
+with the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H-1
+     - No constraint limited the clock slew, so only the general slew limit
+       bounded the trees. The branch buffers over the codec's trunk ran at
+       78.7 ps at SS while the lanes' leaves ran at 30 to 40 ps, and nothing
+       would stop a later tree or ECO from running a branch far slower.
+     - moderate
+     - A limit of 70 ps on every clock path, derived in :doc:`plan` from the
+       library's characterization, the duty cycle and the insertion budget,
+       is set for both clocks in both modes at every level and in the
+       hand-off constraints. The top's trunks run through a vertical
+       channel in three legs behind relay buffers, and its tree buffers are
+       sized for 50 ps edges. The partitions' trees already met the limit.
+     - ``make check-clock-slew`` in ``make checks``, every tree pin of every
+       level at each corner and mode, and sign-off's electrical check,
+       record *Hand-off hardening*
+   * - H-2
+     - Each level read from the hand-off netlist, parasitics and constraints
+       gave a better FF hold than sign-off (the codec 4.1 against 2.4 ps),
+       and the port comparison allowed a view to be up to 10 ps better than
+       the layout. A chip closing its hold on these views could be left
+       short by up to 2.8 ps.
+     - moderate
+     - The hand-off carried the router's own extraction, which leaves out
+       the via resistance and reads 6 to 9% more capacitance than sign-off's.
+       Every level is now extracted once as sign-off extracts it, and the
+       hand-off, the partition views and the project's checks read that
+       extraction. The residual of a lumped Liberty pin is carried as a
+       margin on each view, and no boundary arc may read more than 0.1 ps
+       better than the layout.
+     - the reads of ``make handoff``, each held to sign-off's worst slack
+       and to the layout, record *Hand-off hold against sign-off*
+   * - H-3
+     - ``make check-clocks-levels`` stopped on a pin name given to
+       ``report_net``, so the per-level clock table was never produced.
+     - minor
+     - The load count takes the pin's net, and a dangling output's empty
+       net counts as none. The table runs in ``make checks`` and gives each
+       level's own tree beside the block's.
+     - ``make check-clocks-levels`` in ``make checks``, record *Hand-off
+       hardening*
