@@ -276,10 +276,9 @@ the 10 to 14 fF of a leg's wire. Each leg keeps the 0.16 um width on M7,
 which the router's own extraction counts, and a length bound of its planned
 length plus 10 um, so that the router does not detour it. On sign-off's
 parasitics the edges at the relay and branch buffer inputs are then 29 to 41
-ps at SS (``make check-clock-slew`` on the top built with this trunk). The
-longer trunk and the relays raise the flat insertion at SS by 40 to 52 ps,
-and put the partition clock pins about 207 ps from the block pin, against
-the 180 ps of the plan. The tree then balances the codec and hub branches to
+ps at SS. The longer trunk and the relays raise the flat insertion at SS by
+about 60 ps, and put the partition clock pins 195 to 235 ps from the block
+pin, against the 180 ps of the plan (record *Hand-off hardening*). The tree then balances the codec and hub branches to
 the lanes' longer ones, within the 20 ps planned across partition pins. Once
 the tree is built, each of the top's tree buffers whose loads see an edge
 over 50 ps at SS by the placement estimate is sized up. The branch buffers

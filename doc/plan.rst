@@ -492,6 +492,17 @@ stages that two registers do not share, the same growth adds its derate to
 the skew, 9.5 ps at the limit, within the 30 ps that the skew budget keeps
 for the derate.
 
+The two relay buffers of each top trunk (:doc:`floorplan`), which hold the
+trunk's edges under the limit, make the deepest path fifteen stages. With
+every edge of those fifteen at 70 ps the same sum gives 124 ps, 24 ps over
+what the budget leaves, and the bound at fifteen stages is 60 ps. The limit
+stays at 70 ps because the trunk's stages are driven over fixed legs of
+about 88 um and keep edges of 30 to 41 ps on sign-off's parasitics, far from
+the limit, and the insertion measured on the routed block stays more than
+100 ps inside its limit (record *Hand-off hardening*). A tree whose deep
+stages all ran near the limit could still reach 600 ps, so this premise is
+listed as open.
+
 At the typical corner the same cells give edges about 1.4 times sharper
 (BUFx12f into 23 fF with a 40 ps input: 21.2 ps against 30.2 ps at SS), so
 the limit lies near 50 ps there, inside the 60 ps that sign-off allows at
@@ -501,22 +512,22 @@ The trees are built at SS to keep a margin under the limit, since global
 routing and the ECO rounds can slow an edge. The top's trunks are cut into
 legs of about 88 um by relay buffers in the vertical channels for this, and
 its buffers are sized for edges of 50 ps (:doc:`floorplan`). The slowest
-edges of the routed trees, read on each level's final layout with its
-extracted parasitics at SS (record *Clock slew limit*), are the same in both
-modes:
+edges of the routed trees of release 1.2, read on each level's final layout
+with sign-off's parasitics at SS (record *Hand-off hardening*), are the same
+in both modes:
 
 .. table:: Slowest clock edges at SS
 
-   =========  ============  ==========  ===================================  ======
-   level      clock         edge (ps)   pin                                  margin
-   =========  ============  ==========  ===================================  ======
-   sgc_lane   ``clk``       61.8        ``clkbuf_leaf_1_clk/A``              8.2
-   sgc_lane   ``ring_clk``  34.8        a ring register's clock pin          35.2
-   sgc_codec  ``clk``       56.9        ``clkbuf_leaf_3_u_delta__0709_/A``   13.1
-   sgc_codec  ``ring_clk``  47.9        ``clkbuf_2_2__f_ring_clk/A``         22.1
-   sgc_top    ``clk``       59.4        ``clkbuf_leaf_4_clk_port531/A``      10.6
-   sgc_top    ``ring_clk``  50.4        ``ring_clk_branch534/A``             19.6
-   =========  ============  ==========  ===================================  ======
+   =========  ============  ==========  ==========================================  ======
+   level      clock         edge (ps)   pin                                         margin
+   =========  ============  ==========  ==========================================  ======
+   sgc_lane   ``clk``       63.1        ``clkbuf_leaf_1_clk/A``                     6.9
+   sgc_lane   ``ring_clk``  33.5        a ring register's clock pin                 36.5
+   sgc_codec  ``clk``       56.8        ``clkbuf_leaf_3_u_delta__0709_/A``          13.2
+   sgc_codec  ``ring_clk``  47.7        ``clkbuf_2_2__f_ring_clk/A``                22.3
+   sgc_top    ``clk``       52.8        ``clkbuf_leaf_1_clk_port531_delay543/A``    17.2
+   sgc_top    ``ring_clk``  48.6        ``clkbuf_2_0__f_ring_clk_port535/A``        21.4
+   =========  ============  ==========  ==========================================  ======
 
 The lane keeps the thinnest margin, at a leaf buffer on the net that also
 clocks the accumulator's clock gates.
