@@ -10,6 +10,11 @@ better, and ``scan_in[2]`` read 2.8 ps better hold. This record finds the
 cause, fixes the parasitics, holds every read to sign-off's figures and every
 boundary arc to the layout, and rebuilds the hand-off. All figures come from
 the release 1.1 build of 7cb6528, its sign-off reports and its hand-off.
+The hand-off commits were made on a branch from 039af29 and then placed on
+main after the clock slew commits of H-1. The commits are named here by their
+names on main. The builds up to the section on the back end's views held the
+hand-off changes alone, without those of H-1, and that section's build was
+made on main from 7d26344.
 
 Cause
 -----
@@ -126,7 +131,7 @@ their values, the margins went to the wrong arcs there, and the read failed
 at 0.71 ps better setup. The integration notes give the margins and the
 reason.
 
-The comparison with sign-off was seen to fail once through make, at e63a545,
+The comparison with sign-off was seen to fail once through make, at fe932b7,
 on the codec's ``func`` read at FF in a scratch hand-off folder given the
 router's parasitics, as release 1.1 carried them
 (``make HANDOFF=DIR DIR/work/read/sgc_codec_func_fast.rpt`` with
@@ -138,7 +143,7 @@ router's parasitics, as release 1.1 carried them
    fault: worst hold slack 4.064 ps, 1.672 ps from sign-off's 2.392 ps
 
 The comparison of the views with the layout was seen to fail through make,
-at fc4e1c2, on the block's ``func`` view at FF built without the hold
+at a4b47f3, on the block's ``func`` view at FF built without the hold
 margin
 (``make -W handoff/view_margin.py build/handoff/work/read/sgc_top_block_func_fast.rpt HANDOFF_MARGIN_HOLD=0``)::
 
@@ -146,7 +151,7 @@ margin
    fault: hold at ring_in[2] is 4.268 ps better through the timing view than on the layout, against 0.100 ps
    Error: read_block.tcl, 150 sgc_top views: 39 faults, the first: hold at ring_in[6] is 0.422 ps better through the timing view than on the layout, against 0.100 ps
 
-It failed again at 479dc95 on every partition view built without margins
+It failed again at 1fbde93 on every partition view built without margins
 (``HANDOFF_MARGINS_sgc_codec="0 0 0 0"``, and the same for the lane), for
 instance::
 
@@ -394,14 +399,14 @@ With the margins, the most pessimistic data port reads 7.8 ps worse setup
 (at TT) and 6.3 ps worse hold (at SS) than the layout, and ``rst_n`` in
 ``shift`` 8.3 ps worse setup.
 
-``make handoff`` at 7cf2d3c built every view, report and read into an empty
+``make handoff`` at df5dcc0 built every view, report and read into an empty
 folder of the release 1.1 build in 1,196 s on four threads, one session at a
 time, against 1,053 s for the release 1.1 hand-off (:doc:`handoff`). Every
-read was clean, and the manifest lists 49 files, each built at 7cf2d3c with a
+read was clean, and the manifest lists 49 files, each built at df5dcc0 with a
 clean working tree. The extraction takes about 10 s a level and the six
 partition views about a minute, and the comparison with sign-off's figures
 adds nothing measurable. Earlier builds with the block's views alone
-compared, at cc711d0 and 6669fbb, took 1,105 s and 1,229 s, the second on a
+compared, at fe91af7 and 712c94d, took 1,105 s and 1,229 s, the second on a
 busier machine.
 
 Partition views of the back end
@@ -409,19 +414,19 @@ Partition views of the back end
 
 The top's layout and its sign-off read the partitions through the back
 end's own views, which ``flow/views.tcl`` wrote from the router's extraction
-without margins. Since 4ecc852 the back end extracts every level's final
+without margins. Since bfac3d5 the back end extracts every level's final
 layout once, as sign-off does, into ``6_final_rcx.spef``
 (``flow/extract.tcl``, moved from ``handoff/``). It writes the partitions'
 views from that file, one corner a session, and puts the margins of the
 table above on them (``flow/view_margin.py``, also moved). The hand-off
 copies these parasitics and partition views in place of its own, and the
-checks read the same parasitics since b13971a. The new extraction of the
+checks read the same parasitics since 0b3ef7b. The new extraction of the
 top equals sign-off's ``SS.spef`` of the same layout but for its 12 header
 lines.
 
 ``make views-lane views-codec final-top`` rebuilt both partitions' views and
 the whole top, whose floorplan reads the views, in 5 min 39 s on four threads.
-This was done at 4ecc852 in the build folder of 7d26344, with the H-1 trees.
+This was done at bfac3d5 in the build folder of 7d26344, with the H-1 trees.
 The partition layouts did not change. The figures before are those of the top
 that the build held, built on the back end's views as 7d26344 wrote them by
 the same scripts with one more ECO step, which resizes the clock buffer at a
@@ -486,42 +491,42 @@ that read at every corner, for instance::
      - +0.22
      - +4.02
      - +1.73
-   * - 4ecc852
+   * - bfac3d5
      - sgc_codec
      - SS
      - -1.01
      - -0.78
      - -0.62
      - -0.64
-   * - 4ecc852
+   * - bfac3d5
      - sgc_codec
      - FF
      - -3.35
      - -0.63
      - -0.45
      - -0.36
-   * - 4ecc852
+   * - bfac3d5
      - sgc_codec
      - TT
      - -1.78
      - -0.58
      - -0.51
      - -0.37
-   * - 4ecc852
+   * - bfac3d5
      - sgc_lane
      - SS
      - -0.39
      - -0.70
      - -0.64
      - -0.66
-   * - 4ecc852
+   * - bfac3d5
      - sgc_lane
      - FF
      - -0.31
      - -0.78
      - -0.69
      - -0.45
-   * - 4ecc852
+   * - bfac3d5
      - sgc_lane
      - TT
      - -0.37
@@ -601,7 +606,7 @@ codec 9.5 and 2.6 ps). ``make handoff HANDOFF=DIR HANDOFF_SIGNOFF=DIR2``,
 with ``DIR2`` naming the three timing runs, then completed the scratch folder
 in 577 s. All 18 reads of a constraint file gave sign-off's worst setup and
 hold to within 0.001 ps, and all 12 view reads were clean. The manifest
-lists 49 files. The folder was built up in steps over 7d26344 to 69f016a, so
+lists 49 files. The folder was built up in steps over 7d26344 to 10dbc01, so
 its stamps name several commits, and some of them ``-dirty``.
 
 Not checked
@@ -613,7 +618,8 @@ check-clocks`` and ``make check-clock-slew`` fail on it. The trunk into
 on the router's), and ``ring_clk_branch534/A`` 70.2 ps. On the top before,
 the same pins read 73.1 and 75.8 ps on sign-off's parasitics, over the
 limit as well, against 50.7 and 50.4 ps on the router's, which the checks
-read until b13971a. The partitions' trees stay under the limit, with 63.1 ps
+read until 0b3ef7b. The trunks were then cut into legs behind relay buffers,
+and the release 1.2 build passes both checks (:doc:`handoff_hardening`). The partitions' trees stay under the limit, with 63.1 ps
 at worst (the lane's ``clkbuf_leaf_1_clk/A`` at SS). ``make
 check-clocks-levels``, ``check-flat``, ``check-utilization`` and
 ``check-cells`` pass. Sign-off was run for timing alone at every level, and
