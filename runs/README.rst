@@ -346,6 +346,51 @@ runs that called for its last changes.
      - -
      - -
      - 2,724
+   * - :doc:`handoff_hardening`
+     - all
+     - release 1.1 read on sign-off's parasitics with the 70 ps clock path limit, clock slew check fails at the top
+     - +41.7
+     - 0
+     - +4.5
+     - -
+     - -
+     - -
+   * - :doc:`release_1_2`
+     - lane
+     - SIGNOFF PASS, recorded and released, clock slew 63.1 ps
+     - +19.2
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 4,227
+   * - :doc:`release_1_2`
+     - codec
+     - SIGNOFF PASS, recorded and released
+     - +9.5
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 4,395
+   * - :doc:`release_1_2`
+     - top
+     - SIGNOFF PASS, recorded and released, trunks behind relay buffers
+     - +67.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 2,729
+   * - :doc:`release_1_2`
+     - all
+     - flat timing on sign-off's parasitics, own checks pass with the clock slew check and the per-level clock table
+     - +41.2
+     - 0
+     - +3.7
+     - -
+     - -
+     - -
 
 Pictures
 --------
@@ -358,11 +403,11 @@ Pictures
      - build
    * - ``sgc_top_final.png``
      - the routed top with the partitions as blocks and its clock nets
-     - release build of 7cb6528 (:doc:`release_1_1`), ``make picture-final-top``
+     - release build of be98d08 (:doc:`release_1_2`), ``make picture-final-top``
    * - ``sgc_top_gds.png``, ``sgc_lane_final.png``, ``sgc_codec_final.png``
      - M4 and M6 of each level's final GDS, the block's with the partitions
        merged
-     - release build of 7cb6528, ``make picture-final-top``, ``-lane`` and
+     - release build of be98d08, ``make picture-final-top``, ``-lane`` and
        ``-codec``
    * - ``sgc_lane_placed.png``, ``sgc_codec_placed.png``, ``sgc_top_placed.png``
      - the first placement of each level
