@@ -143,7 +143,8 @@ release's own sign-off runs: the reference model's tests and the vectors'
 check, the lane through global placement with its floorplan check, the proofs
 of the placed lane and the synthesized codec, the early sign-off of every
 level, and sign-off's lock, design, bench, coverage and mutants checks of
-every level.
+every level. It passed again on a clean clone of 1b292de, which adds the
+records, in 10.8 minutes.
 
 Hand-off
 --------

@@ -28,11 +28,11 @@ same build, brought forward to 823fe69 (the recorded figures and the pending
 row below), passed `signoff run --release` at every level and built every
 hand-off view with `make handoff`. The commits after be98d08 add the
 recorded figures, the pending row, records, documents and pictures, and
-change no layout stage, view or constraint. `make test` (CI) passed on a
-clean clone of be98d08. The record is `runs/release_1_2.rst`, and
-`runs/handoff_hardening.rst` gives the changes from release 1.1
-(`runs/release_1_1.rst`). The records of releases 1.0 and 1.1 stand as they
-were. The RTL is frozen at 628e460 (`runs/rtl_freeze.rst`).
+change no layout stage, view or constraint. `make test` (CI) passed on
+clean clones of be98d08 and of 1b292de, the last change to the records.
+The record is `runs/release_1_2.rst`, and `runs/handoff_hardening.rst`
+gives the changes from release 1.1 (`runs/release_1_1.rst`). The records of
+releases 1.0 and 1.1 stand as they were. The RTL is frozen at 628e460 (`runs/rtl_freeze.rst`).
 
 Release 1.2 hardens the hand-off. Every clock path of every level and mode is
 limited to 70 ps of slew, derived in `doc/plan.rst`, and the top's clock
