@@ -1206,8 +1206,25 @@ def lane_exponents():
     return case
 
 
+def lane_pending():
+    # every slot completes in consecutive one-peer rounds, so its next first peer, load or open waits for the
+    # residual that the round before is still writing
+    rng = random.Random(2011)
+    case = LaneCase("lane_pending", 0x13572468)
+    for slot in range(64):
+        case.open(slot)
+        for _ in range(3):
+            case.round(rng, slot, 1, 90)
+        case.load(slot, rng.randint(0, 15), [rng.randint(-32768, 32767) for _ in range(32)])
+        case.round(rng, slot, 1, 90)
+        case.open(slot)
+        case.round(rng, slot, 1, 90)
+        case.round(rng, slot, 1, 90)
+    return case
+
+
 LANE_CASES = [lane_workload, lane_latency, lane_rounds, lane_wbuf, lane_extremes, lane_reset, lane_ring, lane_holds,
-              lane_exponents, lane_entries]
+              lane_exponents, lane_entries, lane_pending]
 
 
 def compare(written, committed):
