@@ -1,0 +1,456 @@
+`timescale 1ns/1ps
+
+module sgc_lane_directed_tb;
+
+  localparam int PAYLOAD_BITS = 128;
+  localparam int RING_BITS = 16;
+  localparam int CHAINS = 5;
+  localparam int MAX_TRANSFERS = 4096;
+  localparam int MAX_OUTPUTS = 4096;
+  localparam int META_WORDS = 32;
+  localparam logic [31:0] FILE_MAGIC = 32'h5347_4331;
+  localparam logic [31:0] END_MARK = 32'h454E_4421;
+  localparam int CORE_RESET_CYCLES = 17;
+  localparam int RING_RESET_CYCLES = 4;
+  localparam int RING_FIRST_EDGE = 6;
+  localparam int SYNC_EDGES = 6;
+
+  localparam logic [7:0] REG_STATUS = 8'h01;
+  localparam logic [7:0] REG_SEED = 8'h02;
+  localparam logic [7:0] REG_SCALE_SAT = 8'h11;
+  localparam logic [7:0] REG_BLOCKS = 8'h12;
+
+  // counters run: two-peer rounds whose sum needs a shift of 15 against a limit of 14, on two slots in turn
+  localparam int COUNTER_ROUNDS = 65537;
+  localparam logic [5:0] COUNTER_SLOT = 6'd20;
+  localparam logic [7:0] COUNTER_EXP = 8'd240;
+  localparam logic [7:0] COUNTER_SCALE = 8'd254;
+  localparam logic [31:0] COUNTER_SEED = 32'h600D_F00D;
+  localparam logic [31:0] TEST_MODE_SEED = 32'h7E57_0DE5;
+
+  localparam real RING_PERIOD_NS = 5.016;
+
+  real clk_period_ns = 1.0;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(2.11);
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  logic rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic li_valid = 1'b0;
+  logic li_ready;
+  logic [1:0] li_kind = '0;
+  logic li_op = 1'b0;
+  logic [5:0] li_slot = '0;
+  logic [7:0] li_scale = '0;
+  logic [7:0] li_exp = '0;
+  logic li_first = 1'b0;
+  logic li_last = 1'b0;
+  logic [1:0] li_beat = '0;
+  logic [PAYLOAD_BITS-1:0] li_data = '0;
+  logic lo_valid;
+  logic [1:0] lo_kind;
+  logic [5:0] lo_slot;
+  logic [7:0] lo_scale;
+  logic [1:0] lo_beat;
+  logic [PAYLOAD_BITS-1:0] lo_data;
+  logic [RING_BITS-1:0] ring_in = '0;
+  logic [RING_BITS-1:0] ring_out;
+  logic [CHAINS-1:0] scan_out;
+
+  sgc_lane dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .li_valid(li_valid),
+    .li_ready(li_ready),
+    .li_kind(li_kind),
+    .li_op(li_op),
+    .li_slot(li_slot),
+    .li_scale(li_scale),
+    .li_exp(li_exp),
+    .li_first(li_first),
+    .li_last(li_last),
+    .li_beat(li_beat),
+    .li_data(li_data),
+    .lo_valid(lo_valid),
+    .lo_kind(lo_kind),
+    .lo_slot(lo_slot),
+    .lo_scale(lo_scale),
+    .lo_beat(lo_beat),
+    .lo_data(lo_data),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .scan_en(1'b0),
+    .test_mode(test_mode),
+    .scan_in({CHAINS{1'b0}}),
+    .scan_out(scan_out)
+  );
+
+  string test_name = "pending";
+  string case_dir;
+  logic [31:0] meta [0:META_WORDS];
+  logic [191:0] transfers [0:MAX_TRANSFERS];
+  logic [159:0] outputs [0:MAX_OUTPUTS];
+
+  int errors = 0;
+  longint cycle = 0;
+  longint last_progress = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR at %t: %s", $realtime, message);
+    if (errors >= 20) finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "%0d checks failed", errors);
+    end
+  endtask
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle - last_progress > 5000) begin
+      fail("watchdog: no lane transfer or ring reply for 5000 cycles");
+      finish_run();
+    end
+  end
+
+  // case files, in the format of the lane vectors
+  task automatic check_file(input string name);
+    int fd;
+    fd = $fopen({case_dir, name}, "r");
+    if (fd == 0) begin
+      fail({"missing case file ", case_dir, name});
+      finish_run();
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case();
+    check_file("meta.hex");
+    check_file("li.hex");
+    check_file("lo.hex");
+    for (int i = 0; i <= META_WORDS; i++) meta[i] = '0;
+    $readmemh({case_dir, "meta.hex"}, meta);
+    if (meta[0] !== FILE_MAGIC || meta[META_WORDS] !== END_MARK) begin
+      fail("meta.hex is not a lane case file");
+      finish_run();
+    end
+    if (meta[1] > MAX_TRANSFERS || meta[2] > MAX_OUTPUTS || meta[3] != 1) begin
+      fail("case does not fit this bench: too large, or more than one segment");
+      finish_run();
+    end
+    $readmemh({case_dir, "li.hex"}, transfers);
+    $readmemh({case_dir, "lo.hex"}, outputs);
+    if (transfers[meta[1]] !== {6{END_MARK}}) fail("li.hex does not end where meta.hex says");
+    if (outputs[meta[2]] !== {5{END_MARK}}) fail("lo.hex does not end where meta.hex says");
+    if (errors != 0) finish_run();
+  endtask
+
+  // li driver, holding each transfer until li_ready, inputs changed at the falling edge
+  task automatic offer(input logic [191:0] record);
+    bit taken;
+    repeat (int'(record[167:160])) begin
+      li_valid = 1'b0;
+      @(negedge clk);
+    end
+    li_valid = 1'b1;
+    li_kind = record[156:155];
+    li_op = record[154];
+    li_slot = record[153:148];
+    li_scale = record[147:140];
+    li_exp = record[139:132];
+    li_first = record[131];
+    li_last = record[130];
+    li_beat = record[129:128];
+    li_data = record[127:0];
+    do begin
+      @(posedge clk);
+      taken = li_ready === 1'b1;
+      if (taken) last_progress = cycle;
+      @(negedge clk);
+    end while (!taken);
+    li_valid = 1'b0;
+  endtask
+
+  function automatic logic [191:0] data_record(input logic [5:0] slot, input bit first, input bit last);
+    logic [191:0] record;
+    record = '0;
+    record[156:155] = 2'd1;
+    record[153:148] = slot;
+    record[147:140] = COUNTER_SCALE;
+    record[139:132] = COUNTER_EXP;
+    record[131] = first;
+    record[130] = last;
+    record[127:0] = {32{4'd7}};
+    return record;
+  endfunction
+
+  function automatic logic [191:0] open_record(input logic [5:0] slot);
+    logic [191:0] record;
+    record = '0;
+    record[156:155] = 2'd3;
+    record[153:148] = slot;
+    return record;
+  endfunction
+
+  // lo checker: the case's transfers per slot in order, or in the counters run kind, slot and scale only
+  int slot_queue [64][$];
+  int outputs_received = 0;
+  int outputs_expected = 0;
+  bit output_checks = 1'b0;
+  bit count_only = 1'b0;
+
+  always @(posedge clk) begin
+    int index;
+    if (output_checks && lo_valid === 1'b1) begin
+      outputs_received++;
+      last_progress = cycle;
+      if (count_only) begin
+        if (lo_kind !== 2'd1 || lo_slot[5:1] !== COUNTER_SLOT[5:1] || lo_scale !== COUNTER_SCALE)
+          fail($sformatf("lo transfer %0d: kind %0d slot %0d scale %0d, expected a block of slot %0d or %0d at scale %0d",
+                         outputs_received, lo_kind, lo_slot, lo_scale, COUNTER_SLOT, COUNTER_SLOT + 1, COUNTER_SCALE));
+      end else if (slot_queue[lo_slot].size() == 0)
+        fail($sformatf("lo transfer of kind %0d for slot %0d that the model does not send", lo_kind, lo_slot));
+      else begin
+        index = slot_queue[lo_slot].pop_front();
+        if ({lo_kind, lo_slot, lo_scale, lo_beat, lo_data} !== outputs[index][145:0])
+          fail($sformatf("lo output %0d for slot %0d differs: got kind %0d scale %0d beat %0d data %032h, expected kind %0d scale %0d beat %0d data %032h",
+                         index, lo_slot, lo_kind, lo_scale, lo_beat, lo_data, outputs[index][145:144],
+                         outputs[index][137:130], outputs[index][129:128], outputs[index][127:0]));
+      end
+    end else if (output_checks && lo_valid !== 1'b0)
+      fail("lo_valid is unknown");
+  end
+
+  task automatic wait_outputs();
+    longint start;
+    start = cycle;
+    while (outputs_received < outputs_expected && cycle - start < 20000) @(posedge clk);
+    repeat (40) @(posedge clk);
+    if (outputs_received != outputs_expected)
+      fail($sformatf("%0d lo transfers arrived, %0d expected", outputs_received, outputs_expected));
+  endtask
+
+  // ring: the lane's node is the only one
+  logic [15:0] reply_header;
+  logic [31:0] reply_data;
+  logic [47:0] send_queue [$];
+  logic [47:0] returned [$];
+  logic [47:0] sending;
+  logic [47:0] receiving;
+  int send_word = 0;
+  int monitor_word = 0;
+  int ring_release_edges = 0;
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) ring_release_edges = 0;
+    else if (ring_release_edges < 1000) ring_release_edges++;
+    if (ring_rst_n !== 1'b1) begin
+      send_word = 0;
+      ring_in <= '0;
+    end else begin
+      case (send_word)
+        0: begin
+          if (send_queue.size() > 0 && ring_release_edges >= RING_FIRST_EDGE - 1) begin
+            sending = send_queue.pop_front();
+            ring_in <= sending[47:32];
+            send_word = 1;
+          end else ring_in <= '0;
+        end
+        1: begin
+          ring_in <= sending[15:0];
+          send_word = 2;
+        end
+        default: begin
+          ring_in <= sending[31:16];
+          send_word = 0;
+        end
+      endcase
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    if (ring_rst_n !== 1'b1) monitor_word = 0;
+    else begin
+      case (monitor_word)
+        0: begin
+          if (ring_out[15] === 1'b1) begin
+            receiving[47:32] = ring_out;
+            monitor_word = 1;
+          end else if (ring_out !== '0 && ring_release_edges > RING_FIRST_EDGE)
+            fail($sformatf("ring word %04h outside a packet", ring_out));
+        end
+        1: begin
+          receiving[15:0] = ring_out;
+          monitor_word = 2;
+        end
+        default: begin
+          receiving[31:16] = ring_out;
+          returned.push_back(receiving);
+          last_progress = cycle;
+          monitor_word = 0;
+        end
+      endcase
+    end
+  end
+
+  // one access; flags are answered, busy and error
+  task automatic ring_check(input bit write, input logic [7:0] address, input logic [31:0] value,
+                            input logic [2:0] flags, input string what);
+    logic [47:0] reply;
+    int waited;
+    returned.delete();
+    send_queue.push_back({1'b1, 3'd0, write, 3'b000, address, value});
+    waited = 0;
+    while (returned.size() == 0 && waited < 40) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (returned.size() == 0) begin
+      fail({what, ": ring packet did not return"});
+      reply = '0;
+    end else reply = returned.pop_front();
+    reply_header = reply[47:32];
+    reply_data = reply[31:0];
+    if (reply_header !== {1'b1, 3'd0, write, flags, address})
+      fail($sformatf("%s: ring reply header %04h, expected %04h", what, reply_header,
+                     {1'b1, 3'd0, write, flags, address}));
+  endtask
+
+  task automatic ring_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    ring_check(1'b0, address, 32'h0, 3'b100, what);
+    if (reply_data !== expected) fail($sformatf("%s reads %08h, expected %08h", what, reply_data, expected));
+  endtask
+
+  task automatic ring_settle();
+    int tries;
+    tries = 0;
+    do begin
+      repeat (4) @(posedge ring_clk);
+      ring_check(1'b0, REG_STATUS, 32'h0, 3'b100, "STATUS");
+      tries++;
+    end while (reply_data[1] !== 1'b0 && tries < 20);
+    if (reply_data[1] !== 1'b0) fail("the lane's handshake stays busy");
+  endtask
+
+  task automatic power_on(input logic [31:0] seed);
+    #(CORE_RESET_CYCLES * clk_period_ns);
+    rst_n = 1'b1;
+    output_checks = 1'b1;
+    #(RING_RESET_CYCLES * RING_PERIOD_NS - CORE_RESET_CYCLES * clk_period_ns);
+    ring_rst_n = 1'b1;
+    wait (ring_release_edges >= RING_FIRST_EDGE - 1);
+
+    // the push of seed 0 after the ring reset comes first
+    ring_settle();
+    ring_check(1'b1, REG_SEED, seed, 3'b100, "SEED write");
+    ring_settle();
+    ring_expect(REG_SEED, seed, "SEED");
+    last_progress = cycle;
+  endtask
+
+  // a case of one segment, checked in full, with its counters
+  task automatic test_case();
+    case_dir = {"tests/cases/lane_", test_name, "/"};
+    load_case();
+    power_on(meta[4]);
+    for (int i = 0; i < int'(meta[2]); i++) slot_queue[outputs[i][143:138]].push_back(i);
+    outputs_expected = int'(meta[2]);
+    @(negedge clk);
+    for (int i = 0; i < int'(meta[1]); i++) offer(transfers[i]);
+    wait_outputs();
+    repeat (100) @(posedge ring_clk);
+    ring_expect(8'h10, meta[17], "ACC_SAT");
+    ring_expect(REG_SCALE_SAT, meta[18], "SCALE_SAT");
+    ring_expect(REG_BLOCKS, meta[19], "BLOCKS");
+  endtask
+
+  // both counters past their low halves
+  task automatic test_counters();
+    count_only = 1'b1;
+    power_on(COUNTER_SEED);
+    outputs_expected = COUNTER_ROUNDS;
+    @(negedge clk);
+    offer(open_record(COUNTER_SLOT));
+    offer(open_record(COUNTER_SLOT + 6'd1));
+    for (int round = 0; round < COUNTER_ROUNDS; round += 2) begin
+      offer(data_record(COUNTER_SLOT, 1'b1, 1'b0));
+      if (round + 1 < COUNTER_ROUNDS) offer(data_record(COUNTER_SLOT + 6'd1, 1'b1, 1'b0));
+      offer(data_record(COUNTER_SLOT, 1'b0, 1'b1));
+      if (round + 1 < COUNTER_ROUNDS) offer(data_record(COUNTER_SLOT + 6'd1, 1'b0, 1'b1));
+    end
+    wait_outputs();
+    repeat (100) @(posedge ring_clk);
+    ring_expect(REG_SCALE_SAT, 32'(COUNTER_ROUNDS), "SCALE_SAT");
+    ring_expect(REG_BLOCKS, 32'(2 * COUNTER_ROUNDS), "BLOCKS");
+  endtask
+
+  // resets through the test-mode bypass, with the clocks running and the synchronizers held off
+  task automatic test_test_mode();
+    power_on(TEST_MODE_SEED);
+
+    // ring reset: SEED is cleared
+    @(negedge ring_clk);
+    test_mode = 1'b1;
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (SYNC_EDGES) @(posedge ring_clk);
+    @(negedge ring_clk);
+    test_mode = 1'b0;
+    ring_expect(REG_SEED, 32'h0, "SEED after a ring reset in test mode");
+    ring_settle();
+
+    // core reset: li_ready falls at the next edge and the ring sees the core in reset
+    @(negedge clk);
+    test_mode = 1'b1;
+    li_valid = 1'b1;
+    li_kind = 2'd3;
+    rst_n = 1'b0;
+    repeat (2) @(posedge clk);
+    #(0.1 * clk_period_ns);
+    if (li_ready !== 1'b0 || lo_valid !== 1'b0) fail("li_ready or lo_valid is not low in a core reset in test mode");
+    repeat (4) @(posedge ring_clk);
+    ring_check(1'b0, REG_STATUS, 32'h0, 3'b101, "STATUS during a core reset in test mode");
+    if (reply_data !== 32'h1) fail($sformatf("STATUS reads %08h during a core reset in test mode", reply_data));
+    @(negedge clk);
+    li_valid = 1'b0;
+    rst_n = 1'b1;
+    repeat (SYNC_EDGES) @(posedge clk);
+    @(negedge clk);
+    test_mode = 1'b0;
+    ring_settle();
+  endtask
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "pending": test_case();
+      "counters": test_counters();
+      "test_mode": test_test_mode();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
