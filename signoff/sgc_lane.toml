@@ -25,13 +25,13 @@ sdc = ["constraints/sgc_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/sgc_lane_shift.sdc"]
 
-# directed runs for what the locked bench cannot offer: a case of its own, resets in test mode, and
-# counters past their low halves
+# directed runs for what the locked bench cannot offer: a case of its own, SEED writes during completions,
+# resets in test mode, and counters past their low halves
 [[extra_bench]]
 top = "sgc_lane_directed_tb"
 files = ["tb/sgc_lane_directed_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=pending", "+test=test_mode", "+test=counters"]
+plusargs = ["+test=pending", "+test=seed", "+test=test_mode", "+test=counters"]
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -28,6 +28,14 @@ module sgc_lane_directed_tb;
   localparam logic [31:0] COUNTER_SEED = 32'h600D_F00D;
   localparam logic [31:0] TEST_MODE_SEED = 32'h7E57_0DE5;
 
+  // seed run: a probe block after a burst of completions shows how far the generator ran from seed B
+  localparam int BURST = 16;
+  localparam int TRIALS = 16;
+  localparam logic [5:0] BURST_SLOT = 6'd40;
+  localparam logic [5:0] PROBE_SLOT = 6'd48;
+  localparam logic [31:0] SEED_B = 32'hB0B0_5EED;
+  localparam logic [31:0] SEED_OTHER = 32'h0DD0_0000;
+
   localparam real RING_PERIOD_NS = 5.016;
 
   real clk_period_ns = 1.0;
@@ -203,6 +211,20 @@ module sgc_lane_directed_tb;
     return record;
   endfunction
 
+  function automatic logic [191:0] block_record(input logic [5:0] slot, input logic [7:0] scale, input bit first,
+                                                input bit last, input logic [3:0] value);
+    logic [191:0] record;
+    record = '0;
+    record[156:155] = 2'd1;
+    record[153:148] = slot;
+    record[147:140] = scale;
+    record[139:132] = 8'd100;
+    record[131] = first;
+    record[130] = last;
+    record[127:0] = {32{value}};
+    return record;
+  endfunction
+
   function automatic logic [191:0] open_record(input logic [5:0] slot);
     logic [191:0] record;
     record = '0;
@@ -217,13 +239,21 @@ module sgc_lane_directed_tb;
   int outputs_expected = 0;
   bit output_checks = 1'b0;
   bit count_only = 1'b0;
+  bit probe_only = 1'b0;
+  logic [PAYLOAD_BITS-1:0] probe_data;
+  int probes_seen = 0;
 
   always @(posedge clk) begin
     int index;
     if (output_checks && lo_valid === 1'b1) begin
       outputs_received++;
       last_progress = cycle;
-      if (count_only) begin
+      if (probe_only) begin
+        if (lo_slot === PROBE_SLOT) begin
+          probe_data = lo_data;
+          probes_seen++;
+        end
+      end else if (count_only) begin
         if (lo_kind !== 2'd1 || lo_slot[5:1] !== COUNTER_SLOT[5:1] || lo_scale !== COUNTER_SCALE)
           fail($sformatf("lo transfer %0d: kind %0d slot %0d scale %0d, expected a block of slot %0d or %0d at scale %0d",
                          outputs_received, lo_kind, lo_slot, lo_scale, COUNTER_SLOT, COUNTER_SLOT + 1, COUNTER_SCALE));
@@ -403,6 +433,64 @@ module sgc_lane_directed_tb;
     ring_expect(REG_BLOCKS, 32'(2 * COUNTER_ROUNDS), "BLOCKS");
   endtask
 
+  // a SEED write during a burst of completions: the generator reloads between two of them, never in one
+  task automatic burst();
+    for (int i = 0; i < BURST; i++) offer(block_record(BURST_SLOT + 6'(i % 4), 8'd100, 1'b1, 1'b1, 4'd5));
+  endtask
+
+  task automatic probe(output logic [PAYLOAD_BITS-1:0] data);
+    int seen;
+    seen = probes_seen;
+    offer(open_record(PROBE_SLOT));
+    offer(block_record(PROBE_SLOT, 8'd104, 1'b1, 1'b0, 4'd3));
+    offer(block_record(PROBE_SLOT, 8'd100, 1'b0, 1'b1, 4'd7));
+    while (probes_seen == seen) @(posedge clk);
+    data = probe_data;
+  endtask
+
+  task automatic seed_write(input logic [31:0] seed);
+    ring_check(1'b1, REG_SEED, seed, 3'b100, "SEED write");
+    ring_settle();
+  endtask
+
+  task automatic test_seed();
+    logic [PAYLOAD_BITS-1:0] reference [BURST + 1];
+    logic [PAYLOAD_BITS-1:0] data;
+    int found;
+    probe_only = 1'b1;
+    power_on(SEED_OTHER);
+    for (int slot = 0; slot < 4; slot++) offer(open_record(BURST_SLOT + 6'(slot)));
+
+    // references: seed B loaded while idle, then k completions
+    for (int k = 0; k <= BURST; k++) begin
+      seed_write(SEED_OTHER + 32'(k));
+      seed_write(SEED_B);
+      @(negedge clk);
+      for (int i = 0; i < k; i++) offer(block_record(BURST_SLOT + 6'(i % 4), 8'd100, 1'b1, 1'b1, 4'd5));
+      probe(reference[k]);
+    end
+
+    // trials: the write of B reaches the core at a different point of the burst each time
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      seed_write(SEED_OTHER + 32'h100 + 32'(trial));
+      @(negedge clk);
+      fork
+        burst();
+        begin
+          #((2.5 * trial + 0.1 * (trial % 7)) * clk_period_ns);
+          ring_check(1'b1, REG_SEED, SEED_B, 3'b100, "SEED write during a burst");
+        end
+      join
+      ring_settle();
+      @(negedge clk);
+      probe(data);
+      found = -1;
+      for (int k = BURST; k >= 0; k--) if (data === reference[k]) found = k;
+      if (found < 0) fail($sformatf("trial %0d: the probe after a SEED write during a burst matches no run from seed B", trial));
+      else $display("trial %0d: seed B taken %0d completions before the end of the burst", trial, found);
+    end
+  endtask
+
   // resets through the test-mode bypass, with the clocks running and the synchronizers held off
   task automatic test_test_mode();
     power_on(TEST_MODE_SEED);
@@ -447,6 +535,7 @@ module sgc_lane_directed_tb;
     case (test_name)
       "pending": test_case();
       "counters": test_counters();
+      "seed": test_seed();
       "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
