@@ -34,6 +34,44 @@ sdc = ["constraints/sgc_codec_func.sdc"]
 name = "shift"
 sdc = ["constraints/sgc_codec_shift.sdc"]
 
+# directed runs that the locked bench has no place for: STATUS of every node in a core reset, and resets
+# through the test-mode bypass; the rest of the block's RTL stands around the codec as in the locked bench
+[[extra_bench]]
+top = "sgc_top_directed_tb"
+files = [
+  "rtl/sgc_top_pkg.sv",
+  "rtl/sgc_acc_ram.sv",
+  "rtl/sgc_lane.sv",
+  "rtl/sgc_lane_accum.sv",
+  "rtl/sgc_lane_add.sv",
+  "rtl/sgc_lane_align.sv",
+  "rtl/sgc_lane_counter.sv",
+  "rtl/sgc_lane_error.sv",
+  "rtl/sgc_lane_input.sv",
+  "rtl/sgc_lane_issue.sv",
+  "rtl/sgc_lane_narrow.sv",
+  "rtl/sgc_lane_output.sv",
+  "rtl/sgc_lane_random.sv",
+  "rtl/sgc_lane_regs.sv",
+  "rtl/sgc_lane_requant.sv",
+  "rtl/sgc_lane_residual.sv",
+  "rtl/sgc_lane_round.sv",
+  "rtl/sgc_res_ram.sv",
+  "rtl/sgc_top.sv",
+  "rtl/sgc_top_admit.sv",
+  "rtl/sgc_top_collect.sv",
+  "rtl/sgc_top_dispatch.sv",
+  "rtl/sgc_top_egress.sv",
+  "rtl/sgc_top_hub.sv",
+  "rtl/sgc_top_ingress.sv",
+  "rtl/sgc_top_regs.sv",
+  "rtl/sgc_top_tracker.sv",
+  "rtl/sgc_tracker_ram.sv",
+  "tb/sgc_top_directed_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=status", "+test=test_mode"]
+
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
