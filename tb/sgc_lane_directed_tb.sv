@@ -20,7 +20,7 @@ module sgc_lane_directed_tb;
   localparam logic [7:0] REG_SCALE_SAT = 8'h11;
   localparam logic [7:0] REG_BLOCKS = 8'h12;
 
-  // counters run: two-peer rounds whose sum needs a shift of 15 against a limit of 14, on two slots in turn
+  // counters run, two-peer rounds on two slots in turn, whose sum needs a shift of 15 against a limit of 14
   localparam int COUNTER_ROUNDS = 65537;
   localparam logic [5:0] COUNTER_SLOT = 6'd20;
   localparam logic [7:0] COUNTER_EXP = 8'd240;
@@ -28,7 +28,7 @@ module sgc_lane_directed_tb;
   localparam logic [31:0] COUNTER_SEED = 32'h600D_F00D;
   localparam logic [31:0] TEST_MODE_SEED = 32'h7E57_0DE5;
 
-  // seed run: a probe block after a burst of completions shows how far the generator ran from seed B
+  // seed run, where a probe block after a burst of completions shows how far the generator ran from seed B
   localparam int BURST = 16;
   localparam int TRIALS = 16;
   localparam logic [5:0] BURST_SLOT = 6'd40;
@@ -233,7 +233,7 @@ module sgc_lane_directed_tb;
     return record;
   endfunction
 
-  // lo checker: the case's transfers per slot in order, or in the counters run kind, slot and scale only
+  // lo checker, per slot in order for a case; the counters run checks kind, slot and scale, the seed run keeps probes
   int slot_queue [64][$];
   int outputs_received = 0;
   int outputs_expected = 0;
@@ -342,7 +342,7 @@ module sgc_lane_directed_tb;
     end
   end
 
-  // one access; flags are answered, busy and error
+  // one access, with flags answered, busy and error
   task automatic ring_check(input bit write, input logic [7:0] address, input logic [31:0] value,
                             input logic [2:0] flags, input string what);
     logic [47:0] reply;
@@ -433,7 +433,7 @@ module sgc_lane_directed_tb;
     ring_expect(REG_BLOCKS, 32'(2 * COUNTER_ROUNDS), "BLOCKS");
   endtask
 
-  // a SEED write during a burst of completions: the generator reloads between two of them, never in one
+  // a SEED write during a burst of completions reloads the generator between two of them, never in one
   task automatic burst();
     for (int i = 0; i < BURST; i++) offer(block_record(BURST_SLOT + 6'(i % 4), 8'd100, 1'b1, 1'b1, 4'd5));
   endtask
@@ -491,7 +491,7 @@ module sgc_lane_directed_tb;
     end
   endtask
 
-  // resets through the test-mode bypass, with the clocks running and the synchronizers held off
+  // resets through the test-mode bypass, with test_mode held until the synchronized resets have ended
   task automatic test_test_mode();
     power_on(TEST_MODE_SEED);
 
