@@ -391,6 +391,15 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`mutants_survivors`
+     - all
+     - bench, coverage and mutants with the directed extra benches, 8 of 15 survivors caught
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Pictures
 --------
