@@ -517,3 +517,37 @@ with the run that covers it.
        level's own tree beside the block's.
      - ``make check-clocks-levels`` in ``make checks``, record *Hand-off
        hardening*
+
+Review of release 1.2
+---------------------
+
+Release 1.2 met every target of the specification and was then reviewed for
+production. Each finding below has the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S-3
+     - Sign-off's mutants check caught 27 of 30 mutants at every level, and
+       17, 19 and 18 of 20 in the control logic of the lane, the codec and
+       the top. No record named the 15 survivors, and none had a better
+       test. The locked testbenches cannot take one, since each reads only
+       the case folders of its own run list, and the top-level testbench
+       already has sign-off's 12 runs.
+     - moderate
+     - Each survivor is traced through the RTL. Directed testbenches of the
+       lane and the block and a run of ``reset_core`` at a 0.75 ns core
+       period, all extra benches of the sign-off configurations, catch 8 of
+       them. Of the other 7, three are long counters, one is logic that no
+       input of the block reaches, and one shows only under a reset shorter
+       than the specified minimum. Codec 2 and top 10 only move the cycle at
+       which ``in_ready`` rises and stay open. The extra benches do not
+       count at a release.
+     - ``signoff run --only bench,coverage,mutants`` of every level with the
+       extra benches, record *Surviving mutants*
