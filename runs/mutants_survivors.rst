@@ -329,6 +329,11 @@ too:
      - 90.0% and 90.0%, lines and branches 99.8% and 99.6%
      - 596 s
 
+The same runs with ``lock`` and ``design`` added, of commit 8cef851
+(build folders ``final_sgc_lane``, ``final_sgc_codec`` and
+``final_sgc_top``), gave the same figures and survivors in 144, 176 and
+564 s.
+
 The extra runs add little time. ``--only bench,coverage,mutants -j 4`` took
 as long on the same machine at 4d32a42 (base) as with the extra benches,
 within the spread that the machine's other jobs give:
