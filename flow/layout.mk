@@ -27,7 +27,7 @@ define layout_stage
 @echo "layout $(1): $(3)"
 @env $($(1)_LAYOUT_ENV) $(4) $(ROUTER_RUN) flow/$(2).tcl > $(BUILD)/$(1)/layout/$(3).log 2>&1 \
   || { tail -n 40 $(BUILD)/$(1)/layout/$(3).log; exit 1; }
-@grep -h "^macros:\|^supplies:\|^constraints:\|^scan \|^placed " $(BUILD)/$(1)/layout/$(3).log || true
+@grep -h "^macros:\|^supplies:\|^constraints:\|^scan \|^placed \|^spares: [0-9]" $(BUILD)/$(1)/layout/$(3).log || true
 endef
 
 # $(call layout_level,LEVEL,NAME,NETLIST,MACRO LEFS,MACRO LIBS SLOW,MACRO LIBS FAST,GRID,FLOORPLAN INPUTS)
@@ -44,7 +44,11 @@ $(BUILD)/$(1)/layout/2_global_place.def: $(BUILD)/$(1)/layout/1_floorplan.def co
 	$$(call layout_stage,$(1),place_global,place_global)
 	$$(call layout_stage,$(1),check_mode,check_shift,DEF_FILE=$$@ SDC_FILE=constraints/$(1)_shift.sdc)
 
-$(BUILD)/$(1)/layout/3_place.def: $(BUILD)/$(1)/layout/2_global_place.def flow/place_detail.tcl flow/report_placed.tcl
+# spare cells for later metal-only fixes
+$(BUILD)/$(1)/layout/2_spares.def: $(BUILD)/$(1)/layout/2_global_place.def flow/spares.tcl
+	$$(call layout_stage,$(1),spares,spares)
+
+$(BUILD)/$(1)/layout/3_place.def: $(BUILD)/$(1)/layout/2_spares.def flow/place_detail.tcl flow/report_placed.tcl
 	$$(call layout_stage,$(1),place_detail,place_detail)
 
 # one timing view a session, since a session with both corners gives the fast view the slow clock-to-output
@@ -60,6 +64,7 @@ $(BUILD)/$(1)/layout/$(1).png: $(BUILD)/$(1)/layout/3_place.def flow/picture.tcl
 
 floorplan-$(2): $(BUILD)/$(1)/layout/1_floorplan.def
 place-global-$(2): $(BUILD)/$(1)/layout/2_global_place.def
+spares-$(2): $(BUILD)/$(1)/layout/2_spares.def
 place-$(2): $(BUILD)/$(1)/layout/3_place.def
 abstract-$(2): $(BUILD)/$(1)/layout/$(1).lef $(BUILD)/$(1)/layout/$(1)_slow.lib $(BUILD)/$(1)/layout/$(1)_fast.lib
 picture-$(2): $(BUILD)/$(1)/layout/$(1).png
@@ -69,7 +74,7 @@ check-floorplan-$(2): $(BUILD)/$(1)/layout/2_global_place.def
 	  --targets scripts/floorplan_targets.toml \
 	  --lef $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) $(4)
 
-.PHONY: floorplan-$(2) place-global-$(2) place-$(2) abstract-$(2) picture-$(2) check-floorplan-$(2)
+.PHONY: floorplan-$(2) place-global-$(2) spares-$(2) place-$(2) abstract-$(2) picture-$(2) check-floorplan-$(2)
 endef
 
 LANE_LAYOUT := $(BUILD)/sgc_lane/layout

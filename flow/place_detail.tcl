@@ -5,11 +5,12 @@ source $flow/read_libraries.tcl
 source $flow/checks.tcl
 source $flow/query.tcl
 
-read_def $results/2_global_place.def
+read_def $results/2_spares.def
 source $flow/supplies.tcl
 read_ideal_constraints $::env(SDC_FILE)
 # settings after the constraints, whose own variables share the global scope
 source $flow/settings_$design.tcl
+keep_spares
 source $::env(RC_TCL)
 # the kit prices clock wires at about 51 ohm/um, and the tree will run on M5 at 19
 set_wire_rc -clock -layer M5

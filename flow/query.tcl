@@ -33,3 +33,22 @@ proc port_bits {name} {
 proc track_up {microns} {
   expr {ceil($microns / 0.048 - 1e-6) * 0.048}
 }
+
+# spare gates and their ties are kept from repair, and the flops left free, since a flop under dont_touch stops the
+# tree builder
+proc keep_spares {} {
+  set gates 0
+  set flops 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+      continue
+    }
+    if {[string match DFF* [[$inst getMaster] getName]]} {
+      incr flops
+    } else {
+      set_dont_touch [get_cells [$inst getName]]
+      incr gates
+    }
+  }
+  puts "spares: $gates gates and ties kept, $flops flops"
+}

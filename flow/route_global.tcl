@@ -14,6 +14,7 @@ source $flow/supplies.tcl
 set ::clock_tree_built 1
 read_modes
 source $flow/settings_$design.tcl
+keep_spares
 source $::env(RC_TCL)
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 

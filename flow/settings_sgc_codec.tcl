@@ -21,3 +21,5 @@ set clk_chains 4
 set ring_chains 1
 set scan_offset 3
 set sync_flops *sync.*
+set spare_reach 30.0
+set spare_clearance 3.0

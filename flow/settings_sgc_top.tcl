@@ -19,3 +19,5 @@ set place_density 0.6
 set clk_chains 2
 set ring_chains 1
 set sync_flops *sync.*
+set spare_reach 30.0
+set spare_clearance 3.0

@@ -15,6 +15,7 @@ source $flow/supplies.tcl
 # at the registers, a looser one than the libraries' own pace that it aims at without them
 read_ideal_constraints $::env(SDC_FILE)
 source $flow/settings_$design.tcl
+keep_spares
 source $::env(RC_TCL)
 # the kit prices clock wires at about 51 ohm/um, and the tree runs on M5 at 19
 set_wire_rc -clock -layer M5
