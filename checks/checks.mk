@@ -199,7 +199,23 @@ check-utilization: $(foreach level,$(CHECK_UTILIZATION_LEVELS),$(CHECK_DEF_$(lev
 	  --lef $(LAYOUT_CELL_LEFS) $(call platform_lefs,$(foreach level,$(CHECK_UTILIZATION_LEVELS),$(CHECK_MACROS_$(level)))) \
 	  $(foreach level,$(CHECK_UTILIZATION_LEVELS),--level $(level) $(CHECK_DEF_$(level)) $(CHECK_PLACED_$(level)))
 
-.PHONY: check-clocks check-clocks-levels check-clock-slew check-cells check-utilization
+# spare cells of every level on its final layout, against the spare stage's layout and the reach of its settings
+CHECK_INSERTED_sgc_lane ?= $(BUILD)/sgc_lane/layout/2_spares.def
+CHECK_INSERTED_sgc_codec ?= $(BUILD)/sgc_codec/layout/2_spares.def
+CHECK_INSERTED_sgc_top ?= $(BUILD)/sgc_top/layout/2_spares.def
+
+define spare_level
+$(CHECKS)/spares/$(1).tsv: $(CHECK_DEF_$(1)) $(CHECK_INSERTED_$(1)) flow/settings_$(1).tcl scripts/spare_cells.py
+	@mkdir -p $$(@D)
+	$(PYTHON) scripts/spare_cells.py --level $(1) --final $(CHECK_DEF_$(1)) --inserted $(CHECK_INSERTED_$(1)) \
+	  --settings flow/settings_$(1).tcl --lef $$(call check_lefs,$(1)) --list $$@.part --report $(CHECKS)/spares/$(1).rpt
+	@mv $$@.part $$@
+endef
+$(foreach level,$(CHECK_LEVELS),$(eval $(call spare_level,$(level))))
+
+check-spares: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/spares/$(level).tsv)
+
+.PHONY: check-clocks check-clocks-levels check-clock-slew check-cells check-utilization check-spares
 
 # flat timing across both levels with extracted parasitics, setup at the slow corner and hold at the fast one
 define flat_timing
@@ -215,6 +231,6 @@ $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call fl
 check-flat: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
 
 checks: check-reset-x check-reset-x-netlist check-scan check-clocks check-clocks-levels check-clock-slew check-cells check-flat \
-  check-utilization
+  check-utilization check-spares
 
 .PHONY: checks check-flat

@@ -8,6 +8,8 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF")
+FLOP = re.compile(r"^(SDF|DFF)")
+SPARE = re.compile(r"^spare_")
 
 
 class NetlistError(Exception):
@@ -245,6 +247,15 @@ def trace(modules, top, index):
         parity ^= 1
 
 
+def flops_below(modules, module_name, prefix=""):
+    # every flip-flop of the hierarchy, by its dotted name
+    for instance, (master, _) in modules[module_name].instances.items():
+        if master in modules:
+            yield from flops_below(modules, master, f"{prefix}{instance}.")
+        elif FLOP.match(master):
+            yield f"{prefix}{instance}"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
@@ -262,6 +273,13 @@ def main():
         if width != arguments.chains or len(modules[arguments.top].bits("scan_out")) != arguments.chains:
             raise NetlistError(f"{arguments.top} has {width} scan inputs, {arguments.chains} chains expected")
         chains = [trace(modules, arguments.top, index) for index in range(arguments.chains)]
+        # spare flops wait outside the chains, and every other flop must be in one
+        chained = {flop for flops, _ in chains for flop in flops}
+        outside = [flop for flop in flops_below(modules, arguments.top) if flop not in chained]
+        spares = [flop for flop in outside if SPARE.match(flop.split(".")[-1])]
+        unchained = sorted(set(outside) - set(spares))
+        if unchained:
+            raise NetlistError(f"{len(unchained)} flops are in no chain: {', '.join(unchained[:4])}")
     except NetlistError as error:
         print(f"scan chains: {error}", file=sys.stderr)
         return 1
@@ -271,8 +289,10 @@ def main():
             table.write(f"{index} {len(flops)} {parity}\n")
             report.write(f"chain {index}: {len(flops)} flops, output {'inverted' if parity else 'true'}, "
                          f"{flops[0]} to {flops[-1]}\n")
+        report.write(f"spare flops outside the chains: {len(spares)}\n")
     total = sum(len(flops) for flops, _ in chains)
-    print(f"scan chains: {arguments.chains} chains, {total} flops, longest {max(len(f) for f, _ in chains)}")
+    print(f"scan chains: {arguments.chains} chains, {total} flops, longest {max(len(f) for f, _ in chains)}, "
+          f"{len(spares)} spare flops outside")
     return 0
 
 
