@@ -96,6 +96,15 @@ $(HANDOFF)/$(1)/$(1).spef: $(call handoff_final,$(1),_rcx.spef)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_parasitics,$(level))))
 
+# spare cells of every level, listed from its final layout by the checks' script
+define handoff_spares
+$(HANDOFF)/$(1)/$(1)_spares.tsv: $(CHECKS)/spares/$(1).tsv
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_stamp,$$@)
+endef
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
+
 $(HANDOFF)/sgc_top/sgc_top.gds: $(TOP_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -225,6 +234,7 @@ $(HANDOFF_FLAT): $(HANDOFF)/reports/flat_%.rpt: $(CHECKS)/flat/%.rpt
 HANDOFF_VIEWS := $(HANDOFF)/sgc_top/sgc_top.gds $(HANDOFF)/sgc_top/sgc_top.lef \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib)) \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).spef \
+    $(HANDOFF)/$(level)/$(level)_spares.tsv \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc))) \
   $(foreach level,$(HANDOFF_PARTITIONS),$(HANDOFF)/$(level)/$(level).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))

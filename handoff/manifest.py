@@ -21,6 +21,8 @@ KINDS = [
      "timing view of the partition, with its margins", True),
     (r"(?P<level>sgc_\w+)/(?P=level)\.v", "final netlist of the level, fill cells left out", False),
     (r"(?P<level>sgc_\w+)/(?P=level)\.spef", "extracted parasitics of the level, one RC set for every corner", False),
+    (r"(?P<level>sgc_\w+)/(?P=level)_spares\.tsv", "spare cells of the level: instance, cell, place, group and function",
+     False),
     (r"reports/clock_latency\.rpt", "clock insertion per partition instance and memory clock pin, skew against the limits",
      False),
     (r"reports/clock_latency\.tsv", "clock insertion of every partition clock pin, register group and memory clock pin",
