@@ -117,8 +117,55 @@ foreach inst $trunk_buffers {
 # trees below the branches
 # The builder balances the partitions by the clock tree delay that their views give, and the top's own flops and the
 # tracker's clock pins below them.
+# The spare flops wait off the clock while the tree is built. With the 14 of them among its sinks, the builder put the
+# top's flops at 364 ps against 412 ps without them, and lanes 2 and 3 50 ps late, for 103 ps of skew. They join the
+# nearest leaf of the top's own flops once the tree stands, so that a fix which uses one leaves the tree as it is.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match DFF* [[$inst getMaster] getName]]} {
+    [$inst findITerm CLK] disconnect
+    lappend spare_flops $inst
+  }
+}
+
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -max_skew 25
+
+set leaves {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_leaf_\d+_clk_port\d+$} [$net getName]]} {
+    continue
+  }
+  set flops 0
+  set other 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    } else {
+      incr other
+    }
+  }
+  if {$flops > 0 && $other == 0} {
+    lappend leaves [list $net $driver]
+  }
+}
+foreach flop $spare_flops {
+  lassign [$flop getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign [[lindex $leaf 1] getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best [lindex $leaf 0]
+      set best_distance $distance
+    }
+  }
+  [$flop findITerm CLK] connect $best
+  puts [format "clock tree: %s on %s, %.1f um from its buffer" [$flop getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
