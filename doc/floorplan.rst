@@ -358,6 +358,74 @@ of the top regrouped by clock leaf* and *Scan chains of the partitions
 regrouped by clock leaf* give the hold cells saved.
 
 
+Spare cells
+-----------
+
+The spare stage runs between global and detailed placement at every level,
+on the placed logic, and puts each group of :doc:`plan` at the centre of the
+logic of its square of the core. The groups therefore sit over the busiest
+logic of each level, and stand 3 um or more from every macro, outside the
+keep-outs. The legalizer then takes the group's 17 cells into the rows around
+that point, about 4 um across. Their places on the first build with spares
+are given below with the logic within 6 um of each.
+
+.. table:: Spare groups of the lane (centre, um)
+
+   =====  ==============  ===========================================================
+   group  centre          logic around it
+   =====  ==============  ===========================================================
+   g00    37.5, 35.3      accumulator (``u_accum``) and issue, datapath channel
+   g01    51.5, 32.1      issue and accumulator, datapath channel
+   g02    36.6, 48.4      accumulator and issue, datapath channel
+   g03    51.6, 53.8      accumulator and issue, datapath channel
+   g04    126.5, 58.0     residual write logic (``u_residual``), port strip
+   g05    37.5, 84.0      requantizer (``u_requant``), above the stacks
+   g06    54.6, 93.8      requantizer
+   g07    96.8, 101.3     requantizer
+   g08    128.9, 92.6     residual write logic, port strip
+   g09    58.9, 117.5     requantizer
+   g10    97.8, 122.8     requantizer and residual write logic
+   g11    129.8, 126.1    ring node and registers (``u_regs``), beside the ports
+   =====  ==============  ===========================================================
+
+.. table:: Spare groups of the codec (centre, um)
+
+   =====  ==============  ===========================================================
+   group  centre          logic around it
+   =====  ==============  ===========================================================
+   g00    17.8, 29.9      aligner and ingress, above the ingress pins
+   g01    51.5, 14.9      skid buffer, between the register file pairs
+   g02    17.8, 64.5      aligner and parser
+   g03    52.8, 71.0      packer
+   g04    21.9, 104.5     delta unpacking and scatter
+   g05    51.8, 106.6     re-encoder and delta unpacking
+   g06    18.9, 156.2     ring node and registers, below the north pins
+   g07    50.9, 140.2     re-encoder
+   =====  ==============  ===========================================================
+
+.. table:: Spare groups of the top, all in the hub (centre, um)
+
+   =====  ==============  ===========================================================
+   group  centre          logic around it
+   =====  ==============  ===========================================================
+   g00    187.9, 213.5    ring node and registers, above the clock branch
+   g01    214.7, 201.7    collect queues, above the clock branch
+   g02    191.9, 242.7    slot tracker logic
+   g03    204.9, 250.3    slot tracker logic
+   g04    235.9, 255.6    east edge of the hub, added for the reach
+   g05    186.9, 287.0    dispatch to lane 1
+   g06    223.6, 288.0    dispatch to lane 2
+   =====  ==============  ===========================================================
+
+The top's groups stand in the hub, none in the channels, whose tracks carry
+the partition buses and the clock trunks. On the final layout of the first
+build with spares, 7,616 of the top's 16,797 standard cells lie in the
+channels, the dispatch and collect queues that face the lanes with their
+clock, hold and port buffers, and ``make check-spares`` reads them up to
+208 um from the nearest group. A fix in that logic needs a long wire to the
+hub, or a group placed in a channel row.
+
+
 Checks
 ------
 
@@ -377,3 +445,13 @@ layers, and the scan chains (count per clock, balance, one clock each,
 synchronizer ends, every flop chained and on ``scan_en``, and ``scan_en``
 driven through a tree). CI runs the lane's flow through global placement and
 this check with ``make layout-ci``.
+
+``scripts/spare_cells.py`` (``make check-spares``, part of ``make checks``)
+holds each final layout to the spare stage's own: every spare still there
+with its cell, whole groups, outputs open, inputs on their group's ties,
+flops clocked from a clock buffer, and every logic cell outside the top's
+channels within the reach of a group. The reach is allowed 2% there, for
+the cells that repair and legalization move after the stage. The script
+writes the spare list that the hand-off carries. The scan check
+(``checks/scan_chains.py``) fails on any flop outside the chains that is not
+a spare, and counts the spares.

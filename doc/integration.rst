@@ -104,6 +104,24 @@ within one partition and one clock domain. Scan shift runs in ``shift`` mode
 with ``scan_en`` and ``test_mode`` high, and ``test_mode`` makes both internal
 resets follow their pins.
 
+Spare cells
+-----------
+
+Every level holds groups of spare cells for fixes in the metal layers alone,
+planned in :doc:`plan` and placed as :doc:`floorplan` describes: 12 groups in
+each lane, 8 in the codec and 7 in the top's hub, 17 cells each. Their
+instances are named ``spare_gNN_FUNCTION_K``, and their inputs are on their
+group's tie nets ``spare_gNN_lo`` and ``spare_gNN_hi``. Outputs are open. The
+spare flops are clocked by the core clock tree and are in no scan chain. No
+spare drives a net, so no path at the block's pins passes one, and the
+netlists and parasitics hold the spares as they are placed.
+
+``LEVEL/LEVEL_spares.tsv`` lists every spare of a level from its final
+layout: instance, cell, lower left corner in the level's coordinates (um),
+group and function. The partitions' lists hold each lane once, in the lane's
+own coordinates. A fix that uses a spare must take its inputs off the tie
+nets, and keep the tie cells in place.
+
 Power
 -----
 
@@ -156,6 +174,9 @@ listed in ``tools/README.rst``.
    * - ``sgc_lane/sgc_lane_CORNER.lib``, ``sgc_codec/sgc_codec_CORNER.lib``
      - partition timing views, as the top's layout and sign-off read them
      - ``func``, slow, typical and fast
+   * - ``LEVEL/LEVEL_spares.tsv``
+     - spare cells of each level: instance, cell, place, group and function
+     - all
    * - ``reports/clock_latency.rpt``, ``reports/clock_latency.tsv``
      - insertion from each clock port to every partition instance's clock
        pin, its flops and every memory clock pin, and the skew across the

@@ -579,6 +579,96 @@ placement. In ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` high.
 
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells, so that a late fix can be made in
+the metal layers alone. A group holds the functions that the synthesized
+netlists use most, at the smallest drive that the flow allows (the kit's
+``xp`` cells are barred), all in RVT:
+
+.. table:: One spare group
+
+   ==========  ==========================  =====  ==============
+   function    cell                        count  inputs on
+   ==========  ==========================  =====  ==============
+   NAND2       ``NAND2x1_ASAP7_75t_R``     2      high tie
+   NOR2        ``NOR2x1_ASAP7_75t_R``      2      low tie
+   inverter    ``INVx1_ASAP7_75t_R``       2      low tie
+   AOI22       ``AOI22x1_ASAP7_75t_R``     1      high tie
+   OAI22       ``OAI22x1_ASAP7_75t_R``     1      low tie
+   AO32        ``AO32x1_ASAP7_75t_R``      1      high tie
+   buffer      ``BUFx2_ASAP7_75t_R``       1      low tie
+   buffer      ``BUFx4_ASAP7_75t_R``       1      low tie
+   flip-flop   ``DFFHQNx1_ASAP7_75t_R``    2      low tie (D)
+   tie low     ``TIELOx1_ASAP7_75t_R``     1
+   tie high    ``TIEHIx1_ASAP7_75t_R``     1
+   ==========  ==========================  =====  ==============
+
+A group is 17 cells and 1.691 um2. Flops, inverters and AO32 lead every
+synthesized netlist (the lane's has 6,262 ``DFFHQNx1``, 5,760 ``INVx1`` and
+4,098 ``AO32x1``). The kit has no multiplexer cell, and synthesis builds
+every multiplexer from AO32 or AO22 and an inverter, so AO32 is the group's
+multiplexer. The two-input and complex gates follow the netlists' counts of
+NAND2, NOR2, AOI and OAI cells, and the second buffer drive serves a fix that
+drives a longer net.
+
+Each group has its own tie cells. The inputs of the gates of AND type are on
+the high tie and all others on the low one, so both constants stand ready in
+every group for a fix that needs one, such as a NAND2 used as an inverter.
+Outputs are left open. Every spare is named ``spare_gNN_FUNCTION_K`` with its
+group ``NN`` and its index ``K`` within the group, and the ties drive the
+nets ``spare_gNN_lo`` and ``spare_gNN_hi``.
+
+The spare flops are plain flops on the core clock tree, outside the scan
+chains. On the tree, a fix that uses one rewires only its D and QN, and the
+tree keeps the cells, places and sinks with which it was built, balanced and
+signed off. A flop that waited unclocked would need a new sink on a routed
+leaf in the fix, which changes that leaf's load and its skew after sign-off.
+The cost is small: the lane's 24 spare flops add 0.45 fF each, 0.4% of the
+clock pins of its 6,288 registers, and in the partitions the tree builder
+balances them like any other sink. At the top the spare flops are taken off
+the clock while the tree is built and then put on the nearest leaf that
+clocks the hub's ungated flops. With its 14 spare flops among the sinks, the
+builder had put the hub's flops at 364 ps against 412 ps without them, the
+same placement with only their clock pins left open, and lanes 2 and 3 some
+50 ps after the rest, which gave 102.9 ps of flat skew against the limit of
+100 ps. They stay out of the chains because a spare with a tied D has
+nothing to test, and a chain through it would need its own hops and hold
+cells, for a scan flop 0.073 um2 larger, where the lane has little area left.
+A flop that a fix takes into use is therefore not reached by scan, and the fix
+must say so.
+
+The reach of a group is 30 um, the straight distance from any placed logic
+cell of a level to the centre of the nearest group. A 30 um wire on M2 and M3
+adds about 6.5 fF and 1.2 kohm at the placement estimate (0.218 fF and
+38.6 ohm a micron), some 4 ps of wire delay, so a fix costs little more than
+the gate that it adds. The core is cut into squares whose half diagonal is the
+reach, 42.4 um on a side or less, and every point of a square lies within the
+reach of its centre. Each square that holds logic takes a group at the centre
+of that logic, and a cell still beyond the reach takes a group of its own.
+Groups stand at least 3 um from any macro, clear of the keep-outs. At the top
+only the hub is spare area, since the channels carry the partition buses and
+the clock trunks.
+
+.. table:: Spare groups per level
+
+   =========  ===============  =======  ======  ==========  ===========
+   level      squares          groups   cells   area (um2)  core points
+   =========  ===============  =======  ======  ==========  ===========
+   sgc_lane   4 x 4, 12 logic  12       180     20.30       0.092
+   sgc_codec  2 x 4, 8 logic   8        120     13.53       0.115
+   sgc_top    hub, 6 logic     7        105     11.84       -
+   =========  ===============  =======  ======  ==========  ===========
+
+The spares fit in the room that release 1.2 left under the utilization
+bounds, with the lane at 54.23% and the codec at 45.87%. The first build with
+spares reads 54.29% for the lane and 46.06% for the codec on the final
+layouts, inside 53.5% to 54.4% and 45.5% to 46.4%. Placement and repair do
+not come out the same with the spares in, and the other cells took 6.1 um2
+less than in release 1.2 in the lane and 8.8 um2 more in the codec.
+
+
 RTL freeze
 ----------
 
