@@ -73,3 +73,4 @@ signoff:
 
 include checks/checks.mk
 include flow/handoff.mk
+include flow/metal_eco.mk
