@@ -15,4 +15,5 @@ last peer has arrived. It is built in ASAP7 for 1.0 GHz.
    floorplan
    budgets
    verification
+   eco
    design_review

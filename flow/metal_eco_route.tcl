@@ -6,15 +6,13 @@ source $flow/route_reports.tcl
 
 # The router also moves the wires of nets beside the ones that it routes, clock trunks included. Every untouched net
 # therefore has its wires turned into special wires, which the router keeps and routes around, and only the touched
-# nets' wiring is taken from this session into the edited layout. It runs on the released database and not on a DEF
-# of it, since the router then keeps the global routes of the held nets: from a DEF the same 43 nets left over a
-# thousand markers on nets they never met.
+# nets' wiring is taken from this session into the edited layout. The session starts from the released database
+# and not from a DEF of it: from the DEF, the router left over a thousand markers with the same 43 nets.
 read_db $::env(ECO_START_DB)
 set block [ord::get_db_block]
 source $flow/settings_$design.tcl
-# The database keeps the routing layers of the back end. This session sets no wire values and reads no timing
-# views: with the kit's wire values set, the router weighed its wires by an estimate of timing that it had no
-# constraints for, and the same 43 nets left a hundred markers where they leave none without.
+# The database keeps the back end's routing layers. The kit's wire values are not set here, because with them the
+# same 43 nets were left with a hundred markers, and with none without them.
 
 global_route -start_incremental
 set touched [apply_edits $::env(ECO_EDITS)]

@@ -115,10 +115,9 @@ module sgc_lane_nan_tb;
     return data;
   endfunction
 
-  // li driver: fields change at the falling edge, and each transfer is held until li_ready
+  // li driver: fields change and li_ready is read at the falling edge, away from the edge that takes a transfer
   task automatic offer(input logic [1:0] kind, input logic op, input logic [5:0] slot, input logic [7:0] scale,
                        input logic [7:0] exponent, input bit first, input bit last, input values_t values);
-    bit taken;
     @(negedge clk);
     li_valid = 1'b1;
     li_kind = kind;
@@ -130,11 +129,8 @@ module sgc_lane_nan_tb;
     li_last = last;
     li_beat = 2'd0;
     li_data = pack(values);
-    do begin
-      @(posedge clk);
-      taken = li_ready === 1'b1;
-      @(negedge clk);
-    end while (!taken);
+    while (li_ready !== 1'b1) @(negedge clk);
+    @(negedge clk);
     li_valid = 1'b0;
   endtask
 
@@ -147,7 +143,7 @@ module sgc_lane_nan_tb;
   // lo monitor
   logic [143:0] received [$];
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n === 1'b1 && lo_valid === 1'b1) received.push_back({lo_kind, lo_slot, lo_scale, lo_data});
     else if (rst_n === 1'b1 && lo_valid !== 1'b0) fail("lo_valid is unknown");
   end
@@ -162,24 +158,24 @@ module sgc_lane_nan_tb;
                      expected[127:0]));
   endtask
 
-  // one read over the ring, the lane's node being the only one
+  // one read over the ring, the lane's node being the only one; words change and are read at the falling edge
   task automatic ring_read(input logic [7:0] address, output logic [31:0] value);
     logic [15:0] header;
     int waited;
-    @(posedge ring_clk);
-    ring_in <= {1'b1, 3'd0, 1'b0, 3'b000, address};
-    @(posedge ring_clk);
-    ring_in <= '0;
+    @(negedge ring_clk);
+    ring_in = {1'b1, 3'd0, 1'b0, 3'b000, address};
+    @(negedge ring_clk);
+    ring_in = '0;
     waited = 0;
-    do begin
-      @(posedge ring_clk);
+    while (ring_out[15] !== 1'b1 && waited < 8) begin
+      @(negedge ring_clk);
       waited++;
-    end while (ring_out[15] !== 1'b1 && waited < 8);
+    end
     header = ring_out;
     if (header !== {1'b1, 3'd0, 1'b0, 3'b100, address}) fail($sformatf("ring reply header %04h", header));
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     value[15:0] = ring_out;
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     value[31:16] = ring_out;
   endtask
 
