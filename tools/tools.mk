@@ -30,14 +30,6 @@ SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_BLACKBOXES="$(4)" SYNTH_SOURC
 grep -h "FLOW-040\|PROOF-001" $(2)/synth.log
 endef
 
-# $(call map_patch,SOURCE,CELLS,NETLIST)
-# synthesis of an ECO patch onto the free spare cells that the file CELLS names, one cell a line
-define map_patch
-ECO_MAP_SOURCE=$(1) ECO_MAP_CELLS=$(2) ECO_MAP_OUT=$(3) SYNTH_THREADS=$(THREADS) TMPDIR=/tmp \
-  $(SYNTHESIS) --run-record $(3).json tools/eco_map.tcl > $(3).log 2>&1 || { tail -n 40 $(3).log; exit 1; }
-grep -h "FLOW-040\|PROOF-001" $(3).log
-endef
-
 # the router takes OpenROAD's command line and scripts
 ROUTER_RUN := $(ROUTER) -no_init -no_splash -exit -threads $(THREADS)
 
@@ -69,4 +61,3 @@ eqcheck-lane-placed: equivalence-lane-placed
 eqcheck-codec: equivalence-codec
 
 .PHONY: eqcheck-lane eqcheck-lane-placed eqcheck-codec
-
