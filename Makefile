@@ -4,6 +4,7 @@ BUILD ?= build
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include tools/eco.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/backend.mk
