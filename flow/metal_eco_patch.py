@@ -974,7 +974,7 @@ def assign(args):
         if net in chosen:
             return chosen[net]
         if net not in new_nets:
-            new_nets[net] = f"eco_{args.tag}_{len(new_nets)}"
+            new_nets[net] = f"{args.tag}_{len(new_nets)}"
         return new_nets[net]
 
     rows = []
