@@ -41,9 +41,10 @@ and extracted parasitics, and the lane's views beside it.
    changed is touched and loses its wires. The edited netlist is proved
    equal to the patched RTL before any wire is drawn.
 #. The touched nets are routed with every other wire held. The routing
-   session turns the wires of all untouched nets into special wires, which
-   the router keeps, and only the touched nets' wiring is taken into the
-   edited layout. Where the router leaves markers, the held nets near them
+   session makes the same connections on the released database, turns the
+   wires of all untouched nets into special wires, which the router keeps,
+   and routes the touched nets alone. Only their wiring is taken into the
+   edited layout, and every other net is compared with the released layout. Where the router leaves markers, the held nets near them
    are released to it in a further round, up to ``ECO_ROUNDS``, and the
    record names each net that it then moved.
 #. Fill, supplies, antennas and router markers are checked as the back end
