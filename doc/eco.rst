@@ -67,6 +67,10 @@ than ``ECO_REACH`` from the logic that it joins is reported.
    ``metal-eco-lane``              the stage, with extraction and views
    ``eco-test-lane``               the directed test on the released and patched RTL and the ECO's netlist
    ``eco-bench-lane``              every run of the lane testbench on the patched RTL
+   ``eco-flat-lane``               flat timing of the block with the ECO'd lane in all four instances
+   ``eco-rehearsal-lane``          the stage and every test above
+   ``signoff-eco-lane``            the ECO's whole sign-off run
+   ``timing-top-eco-lane``         sign-off's timing checks of the top with the ECO'd lane's views
    ``ECO_NAME``                    the folder of the patch in ``eco/`` (``lane_rehearsal``)
    ``ECO_START``                   the released lane layout (``build/sgc_lane/layout``)
    ``ECO_DIR``                     the ECO's build folder (``build/sgc_lane_eco``)

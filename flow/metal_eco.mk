@@ -202,3 +202,20 @@ eco-flat-lane: $(ECO_OUT)/6_final.v $(ECO_OUT)/6_final_rcx.spef
 	  CHECK_SPEF_sgc_lane=$(ECO_OUT)/6_final_rcx.spef CHECK_VIEWS_sgc_lane=$(ECO_VIEWS)/sgc_lane
 
 .PHONY: eco-flat-lane
+
+# sign-off of the ECO'd lane on its own configuration, one whole run at a time, and the top's timing checks with the
+# ECO'd lane in all four instances
+ECO_TIMING_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
+
+signoff-eco-lane: metal-eco-lane
+	signoff run signoff/sgc_lane_eco.toml -D eco=$(ECO_DIR) -D layout=$(ECO_OUT) -D start=$(ECO_START) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sgc_lane_eco
+
+timing-top-eco-lane: $(foreach view,sgc_lane.lef sgc_lane_slow.lib sgc_lane_typical.lib sgc_lane_fast.lib,$(ECO_VIEWS)/$(view))
+	signoff run signoff/sgc_top_eco.toml -D build=$(BUILD) -D eco=$(ECO_DIR) -j $(THREADS) --only $(ECO_TIMING_CHECKS) \
+	  --out $(BUILD)/signoff/sgc_top_eco
+
+# the whole rehearsal but for the sign-off runs
+eco-rehearsal-lane: metal-eco-lane eco-test-lane eco-bench-lane eco-flat-lane
+
+.PHONY: signoff-eco-lane timing-top-eco-lane eco-rehearsal-lane
