@@ -656,9 +656,9 @@ the clock trunks.
    =========  ===============  =======  ======  ==========  ===========
    level      squares          groups   cells   area (um2)  core points
    =========  ===============  =======  ======  ==========  ===========
-   sgc_lane   4 x 4, 12 logic  12       180     20.30       0.092
-   sgc_codec  2 x 4, 8 logic   8        120     13.53       0.115
-   sgc_top    hub, 6 logic     7        105     11.84       -
+   sgc_lane   4 x 4, 12 logic  12      204     20.30       0.092
+   sgc_codec  2 x 4, 8 logic   8       136     13.53       0.115
+   sgc_top    hub, 6 logic     7       119     11.84       -
    =========  ===============  =======  ======  ==========  ===========
 
 The spares fit in the room that release 1.2 left under the utilization
