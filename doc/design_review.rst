@@ -533,6 +533,33 @@ production. Each finding below has the run that covers it.
      - severity
      - fix
      - covered by
+   * - S-1
+     - The block had no spare cells. A one-gate fix in a lane after the
+       base layers were released needed new base layers for all four lane
+       instances.
+     - moderate
+     - Groups of 17 spare cells (NAND2, NOR2, inverters, AOI22, OAI22, AO32,
+       two buffers, two clocked flops and their own tie cells) are inserted
+       after global placement at every level, one group for each square of
+       the core within a 30 um reach of its logic (lane 12, codec 8, hub 7),
+       kept from repair and listed in the hand-off. The partitions' spares
+       fit under their utilization bounds.
+     - ``make check-spares`` in ``make checks``, the whole sign-off runs of
+       release 1.3, record *Metal-only ECO readiness*
+   * - S-2
+     - With spares in place, nothing could map a changed netlist onto them,
+       route only the changed nets and show that the base layers stayed as
+       they were.
+     - moderate
+     - ``make metal-eco-lane`` finds the changed logic by matching the
+       netlist of the changed RTL to the released layout's netlist, maps it
+       onto the free spares by synthesis restricted to their cells, connects
+       the nearest ones, proves the edited netlist against the changed RTL
+       and routes only the touched nets with every other wire held. It is
+       rehearsed on the lane with the change of :doc:`eco`.
+     - whole sign-off run of ``signoff/sgc_lane_eco.toml`` with
+       ``[frozen]`` from the release 1.3 lane, the top's timing checks and
+       flat timing with the ECO'd lane, record *Metal-only ECO rehearsal*
    * - S-3
      - Sign-off's mutants check caught 27 of 30 mutants at every level, and
        17, 19 and 18 of 20 in the control logic of the lane, the codec and
