@@ -400,6 +400,15 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`eco_rehearsal`
+     - lane
+     - metal-only ECO on spares, SIGNOFF PASS of the ECO'd lane, top and flat timing with it
+     - +13.4
+     - 0
+     - +3.7
+     - -
+     - 0
+     - 4,241
 
 Pictures
 --------
