@@ -67,6 +67,7 @@ than ``ECO_REACH`` from the logic that it joins is reported.
    ``metal-eco-lane``              the stage, with extraction and views
    ``eco-test-lane``               the directed test on the released and patched RTL and the ECO's netlist
    ``eco-bench-lane``              every run of the lane testbench on the patched RTL
+   ``eco-bench-top``               every run of the block's testbench with the patched lane RTL
    ``eco-flat-lane``               flat timing of the block with the ECO'd lane in all four instances
    ``eco-rehearsal-lane``          the stage and every test above
    ``signoff-eco-lane``            the ECO's whole sign-off run
@@ -122,4 +123,5 @@ and BLOCKS (8) over the ring. It fails on the released RTL, which gives the
 first block scale 128 and counts two ACC_SAT events, and passes on the
 patched RTL and on the netlist of the ECO'd layout. The sign-off
 configuration runs it as an extra bench of the lane. Every run of the lane
-testbench passes on the patched RTL, because no case there sends scale 255.
+testbench and of the block's testbench passes on the patched RTL, because no
+case there sends scale 255 to a lane.

@@ -65,7 +65,20 @@ eco-bench-lane: $(CHECK_CELL_MODELS) $(ECO_RTL_DIR)/.patched
 	  echo "lane bench $$test passes on the patched sources"; \
 	done
 
-.PHONY: eco-test-lane-released eco-test-lane-rtl eco-bench-lane
+# the block's testbench with the patched lane in all four instances
+ECO_TOP_TESTS := workload backpressure errors residual hazards lockstep reset_core reset_ring reset_both ring boundary credits
+ECO_TOP_RTL = $(foreach file,$(CHECK_RTL_sgc_top),$(if $(filter $(file),$(LANE_RTL)),$(patsubst rtl/%,$(ECO_RTL_DIR)/%,$(file)),$(file)))
+
+eco-bench-top: $(CHECK_CELL_MODELS) $(ECO_RTL_DIR)/.patched
+	@mkdir -p $(ECO_TESTS)
+	@for test in $(ECO_TOP_TESTS); do \
+	  $(CHECK_TIMEOUT) $(call simulate,sgc_top_tb,,$(ECO_TOP_RTL) tb/sgc_top_tb.sv,$(CHECK_CELL_MODELS),test=$$test) \
+	    > $(ECO_TESTS)/top_$$test.log 2>&1 && grep -q "^BENCH PASS" $(ECO_TESTS)/top_$$test.log \
+	    || { tail -n 20 $(ECO_TESTS)/top_$$test.log; echo "block bench $$test failed with the patched lane"; exit 1; }; \
+	  echo "block bench $$test passes with the patched lane"; \
+	done
+
+.PHONY: eco-test-lane-released eco-test-lane-rtl eco-bench-lane eco-bench-top
 
 # the stage: a released lane layout (its 6_final.odb, .def and .v) and the patched netlist in, the layout with the
 # patch on its spares out, in a folder laid out as the back end's, with its extraction and views
@@ -216,6 +229,6 @@ timing-top-eco-lane: $(foreach view,sgc_lane.lef sgc_lane_slow.lib sgc_lane_typi
 	  --out $(BUILD)/signoff/sgc_top_eco
 
 # the whole rehearsal but for the sign-off runs
-eco-rehearsal-lane: metal-eco-lane eco-test-lane eco-bench-lane eco-flat-lane
+eco-rehearsal-lane: metal-eco-lane eco-test-lane eco-bench-lane eco-bench-top eco-flat-lane
 
 .PHONY: signoff-eco-lane timing-top-eco-lane eco-rehearsal-lane

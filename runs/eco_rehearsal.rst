@@ -11,7 +11,7 @@ commands were::
 
    make eco-synth-lane eco-rtl-lane
    make metal-eco-lane
-   make eco-test-lane eco-bench-lane
+   make eco-test-lane eco-bench-lane eco-bench-top
    make signoff-eco-lane SIGNOFF_FLAGS=--record
    make timing-top-eco-lane eco-flat-lane
 
@@ -164,6 +164,8 @@ Verdicts
      - passes
    * - lane testbench, every run, patched RTL
      - passes (``make eco-bench-lane``)
+   * - block testbench, every run, patched lane RTL in all four lanes
+     - passes (``make eco-bench-top``), merge rate 31.949 as released
    * - edited netlist against the patched RTL
      - EQUIVALENT (exit 0)
    * - ECO sign-off, ``signoff/sgc_lane_eco.toml``, whole run
@@ -198,5 +200,4 @@ Not done
 * The spare flops are in no scan chain, so ``issue_nan`` is not scan-tested.
 * The top was not built again on the ECO'd lane, and its whole sign-off was
   not run with it. Only its timing checks were, with the lane's views.
-* The top testbench was not run on the patched RTL.
 * The final rehearsal on the release 1.3 build is still to run.
