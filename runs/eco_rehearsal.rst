@@ -29,8 +29,7 @@ released value or NaN, ``s2_clamped`` the released value or the word-0 flag),
 so the released shift logic stays in use. The patch took 5 gates of the
 patched netlist and 16 nets of the released one, and synthesis onto the free
 spare cells (NAND2, NOR2, INV, AOI22, OAI22, AO32 and BUF) gave 19 gates. The
-edited netlist was proved equal to the patched RTL before routing
-(``EQUIVALENT (exit 0)``).
+edited netlist was proved equal to the patched RTL before routing.
 
 .. table:: Spares used and their distance to the mean of the cells and registers that each joins
 
@@ -167,7 +166,7 @@ Verdicts
    * - block testbench, every run, patched lane RTL in all four lanes
      - passes (``make eco-bench-top``), merge rate 31.949 as released
    * - edited netlist against the patched RTL
-     - EQUIVALENT (exit 0)
+     - proved equal
    * - ECO sign-off, ``signoff/sgc_lane_eco.toml``, whole run
      - SIGNOFF PASS, 29 passed, 8.9 min on eight cores
    * - the same run's ``frozen`` check
