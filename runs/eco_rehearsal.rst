@@ -1,13 +1,18 @@
 Metal-only ECO rehearsal on the lane
 ====================================
 
-The metal-only ECO stage (``doc/eco.rst``) was rehearsed on the lane of
-the first build with spare cells, whose lane signed off with SIGNOFF PASS
-(DEF sha256 ``95eb02e7``, 12 spare groups, 180 spare cells). The change is
-the rehearsal patch ``eco/lane_rehearsal/rtl.patch``: a peer block with the
-E8M0 NaN scale adds as a block far below the bucket exponent and counts one
-ACC_SAT event. It is a rehearsal only, and no release carries it. The
-commands were::
+The metal-only ECO stage (``doc/eco.rst``) was rehearsed on the lane of the
+release 1.3 build, a clean clone of bb6e2ec, whose lane signed off there with
+SIGNOFF PASS (DEF sha256 ``95eb02e7``, 12 spare groups, 180 spare cells). It
+had been rehearsed before on the first build with spare cells, whose lane,
+codec and top layouts are the same files, and both runs gave the same final
+DEF and netlist byte for byte (DEF sha256 ``57520917``). The figures below
+hold for both. The change is the rehearsal patch
+``eco/lane_rehearsal/rtl.patch``: a peer block with the E8M0 NaN scale adds
+as a block far below the bucket exponent and counts one ACC_SAT event. It is
+a rehearsal only, and no release carries it. The commands were, with the
+release build's lane, codec and top layouts and views copied into the build
+folder::
 
    make eco-synth-lane eco-rtl-lane
    make metal-eco-lane
@@ -15,7 +20,7 @@ commands were::
    make signoff-eco-lane SIGNOFF_FLAGS=--record
    make timing-top-eco-lane eco-flat-lane
 
-The patched RTL was synthesized with the release's own script in 13 s.
+The patched RTL was synthesized with the release's own script in 21 s.
 
 
 Changed logic
@@ -85,7 +90,7 @@ and every supply pin stayed connected.
    splice: 45 touched nets routed (19 new), 0 of 0 released nets rerouted, 0 other nets differ from the released layout
    fill: 0 cells added
    route: 0 router markers, 0 antenna violations
-   metal ECO: 53 s from the released layout to the final database
+   metal ECO: 56 s from the released layout to the final database
 
 The first routing session read a DEF of the edited layout and turned the
 untouched nets into special wires there. The router then left 34 markers,
@@ -95,18 +100,18 @@ On the released database with the same held wires it left none, and with
 the kit's wire values set it left 103. The stage's routing session therefore
 reads the database and sets no wire values (``tools/README.rst``).
 
-The stage took 53 s from the released layout to the final database, and
-2 min 22 s with the GDS, the extraction and the three timing views, on four
-threads.
+The stage took 56 s from the released layout to the final database, and
+2 min 37 s with the GDS, the extraction and the three timing views, on four
+threads (53 s and 2 min 22 s in the first rehearsal).
 
 
 Timing
 ------
 
-The lane's figures before the ECO are those of the start's own whole
-sign-off run, and after it those of the ECO's. The top's figures come from
-sign-off's timing checks of the same top layout with the released lane's
-views and with the ECO'd lane's views in all four instances. Flat timing
+The lane's and the top's figures before the ECO are those of the release
+build's own whole sign-off runs, and the lane's after it those of the ECO's. The top's after it come from
+sign-off's timing checks of the same top layout with the ECO'd lane's views
+in all four instances. Flat timing
 (``make check-flat`` and ``make eco-flat-lane``) reads the lane's netlist
 and parasitics in all four instances.
 
@@ -168,7 +173,8 @@ Verdicts
    * - edited netlist against the patched RTL
      - proved equal
    * - ECO sign-off, ``signoff/sgc_lane_eco.toml``, whole run
-     - SIGNOFF PASS, 29 passed, 8.9 min on eight cores
+     - SIGNOFF PASS, 29 passed, 9.9 min on eight cores (8.9 min in the
+       first rehearsal)
    * - the same run's ``frozen`` check
      - 0 changes to base layers, placement, pins and outline; 45 nets rerouted
    * - top timing with the ECO'd lane
@@ -177,10 +183,11 @@ Verdicts
      - no failing endpoint
 
 
-The ECO's first whole run failed only its ``record`` check, since
-``runs/signoff.csv`` had no row for the new configuration (``runs/signoff.csv
-has no row for sgc_lane_eco: run once with --record``). The run with
-``--record`` wrote the row, which is committed, and passed::
+The first rehearsal's first whole run failed only its ``record`` check,
+since ``runs/signoff.csv`` had no row for the new configuration
+(``runs/signoff.csv has no row for sgc_lane_eco: run once with --record``).
+Each rehearsal's run with ``--record`` wrote the configuration's row, and the
+row of the release 1.3 rehearsal is committed. The run passed::
 
    SIGNOFF PASS sgc_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
@@ -199,4 +206,3 @@ Not done
 * The spare flops are in no scan chain, so ``issue_nan`` is not scan-tested.
 * The top was not built again on the ECO'd lane, and its whole sign-off was
   not run with it. Only its timing checks were, with the lane's views.
-* The final rehearsal on the release 1.3 build is still to run.
