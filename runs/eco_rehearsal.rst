@@ -66,8 +66,9 @@ The issue registers lie between groups g10 and g11, 13 and 19 um away, and
 each group has only two NAND2, NOR2 and INV, so the 19 gates spread over five
 groups. One NAND2 of the NaN detection sits 36.0 um from the mean of its
 inputs, beyond the reach of 30 um that the spare plan states for the
-distance from any logic cell to a group. A group over the issue registers, or groups with four NAND2 and four NOR2, would
-keep a patch of this size within two groups and inside the reach.
+distance from any logic cell to a group. A group over the issue registers,
+or groups with four NAND2 and four NOR2, would keep a patch of this size
+within two groups and inside the reach.
 
 
 Routing
