@@ -409,6 +409,42 @@ runs that called for its last changes.
      - -
      - 0
      - 4,241
+   * - :doc:`metal_eco_readiness`
+     - lane
+     - SIGNOFF PASS with 12 spare groups
+     - +13.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 4,241
+   * - :doc:`metal_eco_readiness`
+     - codec
+     - SIGNOFF PASS with 8 spare groups
+     - +8.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 4,417
+   * - :doc:`metal_eco_readiness`
+     - top
+     - SIGNOFF PASS with 7 spare groups in the hub, spare flops put on the clock after the tree
+     - +64.6
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 2,740
+   * - :doc:`metal_eco_readiness`
+     - all
+     - flat timing and own checks with the spares, spare check passes
+     - +24.9
+     - 0
+     - +3.7
+     - -
+     - -
+     - -
 
 Pictures
 --------
