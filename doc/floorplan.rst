@@ -366,8 +366,7 @@ on the placed logic, and puts each group of :doc:`plan` at the centre of the
 logic of its square of the core. The groups therefore sit over the busiest
 logic of each level, and stand 3 um or more from every macro, outside the
 keep-outs. The legalizer then takes the group's 17 cells into the rows around
-that point, about 4 um across. Their places on the first build with spares
-are given below with the logic within 6 um of each.
+that point, about 4 um across. Their places in release 1.3 are given below with the logic within 6 um of each.
 
 .. table:: Spare groups of the lane (centre, um)
 
@@ -418,8 +417,8 @@ are given below with the logic within 6 um of each.
    =====  ==============  ===========================================================
 
 The top's groups stand in the hub, none in the channels, whose tracks carry
-the partition buses and the clock trunks. On the final layout of the first
-build with spares, 7,616 of the top's 16,797 standard cells lie in the
+the partition buses and the clock trunks. On the final layout of release
+1.3, 7,616 of the top's 16,797 standard cells lie in the
 channels, the dispatch and collect queues that face the lanes with their
 clock, hold and port buffers, and ``make check-spares`` reads them up to
 208 um from the nearest group. A fix in that logic needs a long wire to the

@@ -662,11 +662,10 @@ the clock trunks.
    =========  ===============  =======  ======  ==========  ===========
 
 The spares fit in the room that release 1.2 left under the utilization
-bounds, with the lane at 54.23% and the codec at 45.87%. The first build with
-spares, whose whole sign-off runs pass at every level, reads 54.29% for the
-lane and 46.06% for the codec on the signed-off layouts, inside 53.5% to
-54.4% and 45.5% to 46.4%. Placement and repair do
-not come out the same with the spares in, and the other cells took 6.1 um2
+bounds, with the lane at 54.23% and the codec at 45.87%. Release 1.3 reads
+54.29% for the lane and 46.06% for the codec on the signed-off layouts,
+inside 53.5% to 54.4% and 45.5% to 46.4%. Placement and repair do not come
+out the same with the spares in, and the other cells took 6.1 um2
 less than in release 1.2 in the lane and 8.8 um2 more in the codec.
 
 
