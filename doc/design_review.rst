@@ -559,7 +559,7 @@ production. Each finding below has the run that covers it.
        rehearsed on the lane with the change of :doc:`eco`.
      - whole sign-off run of ``signoff/sgc_lane_eco.toml`` with
        ``[frozen]`` from the release 1.3 lane, the top's timing checks and
-       flat timing with the ECO'd lane, record *Metal-only ECO rehearsal*
+       flat timing with the ECO'd lane, record *Metal-only ECO rehearsal on the lane*
    * - S-3
      - Sign-off's mutants check caught 27 of 30 mutants at every level, and
        17, 19 and 18 of 20 in the control logic of the lane, the codec and

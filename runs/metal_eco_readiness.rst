@@ -5,7 +5,7 @@ Release 1.2 had no spare cells, so a functional fix after the base layers
 were made could only be taken by new base layers, for all four lane
 instances at once (S-1 of the design review). Release 1.3 places groups of
 spare cells at every level and adds the metal-only ECO stage that connects
-them (S-2, record *Metal-only ECO rehearsal*). The surviving mutants of
+them (S-2, record *Metal-only ECO rehearsal on the lane*). The surviving mutants of
 release 1.2 were traced at the same time (S-3, record *Surviving mutants*).
 
 Spare cells
