@@ -445,6 +445,42 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`release_1_3`
+     - lane
+     - SIGNOFF PASS, recorded and released, 12 spare groups
+     - +13.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 4,241
+   * - :doc:`release_1_3`
+     - codec
+     - SIGNOFF PASS, recorded and released, 8 spare groups
+     - +8.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 4,417
+   * - :doc:`release_1_3`
+     - top
+     - SIGNOFF PASS, recorded and released, 7 spare groups in the hub
+     - +64.6
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 2,740
+   * - :doc:`release_1_3`
+     - all
+     - flat timing on sign-off's parasitics, own checks pass with the spare check, hand-off with the spare lists
+     - +24.9
+     - 0
+     - +3.7
+     - -
+     - -
+     - -
 
 Pictures
 --------
