@@ -20,66 +20,92 @@ routed metals of each level are in `runs/sgc_lane_final.png`,
 
 ## Status
 
-Release 1.2. Every figure below comes from one build of a clean clone of
-be98d08, whose whole sign-off runs with `--record` gave SIGNOFF PASS at the
-lane, the codec and the top, and whose `make checks` passed, the clock slew
-check, the per-level clock table and the utilization check included. The
-same build, brought forward to 823fe69 (the recorded figures and the pending
-row below), passed `signoff run --release` at every level and built every
-hand-off view with `make handoff`. The commits after be98d08 add the
-recorded figures, the pending row, records, documents and pictures, and
-change no layout stage, view or constraint. `make test` (CI) passed on
-clean clones of be98d08 and of 1b292de, the last change to the records.
-The record is `runs/release_1_2.rst`, and `runs/handoff_hardening.rst`
-gives the changes from release 1.1 (`runs/release_1_1.rst`). The records of
-releases 1.0 and 1.1 stand as they were. The RTL is frozen at 628e460 (`runs/rtl_freeze.rst`).
+Release 1.3. Every figure below comes from one build of a clean clone of
+bb6e2ec, whose whole sign-off runs with `--record` gave SIGNOFF PASS at the
+lane, the codec and the top, and whose `make checks` passed, the spare cell
+check included. The same build, brought forward to 627e3b1 (the recorded
+figures), passed `signoff run --release` at every level and built every
+hand-off view with `make handoff`, the spare cell lists included. The
+commits after bb6e2ec add the recorded figures, records, documents and
+pictures, and change no layout stage, view or constraint. `make test` (CI)
+passed on a clean clone of b18508e. The record is
+`runs/release_1_3.rst`. The records of releases 1.0 to 1.2 stand as they
+were. The RTL is frozen at 628e460 (`runs/rtl_freeze.rst`).
 
-Release 1.2 hardens the hand-off. Every clock path of every level and mode is
-limited to 70 ps of slew, derived in `doc/plan.rst`, and the top's clock
-trunks run through the vertical channel in three legs behind relay buffers
-to meet it on sign-off's parasitics. Each level is extracted once in the
-back end as sign-off extracts it, and the partition views, the project's
-checks and the hand-off read that extraction, so that each level read from
-the hand-off gives sign-off's worst setup and hold, and no timing view reads
-a boundary arc more than 0.1 ps better than the layout
-(`runs/handoff_hold.rst`). The per-level clock table runs in `make checks`.
+Release 1.3 makes the block ready for a metal-only fix. Every level carries
+groups of spare cells within 30 um of its logic (lane 12, codec 8, the top's
+hub 7), inserted after global placement, kept from repair, listed in the
+hand-off and checked in `make checks` (`runs/metal_eco_readiness.rst`).
+`make metal-eco-lane` maps the netlist of changed RTL onto the free spares
+of a released lane, routes only the touched nets with every other wire held,
+and writes the layout, extraction and views (`doc/eco.rst`). It was rehearsed
+on the release build's lane with a change made for the purpose, and the ECO'd
+lane passed its own whole sign-off with its base layers, placement, pins and
+outline unchanged and its netlist proved equal to the changed RTL
+(`runs/eco_rehearsal.rst`). The mutants that sign-off's draw left alive in
+release 1.2 are traced in `runs/mutants_survivors.rst`, and directed extra
+benches catch 8 of the 15.
 
 | target (specification) | limit | measured |
 |---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +19.2 ps, codec +9.5 ps, top +67.4 ps, flat +41.2 ps |
-| hold at FF | no violation | lane +3.1 ps, codec +2.6 ps, top +2.6 ps, flat +3.7 ps (both modes) |
-| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 384.7 to 483.8 ps |
-| clock skew, partition boundaries included, SS with derates | at most 100 ps | 79.7 ps |
-| clock slew, every clock tree pin of every level, each corner and mode (project limit) | 70 ps | 63.1 ps at SS, in the lane |
-| hold buffers | under 10% of cell area | 0.8% of the block |
-| SLVT share | at most 32% of cells | 5.4% of the block |
-| utilization (cells, taps and macros over the core rows, signed-off layout) | lane 54%, codec 46% | lane 54.23%, codec 45.87% (53.93% and 44.83% at placement) |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +13.5 ps, codec +8.2 ps, top +64.6 ps, flat +24.9 ps |
+| hold at FF | no violation | lane +3.5 ps, codec +3.0 ps, top +3.1 ps, flat +3.7 ps (both modes) |
+| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 374.1 to 468.7 ps |
+| clock skew, partition boundaries included, SS with derates | at most 100 ps | 75.2 ps |
+| clock slew, every clock tree pin of every level, each corner and mode (project limit) | 70 ps | 63.0 ps at SS, in the lane |
+| hold buffers | under 10% of cell area | 0.7% of the block |
+| SLVT share | at most 32% of cells | 5.1% of the block |
+| utilization (cells, taps and macros over the core rows, signed-off layout) | lane 54%, codec 46% | lane 54.29%, codec 46.06% (54.02% and 44.95% at placement) |
 | outline | 4:3, long side south | 403.2 x 302.4 um |
 | top channels | at most 12 um | 12 um |
-| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.53%, codec 0.60%, top 1.90% |
+| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.57%, codec 0.60%, top 1.90% |
 | merge rate (top bench, workload) | at least 0.99 | 0.998 (31.949 of 32 coordinates a cycle) |
 | requantization latency (lane bench) | at most 12 cycles | 10 cycles |
 | stall between peers of one slot (lane bench) | 0 | 0 |
-| cells | about 116,000 planned | 134,304 logic cells over all levels as sign-off counts them (synthesized: lane 24,158 x 4, codec 25,789, top 11,918), 149,334 placed |
+| cells | about 116,000 planned | 134,304 logic cells over all levels as sign-off counts them (synthesized: lane 24,158 x 4, codec 25,789, top 11,918), 149,914 placed |
+| spare cells (project plan) | within 30 um of every logic cell | lane 12 groups (20.30 um2), codec 8 (13.53 um2), top 7 (11.84 um2); farthest cell 29.7, 30.3 and 28.2 um, the top's channels left out |
 
 Flat timing and the clock figures are read on sign-off's parasitics. The
 specification gives the utilization targets in whole percent, so a
 signed-off figure that rounds to its target meets it (lane 53.5% to 54.4%,
-codec 45.5% to 46.4%).
+codec 45.5% to 46.4%). The spare check allows 2% on the reach for cells that
+repair and legalization move after the spare stage.
 
 Open items:
 
 - Sign-off's electrical check judges clock pins by the Liberty limit and not
   by the constraints' clock path limit, so `signoff/pending` lists the item
   with a 'tool:' reason, and `make check-clock-slew` (in `make checks`) is
-  the check of the 70 ps limit.
+  the check of the 70 ps limit. Tried again with sign-off 1.6d: a lane run
+  with the limit set to 40 ps still passed with 63.1 ps at a leaf buffer.
 - The limit's insertion bound was derived at twelve stages. The top's relay
   buffers make the deepest path fifteen, at which the same bound gives 60 ps
-  (`doc/plan.rst`). The insertion stays 116 ps inside its limit.
-- Hold margins stay thin: lane 3.1 ps, codec and top 2.6 ps, flat 3.7 ps.
-  The lane keeps 6.9 ps under the clock slew limit at SS.
-- The lane meets its target as the specification reads it, at 54.23%, but
-  not 54.0% itself (`runs/area_recovery.rst`).
+  (`doc/plan.rst`). The insertion stays 131 ps inside its limit.
+- Hold margins stay thin: lane 3.5 ps, codec 3.0 ps, top 3.1 ps, flat
+  3.7 ps. The lane keeps 7.0 ps under the clock slew limit at SS.
+- The spares cost setup margin through placement, not through their own
+  paths: the lane's worst setup fell from 19.2 to 13.5 ps and the flat worst
+  from 41.2 to 24.9 ps (`runs/metal_eco_readiness.rst`).
+- The top's channels, 7,616 of its 16,797 standard cells, hold no spare
+  group, since their tracks carry the partition buses and the clock trunks,
+  and lie up to 208 um from one. The spare flops are outside the scan chains,
+  so a flop that a fix takes into use is not scan-tested.
+- The ECO stage serves the lane, and its rehearsal placed one NAND2 36.0 um
+  from its logic, beyond the reach, because each group holds only two NAND2
+  and two NOR2. The top was not built again on the ECO'd lane; its timing
+  checks and flat timing were run with it (`runs/eco_rehearsal.rst`).
+- The locked testbenches read only the case folders of their own run lists,
+  so the new tests that catch 8 survivors are extra benches, which do not
+  count at a release. The mutants figures that bind there stay at 90% of all
+  mutants at every level and 85%, 95% and 90% of the control mutants of the
+  lane, the codec and the top. Of the 7 survivors left, three are long
+  counters, one is logic that no block input reaches, one needs a reset
+  shorter than the specified minimum, and codec 2 and top 10, which only
+  move `in_ready` by a cycle, stay open (`runs/mutants_survivors.rst`).
+  The run that catches top 104 uses a core period of 0.75 ns, outside the
+  specification's clock ratio.
+- The lane meets its target as the specification reads it, at 54.29%, but
+  not 54.0% itself.
 - Each timing view carries a margin for the residual of a lumped Liberty pin
   (hold at the codec's inputs 9.5 ps), so the views are pessimistic by that
   much (`doc/integration.rst`).
@@ -101,6 +127,7 @@ describes each view and what the chip must provide.
 | timing views | `sgc_top_MODE_CORNER.lib` at SS, TT and FF in `func` and `shift`, and each partition's at the three corners |
 | netlists and parasitics | the final netlist of every level, and its parasitics extracted as sign-off extracts them |
 | constraints | stand-alone SDC of every level, mode and corner, budgets as plain numbers |
+| spare cells | `LEVEL_spares.tsv` of every level: instance, cell, place, group and function |
 | reports | clock latency per partition instance and memory clock pin, flat timing in both modes, the views as a chip's timer read them, each read held to sign-off's worst slack and each view to the layout |
 
 ## Use
@@ -116,7 +143,8 @@ each step.
 | `make synth-lane`, `synth-codec`, `synth-top` | synthesis of one level |
 | `make place-lane`, `final-lane`, `views-lane` (and `codec`, `top`) | layout stages, GDS and hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, its whole sign-off run and `make checks` (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `make checks` | the project's own checks: four-state reset, scan shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing and utilization of the final layouts |
+| `make checks` | the project's own checks: four-state reset, scan shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing, utilization and spare cells of the final layouts |
+| `make metal-eco-lane ECO_START=...` | the metal-only ECO of a released lane layout onto its spares (`doc/eco.rst`); `make eco-rehearsal-lane` and `signoff-eco-lane` test and sign off the rehearsal |
 | `make handoff` | the hand-off views and reports |
 | `make picture-final-lane` (and `codec`, `top`) | a picture of the final GDS |
 | `signoff run signoff/sgc_lane.toml` | the sign-off of one level |
@@ -132,6 +160,7 @@ Builds go to `build/`, which CI starts empty.
 | `tb/`, `tests/` | testbenches, the case generator and its vectors, model tests |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/`, `scripts/`, `checks/` | synthesis, layout and back-end scripts, the floorplan check, the project's own checks |
+| `eco/` | RTL patches for the metal-only ECO stage, with their directed tests; the lane rehearsal only, which no release carries |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | the specification: plan, interface, floorplan, budgets, integration notes, verification, design review |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
