@@ -163,7 +163,8 @@ release's own sign-off runs: the reference model's tests and the vectors'
 check, the lane through global placement with its floorplan check, the proofs
 of the placed lane and the synthesized codec, the early sign-off of every
 level, and sign-off's lock, design, bench, coverage and mutants checks of
-every level, the extra benches included.
+every level, the extra benches included. It passed again on a clean clone of
+100da27, which adds the records and declares the release, in 13.0 minutes.
 
 Hand-off
 --------

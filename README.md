@@ -28,7 +28,7 @@ figures), passed `signoff run --release` at every level and built every
 hand-off view with `make handoff`, the spare cell lists included. The
 commits after bb6e2ec add the recorded figures, records, documents and
 pictures, and change no layout stage, view or constraint. `make test` (CI)
-passed on a clean clone of b18508e. The record is
+passed on clean clones of b18508e and of 100da27, the last change to the records. The record is
 `runs/release_1_3.rst`. The records of releases 1.0 to 1.2 stand as they
 were. The RTL is frozen at 628e460 (`runs/rtl_freeze.rst`).
 
