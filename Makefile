@@ -75,3 +75,4 @@ signoff:
 include checks/checks.mk
 include flow/handoff.mk
 include flow/metal_eco.mk
+include flow/power.mk
