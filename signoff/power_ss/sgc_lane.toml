@@ -1,0 +1,5 @@
+include = "signoff/sgc_lane.toml"
+
+# leakage at the slow corner, as information; sign-off's own power figure stays at the typical corner
+[power]
+corner = "SS"
