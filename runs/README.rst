@@ -481,6 +481,15 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`power_breakdown_1_3`
+     - all
+     - power by unit from the release 1.3 sign-off runs, 197.0 mW on the workload, leakage at SS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 Pictures
 --------
