@@ -154,8 +154,9 @@ Activities are those of ``activity/activity.tcl`` of each level's run.
    with ``ce_in`` high in 24.8% of cycles (``we_in`` 16.0%): about 16.2 mW.
 4. The accumulate pipeline's data logic is the eight 32-bit saturating adders
    (``g_add``), the operand multiplexer over the four memories' read words
-   and the residual shifter (``g_raise``), and the repair buffers on the
-   256-bit memory buses (``rebuffer*``, 0.61 mW in each lane over all units).
+   and the residual shifter (``g_raise``), and the repair buffers that drive
+   the memories' write data (``rebuffer*``, 0.42 mW of their 0.61 mW in each
+   lane drive ``wd_in`` pins).
    Its stage registers are gated by ``s1_data`` and ``s2_data`` (high in 70.9%
    of cycles), and their outputs toggle in 15% to 17% of cycles, so most of
    this is the work itself. The buffers are the part to size down.
