@@ -73,6 +73,7 @@ signoff:
 .PHONY: signoff signoff-lane signoff-codec signoff-top
 
 include checks/checks.mk
+include checks/memory_gates.mk
 include flow/handoff.mk
 include flow/metal_eco.mk
 include flow/power.mk

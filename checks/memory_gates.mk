@@ -1,0 +1,56 @@
+# memory clock gates: the benches with a checker bound into every memory wrapper, which keeps an ungated copy of the
+# macro and follows the macro's own clock pins. MEMORY_GATE_RTL takes another folder of the same sources.
+MEMORY_GATE_RTL ?= rtl
+MEMORY_GATE_OUT ?= $(CHECKS)/memory_gates
+MEMORY_GATE_TIMEOUT := timeout 300
+
+memory_gate_rtl = $(patsubst rtl/%,$(MEMORY_GATE_RTL)/%,$(filter rtl/%,$(CHECK_RTL_sgc_top)))
+MEMORY_GATE_SOURCES = $(memory_gate_rtl) $(filter-out $(memory_gate_rtl),$(wildcard $(MEMORY_GATE_RTL)/*.sv)) \
+  $(CHECK_RAMS) tb/memory_gate_check.sv tb/memory_gate_binds.sv
+
+# wrappers under each bench: six memories in a lane, and the block's 29
+memory_gate_instances_sgc_lane_tb := 6
+memory_gate_instances_sgc_lane_directed_tb := 6
+memory_gate_instances_sgc_top_tb := 29
+memory_gate_instances_sgc_top_directed_tb := 29
+
+# $(call memory_gate_run,NAME,BENCH,PLUSARGS)
+define memory_gate_run
+memory-gates-$(1): $(CHECK_CELL_MODELS) tb/$(2).sv tb/memory_gate_check.sv tb/memory_gate_binds.sv
+	@mkdir -p $(MEMORY_GATE_OUT)
+	@$(MEMORY_GATE_TIMEOUT) $$(call simulate,$(2),,$$(MEMORY_GATE_SOURCES) tb/$(2).sv,$(CHECK_CELL_MODELS),$(3)) \
+	  > $(MEMORY_GATE_OUT)/$(1).log 2>&1 \
+	  || { grep -h "memory gate check" $(MEMORY_GATE_OUT)/$(1).log | head -n 20; tail -n 5 $(MEMORY_GATE_OUT)/$(1).log; \
+	       echo "memory gates $(1) failed, see $(MEMORY_GATE_OUT)/$(1).log"; exit 1; }
+	@grep -q "^BENCH PASS" $(MEMORY_GATE_OUT)/$(1).log || { echo "memory gates $(1): no pass line"; exit 1; }
+	@checked=$$$$(grep -c "^memory gate check: .* cycles, " $(MEMORY_GATE_OUT)/$(1).log); \
+	  test "$$$$checked" -eq $(memory_gate_instances_$(2)) \
+	  || { echo "memory gates $(1): $$$$checked memories checked, $(memory_gate_instances_$(2)) expected"; exit 1; }
+	@echo "memory gates $(1): pass, $(memory_gate_instances_$(2)) memories"
+
+.PHONY: memory-gates-$(1)
+endef
+
+# the sign-off runs of the lane and of the block, the extra runs among them
+MEMORY_GATE_LANE_TESTS := workload latency rounds wbuf extremes reset ring holds exponents entries
+MEMORY_GATE_LANE_DIRECTED_TESTS := pending seed test_mode counters
+MEMORY_GATE_TOP_TESTS := workload backpressure errors residual hazards lockstep reset_core reset_ring reset_both ring boundary \
+  credits
+MEMORY_GATE_TOP_DIRECTED_TESTS := status test_mode
+
+$(foreach test,$(MEMORY_GATE_LANE_TESTS),$(eval $(call memory_gate_run,lane_$(test),sgc_lane_tb,test=$(test))))
+$(foreach test,$(MEMORY_GATE_LANE_DIRECTED_TESTS),\
+  $(eval $(call memory_gate_run,lane_directed_$(test),sgc_lane_directed_tb,test=$(test))))
+$(foreach test,$(MEMORY_GATE_TOP_TESTS),$(eval $(call memory_gate_run,top_$(test),sgc_top_tb,test=$(test))))
+$(eval $(call memory_gate_run,top_reset_core_slow_ring,sgc_top_tb,test=reset_core period_ns=0.75))
+$(foreach test,$(MEMORY_GATE_TOP_DIRECTED_TESTS),\
+  $(eval $(call memory_gate_run,top_directed_$(test),sgc_top_directed_tb,test=$(test))))
+
+MEMORY_GATE_RUNS := $(addprefix lane_,$(MEMORY_GATE_LANE_TESTS)) $(addprefix lane_directed_,$(MEMORY_GATE_LANE_DIRECTED_TESTS)) \
+  $(addprefix top_,$(MEMORY_GATE_TOP_TESTS)) top_reset_core_slow_ring $(addprefix top_directed_,$(MEMORY_GATE_TOP_DIRECTED_TESTS))
+
+check-memory-gates: $(addprefix memory-gates-,$(MEMORY_GATE_RUNS))
+
+.PHONY: check-memory-gates
+
+checks: check-memory-gates
