@@ -54,3 +54,19 @@ check-memory-gates: $(addprefix memory-gates-,$(MEMORY_GATE_RUNS))
 .PHONY: check-memory-gates
 
 checks: check-memory-gates
+
+# every memory clock pin of the block's netlists rises at each shift clock of the scan flush, with scan_en high and
+# the memory enables as the chains leave them
+MEMORY_SHIFT_SOURCES := tb/memory_shift_check.sv tb/memory_shift_binds.sv
+
+check-memory-gates-scan: $(CHECKS)/scan/sgc_top.chains $(CHECK_CELL_MODELS) tb/scan_shift_tb.sv $(MEMORY_SHIFT_SOURCES)
+	$(call run_bench,memory_gates_scan,scan_shift_tb,,$(reset_x_netlists_sgc_top) $(MEMORY_SHIFT_SOURCES) tb/scan_shift_tb.sv,\
+	  chains=$(CHECKS)/scan/sgc_top.chains,scan_shift: sgc_top pass)
+	@checked=$$(grep -c "^memory shift check: .* shifts, " $(CHECKS)/memory_gates_scan.log); \
+	  test "$$checked" -eq $(memory_gate_instances_sgc_top_tb) \
+	  || { echo "memory gates in shift: $$checked memories checked, $(memory_gate_instances_sgc_top_tb) expected"; exit 1; }
+	@echo "memory gates in shift: pass, $(memory_gate_instances_sgc_top_tb) memories"
+
+.PHONY: check-memory-gates-scan
+
+checks: check-memory-gates-scan
