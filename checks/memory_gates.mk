@@ -49,7 +49,23 @@ $(foreach test,$(MEMORY_GATE_TOP_DIRECTED_TESTS),\
 MEMORY_GATE_RUNS := $(addprefix lane_,$(MEMORY_GATE_LANE_TESTS)) $(addprefix lane_directed_,$(MEMORY_GATE_LANE_DIRECTED_TESTS)) \
   $(addprefix top_,$(MEMORY_GATE_TOP_TESTS)) top_reset_core_slow_ring $(addprefix top_directed_,$(MEMORY_GATE_TOP_DIRECTED_TESTS))
 
-check-memory-gates: $(addprefix memory-gates-,$(MEMORY_GATE_RUNS))
+# the same pins on the RTL in shift, where the benches above hold scan_en low
+memory-gates-shift: $(CHECK_CELL_MODELS) tb/memory_shift_tb.sv tb/memory_shift_check.sv tb/memory_shift_binds.sv
+	@mkdir -p $(MEMORY_GATE_OUT)
+	@$(MEMORY_GATE_TIMEOUT) $(call simulate,memory_shift_tb,MEMORY_SHIFT_CLOCK=memory_shift_tb.clk,$(filter-out tb/memory_gate_%,\
+	  $(MEMORY_GATE_SOURCES)) tb/memory_shift_check.sv tb/memory_shift_binds.sv tb/memory_shift_tb.sv,$(CHECK_CELL_MODELS)) \
+	  > $(MEMORY_GATE_OUT)/shift.log 2>&1 \
+	  || { grep -h "memory shift check" $(MEMORY_GATE_OUT)/shift.log | head -n 20; tail -n 5 $(MEMORY_GATE_OUT)/shift.log; \
+	       echo "memory gates shift failed, see $(MEMORY_GATE_OUT)/shift.log"; exit 1; }
+	@grep -q "^memory_shift: sgc_top pass" $(MEMORY_GATE_OUT)/shift.log || { echo "memory gates shift: no pass line"; exit 1; }
+	@checked=$$(grep -c "^memory shift check: .* shifts, " $(MEMORY_GATE_OUT)/shift.log); \
+	  test "$$checked" -eq $(memory_gate_instances_sgc_top_tb) \
+	  || { echo "memory gates shift: $$checked memories checked, $(memory_gate_instances_sgc_top_tb) expected"; exit 1; }
+	@echo "memory gates shift: pass, $(memory_gate_instances_sgc_top_tb) memories"
+
+.PHONY: memory-gates-shift
+
+check-memory-gates: $(addprefix memory-gates-,$(MEMORY_GATE_RUNS)) memory-gates-shift
 
 .PHONY: check-memory-gates
 
