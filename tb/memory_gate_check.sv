@@ -40,16 +40,20 @@ module memory_gate_check #(
   // rising edges at the macro's own clock pins
   int unsigned write_rises;
   int unsigned read_rises;
+  realtime write_rise_time;
+  realtime read_rise_time;
 
   always @(posedge write_clock) begin
     if (write_clock === 1'b1) begin
       write_rises++;
+      write_rise_time = $realtime;
     end
   end
 
   always @(posedge read_clock) begin
     if (read_clock === 1'b1) begin
       read_rises++;
+      read_rise_time = $realtime;
     end
   end
 
@@ -59,9 +63,11 @@ module memory_gate_check #(
   int unsigned cycles;
   int unsigned write_cycles;
   int unsigned read_cycles;
+  realtime edge_time;
 
   always @(posedge clk) begin
     cycles++;
+    edge_time = $realtime;
     write_expected = write_clock_enable === 1'b1;
     read_expected = read_clock_enable === 1'b1 && CLOCK_PINS == 2;
     if (write_expected) begin
@@ -78,6 +84,7 @@ module memory_gate_check #(
   int unsigned read_seen;
   int unsigned write_missed;
   int unsigned read_missed;
+  int unsigned stray_rises;
   int unsigned compared;
   int unsigned mismatches;
 
@@ -102,6 +109,18 @@ module memory_gate_check #(
       read_missed++;
       if (read_missed <= REPORTED) begin
         $error("memory gate check: %m: %s did not rise in a cycle with its enable high (cycle %0d)", READ_PIN, cycles);
+      end
+    end
+    if (write_rises > write_seen + 1 || (write_rises != write_seen && write_rise_time != edge_time)) begin
+      stray_rises++;
+      if (stray_rises <= REPORTED) begin
+        $error("memory gate check: %m: %s rose away from the rising edge of clk or more than once (cycle %0d)", WRITE_PIN, cycles);
+      end
+    end
+    if (CLOCK_PINS == 2 && (read_rises > read_seen + 1 || (read_rises != read_seen && read_rise_time != edge_time))) begin
+      stray_rises++;
+      if (stray_rises <= REPORTED) begin
+        $error("memory gate check: %m: %s rose away from the rising edge of clk or more than once (cycle %0d)", READ_PIN, cycles);
       end
     end
     write_seen = write_rises;
@@ -130,7 +149,10 @@ module memory_gate_check #(
       CLOCK_PINS == 2 ? $sformatf(", %s enabled in %0d and rose %0d times, %0d missed", READ_PIN, read_cycles,
         read_rises, read_missed) : "",
       compared, mismatches);
-    if (write_missed + read_missed + mismatches != 0) begin
+    if (stray_rises != 0) begin
+      $display("memory gate check: %m: %0d cycles with a clock pin rising away from the edge of clk or more than once", stray_rises);
+    end
+    if (write_missed + read_missed + stray_rises + mismatches != 0) begin
       $error("memory gate check: %m failed");
     end
   end
