@@ -450,7 +450,11 @@ the ring nodes and the ring side of each handshake. The two domains meet only
 in ``sgc_handshake`` and ``sgc_sync``, whose two-flop synchronizers are the
 only crossing paths. Clock gates are the ICG cell behind ``sgc_clock_gate``,
 with the test enable driven by ``scan_en``, and they gate the wide enabled
-register banks.
+register banks. Every memory clock pin has a gate of its own, enabled by
+exactly that port's enable (``ce_in``, ``wen_in`` or ``ren_in``), because the
+memories' views charge the clock pin on every edge whether or not the port is
+enabled. A memory does nothing on an edge with its enable low, so the gate
+changes no function.
 
 Clock slew
 ~~~~~~~~~~

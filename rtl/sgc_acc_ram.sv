@@ -1,5 +1,6 @@
 module sgc_acc_ram (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -7,8 +8,18 @@ module sgc_acc_ram (
   output logic [255:0] rdata
 );
 
-  fakeram7_64x256 u_macro (
+  logic macro_clk;
+
+  // the macro's clock pin draws power on every edge, enabled or not
+  sgc_clock_gate u_macro_gate (
     .clk     (clk),
+    .enable  (ce),
+    .scan_en (scan_en),
+    .gclk    (macro_clk)
+  );
+
+  fakeram7_64x256 u_macro (
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -44,13 +44,14 @@ module sgc_codec_skid
   // skid buffer, one beat across four register files
   for (genvar part = 0; part < 4; part++) begin : g_part
     sgc_skid_ram u_ram (
-      .clk   (clk),
-      .wen   (beat_valid),
-      .waddr (write_pointer[5:0]),
-      .wdata (beat_data[64*part +: 64]),
-      .ren   (reading),
-      .raddr (read_pointer[5:0]),
-      .rdata (read_data[64*part +: 64])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .wen     (beat_valid),
+      .waddr   (write_pointer[5:0]),
+      .wdata   (beat_data[64*part +: 64]),
+      .ren     (reading),
+      .raddr   (read_pointer[5:0]),
+      .rdata   (read_data[64*part +: 64])
     );
   end
 

@@ -251,12 +251,13 @@ module sgc_lane
   // one accumulator macro per block word
   for (genvar k = 0; k < WORDS; k++) begin : g_acc
     sgc_acc_ram u_acc_ram (
-      .clk   (clk),
-      .ce    (acc_ce[k]),
-      .we    (acc_we[k]),
-      .addr  (acc_addr[k]),
-      .wdata (acc_wdata),
-      .rdata (acc_rdata[k])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (acc_ce[k]),
+      .we      (acc_we[k]),
+      .addr    (acc_addr[k]),
+      .wdata   (acc_wdata),
+      .rdata   (acc_rdata[k])
     );
   end
 
@@ -296,21 +297,23 @@ module sgc_lane
 
   // coordinates 0 to 3 of a word in macro 0, 4 to 7 in macro 1
   sgc_res_ram u_res_ram0 (
-    .clk   (clk),
-    .ce    (res_ce),
-    .we    (res_we),
-    .addr  (res_addr),
-    .wdata (res_wdata[63:0]),
-    .rdata (res_rdata[63:0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (res_ce),
+    .we      (res_we),
+    .addr    (res_addr),
+    .wdata   (res_wdata[63:0]),
+    .rdata   (res_rdata[63:0])
   );
 
   sgc_res_ram u_res_ram1 (
-    .clk   (clk),
-    .ce    (res_ce),
-    .we    (res_we),
-    .addr  (res_addr),
-    .wdata (res_wdata[127:64]),
-    .rdata (res_rdata[127:64])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (res_ce),
+    .we      (res_we),
+    .addr    (res_addr),
+    .wdata   (res_wdata[127:64]),
+    .rdata   (res_rdata[127:64])
   );
 
   // requantizer

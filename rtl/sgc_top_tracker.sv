@@ -91,14 +91,15 @@ module sgc_top_tracker
   assign match_older = write_valid && (write_slot == lookup_slot);
 
   sgc_tracker_ram u_ram (
-    .clk   (clk),
-    .wen   (write_enable),
-    .waddr (write_slot[7:1]),
-    .wdata ({2{8'h00, write_entry}}),
-    .wmask (write_slot[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}}),
-    .ren   (pass || debug_pending),
-    .raddr (lookup_slot[7:1]),
-    .rdata (word)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .wen     (write_enable),
+    .waddr   (write_slot[7:1]),
+    .wdata   ({2{8'h00, write_entry}}),
+    .wmask   (write_slot[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}}),
+    .ren     (pass || debug_pending),
+    .raddr   (lookup_slot[7:1]),
+    .rdata   (word)
   );
 
   logic frame_gclk;
