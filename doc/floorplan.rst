@@ -301,10 +301,15 @@ from the farthest flop, the egress flops on the south edge.
 Each partition's ``clk`` tree is built at SS on M5 from LVT buffers (BUFx12f
 down to BUFx4) with a skew bound of 40 ps, and ``ring_clk`` gets a two-level
 tree of its own. A memory clock pin carries 25 fF, the load of a whole leaf,
-so each gets a buffer of its own before the tree is built. The builder
-balances it like a flop, and the buffer is then sized and, where that serves,
+and is driven by its own clock gate, which is placed beside the pin before
+the tree is built. The builder hangs the gate early and drives the pin
+through a buffer of its own, which is then taken out. The gate is sized among
+the kit's clock gates (ICGx1 to ICGx8DC, RVT or LVT) and, where that serves,
 fed from one level up, so that the memory is clocked about 10 ps ahead of the
-mean flop and never after the flops that drive it. On the signed-off lane the
+mean flop and never after the flops that drive it, with edges of at most
+50 ps by the placement estimate. A gate takes 35 to 70 ps at SS to drive the
+pin, against about 20 ps for a buffer, so it sits on a leaf that the builder
+runs 60 to 70 ps ahead of the flops. On the signed-off lane the
 memories sit 1 to 13 ps ahead of the mean flop at SS (record *Lane signed
 off* and the record of the first routed lane).
 

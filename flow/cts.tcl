@@ -52,40 +52,14 @@ foreach port [all_inputs -no_clocks] {
 }
 puts "clock tree: $port_buffers input ports buffered"
 
-# memories behind buffers of their own
+# memories behind gates of their own
 # The builder would give the memories a macro tree of their own, clocked apart from the flops that drive them. Each
-# memory clock pin (25 fF, a whole leaf of flops) gets a small buffer beside it instead, which the builder balances
-# with the flops.
-set clock_nets {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_nets [[$block findBTerm [get_full_name $source]] getNet] [get_full_name $clock]
-  }
-}
-set memory_buffers {}
-foreach macro [block_macros] {
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {![dict exists $clock_nets $net]} {
-      continue
-    }
-    set index [llength $memory_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_memory_$index]
-    set leaf_net [odb::dbNet_create $block clknet_memory_$index]
-    $leaf_net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $leaf_net
-    [$buffer findITerm Y] connect $leaf_net
-    [$buffer findITerm A] connect $net
-    lassign [$iterm getAvgXY] found x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend memory_buffers [list $buffer [dict get $clock_nets $net] "[string map {\\ ""} [$macro getName]]/[[$iterm getMTerm] getName]"]
-  }
-}
+# memory clock pin (25 fF, a whole leaf of flops) has its own clock gate in the RTL instead, which is placed beside
+# the pin, so that the builder balances the gate with the flops.
+set memory_gates [place_memory_gates]
 global_connect
 detailed_placement
-puts "clock tree: [llength $memory_buffers] memory clock buffers"
+puts "clock tree: [llength $memory_gates] memory clock gates"
 
 # tree
 # BUFx12-class cells on M5 keep the insertion near 220 ps at SS; the skew bound stops the builder from spending
@@ -96,43 +70,65 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # memories ahead of the flops
-# A memory must not be clocked later than the flops that drive it, and its inputs need 50 ps of hold. Each memory
-# buffer is sized, and moved up one level where that serves, to bring the memory closest to 10 ps ahead of the mean
-# flop at SS.
-set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-foreach entry $memory_buffers {
-  lassign $entry buffer clock pin
+# The builder hangs each memory gate early on a leaf of its own and drives the memory through a buffer, which only
+# adds delay to a pin beside the gate. The buffer is taken out. A memory must not be clocked later than the flops that
+# drive it, and its inputs need 50 ps of hold, so each gate is then sized among the kit's clock gates, and moved up
+# one level where that serves, to bring the memory closest to 10 ps ahead of the mean flop at SS with edges of at most
+# 50 ps at the gate and the memory.
+set taken 0
+foreach entry $memory_gates {
+  lassign $entry gate iterm clock pin
+  incr taken [take_out_gate_buffers $gate $iterm]
+}
+puts "clock tree: $taken buffers taken out behind memory gates"
+estimate_parasitics -placement
+
+set clock_edge_target 50.0
+set sizes {}
+foreach flavor {R L} {
+  foreach drive {1 2 3 4 5 2p67DC 4DC 5p33DC 6p67DC 8DC} {
+    lappend sizes ICGx${drive}_ASAP7_75t_$flavor
+  }
+}
+foreach entry $memory_gates {
+  lassign $entry gate iterm clock pin
   set target [expr {[register_clock_mean $clock slow] - 10.0}]
-  set input [$buffer findITerm A]
+  set input [$gate findITerm CLK]
+  set gate_pin "[string map {\\ ""} [$gate getName]]/CLK"
   set leaf [$input getNet]
   set parent $leaf
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-      if {[regexp {^BUFx} [[$driver getMaster] getName]]} {
-        set parent [[$driver findITerm A] getNet]
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      set buffer [$driver getInst]
+      if {[regexp {^BUFx} [[$buffer getMaster] getName]] && ![[[$buffer findITerm A] getNet] isDoNotTouch]} {
+        set parent [[$buffer findITerm A] getNet]
       }
     }
   }
   set best ""
-  foreach net [lsort -unique [list $leaf $parent]] {
+  foreach tap [lsort -unique [list $leaf $parent]] {
     $input disconnect
-    $input connect $net
+    $input connect $tap
     foreach size $sizes {
-      $buffer swapMaster [[ord::get_db] findMaster $size]
+      $gate swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
       set arrival [clock_arrival [get_pins $pin] $clock slow]
-      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 2] - $target)} {
-        set best [list $net $size $arrival]
+      set edge [expr {max([get_property [get_pins $gate_pin] slew_max], [get_property [get_pins $pin] slew_max])}]
+      set over [expr {$edge > $clock_edge_target}]
+      if {$best eq "" || $over < [lindex $best 3]
+          || ($over == [lindex $best 3] && abs($arrival - $target) < abs([lindex $best 2] - $target))} {
+        set best [list $tap $size $arrival $over $edge]
       }
     }
   }
-  lassign $best net size arrival
+  lassign $best tap size arrival over edge
   $input disconnect
-  $input connect $net
-  $buffer swapMaster [[ord::get_db] findMaster $size]
-  puts [format "clock tree: %s as %s on %s, %.1f ps against %.1f" [$buffer getName] $size [$net getName] $arrival $target]
+  $input connect $tap
+  $gate swapMaster [[ord::get_db] findMaster $size]
+  puts [format "clock tree: %s as %s on %s, %.1f ps against %.1f, edge %.1f ps" [$gate getName] $size [$tap getName] \
+    $arrival $target $edge]
 }
+estimate_parasitics -placement
 detailed_placement
 
 # scan chains by the leaves of the tree

@@ -52,3 +52,77 @@ proc keep_spares {} {
   }
   puts "spares: $gates gates and ties kept, $flops flops"
 }
+
+# each memory clock pin with the clock gate that drives it alone, the gate placed beside the pin
+proc place_memory_gates {} {
+  set block [ord::get_db_block]
+  set clock_nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_nets [[$block findBTerm [get_full_name $source]] getNet] [get_full_name $clock]
+    }
+  }
+  set gates {}
+  foreach macro [block_macros] {
+    set name [string map {\\ ""} [$macro getName]]
+    if {![get_property [get_cells $name] is_memory]} {
+      continue
+    }
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set pin $name/[[$iterm getMTerm] getName]
+      if {![get_property [get_pins $pin] is_clock]} {
+        continue
+      }
+      set gate ""
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+          set gate [$driver getInst]
+        }
+      }
+      if {$gate eq "" || [llength [$net getITerms]] != 2} {
+        error "clock tree: memory clock pin $pin has no clock gate of its own"
+      }
+      set clock_net [[$gate findITerm CLK] getNet]
+      if {![dict exists $clock_nets $clock_net]} {
+        error "clock tree: the gate of $pin is not on a clock port's net"
+      }
+      lassign [$iterm getAvgXY] found x y
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      lappend gates [list $gate $iterm [dict get $clock_nets $clock_net] $pin]
+    }
+  }
+  return $gates
+}
+
+# the builder drives a gated memory pin through buffers of its own, which only add delay to a pin beside its gate
+proc take_out_gate_buffers {gate iterm} {
+  set gate_net [[$gate findITerm GCLK] getNet]
+  set buffers {}
+  set net [$iterm getNet]
+  while {$net ne $gate_net} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUFx} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "clock tree: [$iterm getName] is not driven by [$gate getName] through single buffers"
+    }
+    lappend buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  $iterm disconnect
+  $iterm connect $gate_net
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  return [llength $buffers]
+}
