@@ -55,13 +55,6 @@ proc keep_spares {} {
 
 # each memory clock pin with the clock gate that drives it alone, the gate placed beside the pin
 proc place_memory_gates {} {
-  set block [ord::get_db_block]
-  set clock_nets {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      dict set clock_nets [[$block findBTerm [get_full_name $source]] getNet] [get_full_name $clock]
-    }
-  }
   set gates {}
   foreach macro [block_macros] {
     set name [string map {\\ ""} [$macro getName]]
@@ -86,14 +79,14 @@ proc place_memory_gates {} {
       if {$gate eq "" || [llength [$net getITerms]] != 2} {
         error "clock tree: memory clock pin $pin has no clock gate of its own"
       }
-      set clock_net [[$gate findITerm CLK] getNet]
-      if {![dict exists $clock_nets $clock_net]} {
-        error "clock tree: the gate of $pin is not on a clock port's net"
+      set clocks [get_property [get_pins [string map {\\ ""} [$gate getName]]/CLK] clocks]
+      if {[llength $clocks] != 1} {
+        error "clock tree: the gate of $pin is not reached by exactly one clock"
       }
       lassign [$iterm getAvgXY] found x y
       $gate setLocation $x $y
       $gate setPlacementStatus PLACED
-      lappend gates [list $gate $iterm [dict get $clock_nets $clock_net] $pin]
+      lappend gates [list $gate $iterm [get_full_name [lindex $clocks 0]] $pin]
     }
   }
   return $gates

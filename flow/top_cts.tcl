@@ -114,6 +114,13 @@ foreach inst $trunk_buffers {
   puts [format "clock tree: %s at (%.2f, %.2f)" [get_full_name $inst] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# tracker behind its gates
+# Each clock pin of the tracker has its own clock gate in the RTL, which is placed beside the pin, so that the builder
+# balances the gate with the flops.
+set memory_gates [place_memory_gates]
+detailed_placement
+puts "clock tree: [llength $memory_gates] memory clock gates"
+
 # trees below the branches
 # The builder balances the partitions by the clock tree delay that their views give, and the top's own flops and the
 # tracker's clock pins below them.
@@ -130,6 +137,12 @@ foreach inst [$block getInsts] {
 
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -max_skew 25
+set taken 0
+foreach entry $memory_gates {
+  lassign $entry gate iterm clock pin
+  incr taken [take_out_gate_buffers $gate $iterm]
+}
+puts "clock tree: $taken buffers taken out behind memory gates"
 
 set leaves {}
 foreach net [$block getNets] {
@@ -287,19 +300,30 @@ proc block_tree_delay {master pin slew} {
 }
 
 # slowest edge at a sink buffer's input and at the sinks it drives
-proc sink_edge {buffer pins} {
-  set worst [get_property [get_pins [string map {\\ ""} [$buffer getName]]/A] slew_max]
+proc sink_edge {buffer input pins} {
+  set worst [get_property [get_pins [string map {\\ ""} [$buffer getName]]/$input] slew_max]
   foreach pin $pins {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
 }
 
-# a sink's own buffer, sized and moved up a level where that serves, to bring the sink closest to its target at SS.
-# a choice that keeps the edges within their target goes ahead of any that does not.
+# a sink's own buffer or clock gate, sized and moved up a level where that serves, to bring the sink closest to its
+# target at SS. a choice that keeps the edges within their target goes ahead of any that does not.
 proc tune_sink_buffer {buffer clock pins target} {
-  set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-  set input [$buffer findITerm A]
+  if {[string match ICG* [[$buffer getMaster] getName]]} {
+    set input_name CLK
+    set sizes {}
+    foreach flavor {R L} {
+      foreach drive {1 2 3 4 5 2p67DC 4DC 5p33DC 6p67DC 8DC} {
+        lappend sizes ICGx${drive}_ASAP7_75t_$flavor
+      }
+    }
+  } else {
+    set input_name A
+    set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  }
+  set input [$buffer findITerm $input_name]
   set leaf [$input getNet]
   set parent $leaf
   foreach iterm [$leaf getITerms] {
@@ -319,7 +343,7 @@ proc tune_sink_buffer {buffer clock pins target} {
       $buffer swapMaster [[ord::get_db] findMaster $size]
       estimate_parasitics -placement
       set arrival [clock_arrival [lindex $pins 0] $clock slow]
-      set over [expr {[sink_edge $buffer $pins] > $::clock_edge_target}]
+      set over [expr {[sink_edge $buffer $input_name $pins] > $::clock_edge_target}]
       if {$best eq "" || $over < [lindex $best 3]
           || ($over == [lindex $best 3] && abs($arrival - $target) < abs([lindex $best 2] - $target))} {
         set best [list $net $size $arrival $over]
@@ -335,7 +359,7 @@ proc tune_sink_buffer {buffer clock pins target} {
   # a sink that stays early takes one more buffer in front, kept only if it brings the sink closer
   if {$arrival < $target - 5.0} {
     set name [$buffer getName]
-    set stage [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/A] \
+    set stage [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name/$input_name] \
       -buffer_name ${name}_delay -net_name ${name}_delay]
     set stage [[ord::get_db_block] findInst [get_full_name $stage]]
     set kept ""
@@ -345,7 +369,7 @@ proc tune_sink_buffer {buffer clock pins target} {
         $buffer swapMaster [[ord::get_db] findMaster $sink_size]
         estimate_parasitics -placement
         set delayed [clock_arrival [lindex $pins 0] $clock slow]
-        if {abs($delayed - $target) < abs($arrival - $target) && [sink_edge $buffer $pins] <= $::clock_edge_target} {
+        if {abs($delayed - $target) < abs($arrival - $target) && [sink_edge $buffer $input_name $pins] <= $::clock_edge_target} {
           set arrival $delayed
           set kept [list $delay_size $sink_size]
         }
