@@ -30,9 +30,10 @@ early: early-lane early-codec early-top
 
 CI_JOBS ?= 12
 
-# what CI runs on every landing: the sources, benches, coverage and mutants of each level, the lane through global placement with its
-# floorplan check, the proof of that netlist and of the codec's synthesized one (about 30 s), and the early sign-off of every level
-ci: layout-ci equivalence-lane-placed equivalence-codec early
+# what CI runs on every landing: the sources, benches, coverage and mutants of each level, the benches again with the memory gate
+# checker bound in (about 40 s), the lane through global placement with its floorplan check, the proof of that netlist and of the
+# codec's synthesized one (about 30 s), and the early sign-off of every level
+ci: check-memory-gates layout-ci equivalence-lane-placed equivalence-codec early
 	for level in sgc_lane sgc_codec sgc_top; do \
 	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/$$level.ci || exit 1; \

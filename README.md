@@ -139,11 +139,12 @@ each step.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the reference model's tests, the lane through global placement with its floorplan check and proof, early sign-off of every level, and the sources, benches, coverage and mutants of every level |
+| `make test` | the test command: the reference model's tests, the benches with the memory gate checker bound in, the lane through global placement with its floorplan check and proof, early sign-off of every level, and the sources, benches, coverage and mutants of every level |
 | `make synth-lane`, `synth-codec`, `synth-top` | synthesis of one level |
 | `make place-lane`, `final-lane`, `views-lane` (and `codec`, `top`) | layout stages, GDS and hand-off views |
 | `make signoff` | every level from a clean checkout to GDS, its whole sign-off run and `make checks` (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `make checks` | the project's own checks: four-state reset, scan shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing, utilization and spare cells of the final layouts |
+| `make checks` | the project's own checks: four-state reset, scan shift, the memory clock gates in every bench run and in shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing, utilization and spare cells of the final layouts |
+| `make power-breakdown` | each level's and the block's power by unit and kind from a build's sign-off runs, with the ten largest consumers |
 | `make metal-eco-lane ECO_START=...` | the metal-only ECO of a released lane layout onto its spares (`doc/eco.rst`); `make eco-rehearsal-lane` and `signoff-eco-lane` test and sign off the rehearsal |
 | `make handoff` | the hand-off views and reports |
 | `make picture-final-lane` (and `codec`, `top`) | a picture of the final GDS |
