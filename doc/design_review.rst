@@ -578,3 +578,58 @@ production. Each finding below has the run that covers it.
        count at a release.
      - ``signoff run --only bench,coverage,mutants`` of every level with the
        extra benches, record *Surviving mutants*
+
+Review of release 1.3
+---------------------
+
+Release 1.3 met every target and could take a metal-only fix. Its power on
+the workload had never been broken down or worked. Each finding below has
+the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P-1
+     - Sign-off gave the lane 38.70 mW, the codec 32.30 mW and the block
+       197.02 mW on the workload, and nothing said which unit, which kind
+       of cell or which clock spent it, so no change could be judged by its
+       gain.
+     - moderate
+     - ``make power-breakdown`` splits each level's sign-off power by unit
+       and, within each unit, into register clock pins, clock tree and
+       gates, data logic and memories, adds the block up from the levels
+       and names its ten largest consumers. It fails on a missing or
+       unreadable report and on rows that do not add up to sign-off's
+       total. A power run a level at SS gives leakage at the slow corner.
+     - records *Power breakdown of release 1.3* and *Power recovery*
+   * - P-2
+     - The memories' clock pins spent 91.5 mW of the block, clocked on every
+       cycle while their ports were enabled on 3.5% (codec skid), 25% (lane
+       residual), 31% (lane accumulator) and 45% (tracker) of cycles.
+     - moderate
+     - A clock gate in front of every memory clock pin, enabled by exactly
+       that port's enable and opened by ``scan_en`` in shift. In the trees
+       each gate takes the place of the memory's own clock buffer and is
+       tuned to clock the memory about 10 ps ahead of the mean flop.
+     - whole sign-off runs of release 1.4, ``make check-memory-gates`` and
+       ``make check-memory-gates-scan``, record *Power recovery*
+   * - P-3
+     - The locked benches pass with a memory clock gate that is wrong: the
+       tracker's read clock enabled a cycle late, a residual memory gated by
+       a plain AND, or a gate whose test enable is tied low. Their checks
+       compare the block's outputs, which these faults reach in none of the
+       runs.
+     - minor
+     - A checker bound into every memory wrapper keeps an ungated copy of
+       the memory, compares its read data, and sees the memory's clock pin
+       rise in every enabled cycle; it runs in every bench run of the lane
+       and the block, and in shift on the RTL and on the stitched netlists.
+       Each of the faults above fails it.
+     - ``make check-memory-gates`` (in CI and ``make checks``), ``make
+       check-memory-gates-scan`` (in ``make checks``)

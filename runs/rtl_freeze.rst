@@ -81,3 +81,31 @@ cell and macro area at the utilization targets: the lane 154.032 by
 
 The outline has not been added to the specification's limits
 (``signoff/*.limits.toml``), which the project copies and does not edit.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commit
+     - reason
+   * - a clock gate in front of every memory clock pin, enabled by exactly
+       that port's enable (``ce`` of the accumulator and residual memories,
+       ``wen`` and ``ren`` of the skid and tracker register files), with
+       ``scan_en`` as its test enable; ``scan_en`` passed down to the
+       wrappers
+     - e00f0ec
+     - the power breakdown of release 1.3 (:doc:`power_breakdown_1_3`): the
+       memories' clock pins spent 91.5 of the 197.0 mW of the block on the
+       workload, clocked on every cycle while their enables were high on
+       3.5% (codec skid), 25% (lane residual), 31% (lane accumulator) and
+       45% (tracker) of cycles (finding P-2, :doc:`power_recovery`)
+
+A memory model does nothing on an edge with its enable low, so the gates
+change no function. The locked benches pass unedited on the changed RTL,
+sign-off's equivalence proves every netlist against it, and ``make
+check-memory-gates`` runs every bench run of the lane and the block with a
+checker in each memory wrapper that compares the memory with an ungated copy
+and sees its clock pin rise in every enabled cycle and at every shift clock.
