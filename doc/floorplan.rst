@@ -285,6 +285,19 @@ over 50 ps at SS by the placement estimate is sized up. The branch buffers
 keep their place and size, so the ``ring_clk`` branch's loads on the far
 side of the hub are driven by a buffer of their own, halfway to them.
 
+The builder sets the top's own flops against the partitions' views while
+every partition pin still hangs on the branch net. The split that follows
+puts lanes 1 and 2 behind the far buffer, about 25 ps later, and no sink
+buffer can take that back. Where a partition's registers still arrive more
+than 5 ps after the top's mean flop once the partitions are tuned, up to
+three buffers are put in front of the branch loads that lead to the top's
+flops, sized to move the mean by that amount, and the partitions and the
+tracker are then tuned to the new mean. Once the memories were gated, the
+partitions' new views and the tracker's gates among the sinks led the
+builder to put the top's flops at 371.5 ps at SS, against 412.2 ps before,
+and lanes 1 and 2 stayed 34 ps late. At the tree step two buffers bring the
+mean to 410.8 ps, and every partition's registers arrive within 4 ps of it.
+
 The placement estimate cannot see that the hub logic in the band above the
 codec leaves no tracks for a clock wire that crosses it. On the routed
 layout the feed of lane 3, which shares a net with lane 0 and the hub's

@@ -406,11 +406,106 @@ proc net_driver {net} {
   error "clock tree: [$net getName] has no driver"
 }
 
+# clock pins of the top's own flops below a net
+proc reaches_flops {net macros} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter] || [get_property $cell is_clock_gate]} {
+        lappend pending {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[get_property $pin is_clock] && [get_full_name $cell] ni $macros} {
+        return $pin
+      }
+    }
+  }
+  return ""
+}
+
+# The top's flops wait for the latest partition. The loads of a branch net that lead to the top's flops are put behind
+# up to three delay stages, each sized so that the flops come closest to their goal with edges within their target.
+proc delay_register_tree {clock branch late} {
+  global block
+  set macros [lmap inst [block_macros] {string map {\\ ""} [$inst getName]}]
+  set branch_net [get_nets -of_objects [get_pins $branch/Y]]
+  set nets [list $branch_net]
+  foreach pin [get_pins -of_objects $branch_net -filter "direction == input"] {
+    if {[string match ${branch}_far* [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend nets [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+    }
+  }
+  set loads {}
+  set probe ""
+  foreach net $nets {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match ${branch}_far* [get_full_name $cell]] || ![get_property $cell is_buffer]} {
+        continue
+      }
+      set flop [reaches_flops [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $macros]
+      if {$flop ne ""} {
+        dict lappend loads [get_full_name $net] $pin
+        set probe $flop
+      }
+    }
+  }
+  if {[dict size $loads] != 1} {
+    error "clock tree: the top's flops of $clock hang on [dict size $loads] nets below $branch, one was expected"
+  }
+  set pins [lindex $loads 1]
+  set goal [expr {[clock_arrival $probe $clock slow] + $late}]
+  set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  set stages {}
+  while {[llength $stages] < 3} {
+    set arrival [clock_arrival $probe $clock slow]
+    if {$goal - $arrival <= 5.0} {
+      break
+    }
+    set stage [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+      -buffer_name ${clock}_register_delay -net_name ${clock}_register_delay]
+    set odb_stage [$block findInst [get_full_name $stage]]
+    set best ""
+    foreach size $sizes {
+      $odb_stage swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set delayed [clock_arrival $probe $clock slow]
+      if {[sink_edge $odb_stage A $pins] <= $::clock_edge_target
+          && ($best eq "" || abs($delayed - $goal) < abs([lindex $best 1] - $goal))} {
+        set best [list $size $delayed]
+      }
+    }
+    if {$best eq "" || abs([lindex $best 1] - $goal) >= abs($arrival - $goal)} {
+      set input [[$odb_stage findITerm A] getNet]
+      set output [[$odb_stage findITerm Y] getNet]
+      set moved {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $odb_stage} {
+          lappend moved $iterm
+        }
+      }
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $odb_stage
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      break
+    }
+    $odb_stage swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    estimate_parasitics -placement
+    lappend stages "[get_full_name $stage] as [lindex $best 0]"
+    set pins [get_pins [get_full_name $stage]/A]
+  }
+  puts [format "clock tree: %s flops delayed %.1f ps against %.1f by %s" $clock \
+    [expr {[clock_arrival $probe $clock slow] - $goal + $late}] $late [join $stages ", "]]
+}
+
+# partitions first, then the top's flops moved for the one that stays late, then the partitions again and the tracker
 set sink_buffers 0
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
-  set mean [register_clock_mean $name slow]
-  puts [format "clock tree: %s flops of the top at %.1f ps on average at SS" $name $mean]
   set groups {}
   foreach cell [get_cells -filter "is_macro == 1 || is_memory == 1"] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -419,6 +514,8 @@ foreach clock [all_clocks] {
       }
     }
   }
+  set partitions {}
+  set memories {}
   dict for {net pins} $groups {
     # a sink shares no buffer with another, so that each can be moved on its own
     set odb_net [$block findNet $net]
@@ -429,19 +526,41 @@ foreach clock [all_clocks] {
     } else {
       set driver [net_driver $odb_net]
     }
-    set first [lindex $pins 0]
-    set cell [get_cells -of_objects $first]
-    if {[get_property $cell is_memory]} {
-      set inside 0.0
-      set target [expr {$mean - 10.0}]
+    if {[get_property [get_cells -of_objects [lindex $pins 0]] is_memory]} {
+      lappend memories [list $driver $pins]
     } else {
-      set inside [block_tree_delay [get_property $cell ref_name] [get_property $first name] \
+      lappend partitions [list $driver $pins]
+    }
+  }
+
+  set branch [lsearch -inline -glob $branches ${name}_branch*]
+  foreach pass {first second} {
+    set mean [register_clock_mean $name slow]
+    puts [format "clock tree: %s flops of the top at %.1f ps on average at SS" $name $mean]
+    set late 0.0
+    foreach sink $partitions {
+      lassign $sink driver pins
+      set first [lindex $pins 0]
+      set inside [block_tree_delay [get_property [get_cells -of_objects $first] ref_name] [get_property $first name] \
         [get_property $first slew_max_rise]]
       set target [expr {$mean - $inside}]
+      lassign [tune_sink_buffer $driver $name $pins $target] chosen size arrival
+      set late [expr {max($late, $arrival - $target)}]
+      puts [format "clock tree: %s by %s as %s, %.1f ps against %.1f, registers at %.1f" \
+        [join [lmap pin $pins {get_full_name $pin}]] [$driver getName] $size $arrival $target [expr {$arrival + $inside}]]
     }
+    if {$pass eq "second" || $late <= 5.0} {
+      break
+    }
+    delay_register_tree $name $branch $late
+  }
+
+  foreach sink $memories {
+    lassign $sink driver pins
+    set target [expr {$mean - 10.0}]
     lassign [tune_sink_buffer $driver $name $pins $target] chosen size arrival
-    puts [format "clock tree: %s by %s as %s, %.1f ps against %.1f, registers at %.1f" \
-      [join [lmap pin $pins {get_full_name $pin}]] [$driver getName] $size $arrival $target [expr {$arrival + $inside}]]
+    puts [format "clock tree: %s by %s as %s, %.1f ps against %.1f" \
+      [join [lmap pin $pins {get_full_name $pin}]] [$driver getName] $size $arrival $target]
   }
 }
 detailed_placement
