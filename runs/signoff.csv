@@ -1,34 +1,34 @@
 name,figure,value
 sgc_codec,bench_lane_coords_per_cycle,8
 sgc_codec,bench_merged_coords_per_cycle,31.949
-sgc_codec,cell_area_um2,4417.11
+sgc_codec,cell_area_um2,4435.73
 sgc_codec,core_area_um2,11762.2
 sgc_codec,die_area_um2,12032.8
 sgc_codec,excepted_endpoints,398
 sgc_codec,exceptions,14
-sgc_codec,hold_slack_ns,0.003011
+sgc_codec,hold_slack_ns,0.003627
 sgc_codec,max_delays_ns,1.75
 sgc_codec,period_ns,1
-sgc_codec,power_mw,32.3014
-sgc_codec,setup_slack_ns,0.008192
-sgc_codec,synth_cells,25789
-sgc_codec,timed_endpoints,30738
-sgc_codec,wire_length_um,222171
+sgc_codec,power_mw,11.2958
+sgc_codec,setup_slack_ns,0.010581
+sgc_codec,synth_cells,25793
+sgc_codec,timed_endpoints,30762
+sgc_codec,wire_length_um,212749
 sgc_lane,bench_requant_latency_cycles,10
 sgc_lane,bench_same_slot_stall_cycles,0
-sgc_lane,cell_area_um2,4240.86
+sgc_lane,cell_area_um2,4263.38
 sgc_lane,core_area_um2,22007.9
 sgc_lane,die_area_um2,22365.4
 sgc_lane,excepted_endpoints,534
 sgc_lane,exceptions,14
-sgc_lane,hold_slack_ns,0.003525
+sgc_lane,hold_slack_ns,0.003822
 sgc_lane,max_delays_ns,1.75
 sgc_lane,period_ns,1
-sgc_lane,power_mw,38.6975
-sgc_lane,setup_slack_ns,0.013501
-sgc_lane,synth_cells,24158
-sgc_lane,timed_endpoints,34159
-sgc_lane,wire_length_um,275241
+sgc_lane,power_mw,27.2753
+sgc_lane,setup_slack_ns,0.016255
+sgc_lane,synth_cells,24179
+sgc_lane,timed_endpoints,34177
+sgc_lane,wire_length_um,275913
 sgc_lane_eco,bench_requant_latency_cycles,10
 sgc_lane_eco,bench_same_slot_stall_cycles,0
 sgc_lane_eco,cell_area_um2,4240.86
@@ -46,17 +46,17 @@ sgc_lane_eco,timed_endpoints,34161
 sgc_lane_eco,wire_length_um,276003
 sgc_top,bench_lane_coords_per_cycle,8
 sgc_top,bench_merged_coords_per_cycle,31.949
-sgc_top,cell_area_um2,2740.38
+sgc_top,cell_area_um2,2712.39
 sgc_top,core_area_um2,121156
 sgc_top,die_area_um2,121928
 sgc_top,excepted_endpoints,724
 sgc_top,exceptions,14
-sgc_top,hold_slack_ns,0.003055
+sgc_top,hold_slack_ns,0.002664
 sgc_top,max_delays_ns,1.9
 sgc_top,merge_rate,0.998406
 sgc_top,period_ns,1
-sgc_top,power_mw,197.021
-sgc_top,setup_slack_ns,0.064645
-sgc_top,synth_cells,11918
-sgc_top,timed_endpoints,26647
-sgc_top,wire_length_um,236977
+sgc_top,power_mw,127.249
+sgc_top,setup_slack_ns,0.032849
+sgc_top,synth_cells,11928
+sgc_top,timed_endpoints,26653
+sgc_top,wire_length_um,237491
