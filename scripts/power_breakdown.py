@@ -137,7 +137,12 @@ CELL_START = re.compile(r'\bcell\s*\(\s*"?([^"\s)]+)"?\s*\)\s*\{')
 TOKEN = re.compile(r"([^{};]*)([{};])")
 
 
+# a simple attribute whose line lacks its semicolon (the kit's DC clock gates have one) ends at the line's end
+BARE_ATTRIBUTE = re.compile(r"^(\s*[A-Za-z_]\w*\s*:\s*[^;{}\n]*[^;{}\s\\])[ \t]*$", re.M)
+
+
 def parse_cell(name, text, cap_unit):
+    text = BARE_ATTRIBUTE.sub(r"\1;", text)
     cell = Cell(name, cap_unit)
     stack = []
     pin = None
@@ -172,6 +177,8 @@ def parse_cell(name, text, cap_unit):
             if ":" in head and not head.startswith(("index", "values")):
                 key, value = head.split(":", 1)
                 key = key.strip()
+                if "\n" in value and re.search(r"\n\s*[A-Za-z_]\w*\s*:", value):
+                    fail(f"liberty cell {name}: unparsed statement '{head[:60]}'")
                 value = strip_quotes(value)
                 if key == "clock_gating_integrated_cell":
                     cell.clock_gate = True
