@@ -490,6 +490,15 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`power_recovery`
+     - all
+     - memory clock gates, 127.2 mW on the workload (197.0 at release 1.3), figures of the release 1.4 build
+     - +29.7
+     - 0
+     - +3.7
+     - -
+     - -
+     - -
 
 Pictures
 --------
