@@ -33,8 +33,11 @@ and extracted parasitics, and the lane's views beside it.
    the released netlist has already, in either polarity.
 #. That logic is synthesized onto the cells of the free spares alone, and
    each of its cells and new registers takes the nearest free spare of its
-   cell, placed at the mean of the cells and registers that it joins, a
-   register it drives counting four times.
+   cell, placed at the mean of the cells and registers that it joins. A
+   register that it drives counts four times, and so does the driver of a
+   changed register's released value, since that value arrives as late as the
+   release's timing allowed, so the gates that join it to its register stay on
+   its path.
 #. The connections are made on the released database. A spare's inputs leave
    its tie net, a changed register's data pin (or the head of the chain of
    hold buffers in front of it) leaves its old net, and every net whose pins

@@ -798,10 +798,10 @@ def find(args):
                                                            list(cell.functions.values())[0]):
                     before = released.pin_nets[(driver[0], cell.inputs[0])]
             if before:
-                inputs.append({"port": old, "nets": [before], "inverted": True})
+                inputs.append({"port": old, "nets": [before], "inverted": True, "released": True})
                 lines.append(f"  assign {name} = {tables[table].format(a='~' + old, b=port(net, 'w'))};")
             else:
-                inputs.append({"port": old, "nets": [old_net], "inverted": False})
+                inputs.append({"port": old, "nets": [old_net], "inverted": False, "released": True})
                 lines.append(f"  assign {name} = {tables[table].format(a=old, b=port(net, 'w'))};")
         else:
             lines.append(f"  assign {name} = {port(points[point], 'w')};")
@@ -928,13 +928,16 @@ def assign(args):
     fixed = {}
 
     # a cell that drives an endpoint counts it four times, so that the last gate of a path sits near its register
+    # A cell that reads the released value of a changed register counts that value four times too, because it
+    # arrives as late as the release's timing let it, so the gates that join it to its register sit on its own path.
     endpoints = {output["port"] for output in patch["outputs"]}
+    late = {item["port"] for item in patch["inputs"] if item.get("released")}
 
     def neighbours(name):
         points = []
         for net in nodes[name]["pins"].values():
             if net in anchors:
-                points.extend([anchors[net]] * (4 if net in endpoints else 1))
+                points.extend([anchors[net]] * (4 if net in endpoints or net in late else 1))
             for other in members.get(net, []):
                 if other != name:
                     points.append(fixed.get(other, position[other]))
