@@ -31,19 +31,19 @@ sgc_lane,timed_endpoints,34177
 sgc_lane,wire_length_um,275913
 sgc_lane_eco,bench_requant_latency_cycles,10
 sgc_lane_eco,bench_same_slot_stall_cycles,0
-sgc_lane_eco,cell_area_um2,4240.86
+sgc_lane_eco,cell_area_um2,4263.38
 sgc_lane_eco,core_area_um2,22007.9
 sgc_lane_eco,die_area_um2,22365.4
 sgc_lane_eco,excepted_endpoints,534
 sgc_lane_eco,exceptions,14
-sgc_lane_eco,hold_slack_ns,0.003651
+sgc_lane_eco,hold_slack_ns,0.004127
 sgc_lane_eco,max_delays_ns,1.75
 sgc_lane_eco,period_ns,1
-sgc_lane_eco,power_mw,38.7017
-sgc_lane_eco,setup_slack_ns,0.013395
-sgc_lane_eco,synth_cells,24143
-sgc_lane_eco,timed_endpoints,34161
-sgc_lane_eco,wire_length_um,276003
+sgc_lane_eco,power_mw,27.2802
+sgc_lane_eco,setup_slack_ns,0.016664
+sgc_lane_eco,synth_cells,24155
+sgc_lane_eco,timed_endpoints,34179
+sgc_lane_eco,wire_length_um,276804
 sgc_top,bench_lane_coords_per_cycle,8
 sgc_top,bench_merged_coords_per_cycle,31.949
 sgc_top,cell_area_um2,2712.39
