@@ -499,6 +499,15 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`eco_rehearsal_1_4`
+     - lane
+     - metal-only ECO on spares of the release 1.4 candidate's lane, SIGNOFF PASS of the ECO'd lane, top and flat timing with it
+     - +16.7
+     - 0
+     - +4.1
+     - -
+     - 0
+     - 4,263
 
 Pictures
 --------
