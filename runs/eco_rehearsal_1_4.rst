@@ -104,8 +104,8 @@ Routing
 
 The patch touched 45 nets: 19 new ones, the 16 released nets that gained a
 load (three of them the old data nets of their registers), the old data net
-of ``issue_right_amount[1]``, whose inverter lost its load, and the 9 tie
-nets that the spares left. The router routed them in one round with every
+of ``issue_right_amount[1]``, which lost its register because the patch reads
+that value before its inverter, and the 9 tie nets that the spares left. The router routed them in one round with every
 other wire held as special wire, and left no marker. The final layout
 differs from the released one in those 45 nets alone. The touched nets took
 273.8 um of wire in the released layout and 1,165.0 um after, 891.2 um more.
