@@ -520,11 +520,11 @@ Pictures
      - build
    * - ``sgc_top_final.png``
      - the routed top with the partitions as blocks and its clock nets
-     - release build of bb6e2ec (:doc:`release_1_3`), ``make picture-final-top``
+     - release build of c220b87 (:doc:`release_1_4`), ``make picture-final-top``
    * - ``sgc_top_gds.png``, ``sgc_lane_final.png``, ``sgc_codec_final.png``
      - M4 and M6 of each level's final GDS, the block's with the partitions
        merged
-     - release build of bb6e2ec, ``make picture-final-top``, ``-lane`` and
+     - release build of c220b87, ``make picture-final-top``, ``-lane`` and
        ``-codec``
    * - ``sgc_lane_placed.png``, ``sgc_codec_placed.png``, ``sgc_top_placed.png``
      - the first placement of each level
