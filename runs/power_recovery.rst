@@ -171,6 +171,24 @@ Breakdown before and after
    top     other                      0.056    0.051
    ======  =======================  =======  =======
 
+.. table:: Leakage at SS, mW, as information (one ``--only power`` run a level with ``signoff/power_ss/``)
+
+   =========================  =====  =====
+   level                      1.3    1.4
+   =========================  =====  =====
+   sgc_lane                   0.940  0.970
+   sgc_codec                  0.687  0.745
+   sgc_top, own cells         0.237  0.243
+   block                      4.684  4.868
+   =========================  =====  =====
+
+The runs at SS of release 1.4 were made on its release build, as those of
+release 1.3 on its own, and the top's counts each partition at its typical
+run, so only the top's own leakage is read from it. The leakage at SS rose
+by 0.18 mW in the block with the gates and the
+codec's higher SLVT share (4.6% to 7.2%), against 69.8 mW recovered at the
+typical corner.
+
 The memory rows keep the specification's estimates (lane 12.0 and 3.0 mW,
 codec 3.2 mW, tracker 0.8 mW). The top's dispatch and collect rows moved by
 a few hundred flops between them and the channel pipeline flops, which are
@@ -308,7 +326,6 @@ The gain rests on the memory views' clock pin energy. The views are the
 kit's typical-only estimates, and a real memory with its enable low draws
 less clock power than they charge, so part of the gain would come from the
 memory itself. The specification's estimates (64.0 mW) are counted as before.
-Leakage at SS was read for release 1.3 only (:doc:`power_breakdown_1_3`).
 A power run of the top with ``--only`` counts each partition at 0 mW unless
 the partition's own run says SIGNOFF PASS, so block figures come only from
 whole runs. The register clock pins are read from the Liberty tables at a
