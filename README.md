@@ -20,50 +20,55 @@ routed metals of each level are in `runs/sgc_lane_final.png`,
 
 ## Status
 
-Release 1.3. Every figure below comes from one build of a clean clone of
-bb6e2ec, whose whole sign-off runs with `--record` gave SIGNOFF PASS at the
-lane, the codec and the top, and whose `make checks` passed, the spare cell
-check included. The same build, brought forward to 627e3b1 (the recorded
-figures), passed `signoff run --release` at every level and built every
-hand-off view with `make handoff`, the spare cell lists included. The
-commits after bb6e2ec add the recorded figures, records, documents and
-pictures, and change no layout stage, view or constraint. `make test` (CI)
-passed on clean clones of b18508e and of 100da27, the last change to the records. The record is
-`runs/release_1_3.rst`. The records of releases 1.0 to 1.2 stand as they
-were. The RTL is frozen at 628e460 (`runs/rtl_freeze.rst`).
+Release 1.4. Every figure below comes from one build of a clean clone of
+c220b87, whose whole sign-off runs with `--record` gave SIGNOFF PASS at the
+lane, the codec and the top, and whose `make checks` passed, the memory gate
+and spare cell checks included. The same build, brought forward to 0d00a3d
+(the recorded figures and the power in the integration notes), passed
+`signoff run --release` at every level and built every hand-off view with
+`make handoff`. The commits after c220b87 add the recorded figures, records,
+documents and pictures, and fixes to the power breakdown's Liberty reader and
+to the ECO stage's placement of a patch, and change no layout stage, view or
+constraint. TBD_CI The record is `runs/release_1_4.rst`. The records of
+releases 1.0 to 1.3 stand as they were. The RTL was frozen at 628e460 and has
+changed since only by the memory clock gates (`runs/rtl_freeze.rst`).
 
-Release 1.3 makes the block ready for a metal-only fix. Every level carries
-groups of spare cells within 30 um of its logic (lane 12, codec 8, the top's
-hub 7), inserted after global placement, kept from repair, listed in the
-hand-off and checked in `make checks` (`runs/metal_eco_readiness.rst`).
-`make metal-eco-lane` maps the netlist of changed RTL onto the free spares
-of a released lane, routes only the touched nets with every other wire held,
-and writes the layout, extraction and views (`doc/eco.rst`). It was rehearsed
-on the release build's lane with a change made for the purpose, and the ECO'd
-lane passed its own whole sign-off with its base layers, placement, pins and
-outline unchanged and its netlist proved equal to the changed RTL
-(`runs/eco_rehearsal.rst`). The mutants that sign-off's draw left alive in
-release 1.2 are traced in `runs/mutants_survivors.rst`, and directed extra
-benches catch 8 of the 15.
+Release 1.4 recovers power. Sign-off's power on the workload (typical
+corner, `func`, the top bench's workload, each memory at its view's power
+plus the specification's estimate) fell from 197.02 to 127.25 mW for the
+block, 35.4% less against a target of 10%: the lane from 38.70 to 27.28 mW,
+the codec from 32.30 to 11.30 mW and the top's own cells and tracker from
+9.93 to 6.85 mW. `make power-breakdown` splits each level's power by unit
+and kind and names the ten largest consumers (`runs/power_breakdown_1_3.rst`).
+It found the memories' clock pins spending 91.5 mW, clocked every cycle
+while their ports were enabled in 3.5% to 45% of cycles. Every memory clock
+pin now has a clock gate enabled by exactly its port's enable and opened by
+`scan_en` in shift, and in the trees the gate takes the place of the
+memory's clock buffer (`runs/power_recovery.rst`). `make check-memory-gates`,
+in CI, runs every bench run with a checker in each memory wrapper that
+compares the memory with an ungated copy. The metal-only ECO was rehearsed
+again on this release's lane and its ECO'd lane signed off
+(`runs/eco_rehearsal_1_4.rst`).
 
 | target (specification) | limit | measured |
 |---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +13.5 ps, codec +8.2 ps, top +64.6 ps, flat +24.9 ps |
-| hold at FF | no violation | lane +3.5 ps, codec +3.0 ps, top +3.1 ps, flat +3.7 ps (both modes) |
-| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 374.1 to 468.7 ps |
-| clock skew, partition boundaries included, SS with derates | at most 100 ps | 75.2 ps |
-| clock slew, every clock tree pin of every level, each corner and mode (project limit) | 70 ps | 63.0 ps at SS, in the lane |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +16.3 ps, codec +10.6 ps, top +32.8 ps, flat +29.7 ps |
+| hold at FF | no violation | lane +3.8 ps, codec +3.6 ps, top +2.7 ps, flat +3.7 ps (both modes) |
+| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 372.1 to 470.4 ps |
+| clock skew, partition boundaries included, SS with derates | at most 100 ps | 78.6 ps |
+| clock slew, every clock tree pin of every level, each corner and mode (project limit) | 70 ps | 63.2 ps at SS, in the codec |
 | hold buffers | under 10% of cell area | 0.7% of the block |
-| SLVT share | at most 32% of cells | 5.1% of the block |
-| utilization (cells, taps and macros over the core rows, signed-off layout) | lane 54%, codec 46% | lane 54.29%, codec 46.06% (54.02% and 44.95% at placement) |
+| SLVT share | at most 32% of cells | 5.7% of the block |
+| utilization (cells, taps and macros over the core rows, signed-off layout) | lane 54%, codec 46% | lane 54.39%, codec 46.22% (54.06% and 44.90% at placement) |
 | outline | 4:3, long side south | 403.2 x 302.4 um |
 | top channels | at most 12 um | 12 um |
-| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.57%, codec 0.60%, top 1.90% |
+| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.38%, codec 0.15%, top 1.20% |
 | merge rate (top bench, workload) | at least 0.99 | 0.998 (31.949 of 32 coordinates a cycle) |
 | requantization latency (lane bench) | at most 12 cycles | 10 cycles |
 | stall between peers of one slot (lane bench) | 0 | 0 |
-| cells | about 116,000 planned | 134,304 logic cells over all levels as sign-off counts them (synthesized: lane 24,158 x 4, codec 25,789, top 11,918), 149,914 placed |
-| spare cells (project plan) | within 30 um of every logic cell | lane 12 groups (20.30 um2), codec 8 (13.53 um2), top 7 (11.84 um2); farthest cell 29.7, 30.3 and 28.2 um, the top's channels left out |
+| power on the workload (sign-off, typical corner) | block at most 177.3 mW (release 1.3 less 10%), no level above release 1.3 | block 127.25 mW, lane 27.28 mW, codec 11.30 mW (197.02, 38.70 and 32.30 at release 1.3) |
+| cells | about 116,000 planned | 134,402 logic cells over all levels as sign-off counts them (synthesized: lane 24,179 x 4, codec 25,793, top 11,928), 150,463 placed |
+| spare cells (project plan) | within 30 um of every logic cell | lane 14 groups (23.68 um2), codec 8 (13.53 um2), top 7 (11.84 um2); farthest cell 26.0, 29.1 and 29.7 um, the top's channels left out |
 
 Flat timing and the clock figures are read on sign-off's parasitics. The
 specification gives the utilization targets in whole percent, so a
@@ -76,13 +81,25 @@ Open items:
 - Sign-off's electrical check judges clock pins by the Liberty limit and not
   by the constraints' clock path limit, so `signoff/pending` lists the item
   with a 'tool:' reason, and `make check-clock-slew` (in `make checks`) is
-  the check of the 70 ps limit. Tried again with sign-off 1.6d: a lane run
-  with the limit set to 40 ps still passed with 63.1 ps at a leaf buffer.
+  the check of the 70 ps limit. Tried again with sign-off 1.6d on release
+  1.3's lane: its electrical check passed with the limit set to 40 ps and a
+  worst clock pin of 63.0 ps.
 - The limit's insertion bound was derived at twelve stages. The top's relay
   buffers make the deepest path fifteen, at which the same bound gives 60 ps
   (`doc/plan.rst`). The insertion stays 131 ps inside its limit.
-- Hold margins stay thin: lane 3.5 ps, codec 3.0 ps, top 3.1 ps, flat
-  3.7 ps. The lane keeps 7.0 ps under the clock slew limit at SS.
+- Hold margins stay thin: lane 3.8 ps, codec 3.6 ps, top 2.7 ps, flat
+  3.7 ps, the flat worst at the tracker's write data. The codec keeps 6.8 ps
+  and the lane 7.4 ps under the clock slew limit at SS, the lane's worst at a
+  memory gate's output.
+- The top's flops now wait about 40 ps for the latest partition, so that the
+  flat skew stays at 78.6 ps with the memory gates (94.9 ps without), and the
+  top's setup margin fell from 64.6 to 32.8 ps (`runs/power_recovery.rst`).
+- The power recovered rests on the memory views' clock pin energy, which
+  the views charge on every edge; a real memory with its enable low would not
+  draw all of it. Further recovery (clock gates on rarely changing registers,
+  tracker enables that follow its accesses, smaller write-data buffers, about
+  4 to 5 mW together) was not tried. Leakage at SS, read as information,
+  rose from 4.68 to 4.87 mW in the block.
 - The spares cost setup margin through placement, not through their own
   paths: the lane's worst setup fell from 19.2 to 13.5 ps and the flat worst
   from 41.2 to 24.9 ps (`runs/metal_eco_readiness.rst`).
@@ -90,10 +107,14 @@ Open items:
   group, since their tracks carry the partition buses and the clock trunks,
   and lie up to 208 um from one. The spare flops are outside the scan chains,
   so a flop that a fix takes into use is not scan-tested.
-- The ECO stage serves the lane, and its rehearsal placed one NAND2 36.0 um
-  from its logic, beyond the reach, because each group holds only two NAND2
-  and two NOR2. The top was not built again on the ECO'd lane; its timing
-  checks and flat timing were run with it (`runs/eco_rehearsal.rst`).
+- The ECO stage serves the lane. Its rehearsal on the release 1.4 lane
+  placed two NAND2 35.5 and 37.9 um from their logic, beyond the reach,
+  because each group holds only two NAND2 and two NOR2. Its first run there
+  failed setup by 50.2 ps through a patch gate placed off its path, which the
+  stage's placement now avoids; the stage reports a negative final slack but
+  does not stop on it, so only sign-off catches it. The top was not built
+  again on the ECO'd lane; its timing checks and flat timing were run with it
+  (`runs/eco_rehearsal_1_4.rst`).
 - The locked testbenches read only the case folders of their own run lists,
   so the new tests that catch 8 survivors are extra benches, which do not
   count at a release. The mutants figures that bind there stay at 90% of all
@@ -104,8 +125,12 @@ Open items:
   move `in_ready` by a cycle, stay open (`runs/mutants_survivors.rst`).
   The run that catches top 104 uses a core period of 0.75 ns, outside the
   specification's clock ratio.
-- The lane meets its target as the specification reads it, at 54.29%, but
-  not 54.0% itself.
+- The lane meets its target as the specification reads it, at 54.39%, but
+  not 54.0% itself; the project's check allows up to 54.4%.
+- The locked benches pass with some wrong memory clock gates (a read clock
+  enabled a cycle late, a plain AND gate), which only the memory gate checker
+  catches, and their test-mode runs hardly access the memories; capture
+  cycles with `test_mode` high were not run with the checker.
 - Each timing view carries a margin for the residual of a lumped Liberty pin
   (hold at the codec's inputs 9.5 ps), so the views are pessimistic by that
   much (`doc/integration.rst`).
