@@ -347,7 +347,9 @@ better hold, on the wide ingress bus, and its outputs 1.4 ps better hold and
 views carry this residual as pessimism, the same at every mode and corner,
 with about 0.5 ps to spare for later layouts. The block's hold margin was
 raised from 5.0 ps to 6.7 ps when the top, placed again over the partition
-views with their margins, gave ``scan_in[10]`` a residual of 6.2 ps at SS:
+views with their margins, gave ``scan_in[10]`` a residual of 6.2 ps at SS.
+The lane's hold margin was raised from 2.5 ps to 3.5 ps when the lane of
+release 1.4 gave ``li_data[19]`` a residual of 3.0 ps:
 
 .. table:: Margins in the timing views, in ps
 
@@ -355,7 +357,7 @@ views with their margins, gave ``scan_in[10]`` a residual of 6.2 ps at SS:
    arc                                          sgc_top    sgc_codec  sgc_lane
    ===========================================  =========  =========  =========
    setup check of every input                   +2.0       +2.0       +1.0
-   hold check of every input                    +6.7       +9.5       +2.5
+   hold check of every input                    +6.7       +9.5       +3.5
    early clock-to-output arc of every output    -1.0       -2.0       -1.0
    late clock-to-output arc of every output     0          +0.5       +0.5
    ===========================================  =========  =========  =========

@@ -89,10 +89,11 @@ endef
 
 # a Liberty input is one lumped capacitance, so a timing view cannot give the delay of a driver into a long port net
 # as the routed net gives it. each level's views carry that residual as pessimism, in ps, with about half a ps over the
-# largest residual of release 1.1 for layouts to come: on every input's setup and hold check, off every output's early
-# clock-to-output arc and on its late one.
+# largest residual seen for layouts to come: on every input's setup and hold check, off every output's early
+# clock-to-output arc and on its late one. the largest were those of release 1.1, but for the lane's input hold, which
+# reached 2.98 ps at li_data[19] on the release 1.4 layout.
 VIEW_MARGINS_sgc_codec := 2.0 9.5 2.0 0.5
-VIEW_MARGINS_sgc_lane := 1.0 2.5 1.0 0.5
+VIEW_MARGINS_sgc_lane := 1.0 3.5 1.0 0.5
 view_margins = --setup $(word 1,$(1)) --hold $(word 2,$(1)) --output $(word 3,$(1)) --output-late $(word 4,$(1))
 
 # $(call backend_view,LEVEL,CORNER,LIBRARIES)
