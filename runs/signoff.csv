@@ -46,17 +46,17 @@ sgc_lane_eco,timed_endpoints,34179
 sgc_lane_eco,wire_length_um,276804
 sgc_top,bench_lane_coords_per_cycle,8
 sgc_top,bench_merged_coords_per_cycle,31.949
-sgc_top,cell_area_um2,2712.39
+sgc_top,cell_area_um2,2709.43
 sgc_top,core_area_um2,121156
 sgc_top,die_area_um2,121928
 sgc_top,excepted_endpoints,724
 sgc_top,exceptions,14
-sgc_top,hold_slack_ns,0.002664
+sgc_top,hold_slack_ns,0.002499
 sgc_top,max_delays_ns,1.9
 sgc_top,merge_rate,0.998406
 sgc_top,period_ns,1
-sgc_top,power_mw,127.249
-sgc_top,setup_slack_ns,0.032849
+sgc_top,power_mw,127.246
+sgc_top,setup_slack_ns,0.03475
 sgc_top,synth_cells,11928
 sgc_top,timed_endpoints,26653
-sgc_top,wire_length_um,237491
+sgc_top,wire_length_um,237475
