@@ -14,7 +14,9 @@ at most 177.3 mW (P-2 of the design review).
 
 Every figure after the change comes from the release 1.4 build, a clean
 clone of c220b87 whose whole sign-off runs with ``--record`` gave SIGNOFF
-PASS at every level (:doc:`release_1_4`), and its ``make checks``. The
+PASS at every level, with the top built again at 780cf54 on lane views with a
+larger hold margin and recorded again (:doc:`release_1_4`), and its ``make
+checks``. The
 breakdowns were made by ``make power-breakdown`` at 2e64fe8 from the
 sign-off runs of each build. Sign-off's power settings are those of release
 1.3: the top bench's workload, the typical corner, mode ``func``, and the
@@ -38,7 +40,7 @@ Changes
        register file clock pins  21.520``, ``lane residual memory clock
        pins x4  21.519``, ``top tracker register file clock pins  5.380``
      - lane 38.697 to 27.275 mW, codec 32.301 to 11.296 mW, the top's own
-       cells and tracker 9.932 to 6.853 mW, block 197.021 to 127.249 mW
+       cells and tracker 9.932 to 6.850 mW, block 197.021 to 127.246 mW
    * - in the partitions' trees each gate takes the place of the memory's
        own clock buffer, placed beside the pin and tuned (tap and ICG size)
        to clock the memory about 10 ps ahead of the mean flop
@@ -59,8 +61,8 @@ Changes
      - ``block flat clk func slow ... skew 94.9 ps`` with the first three
        changes: lanes 1 and 2 sat 34 ps after the top's flops, and the
        tracker 10 ps ahead of them
-     - flat skew 94.9 to 78.6 ps; the top's setup fell from +65.2 to
-       +32.8 ps, its power rose by 0.008 mW
+     - flat skew 94.9 to 79.0 ps; the top's setup fell from +65.2 to
+       +34.8 ps
 
 The gates cost 1 to 8 uW each. The memories' own power (view and access,
 without the estimates) fell from 2.87 to 1.01 mW for an accumulator memory,
@@ -119,11 +121,11 @@ Breakdown before and after
    ============================  =======  =======
    memory clock pins              91.457   21.891
    memory adders (specification)  64.000   64.000
-   data logic                     16.202   16.498
-   register clock pins            12.491   12.523
-   clock tree and gates            8.474    7.942
+   data logic                     16.202   16.496
+   register clock pins            12.491   12.522
+   clock tree and gates            8.474    7.941
    memory access and leakage       4.396    4.395
-   total                         197.021  127.249
+   total                         197.021  127.246
    ============================  =======  =======
 
 .. table:: Sign-off figures, mW
@@ -135,7 +137,7 @@ Breakdown before and after
    =========  =======  =======  ======  ======  =======  =======
    sgc_lane    38.697   27.275  32.075  20.608    0.795    0.800
    sgc_codec   32.301   11.296  25.244   4.486    0.537    0.547
-   sgc_top    197.021  127.249 193.400 123.766    0.142    0.143
+   sgc_top    197.021  127.246 193.400 123.766    0.142    0.143
    =========  =======  =======  ======  ======  =======  =======
 
 .. table:: Units, mW (the lane once; the top's own cells and tracker)
@@ -160,15 +162,15 @@ Breakdown before and after
    codec   packer                     0.200    0.202
    codec   ring node                  0.451    0.432
    codec   other                      0.064    0.053
-   top     ingress                    0.185    0.192
-   top     dispatch                   0.837    0.747
+   top     ingress                    0.185    0.190
+   top     dispatch                   0.837    0.746
    top     collect                    0.138    0.111
    top     hub                        0.704    0.696
-   top     tracker                    7.148    4.183
+   top     tracker                    7.148    4.182
    top     egress                     0.047    0.044
-   top     channel pipeline flops     0.670    0.682
+   top     channel pipeline flops     0.670    0.681
    top     clock trunks               0.144    0.146
-   top     other                      0.056    0.051
+   top     other                      0.056    0.053
    ======  =======================  =======  =======
 
 .. table:: Leakage at SS, mW, as information (one ``--only power`` run a level with ``signoff/power_ss/``)
@@ -178,8 +180,8 @@ Breakdown before and after
    =========================  =====  =====
    sgc_lane                   0.940  0.970
    sgc_codec                  0.687  0.745
-   sgc_top, own cells         0.237  0.243
-   block                      4.684  4.868
+   sgc_top, own cells         0.237  0.241
+   block                      4.684  4.866
    =========================  =====  =====
 
 The runs at SS of release 1.4 were made on its release build, as those of
@@ -228,27 +230,27 @@ Targets before and after
    * - setup at SS, ``func`` / ``shift``
      - 0
      - lane +13.5 / +21.5, codec +8.2 / +23.7, top +64.6 / +756.8 ps
-     - lane +16.3 / +20.7, codec +10.6 / +25.1, top +32.8 / +750.8 ps
+     - lane +16.3 / +20.7, codec +10.6 / +25.1, top +34.8 / +742.0 ps
    * - hold at FF, both modes
      - 0
      - lane +3.5, codec +3.0, top +3.1 ps
-     - lane +3.8, codec +3.6, top +2.7 ps
+     - lane +3.8, codec +3.6, top +2.5 ps
    * - flat setup at SS (``func``) and hold at FF (both modes)
      - 0
      - +24.9 ps, +3.7 ps
-     - +29.7 ps, +3.7 ps
+     - +29.7 ps, +4.1 ps
    * - clock insertion at SS, flat
      - 600 ps
      - 374.1 to 468.7 ps
-     - 372.1 to 470.4 ps
+     - 370.7 to 469.2 ps
    * - clock skew at SS with derates, flat
      - 100 ps
      - 75.2 ps
-     - 78.6 ps
+     - 79.0 ps
    * - worst clock slew, every tree pin (project limit)
      - 70 ps
      - lane 63.0, codec 58.3, top 49.5 ps
-     - lane 62.6, codec 63.2, top 61.5 ps
+     - lane 62.6, codec 63.2, top 62.5 ps
    * - hold buffers
      - under 10% of cell area
      - 0.7% (lane 0.6, codec 1.7, top 0.1)
@@ -256,7 +258,7 @@ Targets before and after
    * - SLVT share
      - 32%
      - 5.1% (lane 5.3, codec 4.6, top 4.9)
-     - 5.7% (lane 5.2, codec 7.2, top 5.9)
+     - 5.7% (lane 5.2, codec 7.2, top 5.8)
    * - utilization, whole percent
      - lane 54%, codec 46%
      - 54.29%, 46.06%
@@ -281,12 +283,11 @@ Targets before and after
 The codec's farthest cell of release 1.3 lies within the 2% that the spare
 check allows for cells moved after the spare stage. The lane's spare stage
 placed 14 groups instead of 12, since the gates and their placement changed
-the squares that hold logic. The top's setup fell by the 40 ps by which its
-flops now wait for the latest partition: its worst path runs from the port
-``out_ready`` into a skid read gate of the codec, whose launch follows the
-top's flops. The flat hold at FF of 3.7 ps is now at the tracker's write data
-(50 ps of hold), which flat timing reads with the derates on the unshared
-part of the tracker's write clock.
+the squares that hold logic. The top's setup fell by about the 40 ps by
+which its flops now wait for the latest partition: its worst path runs from
+the port ``out_ready`` into a skid read gate of the codec, whose launch
+follows the top's flops. The flat hold at FF is 4.1 ps, inside lane 1's
+requantizer.
 
 Checks at limits and mode changes
 ---------------------------------
