@@ -508,6 +508,42 @@ runs that called for its last changes.
      - -
      - 0
      - 4,263
+   * - :doc:`release_1_4`
+     - lane
+     - SIGNOFF PASS, recorded and released, memory clock gates, 27.28 mW
+     - +16.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 4,263
+   * - :doc:`release_1_4`
+     - codec
+     - SIGNOFF PASS, recorded and released, memory clock gates, 11.30 mW
+     - +10.6
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 4,436
+   * - :doc:`release_1_4`
+     - top
+     - SIGNOFF PASS, recorded and released, built again on lane views with a 3.5 ps hold margin, block 127.25 mW
+     - +34.8
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 2,709
+   * - :doc:`release_1_4`
+     - all
+     - flat timing on sign-off's parasitics, own checks pass with the memory gate checks, hand-off with the power per level
+     - +29.7
+     - 0
+     - +4.1
+     - -
+     - -
+     - -
 
 Pictures
 --------
@@ -520,12 +556,12 @@ Pictures
      - build
    * - ``sgc_top_final.png``
      - the routed top with the partitions as blocks and its clock nets
-     - release build of c220b87 (:doc:`release_1_4`), ``make picture-final-top``
+     - release build of c220b87 with the top built again at 780cf54 (:doc:`release_1_4`), ``make picture-final-top``
    * - ``sgc_top_gds.png``, ``sgc_lane_final.png``, ``sgc_codec_final.png``
      - M4 and M6 of each level's final GDS, the block's with the partitions
        merged
-     - release build of c220b87, ``make picture-final-top``, ``-lane`` and
-       ``-codec``
+     - release build of c220b87 (the top's at 780cf54), ``make
+       picture-final-top``, ``-lane`` and ``-codec``
    * - ``sgc_lane_placed.png``, ``sgc_codec_placed.png``, ``sgc_top_placed.png``
      - the first placement of each level
      - :doc:`place_first`
