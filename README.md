@@ -23,15 +23,19 @@ routed metals of each level are in `runs/sgc_lane_final.png`,
 Release 1.4. Every figure below comes from one build of a clean clone of
 c220b87, whose whole sign-off runs with `--record` gave SIGNOFF PASS at the
 lane, the codec and the top, and whose `make checks` passed, the memory gate
-and spare cell checks included. The same build, brought forward to 0d00a3d
-(the recorded figures and the power in the integration notes), passed
-`signoff run --release` at every level and built every hand-off view with
-`make handoff`. The commits after c220b87 add the recorded figures, records,
-documents and pictures, and fixes to the power breakdown's Liberty reader and
-to the ECO stage's placement of a patch, and change no layout stage, view or
-constraint. TBD_CI The record is `runs/release_1_4.rst`. The records of
-releases 1.0 to 1.3 stand as they were. The RTL was frozen at 628e460 and has
-changed since only by the memory clock gates (`runs/rtl_freeze.rst`).
+and spare cell checks included. Brought forward to 0d00a3d (the recorded
+figures and the power in the integration notes), it passed `signoff run
+--release` at every level. Its hand-off read then found the lane's timing
+views up to 0.48 ps optimistic in hold at four input ports, so the lane
+views' hold margin was raised from 2.5 to 3.5 ps (780cf54), the top was built
+again on the new views and recorded again with SIGNOFF PASS, `make checks`
+passed again, and at da37806 the top passed `--release` once more and `make
+handoff` built every view. The commits after c220b87 add the recorded
+figures, records, documents and pictures, the lane views' margin, and fixes
+to the power breakdown's Liberty reader and to the ECO stage's placement of a
+patch. `make test` (CI) passed on clean clones of c220b87 and f6f13f6. The record is `runs/release_1_4.rst`. The records of releases
+1.0 to 1.3 stand as they were. The RTL was frozen at 628e460 and has changed
+since only by the memory clock gates (`runs/rtl_freeze.rst`).
 
 Release 1.4 recovers power. Sign-off's power on the workload (typical
 corner, `func`, the top bench's workload, each memory at its view's power
@@ -52,10 +56,10 @@ again on this release's lane and its ECO'd lane signed off
 
 | target (specification) | limit | measured |
 |---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +16.3 ps, codec +10.6 ps, top +32.8 ps, flat +29.7 ps |
-| hold at FF | no violation | lane +3.8 ps, codec +3.6 ps, top +2.7 ps, flat +3.7 ps (both modes) |
-| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 372.1 to 470.4 ps |
-| clock skew, partition boundaries included, SS with derates | at most 100 ps | 78.6 ps |
+| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +16.3 ps, codec +10.6 ps, top +34.8 ps, flat +29.7 ps |
+| hold at FF | no violation | lane +3.8 ps, codec +3.6 ps, top +2.5 ps, flat +4.1 ps (both modes) |
+| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 370.7 to 469.2 ps |
+| clock skew, partition boundaries included, SS with derates | at most 100 ps | 79.0 ps |
 | clock slew, every clock tree pin of every level, each corner and mode (project limit) | 70 ps | 63.2 ps at SS, in the codec |
 | hold buffers | under 10% of cell area | 0.7% of the block |
 | SLVT share | at most 32% of cells | 5.7% of the block |
@@ -67,7 +71,7 @@ again on this release's lane and its ECO'd lane signed off
 | requantization latency (lane bench) | at most 12 cycles | 10 cycles |
 | stall between peers of one slot (lane bench) | 0 | 0 |
 | power on the workload (sign-off, typical corner) | block at most 177.3 mW (release 1.3 less 10%), no level above release 1.3 | block 127.25 mW, lane 27.28 mW, codec 11.30 mW (197.02, 38.70 and 32.30 at release 1.3) |
-| cells | about 116,000 planned | 134,402 logic cells over all levels as sign-off counts them (synthesized: lane 24,179 x 4, codec 25,793, top 11,928), 150,463 placed |
+| cells | about 116,000 planned | 134,402 logic cells over all levels as sign-off counts them (synthesized: lane 24,179 x 4, codec 25,793, top 11,928), 150,425 placed |
 | spare cells (project plan) | within 30 um of every logic cell | lane 14 groups (23.68 um2), codec 8 (13.53 um2), top 7 (11.84 um2); farthest cell 26.0, 29.1 and 29.7 um, the top's channels left out |
 
 Flat timing and the clock figures are read on sign-off's parasitics. The
@@ -87,13 +91,13 @@ Open items:
 - The limit's insertion bound was derived at twelve stages. The top's relay
   buffers make the deepest path fifteen, at which the same bound gives 60 ps
   (`doc/plan.rst`). The insertion stays 131 ps inside its limit.
-- Hold margins stay thin: lane 3.8 ps, codec 3.6 ps, top 2.7 ps, flat
-  3.7 ps, the flat worst at the tracker's write data. The codec keeps 6.8 ps
+- Hold margins stay thin: lane 3.8 ps, codec 3.6 ps, top 2.5 ps, flat
+  4.1 ps. The codec keeps 6.8 ps
   and the lane 7.4 ps under the clock slew limit at SS, the lane's worst at a
   memory gate's output.
 - The top's flops now wait about 40 ps for the latest partition, so that the
-  flat skew stays at 78.6 ps with the memory gates (94.9 ps without), and the
-  top's setup margin fell from 64.6 to 32.8 ps (`runs/power_recovery.rst`).
+  flat skew stays at 79.0 ps with the memory gates (94.9 ps without), and the
+  top's setup margin fell from 64.6 to 34.8 ps (`runs/power_recovery.rst`).
 - The power recovered rests on the memory views' clock pin energy, which
   the views charge on every edge; a real memory with its enable low would not
   draw all of it. Further recovery (clock gates on rarely changing registers,
@@ -132,8 +136,13 @@ Open items:
   catches, and their test-mode runs hardly access the memories; capture
   cycles with `test_mode` high were not run with the checker.
 - Each timing view carries a margin for the residual of a lumped Liberty pin
-  (hold at the codec's inputs 9.5 ps), so the views are pessimistic by that
-  much (`doc/integration.rst`).
+  (hold at the codec's inputs 9.5 ps, at the lane's 3.5 ps since this
+  release), so the views are pessimistic by that much
+  (`doc/integration.rst`). The make rules of the views do not depend on the
+  margin settings, so a changed margin needs the views deleted by hand.
+- One CI run during the release runs failed at the top's mutants check when
+  sign-off could not execute a bench script it had just written ('Text file
+  busy'); the same commit passed on a second run.
 - The memories have typical-only timing views, timed with a 10% derate, so every
   figure that passes through a memory, the hand-off Liberty included, is an
   estimate.
