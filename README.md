@@ -26,16 +26,17 @@ lane, the codec and the top, and whose `make checks` passed, the memory gate
 and spare cell checks included. Brought forward to 0d00a3d (the recorded
 figures and the power in the integration notes), it passed `signoff run
 --release` at every level. Its hand-off read then found the lane's timing
-views up to 0.48 ps optimistic in hold at four input ports, so the lane
-views' hold margin was raised from 2.5 to 3.5 ps (780cf54), the top was built
-again on the new views and recorded again with SIGNOFF PASS, `make checks`
-passed again, and at da37806 the top passed `--release` once more and `make
-handoff` built every view. The commits after c220b87 add the recorded
-figures, records, documents and pictures, the lane views' margin, and fixes
-to the power breakdown's Liberty reader and to the ECO stage's placement of a
-patch. `make test` (CI) passed on clean clones of c220b87 and f6f13f6. The record is `runs/release_1_4.rst`. The records of releases
-1.0 to 1.3 stand as they were. The RTL was frozen at 628e460 and has changed
-since only by the memory clock gates (`runs/rtl_freeze.rst`).
+views up to 0.48 ps optimistic in hold at two to five input ports a corner, so
+the lane views' hold margin was raised from 2.5 to 3.5 ps (780cf54), the top
+was built again on the new views and recorded again with SIGNOFF PASS, `make
+checks` passed again, and at da37806 the top passed `--release` once more and
+`make handoff` built every view. The commits after c220b87 add the recorded
+figures, records, documents and pictures, the lane views' margin, and fixes to
+the power breakdown's Liberty reader and to the ECO stage's placement of a
+patch. `make test` (CI) passed on clean clones of c220b87 and f6f13f6. The
+record is `runs/release_1_4.rst`. The records of releases 1.0 to 1.3 stand as
+they were. The RTL was frozen at 628e460 and has changed since only by the
+memory clock gates (`runs/rtl_freeze.rst`).
 
 Release 1.4 recovers power. Sign-off's power on the workload (typical
 corner, `func`, the top bench's workload, each memory at its view's power
