@@ -30,7 +30,7 @@ was run with ``--release`` once more, and ``make handoff`` built every view
 into an empty folder of the same build from the recorded runs' reports. The
 runs of the lane and the codec were not repeated, since no input of theirs
 changed after 0d00a3d: the margin enters only the views, which they do not
-read. The layout rules of the views do not depend on the margin setting, so
+read. The make rules of the views do not depend on the margin setting, so
 the lane's views were deleted by hand to be written again.
 
 The commits after c220b87 add the recorded figures, records, documents and
