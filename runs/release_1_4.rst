@@ -196,7 +196,8 @@ records and documents, a first run failed in 8.8 minutes at the top's
 mutants check, which could not start one bench run (``prlimit: failed to
 execute ... test=lockstep.sh: Text file busy``) while the top's release run
 loaded the machine; a second run on a new clone of the same commit passed in
-13.1 minutes.
+13.1 minutes. It passed again on a clean clone of d116674, which declares the
+release, in 12.5 minutes.
 
 Hand-off
 --------

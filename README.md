@@ -33,10 +33,11 @@ checks` passed again, and at da37806 the top passed `--release` once more and
 `make handoff` built every view. The commits after c220b87 add the recorded
 figures, records, documents and pictures, the lane views' margin, and fixes to
 the power breakdown's Liberty reader and to the ECO stage's placement of a
-patch. `make test` (CI) passed on clean clones of c220b87 and f6f13f6. The
-record is `runs/release_1_4.rst`. The records of releases 1.0 to 1.3 stand as
-they were. The RTL was frozen at 628e460 and has changed since only by the
-memory clock gates (`runs/rtl_freeze.rst`).
+patch. `make test` (CI) passed on clean clones of c220b87, f6f13f6 and
+d116674, the declaration of this release. The record is
+`runs/release_1_4.rst`. The records of releases 1.0 to 1.3 stand as they were.
+The RTL was frozen at 628e460 and has changed since only by the memory clock
+gates (`runs/rtl_freeze.rst`).
 
 Release 1.4 recovers power. Sign-off's power on the workload (typical
 corner, `func`, the top bench's workload, each memory at its view's power
