@@ -1,4 +1,13 @@
 BUILD ?= build
+
+# the core clock period of this build, in ps. a build is closed at one period: 909 ps, the 1.1 GHz grade, which also
+# serves the 1.0 GHz grade. every tool that reads the constraints takes it from the environment, and sign-off's
+# configurations set their own grade's period in their func mode. the file below holds it and is rewritten only when
+# it changes, so that a build at another period redoes synthesis and all that follows.
+CORE_PERIOD ?= 909
+export CORE_PERIOD
+CORE_PERIOD_FILE := $(BUILD)/core_period
+$(shell mkdir -p $(BUILD) && { test "$$(cat $(CORE_PERIOD_FILE) 2>/dev/null)" = "$(CORE_PERIOD)" || echo $(CORE_PERIOD) > $(CORE_PERIOD_FILE); })
 .DEFAULT_GOAL := synth
 
 .DELETE_ON_ERROR:

@@ -1,7 +1,14 @@
 set_units -time ps -capacitance fF
 
+# core clock period in ps: set once for a build by make (CORE_PERIOD, 909 for the 1.1 GHz grade), and by each
+# sign-off configuration's func mode for its own grade. there is no default, so that no run can take a grade unseen.
+if {![info exists ::env(CORE_PERIOD)] || ![string is integer -strict $::env(CORE_PERIOD)]} {
+  error "constraints: CORE_PERIOD (the core period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD)
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
@@ -29,18 +36,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
+# the block buses give 30% of the core period to the partition and 70% to the top (doc/budgets.rst)
+set bus_budget [expr {round(0.7 * $core_period)}]
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # blocks from the top
 set block_in [get_ports -filter "direction == input" {li_*}]
-set_input_delay {*}$core -max 700 $block_in
+set_input_delay {*}$core -max $bus_budget $block_in
 set_input_delay {*}$core -min -10 $block_in
-set_output_delay {*}$core -max 700 [get_ports li_ready]
+set_output_delay {*}$core -max $bus_budget [get_ports li_ready]
 set_output_delay {*}$core -min 0 [get_ports li_ready]
 
 # requantized blocks and residual beats to the top
-set_output_delay {*}$core -max 700 [get_ports {lo_*}]
+set_output_delay {*}$core -max $bus_budget [get_ports {lo_*}]
 set_output_delay {*}$core -min 0 [get_ports {lo_*}]
 
 # register ring
@@ -79,7 +88,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # crossings between clk and ring_clk
 # the clocks are asynchronous and every path between their registers ends in a synchronizer or in a handshake register
 # that a synchronized request enables, so bound each path to one core period and leave hold out
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [all_registers -clock clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks clk]

@@ -1,7 +1,14 @@
 set_units -time ps -capacitance fF
 
+# core clock period in ps: set once for a build by make (CORE_PERIOD, 909 for the 1.1 GHz grade), and by each
+# sign-off configuration's func mode for its own grade. there is no default, so that no run can take a grade unseen.
+if {![info exists ::env(CORE_PERIOD)] || ![string is integer -strict $::env(CORE_PERIOD)]} {
+  error "constraints: CORE_PERIOD (the core period in ps) is not set"
+}
+set core_period $::env(CORE_PERIOD)
+
 # clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk ring_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk ring_clk}]
@@ -94,7 +101,7 @@ set core_registers [get_cells -filter "ref_name != sgc_lane && ref_name != sgc_c
 set ring_registers [get_cells -filter "ref_name != sgc_lane && ref_name != sgc_codec" [all_registers -clock ring_clk]]
 # the clocks are asynchronous and every path between their registers ends in a synchronizer or in a handshake register
 # that a synchronized request enables, so bound each path to one core period and leave hold out
-set_max_delay 1000 -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
-set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from $ring_registers -to [get_clocks clk]
 set_false_path -hold -from $core_registers -to [get_clocks ring_clk]
 set_false_path -hold -from $ring_registers -to [get_clocks clk]

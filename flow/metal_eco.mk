@@ -17,7 +17,7 @@ $(ECO_RTL_DIR)/.patched: $(LANE_RTL) $(ECO_PATCH)
 	patch -p1 -d $(ECO_DIR) --no-backup-if-mismatch --quiet < $(ECO_PATCH)
 	touch $@
 
-$(ECO_SYNTH)/netlist.v: $(ECO_RTL_DIR)/.patched constraints/sgc_lane_func.sdc tools/synth.tcl tools/tools.mk
+$(ECO_SYNTH)/netlist.v: $(ECO_RTL_DIR)/.patched constraints/sgc_lane_func.sdc $(CORE_PERIOD_FILE) tools/synth.tcl tools/tools.mk
 	$(call synthesize,sgc_lane,$(ECO_SYNTH),constraints/sgc_lane_func.sdc,,$(ECO_LANE_RTL))
 
 # the design's description for sign-off, on the patched sources

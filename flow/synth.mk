@@ -10,13 +10,13 @@ LANE_SYNTH := $(BUILD)/sgc_lane/synth
 CODEC_SYNTH := $(BUILD)/sgc_codec/synth
 TOP_SYNTH := $(BUILD)/sgc_top/synth
 
-$(LANE_SYNTH)/netlist.v: $(LANE_RTL) constraints/sgc_lane_func.sdc tools/synth.tcl tools/tools.mk
+$(LANE_SYNTH)/netlist.v: $(LANE_RTL) constraints/sgc_lane_func.sdc $(CORE_PERIOD_FILE) tools/synth.tcl tools/tools.mk
 	$(call synthesize,sgc_lane,$(LANE_SYNTH),constraints/sgc_lane_func.sdc,,$(LANE_RTL))
 
-$(CODEC_SYNTH)/netlist.v: $(CODEC_RTL) constraints/sgc_codec_func.sdc tools/synth.tcl tools/tools.mk
+$(CODEC_SYNTH)/netlist.v: $(CODEC_RTL) constraints/sgc_codec_func.sdc $(CORE_PERIOD_FILE) tools/synth.tcl tools/tools.mk
 	$(call synthesize,sgc_codec,$(CODEC_SYNTH),constraints/sgc_codec_func.sdc,,$(CODEC_RTL))
 
-$(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/sgc_top_func.sdc tools/synth.tcl tools/tools.mk
+$(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/sgc_top_func.sdc $(CORE_PERIOD_FILE) tools/synth.tcl tools/tools.mk
 	$(call synthesize,sgc_top,$(TOP_SYNTH),constraints/sgc_top_func.sdc,sgc_codec sgc_lane,$(TOP_RTL))
 
 # cells by unit; the top's units lie one level down, in its hub

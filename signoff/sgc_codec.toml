@@ -29,6 +29,8 @@ gds = "$build/sgc_codec/layout/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/sgc_codec_func.sdc"]
+# the 1.0 GHz grade
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"

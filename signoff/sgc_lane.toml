@@ -20,6 +20,8 @@ gds = "$build/sgc_lane/layout/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/sgc_lane_func.sdc"]
+# the 1.0 GHz grade
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"

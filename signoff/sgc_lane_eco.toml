@@ -34,6 +34,8 @@ plusargs = ["+test=nan"]
 [[mode]]
 name = "func"
 sdc = ["constraints/sgc_lane_func.sdc"]
+# the 1.0 GHz grade
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"

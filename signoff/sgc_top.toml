@@ -28,6 +28,8 @@ gds = "$build/sgc_top/layout/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/sgc_top_func.sdc"]
+# the 1.0 GHz grade
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
