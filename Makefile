@@ -87,3 +87,4 @@ include checks/memory_gates.mk
 include flow/handoff.mk
 include flow/metal_eco.mk
 include flow/power.mk
+include flow/classes.mk
