@@ -77,6 +77,14 @@ set_output_delay {*}$core -min 0 [get_ports $core_chains_out]
 set_output_delay {*}$ring -max 450 [get_ports $ring_chains_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_chains_out]
 
+# scan ports in func
+# with scan_en held low every scan flop takes its functional input, so scan_in reaches no register's state, and
+# scan_out carries nothing that the function defines (the RTL ties it low). sign-off's proof of the final netlist
+# against the RTL with scan_en at 0 shows the first. setup is therefore left out here, and timed in shift, while hold
+# is kept so that the chains need no new repair between modes.
+set_false_path -setup -from [get_ports {scan_in[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # resets
 # the reset pins are asynchronous, so their delay counts from the clock edge itself and not from the mean arrival of
 # the tree, which would otherwise come out of the bounds below
