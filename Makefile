@@ -8,6 +8,16 @@ CORE_PERIOD ?= 909
 export CORE_PERIOD
 CORE_PERIOD_FILE := $(BUILD)/core_period
 $(shell mkdir -p $(BUILD) && { test "$$(cat $(CORE_PERIOD_FILE) 2>/dev/null)" = "$(CORE_PERIOD)" || echo $(CORE_PERIOD) > $(CORE_PERIOD_FILE); })
+
+# speed grades that one build is signed off at: each grade's core period in ps and the suffix of its sign-off
+# configurations (signoff/sgc_lane.toml at 1.0 GHz, signoff/sgc_lane_1g1.toml at 1.1 GHz)
+GRADES := 1g0 1g1
+GRADE_PERIOD_1g0 := 1000
+GRADE_PERIOD_1g1 := 909
+GRADE_SUFFIX_1g0 :=
+GRADE_SUFFIX_1g1 := _1g1
+GRADE_PERIODS := $(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade)))
+
 .DEFAULT_GOAL := synth
 
 .DELETE_ON_ERROR:
@@ -24,25 +34,49 @@ LANE_EARLY ?= $(LANE_SYNTH)/netlist.v
 CODEC_EARLY ?= $(CODEC_SYNTH)/netlist.v
 TOP_EARLY ?= $(TOP_SYNTH)/netlist.v
 
-early-lane: $(LANE_EARLY)
-	signoff run signoff/sgc_lane.toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/sgc_lane.early
+# $(call early_run,CONFIGURATION,NETLIST OR DEF)
+early_run = signoff run signoff/$(1).toml -D build=$(BUILD) --early $(2) --out $(BUILD)/signoff/$(1).early
 
-early-codec: $(CODEC_EARLY)
-	signoff run signoff/sgc_codec.toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/sgc_codec.early
+define early_grade
+early-lane-$(1): $$(LANE_EARLY)
+	$$(call early_run,sgc_lane$(GRADE_SUFFIX_$(1)),$$<)
 
-early-top: $(TOP_EARLY)
-	signoff run signoff/sgc_top.toml -D build=$(BUILD) --early $< --out $(BUILD)/signoff/sgc_top.early
+early-codec-$(1): $$(CODEC_EARLY)
+	$$(call early_run,sgc_codec$(GRADE_SUFFIX_$(1)),$$<)
 
+early-top-$(1): $$(TOP_EARLY)
+	$$(call early_run,sgc_top$(GRADE_SUFFIX_$(1)),$$<)
+
+early-$(1): early-lane-$(1) early-codec-$(1) early-top-$(1)
+
+.PHONY: early-$(1) early-lane-$(1) early-codec-$(1) early-top-$(1)
+endef
+$(foreach grade,$(GRADES),$(eval $(call early_grade,$(grade))))
+
+early-lane: $(foreach grade,$(GRADES),early-lane-$(grade))
+early-codec: $(foreach grade,$(GRADES),early-codec-$(grade))
+early-top: $(foreach grade,$(GRADES),early-top-$(grade))
 early: early-lane early-codec early-top
 
 .PHONY: early early-lane early-codec early-top
+
+# the configurations of the 1.1 GHz grade, written from the 1.0 GHz ones
+grade-configs:
+	$(PYTHON) scripts/grade_configs.py
+
+# fails where a committed configuration of a grade is not the generator's, or differs from its 1.0 GHz base by more than
+# the core period
+check-grade-configs:
+	$(PYTHON) scripts/grade_configs.py --check
+
+.PHONY: grade-configs check-grade-configs
 
 CI_JOBS ?= 12
 
 # what CI runs on every landing: the sources, benches, coverage and mutants of each level, the benches again with the memory gate
 # checker bound in (about 40 s), the lane through global placement with its floorplan check, the proof of that netlist and of the
-# codec's synthesized one (about 30 s), and the early sign-off of every level
-ci: check-memory-gates layout-ci equivalence-lane-placed equivalence-codec early
+# codec's synthesized one (about 30 s), the grades' configurations, and the early sign-off of every level at both grades
+ci: check-memory-gates layout-ci equivalence-lane-placed equivalence-codec check-grade-configs early
 	for level in sgc_lane sgc_codec sgc_top; do \
 	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/$$level.ci || exit 1; \
