@@ -1,5 +1,14 @@
 CHECKS ?= $(BUILD)/checks
 CHECK_LEVELS := sgc_lane sgc_codec sgc_top
+
+# the core period that the checks time the func constraints at, in ps; it never touches the build's own period. what
+# the func constraints time lies in a folder for each period ($(CHECKS)/p909), and the shift constraints, which don't
+# read the period, give reports that serve every grade.
+CHECK_PERIOD ?= $(CORE_PERIOD)
+CHECK_PERIODS := $(sort $(GRADE_PERIODS) $(CHECK_PERIOD))
+check_periods = $(if $(filter func,$(1)),$(CHECK_PERIODS),-)
+check_dir = $(if $(filter -,$(1)),$(CHECKS),$(CHECKS)/p$(1))
+check_period_env = $(if $(filter -,$(1)),-u CORE_PERIOD,CORE_PERIOD=$(1))
 CHECK_TIMEOUT := timeout 1800
 
 # sources of each level
@@ -112,24 +121,27 @@ check_libs = $(call BACKEND_CELL_LIBS,$(CHECK_KIT_$(2))) $(call platform_libs,$(
 
 check_sdc = $(CHECK_SDC_DIR)/$(if $(filter block,$(1)),sgc_top,$(1))_$(2).sdc
 
-# $(call check_session,SCRIPT,LEVEL,MODE,CORNER,LOG,SETTINGS)
+# $(call check_session,SCRIPT,LEVEL,MODE,CORNER,LOG,SETTINGS,PERIOD)
 # one corner a session, as sign-off times them
 define check_session
 @mkdir -p $(dir $(5))
-@env CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_LEFS="$(call check_lefs,$(2))" \
+@env $(call check_period_env,$(7)) CHECK_LEVEL=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_LEFS="$(call check_lefs,$(2))" \
   CHECK_LIBS="$(call check_libs,$(2),$(4))" CHECK_SDC=$(call check_sdc,$(2),$(3)) \
   CHECK_DEF= CHECK_NETLISTS= CHECK_TOP= CHECK_SPEFS= CHECK_BLOCKS="sgc_lane sgc_codec" RC_TCL=$(LAYOUT_PLATFORM)/setRC.tcl \
   $(6) $(CHECK_TIMEOUT) $(ROUTER_RUN) $(1) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
 endef
 
 # clock tree of every level from its final layout and extracted parasitics, and of the block flat from the final netlists
-# and parasitics
+# and parasitics, at each period in func
+check_clock_table = $(call check_dir,$(4))/clock/$(1)_$(2)_$(3).tsv
+
+# $(call clock_level,LEVEL,MODE,CORNER,PERIOD)
 define clock_level
-$(CHECKS)/clock/$(1)_$(2)_$(3).tsv: $(CHECK_DEF_$(1)) $(CHECK_SPEF_$(1)) $(call check_sdc,$(1),$(2)) checks/clock_tree.tcl \
-  checks/load_design.tcl
-	@echo "clock tree $(1) $(2) $(3)"
-	$$(call check_session,checks/clock_tree.tcl,$(1),$(2),$(3),$(CHECKS)/clock/$(1)_$(2)_$(3).log,\
-	  CHECK_DEF=$(CHECK_DEF_$(1)) CHECK_SPEFS=". $(CHECK_SPEF_$(1))" CHECK_TABLE=$$@.part)
+$(call check_clock_table,$(1),$(2),$(3),$(4)): $(CHECK_DEF_$(1)) $(CHECK_SPEF_$(1)) $(call check_sdc,$(1),$(2)) \
+  checks/clock_tree.tcl checks/load_design.tcl
+	@echo "clock tree $(1) $(2) $(3)$(if $(filter -,$(4)),, at $(4) ps)"
+	$$(call check_session,checks/clock_tree.tcl,$(1),$(2),$(3),$$(basename $$@).log,\
+	  CHECK_DEF=$(CHECK_DEF_$(1)) CHECK_SPEFS=". $(CHECK_SPEF_$(1))" CHECK_TABLE=$$@.part,$(4))
 	@mv $$@.part $$@
 endef
 
@@ -143,42 +155,54 @@ $(CHECK_FLAT_SPEF): $(CHECK_SPEF_sgc_top) $(CHECK_SPEF_sgc_codec) $(CHECK_SPEF_s
 	  --report $(CHECKS)/flat/sgc_top_spef.rpt -o $@.part || { rm -f $@.part; exit 1; }
 	@mv $@.part $@
 
+# $(call clock_block,MODE,CORNER,PERIOD)
 define clock_block
-$(CHECKS)/clock/block_$(1)_$(2).tsv: $(CHECK_BLOCK_NETLISTS) $(CHECK_FLAT_SPEF) $(call check_sdc,block,$(1)) \
+$(call check_clock_table,block,$(1),$(2),$(3)): $(CHECK_BLOCK_NETLISTS) $(CHECK_FLAT_SPEF) $(call check_sdc,block,$(1)) \
   checks/clock_tree.tcl checks/load_design.tcl
-	@echo "clock tree block $(1) $(2)"
-	$$(call check_session,checks/clock_tree.tcl,block,$(1),$(2),$(CHECKS)/clock/block_$(1)_$(2).log,\
-	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS=". $(CHECK_FLAT_SPEF)" CHECK_TABLE=$$@.part)
+	@echo "clock tree block $(1) $(2)$(if $(filter -,$(3)),, at $(3) ps)"
+	$$(call check_session,checks/clock_tree.tcl,block,$(1),$(2),$$(basename $$@).log,\
+	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS=". $(CHECK_FLAT_SPEF)" CHECK_TABLE=$$@.part,$(3))
 	@mv $$@.part $$@
 endef
 
-$(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
-  $(eval $(call clock_level,$(level),$(mode),$(corner))))))
-$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),$(eval $(call clock_block,$(mode),$(corner)))))
+$(foreach mode,$(CHECK_MODES),$(foreach period,$(call check_periods,$(mode)),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
+  $(foreach level,$(CHECK_LEVELS),$(eval $(call clock_level,$(level),$(mode),$(corner),$(period))))\
+  $(eval $(call clock_block,$(mode),$(corner),$(period))))))
 
-CHECK_CLOCK_LEVELS := $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
-  $(CHECKS)/clock/$(level)_$(mode)_$(corner).tsv)))
-CHECK_CLOCK_BLOCK := $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
-  $(CHECKS)/clock/block_$(mode)_$(corner).tsv))
+# tables of one period: func at that period, and shift
+check_mode_period = $(if $(filter func,$(1)),$(2),-)
+check_clock_levels = $(foreach level,$(CHECK_LEVELS),$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
+  $(call check_clock_table,$(level),$(mode),$(corner),$(call check_mode_period,$(mode),$(1))))))
+check_clock_block = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CLOCK_CORNERS),\
+  $(call check_clock_table,block,$(mode),$(corner),$(call check_mode_period,$(mode),$(1)))))
+check_level_tables = $(filter $(CHECKS)/clock/$(1)_% $(CHECKS)/p$(2)/clock/$(1)_%,$(call check_clock_levels,$(2)))
+check_clock_tables = --top $(call check_level_tables,sgc_top,$(1)) --partition sgc_lane $(call check_level_tables,sgc_lane,$(1)) \
+  --partition sgc_codec $(call check_level_tables,sgc_codec,$(1))
 
+# $(call clock_checks,PERIOD)
+define clock_checks
 # insertion, skew and clock slew of the block, flat with extracted parasitics
-check-clocks: $(CHECK_CLOCK_BLOCK) checks/clock_targets.py
-	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/clock/latency.rpt --corners $(CHECK_CLOCK_CORNERS) \
-	  --flat $(CHECK_CLOCK_BLOCK)
-
-CHECK_CLOCK_TABLES = --top $(filter $(CHECKS)/clock/sgc_top_%,$(CHECK_CLOCK_LEVELS)) \
-  --partition sgc_lane $(filter $(CHECKS)/clock/sgc_lane_%,$(CHECK_CLOCK_LEVELS)) \
-  --partition sgc_codec $(filter $(CHECKS)/clock/sgc_codec_%,$(CHECK_CLOCK_LEVELS))
+check-clocks-p$(1): $(call check_clock_block,$(1)) checks/clock_targets.py
+	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/p$(1)/clock/latency.rpt --corners $(CHECK_CLOCK_CORNERS) \
+	  --flat $(call check_clock_block,$(1))
 
 # each level's own tree, and beside it the block's, from the levels joined at the partitions' clock pins and read flat
-check-clocks-levels: $(CHECK_CLOCK_LEVELS) $(CHECK_CLOCK_BLOCK) checks/clock_targets.py
-	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/clock/latency_levels.rpt --corners $(CHECK_CLOCK_CORNERS) \
-	  $(CHECK_CLOCK_TABLES) --flat $(CHECK_CLOCK_BLOCK)
+check-clocks-levels-p$(1): $(call check_clock_levels,$(1)) $(call check_clock_block,$(1)) checks/clock_targets.py
+	$(PYTHON) checks/clock_targets.py --report $(CHECKS)/p$(1)/clock/latency_levels.rpt --corners $(CHECK_CLOCK_CORNERS) \
+	  $(call check_clock_tables,$(1)) --flat $(call check_clock_block,$(1))
 
 # slew at every clock tree pin of each level, against the clock path limit of that level's constraints
-check-clock-slew: $(CHECK_CLOCK_LEVELS) checks/clock_targets.py
-	$(PYTHON) checks/clock_targets.py --slew --report $(CHECKS)/clock/slew.rpt --corners $(CHECK_CLOCK_CORNERS) \
-	  $(CHECK_CLOCK_TABLES)
+check-clock-slew-p$(1): $(call check_clock_levels,$(1)) checks/clock_targets.py
+	$(PYTHON) checks/clock_targets.py --slew --report $(CHECKS)/p$(1)/clock/slew.rpt --corners $(CHECK_CLOCK_CORNERS) \
+	  $(call check_clock_tables,$(1))
+
+.PHONY: check-clocks-p$(1) check-clocks-levels-p$(1) check-clock-slew-p$(1)
+endef
+$(foreach period,$(CHECK_PERIODS),$(eval $(call clock_checks,$(period))))
+
+check-clocks: check-clocks-p$(CHECK_PERIOD)
+check-clocks-levels: check-clocks-levels-p$(CHECK_PERIOD)
+check-clock-slew: check-clock-slew-p$(CHECK_PERIOD)
 
 # hold buffers and threshold mix of every level and of the block
 check-cells: $(foreach level,$(CHECK_LEVELS),$(CHECK_DEF_$(level))) checks/cell_mix.py
@@ -218,19 +242,40 @@ check-spares: $(foreach level,$(CHECK_LEVELS),$(CHECKS)/spares/$(level).tsv)
 .PHONY: check-clocks check-clocks-levels check-clock-slew check-cells check-utilization check-spares
 
 # flat timing across both levels with extracted parasitics, setup at the slow corner and hold at the fast one
+check_flat_report = $(call check_dir,$(3))/flat/$(1)_$(2).rpt
+
+# $(call flat_timing,MODE,CORNER,PERIOD)
 define flat_timing
-$(CHECKS)/flat/$(1)_$(2).rpt: $(CHECK_BLOCK_NETLISTS) $(CHECK_FLAT_SPEF) checks/flat_timing.tcl checks/load_design.tcl
-	@echo "flat timing $(1) $(2)"
-	$$(call check_session,checks/flat_timing.tcl,block,$(1),$(2),$(CHECKS)/flat/$(1)_$(2).log,\
-	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS=". $(CHECK_FLAT_SPEF)" CHECK_REPORT=$$@.part)
+$(call check_flat_report,$(1),$(2),$(3)): $(CHECK_BLOCK_NETLISTS) $(CHECK_FLAT_SPEF) $(call check_sdc,block,$(1)) \
+  checks/flat_timing.tcl checks/load_design.tcl
+	@echo "flat timing $(1) $(2)$(if $(filter -,$(3)),, at $(3) ps)"
+	$$(call check_session,checks/flat_timing.tcl,block,$(1),$(2),$$(basename $$@).log,\
+	  CHECK_NETLISTS="$(CHECK_BLOCK_NETLISTS)" CHECK_TOP=sgc_top CHECK_SPEFS=". $(CHECK_FLAT_SPEF)" CHECK_REPORT=$$@.part,$(3))
 	@mv $$@.part $$@
 	@grep -h "^flat timing" $$@
 endef
-$(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(eval $(call flat_timing,$(mode),$(corner)))))
+$(foreach mode,$(CHECK_MODES),$(foreach period,$(call check_periods,$(mode)),$(foreach corner,$(CHECK_CORNERS),\
+  $(eval $(call flat_timing,$(mode),$(corner),$(period))))))
 
-check-flat: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECKS)/flat/$(mode)_$(corner).rpt))
+check_flat_reports = $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),\
+  $(call check_flat_report,$(mode),$(corner),$(call check_mode_period,$(mode),$(1)))))
+
+# the checks that read the core period, at one period
+define timing_checks
+check-flat-p$(1): $(call check_flat_reports,$(1))
+
+checks-timing-p$(1): check-clocks-p$(1) check-clocks-levels-p$(1) check-clock-slew-p$(1) check-flat-p$(1)
+
+.PHONY: check-flat-p$(1) checks-timing-p$(1)
+endef
+$(foreach period,$(CHECK_PERIODS),$(eval $(call timing_checks,$(period))))
+
+check-flat: check-flat-p$(CHECK_PERIOD)
 
 checks: check-reset-x check-reset-x-netlist check-scan check-clocks check-clocks-levels check-clock-slew check-cells check-flat \
   check-utilization check-spares
 
-.PHONY: checks check-flat
+# every check, with those that read the core period at each grade's period as well
+checks-grades: checks $(foreach period,$(filter-out $(CHECK_PERIOD),$(GRADE_PERIODS)),checks-timing-p$(period))
+
+.PHONY: checks checks-grades check-flat

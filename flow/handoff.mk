@@ -205,9 +205,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_chip,$(level))))
 # partitions' clock pins in the top's own table, judged against the specification's limits by the checks' own script
 HANDOFF_CLOCK_CORNERS := slow fast
 HANDOFF_CLOCK_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
-  $(CHECKS)/clock/block_$(mode)_$(corner).tsv))
+  $(call check_clock_table,block,$(mode),$(corner),$(call check_mode_period,$(mode),$(CHECK_PERIOD)))))
 HANDOFF_CLOCK_TOP := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
-  $(CHECKS)/clock/sgc_top_$(mode)_$(corner).tsv))
+  $(call check_clock_table,sgc_top,$(mode),$(corner),$(call check_mode_period,$(mode),$(CHECK_PERIOD)))))
 HANDOFF_MEMORY_PINS := 34
 
 $(HANDOFF)/reports/clock_latency.rpt $(HANDOFF)/reports/clock_latency.tsv &: $(HANDOFF_CLOCK_FLAT) $(HANDOFF_CLOCK_TOP) \
@@ -224,12 +224,15 @@ $(HANDOFF)/reports/clock_latency.rpt $(HANDOFF)/reports/clock_latency.tsv &: $(H
 	$(call handoff_stamp,$(HANDOFF)/reports/clock_latency.rpt $(HANDOFF)/reports/clock_latency.tsv)
 
 # flat timing of the block across both levels, as the checks report it
+define handoff_flat
+$(HANDOFF)/reports/flat_$(1)_$(2).rpt: $(call check_flat_report,$(1),$(2),$(call check_mode_period,$(1),$(CHECK_PERIOD)))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	$$(call handoff_stamp,$$@)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),$(eval $(call handoff_flat,$(mode),$(corner)))))
 HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
   $(HANDOFF)/reports/flat_$(mode)_$(corner).rpt))
-$(HANDOFF_FLAT): $(HANDOFF)/reports/flat_%.rpt: $(CHECKS)/flat/%.rpt
-	@mkdir -p $(@D)
-	cp $< $@
-	$(call handoff_stamp,$@)
 
 HANDOFF_VIEWS := $(HANDOFF)/sgc_top/sgc_top.gds $(HANDOFF)/sgc_top/sgc_top.lef \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib)) \

@@ -207,12 +207,14 @@ eco-test-lane: eco-test-lane-released eco-test-lane-rtl eco-test-lane-netlist
 
 .PHONY: metal-eco-lane eco-test-lane-netlist eco-test-lane
 
-# the block read flat with the ECO'd lane in all four instances, in both modes, by the project's own check
+# the block read flat with the ECO'd lane in all four instances, in both modes and at each grade's period, by the
+# project's own check
 ECO_CHECKS ?= $(ECO_DIR)/checks
 
 eco-flat-lane: $(ECO_OUT)/6_final.v $(ECO_OUT)/6_final_rcx.spef
-	$(MAKE) check-flat CHECKS=$(ECO_CHECKS) CHECK_NETLIST_sgc_lane=$(ECO_OUT)/6_final.v \
-	  CHECK_SPEF_sgc_lane=$(ECO_OUT)/6_final_rcx.spef CHECK_VIEWS_sgc_lane=$(ECO_VIEWS)/sgc_lane
+	$(MAKE) $(foreach period,$(GRADE_PERIODS),check-flat-p$(period)) CHECKS=$(ECO_CHECKS) \
+	  CHECK_NETLIST_sgc_lane=$(ECO_OUT)/6_final.v CHECK_SPEF_sgc_lane=$(ECO_OUT)/6_final_rcx.spef \
+	  CHECK_VIEWS_sgc_lane=$(ECO_VIEWS)/sgc_lane
 
 .PHONY: eco-flat-lane
 
