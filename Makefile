@@ -94,27 +94,46 @@ test: test-model ci
 .PHONY: test test-model
 
 # the whole sign-off from a clean checkout: both partitions to GDS and views, their sign-off runs, the top built on
-# those very layouts and signed off, then the project's own checks. one whole run at a time, since a run of the top
-# takes about 25 GB. SIGNOFF_FLAGS takes --record or --release.
+# those very layouts and signed off, then the project's own checks, every run at both grades on the one build. one
+# whole run at a time, since a run of the top takes about 25 GB. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff-lane: final-lane views-lane
-	signoff run signoff/sgc_lane.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sgc_lane
+# $(call signoff_run,CONFIGURATION)
+signoff_run = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
-signoff-codec: final-codec views-codec
-	signoff run signoff/sgc_codec.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sgc_codec
+# the top of a grade reads the partitions' runs of that grade
+define signoff_grade
+signoff-lane-$(1): final-lane views-lane
+	$$(call signoff_run,sgc_lane$(GRADE_SUFFIX_$(1)))
 
-signoff-top: final-top
-	signoff run signoff/sgc_top.toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sgc_top
+signoff-codec-$(1): final-codec views-codec
+	$$(call signoff_run,sgc_codec$(GRADE_SUFFIX_$(1)))
+
+signoff-top-$(1): final-top
+	$$(call signoff_run,sgc_top$(GRADE_SUFFIX_$(1)))
+
+.PHONY: signoff-lane-$(1) signoff-codec-$(1) signoff-top-$(1)
+endef
+$(foreach grade,$(GRADES),$(eval $(call signoff_grade,$(grade))))
+
+# one grade after the other, the second also where the first fails, and the target fails if either did
+define signoff_level
+signoff-$(1):
+	@failed=""; for grade in $(GRADES); do $(MAKE) signoff-$(1)-$$$$grade || failed="$$$$failed $$$$grade"; done; \
+	  test -z "$$$$failed" || { echo "signoff-$(1) failed at grade$$$$failed"; exit 1; }
+
+.PHONY: signoff-$(1)
+endef
+$(foreach level,lane codec top,$(eval $(call signoff_level,$(level))))
 
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-codec
 	$(MAKE) signoff-top
-	$(MAKE) checks
+	$(MAKE) checks-grades
 
-.PHONY: signoff signoff-lane signoff-codec signoff-top
+.PHONY: signoff
 
 include checks/checks.mk
 include checks/memory_gates.mk

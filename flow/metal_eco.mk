@@ -218,17 +218,30 @@ eco-flat-lane: $(ECO_OUT)/6_final.v $(ECO_OUT)/6_final_rcx.spef
 
 .PHONY: eco-flat-lane
 
-# sign-off of the ECO'd lane on its own configuration, one whole run at a time, and the top's timing checks with the
-# ECO'd lane in all four instances
+# sign-off of the ECO'd lane on its own configuration of each grade, one whole run at a time, and the top's timing
+# checks with the ECO'd lane in all four instances
 ECO_TIMING_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
 
-signoff-eco-lane: metal-eco-lane
-	signoff run signoff/sgc_lane_eco.toml -D eco=$(ECO_DIR) -D layout=$(ECO_OUT) -D start=$(ECO_START) \
-	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sgc_lane_eco
+define eco_grade
+signoff-eco-lane-$(1): metal-eco-lane
+	signoff run signoff/sgc_lane_eco$(GRADE_SUFFIX_$(1)).toml -D eco=$$(ECO_DIR) -D layout=$$(ECO_OUT) -D start=$$(ECO_START) \
+	  -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $$(BUILD)/signoff/sgc_lane_eco$(GRADE_SUFFIX_$(1))
 
-timing-top-eco-lane: $(foreach view,sgc_lane.lef sgc_lane_slow.lib sgc_lane_typical.lib sgc_lane_fast.lib,$(ECO_VIEWS)/$(view))
-	signoff run signoff/sgc_top_eco.toml -D build=$(BUILD) -D eco=$(ECO_DIR) -j $(THREADS) --only $(ECO_TIMING_CHECKS) \
-	  --out $(BUILD)/signoff/sgc_top_eco
+timing-top-eco-lane-$(1): $$(foreach view,sgc_lane.lef sgc_lane_slow.lib sgc_lane_typical.lib sgc_lane_fast.lib,$$(ECO_VIEWS)/$$(view))
+	signoff run signoff/sgc_top_eco$(GRADE_SUFFIX_$(1)).toml -D build=$$(BUILD) -D eco=$$(ECO_DIR) -j $$(THREADS) \
+	  --only $$(ECO_TIMING_CHECKS) --out $$(BUILD)/signoff/sgc_top_eco$(GRADE_SUFFIX_$(1))
+
+.PHONY: signoff-eco-lane-$(1) timing-top-eco-lane-$(1)
+endef
+$(foreach grade,$(GRADES),$(eval $(call eco_grade,$(grade))))
+
+signoff-eco-lane:
+	@failed=""; for grade in $(GRADES); do $(MAKE) signoff-eco-lane-$$grade || failed="$$failed $$grade"; done; \
+	  test -z "$$failed" || { echo "signoff-eco-lane failed at grade$$failed"; exit 1; }
+
+timing-top-eco-lane:
+	@failed=""; for grade in $(GRADES); do $(MAKE) timing-top-eco-lane-$$grade || failed="$$failed $$grade"; done; \
+	  test -z "$$failed" || { echo "timing-top-eco-lane failed at grade$$failed"; exit 1; }
 
 # the whole rehearsal but for the sign-off runs
 eco-rehearsal-lane: metal-eco-lane eco-test-lane eco-bench-lane eco-bench-top eco-flat-lane
