@@ -518,7 +518,7 @@ class Level:
     def __init__(self, name, args):
         self.name = name
         self.args = args
-        run = os.path.join(args.build, "signoff", name)
+        run = os.path.join(args.build, "signoff", name + args.suffix)
         self.figures, self.report = read_figures(os.path.join(run, "report.json"))
         self.power = read_instances(os.path.join(run, "power", "instances.tsv"))
         self.activity = read_activity(os.path.join(run, "activity", "activity.tcl"))
@@ -654,7 +654,7 @@ class Level:
         self.channel_registers = set()
         if self.name != "sgc_top":
             return
-        run = os.path.join(self.args.build, "signoff", self.name)
+        run = os.path.join(self.args.build, "signoff", self.name + self.args.suffix)
         named = {name for name, instance in self.instances.items()
                  if instance.cell in PARTITIONS or name in self.registers}
         locations = read_def_locations(os.path.join(run, "layout", "final.def"), named)
@@ -829,7 +829,8 @@ class Level:
 
 def method_lines(args):
     return [
-        f"sign-off runs of {os.path.abspath(args.build)}/signoff, per-instance power from power/instances.tsv",
+        f"sign-off runs {', '.join(name + args.suffix for name in LEVELS)} of {os.path.abspath(args.build)}/signoff, "
+        "per-instance power from power/instances.tsv",
         "register clock pins: the Liberty internal_power tables of each flop's clock pin, at the pin's toggle density "
         "in activity.tcl, each conditional table weighted by the probability of its condition from the pins' duties "
         f"(taken as independent), at a clock slew of {args.clock_slew_ps:g} ps; the rest of the flop is data logic",
@@ -988,6 +989,7 @@ def main():
     parser = argparse.ArgumentParser(description="power of each level and of the block by unit, from sign-off's runs")
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default=None)
+    parser.add_argument("--suffix", default="", help="of each level's sign-off run, as the grade's configurations name it")
     parser.add_argument("--root", default=".")
     parser.add_argument("--clock-slew-ps", type=float, default=30.0)
     args = parser.parse_args()
