@@ -195,6 +195,12 @@ estimates, and the commit it was built from, marked ``-dirty`` when the
 working tree differed from that commit. The tools that run each step are
 listed in ``tools/README.rst``.
 
+The block is handed over at two speed grades, 1.0 GHz (``1g0``) and 1.1 GHz
+(``1g1``), from one layout. Whatever is made from the ``func`` constraints
+comes once for each grade, as ``func_1g0`` and ``func_1g1`` in its name, with
+the core period written into the constraints, and is read against sign-off's
+run of that grade. The ``shift`` constraints do not depend on the grade.
+
 .. list-table:: Hand-off views
    :header-rows: 1
 
@@ -208,9 +214,9 @@ listed in ``tools/README.rst``.
      - abstract: 403.2 by 302.4 um, 610 signal pins, ``VDD`` and ``VSS``
        pins on the M8 and M9 straps, every layer from M1 to M9 obstructed
      - all
-   * - ``sgc_top/sgc_top_MODE_CORNER.lib``
+   * - ``sgc_top/sgc_top_SET_CORNER.lib``
      - timing view of the block, with ``clk`` and ``ring_clk``
-     - ``func`` and ``shift``, slow, typical and fast
+     - ``func_1g0``, ``func_1g1`` and ``shift``, slow, typical and fast
    * - ``LEVEL/LEVEL.v``
      - final netlist of the top and of each partition, without fill cells
      - all
@@ -218,9 +224,10 @@ listed in ``tools/README.rst``.
      - parasitics of each level's final layout, extracted as sign-off
        extracts them
      - all
-   * - ``LEVEL/LEVEL_MODE_CORNER.sdc``
-     - constraints of each level, port budgets as plain numbers
-     - ``func`` and ``shift``, slow, typical and fast
+   * - ``LEVEL/LEVEL_SET_CORNER.sdc``
+     - constraints of each level, port budgets and core period as plain
+       numbers
+     - ``func_1g0``, ``func_1g1`` and ``shift``, slow, typical and fast
    * - ``sgc_lane/sgc_lane.lef``, ``sgc_codec/sgc_codec.lef``
      - partition abstracts, as the top's layout read them
      - all
@@ -233,13 +240,14 @@ listed in ``tools/README.rst``.
    * - ``reports/clock_latency.rpt``, ``reports/clock_latency.tsv``
      - insertion from each clock port to every partition instance's clock
        pin, its flops and every memory clock pin, and the skew across the
-       block against the limits
+       block against the limits, from the checks' clock tables at the
+       build's period (the period moves no clock arrival)
      - ``func`` and ``shift``, slow and fast
-   * - ``reports/flat_MODE_slow.rpt``, ``reports/flat_MODE_fast.rpt``
+   * - ``reports/flat_SET_slow.rpt``, ``reports/flat_SET_fast.rpt``
      - flat setup at slow and hold at fast across both levels: worst paths
        overall and through each partition boundary, the nearest lane's
        boundary paths and the parasitic annotation
-     - ``func`` and ``shift``
+     - ``func_1g0``, ``func_1g1`` and ``shift``
    * - ``reports/read_views.rpt``
      - the views as a chip's timer read them
      - all
@@ -425,7 +433,10 @@ reports, such as an unconstrained endpoint or an input without a delay. Every po
 then equal, to 0.05 ps, its slack in the session that read the files in
 ``constraints/`` on the layout, and the worst setup and hold slack must equal
 sign-off's for that level, mode and corner, from the ``report.json`` of the
-sign-off run on the same build, to 0.05 ps.
+sign-off run on the same build, to 0.05 ps. A ``func`` file is compared with
+the run of its grade and a ``shift`` file with the 1.0 GHz run. The reads run
+with no core period in the environment, so a file that still needed one would
+fail.
 
 Each level's abstract and each of its timing views are read in OpenROAD
 under a one-instance netlist made from the level's netlist ports. The

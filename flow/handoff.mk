@@ -3,6 +3,14 @@ HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_PARTITIONS := sgc_lane sgc_codec
 HANDOFF_LEVELS := sgc_top $(HANDOFF_PARTITIONS)
 HANDOFF_MODES := func shift
+
+# the func constraints read the core period, so the hand-off holds what comes of them once for each grade, named by
+# it (sgc_lane_func_1g1_slow.sdc) and with the period written in; shift doesn't read it
+HANDOFF_SETS := $(foreach grade,$(GRADES),func_$(grade)) shift
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_grade = $(word 2,$(subst _, ,$(1)))
+handoff_period = $(if $(call handoff_grade,$(1)),$(GRADE_PERIOD_$(call handoff_grade,$(1))))
+handoff_period_env = $(if $(call handoff_grade,$(1)),CORE_PERIOD=$(call handoff_period,$(1)),-u CORE_PERIOD)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_TIMEOUT := timeout 1800
 STA ?= sta
@@ -37,46 +45,51 @@ define handoff_stamp
 endef
 
 # sign-off's report of each level on the same layouts, whose worst slack at each mode and corner every read of the
-# hand-off files must give to within the tolerance, in ps
+# hand-off files must give to within the tolerance, in ps: the run of the grade in func, and the 1.0 GHz run in shift
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_SIGNOFF_TOLERANCE := 0.05
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(1)$(GRADE_SUFFIX_$(or $(call handoff_grade,$(2)),$(firstword $(GRADES))))/report.json
 
 # port budgets of each level, mode and corner as plain numbers: the mean clock arrival is measured on the final layout
 # as sign-off measures it, the constraints are written out with it, and a chip's timer then reads them on the netlist
-# and parasitics, where every port must keep the slack that it had in the measuring session
+# and parasitics, where every port must keep the slack that it had in the measuring session. the reads run without the
+# core period in the environment, since the written constraints must carry it.
+# $(call handoff_sdc,LEVEL,SET,CORNER)
 define handoff_sdc
 $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks &: \
   $(call handoff_final,$(1),.def) $(HANDOFF)/$(1)/$(1).spef $(call handoff_views,$(1),$(3)) \
-  constraints/$(1)_$(2).sdc handoff/budgets.tcl handoff/session.tcl
+  constraints/$(1)_$(call handoff_mode,$(2)).sdc handoff/budgets.tcl handoff/session.tcl
 	@echo "hand-off budgets $(1) $(2) $(3)"
 	$$(call handoff_session,$(HANDOFF_OPENROAD),handoff/budgets.tcl,$(HANDOFF_WORK)/$(1)_$(2)_$(3).budgets.log,\
-	  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_LEFS="$(call handoff_lefs,$(1))" \
-	  HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_DEF=$(call handoff_final,$(1),.def) \
-	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_SDC=constraints/$(1)_$(2).sdc \
+	  $(call handoff_period_env,$(2)) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	  HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
+	  HANDOFF_DEF=$(call handoff_final,$(1),.def) HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	  HANDOFF_SDC=constraints/$(1)_$(call handoff_mode,$(2)).sdc \
 	  HANDOFF_ARRIVALS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks)
 
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals constraints/$(1)_$(2).sdc handoff/write_sdc.py
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: $(HANDOFF_WORK)/$(1)_$(2)_$(3).arrivals constraints/$(1)_$(call handoff_mode,$(2)).sdc \
+  handoff/write_sdc.py
 	@mkdir -p $$(@D)
-	$(PYTHON) handoff/write_sdc.py --sdc constraints/$(1)_$(2).sdc --arrivals $$< --corner $(3) \
-	  --commit $(HANDOFF_COMMIT) --out $$@
+	$(PYTHON) handoff/write_sdc.py --sdc constraints/$(1)_$(call handoff_mode,$(2)).sdc --arrivals $$< --corner $(3) \
+	  $(if $(call handoff_period,$(2)),--period $(call handoff_period,$(2))) --commit $(HANDOFF_COMMIT) --out $$@
 	$$(call handoff_stamp,$$@)
 
 $(HANDOFF_WORK)/read/$(1)_$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1).spef \
-  $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks $(call handoff_views,$(1),$(3)) $(HANDOFF_SIGNOFF)/$(1)/report.json \
+  $(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks $(call handoff_views,$(1),$(3)) $(call handoff_signoff,$(1),$(2)) \
   handoff/read_sdc.tcl handoff/session.tcl
 	@echo "hand-off read $(1) $(2) $(3)"
 	$$(call handoff_session,$(HANDOFF_STA),handoff/read_sdc.tcl,$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).log,\
-	  HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_NETLISTS=$(HANDOFF)/$(1)/$(1).v HANDOFF_TOP=$(1) \
+	  -u CORE_PERIOD HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" HANDOFF_NETLISTS=$(HANDOFF)/$(1)/$(1).v HANDOFF_TOP=$(1) \
 	  HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
-	  HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF)/$(1)/report.json HANDOFF_SIGNOFF_KEY=$(2)_$(call handoff_kit,$(3)) \
+	  HANDOFF_SIGNOFF=$(call handoff_signoff,$(1),$(2)) HANDOFF_SIGNOFF_KEY=$(call handoff_mode,$(2))_$(call handoff_kit,$(3)) \
 	  HANDOFF_SIGNOFF_TOLERANCE=$(HANDOFF_SIGNOFF_TOLERANCE) \
 	  HANDOFF_EXPECTED=$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks HANDOFF_SLACKS=$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).slacks \
 	  HANDOFF_PORTS_SDC=$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).ports.sdc HANDOFF_REPORT=$$@.part)
 	@mv $$@.part $$@
 	@grep -h "^worst\|^ports" $$@
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc,$(level),$(set),$(corner))))))
 
 # final netlist of every level
 define handoff_copy
@@ -138,20 +151,23 @@ HANDOFF_SUPPLY_LAYERS_sgc_lane := M6
 # is marked as an estimate, since the memories inside have typical timing views only.
 HANDOFF_ESTIMATE := estimate: the memories inside have typical timing views only, derated by 10 percent
 
-# $(call handoff_view,LEVEL,MODE,CORNER,VIEW)
+# the abstract comes from the session of the first func view at the slow corner
+HANDOFF_LEF_VIEW := sgc_top_$(firstword $(HANDOFF_SETS))_slow
+
+# $(call handoff_view,LEVEL,SET,CORNER,VIEW)
 define handoff_view
-$(HANDOFF_WORK)/$(1)_$(2)_$(3).lib $(if $(filter sgc_top_func_slow,$(1)_$(2)_$(3)),$(HANDOFF)/sgc_top/sgc_top.lef) &: \
+$(HANDOFF_WORK)/$(1)_$(2)_$(3).lib $(if $(filter $(HANDOFF_LEF_VIEW),$(1)_$(2)_$(3)),$(HANDOFF)/sgc_top/sgc_top.lef) &: \
   $(call handoff_final,$(1),.odb) $(HANDOFF)/$(1)/$(1).spef $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc \
   $(call handoff_views,$(1),$(3)) handoff/block_views.tcl handoff/session.tcl
 	@echo "hand-off views $(1) $(2) $(3)"
 	$$(call handoff_session,$(ROUTER_RUN),handoff/block_views.tcl,$(HANDOFF_WORK)/$(1)_views_$(2)_$(3).log,\
-	  HANDOFF_LEVEL=$(1) HANDOFF_LIBRARY=$(basename $(notdir $(4))) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
+	  -u CORE_PERIOD HANDOFF_LEVEL=$(1) HANDOFF_LIBRARY=$(basename $(notdir $(4))) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) \
 	  HANDOFF_LEFS="$(call handoff_lefs,$(1))" HANDOFF_LIBS="$(call handoff_libs,$(1),$(3))" \
 	  HANDOFF_ODB=$(call handoff_final,$(1),.odb) HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef \
 	  HANDOFF_SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)_views_$(2)_$(3).sdc \
 	  HANDOFF_LIB=$(HANDOFF_WORK)/$(1)_$(2)_$(3).lib \
-	  HANDOFF_LEF=$(if $(filter sgc_top_func_slow,$(1)_$(2)_$(3)),$(HANDOFF)/sgc_top/sgc_top.lef))
-	$(if $(filter sgc_top_func_slow,$(1)_$(2)_$(3)),$$(call handoff_stamp,$(HANDOFF)/sgc_top/sgc_top.lef))
+	  HANDOFF_LEF=$(if $(filter $(HANDOFF_LEF_VIEW),$(1)_$(2)_$(3)),$(HANDOFF)/sgc_top/sgc_top.lef))
+	$(if $(filter $(HANDOFF_LEF_VIEW),$(1)_$(2)_$(3)),$$(call handoff_stamp,$(HANDOFF)/sgc_top/sgc_top.lef))
 
 $(4): $(HANDOFF_WORK)/$(1)_$(2)_$(3).lib flow/view_margin.py handoff/mark_estimate.py
 	@mkdir -p $$(@D)
@@ -168,7 +184,7 @@ $(HANDOFF)/$(1)/$(1)_$(2).lib: $(TOP_PARTS)/$(1)/views/$(1)_$(2).lib handoff/mar
 	$$(call handoff_stamp,$$@)
 endef
 
-# $(call handoff_block_read,LEVEL,MODE,CORNER,VIEW)
+# $(call handoff_block_read,LEVEL,SET,CORNER,VIEW)
 define handoff_block_read
 # the level read as a chip reads it: its abstract and timing view under one instance, timed against the budgets
 $(HANDOFF_WORK)/read/$(1)_block_$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).lef $(4) $(HANDOFF_WORK)/chip_$(1).v \
@@ -176,23 +192,25 @@ $(HANDOFF_WORK)/read/$(1)_block_$(2)_$(3).rpt: $(HANDOFF)/$(1)/$(1).lef $(4) $(H
   handoff/read_block.tcl handoff/session.tcl
 	@echo "hand-off read $(1) abstract and timing view $(2) $(3)"
 	$$(call handoff_session,$(HANDOFF_OPENROAD),handoff/read_block.tcl,$(HANDOFF_WORK)/read/$(1)_block_$(2)_$(3).log,\
-	  HANDOFF_LEVEL=$(1) HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS_$(1))" \
+	  -u CORE_PERIOD HANDOFF_LEVEL=$(1) HANDOFF_SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS_$(1))" \
 	  HANDOFF_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) $(HANDOFF)/$(1)/$(1).lef" \
 	  HANDOFF_LIBS="$(call BACKEND_CELL_LIBS,$(call handoff_kit,$(3))) $(4)" \
 	  HANDOFF_NETLISTS=$(HANDOFF_WORK)/chip_$(1).v HANDOFF_DEF=$(call handoff_final,$(1),.def) \
 	  HANDOFF_PORTS_SDC=$(HANDOFF_WORK)/read/$(1)_$(2)_$(3).ports.sdc \
-	  HANDOFF_EXPECTED=$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks HANDOFF_UNCOMPARED="$(HANDOFF_ASYNC_$(2))" \
+	  HANDOFF_EXPECTED=$(HANDOFF_WORK)/$(1)_$(2)_$(3).layout.slacks HANDOFF_UNCOMPARED="$(HANDOFF_ASYNC_$(call handoff_mode,$(2)))" \
 	  HANDOFF_ROUNDING=$(HANDOFF_ROUNDING) \
 	  HANDOFF_SLACKS=$(HANDOFF_WORK)/read/$(1)_block_$(2)_$(3).slacks HANDOFF_REPORT=$$@.part)
 	@mv $$@.part $$@
 	@grep -h "^ports\|^abstract" $$@
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_view,sgc_top,$(mode),$(corner),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib))\
-  $(eval $(call handoff_block_read,sgc_top,$(mode),$(corner),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib))))
+HANDOFF_FUNC_SETS := $(filter func_%,$(HANDOFF_SETS))
+$(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_view,sgc_top,$(set),$(corner),$(HANDOFF)/sgc_top/sgc_top_$(set)_$(corner).lib))\
+  $(eval $(call handoff_block_read,sgc_top,$(set),$(corner),$(HANDOFF)/sgc_top/sgc_top_$(set)_$(corner).lib))))
 $(foreach level,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_partition_view,$(level),$(corner)))\
-  $(eval $(call handoff_block_read,$(level),func,$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib))))
+  $(foreach set,$(HANDOFF_FUNC_SETS),\
+    $(eval $(call handoff_block_read,$(level),$(set),$(corner),$(HANDOFF)/$(level)/$(level)_$(corner).lib)))))
 
 define handoff_chip
 $(HANDOFF_WORK)/chip_$(1).v: $(HANDOFF)/$(1)/$(1).v handoff/one_instance.py
@@ -202,7 +220,8 @@ endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_chip,$(level))))
 
 # clock latency per partition instance and per memory clock pin, from the flat clock tables of the checks and the
-# partitions' clock pins in the top's own table, judged against the specification's limits by the checks' own script
+# partitions' clock pins in the top's own table, judged against the specification's limits by the checks' own script.
+# the period moves no clock arrival, so the tables of the checks' own period serve both grades.
 HANDOFF_CLOCK_CORNERS := slow fast
 HANDOFF_CLOCK_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
   $(call check_clock_table,block,$(mode),$(corner),$(call check_mode_period,$(mode),$(CHECK_PERIOD)))))
@@ -223,28 +242,28 @@ $(HANDOFF)/reports/clock_latency.rpt $(HANDOFF)/reports/clock_latency.tsv &: $(H
 	  --out $(HANDOFF)/reports/clock_latency.rpt --table $(HANDOFF)/reports/clock_latency.tsv
 	$(call handoff_stamp,$(HANDOFF)/reports/clock_latency.rpt $(HANDOFF)/reports/clock_latency.tsv)
 
-# flat timing of the block across both levels, as the checks report it
+# flat timing of the block across both levels, as the checks report it at each grade's period
 define handoff_flat
-$(HANDOFF)/reports/flat_$(1)_$(2).rpt: $(call check_flat_report,$(1),$(2),$(call check_mode_period,$(1),$(CHECK_PERIOD)))
+$(HANDOFF)/reports/flat_$(1)_$(2).rpt: $(call check_flat_report,$(call handoff_mode,$(1)),$(2),$(or $(call handoff_period,$(1)),-))
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call handoff_stamp,$$@)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),$(eval $(call handoff_flat,$(mode),$(corner)))))
-HANDOFF_FLAT := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),\
-  $(HANDOFF)/reports/flat_$(mode)_$(corner).rpt))
+$(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),$(eval $(call handoff_flat,$(set),$(corner)))))
+HANDOFF_FLAT := $(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CLOCK_CORNERS),$(HANDOFF)/reports/flat_$(set)_$(corner).rpt))
 
 HANDOFF_VIEWS := $(HANDOFF)/sgc_top/sgc_top.gds $(HANDOFF)/sgc_top/sgc_top.lef \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sgc_top/sgc_top_$(mode)_$(corner).lib)) \
+  $(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sgc_top/sgc_top_$(set)_$(corner).lib)) \
   $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).v $(HANDOFF)/$(level)/$(level).spef \
     $(HANDOFF)/$(level)/$(level)_spares.tsv \
-    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc))) \
+    $(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(set)_$(corner).sdc))) \
   $(foreach level,$(HANDOFF_PARTITIONS),$(HANDOFF)/$(level)/$(level).lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib))
-HANDOFF_READS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_WORK)/read/$(level)_$(mode)_$(corner).rpt))) \
-  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/read/sgc_top_block_$(mode)_$(corner).rpt)) \
-  $(foreach level,$(HANDOFF_PARTITIONS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/read/$(level)_block_func_$(corner).rpt))
+HANDOFF_READS := $(foreach level,$(HANDOFF_LEVELS),$(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/read/$(level)_$(set)_$(corner).rpt))) \
+  $(foreach set,$(HANDOFF_SETS),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/read/sgc_top_block_$(set)_$(corner).rpt)) \
+  $(foreach level,$(HANDOFF_PARTITIONS),$(foreach set,$(HANDOFF_FUNC_SETS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_WORK)/read/$(level)_block_$(set)_$(corner).rpt)))
 HANDOFF_DOCS := $(HANDOFF)/budgets.rst $(HANDOFF)/integration.rst
 
 $(HANDOFF)/reports/read_views.rpt: $(HANDOFF_READS)

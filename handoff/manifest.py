@@ -6,15 +6,17 @@ import subprocess
 import sys
 
 CORNERS = {"slow": "SS 0.63 V 100 C", "typical": "TT", "fast": "FF"}
+GRADES = {"1g0": "1.0 GHz", "1g1": "1.1 GHz"}
+MODE = r"(?P<mode>func_(?P<grade>1g\d)|shift)"
 ESTIMATE = "rests on the memories' typical-only timing views"
 
 # file name, what it is, and whether it rests on the memories' typical-only views
 KINDS = [
     (r"sgc_top/sgc_top\.gds", "layout of the block with the partitions' own layouts and the memories' abstracts merged in", False),
     (r"sgc_top/sgc_top\.lef", "abstract of the block: pins, obstructions, supply pins on M8 and M9", False),
-    (r"sgc_top/sgc_top_(?P<mode>\w+?)_(?P<corner>slow|typical|fast)\.lib", "timing view of the block, with its margins",
+    (r"sgc_top/sgc_top_" + MODE + r"_(?P<corner>slow|typical|fast)\.lib", "timing view of the block, with its margins",
      True),
-    (r"(?P<level>sgc_\w+?)/(?P=level)_(?P<mode>func|shift)_(?P<corner>slow|typical|fast)\.sdc",
+    (r"(?P<level>sgc_\w+?)/(?P=level)_" + MODE + r"_(?P<corner>slow|typical|fast)\.sdc",
      "constraints with the port budgets as plain numbers", False),
     (r"(?P<level>sgc_lane|sgc_codec)/(?P=level)\.lef", "abstract of the partition", False),
     (r"(?P<level>sgc_lane|sgc_codec)/(?P=level)_(?P<corner>slow|typical|fast)\.lib",
@@ -27,8 +29,8 @@ KINDS = [
      False),
     (r"reports/clock_latency\.tsv", "clock insertion of every partition clock pin, register group and memory clock pin",
      False),
-    (r"reports/flat_(?P<mode>\w+)_slow\.rpt", "flat setup timing across both levels", True),
-    (r"reports/flat_(?P<mode>\w+)_fast\.rpt", "flat hold timing across both levels", True),
+    (r"reports/flat_" + MODE + r"_slow\.rpt", "flat setup timing across both levels", True),
+    (r"reports/flat_" + MODE + r"_fast\.rpt", "flat hold timing across both levels", True),
     (r"reports/read_views\.rpt", "the views as a chip's timer read them", False),
     (r"budgets\.rst", "port budgets of the partitions and their derivation", False),
     (r"integration\.rst", "integration notes: pins, clocks, resets, port environment and hand-off", False),
@@ -51,6 +53,8 @@ def describe(relative):
         if relative.startswith("reports/clock_latency"):
             corner = "slow, fast"
         mode = fields.get("mode")
+        if fields.get("grade"):
+            mode = f"func at {GRADES[fields['grade']]}"
         if mode is None and re.search(r"_(slow|typical|fast)\.lib$", relative):
             mode = "func"
         if relative.startswith("reports/clock_latency"):

@@ -1,13 +1,18 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 import textwrap
 
 ASSIGN = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
-DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+)\s+(\S.*)$")
+DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+|\$\w+)\s+(\S.*)$")
 HELPER = re.compile(r"^\s*source\s+/opt/signoff/sdc\.tcl\s*$")
 CLOCKS = re.compile(r"^\s*(create_clock|set_clock_uncertainty)\b")
+PERIOD_GUARD = re.compile(r"^\s*if\s+\{.*::env\(CORE_PERIOD\).*\{\s*$")
+PERIOD = re.compile(r"^\s*set\s+(\w+)\s+\$::env\(CORE_PERIOD\)\s*$")
+NUMBER = re.compile(r"^\s*set\s+(\w+)\s+(-?[0-9.]+)\s*$")
+EXPRESSION = re.compile(r"^\s*set\s+(\w+)\s+\[expr\s+\{([^{}\[\]]*)\}\]\s*$")
 
 
 class SdcError(Exception):
@@ -50,14 +55,56 @@ def arrival_note(clock, row, corner):
     return ["# " + line for line in textwrap.wrap(text, 116, break_long_words=False, break_on_hyphens=False)]
 
 
-def convert(lines, arrivals, corner):
+def tcl_round(value):
+    return float(math.floor(value + 0.5) if value >= 0 else -math.floor(-value + 0.5))
+
+
+def evaluate(expression, numbers, number):
+    # the arithmetic of a budget: numbers, variables set to numbers above, + - * / and round()
+    text = re.sub(r"\$(\w+)", lambda match: repr(numbers[match[1]]) if match[1] in numbers else match[0], expression)
+    if not re.fullmatch(r"[-+*/(). 0-9]*", text.replace("round", "")):
+        raise SdcError(f"line {number}: an expression that cannot be written as a number: {expression}")
+    try:
+        return float(eval(text, {"__builtins__": {}}, {"round": tcl_round}))
+    except (SyntaxError, ZeroDivisionError, TypeError) as error:
+        raise SdcError(f"line {number}: {expression}: {error}")
+
+
+def convert(lines, arrivals, corner, period):
     variables = {}
+    numbers = {}
     written = []
     used = set()
+    guard = False
     for number, line in enumerate(lines, 1):
         text = line.rstrip("\n")
         if HELPER.match(text):
             continue
+
+        # the core period, which the constraints take from the environment, is written in
+        if guard:
+            guard = text.strip() != "}"
+            continue
+        if PERIOD_GUARD.match(text):
+            while written and written[-1].startswith("#"):
+                written.pop()
+            guard = True
+            continue
+        core_period = PERIOD.match(text)
+        if core_period:
+            if period is None:
+                raise SdcError(f"line {number}: the constraints read the core period, and none was given")
+            numbers[core_period[1]] = float(period)
+            written.append(f"set {core_period[1]} {period}")
+            continue
+        if "::env(" in text:
+            raise SdcError(f"line {number}: a setting from the environment that cannot be written in: {text}")
+        for pattern in (NUMBER, EXPRESSION):
+            assigned = pattern.match(text)
+            if assigned:
+                name, value = assigned.groups()
+                numbers[name] = float(value) if pattern is NUMBER else evaluate(value, numbers, number)
+
         assign = ASSIGN.match(text)
         if assign:
             variable, clock = assign.groups()
@@ -69,6 +116,10 @@ def convert(lines, arrivals, corner):
         delay = DELAY.match(text)
         if delay and delay.group(3) in variables:
             indent, command, variable, side, budget, objects = delay.groups()
+            if budget.startswith("$"):
+                if budget[1:] not in numbers:
+                    raise SdcError(f"line {number}: {budget} is not a number set above")
+                budget = numbers[budget[1:]]
             clock = variables[variable]
             late = arrivals[clock]["late" if side == "-max" else "early"]
             value = float(budget) + late if command == "set_input_delay" else float(budget) - late
@@ -81,6 +132,8 @@ def convert(lines, arrivals, corner):
             if re.search(r"\$\{?" + variable + r"\b", text):
                 raise SdcError(f"line {number}: ${variable} outside a port delay: {text}")
         written.append(text)
+    if guard:
+        raise SdcError("the check of the core period does not end")
     if not variables:
         raise SdcError("no port delay counts from a mean clock arrival")
     unused = set(variables.values()) - used
@@ -102,6 +155,7 @@ def main():
     parser.add_argument("--sdc", required=True, help="constraints as the layout and sign-off read them")
     parser.add_argument("--arrivals", required=True, help="mean clock arrivals measured on the final layout")
     parser.add_argument("--corner", required=True)
+    parser.add_argument("--period", type=int, help="core period in ps, for constraints that read it")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -110,7 +164,7 @@ def main():
         arrivals = read_arrivals(arguments.arrivals)
         with open(arguments.sdc) as handle:
             lines = handle.readlines()
-        body = convert(lines, arrivals, arguments.corner)
+        body = convert(lines, arrivals, arguments.corner, arguments.period)
     except (SdcError, OSError) as error:
         print(f"write_sdc: {arguments.sdc}: {error}", file=sys.stderr)
         return 1
@@ -119,6 +173,8 @@ def main():
         f"# generated by handoff/write_sdc.py from {arguments.sdc} at the {arguments.corner} corner, commit {arguments.commit}",
         "# every port delay is a plain number for this corner, so the file needs no helper",
     ]
+    if arguments.period is not None:
+        header.append(f"# core clock period {arguments.period} ps, written in")
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(header + body) + "\n")
     return 0
