@@ -175,16 +175,20 @@ each step.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the reference model's tests, the benches with the memory gate checker bound in, the lane through global placement with its floorplan check and proof, early sign-off of every level, and the sources, benches, coverage and mutants of every level |
+| `make test` | the test command: the reference model's tests, the benches with the memory gate checker bound in, the lane through global placement with its floorplan check and proof, the check of the grades' configurations, early sign-off of every level at both grades, and the sources, benches, coverage and mutants of every level |
 | `make synth-lane`, `synth-codec`, `synth-top` | synthesis of one level |
 | `make place-lane`, `final-lane`, `views-lane` (and `codec`, `top`) | layout stages, GDS and hand-off views |
-| `make signoff` | every level from a clean checkout to GDS, its whole sign-off run and `make checks` (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `make checks` | the project's own checks: four-state reset, scan shift, the memory clock gates in every bench run and in shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing, utilization and spare cells of the final layouts |
-| `make power-breakdown` | each level's and the block's power by unit and kind from a build's sign-off runs, with the ten largest consumers |
-| `make metal-eco-lane ECO_START=...` | the metal-only ECO of a released lane layout onto its spares (`doc/eco.rst`); `make eco-rehearsal-lane` and `signoff-eco-lane` test and sign off the rehearsal |
+| `make signoff` | every level from a clean checkout to GDS, its whole sign-off run at 1.0 GHz and at 1.1 GHz and `make checks-grades` (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff-lane`, `signoff-lane-1g0`, `signoff-lane-1g1` (and `codec`, `top`) | the sign-off of one level at both grades, one after the other, or at one grade |
+| `make checks` | the project's own checks: four-state reset, scan shift, the memory clock gates in every bench run and in shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing, utilization and spare cells of the final layouts, timed at the build's period or `CHECK_PERIOD` |
+| `make checks-grades` | `make checks`, and the checks that read the core period at the other grade's period too |
+| `make grade-configs`, `check-grade-configs` | write the 1.1 GHz sign-off configurations from the 1.0 GHz ones, and check them |
+| `make power-breakdown` | each level's and the block's power by unit and kind from a build's sign-off runs of each grade, with the ten largest consumers (`build/power/1g0`, `build/power/1g1`) |
+| `make power-ss-lane` (and `codec`, `top`) | leakage at the slow corner at both grades, one power run each |
+| `make metal-eco-lane ECO_START=...` | the metal-only ECO of a released lane layout onto its spares (`doc/eco.rst`); `make eco-rehearsal-lane` and `signoff-eco-lane` test and sign off the rehearsal, the latter at both grades |
 | `make handoff` | the hand-off views and reports |
 | `make picture-final-lane` (and `codec`, `top`) | a picture of the final GDS |
-| `signoff run signoff/sgc_lane.toml` | the sign-off of one level |
+| `signoff run signoff/sgc_lane.toml` | the sign-off of one level at 1.0 GHz (`sgc_lane_1g1.toml` at 1.1 GHz) |
 
 Builds go to `build/`, which CI starts empty.
 
