@@ -31,6 +31,8 @@ CONFIGS = [
 BLOCK_BUSES = ("li_*", "lo_*", "dec_*", "enc_*")
 
 PERIOD_LINE = 'vars = { CORE_PERIOD = "%d" }'
+# sign-off's power check runs the workload at the period of the func mode, and the benches take it as a plusarg
+WORKLOAD = "test=workload +period_ns=%g"
 GRADE_COMMENT = "# the %s grade"
 REPORT = re.compile(r'^(report = "\$(?:build|eco)/signoff/)([a-z_]+)(/report\.json")$')
 INCLUDE = re.compile(r'^(include = "signoff/)([a-z_]+)(\.toml")$')
@@ -70,8 +72,11 @@ def generate(path, text, grade):
         if line == PERIOD_LINE % BASE_PERIOD:
             if table != "[[mode]]" or entry.get("name") != '"func"':
                 raise GradeError(f"{path}:{number}: the core period is set outside the func mode")
-            line = PERIOD_LINE % period
+            line = "\n".join([PERIOD_LINE % period, "", "# the workload at the grade's period", "[power]",
+                              f'workload = "{WORKLOAD % (period / 1000.0)}"'])
             counts["period"] += 1
+        elif stripped == "[power]" and "CORE_PERIOD" in text:
+            raise GradeError(f"{path}:{number}: a [power] table of its own, beside which the grade's workload cannot stand")
         elif "CORE_PERIOD" in line:
             raise GradeError(f"{path}:{number}: a core period other than {BASE_PERIOD} ps: {line}")
         elif line == GRADE_COMMENT % BASE_WORDS:
@@ -104,6 +109,12 @@ def normalize(config, grade, path):
             if variables["CORE_PERIOD"] != str(period):
                 problems.append(f"func mode sets CORE_PERIOD {variables['CORE_PERIOD']}, not {period}")
             variables["CORE_PERIOD"] = str(BASE_PERIOD)
+    power = config.get("power", {})
+    if "CORE_PERIOD" in str(config.get("mode", [])):
+        if power.pop("workload", None) != WORKLOAD % (period / 1000.0):
+            problems.append(f"no [power] workload at {period} ps")
+        if not power:
+            config.pop("power", None)
     for macro in config.get("macro", []):
         if "report" in macro:
             match = re.fullmatch(r"(.*/)([a-z_]+)_" + grade + r"(/report\.json)", macro["report"])
