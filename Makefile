@@ -120,7 +120,7 @@ $(foreach grade,$(GRADES),$(eval $(call signoff_grade,$(grade))))
 # one grade after the other, the second also where the first fails, and the target fails if either did
 define signoff_level
 signoff-$(1):
-	@failed=""; for grade in $(GRADES); do $(MAKE) signoff-$(1)-$$$$grade || failed="$$$$failed $$$$grade"; done; \
+	@failed=""; for grade in $(GRADES); do $$(MAKE) signoff-$(1)-$$$$grade || failed="$$$$failed $$$$grade"; done; \
 	  test -z "$$$$failed" || { echo "signoff-$(1) failed at grade$$$$failed"; exit 1; }
 
 .PHONY: signoff-$(1)
