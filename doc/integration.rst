@@ -27,8 +27,8 @@ Pin positions and layers are given in :doc:`floorplan`.
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 200 MHz, asynchronous to each
-other. Both enter in the ring group in the middle of the south edge. In ``shift`` mode both run
+``clk`` runs at 1.0 GHz, or at 1.1 GHz in the faster grade, and ``ring_clk``
+at 200 MHz, asynchronous to each other. Both enter in the ring group in the middle of the south edge. In ``shift`` mode both run
 at 100 MHz. Inside the block the insertion delay from the clock pin to any
 flop or macro clock pin is at most 600 ps and the skew at most 100 ps, across
 the partitions included.
@@ -67,11 +67,21 @@ Resets and start-up
 -------------------
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, active low, and can
-be driven in any order. ``rst_n`` must be held low for at least 17 ``clk``
-cycles and ``ring_rst_n`` for at least 4 ``ring_clk`` cycles, with the clocks
-running. These lengths hold while ``ring_clk`` runs at 188 MHz or more with
-``clk`` at 1.0 GHz. Each domain can be reset alone while the other keeps
+be driven in any order. They must be held low for the lengths below, with the
+clocks running and ``ring_clk`` at 188 MHz or more. The derivation is in
+:doc:`interface`. Each domain can be reset alone while the other keeps
 running.
+
+.. table:: Minimum reset lengths
+
+   =========  =================  =====================
+   grade      ``rst_n``          ``ring_rst_n``
+   =========  =================  =====================
+   1.0 GHz    17 ``clk`` cycles  4 ``ring_clk`` cycles
+   1.1 GHz    19 ``clk`` cycles  4 ``ring_clk`` cycles
+   =========  =================  =====================
+
+A chip that runs a 1.1 GHz block at 1.0 GHz can keep the 19 cycles.
 
 A typical start-up is:
 

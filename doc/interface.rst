@@ -22,7 +22,7 @@ Ports
    =====================  =========  =====  ====================================================
    port                   direction  clock  function
    =====================  =========  =====  ====================================================
-   ``clk``                in                core clock, 1.0 GHz
+   ``clk``                in                core clock, 1.0 GHz or 1.1 GHz by grade
    ``rst_n``              in                core reset, active low, asynchronous at the pin
    ``ring_clk``           in                ring clock, 200 MHz, asynchronous to ``clk``
    ``ring_rst_n``         in                ring reset, active low, asynchronous at the pin
@@ -762,7 +762,7 @@ without pause. ``ring_rst_n`` clears the copies. A read returns the latest
 copy, so a read shortly after an event or after a core reset can return the
 earlier value. The copy is refreshed about every 8 ``ring_clk`` cycles, and a
 read at least 20 ``ring_clk`` cycles after the last event returns the final
-count. "both" in the table means that each reset
+count, at either grade. "both" in the table means that each reset
 clears its own side.
 
 
@@ -890,10 +890,20 @@ minimum length of ``ring_rst_n`` is therefore unchanged by this path.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-``rst_n`` must stay low for at least 17 ``clk`` cycles and ``ring_rst_n`` for
-at least 4 ``ring_clk`` cycles. Both lengths assume a ``ring_clk`` of at least
-188 MHz with ``clk`` at 1.0 GHz, which leaves the ring clock 6% of tolerance
-against the core clock.
+The minimum length of ``rst_n`` depends on the speed grade, because the core
+reset must last a time that ``ring_clk`` sets. The lengths below hold while
+``ring_clk`` runs at 188 MHz or more, which leaves the ring clock 6% of
+tolerance below its 200 MHz. A core clock slower than its grade only makes the
+cycles longer, so the row of the grade still holds.
+
+.. table:: Minimum reset lengths
+
+   =========  ==============  =================  =====================
+   grade      ``clk`` period  ``rst_n``          ``ring_rst_n``
+   =========  ==============  =================  =====================
+   1.0 GHz    1.000 ns        17 ``clk`` cycles  4 ``ring_clk`` cycles
+   1.1 GHz    0.909 ns        19 ``clk`` cycles  4 ``ring_clk`` cycles
+   =========  ==============  =================  =====================
 
 Each partition samples a reset pin through two synchronizer flops and two
 further flops, so the internal reset starts and ends four edges after the pin
@@ -919,24 +929,39 @@ The core is the source of the counter copies, whose destination is
 ``ring_clk``. The dropped request reaches the first synchronizer flop at the
 next ``ring_clk`` edge, or one edge later when it falls inside that flop's
 setup window, so the source must stay in reset for three ``ring_clk`` periods
-and one setup time (30 ps at SS). The clocks are asynchronous and their ratio
-is never exactly 5, so the 15 ``clk`` cycles of three nominal ``ring_clk``
-periods leave no margin. With the cycle that can be lost at the pin, 17
-cycles give at least 16 ns of internal reset, which covers three periods and
-the setup time down to a ``ring_clk`` of 188 MHz. The same 16 ns hold at
-least two rising edges of ``ring_clk``, so the ring domain is certain to see
-the core reset, on which STATUS bit 0, the error flag and the seed push after
-the reset depend.
+and one setup time (30 ps at SS). At 188 MHz that is 3 x 5.319 + 0.03 =
+15.99 ns. Three nominal periods of 15 ns would leave no margin, because the
+clocks are asynchronous. The internal reset is therefore rounded up to whole
+``clk`` cycles, and the cycle that can be lost at the pin is added.
 
-The ring is the source of SEED and TRACK_SLOT, whose destination is ``clk``,
-and three ``clk`` cycles are less than one ``ring_clk`` cycle. The ring nodes
-pass words from one to the next without a ready. When two neighbouring nodes
-enter reset one cycle apart, a word can move from the one still running into
-the one that has just cleared, so each node must stay in reset for two edges
-to flush it. A third edge lets an acknowledge that the core raised as the
-reset began reach the ring side while it is still in reset, so the first push
-after the reset is not mistaken for an old one and dropped. With the cycle
-lost at the pin, ``ring_rst_n`` needs 4 ``ring_clk`` cycles.
+.. table:: Core reset length by grade
+
+   =========  ==============  ===============  ==============  ==========
+   grade      ``clk`` period  internal cycles  internal reset  ``rst_n``
+   =========  ==============  ===============  ==============  ==========
+   1.0 GHz    1.000 ns        16               16.00 ns        17 cycles
+   1.1 GHz    0.909 ns        18               16.36 ns        19 cycles
+   =========  ==============  ===============  ==============  ==========
+
+At 1.1 GHz the 17 cycles of the 1.0 GHz grade give only 16 x 0.909 =
+14.54 ns of internal reset, which covers three periods and the setup time only
+down to a ``ring_clk`` of 207 MHz. The internal reset of either grade also
+holds at least two rising edges of ``ring_clk``, so the ring domain is certain
+to see the core reset, on which STATUS bit 0, the error flag and the seed push
+after the reset depend.
+
+The ring is the source of SEED and TRACK_SLOT, whose destination is ``clk``.
+Three ``clk`` cycles and the setup time, 3.03 ns at 1.0 GHz and 2.76 ns at
+1.1 GHz, are less than one ``ring_clk`` cycle. This comparison is the only
+place where the ``clk`` period enters the ring reset, and a faster core clock
+only widens it. The ring nodes pass words from one to the next without a
+ready. When two neighbouring nodes enter reset one cycle apart, a word can
+move from the one still running into the one that has just cleared, so each
+node must stay in reset for two edges to flush it. A third edge lets an
+acknowledge that the core raised as the reset began reach the ring side while
+it is still in reset, so the first push after the reset is not mistaken for an
+old one and dropped. With the cycle lost at the pin, ``ring_rst_n`` needs 4
+``ring_clk`` cycles at both grades.
 
 With both resets together, each domain follows its own rule above, and the
 order in which the two pins rise is free.
