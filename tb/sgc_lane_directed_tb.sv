@@ -10,8 +10,6 @@ module sgc_lane_directed_tb;
   localparam int META_WORDS = 32;
   localparam logic [31:0] FILE_MAGIC = 32'h5347_4331;
   localparam logic [31:0] END_MARK = 32'h454E_4421;
-  localparam int CORE_RESET_CYCLES = 17;
-  localparam int RING_RESET_CYCLES = 4;
   localparam int RING_FIRST_EDGE = 6;
   localparam int SYNC_EDGES = 6;
 
@@ -38,12 +36,26 @@ module sgc_lane_directed_tb;
 
   localparam real RING_PERIOD_NS = 5.016;
 
+  // the internal core reset must cover three ring_clk periods at 188 MHz and the setup time, and the pin can lose a
+  // cycle, so the minimum follows the core period: 17 cycles at 1.0 ns and 19 at 0.909 ns
+  localparam real CORE_RESET_NS = 15.99;
+
   real clk_period_ns = 1.0;
+  int core_reset_cycles;
+  int ring_reset_cycles = 4;
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
-  initial begin
+  // read by the clocks and by the run itself, whichever starts first
+  function automatic void read_timing();
     void'($value$plusargs("period_ns=%f", clk_period_ns));
+    core_reset_cycles = int'($ceil(CORE_RESET_NS / clk_period_ns)) + 1;
+    void'($value$plusargs("core_reset_cycles=%d", core_reset_cycles));
+    void'($value$plusargs("ring_reset_cycles=%d", ring_reset_cycles));
+  endfunction
+
+  initial begin
+    read_timing();
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
@@ -382,11 +394,17 @@ module sgc_lane_directed_tb;
   endtask
 
   task automatic power_on(input logic [31:0] seed);
-    #(CORE_RESET_CYCLES * clk_period_ns);
-    rst_n = 1'b1;
-    output_checks = 1'b1;
-    #(RING_RESET_CYCLES * RING_PERIOD_NS - CORE_RESET_CYCLES * clk_period_ns);
-    ring_rst_n = 1'b1;
+    fork
+      begin
+        #(core_reset_cycles * clk_period_ns);
+        rst_n = 1'b1;
+        output_checks = 1'b1;
+      end
+      begin
+        #(ring_reset_cycles * RING_PERIOD_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
     wait (ring_release_edges >= RING_FIRST_EDGE - 1);
 
     // the push of seed 0 after the ring reset comes first
@@ -499,7 +517,7 @@ module sgc_lane_directed_tb;
     @(negedge ring_clk);
     test_mode = 1'b1;
     ring_rst_n = 1'b0;
-    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    repeat (ring_reset_cycles) @(posedge ring_clk);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
     repeat (SYNC_EDGES) @(posedge ring_clk);
@@ -531,6 +549,9 @@ module sgc_lane_directed_tb;
 
   initial begin
     $timeformat(-9, 3, " ns", 12);
+    read_timing();
+    $display("core period %0.3f ns, resets of %0d clk and %0d ring_clk cycles", clk_period_ns, core_reset_cycles,
+             ring_reset_cycles);
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "pending": test_case();
