@@ -14,15 +14,18 @@ memory_gate_instances_sgc_lane_directed_tb := 6
 memory_gate_instances_sgc_top_tb := 29
 memory_gate_instances_sgc_top_directed_tb := 29
 
-# $(call memory_gate_run,NAME,BENCH,PLUSARGS)
+# $(call memory_gate_run,NAME,BENCH,PLUSARGS[,MORE_SOURCES])
 define memory_gate_run
-memory-gates-$(1): $(CHECK_CELL_MODELS) tb/$(2).sv tb/memory_gate_check.sv tb/memory_gate_binds.sv
+memory-gates-$(1): $(CHECK_CELL_MODELS) tb/$(2).sv tb/memory_gate_check.sv tb/memory_gate_binds.sv $(4)
 	@mkdir -p $(MEMORY_GATE_OUT)
-	@$(MEMORY_GATE_TIMEOUT) $$(call simulate,$(2),,$$(MEMORY_GATE_SOURCES) tb/$(2).sv,$(CHECK_CELL_MODELS),$(3)) \
+	@$(MEMORY_GATE_TIMEOUT) $$(call simulate,$(2),,$$(MEMORY_GATE_SOURCES) $(4) tb/$(2).sv,$(CHECK_CELL_MODELS),$(3)) \
 	  > $(MEMORY_GATE_OUT)/$(1).log 2>&1 \
-	  || { grep -h "memory gate check" $(MEMORY_GATE_OUT)/$(1).log | head -n 20; tail -n 5 $(MEMORY_GATE_OUT)/$(1).log; \
+	  || { grep -h "memory gate check\|reset length check: .*needed," $(MEMORY_GATE_OUT)/$(1).log | head -n 20; \
+	       tail -n 5 $(MEMORY_GATE_OUT)/$(1).log; \
 	       echo "memory gates $(1) failed, see $(MEMORY_GATE_OUT)/$(1).log"; exit 1; }
 	@grep -q "^BENCH PASS" $(MEMORY_GATE_OUT)/$(1).log || { echo "memory gates $(1): no pass line"; exit 1; }
+	$(if $(4),@grep -q "^reset length check: " $(MEMORY_GATE_OUT)/$(1).log \
+	  || { echo "memory gates $(1): no source reset was checked"; exit 1; })
 	@checked=$$$$(grep -c "^memory gate check: .* cycles, " $(MEMORY_GATE_OUT)/$(1).log); \
 	  test "$$$$checked" -eq $(memory_gate_instances_$(2)) \
 	  || { echo "memory gates $(1): $$$$checked memories checked, $(memory_gate_instances_$(2)) expected"; exit 1; }
@@ -31,23 +34,46 @@ memory-gates-$(1): $(CHECK_CELL_MODELS) tb/$(2).sv tb/memory_gate_check.sv tb/me
 .PHONY: memory-gates-$(1)
 endef
 
+# every handshake source's internal reset must outlast three destination periods and the setup time, which no
+# zero-delay simulation shows otherwise. the locked benches' reset_core at 0.75 ns keeps 17 cycles, shorter than the
+# minimum at that period, so it runs without this checker.
+RESET_LENGTH_SOURCES := tb/reset_length_check.sv tb/reset_length_binds.sv
+
 # the sign-off runs of the lane and of the block, the extra runs among them
 MEMORY_GATE_LANE_TESTS := workload latency rounds wbuf extremes reset ring holds exponents entries
 MEMORY_GATE_LANE_DIRECTED_TESTS := pending seed test_mode counters
 MEMORY_GATE_TOP_TESTS := workload backpressure errors residual hazards lockstep reset_core reset_ring reset_both ring boundary \
   credits
-MEMORY_GATE_TOP_DIRECTED_TESTS := status test_mode
+MEMORY_GATE_TOP_DIRECTED_TESTS := status test_mode resets
 
-$(foreach test,$(MEMORY_GATE_LANE_TESTS),$(eval $(call memory_gate_run,lane_$(test),sgc_lane_tb,test=$(test))))
+$(foreach test,$(MEMORY_GATE_LANE_TESTS),\
+  $(eval $(call memory_gate_run,lane_$(test),sgc_lane_tb,test=$(test),$(RESET_LENGTH_SOURCES))))
 $(foreach test,$(MEMORY_GATE_LANE_DIRECTED_TESTS),\
-  $(eval $(call memory_gate_run,lane_directed_$(test),sgc_lane_directed_tb,test=$(test))))
-$(foreach test,$(MEMORY_GATE_TOP_TESTS),$(eval $(call memory_gate_run,top_$(test),sgc_top_tb,test=$(test))))
+  $(eval $(call memory_gate_run,lane_directed_$(test),sgc_lane_directed_tb,test=$(test),$(RESET_LENGTH_SOURCES))))
+$(foreach test,$(MEMORY_GATE_TOP_TESTS),\
+  $(eval $(call memory_gate_run,top_$(test),sgc_top_tb,test=$(test),$(RESET_LENGTH_SOURCES))))
 $(eval $(call memory_gate_run,top_reset_core_slow_ring,sgc_top_tb,test=reset_core period_ns=0.75))
 $(foreach test,$(MEMORY_GATE_TOP_DIRECTED_TESTS),\
-  $(eval $(call memory_gate_run,top_directed_$(test),sgc_top_directed_tb,test=$(test))))
+  $(eval $(call memory_gate_run,top_directed_$(test),sgc_top_directed_tb,test=$(test),$(RESET_LENGTH_SOURCES))))
+
+# the reset sweep and the test-mode resets again at the 1.1 GHz grade, with the core reset at its minimum of 19 cycles
+MEMORY_GATE_1G1 := period_ns=0.909 core_reset_cycles=19
+$(eval $(call memory_gate_run,top_directed_resets_1g1,sgc_top_directed_tb,test=resets $(MEMORY_GATE_1G1),\
+  $(RESET_LENGTH_SOURCES)))
+$(eval $(call memory_gate_run,top_directed_test_mode_1g1,sgc_top_directed_tb,test=test_mode $(MEMORY_GATE_1G1),\
+  $(RESET_LENGTH_SOURCES)))
+$(eval $(call memory_gate_run,lane_directed_test_mode_1g1,sgc_lane_directed_tb,test=test_mode $(MEMORY_GATE_1G1),\
+  $(RESET_LENGTH_SOURCES)))
+
+# every reset run of the 1.1 GHz grade
+check-resets-1g1: memory-gates-top_directed_resets_1g1 memory-gates-top_directed_test_mode_1g1 \
+  memory-gates-lane_directed_test_mode_1g1
+
+.PHONY: check-resets-1g1
 
 MEMORY_GATE_RUNS := $(addprefix lane_,$(MEMORY_GATE_LANE_TESTS)) $(addprefix lane_directed_,$(MEMORY_GATE_LANE_DIRECTED_TESTS)) \
-  $(addprefix top_,$(MEMORY_GATE_TOP_TESTS)) top_reset_core_slow_ring $(addprefix top_directed_,$(MEMORY_GATE_TOP_DIRECTED_TESTS))
+  $(addprefix top_,$(MEMORY_GATE_TOP_TESTS)) top_reset_core_slow_ring $(addprefix top_directed_,$(MEMORY_GATE_TOP_DIRECTED_TESTS)) \
+  top_directed_resets_1g1 top_directed_test_mode_1g1 lane_directed_test_mode_1g1
 
 # the same pins on the RTL in shift, where the benches above hold scan_en low
 memory-gates-shift: $(CHECK_CELL_MODELS) tb/memory_shift_tb.sv tb/memory_shift_check.sv tb/memory_shift_binds.sv
