@@ -106,8 +106,10 @@ Block buses
 
 The block buses ``li``, ``lo``, ``dec`` and ``enc``, with their readies and
 ``enc_credit``, are timed between a partition and the hub. Each partition
-port is given 300 ps inside, uncertainty included, and the outside gets the
-rest of the cycle, 700 ps.
+port is given 30% of the core period inside, uncertainty included, and the
+outside gets the other 70%. The block is built at the 909 ps period of the
+1.1 GHz grade, which gives 273 ps inside and 636 ps outside, and the same
+layout gives 300 ps and 700 ps at the 1.0 GHz grade.
 
 .. list-table:: Worst block bus path at SS, lane 0 or 3
    :header-rows: 1
@@ -123,12 +125,12 @@ rest of the cycle, 700 ps.
      -
    * - outside the lane, with 5% derate
      - 363
-     - 700
+     - 636
    * - inside the lane, with derate and uncertainty
      - 130
-     - 300
+     - 273
 
-The outside keeps 337 ps of its 700 for repeaters, detours and the hold
+The outside keeps 273 ps of its 636 for repeaters, detours and the hold
 buffers that the top adds in the channels of lanes 1 and 2. The same budget
 holds for the codec, whose channel to the hub is shorter.
 
@@ -190,7 +192,16 @@ each way, and the longest wire from the south edge to a partition adds
 scan ports, ``scan_en`` and the resets in ``shift`` are therefore given
 4.4 ns.
 
-In ``func`` the scan ports are still timed at the core period. The block's
+In ``func`` the scan ports keep their hold check and their port delays, but
+not their setup check. With ``scan_en`` held low every scan flop takes its
+functional input, so ``scan_in`` reaches no register's state, and
+``scan_out`` carries nothing that the function defines, since the RTL ties it
+low. Sign-off's proof of each final netlist against the RTL, with
+``scan_en`` at 0, shows the first. At 909 ps these paths were the only ones
+that missed setup in the partitions (see the speed grade record), because a
+scan flop can be clocked well after the mean arrival and the scan ports
+carry the shift mode's hold delay cells. ``shift`` times both directions at
+100 MHz. The block's
 400 ps and 450 ps become 750 ps at a partition's ``scan_in`` and 800 ps at
 its ``scan_out`` by the same additions. Bit 4 of a partition's scan slice, and
 bits 2, 7, 12, 17, 22 and 27 of the block's, are the ``ring_clk`` chains and
@@ -225,7 +236,7 @@ The partitions of one domain must enter and leave reset no more than one
 cycle apart. Two synchronizers of the core see one edge of ``rst_n`` at most
 400 + 250 = 650 ps apart by wire, their clocks differ by at most the 100 ps
 skew limit, and the synchronizer flop's setup and hold window is about 60 ps
-at SS. The 810 ps in all are less than the 1 ns period, so no two
+at SS. The 810 ps in all are less than the 909 ps period, so no two
 synchronizers catch the edge more than one edge apart. For the ring,
 1,160 ps against 5 ns gives the same. The bounds end at the synchronizers,
 because synthesis does not carry the case analysis of ``test_mode`` through
@@ -239,10 +250,11 @@ ordinary inputs.
 
 ``clk`` and ``ring_clk`` meet only in ``sgc_handshake`` and ``sgc_sync``.
 Every path from a register of one clock to the other clock is bounded to
-1.0 ns, with hold left out. A handshake's destination loads its data register
-two destination cycles after the request's first stage has sampled it, at
-least 2 ns after the source register was loaded, so 1.0 ns on the data path
-keeps a full core cycle of margin in both directions. The bounds start at
+one core period, 909 ps at the build's grade, with hold left out. A
+handshake's destination loads its data register two destination cycles after
+the request's first stage has sampled it, at least two core cycles after the
+source register was loaded, so one core period on the data path keeps a full
+core cycle of margin in both directions. The bounds start at
 registers only, so ``scan_en`` in ``shift``, whose delay is given against
 ``clk``, reaches the ``ring_clk`` scan flops as an ordinary path of the same
 10 ns period.
@@ -261,7 +273,7 @@ Budgets
      - min
    * - ``li``, ``lo``, ``dec``, ``enc``, their readies and ``enc_credit``
      - ``clk``
-     - 700
+     - 70% of the period (636, and 700 at 1.0 GHz)
      - 9700
      - -10 in, 0 out
    * - codec stream inputs
@@ -281,12 +293,12 @@ Budgets
      - -10 in, 0 out
    * - ``scan_in``
      - its chain's
-     - 750
+     - 750, hold only
      - 4400
      - -10
    * - ``scan_out``
      - its chain's
-     - 800
+     - 800, hold only
      - 4400
      - 0
    * - ``scan_en``

@@ -7,7 +7,8 @@ E8M0 scale, the sorted indices of its nonzero entries and their stochastically
 rounded INT4 values. The block adds every peer block of a slot into 32-bit
 accumulators, and when the last expected peer has arrived it requantizes the
 slot with error feedback and sends the result on its egress stream. It is built
-in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C.
+in ASAP7 for 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, and the same layout is
+also signed off as a 1.0 GHz grade.
 
 The behaviour at the ports and partition buses is defined in
 :doc:`interface`, which is the reference for verification.
@@ -24,7 +25,7 @@ Partitions and names
    top level                 ``sgc_top``, also a sign-off level
    codec partition           ``sgc_codec``, placed once as ``u_codec``
    lane partition            ``sgc_lane``, placed four times as ``u_lane0`` to ``u_lane3``
-   core clock and reset      ``clk`` (1.0 GHz), ``rst_n``
+   core clock and reset      ``clk`` (1.1 GHz, or 1.0 GHz for the slower grade), ``rst_n``
    ring clock and reset      ``ring_clk`` (200 MHz, asynchronous to ``clk``), ``ring_rst_n``
    modes                     ``func``, and ``shift`` with both clocks at 100 MHz,
                              ``scan_en`` = 1 and ``test_mode`` = 1
@@ -476,11 +477,11 @@ timing is extrapolated. The memories' tables are flat over their range
 hold at any slew), so a memory's timing does not follow its clock slew at all
 within the range. This bound is 227 ps.
 
-The second bound is the duty cycle. At 1.0 GHz each phase lasts 500 ps. An
+The second bound is the duty cycle. At 1.1 GHz each phase lasts 454.5 ps. An
 edge with a 10% to 90% slew S takes about 1.25 S from rail to rail, and the
 flop then needs its minimum pulse width, which for SDFHx1 at SS is 56 ps up
 to 40 ps of slew and equals the slew from 80 ps upwards (80.6 ps at 80 ps).
-With 1.25 S + S within 500 ps the bound is 222 ps. ``ring_clk`` and both
+With 1.25 S + S within 454.5 ps the bound is 202 ps (222 ps at 1.0 GHz). ``ring_clk`` and both
 clocks in ``shift`` have longer phases.
 
 The third bound comes from the insertion and skew budget, and it binds. The
