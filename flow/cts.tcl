@@ -63,7 +63,8 @@ puts "clock tree: [llength $memory_gates] memory clock gates"
 
 # tree
 # BUFx12-class cells on M5 keep the insertion near 220 ps at SS; the skew bound stops the builder from spending
-# skew on setup, which the port budgets and the hold of the memories cannot afford
+# skew on setup, which the port budgets and the hold of the memories cannot afford. A bound of 25 ps built deeper
+# trees at 909 ps, 20 ps later and 24 to 44 um2 larger, which took both partitions over their utilization band.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $cts_buffers -max_skew 40
 set_propagated_clock [all_clocks]
@@ -74,7 +75,9 @@ estimate_parasitics -placement
 # adds delay to a pin beside the gate. The buffer is taken out. A memory must not be clocked later than the flops that
 # drive it, and its inputs need 50 ps of hold, so each gate is then sized among the kit's clock gates, and moved up
 # one level where that serves, to bring the memory closest to 10 ps ahead of the mean flop at SS with edges of at most
-# 50 ps at the gate and the memory.
+# 50 ps at the gate and the memory. Where neither reaches within 8 ps of that, the four nearest other leaves of the
+# clock within 40 um are tried too, and a gate still early gets a clock buffer of its own in front, since at 909 ps
+# the builder hung a gate of each partition on a leaf 30 to 40 ps early, which took the block's skew over 100 ps.
 set taken 0
 foreach entry $memory_gates {
   lassign $entry gate iterm clock pin
@@ -84,6 +87,7 @@ puts "clock tree: $taken buffers taken out behind memory gates"
 estimate_parasitics -placement
 
 set clock_edge_target 50.0
+set memory_delays 0
 set sizes {}
 foreach flavor {R L} {
   foreach drive {1 2 3 4 5 2p67DC 4DC 5p33DC 6p67DC 8DC} {
@@ -106,27 +110,61 @@ foreach entry $memory_gates {
     }
   }
   set best ""
-  foreach tap [lsort -unique [list $leaf $parent]] {
-    $input disconnect
-    $input connect $tap
-    foreach size $sizes {
-      $gate swapMaster [[ord::get_db] findMaster $size]
-      estimate_parasitics -placement
-      set arrival [clock_arrival [get_pins $pin] $clock slow]
-      set edge [expr {max([get_property [get_pins $gate_pin] slew_max], [get_property [get_pins $pin] slew_max])}]
-      set over [expr {$edge > $clock_edge_target}]
-      if {$best eq "" || $over < [lindex $best 3]
-          || ($over == [lindex $best 3] && abs($arrival - $target) < abs([lindex $best 2] - $target))} {
-        set best [list $tap $size $arrival $over $edge]
+  set tried {}
+  set taps [lsort -unique [list $leaf $parent]]
+  while {[llength $taps] > 0} {
+    foreach tap $taps {
+      lappend tried $tap
+      $input disconnect
+      $input connect $tap
+      foreach size $sizes {
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set arrival [clock_arrival [get_pins $pin] $clock slow]
+        set edge [expr {max([get_property [get_pins $gate_pin] slew_max], [get_property [get_pins $pin] slew_max])}]
+        set over [expr {$edge > $clock_edge_target}]
+        if {$best eq "" || $over < [lindex $best 3]
+            || ($over == [lindex $best 3] && abs($arrival - $target) < abs([lindex $best 2] - $target))} {
+          set best [list $tap $size $arrival $over $edge]
+        }
       }
+    }
+    set taps {}
+    if {abs([lindex $best 2] - $target) > 8.0 && [llength $tried] <= 2} {
+      set taps [nearby_leaves $gate $clock 40.0 4 $tried]
     }
   }
   lassign $best tap size arrival over edge
   $input disconnect
   $input connect $tap
   $gate swapMaster [[ord::get_db] findMaster $size]
-  puts [format "clock tree: %s as %s on %s, %.1f ps against %.1f, edge %.1f ps" [$gate getName] $size [$tap getName] \
-    $arrival $target $edge]
+  set delay ""
+  if {$arrival < $target - 8.0} {
+    lassign [$gate getLocation] x y
+    set delay [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate_pin] \
+      -buffer_name memory_clock_delay_[incr memory_delays] -net_name memory_clock_delay_$memory_delays \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    set best [list $delay BUFx2_ASAP7_75t_L $size $arrival $over $edge]
+    foreach buffer_size {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R} {
+      $delay swapMaster [[ord::get_db] findMaster $buffer_size]
+      foreach size $sizes {
+        $gate swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set arrival [clock_arrival [get_pins $pin] $clock slow]
+        set edge [expr {max([get_property [get_pins $gate_pin] slew_max], [get_property [get_pins $pin] slew_max])}]
+        set over [expr {$edge > $clock_edge_target}]
+        if {$over < [lindex $best 4] || ($over == [lindex $best 4] && abs($arrival - $target) < abs([lindex $best 3] - $target))} {
+          set best [list $delay $buffer_size $size $arrival $over $edge]
+        }
+      }
+    }
+    lassign $best delay buffer_size size arrival over edge
+    $delay swapMaster [[ord::get_db] findMaster $buffer_size]
+    $gate swapMaster [[ord::get_db] findMaster $size]
+    set delay " behind $buffer_size"
+  }
+  puts [format "clock tree: %s as %s on %s%s, %.1f ps against %.1f, edge %.1f ps" [$gate getName] $size [$tap getName] \
+    $delay $arrival $target $edge]
 }
 estimate_parasitics -placement
 detailed_placement

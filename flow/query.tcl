@@ -119,3 +119,25 @@ proc take_out_gate_buffers {gate iterm} {
   }
   return [llength $buffers]
 }
+
+# the nearest leaf nets of a clock to an instance, by their drivers, within a distance in um
+proc nearby_leaves {inst clock reach count skip} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![regexp "^clknet_leaf_\\d+_${clock}\$" [$net getName]] || $net in $skip} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($micron)}]
+        if {$distance <= $reach} {
+          lappend found [list $distance $net]
+        }
+      }
+    }
+  }
+  return [lmap entry [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {lindex $entry 1}]
+}
