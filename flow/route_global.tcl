@@ -35,10 +35,14 @@ repair_design -slew_margin 5
 
 # area recovery
 # Setup repair sizes up cells on paths that already meet, and many cells drive more than their loads need. A cell
-# with twice the floor of setup slack takes the smallest twin of its function and threshold that keeps the floor, the
-# worst setup and hold slack, and 10% of every slew and load limit. The floor of 30 ps covers what detailed routing
-# and its repair may take back.
-set setup_floor 30.0
+# with twice the floor of setup slack takes the smallest twin of its function that keeps the floor, the worst setup
+# and hold slack, and 10% of every slew and load limit. The floor of 20 ps covers what detailed routing and its
+# repair may take back, since at 909 ps the partitions' worst setup gained 4 to 6 ps from global to detailed route.
+# At each smaller size the cell's own threshold is tried first and the faster ones after it, because at 909 ps a
+# floor of 30 ps and the cell's own threshold alone left the lane 6 um2 over its utilization band, and the SLVT share
+# stays far below its limit.
+set setup_floor 20.0
+set thresholds {R L SL}
 set setup_worst [worst_slack -max]
 set hold_worst [expr {min([worst_slack -min], 0.0)}]
 set slew_floor [expr {min([sta::max_slew_check_slack_limit], 0.1)}]
@@ -62,29 +66,46 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[get_property $pin slack_max] < 2 * $setup_floor} {
     continue
   }
+  set own [lsearch $thresholds [regsub {^_ASAP7_75t_} $suffix ""]]
   set twins {}
-  foreach lib_cell [get_lib_cells -quiet */${stem}x*${suffix}] {
-    set twin [[ord::get_db] findMaster [get_name $lib_cell]]
-    if {$twin ne "NULL" && ![get_property $lib_cell dont_use]
-        && [regexp "^${stem}x\[0-9\]+p?\[0-9\]*f?$suffix\$" [$twin getName]]
-        && [$twin getWidth] < [$master getWidth]} {
-      lappend twins [list $twin [$twin getWidth]]
+  foreach threshold [lrange $thresholds $own end] {
+    foreach lib_cell [get_lib_cells -quiet */${stem}x*_ASAP7_75t_$threshold] {
+      set twin [[ord::get_db] findMaster [get_name $lib_cell]]
+      if {$twin ne "NULL" && ![get_property $lib_cell dont_use]
+          && [regexp "^${stem}x\[0-9\]+p?\[0-9\]*f?_ASAP7_75t_$threshold\$" [$twin getName]]
+          && [$twin getWidth] < [$master getWidth]} {
+        lappend twins [list $twin [$twin getWidth] [lsearch $thresholds $threshold]]
+      }
     }
   }
-  foreach pair [lsort -integer -decreasing -index 1 $twins] {
-    set twin [lindex $pair 0]
-    set held [$inst getMaster]
-    if {![$inst swapMaster $twin]} {
+  # widest first, and within a width the slowest threshold first. a width that no threshold can take ends the search,
+  # since the smaller ones are slower still
+  set twins [lsort -integer -increasing -index 2 $twins]
+  foreach width [lsort -integer -decreasing -unique [lmap entry $twins {lindex $entry 1}]] {
+    set taken 0
+    foreach entry $twins {
+      lassign $entry twin twin_width
+      if {$twin_width != $width} {
+        continue
+      }
+      set held [$inst getMaster]
+      if {![$inst swapMaster $twin]} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $setup_floor || [worst_slack -max] < min($setup_floor, $setup_worst)
+          || [worst_slack -min] < $hold_worst || [sta::max_slew_check_slack_limit] < $slew_floor
+          || [sta::max_capacitance_check_slack_limit] < $load_floor} {
+        $inst swapMaster $held
+        continue
+      }
+      set recovered [expr {$recovered + ([$held getWidth] - [$twin getWidth]) * [$held getHeight] / 1e6}]
+      incr resized
+      set taken 1
       break
     }
-    if {[get_property $pin slack_max] < $setup_floor || [worst_slack -max] < min($setup_floor, $setup_worst)
-        || [worst_slack -min] < $hold_worst || [sta::max_slew_check_slack_limit] < $slew_floor
-        || [sta::max_capacitance_check_slack_limit] < $load_floor} {
-      $inst swapMaster $held
+    if {!$taken} {
       break
     }
-    set recovered [expr {$recovered + ([$held getWidth] - [$twin getWidth]) * [$held getHeight] / 1e6}]
-    incr resized
   }
 }
 puts [format "area recovery: %d cells smaller, %.1f um2" $resized $recovered]
