@@ -633,3 +633,97 @@ the run that covers it.
        Each of the faults above fails it.
      - ``make check-memory-gates`` (in CI and ``make checks``), ``make
        check-memory-gates-scan`` (in ``make checks``)
+
+
+Review of release 1.4
+---------------------
+
+Release 1.4 met every target at 1.0 GHz. The next grade asks for the same
+layout closed at 1.1 GHz, a core period of 909 ps, with every other target
+held and both grades signed off. Each finding below has the run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G-1
+     - Release 1.4's setup margins (10.6 to 34.8 ps) were all smaller than
+       the 91 ps that a 909 ps period takes away, and nothing showed which
+       paths would fail, by how much, or why.
+     - serious
+     - The core period is a parameter of the constraints and of the build
+       (``CORE_PERIOD``, 909 ps by default), and the block buses' budgets
+       follow it (70% outside a partition, 30% inside). ``make
+       path-classes-LEVEL`` lists every end that misses setup in ``func`` at
+       SS at a stage and groups them by class. The trial at 909 ps found the
+       scan ports in ``func`` behind every failing end of the partitions
+       but three of a few ps.
+     - record *Speed grade 1.1 GHz*, trial
+   * - G-2
+     - At 909 ps the partitions missed setup by up to 70.8 ps and hold by up
+       to 12.4 ps, on the scan ports, which carry no function with
+       ``scan_en`` held low and whose setup repair stopped the hold repair
+       of the same ports.
+     - serious
+     - The scan ports keep only their hold check in ``func``, and ``shift``
+       times both directions at 100 MHz. Sign-off's proof of each final
+       netlist against the RTL with ``scan_en`` at 0 shows that ``scan_in``
+       reaches no state. The repair then closed every other class.
+     - whole sign-off runs of release 1.5 at 1.1 GHz, ``make
+       checks-grades``
+   * - G-3
+     - One layout for two grades, with no configuration, check, power
+       figure or hand-off of the second grade, so the 1.0 GHz grade could
+       move unseen.
+     - moderate
+     - Sign-off configurations of the 1.1 GHz grade (``*_1g1.toml``)
+       written from the 1.0 GHz ones by ``scripts/grade_configs.py``, which
+       ``make check-grade-configs`` holds to the period as the one
+       difference (with the budgets and the power workload that follow
+       it). ``make signoff``, ``make checks-grades``, ``make
+       power-breakdown`` and ``make handoff`` cover both grades.
+     - ``make check-grade-configs`` (CI), records *Speed grade 1.1 GHz*
+       and *Release 1.5*
+   * - G-4
+     - After the first closure run the block's clock skew was 110.8 ps at
+       SS, over its 100 ps limit. A memory clock gate of each partition
+       hung on a leaf of the tree 30 to 40 ps early, and no size of the
+       gate nor its parent leaf brought the memory to its place 10 ps ahead
+       of the mean flop.
+     - serious
+     - Where the gate's own leaf and its parent miss by over 8 ps, the
+       four nearest other leaves are tried, and a gate still early gets a
+       clock buffer of its own in front of it, sized with the gate. A skew
+       bound of 25 ps in the tree builder was tried and dropped, because
+       its deeper trees took both partitions over their utilization band.
+     - ``make check-clocks`` at both periods
+   * - G-5
+     - At 909 ps the repair left the lane at 54.45% of its core, which
+       reads 54.5% and misses its band of 53.5% to 54.4%.
+     - moderate
+     - The area recovery after global route tries the faster thresholds at
+       each smaller size after the cell's own, and keeps a floor of 20 ps
+       instead of 30 ps, since the partitions gained 4 to 6 ps from global
+       to detailed route.
+     - ``make check-utilization``
+   * - G-6
+     - ``rst_n`` was specified at 17 ``clk`` cycles, derived at 1.0 GHz. At
+       909 ps the 16 internal cycles give 14.54 ns, less than the three
+       ``ring_clk`` periods and the setup time (15.99 ns at 188 MHz) that a
+       handshake source must stay in reset. No bench showed it, since
+       zero-delay simulation does not.
+     - moderate
+     - ``rst_n`` needs 19 cycles at 1.1 GHz (interface and integration
+       notes). The directed benches take the period and the reset lengths,
+       a sweep of each reset at its minimum length across a SEED and a
+       TRACK_SLOT transfer runs at 909 ps, and a checker in every handshake
+       fails when a source's reset is shorter than the rule. The locked
+       benches keep 17 cycles at every period.
+     - ``make check-resets-1g1`` (in ``make check-memory-gates``, CI and
+       ``make checks``)

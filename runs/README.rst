@@ -544,6 +544,42 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`speed_grade`
+     - lane
+     - trial at 909 ps, release 1.4's RTL and flow, final layout
+     - -70.8
+     - -214.1
+     - -12.4
+     - -
+     - -
+     - -
+   * - :doc:`speed_grade`
+     - codec
+     - trial at 909 ps, final layout
+     - -65.8
+     - -254.5
+     - -12.0
+     - -
+     - -
+     - -
+   * - :doc:`speed_grade`
+     - top
+     - trial at 909 ps, on the trial partitions' views
+     - +44.3
+     - 0
+     - +4.1
+     - -
+     - -
+     - -
+   * - :doc:`speed_grade`
+     - all
+     - closed at 909 ps (6befb4a): scan ports' setup out of func, memory gates at their place, area recovery; flow's timing, flat and clock figures from make checks
+     - +21.6
+     - 0
+     - +2.5
+     - -
+     - -
+     - -
 
 Pictures
 --------

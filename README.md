@@ -183,6 +183,7 @@ each step.
 | `make checks` | the project's own checks: four-state reset, scan shift, the memory clock gates in every bench run and in shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing, utilization and spare cells of the final layouts, timed at the build's period or `CHECK_PERIOD` |
 | `make checks-grades` | `make checks`, and the checks that read the core period at the other grade's period too |
 | `make grade-configs`, `check-grade-configs` | write the 1.1 GHz sign-off configurations from the 1.0 GHz ones, and check them |
+| `make path-classes-lane` (`-codec`, `-top`), `CLASS_STAGE=cts`, `grt` or `final` | every end that misses setup in func at SS at that stage of the build, with its path's cells, grouped by class with each class's worst slack and total (`build/classes/`) |
 | `make power-breakdown` | each level's and the block's power by unit and kind from a build's sign-off runs of each grade, with the ten largest consumers (`build/power/1g0`, `build/power/1g1`) |
 | `make power-ss-lane` (and `codec`, `top`) | leakage at the slow corner at both grades, one power run each |
 | `make metal-eco-lane ECO_START=...` | the metal-only ECO of a released lane layout onto its spares (`doc/eco.rst`); `make eco-rehearsal-lane` and `signoff-eco-lane` test and sign off the rehearsal, the latter at both grades |
