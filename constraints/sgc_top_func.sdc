@@ -82,8 +82,14 @@ set_output_delay {*}$ring -min 0 [get_ports $ring_chains_out]
 # scan_out carries nothing that the function defines (the RTL ties it low). sign-off's proof of the final netlist
 # against the RTL with scan_en at 0 shows the first. setup is therefore left out here, and timed in shift, while hold
 # is kept so that the chains need no new repair between modes.
-set_false_path -setup -from [get_ports {scan_in[*]}]
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# the chains exist once the layout has stitched them, and the synthesized netlist has none to except
+set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]
+if {[llength $scan_loads] > 0} {
+  # no function reaches a register from scan_in with scan_en low
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # scan_out has no function with scan_en low
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # resets
 # the reset pins are asynchronous, so their delay counts from the clock edge itself and not from the mean arrival of
