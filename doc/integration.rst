@@ -112,7 +112,10 @@ Scan
 The block has 28 scan chains on ``scan_in[27:0]`` and ``scan_out[27:0]``, each
 within one partition and one clock domain. Scan shift runs in ``shift`` mode
 with ``scan_en`` and ``test_mode`` high, and ``test_mode`` makes both internal
-resets follow their pins.
+resets follow their pins. In ``func`` the scan ports keep their port delays and
+hold checks but have no setup check, since with ``scan_en`` low ``scan_in``
+reaches no register and ``scan_out`` carries no function. A chip that samples
+``scan_out`` must do so in ``shift``.
 
 Spare cells
 -----------
