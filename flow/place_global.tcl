@@ -18,6 +18,8 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # first placement, then chains by location
 global_placement -density $place_density -timing_driven -routability_driven
 source $flow/scan_stitch.tcl
+# the constraints except the scan ports' setup in func only where the chains exist, so they are read again now
+read_ideal_constraints $::env(SDC_FILE)
 
 # scan enable tree, slew and load repair, then legal rows so that keep-outs and rails can be checked
 estimate_parasitics -placement
