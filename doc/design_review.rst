@@ -727,3 +727,16 @@ it.
        benches keep 17 cycles at every period.
      - ``make check-resets-1g1`` (in ``make check-memory-gates``, CI and
        ``make checks``)
+   * - G-7
+     - Once the scan ports' setup left ``func``, sign-off's crossings check
+       of the top took the block's ``scan_in`` ports for asynchronous inputs
+       and failed both grades on 25 unlisted crossings into the partitions'
+       ``scan_in`` pins. CI's early sign-off of the codec failed too, since
+       on the synthesized netlist the two false paths matched no path.
+     - minor
+     - The top's configurations list that crossing in ``func`` with its
+       reason. The constraints add the false paths only where ``scan_in``
+       has loads, and global placement reads them again once it has
+       stitched the chains, so that the layout is the same as before.
+     - whole sign-off runs of the top at both grades, CI's early sign-off
+       of every level
