@@ -1,34 +1,64 @@
 name,figure,value
 sgc_codec,bench_lane_coords_per_cycle,8
 sgc_codec,bench_merged_coords_per_cycle,31.949
-sgc_codec,cell_area_um2,4435.73
+sgc_codec,cell_area_um2,4437.73
 sgc_codec,core_area_um2,11762.2
 sgc_codec,die_area_um2,12032.8
-sgc_codec,excepted_endpoints,398
-sgc_codec,exceptions,14
-sgc_codec,hold_slack_ns,0.003627
+sgc_codec,excepted_endpoints,408
+sgc_codec,exceptions,16
+sgc_codec,hold_slack_ns,0.001718
 sgc_codec,max_delays_ns,1.75
 sgc_codec,period_ns,1
-sgc_codec,power_mw,11.2958
-sgc_codec,setup_slack_ns,0.010581
-sgc_codec,synth_cells,25793
-sgc_codec,timed_endpoints,30762
-sgc_codec,wire_length_um,212749
+sgc_codec,power_mw,11.4737
+sgc_codec,setup_slack_ns,0.034536
+sgc_codec,synth_cells,25950
+sgc_codec,timed_endpoints,30752
+sgc_codec,wire_length_um,214623
+sgc_codec_1g1,bench_lane_coords_per_cycle,8
+sgc_codec_1g1,bench_merged_coords_per_cycle,31.949
+sgc_codec_1g1,cell_area_um2,4437.73
+sgc_codec_1g1,core_area_um2,11762.2
+sgc_codec_1g1,die_area_um2,12032.8
+sgc_codec_1g1,excepted_endpoints,408
+sgc_codec_1g1,exceptions,16
+sgc_codec_1g1,hold_slack_ns,0.001718
+sgc_codec_1g1,max_delays_ns,2.659
+sgc_codec_1g1,period_ns,0.909
+sgc_codec_1g1,power_mw,12.0288
+sgc_codec_1g1,setup_slack_ns,0.007536
+sgc_codec_1g1,synth_cells,25950
+sgc_codec_1g1,timed_endpoints,30752
+sgc_codec_1g1,wire_length_um,214623
 sgc_lane,bench_requant_latency_cycles,10
 sgc_lane,bench_same_slot_stall_cycles,0
-sgc_lane,cell_area_um2,4263.38
+sgc_lane,cell_area_um2,4274.72
 sgc_lane,core_area_um2,22007.9
 sgc_lane,die_area_um2,22365.4
-sgc_lane,excepted_endpoints,534
-sgc_lane,exceptions,14
-sgc_lane,hold_slack_ns,0.003822
+sgc_lane,excepted_endpoints,544
+sgc_lane,exceptions,16
+sgc_lane,hold_slack_ns,0.002492
 sgc_lane,max_delays_ns,1.75
 sgc_lane,period_ns,1
-sgc_lane,power_mw,27.2753
-sgc_lane,setup_slack_ns,0.016255
-sgc_lane,synth_cells,24179
-sgc_lane,timed_endpoints,34177
-sgc_lane,wire_length_um,275913
+sgc_lane,power_mw,27.1278
+sgc_lane,setup_slack_ns,0.035283
+sgc_lane,synth_cells,24573
+sgc_lane,timed_endpoints,34167
+sgc_lane,wire_length_um,277008
+sgc_lane_1g1,bench_requant_latency_cycles,10
+sgc_lane_1g1,bench_same_slot_stall_cycles,0
+sgc_lane_1g1,cell_area_um2,4274.72
+sgc_lane_1g1,core_area_um2,22007.9
+sgc_lane_1g1,die_area_um2,22365.4
+sgc_lane_1g1,excepted_endpoints,544
+sgc_lane_1g1,exceptions,16
+sgc_lane_1g1,hold_slack_ns,0.002492
+sgc_lane_1g1,max_delays_ns,2.659
+sgc_lane_1g1,period_ns,0.909
+sgc_lane_1g1,power_mw,28.0418
+sgc_lane_1g1,setup_slack_ns,0.008283
+sgc_lane_1g1,synth_cells,24573
+sgc_lane_1g1,timed_endpoints,34167
+sgc_lane_1g1,wire_length_um,277008
 sgc_lane_eco,bench_requant_latency_cycles,10
 sgc_lane_eco,bench_same_slot_stall_cycles,0
 sgc_lane_eco,cell_area_um2,4263.38
@@ -46,17 +76,33 @@ sgc_lane_eco,timed_endpoints,34179
 sgc_lane_eco,wire_length_um,276804
 sgc_top,bench_lane_coords_per_cycle,8
 sgc_top,bench_merged_coords_per_cycle,31.949
-sgc_top,cell_area_um2,2709.43
+sgc_top,cell_area_um2,2731.69
 sgc_top,core_area_um2,121156
 sgc_top,die_area_um2,121928
-sgc_top,excepted_endpoints,724
-sgc_top,exceptions,14
-sgc_top,hold_slack_ns,0.002499
+sgc_top,excepted_endpoints,780
+sgc_top,exceptions,16
+sgc_top,hold_slack_ns,0.003954
 sgc_top,max_delays_ns,1.9
 sgc_top,merge_rate,0.998406
 sgc_top,period_ns,1
-sgc_top,power_mw,127.246
-sgc_top,setup_slack_ns,0.03475
-sgc_top,synth_cells,11928
-sgc_top,timed_endpoints,26653
-sgc_top,wire_length_um,237475
+sgc_top,power_mw,126.935
+sgc_top,setup_slack_ns,0.080764
+sgc_top,synth_cells,11929
+sgc_top,timed_endpoints,26572
+sgc_top,wire_length_um,239936
+sgc_top_1g1,bench_lane_coords_per_cycle,8
+sgc_top_1g1,bench_merged_coords_per_cycle,31.949
+sgc_top_1g1,cell_area_um2,2731.69
+sgc_top_1g1,core_area_um2,121156
+sgc_top_1g1,die_area_um2,121928
+sgc_top_1g1,excepted_endpoints,780
+sgc_top_1g1,exceptions,16
+sgc_top_1g1,hold_slack_ns,0.003954
+sgc_top_1g1,max_delays_ns,2.809
+sgc_top_1g1,merge_rate,0.998406
+sgc_top_1g1,period_ns,0.909
+sgc_top_1g1,power_mw,131.512
+sgc_top_1g1,setup_slack_ns,0.025709
+sgc_top_1g1,synth_cells,11929
+sgc_top_1g1,timed_endpoints,26572
+sgc_top_1g1,wire_length_um,239936
