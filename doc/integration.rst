@@ -144,15 +144,15 @@ its bump pitch. The static IR drop limit of 3% per rail is shared as 1% inside
 each partition and 2% in the top. Signals stay on M7 and below.
 
 The power below is sign-off's on the workload of the top bench, at the
-typical corner in functional mode with ``clk`` at 1.0 GHz and ``ring_clk`` at
-200 MHz, from the release 1.4 build (a clean clone of c220b87). Every memory
+typical corner in functional mode with ``ring_clk`` at 200 MHz, from the
+release 1.5 build (a clean clone of 6befb4a), at each grade. Every memory
 counts at its view's power plus the specification's estimate for it (lane
 15.0 mW, codec 3.2 mW, tracker 0.8 mW), and each partition counts at the top
 at its own run's power. Every memory clock pin has a clock gate that is
 enabled only in the cycles in which the memory is accessed, and opened by
 ``scan_en`` in shift, so a workload with more memory traffic spends more.
 
-.. list-table:: Power on the workload, mW
+.. list-table:: Power on the workload, mW, at 1.1 GHz and (in brackets) at 1.0 GHz
    :header-rows: 1
 
    * - level
@@ -163,33 +163,33 @@ enabled only in the cycles in which the memory is accessed, and opened by
      - leakage, cells and memories
      - static IR drop
    * - ``sgc_lane`` (each of four)
-     - 27.28
-     - 20.61
+     - 28.04 (27.13)
+     - 20.98 (20.60)
      - 15.00
-     - 6.67
+     - 7.06 (6.53)
      - 0.80
-     - 0.38%
+     - 0.29% (0.27%)
    * - ``sgc_codec``
-     - 11.30
-     - 4.49
+     - 12.03 (11.47)
+     - 4.52 (4.49)
      - 3.20
-     - 6.81
+     - 7.51 (6.99)
      - 0.55
-     - 0.15%
+     - 0.15% (0.14%)
    * - ``sgc_top``, own cells and tracker
-     - 6.85
-     - 3.37
+     - 7.32 (6.95)
+     - 3.49 (3.37)
      - 0.80
-     - 3.48
+     - 3.83 (3.58)
      - 0.14
-     - 1.20%
+     - 1.23% (1.19%)
    * - block
-     - 127.25
-     - 90.28
+     - 131.51 (126.94)
+     - 91.93 (90.26)
      - 64.00
-     - 36.96
-     - 3.89
-     - 1.58% at most, top and partition added
+     - 39.58 (36.68)
+     - 3.90
+     - 1.52% at most, top and partition added
 
 In release 1.3's power runs at the slow corner the cells leaked about 7.8
 times more than at the typical one. The memories' views have one corner

@@ -250,3 +250,149 @@ project's checks, which a failing target showed only there.
      - 80.8
      - 54.44% / 46.23%
 
+
+
+Both grades against release 1.4
+-------------------------------
+
+The figures below are those of the release 1.5 build (:doc:`release_1_5`):
+a clean clone of 6befb4a, its whole sign-off runs recorded at both grades
+(the top's at 7f69af4 on the same layouts), and ``make checks-grades``.
+Release 1.4's are from its record. Setup is at SS in ``func``, hold at FF in
+both modes (the same in each), slew is the worst clock tree pin at SS.
+
+.. list-table:: Lane and codec
+   :header-rows: 1
+
+   * - figure
+     - lane 1.1 GHz
+     - lane 1.0 GHz
+     - lane 1.4
+     - codec 1.1 GHz
+     - codec 1.0 GHz
+     - codec 1.4
+   * - setup (ps)
+     - +8.3
+     - +35.3
+     - +16.3
+     - +7.5
+     - +34.5
+     - +10.6
+   * - hold (ps)
+     - +2.5
+     - +2.5
+     - +3.8
+     - +1.7
+     - +1.7
+     - +3.6
+   * - clock slew (ps)
+     - 62.5
+     - 62.5
+     - 62.6
+     - 62.5
+     - 62.5
+     - 63.2
+   * - hold buffers, SLVT (share)
+     - 0.6%, 7.6%
+     - 0.6%, 7.6%
+     - 0.5%, 5.2%
+     - 1.7%, 9.2%
+     - 1.7%, 9.2%
+     - 1.9%, 7.2%
+   * - utilization
+     - 54.44%
+     - 54.44%
+     - 54.39%
+     - 46.23%
+     - 46.23%
+     - 46.22%
+   * - static IR drop
+     - 0.29%
+     - 0.27%
+     - 0.38%
+     - 0.15%
+     - 0.14%
+     - 0.15%
+   * - farthest cell from a spare group (um)
+     - 29.5
+     - 29.5
+     - 26.0
+     - 28.8
+     - 28.8
+     - 29.1
+   * - power on the workload (mW)
+     - 28.04
+     - 27.13
+     - 27.28
+     - 12.03
+     - 11.47
+     - 11.30
+   * - mutants, all and control (own bench)
+     - 100%, 95%
+     - 100%, 95%
+     - 90%, 85%
+     - 93.3%, 95%
+     - 93.3%, 95%
+     - 90%, 95%
+
+.. list-table:: Top and the block
+   :header-rows: 1
+
+   * - figure
+     - 1.1 GHz
+     - 1.0 GHz
+     - release 1.4
+   * - top setup, with the partitions' views (ps)
+     - +25.7
+     - +80.8
+     - +34.8
+   * - top hold (ps)
+     - +4.0
+     - +4.0
+     - +2.5
+   * - flat setup, flat hold (ps)
+     - +21.6, +2.5
+     - +80.8, +2.5
+     - +29.7, +4.1
+   * - insertion, SS (ps)
+     - 369.8 to 470.2
+     - the same
+     - 370.7 to 469.2
+   * - skew across the levels, SS with derates (ps)
+     - 80.8
+     - 80.8
+     - 79.0
+   * - top clock slew (ps)
+     - 61.6
+     - 61.6
+     - 62.5
+   * - hold buffers, SLVT, block (share)
+     - 0.8%, 7.6%
+     - 0.8%, 7.6%
+     - 0.7%, 5.7%
+   * - top static IR drop
+     - 1.23%
+     - 1.19%
+     - 1.20%
+   * - top's farthest cell from a spare group (um)
+     - 28.4
+     - 28.4
+     - 29.7
+   * - merge rate, requantization latency, stall
+     - 0.998, 10 cycles, 0
+     - the same
+     - the same
+   * - block power on the workload (mW)
+     - 131.51
+     - 126.94
+     - 127.25
+   * - top mutants, all and control (own bench)
+     - 90%, 100%
+     - 90%, 100%
+     - 90%, 90%
+
+Hold margins are thinner than at release 1.4 (codec +1.7 ps, lane +2.5 ps)
+and still positive. Their paths were not worked further. The 1.0 GHz grade's
+power is 0.31 mW below release 1.4's, and the 1.1 GHz grade's 4.26 mW above
+it, from the clock's frequency (see :doc:`release_1_5`). Leakage at SS, as
+information, is in the release record.
