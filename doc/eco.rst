@@ -30,7 +30,11 @@ and extracted parasitics, and the lane's views beside it.
 #. Each changed point is sought first as a two-input function of its
    released value and one net of the patched netlist, so that the released
    logic stays in use. Otherwise its cone is taken back to nets whose values
-   the released netlist has already, in either polarity.
+   the released netlist has already, in either polarity. Such a value is read
+   from a net inside the block wherever one holds it, even in the other
+   polarity, so that a port's net keeps its released wires and load, on which
+   the port budget and the level above rely. A released net that the patch
+   reads in both polarities is one input of the patch.
 #. That logic is synthesized onto the cells of the free spares alone, and
    each of its cells and new registers takes the nearest free spare of its
    cell, placed at the mean of the cells and registers that it joins. A

@@ -602,6 +602,25 @@ def find(args):
     seen = set()
     taken = set()
 
+    # A value is read from a net inside the block where one holds it in either polarity. A block port's net keeps
+    # its released wires and load, since the port budget and the level above time that net as released.
+    block_ports = set()
+    for direction in ("input", "output", "inout"):
+        block_ports.update(released.netlist.port_bits(direction))
+
+    def source(word):
+        same = index.get(word, [])
+        inverted = index.get(~word & MASK, [])
+        for kind, nets in (("same", same), ("inverted", inverted)):
+            inside = [net for net in nets if net not in block_ports]
+            if inside:
+                return (kind, inside)
+        if same:
+            return ("same", same)
+        if inverted:
+            return ("inverted", inverted)
+        return None
+
     def cover(starts, seen, taken, gates, boundary, register_outputs):
         stack = list(starts)
         count = 0
@@ -614,11 +633,9 @@ def find(args):
             if word in (0, MASK):
                 boundary[net] = ("constant", int(word == MASK))
                 continue
-            if word in index:
-                boundary[net] = ("same", index[word])
-                continue
-            if (~word & MASK) in index:
-                boundary[net] = ("inverted", index[~word & MASK])
+            found = source(word)
+            if found:
+                boundary[net] = found
                 continue
             driver = patched.driver.get(net)
             if driver is None:
@@ -735,15 +752,20 @@ def find(args):
             names[net] = f"{prefix}{len(names)}"
         return names[net]
 
+    # one input for each released net, so that a value read in both polarities comes from one wire
     inputs = []
     lines = []
+    reads = {}
     for net, (kind, value) in sorted(boundary.items()):
         if kind == "constant":
             lines.append(f"  assign {port(net, 'w')} = 1'b{value};")
             continue
-        name = f"b{len(inputs)}"
-        inputs.append({"port": name, "nets": value, "inverted": kind == "inverted"})
-        lines.append(f"  assign {port(net, 'w')} = {'~' if kind == 'inverted' else ''}{name};")
+        key = tuple(value)
+        if key not in reads:
+            reads[key] = f"b{len(inputs)}"
+            inputs.append({"port": reads[key], "nets": value, "inverted": kind == "inverted"})
+        lines.append(f"  assign {port(net, 'w')} = {'~' if kind == 'inverted' else ''}{reads[key]};")
+
     registers = []
     for name in new_registers:
         cell = cells[patched.netlist.instances[name].cell]
