@@ -41,7 +41,12 @@ and extracted parasitics, and the lane's views beside it.
    register that it drives counts four times, and so does the driver of a
    changed register's released value, since that value arrives as late as the
    release's timing allowed, so the gates that join it to its register stay on
-   its path.
+   its path. The driver of every other net that the patch reads counts four
+   times too where the net's setup slack at SS in the released layout, on
+   sign-off's extraction at the build's period, is under ``ECO_LATE_SLACK``
+   (250 ps), because a wire out to a far spare group and the patch's own gates
+   can take most of such a slack (``runs/eco_rehearsal_1_5.rst``). The cell
+   most tied to these points takes its spare first.
 #. The connections are made on the released database. A spare's inputs leave
    its tie net, a changed register's data pin (or the head of the chain of
    hold buffers in front of it) leaves its old net, and every net whose pins
@@ -82,6 +87,7 @@ than ``ECO_REACH`` from the logic that it joins is reported.
    ``ECO_NAME``                    the folder of the patch in ``eco/`` (``lane_rehearsal``)
    ``ECO_START``                   the released lane layout (``build/sgc_lane/layout``)
    ``ECO_DIR``                     the ECO's build folder (``build/sgc_lane_eco``)
+   ``ECO_LATE_SLACK``              released setup slack in ps under which a net that the patch reads is weighted
    ==============================  ==========================================================================
 
 The ECO has a sign-off configuration of its own,

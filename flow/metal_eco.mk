@@ -113,11 +113,20 @@ $(ECO_OUT)/patch.json $(ECO_OUT)/patch.v $(ECO_OUT)/spare_cells.txt &: $(ECO_STA
 $(ECO_OUT)/mapped.v: $(ECO_OUT)/patch.v $(ECO_OUT)/spare_cells.txt tools/eco_map.tcl
 	$(call map_patch,$(ECO_OUT)/patch.v,$(ECO_OUT)/spare_cells.txt,$@)
 
+# released setup slack of the nets that the patch reads, on sign-off's extraction at the build's period
+ECO_LATE_SLACK ?= 250
+
+$(ECO_OUT)/read_slack.tsv: $(ECO_OUT)/patch.json $(ECO_START)/6_final.odb $(ECO_START)/6_final_rcx.spef \
+  $(CORE_PERIOD_FILE) flow/metal_eco_slack.tcl
+	$(call eco_session,metal_eco_slack,slack,ECO_START_DB=$(ECO_START)/6_final.odb \
+	  ECO_START_SPEF=$(ECO_START)/6_final_rcx.spef)
+
 $(ECO_OUT)/edits.tcl $(ECO_OUT)/registers.json $(ECO_OUT)/spares_used.tsv &: $(ECO_OUT)/mapped.v $(ECO_OUT)/patch.json \
-  $(ECO_START)/6_final.def
+  $(ECO_OUT)/read_slack.tsv $(ECO_START)/6_final.def
 	$(PYTHON) flow/metal_eco_patch.py assign --patch $(ECO_OUT)/patch.json --mapped $(ECO_OUT)/mapped.v \
 	  --released $(ECO_START)/6_final.v --def $(ECO_START)/6_final.def --lef $(LAYOUT_CELL_LEFS) --top sgc_lane \
-	  --liberty $(ECO_LIBS) --tag $(ECO_TAG) --reach $(ECO_REACH) --out $(ECO_OUT) > $(ECO_OUT)/assign.log \
+	  --liberty $(ECO_LIBS) --tag $(ECO_TAG) --reach $(ECO_REACH) --slack $(ECO_OUT)/read_slack.tsv \
+	  --late-slack $(ECO_LATE_SLACK) --out $(ECO_OUT) > $(ECO_OUT)/assign.log \
 	  || { cat $(ECO_OUT)/assign.log; exit 1; }
 	@cat $(ECO_OUT)/assign.log
 

@@ -2,6 +2,7 @@ import argparse
 import gzip
 import hashlib
 import json
+import math
 import pathlib
 import re
 
@@ -845,6 +846,7 @@ def find(args):
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "patch.v").write_text("\n".join(text) + "\n")
+    (out / "read_nets.txt").write_text("\n".join(sorted({net for item in inputs for net in item["nets"]})) + "\n")
 
     gate_masters = sorted({master for name, master in spares.items() if not cells[master].sequential
                            and len(cells[master].inputs) > 0 and name not in used})
@@ -952,8 +954,18 @@ def assign(args):
     # a cell that drives an endpoint counts it four times, so that the last gate of a path sits near its register
     # A cell that reads the released value of a changed register counts that value four times too, because it
     # arrives as late as the release's timing let it, so the gates that join it to its register sit on its own path.
+    # So does a cell that reads a net whose released setup slack is under --late-slack, because a wire out to a far
+    # spare can take most of that slack from the weak drivers of the lane.
+    slack = {}
+    if args.slack:
+        for line in pathlib.Path(args.slack).read_text().splitlines():
+            name, value = line.split("\t")
+            slack[name] = float(value)
     endpoints = {output["port"] for output in patch["outputs"]}
-    late = {item["port"] for item in patch["inputs"] if item.get("released")}
+    late = {item["port"] for item in patch["inputs"] if item.get("released")
+            or slack.get(chosen[item["port"]], math.inf) < args.late_slack}
+    print(f"assign: {len(late)} inputs read late, " + ", ".join(
+        f"{chosen[port]} {slack[chosen[port]]:.1f} ps" for port in sorted(late) if chosen[port] in slack))
 
     def neighbours(name):
         points = []
@@ -979,7 +991,8 @@ def assign(args):
     while len(taken) < len(nodes):
         free = [name for name in nodes if name not in taken]
         # the node most tied to fixed points goes first
-        name = max(free, key=lambda item: (sum(1 for net in nodes[item]["pins"].values() if net in anchors)
+        name = max(free, key=lambda item: (sum(4 if net in late or net in endpoints else 1
+                                               for net in nodes[item]["pins"].values() if net in anchors)
                                            + sum(1 for net in nodes[item]["pins"].values()
                                                  for other in members.get(net, []) if other in fixed), item))
         cell = nodes[name]["cell"]
@@ -1073,6 +1086,8 @@ def main():
     command.add_argument("--spare-prefix", default="spare_")
     command.add_argument("--tag", default="net", help="stem of the new nets' names")
     command.add_argument("--reach", type=float, default=0.0, help="the spare plan's reach in um")
+    command.add_argument("--slack", help="released setup slack of the nets that the patch reads, in ps")
+    command.add_argument("--late-slack", type=float, default=0.0, help="slack in ps under which a read counts four times")
     command.add_argument("--out", required=True)
     command.set_defaults(run=assign)
 
