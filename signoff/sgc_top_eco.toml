@@ -66,6 +66,13 @@ modes = ["func"]
 reason = "the reset pins of the hardened partitions, each of which synchronizes both resets inside in its own sgc_reset_sync; the crossings check of each partition's own sign-off judges those synchronizers"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_codec.scan_in", "u_lane*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs reach only the partitions' scan_in pins, behind which each chain's first scan flop takes them on SI; with scan_en held low in func no register takes them, so their setup is not timed in func, and shift times them at 100 MHz"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
