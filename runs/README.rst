@@ -580,6 +580,24 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`eco_rehearsal_1_5`
+     - lane
+     - metal-only ECO on spares of the release 1.5 candidate's lane, at 1.0 GHz: sign-off's timing, frozen and equivalence checks of the ECO'd lane, top and flat timing with it; whole sign-off not run
+     - +34.8
+     - 0
+     - +2.5
+     - -
+     - -
+     - 4,275
+   * - :doc:`eco_rehearsal_1_5`
+     - lane
+     - the same at 1.1 GHz
+     - +7.8
+     - 0
+     - +2.5
+     - -
+     - -
+     - 4,275
 
 Pictures
 --------
