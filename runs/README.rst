@@ -582,7 +582,7 @@ runs that called for its last changes.
      - -
    * - :doc:`eco_rehearsal_1_5`
      - lane
-     - metal-only ECO on spares of the release 1.5 candidate's lane, at 1.0 GHz: sign-off's timing, frozen and equivalence checks of the ECO'd lane, top and flat timing with it; whole sign-off not run
+     - metal-only ECO on spares of the release 1.5 lane, at 1.0 GHz: SIGNOFF PASS of the ECO'd lane, top and flat timing with it
      - +34.8
      - 0
      - +2.5
@@ -598,6 +598,42 @@ runs that called for its last changes.
      - -
      - -
      - 4,275
+   * - :doc:`release_1_5`
+     - lane
+     - SIGNOFF PASS at 1.1 and 1.0 GHz, recorded and released, 28.04 / 27.13 mW
+     - +8.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,275
+   * - :doc:`release_1_5`
+     - codec
+     - SIGNOFF PASS at 1.1 and 1.0 GHz, recorded and released, 12.03 / 11.47 mW
+     - +7.5
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 4,438
+   * - :doc:`release_1_5`
+     - top
+     - SIGNOFF PASS at 1.1 and 1.0 GHz, recorded and released (7f69af4), block 131.51 / 126.94 mW
+     - +25.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 2,732
+   * - :doc:`release_1_5`
+     - all
+     - flat timing at 909 and 1000 ps on sign-off's parasitics, own checks pass at both periods
+     - +21.6
+     - 0
+     - +2.5
+     - -
+     - -
+     - -
 
 Pictures
 --------
@@ -610,11 +646,11 @@ Pictures
      - build
    * - ``sgc_top_final.png``
      - the routed top with the partitions as blocks and its clock nets
-     - release build of c220b87 with the top built again at 780cf54 (:doc:`release_1_4`), ``make picture-final-top``
+     - release build of 6befb4a (:doc:`release_1_5`), ``make picture-final-top``
    * - ``sgc_top_gds.png``, ``sgc_lane_final.png``, ``sgc_codec_final.png``
      - M4 and M6 of each level's final GDS, the block's with the partitions
        merged
-     - release build of c220b87 (the top's at 780cf54), ``make
+     - release build of 6befb4a (:doc:`release_1_5`), ``make
        picture-final-top``, ``-lane`` and ``-codec``
    * - ``sgc_lane_placed.png``, ``sgc_codec_placed.png``, ``sgc_top_placed.png``
      - the first placement of each level

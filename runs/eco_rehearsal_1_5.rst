@@ -20,14 +20,22 @@ configuration and then the 1.1 GHz one::
    make eco-test-lane eco-bench-lane eco-bench-top
    make timing-top-eco-lane eco-flat-lane
 
-The ECO's whole sign-off runs (``make signoff-eco-lane
-SIGNOFF_FLAGS=--record``) were not made, and ``runs/signoff.csv`` still holds
-the release 1.4 rehearsal's rows for ``sgc_lane_eco``. They were to start
-once the release build's own ``--release`` runs had ended, since only one
-whole sign-off run may hold the machine at a time, and those runs had not
-ended by the time set for the rehearsal, with the top's 1.1 GHz run still
-going. The ECO's configurations of both grades were run instead with the
-timing, ``frozen`` and equivalence checks alone (see Timing).
+The ECO's whole sign-off runs (``make signoff-eco-lane-1g0
+SIGNOFF_FLAGS=--record`` and the same with ``-1g1``) started once the
+release build's own ``--release`` runs had ended, since only one whole
+sign-off run may hold the machine at a time. That came after the rest of
+this record was written, which therefore gives the lane's figures after the
+ECO from its configurations of both grades run with the timing, ``frozen``
+and equivalence checks alone (see Timing). The whole runs then gave SIGNOFF
+PASS at both grades with the same figures::
+
+   SIGNOFF PASS sgc_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS sgc_lane_eco_1g1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+They took 9.2 and 8.7 minutes on eight cores, gave setup +34.8 and +7.8 ps at
+SS, hold +2.5 ps at FF, the lane's power on the workload 27.13 and
+28.05 mW, and 90% of all mutants and 85% of the control mutants by the
+design's own bench, and ``runs/signoff.csv`` holds their rows.
 
 The stage was run first at 6befb4a and, after the two fixes below, again on
 the files of 7f69af4, whose constraints add the scan ports' exceptions only
@@ -176,7 +184,7 @@ Timing
 
 The lane's and the top's figures before the ECO are those of the release
 build's own whole sign-off runs at each grade. The ECO's whole sign-off runs
-were not made, as said above, so the lane's figures after it come from its own
+came later, as said above, so the lane's figures after it come from its own
 configurations of both grades run with the timing, ``frozen`` and
 equivalence checks alone::
 
@@ -266,7 +274,8 @@ Verdicts
      - the ECO'd netlist proved equal to the netlist of the patched RTL (164
        outputs, 6271 registers, 1210 macro inputs)
    * - ECO's whole sign-off runs, both grades
-     - not run
+     - SIGNOFF PASS, 29 passed, at each grade, 9.2 and 8.7 min on eight
+       cores
    * - top timing with the ECO'd lane, both grades
      - 8 of 8 timing checks pass at each, 8.5 min for both on four threads
    * - top crossings with the ECO'd lane, both grades
@@ -303,7 +312,7 @@ Against release 1.4
    synthesis of the patched RTL          15 s                    14 s
    stage, to final database              45 s                    58 s
    stage, with GDS, extraction, views    1 min 58 s              2 min 22 s
-   ECO whole sign-off                    PASS, 29, 8.8 min       not run
+   ECO whole sign-off                    PASS, 29, 8.8 min       PASS, 29, 9.2 and 8.7 min
    lane setup at SS, before and after    +16.3, +16.7 ps         +35.3, +34.8 ps (1.0 GHz)
                                                                  +8.3, +7.8 ps (1.1 GHz)
    lane hold at FF, before and after     +3.8, +4.1 ps           +2.5, +2.5 ps
@@ -313,7 +322,7 @@ Against release 1.4
                                                                  +25.7, +4.0 ps (1.1 GHz)
    flat ``func`` setup, hold, after      +29.9, +3.7 ps          +80.8, +2.5 ps (1.0 GHz)
                                                                  +21.6, +2.5 ps (1.1 GHz)
-   lane power on the workload, after     27.28 mW                not measured
+   lane power on the workload, after     27.28 mW                27.13 mW (1.0 GHz), 28.05 mW (1.1 GHz)
    ====================================  ======================  ===========================
 
 The 1.4 figures are those of :doc:`eco_rehearsal_1_4`. The release 1.5 lane
@@ -327,10 +336,6 @@ its budget.
 Not done
 --------
 
-* The ECO's whole sign-off runs were not made at either grade, for the reason
-  given above, so its bench, coverage, mutant, gate-level, power, IR, DRC and
-  LVS checks did not run on the ECO'd lane, and no ``--record`` rows were
-  written. The ECO'd lane is not signed off at either grade.
 * The spare flops are in no scan chain, so ``issue_nan`` is not scan-tested.
 * The top was not built again on the ECO'd lane, and its whole sign-off was
   not run with it. Only its timing and crossings checks were, with the lane's

@@ -61,19 +61,34 @@ sgc_lane_1g1,timed_endpoints,34167
 sgc_lane_1g1,wire_length_um,277008
 sgc_lane_eco,bench_requant_latency_cycles,10
 sgc_lane_eco,bench_same_slot_stall_cycles,0
-sgc_lane_eco,cell_area_um2,4263.38
+sgc_lane_eco,cell_area_um2,4274.72
 sgc_lane_eco,core_area_um2,22007.9
 sgc_lane_eco,die_area_um2,22365.4
-sgc_lane_eco,excepted_endpoints,534
-sgc_lane_eco,exceptions,14
-sgc_lane_eco,hold_slack_ns,0.004127
+sgc_lane_eco,excepted_endpoints,544
+sgc_lane_eco,exceptions,16
+sgc_lane_eco,hold_slack_ns,0.002495
 sgc_lane_eco,max_delays_ns,1.75
 sgc_lane_eco,period_ns,1
-sgc_lane_eco,power_mw,27.2802
-sgc_lane_eco,setup_slack_ns,0.016664
-sgc_lane_eco,synth_cells,24155
-sgc_lane_eco,timed_endpoints,34179
-sgc_lane_eco,wire_length_um,276804
+sgc_lane_eco,power_mw,27.1318
+sgc_lane_eco,setup_slack_ns,0.034776
+sgc_lane_eco,synth_cells,24341
+sgc_lane_eco,timed_endpoints,34169
+sgc_lane_eco,wire_length_um,277663
+sgc_lane_eco_1g1,bench_requant_latency_cycles,10
+sgc_lane_eco_1g1,bench_same_slot_stall_cycles,0
+sgc_lane_eco_1g1,cell_area_um2,4274.72
+sgc_lane_eco_1g1,core_area_um2,22007.9
+sgc_lane_eco_1g1,die_area_um2,22365.4
+sgc_lane_eco_1g1,excepted_endpoints,544
+sgc_lane_eco_1g1,exceptions,16
+sgc_lane_eco_1g1,hold_slack_ns,0.002495
+sgc_lane_eco_1g1,max_delays_ns,2.659
+sgc_lane_eco_1g1,period_ns,0.909
+sgc_lane_eco_1g1,power_mw,28.0461
+sgc_lane_eco_1g1,setup_slack_ns,0.007776
+sgc_lane_eco_1g1,synth_cells,24341
+sgc_lane_eco_1g1,timed_endpoints,34169
+sgc_lane_eco_1g1,wire_length_um,277663
 sgc_top,bench_lane_coords_per_cycle,8
 sgc_top,bench_merged_coords_per_cycle,31.949
 sgc_top,cell_area_um2,2731.69

@@ -8,9 +8,11 @@ expected peer of a slot has arrived it requantizes the slot with error feedback
 and sends it on the 256-bit egress stream. A 16-bit register ring on its own
 200 MHz clock reaches every partition.
 
-The block is built in ASAP7 for 1.0 GHz at SS, 0.63 V, 100 C, as a codec
-partition, four identical lane partitions and a top with the slot tracker, with
-29 SRAM macros in all.
+The block is built in ASAP7 at SS, 0.63 V, 100 C, as a codec partition, four
+identical lane partitions and a top with the slot tracker, with 29 SRAM
+macros in all. One layout serves two speed grades: it is built and closed
+with the core clock at 909 ps (1.1 GHz) and signed off at 1.1 GHz and at
+1.0 GHz.
 
 ![The routed top with the partitions as blocks and the clock trunks in the channels beside the codec](runs/sgc_top_final.png)
 
@@ -20,61 +22,55 @@ routed metals of each level are in `runs/sgc_lane_final.png`,
 
 ## Status
 
-Release 1.4. Every figure below comes from one build of a clean clone of
-c220b87, whose whole sign-off runs with `--record` gave SIGNOFF PASS at the
-lane, the codec and the top, and whose `make checks` passed, the memory gate
-and spare cell checks included. Brought forward to 0d00a3d (the recorded
-figures and the power in the integration notes), it passed `signoff run
---release` at every level. Its hand-off read then found the lane's timing
-views up to 0.48 ps optimistic in hold at two to five input ports a corner, so
-the lane views' hold margin was raised from 2.5 to 3.5 ps (780cf54), the top
-was built again on the new views and recorded again with SIGNOFF PASS, `make
-checks` passed again, and at da37806 the top passed `--release` once more and
-`make handoff` built every view. The commits after c220b87 add the recorded
-figures, records, documents and pictures, the lane views' margin, and fixes to
-the power breakdown's Liberty reader and to the ECO stage's placement of a
-patch. `make test` (CI) passed on clean clones of c220b87, f6f13f6 and
-d116674, the declaration of this release. The record is
-`runs/release_1_4.rst`. The records of releases 1.0 to 1.3 stand as they were.
-The RTL was frozen at 628e460 and has changed since only by the memory clock
-gates (`runs/rtl_freeze.rst`).
+Release 1.5. Every figure below comes from one build of a clean clone of
+6befb4a. Its whole sign-off runs with `--record` gave SIGNOFF PASS at the
+lane, the codec and the top at both grades (the configurations of release 1.4
+at 1.0 GHz and their 1.1 GHz twins `signoff/sgc_lane_1g1.toml`,
+`sgc_codec_1g1.toml` and `sgc_top_1g1.toml`), the top's after its
+configurations listed the scan inputs' crossing at 7f69af4, on the same
+layouts. The same build then passed `signoff run --release` at every level and
+grade, the top's at 7f69af4. `make checks-grades` passed at both periods, and
+`make handoff` built all 66 files, each grade's constraints among them, with
+every read clean. A clean build of cdf99bd, whose constraints except the scan
+ports only once the chains exist, gives the same layouts byte for byte. `make
+test` (CI) passed on clean clones of 6f311c6 (13 minutes) and 2987abe (26
+minutes with four jobs beside the release runs). The record is
+`runs/release_1_5.rst`, and `runs/speed_grade.rst` tells how the grade was
+closed. The records of releases 1.0 to 1.4 stand as they were. The RTL is that
+of release 1.4 (`runs/rtl_freeze.rst`). Both grades are closed, with every target of
+the specification met at each; what stays open is listed below the table.
 
-Release 1.4 recovers power. Sign-off's power on the workload (typical
-corner, `func`, the top bench's workload, each memory at its view's power
-plus the specification's estimate) fell from 197.02 to 127.25 mW for the
-block, 35.4% less against a target of 10%: the lane from 38.70 to 27.28 mW,
-the codec from 32.30 to 11.30 mW and the top's own cells and tracker from
-9.93 to 6.85 mW. `make power-breakdown` splits each level's power by unit
-and kind and names the ten largest consumers (`runs/power_breakdown_1_3.rst`).
-It found the memories' clock pins spending 91.5 mW, clocked every cycle
-while their ports were enabled in 3.5% to 45% of cycles. Every memory clock
-pin now has a clock gate enabled by exactly its port's enable and opened by
-`scan_en` in shift, and in the trees the gate takes the place of the
-memory's clock buffer (`runs/power_recovery.rst`). `make check-memory-gates`,
-in CI, runs every bench run with a checker in each memory wrapper that
-compares the memory with an ungated copy. The metal-only ECO was rehearsed
-again on this release's lane and its ECO'd lane signed off
-(`runs/eco_rehearsal_1_4.rst`).
+Release 1.5 closes the block at 909 ps. A trial of release 1.4 at that
+period, grouped by path class (`make path-classes-LEVEL`), failed only on
+the scan ports' setup in `func` (lane -70.8 ps, codec -65.8 ps), which carry
+no function with `scan_en` low; they keep their hold check and are timed in
+`shift`. The closure then kept every memory clock gate 10 ps ahead of the
+mean flop, which brought the block's skew from 110.8 back to 80.8 ps, and
+let the area recovery take faster thresholds at smaller sizes, which brought
+the lane from 54.47% back into its utilization band. The minimum length of
+`rst_n` grows from 17 to 19 `clk` cycles at 1.1 GHz (`doc/interface.rst`),
+which a new reset sweep and a handshake checker test at 909 ps.
 
-| target (specification) | limit | measured |
-|---|---|---|
-| core clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz | lane +16.3 ps, codec +10.6 ps, top +34.8 ps, flat +29.7 ps |
-| hold at FF | no violation | lane +3.8 ps, codec +3.6 ps, top +2.5 ps, flat +4.1 ps (both modes) |
-| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 370.7 to 469.2 ps |
-| clock skew, partition boundaries included, SS with derates | at most 100 ps | 79.0 ps |
-| clock slew, every clock tree pin of every level, each corner and mode (project limit) | 70 ps | 63.2 ps at SS, in the codec |
-| hold buffers | under 10% of cell area | 0.7% of the block |
-| SLVT share | at most 32% of cells | 5.7% of the block |
-| utilization (cells, taps and macros over the core rows, signed-off layout) | lane 54%, codec 46% | lane 54.39%, codec 46.22% (54.06% and 44.90% at placement) |
-| outline | 4:3, long side south | 403.2 x 302.4 um |
-| top channels | at most 12 um | 12 um |
-| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.38%, codec 0.15%, top 1.20% |
-| merge rate (top bench, workload) | at least 0.99 | 0.998 (31.949 of 32 coordinates a cycle) |
-| requantization latency (lane bench) | at most 12 cycles | 10 cycles |
-| stall between peers of one slot (lane bench) | 0 | 0 |
-| power on the workload (sign-off, typical corner) | block at most 177.3 mW (release 1.3 less 10%), no level above release 1.3 | block 127.25 mW, lane 27.28 mW, codec 11.30 mW (197.02, 38.70 and 32.30 at release 1.3) |
-| cells | about 116,000 planned | 134,402 logic cells over all levels as sign-off counts them (synthesized: lane 24,179 x 4, codec 25,793, top 11,928), 150,425 placed |
-| spare cells (project plan) | within 30 um of every logic cell | lane 14 groups (23.68 um2), codec 8 (13.53 um2), top 7 (11.84 um2); farthest cell 26.0, 29.1 and 29.7 um, the top's channels left out |
+| target (specification) | limit | 1.1 GHz (909 ps) | 1.0 GHz (1000 ps) | release 1.4 (1.0 GHz) |
+|---|---|---|---|---|
+| setup at SS, 5% OCV, 30 ps uncertainty | no violation | lane +8.3, codec +7.5, top +25.7, flat +21.6 ps | lane +35.3, codec +34.5, top +80.8, flat +80.8 ps | lane +16.3, codec +10.6, top +34.8, flat +29.7 ps |
+| hold at FF, both modes | no violation | lane +2.5, codec +1.7, top +4.0, flat +2.5 ps | the same | lane +3.8, codec +3.6, top +2.5, flat +4.1 ps |
+| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 369.8 to 470.2 ps | the same | 370.7 to 469.2 ps |
+| clock skew, partition boundaries included, SS with derates | at most 100 ps | 80.8 ps | the same | 79.0 ps |
+| clock slew, every clock tree pin of every level, each corner and mode (project limit) | 70 ps | 62.5 ps at SS, lane and codec | the same | 63.2 ps |
+| hold buffers | under 10% of cell area | 0.8% of the block | the same | 0.7% |
+| SLVT share | at most 32% of cells | 7.6% of the block | the same | 5.7% |
+| utilization (cells, taps and macros over the core rows, signed-off layout) | lane 54%, codec 46% | lane 54.44%, codec 46.23% (54.17% and 45.16% at placement) | the same | lane 54.39%, codec 46.22% |
+| outline | 4:3, long side south | 403.2 x 302.4 um | the same | the same |
+| top channels | at most 12 um | 12 um | the same | the same |
+| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.29%, codec 0.15%, top 1.23% | lane 0.27%, codec 0.14%, top 1.19% | lane 0.38%, codec 0.15%, top 1.20% |
+| merge rate (top bench, workload) | at least 0.99 | 0.998 | 0.998 | 0.998 |
+| requantization latency (lane bench) | at most 12 cycles | 10 cycles | 10 cycles | 10 cycles |
+| stall between peers of one slot (lane bench) | 0 | 0 | 0 | 0 |
+| power on the workload (sign-off, typical corner) | block at most 177.3 mW | block 131.51 mW, lane 28.04 mW, codec 12.03 mW | block 126.94 mW, lane 27.13 mW, codec 11.47 mW | block 127.25, lane 27.28, codec 11.30 mW |
+| mutants caught by the design's own bench (all, control) | 85%, 70% | lane 100%, 95%; codec 93.3%, 95%; top 90%, 100% | the same | lane 90%, 85%; codec 90%, 95%; top 90%, 90% |
+| cells | about 116,000 planned | 136,136 logic cells over all levels as sign-off counts them, 151,592 placed | the same | 134,402 and 150,425 |
+| spare cells (project plan) | within 30 um of every logic cell | farthest cell lane 29.5 um (13 groups), codec 28.8 um, top 28.4 um | the same | 26.0, 29.1 and 29.7 um |
 
 Flat timing and the clock figures are read on sign-off's parasitics. The
 specification gives the utilization targets in whole percent, so a
@@ -87,25 +83,47 @@ Open items:
 - Sign-off's electrical check judges clock pins by the Liberty limit and not
   by the constraints' clock path limit, so `signoff/pending` lists the item
   with a 'tool:' reason, and `make check-clock-slew` (in `make checks`) is
-  the check of the 70 ps limit. Tried again with sign-off 1.6d on release
-  1.3's lane: its electrical check passed with the limit set to 40 ps and a
-  worst clock pin of 63.0 ps.
+  the check of the 70 ps limit. Tried again with sign-off 1.6d on the lane
+  of the first 909 ps closure run: its electrical check passed with the limit
+  set to 40 ps and a worst clock pin of 62.2 ps.
+- The 1.1 GHz configurations cannot hold the clock to 909 ps themselves:
+  sign-off takes the locked 1.0 ns period entry first, and a tighter entry
+  behind it binds nothing. Their period rests on the `CORE_PERIOD` of their
+  func mode, which `make check-grade-configs` (CI) holds as the one
+  difference, and sign-off records it (`period_ns` 0.909).
+- In `func` the scan ports keep their port delays and hold checks but not
+  their setup check, since with `scan_en` low nothing takes `scan_in` and
+  `scan_out` carries no function; `shift` times them at 100 MHz, and
+  sign-off's logic proof at `scan_en` 0 shows the first. The top lists the
+  scan inputs' crossing into the partitions with that reason, and sign-off
+  does not verify it.
+- At 1.1 GHz `rst_n` needs 19 `clk` cycles (17 at 1.0 GHz). The locked
+  benches still reset for 17 cycles at every period, and zero-delay
+  simulation does not show a reset that is too short, so only the directed
+  sweep with the handshake checker tests the rule, in `make checks` and CI.
+  The 0.75 ns run of the locked `reset_core`, a run of release 1.3, resets
+  for less than the minimum at its period and runs without the checker.
 - The limit's insertion bound was derived at twelve stages. The top's relay
   buffers make the deepest path fifteen, at which the same bound gives 60 ps
   (`doc/plan.rst`). The insertion stays 131 ps inside its limit.
-- Hold margins stay thin: lane 3.8 ps, codec 3.6 ps, top 2.5 ps, flat
-  4.1 ps. The codec keeps 6.8 ps
-  and the lane 7.4 ps under the clock slew limit at SS, the lane's worst at a
-  memory gate's output.
-- The top's flops now wait about 40 ps for the latest partition, so that the
-  flat skew stays at 79.0 ps with the memory gates (94.9 ps without), and the
-  top's setup margin fell from 64.6 to 34.8 ps (`runs/power_recovery.rst`).
+- Hold margins stay thin and are thinner than at release 1.4: lane 2.5 ps,
+  codec 1.7 ps, top 4.0 ps, flat 2.5 ps, at both grades. The lane and the
+  codec keep 7.5 ps under the clock slew limit at SS, each at a memory
+  gate's output. Setup at 1.1 GHz is +7.5 ps in the codec and +8.3 ps in the
+  lane.
+- The lane reads 54.44% of its core, 0.01 points inside the project's
+  reading of its band (54.4%).
+- The top's flops wait about 40 ps for the latest partition, so that the
+  flat skew stays at 80.8 ps with the memory gates (`runs/power_recovery.rst`).
+- The release build's top was recorded and released at 7f69af4, in the clone
+  of 6befb4a brought forward, with the dates of the changed files set back so
+  that make did not rebuild; a clean build of cdf99bd showed the layouts
+  unchanged by those files.
 - The power recovered rests on the memory views' clock pin energy, which
   the views charge on every edge; a real memory with its enable low would not
   draw all of it. Further recovery (clock gates on rarely changing registers,
   tracker enables that follow its accesses, smaller write-data buffers, about
-  4 to 5 mW together) was not tried. Leakage at SS, read as information,
-  rose from 4.68 to 4.87 mW in the block.
+  4 to 5 mW together) was not tried. Leakage at SS, read as information, is 4.93 mW in the block at both grades (4.87 mW at release 1.4), up with the SLVT share.
 - The spares cost setup margin through placement, not through their own
   paths: the lane's worst setup fell from 19.2 to 13.5 ps and the flat worst
   from 41.2 to 24.9 ps (`runs/metal_eco_readiness.rst`).
@@ -113,26 +131,28 @@ Open items:
   group, since their tracks carry the partition buses and the clock trunks,
   and lie up to 208 um from one. The spare flops are outside the scan chains,
   so a flop that a fix takes into use is not scan-tested.
-- The ECO stage serves the lane. Its rehearsal on the release 1.4 lane
-  placed two NAND2 35.5 and 37.9 um from their logic, beyond the reach,
-  because each group holds only two NAND2 and two NOR2. Its first run there
-  failed setup by 50.2 ps through a patch gate placed off its path, which the
-  stage's placement now avoids; the stage reports a negative final slack but
-  does not stop on it, so only sign-off catches it. The top was not built
-  again on the ECO'd lane; its timing checks and flat timing were run with it
-  (`runs/eco_rehearsal_1_4.rst`).
+- The ECO stage serves the lane. Its rehearsal on this release's lane at
+  909 ps first missed the 636 ps budget of `li_ready` by 8.9 ps, since the
+  patch read the port net and the router redrew it, and then by 48.8 ps
+  with the reading gates 50 um away; the stage now keeps off port nets and
+  places its gates by the released slack of what they read (+5.2 ps against
+  +6.0 ps released). Two NAND2 lie 34.3 and 38.2 um from their logic, beyond
+  the reach, because each group holds only two NAND2 and two NOR2. The stage
+  reports a negative final slack but does not stop on it, so only sign-off
+  catches it. The top was not built again on the ECO'd lane; its timing
+  checks and flat timing were run with it at both grades
+  (`runs/eco_rehearsal_1_5.rst`). Its ECO'd lane passed its whole sign-off at both grades.
 - The locked testbenches read only the case folders of their own run lists,
   so the new tests that catch 8 survivors are extra benches, which do not
-  count at a release. The mutants figures that bind there stay at 90% of all
-  mutants at every level and 85%, 95% and 90% of the control mutants of the
-  lane, the codec and the top. Of the 7 survivors left, three are long
-  counters, one is logic that no block input reaches, one needs a reset
-  shorter than the specified minimum, and codec 2 and top 10, which only
-  move `in_ready` by a cycle, stay open (`runs/mutants_survivors.rst`).
+  count at a release. At release 1.5 the figures that bind there are 100%,
+  93.3% and 90% of all mutants and 95%, 95% and 100% of the control mutants
+  of the lane, the codec and the top (90% of all at every level at release
+  1.4). The survivors of the earlier runs and their tests are in
+  `runs/mutants_survivors.rst`, where codec 2 and top 10, which only move
+  `in_ready` by a cycle, stay open. Why this release's figures rose was not
+  looked into.
   The run that catches top 104 uses a core period of 0.75 ns, outside the
   specification's clock ratio.
-- The lane meets its target as the specification reads it, at 54.39%, but
-  not 54.0% itself; the project's check allows up to 54.4%.
 - The locked benches pass with some wrong memory clock gates (a read clock
   enabled a cycle late, a plain AND gate), which only the memory gate checker
   catches, and their test-mode runs hardly access the memories; capture
@@ -160,9 +180,9 @@ describes each view and what the chip must provide.
 |---|---|
 | block layout | `sgc_top.gds`, with the partitions merged in |
 | abstracts | `sgc_top.lef` (supply pins on M8 and M9), `sgc_lane.lef`, `sgc_codec.lef` |
-| timing views | `sgc_top_MODE_CORNER.lib` at SS, TT and FF in `func` and `shift`, and each partition's at the three corners |
+| timing views | `sgc_top_SET_CORNER.lib` at SS, TT and FF for `func_1g0`, `func_1g1` and `shift`, and each partition's at the three corners |
 | netlists and parasitics | the final netlist of every level, and its parasitics extracted as sign-off extracts them |
-| constraints | stand-alone SDC of every level, mode and corner, budgets as plain numbers |
+| constraints | stand-alone SDC of every level, mode and corner, `func` at each grade (`func_1g0`, `func_1g1`), budgets as plain numbers |
 | spare cells | `LEVEL_spares.tsv` of every level: instance, cell, place, group and function |
 | reports | clock latency per partition instance and memory clock pin, flat timing in both modes, the views as a chip's timer read them, each read held to sign-off's worst slack and each view to the layout |
 
