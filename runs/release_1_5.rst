@@ -31,7 +31,8 @@ The commits after 6befb4a add the records, documents and pictures, the
 constraints' and the top configurations' changes above, and ECO stage fixes
 (:doc:`eco_rehearsal_1_5`, where the ECO'd lane passed its whole sign-off at
 both grades after the release runs). ``make test`` (CI) passed on clean
-clones of 6f311c6 and 2987abe. The locked testbenches and their vectors are as
+clones of 6f311c6, 2987abe and 7287b97 (the declaration, 15 minutes with an
+empty home folder). The locked testbenches and their vectors are as
 in release 1.4. The RTL is that of release 1.4.
 
 .. list-table:: Verdicts

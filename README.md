@@ -33,8 +33,9 @@ grade, the top's at 7f69af4. `make checks-grades` passed at both periods, and
 `make handoff` built all 66 files, each grade's constraints among them, with
 every read clean. A clean build of cdf99bd, whose constraints except the scan
 ports only once the chains exist, gives the same layouts byte for byte. `make
-test` (CI) passed on clean clones of 6f311c6 (13 minutes) and 2987abe (26
-minutes with four jobs beside the release runs). The record is
+test` (CI) passed on clean clones of 6f311c6 (13 minutes), 2987abe (26
+minutes with four jobs beside the release runs) and 7287b97, the declaration
+of this release (15 minutes). The record is
 `runs/release_1_5.rst`, and `runs/speed_grade.rst` tells how the grade was
 closed. The records of releases 1.0 to 1.4 stand as they were. The RTL is that
 of release 1.4 (`runs/rtl_freeze.rst`). Both grades are closed, with every target of
