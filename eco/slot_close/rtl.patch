@@ -1,15 +1,3 @@
---- a/rtl/sgc_codec_parser.sv
-+++ b/rtl/sgc_codec_parser.sv
-@@ -151,7 +151,8 @@
-     if (kind == KIND_DATA) begin
-       malformed = (header[23:16] == 8'hff) || (count > 6'd32) || (width > 3'd5);
-     end else if (kind == KIND_COMMAND) begin
--      malformed = (header[2] == OP_OPEN) && ((header[23:16] == 8'd0) || (header[31:24] == 8'hff));
-+      // op [3:2]: 0 open, 1 and 3 save, 2 close; only an open is checked
-+      malformed = (header[3:2] == 2'd0) && ((header[23:16] == 8'd0) || (header[31:24] == 8'hff));
-     end
-   end
- 
 --- a/rtl/sgc_codec_delta.sv
 +++ b/rtl/sgc_codec_delta.sv
 @@ -39,6 +39,7 @@
@@ -20,7 +8,7 @@
    logic [1:0]       partial_beat;
    logic             partial_malformed;
    logic [4:0]       partial_sum [COORDS];
-@@ -100,9 +101,12 @@
+@@ -100,12 +101,16 @@
      end
    end
  
@@ -33,7 +21,12 @@
 +    partial_fields <= {aligned_header[31:24], close ? 8'd0 : aligned_header[23:16], aligned_header[15:8], aligned_header[2]};
      partial_count <= aligned_header[7:2];
      partial_beat <= aligned_beat;
-     partial_malformed <= aligned_malformed;
+-    partial_malformed <= aligned_malformed;
++    // the parser checks a close as an open, so its verdict is dropped here, off the parser's late header path
++    partial_malformed <= aligned_malformed && !close;
+     partial_sum <= sum_low[3];
+     partial_over <= over_low[3];
+     partial_values <= aligned_values;
 --- a/rtl/sgc_top_tracker.sv
 +++ b/rtl/sgc_top_tracker.sv
 @@ -59,6 +59,7 @@
