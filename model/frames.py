@@ -9,6 +9,9 @@ KIND_COMMAND = 3
 
 OP_OPEN = 0
 OP_SAVE = 1
+OP_CLOSE = 2
+# release 1.5 read only bit 2, so a save that set bit 3 stays a save
+SAVE_OPS = (OP_SAVE, 3)
 
 BEAT_BITS = 256
 HEADER_BITS = 32
@@ -141,15 +144,27 @@ class CommandFrame:
     reserved: int = 0
 
     kind = KIND_COMMAND
-    RESERVED_MASK = 0x000000F8
+    RESERVED_MASK = 0x000000F0
     length = HEADER_BITS
 
     def __post_init__(self):
-        _check_width("op", self.op, 1)
+        _check_width("op", self.op, 2)
         _check_width("slot", self.slot, 8)
         _check_width("expected", self.expected, 8)
         _check_width("exponent", self.exponent, 8)
         _check_reserved(self.reserved, self.RESERVED_MASK)
+
+    @property
+    def is_open(self):
+        return self.op == OP_OPEN
+
+    @property
+    def is_save(self):
+        return self.op in SAVE_OPS
+
+    @property
+    def is_close(self):
+        return self.op == OP_CLOSE
 
     def header(self):
         return (KIND_COMMAND | self.op << 2 | self.slot << 8 | self.expected << 16
@@ -159,9 +174,9 @@ class CommandFrame:
         return self.header()
 
     def problem(self):
-        if self.op == OP_OPEN and self.expected == 0:
+        if self.is_open and self.expected == 0:
             return "open with no expected peer"
-        if self.op == OP_OPEN and self.exponent == 255:
+        if self.is_open and self.exponent == 255:
             return "open with bucket exponent 255"
         return None
 
@@ -201,8 +216,20 @@ def open_frame(slot, expected, exponent, reserved=0):
     return CommandFrame(OP_OPEN, slot, expected, exponent, reserved)
 
 
-def save_frame(slot, reserved=0):
-    return CommandFrame(OP_SAVE, slot, reserved=reserved)
+def _unused_fields(op, slot, reserved):
+    # a save or a close ignores bits [31:16], which the frame keeps in its expected and exponent fields
+    _check_reserved(reserved, 0xFFFF0000 | CommandFrame.RESERVED_MASK)
+    return CommandFrame(op, slot, field(reserved, 16, 8), field(reserved, 24, 8), reserved & CommandFrame.RESERVED_MASK)
+
+
+def save_frame(slot, reserved=0, op=OP_SAVE):
+    if op not in SAVE_OPS:
+        raise ValueError(f"op {op} is not a save")
+    return _unused_fields(op, slot, reserved)
+
+
+def close_frame(slot, reserved=0):
+    return _unused_fields(OP_CLOSE, slot, reserved)
 
 
 def residual_frame(slot, r, residuals, reserved=0):
@@ -226,7 +253,7 @@ def decode_frame(bits):
     if kind == KIND_PAD:
         return PAD
     if kind == KIND_COMMAND:
-        return CommandFrame(field(header, 2, 1), field(header, 8, 8), field(header, 16, 8),
+        return CommandFrame(field(header, 2, 2), field(header, 8, 8), field(header, 16, 8),
                             field(header, 24, 8), header & CommandFrame.RESERVED_MASK)
     body = bits >> HEADER_BITS
     if kind == KIND_RESIDUAL:

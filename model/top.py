@@ -15,6 +15,7 @@ class SlotEntry:
     expected: int = 0
     arrived: int = 0
     exponent: int = 0
+    written: bool = False
 
     def track_data(self):
         return int(self.open) << 24 | self.exponent << 16 | self.arrived << 8 | self.expected
@@ -75,10 +76,15 @@ class Top:
         if dec.kind == KIND_COMMAND and dec.op == OP_OPEN:
             if entry.open and entry.arrived:
                 self.open_abort += 1
-            entry.open = True
+            close = dec.count == 0
+            entry.open = not close
             entry.expected = dec.count
             entry.exponent = dec.scale
             entry.arrived = 0
+            entry.written = True
+            # a close never reaches the lane, which keeps the residual until the next open
+            if close:
+                return []
             return [(lane, LiTransfer(KIND_COMMAND, op=OP_OPEN, slot=local))]
 
         if dec.kind == KIND_COMMAND:
