@@ -1054,8 +1054,89 @@ def lane_reset():
     return case
 
 
+def case_workload_close():
+    # rounds, opens, closes, saves, loads and malformed frames drawn at random on slots of every lane. a shadow of the
+    # block shows each slot's state while the stream is written, so that closes also land right after a last peer
+    rng = random.Random(2626)
+    case = TopCase("workload_close", random_seeds(rng))
+    shadow = Block(case.seeds)
+    stream = Stream()
+
+    def add(frame):
+        stream.add(frame)
+        shadow.feed_frames([frame])
+
+    exponents = {}
+
+    def peer(slot):
+        add(data_frame(slot, exponents[slot] + rng.randint(-3, 3), random_values(rng, rng.randint(0, 32))))
+
+    def open_slot(slot):
+        exponents[slot] = rng.randint(90, 110)
+        add(open_frame(slot, rng.randint(1, 4), exponents[slot]))
+
+    def close(slot):
+        # a close from a conforming sender, or an open with bit 3 set as release 1.5 senders wrote it
+        if rng.random() < 0.3:
+            add(close_frame(slot, reserved=rng.randint(1, 4) << 16 | rng.randint(90, 110) << 24 | 0x40))
+        else:
+            add(close_frame(slot))
+
+    def malformed(slot):
+        add(rng.choice([raw_data_frame(slot, 255, 3, 2, [1, 0, 3], [1, -2, 3]), open_frame(slot, 0, 100),
+                        open_frame(slot, 2, 255), raw_data_frame(slot, 100, 40, 1)]))
+
+    # six slots of each lane, and the two slots of one tracker word
+    slots = sorted({96, 97} | {4 * local + lane for lane in range(4) for local in rng.sample(range(64), 6)})
+    for slot in slots:
+        open_slot(slot)
+
+    for _ in range(900):
+        slot = rng.choice(slots)
+        entry = shadow.top.tracker[slot]
+        event = rng.choices(["peer", "close", "open", "save", "load", "malformed", "last_close", "close_open",
+                             "open_close", "close_peer"], [60, 5, 4, 5, 3, 3, 5, 3, 2, 2])[0]
+        if event == "peer":
+            # most peers for a closed slot come after an open, so that rounds outnumber drops
+            if not entry.open and rng.random() < 0.7:
+                open_slot(slot)
+            peer(slot)
+        elif event == "close":
+            close(slot)
+        elif event == "open":
+            open_slot(slot)
+        elif event == "save":
+            add(save_frame(slot, op=rng.choice([1, 1, 3])))
+        elif event == "load":
+            add(residual_frame(slot, rng.randint(0, 15), [rng.randint(-20000, 20000) for _ in range(32)]))
+        elif event == "malformed":
+            malformed(slot)
+            close(rng.choice(slots))
+        elif event == "last_close":
+            if entry.open:
+                for _ in range(entry.expected - entry.arrived):
+                    peer(slot)
+            close(slot)
+            if rng.random() < 0.5:
+                add(save_frame(slot))
+        elif event == "close_open":
+            close(slot)
+            open_slot(slot)
+        elif event == "open_close":
+            open_slot(slot)
+            close(slot)
+        else:
+            close(slot)
+            peer(slot)
+    case.segment(stream)
+    unused = [slot for slot in (0, 1, 2, 3, 255) if slot not in slots]
+    case.track_slots = slots + unused
+    return case
+
+
 TOP_CASES = [case_workload, case_backpressure, case_errors, case_residual, case_hazards, case_lockstep,
-             case_reset_core, case_reset_ring, case_reset_both, case_ring, case_boundary, case_credits]
+             case_reset_core, case_reset_ring, case_reset_both, case_ring, case_boundary, case_credits,
+             case_workload_close]
 def lane_ring():
     rng = random.Random(2006)
     case = LaneCase("lane_ring", 0x0F1E2D3C)
