@@ -1128,15 +1128,55 @@ def case_workload_close():
         else:
             close(slot)
             peer(slot)
+
+    # a close in mid round on one slot of each lane, which TRACK_DATA then shows with no peer arrived
+    for slot in slots[:4]:
+        exponents[slot] = 100
+        add(open_frame(slot, 3, 100))
+        peer(slot)
+        close(slot)
     case.segment(stream)
     unused = [slot for slot in (0, 1, 2, 3, 255) if slot not in slots]
     case.track_slots = slots + unused
     return case
 
 
+def case_reset_core_close():
+    # closes before a core reset, which cuts the stream behind them, and after it closes of the slots that the reset
+    # closed, which count nothing
+    rng = random.Random(2727)
+    case = TopCase("reset_core_close", random_seeds(rng))
+    before = Stream()
+    traffic(before, rng, range(32), 3, 2, 110)
+    for slot in range(0, 32, 3):
+        before.add(data_frame(slot, 110, random_values(rng, 8)))
+        before.add(close_frame(slot))
+        before.add(data_frame(slot, 110, random_values(rng, 8)))
+    cut = before.beat_count() + 2
+    traffic(before, rng, range(40, 48), 2, 3, 105)
+    case.segment(before)
+    case.params[0] = cut
+
+    # an even slot's close carries an expected count, which release 1.5 took for an open of one peer
+    after = Stream()
+    for slot in range(0, 48, 2):
+        after.add(close_frame(slot, reserved=0x6E010000))
+        after.add(data_frame(slot, 110, random_values(rng, 6)))
+        after.add(save_frame(slot))
+    for slot in range(1, 48, 2):
+        after.add(open_frame(slot, 2, 111))
+        after.add(data_frame(slot, 111, random_values(rng, 12)))
+        after.add(close_frame(slot))
+        after.add(open_frame(slot, 1, 112))
+        after.add(data_frame(slot, 112, random_values(rng, 12)))
+        after.add(save_frame(slot, op=3))
+    case.segment(after, core_reset=True)
+    return case
+
+
 TOP_CASES = [case_workload, case_backpressure, case_errors, case_residual, case_hazards, case_lockstep,
              case_reset_core, case_reset_ring, case_reset_both, case_ring, case_boundary, case_credits,
-             case_workload_close]
+             case_workload_close, case_reset_core_close]
 def lane_ring():
     rng = random.Random(2006)
     case = LaneCase("lane_ring", 0x0F1E2D3C)
