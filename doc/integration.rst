@@ -97,6 +97,30 @@ zeros. The lanes take no block until the seed push that follows a core reset
 has arrived, which delays the first merge by a few ``ring_clk`` cycles but
 loses nothing.
 
+Opening and closing slots
+-------------------------
+
+A slot is opened by an open command and stays open through its rounds. A
+close command retires it without a core reset, so the other slots keep their
+rounds. Release 1.5 lacks the close, and there only a core reset closes a
+slot.
+
+To retire a slot, the host sends its last peers, a save where the residual
+is wanted, and then a close. The round that the last peer completes still
+sends its requantized block, and a save ahead of the close still sends its
+residual frame. A close in mid round discards the partial round and counts it
+in OPEN_ABORT. After the close, late or stray peers of the slot are dropped
+and counted in CLOSED_DROP, and residual loads and saves in RESIDUAL_REJECT,
+until the next open. A close of a closed slot counts nothing. TRACK_DATA of a
+closed slot reads 0 in its open bit and its expected count.
+
+The op field of a command is bits [3:2]: 0 open, 1 save, 2 close and 3 save.
+Release 1.5 read bit 2 alone, so a sender written for it must keep bit 3 of
+an open at 0. An open that sets bit 3, which release 1.5 took as an open, is
+now a close, and its slot ends up closed. A save that sets bit 3 (op 3) is
+still a save. Bits [7:4] of every command and bits [31:16] of a save or a
+close are reserved and sent as 0.
+
 Register ring
 -------------
 

@@ -70,7 +70,7 @@ starts with a 32-bit header whose bits [1:0] give its kind.
    0     pad        rest of the beat is idle                    rest of the beat is idle              to the beat end
    1     data       peer block of one slot                      requantized block of one slot         32 + n(w + 4)
    2     residual   residual load of one slot                   saved residual of one slot            544
-   3     command    open a slot or save its residual            never sent                            32
+   3     command    open, close or save a slot                  never sent                            32
    ====  =========  ==========================================  ====================================  ===============
 
 .. table:: Data frame header (kind 1)
@@ -117,15 +117,21 @@ lies at frame bits ``32 + 16*i`` upward. Residual ``i`` stands for the value
    bits     field     meaning
    =======  ========  ==========================================================
    [1:0]    kind      3
-   [2]      op        0 open, 1 save
-   [7:3]              reserved
+   [3:2]    op        0 open, 1 save, 2 close, 3 save
+   [7:4]              reserved
    [15:8]   slot      global slot
    [23:16]  expected  open: expected peers per round, 1 to 255
    [31:24]  exponent  open: bucket exponent, 0 to 254
    =======  ========  ==========================================================
 
-A save ignores bits [31:16]. Reserved bits are ignored on ingress and are zero
-on egress.
+A save ignores bits [31:16]. A close uses them for nothing but the debug
+read-back of its slot (see Register ring), and a sender sets them to zero.
+Reserved bits are ignored on ingress and are zero on egress.
+
+Release 1.5 has no close. Its op field was bit 2 alone and bit 3 was
+reserved, so it took op 2 for an open and op 3 for a save. Op 3 is still read
+as a save, so a sender that set bit 3 on a save keeps its meaning. An open
+that sets bit 3 is now a close.
 
 Ingress rules
 ~~~~~~~~~~~~~
@@ -146,7 +152,8 @@ A data frame is malformed when any of these holds:
 * an index (the running sum of ``delta + 1``, less one) is above 31.
 
 An open command is malformed when the expected count is 0 or the bucket
-exponent is 255. Residual frames, saves and pads are never malformed.
+exponent is 255. Residual frames, saves, closes and pads are never
+malformed.
 
 A malformed frame is dropped and counted in MALFORMED. The parser skips it by
 the length that its header encodes, ``32 + n(w + 4)`` bits with ``n`` and
@@ -229,6 +236,8 @@ next round with the same expected count and exponent.
    residual load  dropped, RESIDUAL_REJECT  residual and ``r`` replaced     dropped, RESIDUAL_REJECT
    save           dropped, RESIDUAL_REJECT  residual frame sent on egress   dropped, RESIDUAL_REJECT
    open           slot opened               slot opened again               round aborted, OPEN_ABORT
+   close          stays closed, no count    slot closed                     round aborted, OPEN_ABORT,
+                                                                            slot closed
    =============  ========================  ==============================  ==============================
 
 A data frame of an open slot is tagged first when ``arrived`` is 0 and last
@@ -243,6 +252,17 @@ the slot had ``arrived`` > 0 the partial round is discarded and counted in
 OPEN_ABORT. A residual load or a save is accepted only while the slot is open
 with ``arrived`` = 0, that is before the first peer of a round or after its
 last. A rejected load is counted once, not once per beat.
+
+A close of an open slot closes it, sets ``expected`` and ``arrived`` to 0,
+and sets the bucket exponent to the frame's bits [31:24].
+When the slot had ``arrived`` > 0 the partial round is discarded and counted
+once in OPEN_ABORT, as an open does. The residual and ``r`` are kept, and the
+next open clears them. A close of a closed slot counts nothing and changes
+only the debug read-back of its entry (see Register ring). From a close until
+the next open, the slot's data frames are dropped in CLOSED_DROP and its
+residual loads and saves in RESIDUAL_REJECT. A round whose last peer came
+before the close still sends its requantized block, and a save that came
+before it still sends its residual frame.
 
 A core reset closes every slot. The tracker memory keeps the other fields,
 but no frame uses them before an open rewrites them.
@@ -434,10 +454,10 @@ Residual load and save
 ----------------------
 
 A residual load (ingress kind 2) replaces the 32 residuals of its slot and the
-slot's ``r`` with the frame's. A save (command op 1) sends a residual frame of
-kind 2 on egress with the slot, the slot's ``r`` and its 32 stored residuals,
-and leaves them unchanged. An open clears them. A completing block replaces
-them with the new residual and ``r'``.
+slot's ``r`` with the frame's. A save (command op 1 or 3) sends a residual
+frame of kind 2 on egress with the slot, the slot's ``r`` and its 32 stored
+residuals, and leaves them unchanged. An open clears them and a close keeps
+them. A completing block replaces them with the new residual and ``r'``.
 
 
 Egress order and credits
@@ -484,10 +504,10 @@ data block puts coordinate ``i`` (INT4) at bits ``[4i+3:4i]``. A residual beat
    ``dec_valid``          1      transfer offered
    ``dec_ready``          1      from the top, driven from a flop
    ``dec_kind``           2      1 data block, 2 residual load beat, 3 command
-   ``dec_op``             1      command: 0 open, 1 save
+   ``dec_op``             1      command: 0 open or close, 1 save
    ``dec_slot``           8      global slot
-   ``dec_scale``          8      data: scale, command: bucket exponent, residual: ``r`` in [3:0]
-   ``dec_count``          8      command: expected peers
+   ``dec_scale``          8      data: scale, command: frame bits [31:24], residual: ``r`` in [3:0]
+   ``dec_count``          8      command: expected peers, 0 for a close
    ``dec_beat``           2      residual: beat 0 to 3
    ``dec_data``           128    data: dense block, residual: residual beat
    =====================  =====  =============================================================
@@ -495,6 +515,14 @@ data block puts coordinate ``i`` (INT4) at bits ``[4i+3:4i]``. A residual beat
 A well-formed data frame is one ``dec`` transfer, a residual frame four in
 beat order, and a command one. Malformed frames and pads give none. Fields
 that a kind does not use are free.
+
+``dec_op`` is bit 2 of the command header, so op 3 is a save. A close leaves
+as an open with ``dec_count`` = 0, which no well-formed open has, and the top
+takes every such command for a close. The top writes the slot's tracker entry
+for a close as for an open, with ``expected`` = 0, and never passes a close to
+a lane. The open flag of a slot is set by an open and cleared by a core reset,
+and the slot is open while its flag is set and its ``expected`` is not 0, so a
+close needs no write of the flag.
 
 The codec offers a frame on ``dec`` seven cycles after the ingress beat that
 holds its last bit was taken, and holds every field until the transfer. A
@@ -607,6 +635,12 @@ stalls internally as needed, and the stall is not visible except as time.
      - the data is the first peer of the new round
    * - open of a slot whose round has started
      - OPEN_ABORT, blocks of the old round that passed the tracker before the open still write the accumulators, and the next data frame starts a round that ignores them
+   * - close of a slot whose round has started
+     - OPEN_ABORT, the slot is closed, and blocks of the old round that passed the tracker before the close still write the accumulators
+   * - close right behind a completing block of that slot
+     - the completion's frame is sent, the slot is closed, and its residual is kept
+   * - close followed at once by an open or data of that slot, or an open followed at once by a close
+     - stream order: the open starts a new round, the data is dropped in CLOSED_DROP, and a slot opened and closed at once stays closed
    * - open right behind a completing block of that slot
      - the completion's frame is sent, then the residual is cleared
    * - residual load or save while a round is in progress
@@ -713,7 +747,7 @@ unchanged, and a packet that returns with ``done`` = 0 had a hop count above 5.
                                                          slot that TRACK_SLOT names
    0x10     CLOSED_DROP      top    ro      both         data frames for a closed slot
    0x11     RESIDUAL_REJECT  top    ro      both         residual loads and saves rejected
-   0x12     OPEN_ABORT       top    ro      both         opens of a slot whose round had started
+   0x12     OPEN_ABORT       top    ro      both         opens and closes of a slot whose round had started
    0x13     COMPLETIONS      top    ro      both         blocks that the tracker tagged last
    0x10     MALFORMED        codec  ro      both         malformed frames dropped
    0x11     FRAMES_IN        codec  ro      both         well-formed data, residual and command frames parsed
@@ -730,23 +764,27 @@ The top counts COMPLETIONS, CLOSED_DROP, RESIDUAL_REJECT and OPEN_ABORT at
 the tracker lookup, before the lane takes the block.
 
 FRAMES_IN counts every well-formed frame that the parser decodes, including
-data for a closed slot and rejected loads and saves. Pads and malformed frames
-are not counted, nor is a malformed open, which changes no slot. FRAMES_OUT
-counts neither pads nor fill. It counts a frame when the frame's last bit is
-packed, so under egress back-pressure it can lead the frames seen on
-``out_data`` by as many frames as the skid buffer holds. BLOCKS counts every
-data block that the lane accepts, whatever its place in the round.
+data for a closed slot, rejected loads and saves, and every close. Pads and
+malformed frames are not counted, nor is a malformed open, which changes no
+slot. FRAMES_OUT counts neither pads nor fill. It counts a frame when the
+frame's last bit is packed, so under egress back-pressure it can lead the
+frames seen on ``out_data`` by as many frames as the skid buffer holds. BLOCKS
+counts every data block that the lane accepts, whatever its place in the
+round.
 
 TRACK_SLOT holds the slot number in bits [7:0], and its other bits read as
 zero. After a TRACK_SLOT write, STATUS bit 1 of the top's node stays 1 until
 TRACK_DATA holds the entry of that slot as it stood when the write reached the
 core, so a read of TRACK_DATA after the bit has fallen returns it. The fields
-of a slot that was never opened since power-up are unknown. A core reset that
-cuts a read ends the wait at once, and STATUS bit 1 falls. TRACK_SLOT keeps
-the written slot, and TRACK_DATA keeps its old value or takes the entry read
-before the core reset, whichever the reply reached first. The codec has no
-writable register, any write to it returns ``error``, and its STATUS bit 1
-reads 0.
+of a slot that was never opened or closed since power-up are unknown. After a
+close the entry reads open 0, ``expected`` 0, ``arrived`` 0 and the close's
+bits [31:24] as exponent, which a conforming sender sets to zero. For a slot
+that was already closed this read-back is the only trace of the close. A core
+reset that cuts a read ends the wait at once, and STATUS bit 1 falls.
+TRACK_SLOT keeps the written slot, and TRACK_DATA keeps its old value or takes
+the entry read before the core reset, whichever the reply reached first. The
+codec has no writable register, any write to it returns ``error``, and its
+STATUS bit 1 reads 0.
 
 Every register has one owner domain. SEED and TRACK_SLOT live in ``ring_clk``
 flops and reach the core through a four-phase request and acknowledge
@@ -789,7 +827,7 @@ Errors and events
      - RESIDUAL_REJECT
      - top
      - dropped
-   * - open of a slot with ``arrived`` > 0
+   * - open or close of a slot with ``arrived`` > 0
      - OPEN_ABORT
      - top
      - partial round discarded
