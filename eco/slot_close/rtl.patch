@@ -1,3 +1,15 @@
+--- a/rtl/sgc_codec_parser.sv
++++ b/rtl/sgc_codec_parser.sv
+@@ -151,7 +151,8 @@
+     if (kind == KIND_DATA) begin
+       malformed = (header[23:16] == 8'hff) || (count > 6'd32) || (width > 3'd5);
+     end else if (kind == KIND_COMMAND) begin
+-      malformed = (header[2] == OP_OPEN) && ((header[23:16] == 8'd0) || (header[31:24] == 8'hff));
++      // op [3:2]: 0 open, 1 and 3 save, 2 close; only an open is checked
++      malformed = (header[3:2] == 2'd0) && ((header[23:16] == 8'd0) || (header[31:24] == 8'hff));
+     end
+   end
+ 
 --- a/rtl/sgc_codec_delta.sv
 +++ b/rtl/sgc_codec_delta.sv
 @@ -39,6 +39,7 @@
@@ -8,11 +20,11 @@
    logic [1:0]       partial_beat;
    logic             partial_malformed;
    logic [4:0]       partial_sum [COORDS];
-@@ -100,12 +101,16 @@
+@@ -100,11 +101,15 @@
      end
    end
  
-+  // a close leaves as an open command of no peers, which no well-formed open has
++  // a close leaves as an open command of no peers, which no well-formed open has, with beat 1
 +  assign close = (aligned_kind == KIND_COMMAND) && (aligned_header[3:2] == 2'd2);
 +
    always_ff @(posedge stage_clock) begin
@@ -20,13 +32,12 @@
 -    partial_fields <= {aligned_header[31:8], aligned_header[2]};
 +    partial_fields <= {aligned_header[31:24], close ? 8'd0 : aligned_header[23:16], aligned_header[15:8], aligned_header[2]};
      partial_count <= aligned_header[7:2];
-     partial_beat <= aligned_beat;
--    partial_malformed <= aligned_malformed;
-+    // the parser checks a close as an open, so its verdict is dropped here, off the parser's late header path
-+    partial_malformed <= aligned_malformed && !close;
+-    partial_beat <= aligned_beat;
++    // a command's beat is otherwise 0, so bit 0 marks a close for the top in one bit
++    partial_beat <= {aligned_beat[1], aligned_beat[0] || close};
+     partial_malformed <= aligned_malformed;
      partial_sum <= sum_low[3];
      partial_over <= over_low[3];
-     partial_values <= aligned_values;
 --- a/rtl/sgc_top_tracker.sv
 +++ b/rtl/sgc_top_tracker.sv
 @@ -59,6 +59,7 @@
@@ -42,13 +53,13 @@
    end
  
 -  assign is_open = open_flags[frame.slot];
-+  // a close is an open command of no peers, and a slot with no expected peers is closed
++  // a close is an open command of no peers marked by beat 1, and a slot with no expected peers is closed
 +  assign is_open = open_flags[frame.slot] && (current.expected != 8'd0);
    assign is_data = (frame.kind == KIND_DATA);
    assign is_residual = (frame.kind == KIND_RESIDUAL);
    assign is_open_command = (frame.kind == KIND_COMMAND) && (frame.op == OP_OPEN);
    assign is_save = (frame.kind == KIND_COMMAND) && (frame.op == OP_SAVE);
-+  assign is_close = is_open_command && (frame.count == 8'd0);
++  assign is_close = is_open_command && frame.beat[0];
  
    assign first = (current.arrived == 8'd0);
    assign arrived_next = current.arrived + 8'd1;
