@@ -508,7 +508,7 @@ data block puts coordinate ``i`` (INT4) at bits ``[4i+3:4i]``. A residual beat
    ``dec_slot``           8      global slot
    ``dec_scale``          8      data: scale, command: frame bits [31:24], residual: ``r`` in [3:0]
    ``dec_count``          8      command: expected peers, 0 for a close
-   ``dec_beat``           2      residual: beat 0 to 3
+   ``dec_beat``           2      residual: beat 0 to 3, command: 1 for a close, else 0
    ``dec_data``           128    data: dense block, residual: residual beat
    =====================  =====  =============================================================
 
@@ -517,8 +517,10 @@ beat order, and a command one. Malformed frames and pads give none. Fields
 that a kind does not use are free.
 
 ``dec_op`` is bit 2 of the command header, so op 3 is a save. A close leaves
-as an open with ``dec_count`` = 0, which no well-formed open has, and the top
-takes every such command for a close. The top writes the slot's tracker entry
+as an open with ``dec_count`` = 0, which no well-formed open has, and
+``dec_beat`` = 1, and the top takes an open command with ``dec_beat`` bit 0
+set for a close. The one-bit mark keeps the test off the lane queues' late
+enables. The top writes the slot's tracker entry
 for a close as for an open, with ``expected`` = 0, and never passes a close to
 a lane. The open flag of a slot is set by an open and cleared by a core reset,
 and the slot is open while its flag is set and its ``expected`` is not 0, so a

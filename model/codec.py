@@ -32,10 +32,10 @@ def dec_transfers(frame):
         return [DecTransfer(KIND_RESIDUAL, slot=frame.slot, scale=frame.r, beat=beat,
                             data=pack_residuals(frame.residuals[8 * beat:8 * beat + 8]))
                 for beat in range(4)]
-    # dec carries header bit 2 as its op, and a close as an open of no peers, which no well-formed open has
+    # dec carries header bit 2 as its op, and a close as an open of no peers with beat 1, which no open has
     if frame.kind == KIND_COMMAND:
         return [DecTransfer(KIND_COMMAND, op=frame.op & 1, slot=frame.slot, scale=frame.exponent,
-                            count=0 if frame.is_close else frame.expected)]
+                            count=0 if frame.is_close else frame.expected, beat=int(frame.is_close))]
     raise ValueError(f"frame kind {frame.kind} has no dec transfer")
 
 

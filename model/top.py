@@ -76,7 +76,7 @@ class Top:
         if dec.kind == KIND_COMMAND and dec.op == OP_OPEN:
             if entry.open and entry.arrived:
                 self.open_abort += 1
-            close = dec.count == 0
+            close = dec.beat & 1 == 1
             entry.open = not close
             entry.expected = dec.count
             entry.exponent = dec.scale

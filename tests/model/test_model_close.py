@@ -67,16 +67,17 @@ def test_close_is_32_bits_in_a_stream():
 
 # dec bus
 
-def test_dec_close_is_an_open_of_no_peers():
-    assert dec_transfers(close_frame(9, reserved=0x7F050000)) == [DecTransfer(KIND_COMMAND, OP_OPEN, 9, 0x7F, 0)]
+def test_dec_close_is_an_open_of_no_peers_with_beat_1():
+    assert dec_transfers(close_frame(9, reserved=0x7F050000)) == [DecTransfer(KIND_COMMAND, OP_OPEN, 9, 0x7F, 0, 1)]
+    assert dec_transfers(open_frame(9, 5, 0x7F))[0].beat == 0
     assert dec_transfers(save_frame(9, reserved=0x7F050000, op=3)) == [DecTransfer(KIND_COMMAND, OP_SAVE, 9, 0x7F, 5)]
 
 
-def test_top_takes_count_0_for_a_close():
+def test_top_takes_beat_1_for_a_close():
     top = Top()
     top.dispatch(DecTransfer(KIND_COMMAND, OP_OPEN, 6, 30, 2))
     top.dispatch(DecTransfer(KIND_DATA, slot=6, scale=30))
-    assert top.dispatch(DecTransfer(KIND_COMMAND, OP_OPEN, 6, 17, 0)) == []
+    assert top.dispatch(DecTransfer(KIND_COMMAND, OP_OPEN, 6, 17, 0, 1)) == []
     assert top.counters()["OPEN_ABORT"] == 1
     assert top.tracker[6].track_data() == 17 << 16
 
