@@ -15,11 +15,15 @@ source $::env(RC_TCL)
 read_spef $::env(ECO_START_SPEF)
 read_modes
 
-# released setup slack at the driver of each net that the patch reads, in ps
-set source [open $results/read_nets.txt]
-set names [split [string trim [read $source]] "\n"]
-close $source
-set table [open $results/read_slack.tsv w]
+# released setup slack at the driver of each net that the patch reads, or of every net, in ps
+if {$::env(ECO_NETS) eq "all"} {
+  set names [lmap net [get_nets *] {get_full_name $net}]
+} else {
+  set source [open $::env(ECO_NETS)]
+  set names [split [string trim [read $source]] "\n"]
+  close $source
+}
+set table [open $::env(ECO_SLACK_OUT) w]
 foreach name $names {
   set net [get_nets -quiet $name]
   if {$net eq ""} {
@@ -34,10 +38,13 @@ foreach name $names {
       set slack [get_property $port slack_max]
     }
   }
+  if {$slack eq "" && $::env(ECO_NETS) eq "all"} {
+    continue
+  }
   if {$slack eq ""} {
     error "net $name has no driver to time"
   }
   puts $table "$name\t$slack"
 }
 close $table
-puts "eco: released slack of [llength $names] nets that the patch reads"
+puts "eco: released slack of [llength $names] nets"
