@@ -21,6 +21,8 @@ CONFIGS = [
     "signoff/sgc_codec.toml",
     "signoff/sgc_top.toml",
     "signoff/sgc_lane_eco.toml",
+    "signoff/sgc_top_lane_eco.toml",
+    "signoff/sgc_codec_eco.toml",
     "signoff/sgc_top_eco.toml",
     "signoff/power_ss/sgc_lane.toml",
     "signoff/power_ss/sgc_codec.toml",

@@ -1,5 +1,5 @@
 include = "signoff/sgc_top.limits.toml"
-design = "designs/sgc_top.json"
+design = "$eco/sgc_top.json"
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -17,14 +17,23 @@ model = ["ram/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["ram/fakeregfile_64x64.sv"]
 
+# the ECO's own build folder, its layout, the released top layout that it started from, and the codec's ECO
 [vars]
 build = "build"
-eco = "build/sgc_lane_eco"
+eco = "build/sgc_top_eco"
+layout = "build/sgc_top_eco/layout"
+start = "build/sgc_top/layout"
+codec = "build/sgc_codec_eco"
 
 [files]
-synth = "$build/sgc_top/synth/netlist.v"
-def = "$build/sgc_top/layout/6_final.def"
-gds = "$build/sgc_top/layout/6_final.gds"
+synth = "$eco/synth/netlist.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
+
+[frozen]
+start = "$start/6_final.def"
+keep = ["base_layers", "placement", "pins", "outline"]
+reason = "a metal-only ECO: the patch takes spare cells that the released layout placed, and only wires change"
 
 [[mode]]
 name = "func"
@@ -36,21 +45,36 @@ vars = { CORE_PERIOD = "1000" }
 name = "shift"
 sdc = ["constraints/sgc_top_shift.sdc"]
 
-# hardened partitions
+# hardened partitions: the codec after its metal-only ECO, and the released lane
 [[macro]]
 name = "sgc_codec"
-lef = "$build/sgc_codec/views/sgc_codec.lef"
-gds = "$build/sgc_codec/layout/6_final.gds"
-lib = { slow = "$build/sgc_codec/views/sgc_codec_slow.lib", typical = "$build/sgc_codec/views/sgc_codec_typical.lib", fast = "$build/sgc_codec/views/sgc_codec_fast.lib" }
-report = "$build/signoff/sgc_codec/report.json"
+lef = "$codec/views/sgc_codec.lef"
+gds = "$codec/layout/6_final.gds"
+lib = { slow = "$codec/views/sgc_codec_slow.lib", typical = "$codec/views/sgc_codec_typical.lib", fast = "$codec/views/sgc_codec_fast.lib" }
+report = "$build/signoff/sgc_codec_eco/report.json"
 
-# the lane after its metal-only ECO, in all four instances
 [[macro]]
 name = "sgc_lane"
-lef = "$eco/views/sgc_lane.lef"
-gds = "$eco/layout/6_final.gds"
-lib = { slow = "$eco/views/sgc_lane_slow.lib", typical = "$eco/views/sgc_lane_typical.lib", fast = "$eco/views/sgc_lane_fast.lib" }
-report = "$build/signoff/sgc_lane_eco/report.json"
+lef = "$build/sgc_lane/views/sgc_lane.lef"
+gds = "$build/sgc_lane/layout/6_final.gds"
+lib = { slow = "$build/sgc_lane/views/sgc_lane_slow.lib", typical = "$build/sgc_lane/views/sgc_lane_typical.lib", fast = "$build/sgc_lane/views/sgc_lane_fast.lib" }
+report = "$build/signoff/sgc_lane/report.json"
+
+# directed runs that the locked bench has no place for: STATUS of every node in a core reset, and resets
+# through the test-mode bypass
+[[extra_bench]]
+top = "sgc_top_directed_tb"
+files = ["tb/sgc_top_directed_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=status", "+test=test_mode"]
+
+# the locked bench's reset_core again with the core clock at 0.75 ns against its ring clock of 5.016 ns, so
+# that the seed push after the core reset takes a third more core cycles than at 1.0 ns
+[[extra_bench]]
+top = "sgc_top_tb"
+files = ["tb/sgc_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_core +period_ns=0.75"]
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -224,7 +224,7 @@ Builds go to `build/`, which CI starts empty.
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/`, `scripts/`, `checks/` | synthesis, layout and back-end scripts, the floorplan check, the project's own checks |
 | `eco/` | RTL patches for the metal-only ECO stage, with their directed tests; the lane rehearsal only, which no release carries |
-| `signoff/` | sign-off configurations of both grades (`sgc_lane`, `sgc_codec`, `sgc_top`, `sgc_lane_eco` and `sgc_top_eco` at 1.0 GHz, the same names with `_1g1` at 1.1 GHz, written by `scripts/grade_configs.py`), the specification's limits and the pending list |
+| `signoff/` | sign-off configurations of both grades (`sgc_lane`, `sgc_codec`, `sgc_top`, the lane rehearsal's `sgc_lane_eco` and `sgc_top_lane_eco`, and the candidate's `sgc_codec_eco` and `sgc_top_eco` at 1.0 GHz, the same names with `_1g1` at 1.1 GHz, written by `scripts/grade_configs.py`), the specification's limits and the pending list |
 | `doc/` | the specification: plan, interface, floorplan, budgets, integration notes, verification, design review |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
 | `tools/` | everything that names the synthesis tool, the router, the simulator and the equivalence checker |
