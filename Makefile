@@ -127,13 +127,23 @@ signoff-$(1):
 endef
 $(foreach level,lane codec top,$(eval $(call signoff_level,$(level))))
 
-signoff:
+# release 1.5 itself
+signoff-release:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-codec
 	$(MAKE) signoff-top
 	$(MAKE) checks-grades
 
-.PHONY: signoff
+# the release candidate: release 1.5's base layouts, the metal-only ECO of the codec and then of the top on the codec's
+# ECO'd views (flow/metal_eco.mk), each signed off at both grades beside the released lane, then the project's own
+# checks on the candidate's netlists and parasitics
+signoff:
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-eco-codec
+	$(MAKE) signoff-eco-top
+	$(MAKE) eco-checks-grades
+
+.PHONY: signoff signoff-release
 
 include checks/checks.mk
 include checks/memory_gates.mk
