@@ -22,6 +22,12 @@ set_dont_use $barred
 set_port_buffer -none
 
 read_rtl -top eco_patch $source
-synthesize -effort high -goal area
+# with the arrival of each input the patch is built for speed, so that a late value meets its last gate
+if {[info exists ::env(ECO_MAP_SDC)] && $::env(ECO_MAP_SDC) ne ""} {
+  read_sdc $::env(ECO_MAP_SDC)
+  synthesize -effort high -goal speed
+} else {
+  synthesize -effort high -goal area
+}
 report_cell_usage
 write_netlist -flat $out
