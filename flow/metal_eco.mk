@@ -104,8 +104,12 @@ $$(ECO_OUT_$(1))/patch.json $$(ECO_OUT_$(1))/patch.v $$(ECO_OUT_$(1))/spare_cell
 	  || { cat $$(ECO_OUT_$(1))/find.log; exit 1; }
 	@cat $$(ECO_OUT_$(1))/find.log
 
-$$(ECO_OUT_$(1))/mapped.v: $$(ECO_OUT_$(1))/patch.v $$(ECO_OUT_$(1))/spare_cells.txt tools/eco_map.tcl
-	$$(call map_patch,$$(ECO_OUT_$(1))/patch.v,$$(ECO_OUT_$(1))/spare_cells.txt,$$@)
+# each input's arrival, from its released slack, so that the late ones enter the patch last
+$$(ECO_OUT_$(1))/arrivals.sdc: $$(ECO_OUT_$(1))/patch.json $$(ECO_OUT_$(1))/read_slack.tsv flow/metal_eco_patch.py
+	$$(PYTHON) flow/metal_eco_patch.py arrivals --patch $$(ECO_OUT_$(1))/patch.json --slack $$(ECO_OUT_$(1))/read_slack.tsv -o $$@
+
+$$(ECO_OUT_$(1))/mapped.v: $$(ECO_OUT_$(1))/patch.v $$(ECO_OUT_$(1))/spare_cells.txt $$(ECO_OUT_$(1))/arrivals.sdc tools/eco_map.tcl
+	$$(call map_patch,$$(ECO_OUT_$(1))/patch.v,$$(ECO_OUT_$(1))/spare_cells.txt,$$@,$$(ECO_OUT_$(1))/arrivals.sdc)
 
 # released setup slack of the nets that the patch reads, on sign-off's extraction at the build's period
 $$(ECO_OUT_$(1))/read_slack.tsv: $$(ECO_OUT_$(1))/patch.json $$(ECO_START_$(1))/6_final.odb \

@@ -1770,6 +1770,25 @@ def counter(args):
         print(f"counter: differs at {point}")
 
 
+def arrivals(args):
+    """An SDC for mapping the patch: each input arrives as late as its released slack leaves room for, against a
+    virtual clock of the core period, so that a gate with a late input is built last."""
+    patch = json.loads(pathlib.Path(args.patch).read_text())
+    slack = {}
+    for line in pathlib.Path(args.slack).read_text().splitlines():
+        name, value = line.split("\t")
+        slack[name] = float(value)
+    lines = [f"create_clock -name eco -period {args.period:g}"]
+    for item in patch["inputs"]:
+        known = [slack[net] for net in item["nets"] if net in slack]
+        delay = max(0.0, args.period - min(known)) if known else 0.0
+        lines.append(f"set_input_delay -clock eco {delay:.1f} [get_ports {item['port']}]")
+    for register in patch["registers"]:
+        lines.append(f"set_input_delay -clock eco 0 [get_ports {register['input']}]")
+    lines.append("set_output_delay -clock eco 0 [all_outputs]")
+    pathlib.Path(args.output).write_text("\n".join(lines) + "\n")
+
+
 def rename(args):
     """A copy of a netlist in which each spare flop that took a new register bears the register's name, for a proof
     that pairs registers by name."""
@@ -1828,6 +1847,13 @@ def main():
     command.add_argument("--solver", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(run=counter)
+
+    command = commands.add_parser("arrivals", help="an SDC of the patch inputs' arrivals, from their released slack")
+    command.add_argument("--patch", required=True)
+    command.add_argument("--slack", required=True, help="read_slack.tsv of the slack session")
+    command.add_argument("--period", type=float, default=1000.0, help="the virtual clock's period in ps")
+    command.add_argument("-o", "--output", required=True)
+    command.set_defaults(run=arrivals)
 
     command = commands.add_parser("rename", help="name the spare flops after the registers that they took")
     command.add_argument("--netlist", required=True)
