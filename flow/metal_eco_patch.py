@@ -1677,6 +1677,43 @@ def assign(args):
         fixed[name] = places[best]
         relax()
 
+    # A patch net whose loads lie far apart on spares of several groups takes a free spare buffer at the far loads,
+    # since one x1 gate slews past the kit's limit over such a wire: the codec's close net, from one gate to eight
+    # NOR2 in six groups, reached 468 ps at SS against 320 ps.
+    buffers = sorted(spare for spare, master in spares.items() if cells[master].functions and buffer_cell(cells[master])
+                     and spare not in taken.values())
+    drivers = {}
+    for name, node in nodes.items():
+        cell = cells.get(node["cell"])
+        for pin, net in node["pins"].items():
+            if cell is not None and pin in cell.outputs:
+                drivers[net] = name
+    for net, driver in sorted(drivers.items()):
+        loads = [(name, pin) for name, node in nodes.items() for pin, other in node["pins"].items()
+                 if other == net and name != driver and pin in cells[node["cell"]].inputs]
+        origin = places[taken[driver]]
+        far = [(name, pin) for name, pin in loads if distance(places[taken[name]], origin) > args.split / 2]
+        if len(far) < 2 or max(distance(places[taken[name]], origin) for name, pin in far) <= args.split or not buffers:
+            continue
+        centre_far = (sum(places[taken[name]][0] for name, pin in far) / len(far),
+                      sum(places[taken[name]][1] for name, pin in far) / len(far))
+        spare = min(buffers, key=lambda item: distance(places[item], centre_far))
+        buffers.remove(spare)
+        master = cells[spares[spare]]
+        branch = f"{net}_far"
+        name = f"buffer:{net}"
+        nodes[name] = {"cell": spares[spare], "pins": {master.inputs[0]: net, master.outputs[0]: branch}}
+        taken[name] = spare
+        fixed[name] = places[spare]
+        position[name] = places[spare]
+        for load, pin in far:
+            nodes[load]["pins"][pin] = branch
+        print(f"assign: {net} drives {len(far)} far loads through {spare}")
+    members.clear()
+    for name, node in nodes.items():
+        for net in node["pins"].values():
+            members.setdefault(net, []).append(name)
+
     # connections
     edits = []
     new_nets = {}
@@ -1833,6 +1870,8 @@ def main():
     command.add_argument("--reach", type=float, default=0.0, help="the spare plan's reach in um")
     command.add_argument("--slack", help="released setup slack of the nets that the patch reads, in ps")
     command.add_argument("--late-slack", type=float, default=0.0, help="slack in ps under which a read counts four times")
+    command.add_argument("--split", type=float, default=40.0,
+                         help="a patch net whose loads reach farther than this from its driver, in um, takes a spare buffer")
     command.add_argument("--place", choices=["nearest", "farthest"], default="nearest",
                          help="the spare of its cell that each gate takes")
     command.add_argument("--out", required=True)

@@ -34,6 +34,9 @@ if {[info exists ::env(ECO_BASELINE)]} {
     if {[regexp {^final \S+ at (\S+): (\S+) ps} $line -> scene slack]} {
       dict set released $scene $slack
     }
+    if {[regexp {^final slew and capacitance at slow: (\d+)} $line -> count]} {
+      dict set released limits $count
+    }
   }
   close $source
 }
@@ -56,6 +59,19 @@ foreach {check delay scene} {setup max slow setup max shift_slow hold min fast h
   if {$slack < $floor} {
     lappend failed $line
   }
+}
+# slew and capacitance against the kit's and the constraints' limits at SS, which a patch's long wires from x1
+# spares can break; none may be added to the released layout's own
+set limits ${stem}_limits.rpt
+report_check_types -max_slew -max_capacitance -violators -scenes slow > $limits
+set source [open $limits]
+set violations [regexp -all -line {VIOLATED} [read $source]]
+close $source
+set line [format "final slew and capacitance at slow: %d violations" $violations]
+puts "eco: $line"
+puts $report $line
+if {[dict exists $released limits] && $violations > [dict get $released limits]} {
+  lappend failed $line
 }
 close $report
 foreach {delay scenes} {max {slow shift_slow} min {fast shift_fast}} {
