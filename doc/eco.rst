@@ -3,100 +3,161 @@ Metal-only ECO
 
 A functional change found after the base layers of a level are released is made
 in metal alone. The layout keeps its cells, places and fill, and the change
-takes spare cells that the layout placed for the purpose (:doc:`plan`). The
-lane has a scripted stage for this, ``make metal-eco-lane``, which starts from
-a released lane layout and the netlist synthesized from the changed RTL. The
-frozen RTL and the release's scripts stay as they are, so that ``make`` still
-rebuilds the released database. The change itself is a patch in ``eco/``,
-which ``make`` applies to a copy of ``rtl/`` in the build folder.
+takes spare cells that the layout placed for the purpose (:doc:`plan`). Every
+level has a scripted stage for this, ``make metal-eco-lane``,
+``metal-eco-codec`` and ``metal-eco-top``, which starts from the level's
+released layout and the netlist synthesized from the changed RTL. The frozen
+RTL and the release's scripts stay as they are, so that ``make`` still rebuilds
+the released databases. The change itself is a patch in ``eco/``, which
+``make`` applies to a copy of the whole of ``rtl/`` in the level's ECO folder,
+since one patch may change several levels.
+
+The top's stage starts from the released top layout and reads the codec's
+ECO'd views and GDS and the released lane's, so ``make metal-eco-top`` runs the
+codec's stage first. The codec's pins do not move, since no stage changes a
+pin. The lane keeps the rehearsal change of :doc:`eco_rehearsal`, and the
+codec and the top take the candidate's change, ``eco/slot_close``.
 
 
 The stage
 ---------
 
 The stage reads the released layout's database, DEF and final netlist from the
-folder that ``ECO_START`` names, and the patched netlist from ``ECO_NETLIST``,
-which by default is the synthesis of the patched copy of the RTL with the
-release's own synthesis script, so that register names match. It writes a
-folder laid out as the back end's, with the final database, DEF, netlist, GDS
-and extracted parasitics, and the lane's views beside it.
+folder that ``ECO_START_<level>`` names, and the patched netlist from
+``ECO_NETLIST_<level>``, which by default is the synthesis of the patched copy
+of the RTL with the release's own synthesis script, so that register names
+match. The top is synthesized with the partitions as black boxes, as the
+release is. The stage writes a folder laid out as the back end's, with the
+final database, DEF, netlist, GDS and extracted parasitics, and a partition's
+views beside it.
 
 #. The two netlists are simulated on the same random values at every cut
-   point, the registers by name, the ports and the macro outputs. Each word
-   holds segments in which a bit is set with odds from 1/256 to 255/256, so
-   that wide comparisons are met. A register, clock gate, macro input or
-   output whose next value differs is a changed point, and a register of the
-   patched netlist that the released one lacks is a new register.
-#. Each changed point is sought first as a two-input function of its
-   released value and one net of the patched netlist, so that the released
-   logic stays in use. Otherwise its cone is taken back to nets whose values
-   the released netlist has already, in either polarity. Such a value is read
-   from a net inside the block wherever one holds it, even in the other
-   polarity, so that a port's net keeps its released wires and load, on which
-   the port budget and the level above rely. A released net that the patch
-   reads in both polarities is one input of the patch.
-#. That logic is synthesized onto the cells of the free spares alone, and
-   each of its cells and new registers takes the nearest free spare of its
-   cell, placed at the mean of the cells and registers that it joins. A
-   register that it drives counts four times, and so does the driver of a
-   changed register's released value, since that value arrives as late as the
-   release's timing allowed, so the gates that join it to its register stay on
-   its path. The driver of every other net that the patch reads counts four
-   times too where the net's setup slack at SS in the released layout, on
-   sign-off's extraction at the build's period, is under ``ECO_LATE_SLACK``
-   (250 ps), because a wire out to a far spare group and the patch's own gates
-   can take most of such a slack (``runs/eco_rehearsal_1_5.rst``). The cell
-   most tied to these points takes its spare first.
+   point, the registers by name, the ports and the macro and partition
+   outputs. Each word holds segments in which a bit is set with odds from
+   1/256 to 255/256, so that wide comparisons are met, and a segment of
+   vectors from an SMT solver (``ECO_SOLVER``, z3). The solver is asked, for
+   each point whose cone differs in shape between the two netlists (buffers
+   and scan enables aside), for inputs on which its two functions differ,
+   because random values rarely meet a change that needs many cut points at
+   rare values at once, such as an expected count of zero beside a set open
+   flag. A register, clock gate, macro input or output whose next value
+   differs is a changed point, and a register of the patched netlist that the
+   released one lacks is a new register.
+#. Changed points are first set right at released nets inside their fan-in
+   (rectification). A site is a net with all its loads, or one load pin of a
+   net whose other loads keep its value. The site is forced to 0 and to 1 in
+   the released netlist, which gives the value that it must take on each bit
+   where that matters, and that value is matched to a released net, a net of
+   the patched netlist, or a two-input function of the site's own value and
+   either. A site is taken when its new value sets changed points right and
+   sets no other point wrong, sites being taken greedily by the points that
+   they set right less the gates that they need. A function that reads the
+   site's own value counts a gate more where the site has under 100 ps of
+   released setup slack, because the patch then lies behind it on its path. A
+   plain move of a site's loads onto another released net needs 1024 bits or
+   more that decide it, since a rare change can make a wrong net look right
+   on a few bits.
+#. Each changed point left is sought as a function of its released value and
+   one net, or otherwise its cone is taken back to nets whose values the
+   released netlist has already, in either polarity. Such a value is read from
+   a net inside the block wherever one holds it, even in the other polarity,
+   so that a port's net keeps its released wires and load. A released net that
+   the patch reads in both polarities is one input of the patch.
+#. That logic is synthesized onto the cells of the free spares alone, for
+   speed, with each input arriving as late as its released setup slack at SS
+   leaves room for, so that a late value meets the patch's last gate. Each of
+   its cells and new registers takes the nearest free spare of its cell (the
+   farthest with ``ECO_PLACE=farthest``, a bad placement on purpose that shows
+   the timing check fail), placed at the mean of the cells and registers that
+   it joins. A patch net whose loads lie more than 40 um from its driver takes
+   a free spare buffer beside the far loads, since one x1 gate driving spares
+   in several groups slews past the kit's limit. A register or site that it drives counts four
+   times, and so does every net that it reads whose setup slack at SS in the
+   released layout, on sign-off's extraction at the build's period, is under
+   ``ECO_LATE_SLACK`` (250 ps), or that is a changed register's or a site's
+   own value. The cell most tied to these points takes its spare first.
 #. The connections are made on the released database. A spare's inputs leave
    its tie net, a changed register's data pin (or the head of the chain of
-   hold buffers in front of it) leaves its old net, and every net whose pins
-   changed is touched and loses its wires. The edited netlist is proved
-   equal to the patched RTL before any wire is drawn.
+   hold buffers in front of it) and a site's load pins leave their old net,
+   and every net whose pins changed is touched and loses its wires. The edited
+   netlist is proved equal to the patched RTL before any wire is drawn, the
+   top's with the partitions as black boxes.
 #. The touched nets are routed with every other wire held. The routing
    session makes the same connections on the released database, turns the
    wires of all untouched nets into special wires, which the router keeps,
    and routes the touched nets alone. Only their wiring is taken into the
-   edited layout, and every other net is compared with the released layout. Where the router leaves markers, the held nets near them
-   are released to it in a further round, up to ``ECO_ROUNDS``, and the
-   record names each net that it then moved.
+   edited layout, and every other net is compared with the released layout.
+   Where the router leaves markers, the held nets near them are released to it
+   in a further round, up to ``ECO_ROUNDS``, and the record names each net
+   that it then moved.
 #. Fill, supplies, antennas and router markers are checked as the back end
    checks them. Fill must find no gap, since a cell that it added would
    change the base layers. The final database, DEF and netlist follow, then
-   the GDS, the extraction that sign-off uses and the timing views.
+   the GDS, the extraction that sign-off uses and a partition's timing views.
+#. The final timing is read on that extraction, setup at SS at the build's
+   period and hold at FF, in ``func`` and ``shift``. A negative slack in
+   ``func`` ends the stage with the path's ends named. In ``shift`` the
+   stage's session reads hold at the ports otherwise than sign-off does (the
+   released codec reads -24.3 ps at ``in_data[7]`` there and passes
+   sign-off), so a negative slack there ends the stage only 1 ps or more below
+   the released layout's own in the same session. A slew or capacitance
+   violation at SS beyond the released layout's count ends it too.
 
 The stage adds, moves and removes no cell. It cannot change a port or a pin,
 add a cell function that no free spare has, or clock a new register from
-anything but ``clk``, on which the spare flops hang. A spare that is farther
-than ``ECO_REACH`` from the logic that it joins is reported.
+anything but ``clk``, on which the spare flops hang. Each spare's distance to
+the logic that it joins is reported (``spares_used.tsv``), and a spare farther
+than ``ECO_REACH`` is listed with its cause: no free spare of its cell nearer,
+or the nearer ones taken by the patch's other gates, which it names.
 
 .. table:: Make targets and variables
 
-   ==============================  ==========================================================================
-   name                            use
-   ==============================  ==========================================================================
-   ``eco-rtl-lane``                the patched copy of the RTL and its design description for sign-off
-   ``eco-synth-lane``              synthesis of the patched copy
-   ``metal-eco-lane``              the stage, with extraction and views
-   ``eco-test-lane``               the directed test on the released and patched RTL and the ECO's netlist
-   ``eco-bench-lane``              every run of the lane testbench on the patched RTL
-   ``eco-bench-top``               every run of the block's testbench with the patched lane RTL
-   ``eco-flat-lane``               flat timing of the block with the ECO'd lane in all four instances
-   ``eco-rehearsal-lane``          the stage and every test above
-   ``signoff-eco-lane``            the ECO's whole sign-off run
-   ``timing-top-eco-lane``         sign-off's timing checks of the top with the ECO'd lane's views
-   ``ECO_NAME``                    the folder of the patch in ``eco/`` (``lane_rehearsal``)
-   ``ECO_START``                   the released lane layout (``build/sgc_lane/layout``)
-   ``ECO_DIR``                     the ECO's build folder (``build/sgc_lane_eco``)
-   ``ECO_LATE_SLACK``              released setup slack in ps under which a net that the patch reads is weighted
-   ==============================  ==========================================================================
+   ==================================  ======================================================================
+   name                                use
+   ==================================  ======================================================================
+   ``eco-rtl-<level>``                 the patched copy of the RTL and the level's design description for sign-off
+   ``eco-synth-<level>``               synthesis of the patched copy
+   ``metal-eco-<level>``               the stage, with extraction, timing check and a partition's views
+   ``metal-eco``                       the codec's stage, then the top's
+   ``signoff-eco-<level>``             the ECO's whole sign-off runs, 1.0 GHz then 1.1 GHz (``-1g0``, ``-1g1``)
+   ``eco-flat``                        flat timing of the candidate at each grade's period
+   ``eco-checks-grades``               the project's checks on the candidate at both grades
+   ``eco-test-lane``                   the rehearsal's directed test on the released and patched RTL and netlist
+   ``eco-bench-lane``, ``eco-bench-top``  the lane and block testbenches on the rehearsal's patched lane RTL
+   ``eco-flat-lane``                   flat timing with the rehearsal's ECO'd lane in all four instances
+   ``timing-top-eco-lane``             sign-off's timing checks of the top with the rehearsal's lane views
+   ``eco-rehearsal-lane``              the lane rehearsal's stage and tests
+   ``ECO_NAME``                        the patch folder in ``eco/`` for every level, in place of
+                                       ``ECO_NAME_lane`` (``lane_rehearsal``), ``ECO_NAME_codec`` and
+                                       ``ECO_NAME_top`` (``slot_close``)
+   ``ECO_START_<level>``               the released layout (``build/sgc_<level>/layout``)
+   ``ECO_DIR_<level>``                 the ECO's build folder (``build/sgc_<level>_eco``)
+   ``ECO_CODEC_VIEWS``, ``ECO_LANE_VIEWS``  the partitions' views that the top's stage reads
+   ``ECO_LATE_SLACK``                  released setup slack in ps under which a read weighs on placement
+   ``ECO_REACH``                       the spare plan's reach in um (30)
+   ``ECO_PLACE``                       ``nearest``, or ``farthest`` to place the patch badly on purpose
+   ``ECO_SOLVER``                      the SMT solver for the vectors (``z3``)
+   ==================================  ======================================================================
 
-The ECO has a sign-off configuration of its own,
-``signoff/sgc_lane_eco.toml``. It includes the lane's limits, takes the
+Each ECO has sign-off configurations of its own at both grades:
+``signoff/sgc_lane_eco.toml`` for the rehearsal, and ``sgc_codec_eco.toml``
+and ``sgc_top_eco.toml`` for the candidate, with their 1.1 GHz files written
+by ``scripts/grade_configs.py``. Each includes the level's limits, takes the
 patched netlist as ``files.synth``, so that the equivalence check proves the
-change, and the patched RTL for the RTL and testbench checks. Its
-``[frozen]`` table starts from the released lane's DEF and keeps the base
-layers, placement, pins and outline. The variables ``start``, ``eco`` and
-``layout`` point it at another release or build.
+ECO'd netlist against the patched RTL, and the patched RTL for the RTL and
+testbench checks, the testbench's own RTL around the codec included. Its
+``[frozen]`` table starts from the released level's DEF and keeps the base
+layers, placement, pins and outline. The top's configuration reads the codec's
+ECO'd views and GDS and the released lane's. The variables ``start``, ``eco``,
+``layout`` and, at the top, ``codec`` point them at another release or build.
+``signoff/sgc_top_lane_eco.toml`` times the released top with the rehearsal's
+ECO'd lane in all four instances.
+
+``make signoff`` signs off the candidate from a clean checkout: the release 1.5
+layouts, the released lane's sign-off, the codec's ECO and its sign-off, the
+top's ECO on the codec's ECO'd views and its sign-off, each at 1.0 GHz and then
+at 1.1 GHz, and the project's checks on the candidate. ``make
+signoff-release`` signs off release 1.5 itself.
 
 
 Rehearsal change
