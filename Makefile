@@ -148,6 +148,7 @@ signoff:
 include checks/checks.mk
 include checks/memory_gates.mk
 include tests/close_cases.mk
+include checks/close.mk
 include flow/handoff.mk
 include flow/metal_eco.mk
 include flow/power.mk

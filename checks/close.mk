@@ -1,0 +1,117 @@
+# directed runs of the close command (eco/slot_close): each must fail on the released sources and pass on the patched
+# sources and on the netlists of the candidate, at both grades' periods
+CLOSE_DIR ?= $(BUILD)/slot_close
+CLOSE_PATCH := eco/slot_close/rtl.patch
+CLOSE_BENCH := eco/slot_close/sgc_top_close_tb.sv
+CLOSE_PROBE := eco/slot_close/close_probe.sv
+CLOSE_TESTS := closed abort after last_peer close_open lanes backpressure reset_core reset_ring op3 bit3 malformed \
+  dec_adjacent lane_busy
+CLOSE_PERIODS ?= 1.0 0.909
+
+# patched sources of the block
+CLOSE_RTL := $(CLOSE_DIR)/rtl
+CLOSE_PATCHED_RTL = $(patsubst rtl/%,$(CLOSE_RTL)/%,$(CHECK_RTL_sgc_top))
+
+$(CLOSE_RTL)/.patched: $(filter rtl/%,$(CHECK_RTL_sgc_top)) $(CLOSE_PATCH)
+	rm -rf $(CLOSE_RTL) && mkdir -p $(CLOSE_DIR)
+	cp -r rtl $(CLOSE_DIR)/
+	patch -p1 -d $(CLOSE_DIR) --no-backup-if-mismatch --quiet < $(CLOSE_PATCH)
+	touch $@
+
+# netlists of a gate-level run: the top's and the codec's after the ECO, the released lane, and the kit's cell models.
+# the top's and the codec's have no default, so that a run never takes the released ones for the candidate.
+CLOSE_NETLIST_sgc_top ?=
+CLOSE_NETLIST_sgc_codec ?=
+CLOSE_NETLIST_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.v
+CLOSE_CELL_MODELS ?= $(CHECK_CELL_MODELS)
+CLOSE_NETLISTS = $(CLOSE_NETLIST_sgc_top) $(CLOSE_NETLIST_sgc_codec) $(CLOSE_NETLIST_sgc_lane) $(CHECK_RAMS)
+
+# the released layouts' netlists, on which every run must fail as on the released sources
+CLOSE_RELEASED_BUILD ?= $(BUILD)
+CLOSE_RELEASED_NETLISTS = $(foreach level,sgc_top sgc_codec sgc_lane,$(CLOSE_RELEASED_BUILD)/$(level)/layout/6_final.v) \
+  $(CHECK_RAMS)
+
+# $(call close_runs,SET,SOURCES,CELL MODELS,MUST): every test at every period, each log in $(CLOSE_DIR)/SET; MUST is
+# pass or fail, and a run without a verdict line counts as neither
+define close_runs
+@mkdir -p $(CLOSE_DIR)/$(1)
+@wrong=""; for period in $(CLOSE_PERIODS); do for test in $(CLOSE_TESTS); do \
+  log=$(CLOSE_DIR)/$(1)/$${test}_$${period}.log; \
+  $(CHECK_TIMEOUT) $(call simulate,sgc_top_close_tb,,$(2) $(CLOSE_BENCH),$(3),test=$$test period_ns=$$period) \
+    > $$log 2>&1; status=$$?; \
+  if [ $$status = 0 ] && grep -q "^BENCH PASS" $$log; then verdict=pass; \
+  elif [ $$status != 0 ] && grep -q "^BENCH FAIL" $$log; then verdict=fail; else verdict="no verdict"; fi; \
+  printf "%-13s %-6s %-4s %s\n" $$test $$period "$$verdict" "$$(grep -m 1 -h '^ERROR' $$log | cut -c 1-150)"; \
+  [ "$$verdict" = $(4) ] || wrong="$$wrong $$test@$$period"; \
+done; done; \
+test -z "$$wrong" || { echo "close runs of $(1) that did not $(4):$$wrong, logs in $(CLOSE_DIR)/$(1)"; exit 1; }
+@echo "every close run of $(1) did $(4), at $(CLOSE_PERIODS) ns"
+endef
+
+close-released: $(CHECK_CELL_MODELS) $(CLOSE_BENCH)
+	$(call close_runs,released,$(CHECK_RTL_sgc_top),$(CHECK_CELL_MODELS),fail)
+
+close-rtl: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_RTL)/.patched
+	$(call close_runs,rtl,$(CLOSE_PATCHED_RTL),$(CHECK_CELL_MODELS),pass)
+
+close-netlist-released: $(CHECK_CELL_MODELS) $(CLOSE_BENCH)
+	@for file in $(CLOSE_RELEASED_NETLISTS); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	$(call close_runs,netlist_released,$(CLOSE_RELEASED_NETLISTS),$(CHECK_CELL_MODELS),fail)
+
+close-netlist: $(CLOSE_CELL_MODELS) $(CLOSE_BENCH)
+	@test -n "$(CLOSE_NETLIST_sgc_top)" -a -n "$(CLOSE_NETLIST_sgc_codec)" || \
+	  { echo "give CLOSE_NETLIST_sgc_top and CLOSE_NETLIST_sgc_codec, the netlists of the ECO'd top and codec"; exit 1; }
+	@for file in $(CLOSE_NETLISTS) $(CLOSE_CELL_MODELS); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
+	$(call close_runs,netlist,$(CLOSE_NETLISTS),$(CLOSE_CELL_MODELS),pass)
+
+close-tests: close-released close-rtl
+
+.PHONY: close-released close-rtl close-netlist-released close-netlist close-tests
+
+# where closes meet frames of their slot, from the probe bound into the patched sources; fails when no close met a
+# data frame or a command of its slot in the next or previous dec transfer
+close-probe: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_PROBE) $(CLOSE_RTL)/.patched
+	@mkdir -p $(CLOSE_DIR)/probe
+	@$(CHECK_TIMEOUT) $(call simulate,sgc_top_close_tb,,$(CLOSE_PATCHED_RTL) $(CLOSE_BENCH) $(CLOSE_PROBE),\
+	  $(CHECK_CELL_MODELS),test=dec_adjacent) > $(CLOSE_DIR)/probe/dec_adjacent.log 2>&1 || \
+	  { tail -n 20 $(CLOSE_DIR)/probe/dec_adjacent.log; exit 1; }
+	@grep -h "^PROBE" $(CLOSE_DIR)/probe/dec_adjacent.log
+	@for pair in "close behind data" "close behind command" "close ahead of data" "close ahead of command"; do \
+	  grep -q "^PROBE dec $$pair: 1 cycle [1-9]" $(CLOSE_DIR)/probe/dec_adjacent.log || \
+	    { echo "no close met its slot in the next dec transfer: $$pair"; exit 1; }; done
+
+.PHONY: close-probe
+
+# the block bench's runs on the patched sources. errors holds an open that sets bit 3, which the change reads as a
+# close, so it is expected to fail until its vectors are renewed, and is run only to show that.
+CLOSE_LOCKED_TESTS := workload backpressure residual hazards lockstep reset_core reset_ring reset_both ring boundary \
+  credits
+CLOSE_LOCKED_CHANGED := errors
+
+close-locked: $(CHECK_CELL_MODELS) $(CLOSE_RTL)/.patched
+	@mkdir -p $(CLOSE_DIR)/locked
+	@for test in $(CLOSE_LOCKED_TESTS); do \
+	  $(CHECK_TIMEOUT) $(call simulate,sgc_top_tb,,$(CLOSE_PATCHED_RTL) tb/sgc_top_tb.sv,$(CHECK_CELL_MODELS),test=$$test) \
+	    > $(CLOSE_DIR)/locked/$$test.log 2>&1 && grep -q "^BENCH PASS" $(CLOSE_DIR)/locked/$$test.log \
+	    || { tail -n 20 $(CLOSE_DIR)/locked/$$test.log; echo "block bench $$test fails on the patched sources"; exit 1; }; \
+	  echo "block bench $$test passes on the patched sources"; done
+	@for test in $(CLOSE_LOCKED_CHANGED); do \
+	  $(CHECK_TIMEOUT) $(call simulate,sgc_top_tb,,$(CLOSE_PATCHED_RTL) tb/sgc_top_tb.sv,$(CHECK_CELL_MODELS),test=$$test) \
+	    > $(CLOSE_DIR)/locked/$$test.log 2>&1; \
+	  echo "block bench $$test, whose case the change alters: $$(grep -c '^ERROR' $(CLOSE_DIR)/locked/$$test.log) errors"; \
+	  grep -m 2 -h "^ERROR" $(CLOSE_DIR)/locked/$$test.log; done
+
+.PHONY: close-locked
+
+# mutants of every line that the patch adds, each met by the close runs and then the block bench's runs on the patched
+# sources at 1.0 ns; a survivor that the script does not list as changing nothing at the ports fails the target
+CLOSE_MUTANT_RUNS = $(foreach test,$(CLOSE_TESTS),sgc_top_close_tb:$(CLOSE_BENCH):test=$(test)) \
+  $(foreach test,$(CLOSE_LOCKED_TESTS),sgc_top_tb:tb/sgc_top_tb.sv:test=$(test))
+
+close-mutants: $(CHECK_CELL_MODELS) $(CLOSE_RTL)/.patched scripts/close_mutants.py $(CLOSE_BENCH)
+	$(PYTHON) scripts/close_mutants.py --patch $(CLOSE_PATCH) --patched $(CLOSE_RTL) \
+	  --sources "$(CHECK_RTL_sgc_top)" \
+	  --command '$(call simulate,@TOP@,,@SOURCES@,$(CHECK_CELL_MODELS),@PLUSARGS@)' \
+	  $(addprefix --run ,$(CLOSE_MUTANT_RUNS)) --out $(CLOSE_DIR)/mutants $(if $(CLOSE_MUTANTS_ONLY),--only $(CLOSE_MUTANTS_ONLY))
+
+.PHONY: close-mutants
