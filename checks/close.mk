@@ -115,3 +115,24 @@ close-mutants: $(CHECK_CELL_MODELS) $(CLOSE_RTL)/.patched scripts/close_mutants.
 	  $(addprefix --run ,$(CLOSE_MUTANT_RUNS)) --out $(CLOSE_DIR)/mutants $(if $(CLOSE_MUTANTS_ONLY),--only $(CLOSE_MUTANTS_ONLY))
 
 .PHONY: close-mutants
+
+# cover points of the patched lines, bound into the patched sources and summed over the close runs at 1.0 ns; fails
+# when a point is never reached
+CLOSE_COVER := eco/slot_close/close_coverage.sv
+
+close-cover: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_COVER) $(CLOSE_RTL)/.patched
+	@rm -rf $(CLOSE_DIR)/cover && mkdir -p $(CLOSE_DIR)/cover
+	@for test in $(CLOSE_TESTS); do \
+	  $(CHECK_TIMEOUT) $(call simulate,sgc_top_close_tb,,$(CLOSE_PATCHED_RTL) $(CLOSE_BENCH) $(CLOSE_COVER),\
+	    $(CHECK_CELL_MODELS),test=$$test) > $(CLOSE_DIR)/cover/$$test.log 2>&1 && \
+	    grep -q "^BENCH PASS" $(CLOSE_DIR)/cover/$$test.log || \
+	    { tail -n 20 $(CLOSE_DIR)/cover/$$test.log; echo "close run $$test fails with the cover points bound"; exit 1; }; \
+	done
+	@cat $(CLOSE_DIR)/cover/*.log | awk -F': ' '/^COVER /{ name = substr($$1, 7); hits[name] += $$2; \
+	  if (!(name in order)) { order[name] = ++count; names[count] = name } } \
+	  END { if (count == 0) { print "no cover point was printed"; exit 1 } \
+	    for (i = 1; i <= count; i++) { printf "%-80s %d\n", names[i], hits[names[i]]; if (hits[names[i]] == 0) missed++ } \
+	    if (missed) { print missed " cover points never reached"; exit 1 } \
+	    print "every cover point of the patched lines reached, " count " points" }'
+
+.PHONY: close-cover

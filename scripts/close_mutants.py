@@ -84,6 +84,10 @@ EQUIVALENT = {
         "the lane takes the close as an open and clears the residual of a slot that stays closed until an open, "
         "which clears it again; loads, saves and data of the closed slot are dropped before the lane, so no "
         "frame reads the residual in between",
+    "sgc_top_tracker.sv: count test stuck at 0":
+        "is_close is read only in take, so this pushes the close to its lane as the mutant above does",
+    "sgc_top_tracker.sv: open command test stuck at 1":
+        "is_close is read only in take, and there only beside is_open_command",
 }
 
 
