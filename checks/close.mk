@@ -136,3 +136,31 @@ close-cover: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_COVER) $(CLOSE_RTL)/.pa
 	    print "every cover point of the patched lines reached, " count " points" }'
 
 .PHONY: close-cover
+
+# line, branch, expression and toggle coverage of the close runs on the patched sources, in Verilator as sign-off runs
+# the benches, and the points that lie on the patched lines. the build takes about 7 minutes: the C++ is split and
+# compiled without optimization, since one unsplit file of the block took over 25 minutes.
+CLOSE_VERILATOR ?= verilator
+CLOSE_COVERAGE_DIR := $(CLOSE_DIR)/coverage
+
+$(CLOSE_COVERAGE_DIR)/obj/Vsgc_top_close_tb: $(CLOSE_RTL)/.patched $(CLOSE_BENCH) $(CHECK_CELL_MODELS)
+	@mkdir -p $(CLOSE_COVERAGE_DIR)
+	$(CHECK_TIMEOUT) $(CLOSE_VERILATOR) --binary --timing --coverage-line --coverage-toggle --coverage-expr -Wno-fatal \
+	  -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) -CFLAGS -O0 --output-split 20000 --output-split-cfuncs 500 \
+	  --top-module sgc_top_close_tb -Mdir $(CLOSE_COVERAGE_DIR)/obj $(CLOSE_PATCHED_RTL) -v $(CHECK_CELL_MODELS) \
+	  $(CLOSE_BENCH) > $(CLOSE_COVERAGE_DIR)/build.log 2>&1 || { tail -n 20 $(CLOSE_COVERAGE_DIR)/build.log; exit 1; }
+
+close-coverage: $(CLOSE_COVERAGE_DIR)/obj/Vsgc_top_close_tb scripts/close_coverage.py
+	@rm -rf $(CLOSE_COVERAGE_DIR)/runs $(CLOSE_COVERAGE_DIR)/annotated && mkdir -p $(CLOSE_COVERAGE_DIR)/runs
+	@for test in $(CLOSE_TESTS); do \
+	  $(CHECK_TIMEOUT) $< +test=$$test +verilator+coverage+file+$(CLOSE_COVERAGE_DIR)/runs/$$test.dat \
+	    > $(CLOSE_COVERAGE_DIR)/runs/$$test.log 2>&1 && grep -q "^BENCH PASS" $(CLOSE_COVERAGE_DIR)/runs/$$test.log \
+	    || { tail -n 20 $(CLOSE_COVERAGE_DIR)/runs/$$test.log; echo "close run $$test fails in Verilator"; exit 1; }; \
+	done
+	@$(CLOSE_VERILATOR)_coverage --write $(CLOSE_COVERAGE_DIR)/merged.dat $(CLOSE_COVERAGE_DIR)/runs/*.dat | tail -n 1
+	@$(CLOSE_VERILATOR)_coverage --annotate $(CLOSE_COVERAGE_DIR)/annotated --annotate-all --annotate-points \
+	  $(CLOSE_COVERAGE_DIR)/merged.dat > /dev/null
+	$(PYTHON) scripts/close_coverage.py --patch $(CLOSE_PATCH) --annotated $(CLOSE_COVERAGE_DIR)/annotated \
+	  --report $(CLOSE_COVERAGE_DIR)/patched_lines.rpt
+
+.PHONY: close-coverage

@@ -990,7 +990,10 @@ module sgc_top_close_tb;
       send_load(slot, 4'd0, residuals);
     end else if (action < 88) send_close(slot, EXPONENT, 8'(1 + pick(255)), 4'(pick(16)));
     else if (action < 92) send_malformed_data(slot, 6'(33 + pick(31)), 3'(pick(8)), EXPONENT);
-    else if (action < 94) send_open(slot, 8'd0);
+    else if (action < 94) begin
+      if (pick(2) == 0) send_open(slot, 8'd0);
+      else send_open(slot, 8'(1 + pick(3)), 8'hFF);
+    end
     else if (action < 96) send_index_overflow(slot);
     else end_beat();
   endtask
