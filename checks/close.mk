@@ -104,15 +104,19 @@ close-locked: $(CHECK_CELL_MODELS) $(CLOSE_RTL)/.patched
 .PHONY: close-locked
 
 # mutants of every line that the patch adds, each met by the close runs and then the block bench's runs on the patched
-# sources at 1.0 ns; a survivor that the script does not list as changing nothing at the ports fails the target
+# sources at 1.0 ns; a survivor that the script does not list as changing nothing at the ports fails the target.
+# CLOSE_MUTANTS_FLAGS=--every-run lists every run that catches each mutant.
 CLOSE_MUTANT_RUNS = $(foreach test,$(CLOSE_TESTS),sgc_top_close_tb:$(CLOSE_BENCH):test=$(test)) \
   $(foreach test,$(CLOSE_LOCKED_TESTS),sgc_top_tb:tb/sgc_top_tb.sv:test=$(test))
+
+CLOSE_MUTANTS_OUT ?= $(CLOSE_DIR)/mutants
 
 close-mutants: $(CHECK_CELL_MODELS) $(CLOSE_RTL)/.patched scripts/close_mutants.py $(CLOSE_BENCH)
 	$(PYTHON) scripts/close_mutants.py --patch $(CLOSE_PATCH) --patched $(CLOSE_RTL) \
 	  --sources "$(CHECK_RTL_sgc_top)" \
 	  --command '$(call simulate,@TOP@,,@SOURCES@,$(CHECK_CELL_MODELS),@PLUSARGS@)' \
-	  $(addprefix --run ,$(CLOSE_MUTANT_RUNS)) --out $(CLOSE_DIR)/mutants $(if $(CLOSE_MUTANTS_ONLY),--only $(CLOSE_MUTANTS_ONLY))
+	  $(addprefix --run ,$(CLOSE_MUTANT_RUNS)) --out $(CLOSE_MUTANTS_OUT) $(if $(CLOSE_MUTANTS_ONLY),--only $(CLOSE_MUTANTS_ONLY)) \
+	  $(CLOSE_MUTANTS_FLAGS)
 
 .PHONY: close-mutants
 

@@ -135,6 +135,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--timeout", type=int, default=300)
     parser.add_argument("--only", help="numbers of mutants to run, comma separated")
+    parser.add_argument("--every-run", action="store_true", help="meet each mutant with every run, not up to the first "
+                        "that catches it, and list all that do")
     args = parser.parse_args()
 
     lines = added_lines(args.patch)
@@ -180,14 +182,17 @@ def main():
         path.write_text(text.replace(original, replacement))
         line = text[:text.index(original)].count("\n") + 1
         verdict = "survived"
-        caught_by = ""
+        catchers = []
         with open(args.out / f"m{number:02d}.log", "w") as log:
             for top, bench, plusargs in runs:
                 outcome = run(command_for(folder, top, bench, plusargs), plusargs, log, args.timeout)
                 if outcome != "pass":
-                    verdict = "caught" if outcome == "fail" else "caught (hang)"
-                    caught_by = f"{top} {plusargs}"
-                    break
+                    if verdict == "survived":
+                        verdict = "caught" if outcome == "fail" else "caught (hang)"
+                    catchers.append(f"{top} {plusargs}")
+                    if not args.every_run:
+                        break
+        caught_by = ", ".join(catchers)
         shutil.rmtree(folder)
         key = f"{name}: {change}"
         if verdict == "survived" and key in EQUIVALENT:
