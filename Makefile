@@ -134,14 +134,15 @@ signoff-release:
 	$(MAKE) signoff-top
 	$(MAKE) checks-grades
 
-# the release candidate: release 1.5's base layouts, the metal-only ECO of the codec and then of the top on the codec's
-# ECO'd views (flow/metal_eco.mk), each signed off at both grades beside the released lane, then the project's own
-# checks on the candidate's netlists and parasitics
+# the release candidate: release 1.5's base layouts, the metal-only ECO of the codec (flow/metal_eco.mk), the top
+# rebuilt in all layers from the patched sources on the codec's ECO'd views, since its spares cannot take its part
+# (flow/top_rebuild.mk), each signed off at both grades beside the released lane, then the project's own checks on the
+# candidate's netlists and parasitics
 signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-eco-codec
-	$(MAKE) signoff-eco-top
-	$(MAKE) eco-checks-grades
+	$(MAKE) signoff-rebuilt-top
+	$(MAKE) candidate-checks-grades
 
 .PHONY: signoff signoff-release
 
@@ -151,5 +152,6 @@ include tests/close_cases.mk
 include checks/close.mk
 include flow/handoff.mk
 include flow/metal_eco.mk
+include flow/top_rebuild.mk
 include flow/power.mk
 include flow/classes.mk

@@ -24,6 +24,7 @@ CONFIGS = [
     "signoff/sgc_top_lane_eco.toml",
     "signoff/sgc_codec_eco.toml",
     "signoff/sgc_top_eco.toml",
+    "signoff/sgc_top_rebuilt.toml",
     "signoff/power_ss/sgc_lane.toml",
     "signoff/power_ss/sgc_codec.toml",
     "signoff/power_ss/sgc_top.toml",
