@@ -4,11 +4,12 @@ REBUILD_DIR_top ?= $(BUILD)/sgc_top_rebuilt
 REBUILD_PARTS_top := $(REBUILD_DIR_top)/parts
 REBUILD_LAYOUT_top := $(REBUILD_DIR_top)/sgc_top/layout
 
-# the partitions where the top's flow looks for them, one folder a level
+# the partitions where the top's flow looks for them, one folder a level, linked relatively so that a copy of the
+# build folder keeps its own
 $(REBUILD_PARTS_top)/.linked:
 	mkdir -p $(REBUILD_PARTS_top)
-	ln -sfn $(abspath $(BUILD)/sgc_lane) $(REBUILD_PARTS_top)/sgc_lane
-	ln -sfn $(abspath $(ECO_DIR_codec)) $(REBUILD_PARTS_top)/sgc_codec
+	ln -sfn $$(realpath -m --relative-to=$(REBUILD_PARTS_top) $(BUILD)/sgc_lane) $(REBUILD_PARTS_top)/sgc_lane
+	ln -sfn $$(realpath -m --relative-to=$(REBUILD_PARTS_top) $(ECO_DIR_codec)) $(REBUILD_PARTS_top)/sgc_codec
 	touch $@
 
 # make decides within the folder whether a stage is out of date, as for the release's own top
