@@ -740,3 +740,118 @@ it.
        stitched the chains, so that the layout is the same as before.
      - whole sign-off runs of the top at both grades, CI's early sign-off
        of every level
+
+
+Review of release 1.5
+---------------------
+
+Release 1.5 is signed off at both grades. Its next step is a functional
+change made as a released block takes one: the close command, in metal alone
+on the released codec and top, with the lanes untouched. Each finding below
+has the run that covers it, and the record is :doc:`functional_eco`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F-1
+     - The close was neither specified nor tested at its edges: a close that
+       meets its slot while the last peer's block is still in the lane, next
+       to an open or a data frame of that slot on ``dec``, behind a
+       malformed frame, across a reset or under backpressure.
+     - serious
+     - The interface chapter, the integration notes, the model and the RTL
+       patch ``eco/slot_close/rtl.patch`` change together. A directed block
+       testbench of 14 runs, one for each case above and for op 3 and
+       bit 3, checks frames, counters and TRACK_DATA from the slot table.
+       Each run fails on the release 1.5 RTL and passes on the patched RTL
+       and on the candidate's netlists. Generated cases with closes in a
+       random mix, and the new values of the one locked case that the close
+       changes, run through the locked block bench.
+     - ``make close-released close-rtl close-netlist close-cases
+       close-cover close-mutants`` (``close-released``, ``close-rtl`` and
+       ``close-cases`` in CI)
+   * - F-2
+     - The metal-only ECO stage served the lane alone, reported a negative
+       final slack without stopping, and could not place logic for the top's
+       channels, which hold no spare group.
+     - serious
+     - One stage for every level: the top starts from the released top on
+       the codec's ECO'd views. Changes are set right at released nets
+       where one net serves many changed registers, with a solver's inputs
+       where random ones cannot tell the points apart. The stage proves the
+       edited netlist against the patched RTL, fails on negative setup at
+       SS or hold at FF at the build's period and on new slew or
+       capacitance faults, and lists every spare beyond ``ECO_REACH`` with
+       its cause. The codec closes in metal; the top does not (F-4) and is
+       rebuilt in all layers from the patched RTL.
+     - ``make metal-eco-codec rebuild-top``, sign-off's ``frozen`` and
+       ``equiv`` checks of ``sgc_codec_eco``, the bad placement run
+       (``ECO_PLACE=farthest``)
+   * - F-3
+     - The ECO's wires on the codec's ``dec`` paths (+7.5 ps of setup at
+       1.1 GHz, +1.7 ps of hold) or a changed top could move timing, the
+       flat result or power unseen.
+     - moderate
+     - Whole sign-off runs of the candidate's lane, codec and top at both
+       grades, the project's checks on the candidate at both periods, and
+       the hand-off built on the candidate.
+     - ``make signoff`` (the candidate), ``make candidate-checks-grades``,
+       the hand-off of the candidate
+   * - F-4
+     - The top's part of the close cannot be made in metal. Proved equal to
+       the patched RTL and routed clean, the top's ECO missed setup at 909 ps
+       by 294.0 ps on the path from the tracker's frame register through the
+       take term into the enable of a lane queue's clock gate, where the
+       released path had 134 ps. Every spare gate of x1 drive with its wire
+       costs about 75 ps, and the groups beside the tracker hold no AND2 or
+       AOI21 of x2 drive and no NOR4.
+     - serious
+     - The top is rebuilt from the patched RTL in all layers on the codec's
+       ECO'd views and the released lanes, and closed to every target. A
+       later spare plan should put a fast AND2 or AOI21 and two NOR4 into
+       the groups beside the tracker.
+     - ``make rebuild-top``, whole sign-off runs of ``sgc_top_rebuilt`` at
+       both grades
+   * - F-5
+     - The first form of the change marked a close only by a zero count, so
+       the top tested eight bits on the take path. The top's ECO with it
+       missed setup by 175.6 ps.
+     - moderate
+     - A close also carries ``dec_beat`` = 1, which no other command has,
+       and the top tests that one bit.
+     - the directed testbench and ``make close-cases`` on the patched RTL
+   * - F-6
+     - Random values at the cut points showed 4 of the top's 32 changed
+       registers, since a close needs an eight-bit zero beside a set flag
+       and a matching frame at once.
+     - serious
+     - A solver gives inputs that tell apart every point whose logic
+       differs in shape; two rectifications found without them were
+       proved wrong by the stage's proof, whose counterexamples then guide
+       the next run.
+     - the stage's proof in every ECO run
+   * - F-7
+     - A codec ECO let one patch gate drive eight spare NOR2 across six
+       groups, with 468 ps of slew at SS against the 320 ps limit, which
+       sign-off's electrical check failed.
+     - moderate
+     - A patch net with far-apart loads takes a spare buffer, and the stage
+       fails on more slew or capacitance faults than the released layout.
+     - the stage's final check, sign-off's ``electrical`` check of
+       ``sgc_codec_eco``
+   * - F-8
+     - With the locked case ``errors`` failing, sign-off's coverage and
+       mutants checks give no figure for the candidate's codec and top, so a
+       pending row for them covers the whole check, not the one case.
+     - moderate
+     - The candidate's pending rows name the case as the cause. Coverage and
+       mutants were measured on the patched RTL with the case left out, and
+       the patched lines have their own coverage and mutants. The lock must
+       be renewed from ``tests/cases/errors_close`` before release 1.6.
+     - ``make close-coverage close-mutants``, the record

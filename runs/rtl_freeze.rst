@@ -102,6 +102,17 @@ Changes after the freeze
        workload, clocked on every cycle while their enables were high on
        3.5% (codec skid), 25% (lane residual), 31% (lane accumulator) and
        45% (tracker) of cycles (finding P-2, :doc:`power_recovery`)
+   * - the close command (op 2 of the command header, whose op field grows
+       to bits [3:2]), as the patch ``eco/slot_close/rtl.patch`` to
+       ``sgc_codec_parser.sv``, ``sgc_codec_delta.sv`` and
+       ``sgc_top_tracker.sv``, applied to a copy of ``rtl/`` in the build
+       folder; ``rtl/`` stays that of release 1.5
+     - 51fb325, in its final form 6a342f6
+     - the change request of release candidate 1.6: a slot could be opened
+       and opened again, but only a core reset closed it, so the host could
+       not retire the slot of a finished collective, and a late or stray peer
+       frame for it started a round that nobody awaited
+       (:doc:`functional_eco`)
 
 A memory model does nothing on an edge with its enable low, so the gates
 change no function. The locked benches pass unedited on the changed RTL,
@@ -109,3 +120,9 @@ sign-off's equivalence proves every netlist against it, and ``make
 check-memory-gates`` runs every bench run of the lane and the block with a
 checker in each memory wrapper that compares the memory with an ungated copy
 and sees its clock pin rise in every enabled cycle and at every shift clock.
+
+The close changes the function. The patched sources are the function of
+release candidate 1.6, and every locked bench case but ``errors`` passes on
+them unedited; ``errors`` sends opens with bit 3 set, which are closes now,
+and stays open in ``signoff/pending`` beside its new values in
+``tests/cases/errors_close``.
