@@ -137,6 +137,9 @@ or the nearer ones taken by the patch's other gates, which it names.
    ``ECO_REACH``                       the spare plan's reach in um (30)
    ``ECO_PLACE``                       ``nearest``, or ``farthest`` to place the patch badly on purpose
    ``ECO_SOLVER``                      the SMT solver for the vectors (``z3``)
+   ``rebuild-top``                     the top rebuilt in all layers from the patched RTL on the codec's ECO
+   ``signoff-rebuilt-top``             the rebuilt top's whole sign-off runs at both grades
+   ``candidate-checks-grades``         the project's checks on the candidate at both grades
    ==================================  ======================================================================
 
 Each ECO has sign-off configurations of its own at both grades:
@@ -153,11 +156,29 @@ ECO'd views and GDS and the released lane's. The variables ``start``, ``eco``,
 ``signoff/sgc_top_lane_eco.toml`` times the released top with the rehearsal's
 ECO'd lane in all four instances.
 
+
+A level rebuilt in all layers
+-----------------------------
+
+Where a level's spares cannot take its part of a change, that level alone is
+rebuilt from the patched RTL and closed to every target, and the levels below
+it keep their layouts. The candidate's top is such a level (the record
+``runs/functional_eco.rst`` gives the path and the cells that are missing).
+``make rebuild-top`` synthesizes the patched copy of the top and runs the
+release's own top flow in a folder of its own, ``build/sgc_top_rebuilt``, on
+the codec's ECO'd layout and views and the released lane, which it links into
+``build/sgc_top_rebuilt/parts``. Its sign-off configurations are
+``signoff/sgc_top_rebuilt.toml`` and its 1.1 GHz twin, which take the patched
+RTL and have no ``[frozen]`` table. ``make candidate-checks-grades`` and
+``make candidate-flat`` run the project's checks on the codec's ECO and the
+rebuilt top.
+
 ``make signoff`` signs off the candidate from a clean checkout: the release 1.5
 layouts, the released lane's sign-off, the codec's ECO and its sign-off, the
-top's ECO on the codec's ECO'd views and its sign-off, each at 1.0 GHz and then
-at 1.1 GHz, and the project's checks on the candidate. ``make
-signoff-release`` signs off release 1.5 itself.
+rebuilt top and its sign-off, each at 1.0 GHz and then at 1.1 GHz, and the
+project's checks on the candidate. ``make signoff-release`` signs off release
+1.5 itself. The top's metal-only stage and its configurations
+(``sgc_top_eco``) stay, for a change that the top's spares can take.
 
 
 Rehearsal change
