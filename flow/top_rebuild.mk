@@ -46,3 +46,11 @@ endef
 $(foreach grade,$(GRADES),$(eval $(call rebuild_grade,$(grade))))
 
 $(eval $(call eco_grades,signoff-rebuilt-top))
+
+# pictures of the candidate's changed levels: the codec's routed metals after its ECO, and the rebuilt top's
+$(ECO_OUT_codec)/sgc_codec_final.png: $(ECO_OUT_codec)/6_final.gds flow/gds_picture.py
+	$(PYTHON_EXE) flow/gds_picture.py --gds $< --layers $(LAYOUT_PLATFORM)/KLayout/asap7.lyp --out $@
+
+candidate-pictures: $(ECO_OUT_codec)/sgc_codec_final.png rebuild-top
+
+.PHONY: candidate-pictures
