@@ -512,13 +512,18 @@ def pin_energy(cell, pin_name, duties, slew):
     return energy * cell.cap_unit
 
 
+# the sign-off run of a level, under its own name or the one that --run gives, with the grade's suffix
+def run_name(args, name):
+    return args.runs.get(name, name) + args.suffix
+
+
 # the breakdown of one level
 
 class Level:
     def __init__(self, name, args):
         self.name = name
         self.args = args
-        run = os.path.join(args.build, "signoff", name + args.suffix)
+        run = os.path.join(args.build, "signoff", run_name(args, name))
         self.figures, self.report = read_figures(os.path.join(run, "report.json"))
         self.power = read_instances(os.path.join(run, "power", "instances.tsv"))
         self.activity = read_activity(os.path.join(run, "activity", "activity.tcl"))
@@ -654,7 +659,7 @@ class Level:
         self.channel_registers = set()
         if self.name != "sgc_top":
             return
-        run = os.path.join(self.args.build, "signoff", self.name + self.args.suffix)
+        run = os.path.join(self.args.build, "signoff", run_name(self.args, self.name))
         named = {name for name, instance in self.instances.items()
                  if instance.cell in PARTITIONS or name in self.registers}
         locations = read_def_locations(os.path.join(run, "layout", "final.def"), named)
@@ -829,7 +834,7 @@ class Level:
 
 def method_lines(args):
     return [
-        f"sign-off runs {', '.join(name + args.suffix for name in LEVELS)} of {os.path.abspath(args.build)}/signoff, "
+        f"sign-off runs {', '.join(run_name(args, name) for name in LEVELS)} of {os.path.abspath(args.build)}/signoff, "
         "per-instance power from power/instances.tsv",
         "register clock pins: the Liberty internal_power tables of each flop's clock pin, at the pin's toggle density "
         "in activity.tcl, each conditional table weighted by the probability of its condition from the pins' duties "
@@ -991,8 +996,16 @@ def main():
     parser.add_argument("--out", default=None)
     parser.add_argument("--suffix", default="", help="of each level's sign-off run, as the grade's configurations name it")
     parser.add_argument("--root", default=".")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="read the level from the sign-off run NAME, such as sgc_codec=sgc_codec_eco")
     parser.add_argument("--clock-slew-ps", type=float, default=30.0)
     args = parser.parse_args()
+    args.runs = {}
+    for entry in args.run:
+        level, _, name = entry.partition("=")
+        if level not in LEVELS or not name:
+            fail(f"--run {entry}: give LEVEL=NAME with a level of {', '.join(LEVELS)}")
+        args.runs[level] = name
     out = args.out or os.path.join(args.build, "power")
     try:
         levels = {}
