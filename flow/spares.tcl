@@ -190,9 +190,16 @@ foreach tile [lsort [dict keys $tile_logic]] {
   lappend groups [nearest [expr {$sum_x / $count}] [expr {$sum_y / $count}] $sites]
 }
 set squares [llength $groups]
+
+# SPARE_PLAN_REACH holds the added groups nearer than the reach, for a layout whose repair after this stage places
+# buffers farther out, as the top rebuilt for a change did
+set plan_reach $reach
+if {[info exists ::env(SPARE_PLAN_REACH)]} {
+  set plan_reach [expr {min($reach, $::env(SPARE_PLAN_REACH) * $micron)}]
+}
 while 1 {
   lassign [farthest $points $groups] worst distance
-  if {$distance <= $reach} {
+  if {$distance <= $plan_reach} {
     break
   }
   set site [nearest {*}$worst $sites]
