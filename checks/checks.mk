@@ -227,12 +227,17 @@ check-utilization: $(foreach level,$(CHECK_UTILIZATION_LEVELS),$(CHECK_DEF_$(lev
 CHECK_INSERTED_sgc_lane ?= $(BUILD)/sgc_lane/layout/2_spares.def
 CHECK_INSERTED_sgc_codec ?= $(BUILD)/sgc_codec/layout/2_spares.def
 CHECK_INSERTED_sgc_top ?= $(BUILD)/sgc_top/layout/2_spares.def
+# the spares that a metal-only ECO took, where a level has one: their outputs drive the patch, and the list marks them
+CHECK_SPARES_USED_sgc_lane ?=
+CHECK_SPARES_USED_sgc_codec ?=
+CHECK_SPARES_USED_sgc_top ?=
 
 define spare_level
-$(CHECKS)/spares/$(1).tsv: $(CHECK_DEF_$(1)) $(CHECK_INSERTED_$(1)) flow/settings_$(1).tcl scripts/spare_cells.py
+$(CHECKS)/spares/$(1).tsv: $(CHECK_DEF_$(1)) $(CHECK_INSERTED_$(1)) $(CHECK_SPARES_USED_$(1)) flow/settings_$(1).tcl \
+  scripts/spare_cells.py
 	@mkdir -p $$(@D)
 	$(PYTHON) scripts/spare_cells.py --level $(1) --final $(CHECK_DEF_$(1)) --inserted $(CHECK_INSERTED_$(1)) \
-	  --settings flow/settings_$(1).tcl --lef $$(call check_lefs,$(1)) --list $$@.part --report $(CHECKS)/spares/$(1).rpt
+	  $(if $(CHECK_SPARES_USED_$(1)),--used $(CHECK_SPARES_USED_$(1))) --settings flow/settings_$(1).tcl --lef $$(call check_lefs,$(1)) --list $$@.part --report $(CHECKS)/spares/$(1).rpt
 	@mv $$@.part $$@
 endef
 $(foreach level,$(CHECK_LEVELS),$(eval $(call spare_level,$(level))))

@@ -322,6 +322,7 @@ eco-flat-lane: $(ECO_OUT_lane)/6_final.v $(ECO_OUT_lane)/6_final_rcx.spef $(ECO_
 ECO_CHECK_VARS = CHECKS=$(ECO_DIR_top)/checks \
   CHECK_NETLIST_sgc_codec=$(ECO_OUT_codec)/6_final.v CHECK_SPEF_sgc_codec=$(ECO_OUT_codec)/6_final_rcx.spef \
   CHECK_DEF_sgc_codec=$(ECO_OUT_codec)/6_final.def CHECK_VIEWS_sgc_codec=$(ECO_VIEWS_codec)/sgc_codec \
+  CHECK_SPARES_USED_sgc_codec=$(ECO_OUT_codec)/spares_used.tsv CHECK_SPARES_USED_sgc_top=$(ECO_OUT_top)/spares_used.tsv \
   CHECK_NETLIST_sgc_top=$(ECO_OUT_top)/6_final.v CHECK_SPEF_sgc_top=$(ECO_OUT_top)/6_final_rcx.spef \
   CHECK_DEF_sgc_top=$(ECO_OUT_top)/6_final.def
 

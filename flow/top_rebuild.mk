@@ -29,8 +29,9 @@ rebuild-top: metal-eco-codec $(ECO_RTL_DIR_top)/.patched $(ECO_DIR_top)/sgc_top.
 CANDIDATE_CHECK_VARS = CHECKS=$(REBUILD_DIR_top)/checks \
   CHECK_NETLIST_sgc_codec=$(ECO_OUT_codec)/6_final.v CHECK_SPEF_sgc_codec=$(ECO_OUT_codec)/6_final_rcx.spef \
   CHECK_DEF_sgc_codec=$(ECO_OUT_codec)/6_final.def CHECK_VIEWS_sgc_codec=$(ECO_VIEWS_codec)/sgc_codec \
+  CHECK_SPARES_USED_sgc_codec=$(ECO_OUT_codec)/spares_used.tsv \
   CHECK_NETLIST_sgc_top=$(REBUILD_LAYOUT_top)/6_final.v CHECK_SPEF_sgc_top=$(REBUILD_LAYOUT_top)/6_final_rcx.spef \
-  CHECK_DEF_sgc_top=$(REBUILD_LAYOUT_top)/6_final.def
+  CHECK_DEF_sgc_top=$(REBUILD_LAYOUT_top)/6_final.def CHECK_INSERTED_sgc_top=$(REBUILD_LAYOUT_top)/2_spares.def
 
 candidate-checks-grades: rebuild-top
 	$(MAKE) checks-grades $(CANDIDATE_CHECK_VARS)

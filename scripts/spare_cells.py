@@ -35,6 +35,58 @@ def pins_by_instance(design):
     return pins
 
 
+def read_used(path):
+    # spares that a metal-only ECO took, as its assign step lists them
+    columns = ["spare", "cell", "patch", "x_um", "y_um", "distance_um", "beyond_reach"]
+    used = {}
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != columns:
+            raise Fault(f"{path}: unexpected columns {header}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(columns):
+                raise Fault(f"{path}:{number}: unreadable line")
+            row = dict(zip(columns, fields))
+            try:
+                float(row["distance_um"])
+            except ValueError:
+                raise Fault(f"{path}:{number}: no distance for {row['spare']}")
+            if row["spare"] in used:
+                raise Fault(f"{path}:{number}: {row['spare']} listed twice")
+            used[row["spare"]] = row
+    if not used:
+        raise Fault(f"{path}: no spare listed")
+    return used
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def joined_logic(name, spares, pins, loads_of):
+    """Non-spare load pins that a used spare's output reaches, through other spares."""
+    found = set()
+    seen = set()
+    pending = [name]
+    while pending:
+        instance = pending.pop()
+        if instance in seen:
+            continue
+        seen.add(instance)
+        for pin, net in pins.get(instance, {}).items():
+            if pin not in OUTPUT_PINS:
+                continue
+            for load, load_pin in loads_of.get(net, []):
+                if load == instance:
+                    continue
+                if load in spares:
+                    pending.append(load)
+                else:
+                    found.add(f"{plain(load)}/{load_pin}" if load != "PIN" else f"port {plain(load_pin)}")
+    return sorted(found)
+
+
 def centre(component, macros, dbu):
     width, height = macros[component["master"]]["size"]
     return component["x"] / dbu + width / 2, component["y"] / dbu + height / 2
@@ -52,7 +104,15 @@ def check(args, lines):
     dbu = final["dbu"]
     spares = spares_of(final)
     planned = spares_of(inserted)
+    used = read_used(args.used) if args.used else {}
     faults = []
+
+    # every spare that the ECO lists is one of the layout's, with its cell
+    for name, row in sorted(used.items()):
+        if name not in spares:
+            faults.append(f"{name}, which the ECO lists as used, is no spare of the layout")
+        elif spares[name]["master"] != row["cell"]:
+            faults.append(f"{name} is {spares[name]['master']}, and the ECO lists it as {row['cell']}")
 
     # every spare of the stage is still there, with its cell
     for name, component in sorted(planned.items()):
@@ -73,9 +133,29 @@ def check(args, lines):
         if dict(functions) != GROUP_FUNCTIONS:
             faults.append(f"group {group:02d} holds {dict(functions)}")
     pins = pins_by_instance(final)
+    loads_of = defaultdict(list)
+    for net, connections in final["nets"].items():
+        for instance, pin in connections:
+            if pin not in OUTPUT_PINS or instance == "PIN":
+                loads_of[net].append((instance, pin))
     clock_nets = set()
+    details = {}
     for name, spare in spares.items():
         tag = f"spare_g{spare['group']:02d}"
+        if name in used:
+            # a used spare drives logic of the patch, and reads nets other than its group's ties
+            outputs = [net for pin, net in pins.get(name, {}).items() if pin in OUTPUT_PINS]
+            if not outputs or not any(load != name for net in outputs for load, _ in loads_of.get(net, [])):
+                faults.append(f"{name} is listed as used by the ECO, but its output drives nothing")
+            inputs = [f"{pin}={plain(net)}" for pin, net in sorted(pins.get(name, {}).items()) if pin not in OUTPUT_PINS
+                      and not (spare["function"] == "dff" and pin == "CLK")]
+            joins = joined_logic(name, spares, pins, loads_of)
+            if not joins:
+                faults.append(f"{name} is listed as used by the ECO, but reaches no logic cell")
+            details[name] = {"patch": used[name]["patch"], "output": ",".join(plain(net) for net in outputs) or "-",
+                             "inputs": " ".join(inputs) or "-", "joins": " ".join(joins) or "-",
+                             "distance": used[name]["distance_um"], "beyond": used[name]["beyond_reach"] or "-"}
+            continue
         for pin, net in pins.get(name, {}).items():
             if spare["function"] in TIE_PINS:
                 if pin != TIE_PINS[spare["function"]] or net != f"{tag}_{spare['function'][3:]}":
@@ -139,6 +219,11 @@ def check(args, lines):
         faults.append(f"{farthest[1]} lies {farthest[0]:.1f} um from the nearest group, beyond the reach of {reach} um")
 
     area = sum(macros[spare["master"]]["size"][0] * macros[spare["master"]]["size"][1] for spare in spares.values())
+    if used:
+        beyond = sum(1 for row in used.values() if row["beyond_reach"])
+        lines.append(f"{args.level}: {len(used)} spares used by the metal-only ECO, {len(spares) - len(used)} free, "
+                     f"farthest {max(float(row['distance_um']) for row in used.values()):.1f} um from the logic that it "
+                     f"joins, {beyond} beyond the reach")
     lines.append(f"{args.level}: {len(group_places)} groups, {len(spares)} spare cells, {area:.2f} um2, "
                  f"{sum(1 for s in spares.values() if s['function'] == 'dff')} flops on {len(clock_nets)} clock nets, "
                  f"farthest of {logic} logic cells {farthest[0]:.1f} um from a group (reach {reach} um)")
@@ -146,10 +231,14 @@ def check(args, lines):
         lines.append(f"{args.level}: channel cells, left out of the reach, up to {farthest_channel[0]:.1f} um from a group")
 
     with open(args.list, "w") as table:
-        table.write("instance\tcell\tx_um\ty_um\tgroup\tfunction\n")
+        table.write("instance\tcell\tx_um\ty_um\tgroup\tfunction\tstate\tpatch_gate\toutput_net\tinputs\t"
+                    "joins\tdistance_um\tbeyond_reach\n")
         for name, spare in sorted(spares.items(), key=lambda item: (item[1]["group"], item[0])):
-            table.write(f"{name}\t{spare['master']}\t{spare['x'] / dbu:.3f}\t{spare['y'] / dbu:.3f}\t"
-                        f"g{spare['group']:02d}\t{spare['function']}\n")
+            detail = details.get(name)
+            state = ["used", detail["patch"], detail["output"], detail["inputs"], detail["joins"], detail["distance"],
+                     detail["beyond"]] if detail else ["free", "-", "-", "-", "-", "-", "-"]
+            table.write("\t".join([name, spare["master"], f"{spare['x'] / dbu:.3f}", f"{spare['y'] / dbu:.3f}",
+                                   f"g{spare['group']:02d}", spare["function"], *state]) + "\n")
     for fault in faults:
         lines.append(f"FAIL {args.level}: {fault}")
     return 1 if faults else 0
@@ -162,6 +251,7 @@ def main():
     parser.add_argument("--inserted", required=True, help="DEF of the spare stage")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--used", help="spares that a metal-only ECO took (its spares_used.tsv)")
     parser.add_argument("--list", required=True, help="spare cell list to write")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
