@@ -12,22 +12,35 @@ handoff_grade = $(word 2,$(subst _, ,$(1)))
 handoff_period = $(if $(call handoff_grade,$(1)),$(GRADE_PERIOD_$(call handoff_grade,$(1))))
 handoff_period_env = $(if $(call handoff_grade,$(1)),CORE_PERIOD=$(call handoff_period,$(1)),-u CORE_PERIOD)
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_BUILD ?= release 1.5
+HANDOFF_SOURCE_sgc_top ?= release 1.5
+HANDOFF_SOURCE_sgc_lane ?= release 1.5
+HANDOFF_SOURCE_sgc_codec ?= release 1.5
 HANDOFF_TIMEOUT := timeout 1800
 STA ?= sta
 
 # the commit that the views are built from, marked when the working tree differs from it
 HANDOFF_COMMIT := $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain),-dirty)
 
+# the layout of each level and the partitions' views that the top reads: release 1.5's build, unless the release
+# candidate's hand-off names its own below
+HANDOFF_LAYOUT_sgc_top ?= $(TOP_LAYOUT)
+HANDOFF_LAYOUT_sgc_lane ?= $(BUILD)/sgc_lane/layout
+HANDOFF_LAYOUT_sgc_codec ?= $(BUILD)/sgc_codec/layout
+HANDOFF_VIEWS_sgc_lane ?= $(TOP_PARTS)/sgc_lane/views
+HANDOFF_VIEWS_sgc_codec ?= $(TOP_PARTS)/sgc_codec/views
+handoff_part_views = $(foreach level,$(HANDOFF_PARTITIONS),$(HANDOFF_VIEWS_$(level))/$(level)$(1))
+
 handoff_kit = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 HANDOFF_MACROS_sgc_lane := fakeram7_64x256 fakeram_256x64
 HANDOFF_MACROS_sgc_codec := fakeregfile_64x64
 HANDOFF_MACROS_sgc_top := fakeregfile_128x64
 handoff_lefs = $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_CELL_LEFS) \
-  $(call platform_lefs,$(HANDOFF_MACROS_$(1))) $(if $(filter sgc_top,$(1)),$(call top_views,.lef))
+  $(call platform_lefs,$(HANDOFF_MACROS_$(1))) $(if $(filter sgc_top,$(1)),$(call handoff_part_views,.lef))
 handoff_libs = $(call BACKEND_CELL_LIBS,$(call handoff_kit,$(2))) $(call platform_libs,$(HANDOFF_MACROS_$(1))) \
-  $(if $(filter sgc_top,$(1)),$(call top_views,_$(2).lib))
-handoff_views = $(if $(filter sgc_top,$(1)),$(call top_views,_$(2).lib) $(call top_views,.lef))
-handoff_final = $(BUILD)/$(1)/layout/6_final$(2)
+  $(if $(filter sgc_top,$(1)),$(call handoff_part_views,_$(2).lib))
+handoff_views = $(if $(filter sgc_top,$(1)),$(call handoff_part_views,_$(2).lib) $(call handoff_part_views,.lef))
+handoff_final = $(HANDOFF_LAYOUT_$(1))/6_final$(2)
 
 HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 HANDOFF_STA = $(STA) -no_splash -exit -threads $(THREADS)
@@ -48,7 +61,10 @@ endef
 # hand-off files must give to within the tolerance, in ps: the run of the grade in func, and the 1.0 GHz run in shift
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_SIGNOFF_TOLERANCE := 0.05
-handoff_signoff = $(HANDOFF_SIGNOFF)/$(1)$(GRADE_SUFFIX_$(or $(call handoff_grade,$(2)),$(firstword $(GRADES))))/report.json
+HANDOFF_SIGNOFF_NAME_sgc_top ?= sgc_top
+HANDOFF_SIGNOFF_NAME_sgc_lane ?= sgc_lane
+HANDOFF_SIGNOFF_NAME_sgc_codec ?= sgc_codec
+handoff_signoff = $(HANDOFF_SIGNOFF)/$(HANDOFF_SIGNOFF_NAME_$(1))$(GRADE_SUFFIX_$(or $(call handoff_grade,$(2)),$(firstword $(GRADES))))/report.json
 
 # port budgets of each level, mode and corner as plain numbers: the mean clock arrival is measured on the final layout
 # as sign-off measures it, the constraints are written out with it, and a chip's timer then reads them on the netlist
@@ -118,14 +134,14 @@ $(HANDOFF)/$(1)/$(1)_spares.tsv: $(CHECKS)/spares/$(1).tsv
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_spares,$(level))))
 
-$(HANDOFF)/sgc_top/sgc_top.gds: $(TOP_LAYOUT)/6_final.gds
+$(HANDOFF)/sgc_top/sgc_top.gds: $(call handoff_final,sgc_top,.gds)
 	@mkdir -p $(@D)
 	cp $< $@
 	$(call handoff_stamp,$@)
 
 # partition abstracts as the back end wrote them
 define handoff_partition
-$(HANDOFF)/$(1)/$(1).lef: $(TOP_PARTS)/$(1)/views/$(1).lef
+$(HANDOFF)/$(1)/$(1).lef: $(HANDOFF_VIEWS_$(1))/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 	$$(call handoff_stamp,$$@)
@@ -178,7 +194,7 @@ $(4): $(HANDOFF_WORK)/$(1)_$(2)_$(3).lib flow/view_margin.py handoff/mark_estima
 endef
 
 define handoff_partition_view
-$(HANDOFF)/$(1)/$(1)_$(2).lib: $(TOP_PARTS)/$(1)/views/$(1)_$(2).lib handoff/mark_estimate.py
+$(HANDOFF)/$(1)/$(1)_$(2).lib: $(HANDOFF_VIEWS_$(1))/$(1)_$(2).lib handoff/mark_estimate.py
 	@mkdir -p $$(@D)
 	$(PYTHON) handoff/mark_estimate.py --note "$(HANDOFF_ESTIMATE)" $$< $$@
 	$$(call handoff_stamp,$$@)
@@ -278,8 +294,24 @@ $(HANDOFF_DOCS): $(HANDOFF)/%.rst: doc/%.rst
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_VIEWS) $(HANDOFF)/reports/clock_latency.rpt $(HANDOFF_FLAT) \
   $(HANDOFF)/reports/read_views.rpt $(HANDOFF_DOCS) handoff/manifest.py
-	$(PYTHON) handoff/manifest.py --root $(HANDOFF) --stamps $(HANDOFF_WORK)/stamps --out $@
+	$(PYTHON) handoff/manifest.py --root $(HANDOFF) --stamps $(HANDOFF_WORK)/stamps --build "$(HANDOFF_BUILD)" \
+	  $(foreach level,$(HANDOFF_LEVELS),--source "$(level)=$(HANDOFF_SOURCE_$(level))") --out $@
 
 handoff: $(HANDOFF)/manifest.tsv
 
-.PHONY: handoff
+# the release candidate: the codec after its metal-only ECO, the top rebuilt in all layers on the codec's ECO'd views,
+# and the released lane, each read against its own sign-off runs, with the checks' flat timing, clock tables and spare
+# lists of the candidate (flow/metal_eco.mk, flow/top_rebuild.mk)
+HANDOFF_CANDIDATE ?= $(BUILD)/handoff_candidate
+HANDOFF_CANDIDATE_VARS = HANDOFF=$(HANDOFF_CANDIDATE) HANDOFF_BUILD="release candidate 1.6" \
+  HANDOFF_LAYOUT_sgc_codec=$(ECO_OUT_codec) HANDOFF_VIEWS_sgc_codec=$(ECO_VIEWS_codec) \
+  HANDOFF_LAYOUT_sgc_top=$(REBUILD_LAYOUT_top) \
+  HANDOFF_SIGNOFF_NAME_sgc_codec=sgc_codec_eco HANDOFF_SIGNOFF_NAME_sgc_top=sgc_top_rebuilt \
+  HANDOFF_SOURCE_sgc_codec="metal-only ECO of release 1.5's layout ($(call eco_name,codec))" \
+  HANDOFF_SOURCE_sgc_top="rebuilt in all layers from the patched sources ($(call eco_name,top))" \
+  $(CANDIDATE_CHECK_VARS)
+
+handoff-candidate: metal-eco-codec rebuild-top
+	$(MAKE) handoff $(HANDOFF_CANDIDATE_VARS)
+
+.PHONY: handoff handoff-candidate
