@@ -111,8 +111,11 @@ sends its requantized block, and a save ahead of the close still sends its
 residual frame. A close in mid round discards the partial round and counts it
 in OPEN_ABORT. After the close, late or stray peers of the slot are dropped
 and counted in CLOSED_DROP, and residual loads and saves in RESIDUAL_REJECT,
-until the next open. A close of a closed slot counts nothing. TRACK_DATA of a
-closed slot reads 0 in its open bit and its expected count.
+until the next open. A close of a closed slot counts nothing. A close is one
+32-bit frame, never malformed, and FRAMES_IN counts it. After a close,
+TRACK_DATA of the slot reads 0 in its open bit, its expected and its arrived
+count, and bits [31:24] of the close as its exponent, which a conforming
+sender leaves at 0. A core reset still closes every slot.
 
 The op field of a command is bits [3:2]: 0 open, 1 save, 2 close and 3 save.
 Release 1.5 read bit 2 alone, so a sender written for it must keep bit 3 of
@@ -145,19 +148,28 @@ Spare cells
 -----------
 
 Every level holds groups of spare cells for fixes in the metal layers alone,
-planned in :doc:`plan` and placed as :doc:`floorplan` describes: 12 groups in
-each lane, 8 in the codec and 7 in the top's hub, 17 cells each. Their
-instances are named ``spare_gNN_FUNCTION_K``, and their inputs are on their
-group's tie nets ``spare_gNN_lo`` and ``spare_gNN_hi``. Outputs are open. The
-spare flops are clocked by the core clock tree and are in no scan chain. No
-spare drives a net, so no path at the block's pins passes one, and the
-netlists and parasitics hold the spares as they are placed.
+planned in :doc:`plan` and placed as :doc:`floorplan` describes: 13 groups in
+each lane, 8 in the codec and 7 in the top's hub, 15 cells each. Their
+instances are named ``spare_gNN_FUNCTION_K``, and the inputs of a free spare
+are on its group's tie nets ``spare_gNN_lo`` and ``spare_gNN_hi``, with its
+output open. The spare flops are clocked by the core clock tree and are in no
+scan chain. The netlists and parasitics hold the spares as they are placed.
 
 ``LEVEL/LEVEL_spares.tsv`` lists every spare of a level from its final
 layout: instance, cell, lower left corner in the level's coordinates (um),
-group and function. The partitions' lists hold each lane once, in the lane's
-own coordinates. A fix that uses a spare must take its inputs off the tie
-nets, and keep the tie cells in place.
+group, function and state. A spare that a metal-only ECO took is marked
+``used``, with the gate of the patch that it implements, the net it drives,
+the nets on its inputs, the logic cells that its output reaches (through
+other used spares) and its distance from that logic, with the cause where
+the distance exceeds the 30 um reach. The other spares are ``free``. The
+partitions' lists hold each lane once, in the lane's own coordinates. A fix
+that uses a spare must take its inputs off the tie nets, and keep the tie
+cells in place.
+
+In release candidate 1.6 the close took 24 spares of the codec, so the
+codec's paths through its parser and delta stage now pass spare gates. The
+top was rebuilt in all layers with spare groups of its own, and the lanes
+are those of release 1.5.
 
 Power
 -----
@@ -272,7 +284,8 @@ run of that grade. The ``shift`` constraints do not depend on the grade.
      - partition timing views, as the top's layout and sign-off read them
      - ``func``, slow, typical and fast
    * - ``LEVEL/LEVEL_spares.tsv``
-     - spare cells of each level: instance, cell, place, group and function
+     - spare cells of each level: instance, cell, place, group, function,
+       and what a metal-only ECO took
      - all
    * - ``reports/clock_latency.rpt``, ``reports/clock_latency.tsv``
      - insertion from each clock port to every partition instance's clock
@@ -487,3 +500,67 @@ rounding of the view's tables to 0.01 ps and of the constraints to
 out, and so are the resets in ``func``, where only the level's inner bounds
 time them. The results are in ``runs/handoff.rst`` and
 ``runs/handoff_hold.rst``.
+
+Release candidate 1.6
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-candidate`` builds the views of release candidate 1.6 into
+``build/handoff_candidate`` (the make variable ``HANDOFF_CANDIDATE`` names
+another folder), with the files, names and reads of the release's hand-off.
+The codec is release 1.5's layout after its metal-only ECO, handed over with
+the views that the ECO stage writes. The top is rebuilt in all layers from
+the patched sources on those views, and the lanes are those of release 1.5.
+Each level is read against the sign-off runs of its own configuration
+(``sgc_lane``, ``sgc_codec_eco`` and ``sgc_top_rebuilt``, with their 1.1 GHz
+twins), and the flat timing, the clock latency report and the spare lists
+come from the project's checks on the candidate's netlists and parasitics.
+The manifest names the candidate and where each level's layout comes from.
+The block's outline and pins and the partitions' pins are those of release
+1.5, so a chip built around release 1.5 takes the candidate's abstracts
+unchanged.
+
+.. list-table:: Figures of the candidate, ``func``, at 1.1 GHz and (in brackets) at 1.0 GHz
+   :header-rows: 1
+
+   * - figure
+     - candidate
+     - release 1.5
+     - run
+   * - setup at SS, lane, codec, top
+     - +8.3, +7.8, +22.1 ps (+35.3, +34.8, +61.9 ps)
+     - +8.3, +7.5, +25.7 ps (+35.3, +34.5, +80.8 ps)
+     - sign-off's timing alone (``--only slack``) on the candidate's build
+   * - hold at FF, lane, codec, top
+     - +2.5, +1.8, +3.1 ps (the same)
+     - +2.5, +1.7, +4.0 ps
+     - the same runs
+   * - flat setup at SS, flat hold at FF
+     - +16.3 ps (+107.3 ps), +2.5 ps
+     - +21.6 ps (+80.8 ps), +2.5 ps
+     - ``reports/flat_*`` of ``make handoff-candidate``
+   * - clock insertion and skew at SS
+     - 396.1 to 499.9 ps, 84.1 ps
+     - 369.8 to 470.2 ps, 80.8 ps
+     - ``reports/clock_latency.rpt`` of ``make handoff-candidate``
+   * - spares used and free
+     - codec 24 used, 96 free, 8 of the used beyond the reach (58.3 um at
+       most); top 105 free in 7 groups; lane 195 free
+     - all free
+     - ``LEVEL/LEVEL_spares.tsv``
+   * - power on the workload, block
+     - from the whole sign-off runs
+     - 131.51 mW (126.94 mW)
+     - whole sign-off runs of the candidate
+   * - static IR drop, lane, codec, top
+     - from the whole sign-off runs
+     - 0.29%, 0.15%, 1.23%
+     - whole sign-off runs of the candidate
+
+The rebuilt top misses the spares' reach. Its farthest logic cell, the
+repair buffer ``load_slew2904``, lies 31.4 um from the nearest spare group,
+so the spare check fails on the top and the candidate's hand-off has no
+``sgc_top/sgc_top_spares.tsv`` and no manifest until that is mended.
+
+The whole sign-off runs give the figures that the candidate is
+signed off with. The timing-only runs above are the ones that the reads of
+the candidate's hand-off were checked against while it was built.
