@@ -191,14 +191,17 @@ foreach tile [lsort [dict keys $tile_logic]] {
 }
 set squares [llength $groups]
 
-# SPARE_PLAN_REACH holds the added groups nearer than the reach, for a layout whose repair after this stage places
-# buffers farther out, as the top rebuilt for a change did
+# SPARE_PLAN_REACH adds groups until every row site outside the keep-outs and channels, not only the placed logic,
+# lies that near one, for a layout whose repair after this stage puts buffers where no logic stood, as the top
+# rebuilt for a change did
 set plan_reach $reach
+set plan_points $points
 if {[info exists ::env(SPARE_PLAN_REACH)]} {
   set plan_reach [expr {min($reach, $::env(SPARE_PLAN_REACH) * $micron)}]
+  set plan_points [concat $points $sites]
 }
 while 1 {
-  lassign [farthest $points $groups] worst distance
+  lassign [farthest $plan_points $groups] worst distance
   if {$distance <= $plan_reach} {
     break
   }

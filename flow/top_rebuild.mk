@@ -13,9 +13,10 @@ $(REBUILD_PARTS_top)/.linked:
 	touch $@
 
 # make decides within the folder whether a stage is out of date, as for the release's own top. The spare stage adds
-# groups for a reach of REBUILD_SPARE_PLAN_REACH, since at 30 um a repair buffer of the first rebuild lay 31.4 um from
-# its nearest group; the check still holds every cell to 30 um. A new plan reach starts the top again from that stage.
-REBUILD_SPARE_PLAN_REACH ?= 27
+# groups until every free row site lies within REBUILD_SPARE_PLAN_REACH of one, since the repair of the first rebuild
+# put a buffer 31.4 um from its nearest group, where no logic had stood; the check still holds every cell to 30 um. A
+# new plan reach starts the top again from that stage.
+REBUILD_SPARE_PLAN_REACH ?= 28
 
 rebuild-top: metal-eco-codec $(ECO_RTL_DIR_top)/.patched $(ECO_DIR_top)/sgc_top.json $(REBUILD_PARTS_top)/.linked
 	@if [ "$$(cat $(REBUILD_DIR_top)/spare_plan_reach 2>/dev/null)" != "$(REBUILD_SPARE_PLAN_REACH)" ]; then \
