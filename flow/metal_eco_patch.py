@@ -1209,7 +1209,11 @@ def find(args):
             loads = released.loads.get(net, [])
             if any(owner == "=" for owner, _ in loads):
                 continue
-            sites = [None] + ([tuple(load) for load in loads if load[0] in released.order] if len(loads) > 1 else [])
+            # a net that a scan chain reads keeps its wire to the next flop's scan input, since a new function there
+            # would pass the shifted bit through the patch's gates; only its other loads are sites
+            scan_loads = [load for load in loads if load[1] == "SI"]
+            sites = ([] if scan_loads else [None]) + (
+                [tuple(load) for load in loads if load[0] in released.order and load[1] != "SI"] if len(loads) > 1 else [])
             for load in sites:
                 if (net, load) in candidates_done:
                     continue
