@@ -855,3 +855,25 @@ has the run that covers it, and the record is :doc:`functional_eco`.
        the patched lines have their own coverage and mutants. The lock must
        be renewed from ``tests/cases/errors_close`` before release 1.6.
      - ``make close-coverage close-mutants``, the record
+   * - F-9
+     - The codec's ECO set three released nets right with all their loads,
+       and one load of each was the next scan flop's SI, so the chain
+       shifted through the patch's gates. Sign-off's proof at ``scan_en``
+       0 and every functional test passed; the project's scan chain check
+       of the candidate failed (chain 5 cut after
+       ``u_codec.u_aligner.aligned_header[21]``).
+     - serious
+     - A net that a scan input reads is never set right as a whole, only at
+       its other load pins, so the chains keep their wires.
+     - ``make candidate-checks-grades`` (scan chains and shift)
+   * - F-10
+     - The rebuilt top's repair put a slew buffer of lane 2's collector
+       31.4 um from its nearest spare group, over the reach and its 2%
+       allowance, where no logic stood when the spare stage ran, so the
+       candidate's spare check and its hand-off failed.
+     - moderate
+     - The rebuilt top plans its added groups over every free row site
+       within 28 um (``SPARE_PLAN_REACH``), 11 groups in all; its farthest
+       logic cell lies 23.6 um from a group. Without the variable the
+       spare stage is as before.
+     - ``make check-spares`` on the candidate, the candidate's hand-off
