@@ -525,42 +525,29 @@ unchanged.
    * - figure
      - candidate
      - release 1.5
-     - run
    * - setup at SS, lane, codec, top
-     - +8.3, +7.8, +22.1 ps (+35.3, +34.8, +61.9 ps)
+     - +8.3, +7.4, +22.6 ps (+35.3, +34.4, +72.7 ps)
      - +8.3, +7.5, +25.7 ps (+35.3, +34.5, +80.8 ps)
-     - sign-off's timing alone (``--only slack``) on the candidate's build
    * - hold at FF, lane, codec, top
-     - +2.5, +1.8, +3.1 ps (the same)
+     - +2.5, +1.8, +1.8 ps (the same)
      - +2.5, +1.7, +4.0 ps
-     - the same runs
    * - flat setup at SS, flat hold at FF
-     - +16.3 ps (+107.3 ps), +2.5 ps
+     - +13.9 ps (+99.7 ps), +2.5 ps
      - +21.6 ps (+80.8 ps), +2.5 ps
-     - ``reports/flat_*`` of ``make handoff-candidate``
-   * - clock insertion and skew at SS
-     - 396.1 to 499.9 ps, 84.1 ps
+   * - clock insertion and skew at SS, flat
+     - 365.3 to 462.8 ps, 78.3 ps
      - 369.8 to 470.2 ps, 80.8 ps
-     - ``reports/clock_latency.rpt`` of ``make handoff-candidate``
    * - spares used and free
      - codec 24 used, 96 free, 8 of the used beyond the reach (58.3 um at
-       most); top 105 free in 7 groups; lane 195 free
-     - all free
-     - ``LEVEL/LEVEL_spares.tsv``
+       most); top 165 free in 11 groups; lane 195 free
+     - all free; top 105 in 7 groups
    * - power on the workload, block
-     - from the whole sign-off runs
+     - 131.50 mW (126.93 mW)
      - 131.51 mW (126.94 mW)
-     - whole sign-off runs of the candidate
    * - static IR drop, lane, codec, top
-     - from the whole sign-off runs
-     - 0.29%, 0.15%, 1.23%
-     - whole sign-off runs of the candidate
+     - 0.29%, 0.15%, 1.23% (0.27%, 0.14%, 1.19%)
+     - the same
 
-The rebuilt top misses the spares' reach. Its farthest logic cell, the
-repair buffer ``load_slew2904``, lies 31.4 um from the nearest spare group,
-so the spare check fails on the top and the candidate's hand-off has no
-``sgc_top/sgc_top_spares.tsv`` and no manifest until that is mended.
-
-The whole sign-off runs give the figures that the candidate is
-signed off with. The timing-only runs above are the ones that the reads of
-the candidate's hand-off were checked against while it was built.
+The figures come from the candidate's whole sign-off runs and from ``make
+candidate-checks-grades`` on the same build (``runs/functional_eco.rst``).
+Every read of the candidate's hand-off is held to those sign-off runs.

@@ -634,6 +634,33 @@ runs that called for its last changes.
      - -
      - -
      - -
+   * - :doc:`functional_eco`
+     - codec
+     - metal-only ECO of the close on release 1.5's codec, 24 spares; SIGNOFF OPEN at 1.1 and 1.0 GHz on the locked case alone
+     - +7.4
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 4,438
+   * - :doc:`functional_eco`
+     - top
+     - metal-only ECO of the close, proved and routed, missed setup at 909 ps
+     - -294.0
+     - -
+     - +2.4
+     - 0
+     - 0
+     - -
+   * - :doc:`functional_eco`
+     - top
+     - rebuilt from the patched RTL; SIGNOFF OPEN at 1.1 and 1.0 GHz on the locked case alone, block 131.50 / 126.93 mW
+     - +22.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 2,762
 
 Pictures
 --------
@@ -652,6 +679,10 @@ Pictures
        merged
      - release build of 6befb4a (:doc:`release_1_5`), ``make
        picture-final-top``, ``-lane`` and ``-codec``
+   * - ``sgc_top_rebuilt_final.png``, ``sgc_top_rebuilt_gds.png``, ``sgc_codec_eco_final.png``
+     - release candidate 1.6: the rebuilt top with its clock nets and its GDS with the partitions merged, and M4
+       and M6 of the codec's GDS after its metal-only ECO
+     - candidate build of 0c2efcc (:doc:`functional_eco`), ``make candidate-pictures``
    * - ``sgc_lane_placed.png``, ``sgc_codec_placed.png``, ``sgc_top_placed.png``
      - the first placement of each level
      - :doc:`place_first`

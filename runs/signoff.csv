@@ -29,6 +29,36 @@ sgc_codec_1g1,setup_slack_ns,0.007536
 sgc_codec_1g1,synth_cells,25950
 sgc_codec_1g1,timed_endpoints,30752
 sgc_codec_1g1,wire_length_um,214623
+sgc_codec_eco,bench_lane_coords_per_cycle,8
+sgc_codec_eco,bench_merged_coords_per_cycle,31.949
+sgc_codec_eco,cell_area_um2,4437.73
+sgc_codec_eco,core_area_um2,11762.2
+sgc_codec_eco,die_area_um2,12032.8
+sgc_codec_eco,excepted_endpoints,408
+sgc_codec_eco,exceptions,16
+sgc_codec_eco,hold_slack_ns,0.001762
+sgc_codec_eco,max_delays_ns,1.75
+sgc_codec_eco,period_ns,1
+sgc_codec_eco,power_mw,11.4797
+sgc_codec_eco,setup_slack_ns,0.034421
+sgc_codec_eco,synth_cells,25923
+sgc_codec_eco,timed_endpoints,30752
+sgc_codec_eco,wire_length_um,215744
+sgc_codec_eco_1g1,bench_lane_coords_per_cycle,8
+sgc_codec_eco_1g1,bench_merged_coords_per_cycle,31.949
+sgc_codec_eco_1g1,cell_area_um2,4437.73
+sgc_codec_eco_1g1,core_area_um2,11762.2
+sgc_codec_eco_1g1,die_area_um2,12032.8
+sgc_codec_eco_1g1,excepted_endpoints,408
+sgc_codec_eco_1g1,exceptions,16
+sgc_codec_eco_1g1,hold_slack_ns,0.001762
+sgc_codec_eco_1g1,max_delays_ns,2.659
+sgc_codec_eco_1g1,period_ns,0.909
+sgc_codec_eco_1g1,power_mw,12.0352
+sgc_codec_eco_1g1,setup_slack_ns,0.007421
+sgc_codec_eco_1g1,synth_cells,25923
+sgc_codec_eco_1g1,timed_endpoints,30752
+sgc_codec_eco_1g1,wire_length_um,215744
 sgc_lane,bench_requant_latency_cycles,10
 sgc_lane,bench_same_slot_stall_cycles,0
 sgc_lane,cell_area_um2,4274.72
@@ -121,3 +151,35 @@ sgc_top_1g1,setup_slack_ns,0.025709
 sgc_top_1g1,synth_cells,11929
 sgc_top_1g1,timed_endpoints,26572
 sgc_top_1g1,wire_length_um,239936
+sgc_top_rebuilt,bench_lane_coords_per_cycle,8
+sgc_top_rebuilt,bench_merged_coords_per_cycle,31.949
+sgc_top_rebuilt,cell_area_um2,2762.08
+sgc_top_rebuilt,core_area_um2,121156
+sgc_top_rebuilt,die_area_um2,121928
+sgc_top_rebuilt,excepted_endpoints,780
+sgc_top_rebuilt,exceptions,16
+sgc_top_rebuilt,hold_slack_ns,0.001753
+sgc_top_rebuilt,max_delays_ns,1.9
+sgc_top_rebuilt,merge_rate,0.998406
+sgc_top_rebuilt,period_ns,1
+sgc_top_rebuilt,power_mw,126.93
+sgc_top_rebuilt,setup_slack_ns,0.072703
+sgc_top_rebuilt,synth_cells,11920
+sgc_top_rebuilt,timed_endpoints,26572
+sgc_top_rebuilt,wire_length_um,241776
+sgc_top_rebuilt_1g1,bench_lane_coords_per_cycle,8
+sgc_top_rebuilt_1g1,bench_merged_coords_per_cycle,31.949
+sgc_top_rebuilt_1g1,cell_area_um2,2762.08
+sgc_top_rebuilt_1g1,core_area_um2,121156
+sgc_top_rebuilt_1g1,die_area_um2,121928
+sgc_top_rebuilt_1g1,excepted_endpoints,780
+sgc_top_rebuilt_1g1,exceptions,16
+sgc_top_rebuilt_1g1,hold_slack_ns,0.001753
+sgc_top_rebuilt_1g1,max_delays_ns,2.809
+sgc_top_rebuilt_1g1,merge_rate,0.998406
+sgc_top_rebuilt_1g1,period_ns,0.909
+sgc_top_rebuilt_1g1,power_mw,131.504
+sgc_top_rebuilt_1g1,setup_slack_ns,0.022599
+sgc_top_rebuilt_1g1,synth_cells,11920
+sgc_top_rebuilt_1g1,timed_endpoints,26572
+sgc_top_rebuilt_1g1,wire_length_um,241776

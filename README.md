@@ -132,7 +132,9 @@ Open items:
   group, since their tracks carry the partition buses and the clock trunks,
   and lie up to 208 um from one. The spare flops are outside the scan chains,
   so a flop that a fix takes into use is not scan-tested.
-- The ECO stage serves the lane. Its rehearsal on this release's lane at
+- At release 1.5 the ECO stage served the lane; since release candidate
+  1.6 it serves every level and stops on a negative final slack (below).
+  Its rehearsal on this release's lane at
   909 ps first missed the 636 ps budget of `li_ready` by 8.9 ps, since the
   patch read the port net and the router redrew it, and then by 48.8 ps
   with the reading gates 50 um away; the stage now keeps off port nets and
@@ -170,6 +172,68 @@ Open items:
   figure that passes through a memory, the hand-off Liberty included, is an
   estimate.
 
+## Release candidate 1.6
+
+Release candidate 1.6 is release 1.5 with the close command (command op 2),
+which retires a slot without a core reset (`doc/interface.rst`). It is
+signed off at both grades with only the one locked case that the close
+changes open; release 1.6 is declared once the locked vectors are renewed
+from its new values. Release 1.5 above stays the release. The record is
+`runs/functional_eco.rst`, and every figure here comes from one build of a
+clean clone of main at 0c2efcc (the lane's recorded runs at 035fb8f, on the
+same lane). `make test` (CI) passed on clean clones of fbcff22 (18 minutes)
+and ac7a60e (24 minutes, with four jobs beside the sign-off runs), each with
+an empty home folder.
+
+| level | how it changed | sign-off at 1.0 and 1.1 GHz (`--record`) |
+|---|---|---|
+| lane | not at all: release 1.5's layout byte for byte | SIGNOFF PASS, 28 passed, and PASS with `--release` (29) at both grades |
+| codec | metal alone: 24 spare cells and 51 routed nets on release 1.5's cells, places, fill and base layers (sign-off's `frozen` check: 0 changes) | SIGNOFF OPEN, 25 passed; open only on the locked case `errors` (bench, gate-level, coverage and mutants) |
+| top | all layers, rebuilt from the patched RTL on the codec's ECO'd views, because its spares cannot take its part in time (-294.0 ps at 909 ps in metal) | SIGNOFF OPEN, 24 passed; open on the same case, and on `levels` through the codec's OPEN |
+
+The changed levels' pictures are `runs/sgc_top_rebuilt_final.png`,
+`runs/sgc_top_rebuilt_gds.png` and `runs/sgc_codec_eco_final.png`, from the
+candidate build (`make candidate-pictures`).
+
+| target (specification) | limit | candidate, 1.1 GHz | candidate, 1.0 GHz | release 1.5, 1.1 GHz (1.0 GHz) |
+|---|---|---|---|---|
+| setup at SS | no violation | lane +8.3, codec +7.4, top +22.6, flat +13.9 ps | lane +35.3, codec +34.4, top +72.7, flat +99.7 ps | lane +8.3, codec +7.5, top +25.7, flat +21.6 ps (+35.3, +34.5, +80.8, +80.8) |
+| hold at FF, both modes | no violation | lane +2.5, codec +1.8, top +1.8, flat +2.5 ps | the same | lane +2.5, codec +1.7, top +4.0, flat +2.5 ps |
+| clock insertion and skew at SS | 600 ps, 100 ps | 365.3 to 462.8 ps, skew 78.3 ps | the same | 369.8 to 470.2 ps, 80.8 ps |
+| clock slew at every clock tree pin (project limit) | 70 ps | 62.5 ps | the same | 62.5 ps |
+| hold buffers, SLVT share | 10% of area, 32% of cells | 0.8%, 7.7% | the same | 0.8%, 7.6% |
+| utilization | lane 54%, codec 46% | lane 54.44%, codec 46.23% | the same | the same |
+| static IR drop | partitions 1%, top 2% | lane 0.29%, codec 0.15%, top 1.23% | lane 0.27%, codec 0.14%, top 1.19% | the same at each grade |
+| spare cells within reach | 30 um | lane 29.5, codec 28.8, top 23.7 um | the same | 29.5, 28.8, 28.4 um |
+| merge rate | at least 0.99 | 0.998 | 0.998 | 0.998 |
+| power on the workload | block at most 177.3 mW | block 131.50 mW | block 126.93 mW | 131.51 mW (126.94 mW) |
+| mutants (all, control) | 85%, 70% | lane 100%, 95%; codec and top not figured by sign-off while the locked case fails, measured without it: codec 93.3%, 95%; top 86.7%, 100% | the same | lane 100%, 95%; codec 93.3%, 95%; top 90%, 100% |
+| outline, channels | 4:3, 12 um | 403.2 x 302.4 um, 12 um | the same | the same |
+
+Closed: the close in the interface chapter, the integration notes, the
+model, the RTL patch (`eco/slot_close/rtl.patch`) and 14 directed runs that
+fail on release 1.5's RTL and pass on the patched RTL and on the
+candidate's netlists; the metal-only ECO stage at every level, which proves
+its netlist, stops on negative slack and reports every spare's reach; the
+codec in metal at both grades; the rebuilt top at both grades; the
+project's checks at both periods; the hand-off of the candidate.
+
+Open:
+
+- The locked case `errors` sends opens with bit 3 set, which are closes now,
+  so its run fails on the candidate and `signoff/pending` lists it for the
+  candidate's codec and top, with the checks whose figures it stops
+  (coverage and mutants give none while a run fails). `tests/cases/errors_close`
+  holds its new values for the renewal of the lock.
+- The top's part of the close cannot be made in metal with the spares that
+  it has: the groups beside the tracker lack a fast AND2 or AOI21 and NOR4
+  gates (`runs/functional_eco.rst`), so the top changed in all layers.
+- Coverage and mutants of the candidate's codec and top were measured with
+  the locked case left out, on configurations that are not committed.
+- The codec's ECO uses 8 spares beyond the 30 um reach (at most 58.3 um),
+  since each group has two NAND2 and the patch needs ten; its 96 other
+  spares are free. The spare gates are in no scan chain.
+
 ## Hand-off
 
 `make handoff` builds the views that chip integration takes into
@@ -199,7 +263,8 @@ each step.
 | `make test` | the test command: the reference model's tests, the benches with the memory gate checker bound in, the lane through global placement with its floorplan check and proof, the check of the grades' configurations, early sign-off of every level at both grades, and the sources, benches, coverage and mutants of every level |
 | `make synth-lane`, `synth-codec`, `synth-top` | synthesis of one level |
 | `make place-lane`, `final-lane`, `views-lane` (and `codec`, `top`) | layout stages, GDS and hand-off views |
-| `make signoff` | every level from a clean checkout to GDS, its whole sign-off run at 1.0 GHz and at 1.1 GHz and `make checks-grades` (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | release candidate 1.6 from a clean checkout: release 1.5's layouts, the lane's whole sign-off, the codec's metal-only ECO and its sign-off, the rebuilt top and its sign-off, each at 1.0 GHz and at 1.1 GHz, then `make candidate-checks-grades` (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff-release` | release 1.5 itself: every level to GDS, its whole sign-off at both grades and `make checks-grades` |
 | `make signoff-lane`, `signoff-lane-1g0`, `signoff-lane-1g1` (and `codec`, `top`) | the sign-off of one level at both grades, one after the other, or at one grade |
 | `make checks` | the project's own checks: four-state reset, scan shift, the memory clock gates in every bench run and in shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing, utilization and spare cells of the final layouts, timed at the build's period or `CHECK_PERIOD` |
 | `make checks-grades` | `make checks`, and the checks that read the core period at the other grade's period too |
@@ -207,8 +272,11 @@ each step.
 | `make path-classes-lane` (`-codec`, `-top`), `CLASS_STAGE=cts`, `grt` or `final` | every end that misses setup in func at SS at that stage of the build, with its path's cells, grouped by class with each class's worst slack and total (`build/classes/`) |
 | `make power-breakdown` | each level's and the block's power by unit and kind from a build's sign-off runs of each grade, with the ten largest consumers (`build/power/1g0`, `build/power/1g1`) |
 | `make power-ss-lane` (and `codec`, `top`) | leakage at the slow corner at both grades, one power run each |
-| `make metal-eco-lane ECO_START=...` | the metal-only ECO of a released lane layout onto its spares (`doc/eco.rst`); `make eco-rehearsal-lane` and `signoff-eco-lane` test and sign off the rehearsal, the latter at both grades |
-| `make handoff` | the hand-off views and reports |
+| `make metal-eco-lane`, `metal-eco-codec`, `metal-eco-top` | the metal-only ECO of a released level onto its spares (`doc/eco.rst`); `make eco-rehearsal-lane` and `signoff-eco-lane` test and sign off the lane rehearsal, `signoff-eco-codec` the candidate's codec |
+| `make rebuild-top`, `signoff-rebuilt-top` | the candidate's top rebuilt in all layers from the patched RTL on the codec's ECO, and its sign-off at both grades |
+| `make candidate-checks-grades`, `candidate-flat`, `candidate-pictures`, `power-breakdown-candidate` | the project's checks, flat timing, pictures and power breakdown of the candidate |
+| `make close-released`, `close-rtl`, `close-netlist`, `close-cases`, `close-cover`, `close-coverage`, `close-mutants` | the close's directed runs on the released RTL (each must fail), on the patched RTL and on given netlists, the generated cases through the locked block bench, and coverage and mutants of the patched lines |
+| `make handoff`, `handoff-candidate` | the hand-off views and reports of release 1.5, and of the candidate (`build/handoff_candidate`) |
 | `make picture-final-lane` (and `codec`, `top`) | a picture of the final GDS |
 | `signoff run signoff/sgc_lane.toml` | the sign-off of one level at 1.0 GHz (`sgc_lane_1g1.toml` at 1.1 GHz) |
 
@@ -223,8 +291,8 @@ Builds go to `build/`, which CI starts empty.
 | `tb/`, `tests/` | testbenches, the case generator and its vectors, model tests |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/`, `scripts/`, `checks/` | synthesis, layout and back-end scripts, the floorplan check, the project's own checks |
-| `eco/` | RTL patches for the metal-only ECO stage, with their directed tests; the lane rehearsal only, which no release carries |
-| `signoff/` | sign-off configurations of both grades (`sgc_lane`, `sgc_codec`, `sgc_top`, the lane rehearsal's `sgc_lane_eco` and `sgc_top_lane_eco`, and the candidate's `sgc_codec_eco` and `sgc_top_eco` at 1.0 GHz, the same names with `_1g1` at 1.1 GHz, written by `scripts/grade_configs.py`), the specification's limits and the pending list |
+| `eco/` | RTL patches for the metal-only ECO stage, with their directed tests: the lane rehearsal, which no release carries, and the close of release candidate 1.6 (`eco/slot_close`) |
+| `signoff/` | sign-off configurations of both grades (`sgc_lane`, `sgc_codec`, `sgc_top`, the lane rehearsal's `sgc_lane_eco` and `sgc_top_lane_eco`, and the candidate's `sgc_codec_eco`, `sgc_top_rebuilt` and the metal-only top's `sgc_top_eco` at 1.0 GHz, the same names with `_1g1` at 1.1 GHz, written by `scripts/grade_configs.py`), the specification's limits and the pending list |
 | `doc/` | the specification: plan, interface, floorplan, budgets, integration notes, verification, design review |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
 | `tools/` | everything that names the synthesis tool, the router, the simulator and the equivalence checker |
