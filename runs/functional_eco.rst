@@ -403,9 +403,11 @@ Hand-off
 
 ``make handoff-candidate`` built the candidate's views from the same build
 and its recorded sign-off runs into an empty folder in 30 minutes: 66
-files and the manifest, which names the candidate, where each level's
-layout comes from and the commit as ``0c2efcc-dirty``, since the clone held
-the recorded figures of ``runs/signoff.csv``. The codec is handed over with
+files and the manifest, which names the candidate and where each level's
+layout comes from. 65 files carry the commit ``0c2efcc-dirty``, since the
+clone held the recorded figures of ``runs/signoff.csv``; the integration
+notes were copied again at ac7c545, with the candidate's figures, and the
+manifest written again there. The codec is handed over with
 the views that its ECO stage wrote, the top's views read the codec's ECO'd
 views, and the spare lists mark the codec's 24 used spares with the logic
 that each joins and its distance, and list the rebuilt top's 165 and the
