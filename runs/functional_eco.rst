@@ -397,6 +397,13 @@ at 1.1 GHz and 2.2 ps less hold at FF than release 1.5's top, and the flat
 setup at 909 ps fell from +21.6 to +13.9 ps, while at 1.0 GHz it rose to
 +99.7 ps; the block's power is the same to 0.01 mW.
 
+``make power-breakdown-candidate`` splits it as release 1.5's breakdown
+does. At 1.1 GHz the register clock pins take 13.602 mW (release 1.5
+13.594), the clock tree and gates 8.601 mW (8.633), the data logic
+17.380 mW (17.364), and the memories and the specification's 64 mW adder
+are unchanged; the top's tracker takes 4.383 mW (4.357). At 1.0 GHz the
+block's 126.93 mW split likewise.
+
 
 Hand-off
 --------
