@@ -427,6 +427,14 @@ table of the hand-off's reports are those of the project's checks above.
 The block's outline and pins and the partitions' pins are release 1.5's.
 
 
+``make test`` (CI), which now runs the close's directed runs on the released
+and the patched RTL, the generated cases and the candidate's configurations
+on their sources, passed on clean clones of fbcff22, ac7a60e and 2f3fb7e (16
+minutes) with an empty home folder. The close's 28 directed runs passed at
+gate level on the candidate build's final netlists of the codec and the top
+with the released lane (``make close-netlist``, 87 s).
+
+
 Not run
 -------
 

@@ -181,9 +181,9 @@ changes open; release 1.6 is declared once the locked vectors are renewed
 from its new values. Release 1.5 above stays the release. The record is
 `runs/functional_eco.rst`, and every figure here comes from one build of a
 clean clone of main at 0c2efcc (the lane's recorded runs at 035fb8f, on the
-same lane). `make test` (CI) passed on clean clones of fbcff22 (18 minutes)
-and ac7a60e (24 minutes, with four jobs beside the sign-off runs), each with
-an empty home folder.
+same lane). `make test` (CI) passed on clean clones of fbcff22 (18 minutes),
+ac7a60e (24 minutes, with four jobs beside the sign-off runs) and 2f3fb7e,
+the candidate's records (16 minutes), each with an empty home folder.
 
 | level | how it changed | sign-off at 1.0 and 1.1 GHz (`--record`) |
 |---|---|---|
