@@ -39,6 +39,7 @@ module sgc_codec_delta
   logic [1:0]       partial_kind;
   logic [24:0]      partial_fields;
   logic [5:0]       partial_count;
+  logic             close;
   logic [1:0]       partial_beat;
   logic             partial_malformed;
   logic [4:0]       partial_sum [COORDS];
@@ -100,11 +101,15 @@ module sgc_codec_delta
     end
   end
 
+  // a close leaves as an open command of no peers, which no well-formed open has, with beat 1
+  assign close = (aligned_kind == KIND_COMMAND) && (aligned_header[3:2] == 2'd2);
+
   always_ff @(posedge stage_clock) begin
     partial_kind <= aligned_kind;
-    partial_fields <= {aligned_header[31:8], aligned_header[2]};
+    partial_fields <= {aligned_header[31:24], close ? 8'd0 : aligned_header[23:16], aligned_header[15:8], aligned_header[2]};
     partial_count <= aligned_header[7:2];
-    partial_beat <= aligned_beat;
+    // a command's beat is otherwise 0, so bit 0 marks a close for the top in one bit
+    partial_beat <= {aligned_beat[1], aligned_beat[0] || close};
     partial_malformed <= aligned_malformed;
     partial_sum <= sum_low[3];
     partial_over <= over_low[3];

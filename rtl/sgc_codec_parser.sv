@@ -151,7 +151,8 @@ module sgc_codec_parser
     if (kind == KIND_DATA) begin
       malformed = (header[23:16] == 8'hff) || (count > 6'd32) || (width > 3'd5);
     end else if (kind == KIND_COMMAND) begin
-      malformed = (header[2] == OP_OPEN) && ((header[23:16] == 8'd0) || (header[31:24] == 8'hff));
+      // op [3:2]: 0 open, 1 and 3 save, 2 close; only an open is checked
+      malformed = (header[3:2] == 2'd0) && ((header[23:16] == 8'd0) || (header[31:24] == 8'hff));
     end
   end
 

@@ -59,6 +59,7 @@ module sgc_top_tracker
   logic        is_data;
   logic        is_residual;
   logic        is_open_command;
+  logic        is_close;
   logic        is_save;
   logic        round_idle;
   logic        take;
@@ -151,18 +152,21 @@ module sgc_top_tracker
     end
   end
 
-  assign is_open = open_flags[frame.slot];
+  // a close is an open command of no peers marked by beat 1, and a slot with no expected peers is closed
+  assign is_open = open_flags[frame.slot] && (current.expected != 8'd0);
   assign is_data = (frame.kind == KIND_DATA);
   assign is_residual = (frame.kind == KIND_RESIDUAL);
   assign is_open_command = (frame.kind == KIND_COMMAND) && (frame.op == OP_OPEN);
   assign is_save = (frame.kind == KIND_COMMAND) && (frame.op == OP_SAVE);
+  assign is_close = is_open_command && frame.beat[0];
 
   assign first = (current.arrived == 8'd0);
   assign arrived_next = current.arrived + 8'd1;
   assign last = (arrived_next == current.expected);
   assign round_idle = is_open && first;
 
-  assign take = frame_valid && ((is_data && is_open) || is_open_command || ((is_residual || is_save) && round_idle));
+  // a close writes its slot's entry and never reaches the lane, which keeps the residual
+  assign take = frame_valid && ((is_data && is_open) || (is_open_command && !is_close) || ((is_residual || is_save) && round_idle));
   assign write = frame_valid && ((is_data && is_open) || is_open_command);
 
   always_comb begin

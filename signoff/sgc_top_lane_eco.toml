@@ -1,95 +1,0 @@
-include = "signoff/sgc_top.limits.toml"
-design = "designs/sgc_top.json"
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["ram/fakeram7_64x256.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["ram/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["ram/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["ram/fakeregfile_64x64.sv"]
-
-[vars]
-build = "build"
-eco = "build/sgc_lane_eco"
-
-[files]
-synth = "$build/sgc_top/synth/netlist.v"
-def = "$build/sgc_top/layout/6_final.def"
-gds = "$build/sgc_top/layout/6_final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/sgc_top_func.sdc"]
-# the 1.0 GHz grade
-vars = { CORE_PERIOD = "1000" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/sgc_top_shift.sdc"]
-
-# hardened partitions
-[[macro]]
-name = "sgc_codec"
-lef = "$build/sgc_codec/views/sgc_codec.lef"
-gds = "$build/sgc_codec/layout/6_final.gds"
-lib = { slow = "$build/sgc_codec/views/sgc_codec_slow.lib", typical = "$build/sgc_codec/views/sgc_codec_typical.lib", fast = "$build/sgc_codec/views/sgc_codec_fast.lib" }
-report = "$build/signoff/sgc_codec/report.json"
-
-# the lane after its metal-only ECO, in all four instances
-[[macro]]
-name = "sgc_lane"
-lef = "$eco/views/sgc_lane.lef"
-gds = "$eco/layout/6_final.gds"
-lib = { slow = "$eco/views/sgc_lane_slow.lib", typical = "$eco/views/sgc_lane_typical.lib", fast = "$eco/views/sgc_lane_fast.lib" }
-report = "$build/signoff/sgc_lane_eco/report.json"
-
-[[inserted]]
-ports = ["scan_in*", "scan_out*"]
-hold = { scan_en = 0 }
-stage = "layout"
-reason = "the layout swaps in the scan flops and stitches the chains; the RTL ties scan_out low"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-to = ["u_codec.rst_n", "u_codec.ring_rst_n", "u_lane*.rst_n", "u_lane*.ring_rst_n"]
-modes = ["func"]
-reason = "the reset pins of the hardened partitions, each of which synchronizes both resets inside in its own sgc_reset_sync; the crossings check of each partition's own sign-off judges those synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_in"]
-to = ["u_codec.scan_in", "u_lane*.scan_in"]
-modes = ["func"]
-reason = "the scan inputs reach only the partitions' scan_in pins, behind which each chain's first scan flop takes them on SI; with scan_en held low in func no register takes them, so their setup is not timed in func, and shift times them at 100 MHz"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer in sgc_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds the reset pins steady while it pulses the clocks"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["*.request", "*.acknowledge", "u_hub.u_core_reset.rst_q", "u_hub.u_ring_reset.rst_q"]
-reason = "handshake request and acknowledge, the core's reset as the ring node reads it, and the ring's reset as the tracker debug handshake reads it, each into a two-flop sgc_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["*.source_data"]
-reason = "handshake data stays in its source register from the request until the acknowledge, and the destination loads it only once the synchronized request is seen"
