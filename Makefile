@@ -29,13 +29,21 @@ include flow/layout.mk
 include flow/backend.mk
 include flow/top.mk
 
-# early sign-off of each level: constraints and taps on the synthesized netlist, or on a placed DEF that the layout hands in
+# the build folders that each level's configurations read beside $(BUILD): the codec's metal-only ECO and release 1.5's
+# layout that it started from, and at the top the codec's ECO'd views
+signoff_config_level = $(firstword $(subst _1g, ,$(1)))
+signoff_vars_sgc_codec = -D start=$(CODEC_LAYOUT) -D eco=$(ECO_DIR_codec)
+signoff_vars_sgc_top = -D codec=$(ECO_DIR_codec)
+signoff_vars = -D build=$(BUILD) $(signoff_vars_$(call signoff_config_level,$(1)))
+
+# early sign-off of each level: constraints and taps on the synthesized netlist, or on a placed DEF that the layout
+# hands in; the codec's on its synthesis of rtl/
 LANE_EARLY ?= $(LANE_SYNTH)/netlist.v
-CODEC_EARLY ?= $(CODEC_SYNTH)/netlist.v
+CODEC_EARLY ?= $(CODEC_RELEASE_SYNTH)/netlist.v
 TOP_EARLY ?= $(TOP_SYNTH)/netlist.v
 
 # $(call early_run,CONFIGURATION,NETLIST OR DEF)
-early_run = signoff run signoff/$(1).toml -D build=$(BUILD) --early $(2) --out $(BUILD)/signoff/$(1).early
+early_run = signoff run signoff/$(1).toml $(call signoff_vars,$(1)) --early $(2) --out $(BUILD)/signoff/$(1).early
 
 define early_grade
 early-lane-$(1): $$(LANE_EARLY)
@@ -101,21 +109,23 @@ test: test-model ci
 
 .PHONY: test test-model
 
-# the whole sign-off from a clean checkout: both partitions to GDS and views, their sign-off runs, the top built on
-# those very layouts and signed off, then the project's own checks, every run at both grades on the one build. one
-# whole run at a time, since a run of the top takes about 25 GB. SIGNOFF_FLAGS takes --record or --release.
+# the whole sign-off from a clean checkout: the lane and release 1.5's codec to GDS, the codec's metal-only ECO to
+# rtl/ with its views, the top built from rtl/ on those very layouts, each signed off, then the project's own checks,
+# every run at both grades on the one build. one whole run at a time, since a run of the top takes about 25 GB.
+# SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
 # $(call signoff_run,CONFIGURATION)
-signoff_run = signoff run signoff/$(1).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
+signoff_run = signoff run signoff/$(1).toml $(call signoff_vars,$(1)) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+  --out $(BUILD)/signoff/$(1)
 
 # the top of a grade reads the partitions' runs of that grade
 define signoff_grade
 signoff-lane-$(1): final-lane views-lane
 	$$(call signoff_run,sgc_lane$(GRADE_SUFFIX_$(1)))
 
-signoff-codec-$(1): final-codec views-codec
+signoff-codec-$(1): final-codec metal-eco-codec
 	$$(call signoff_run,sgc_codec$(GRADE_SUFFIX_$(1)))
 
 signoff-top-$(1): final-top
@@ -135,24 +145,13 @@ signoff-$(1):
 endef
 $(foreach level,lane codec top,$(eval $(call signoff_level,$(level))))
 
-# release 1.5 itself
-signoff-release:
+signoff:
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-codec
 	$(MAKE) signoff-top
 	$(MAKE) checks-grades
 
-# the release candidate: release 1.5's base layouts, the metal-only ECO of the codec (flow/metal_eco.mk), the top
-# rebuilt in all layers from the patched sources on the codec's ECO'd views, since its spares cannot take its part
-# (flow/top_rebuild.mk), each signed off at both grades beside the released lane, then the project's own checks on the
-# candidate's netlists and parasitics
-signoff:
-	$(MAKE) signoff-lane
-	$(MAKE) signoff-eco-codec
-	$(MAKE) signoff-rebuilt-top
-	$(MAKE) candidate-checks-grades
-
-.PHONY: signoff signoff-release
+.PHONY: signoff
 
 include checks/checks.mk
 include checks/memory_gates.mk
@@ -160,6 +159,5 @@ include tests/close_cases.mk
 include checks/close.mk
 include flow/handoff.mk
 include flow/metal_eco.mk
-include flow/top_rebuild.mk
 include flow/power.mk
 include flow/classes.mk

@@ -19,7 +19,7 @@ CHECK_RTL_sgc_top := $(TOP_RTL) $(filter-out $(TOP_RTL),$(LANE_RTL) $(CODEC_RTL)
 
 # final netlists of each level
 CHECK_NETLIST_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.v
-CHECK_NETLIST_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.v
+CHECK_NETLIST_sgc_codec ?= $(ECO_DIR_codec)/layout/6_final.v
 CHECK_NETLIST_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.v
 CHECK_BLOCK_NETLISTS = $(CHECK_NETLIST_sgc_top) $(CHECK_NETLIST_sgc_lane) $(CHECK_NETLIST_sgc_codec)
 
@@ -94,13 +94,13 @@ CHECK_CORNERS := slow fast
 CHECK_CLOCK_CORNERS := slow typical fast
 CHECK_SDC_DIR ?= constraints
 CHECK_DEF_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.def
-CHECK_DEF_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.def
+CHECK_DEF_sgc_codec ?= $(ECO_DIR_codec)/layout/6_final.def
 CHECK_DEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.def
 CHECK_SPEF_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final_rcx.spef
-CHECK_SPEF_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final_rcx.spef
+CHECK_SPEF_sgc_codec ?= $(ECO_DIR_codec)/layout/6_final_rcx.spef
 CHECK_SPEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final_rcx.spef
 CHECK_VIEWS_sgc_lane ?= $(BUILD)/sgc_lane/views/sgc_lane
-CHECK_VIEWS_sgc_codec ?= $(BUILD)/sgc_codec/views/sgc_codec
+CHECK_VIEWS_sgc_codec ?= $(ECO_DIR_codec)/views/sgc_codec
 CHECK_PARTITION_SPEFS = u_codec $(CHECK_SPEF_sgc_codec) $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_SPEF_sgc_lane))
 
 # kit views of each level, with the partitions as blocks at the top
@@ -229,7 +229,7 @@ CHECK_INSERTED_sgc_codec ?= $(BUILD)/sgc_codec/layout/2_spares.def
 CHECK_INSERTED_sgc_top ?= $(BUILD)/sgc_top/layout/2_spares.def
 # the spares that a metal-only ECO took, where a level has one: their outputs drive the patch, and the list marks them
 CHECK_SPARES_USED_sgc_lane ?=
-CHECK_SPARES_USED_sgc_codec ?=
+CHECK_SPARES_USED_sgc_codec ?= $(ECO_DIR_codec)/layout/spares_used.tsv
 CHECK_SPARES_USED_sgc_top ?=
 
 define spare_level

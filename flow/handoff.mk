@@ -12,23 +12,22 @@ handoff_grade = $(word 2,$(subst _, ,$(1)))
 handoff_period = $(if $(call handoff_grade,$(1)),$(GRADE_PERIOD_$(call handoff_grade,$(1))))
 handoff_period_env = $(if $(call handoff_grade,$(1)),CORE_PERIOD=$(call handoff_period,$(1)),-u CORE_PERIOD)
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_BUILD ?= release 1.5
-HANDOFF_SOURCE_sgc_top ?= release 1.5
-HANDOFF_SOURCE_sgc_lane ?= release 1.5
-HANDOFF_SOURCE_sgc_codec ?= release 1.5
+HANDOFF_BUILD ?= release 1.6
+HANDOFF_SOURCE_sgc_top ?= release 1.6, built from rtl/
+HANDOFF_SOURCE_sgc_lane ?= release 1.5's layout
+HANDOFF_SOURCE_sgc_codec ?= release 1.5's layout with the metal-only ECO of the close ($(call eco_name,codec))
 HANDOFF_TIMEOUT := timeout 1800
 STA ?= sta
 
 # the commit that the views are built from, marked when the working tree differs from it
 HANDOFF_COMMIT := $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain),-dirty)
 
-# the layout of each level and the partitions' views that the top reads: release 1.5's build, unless the release
-# candidate's hand-off names its own below
+# the layout of each level and the partitions' views that the top reads, the codec's after its metal-only ECO
 HANDOFF_LAYOUT_sgc_top ?= $(TOP_LAYOUT)
-HANDOFF_LAYOUT_sgc_lane ?= $(BUILD)/sgc_lane/layout
-HANDOFF_LAYOUT_sgc_codec ?= $(BUILD)/sgc_codec/layout
-HANDOFF_VIEWS_sgc_lane ?= $(TOP_PARTS)/sgc_lane/views
-HANDOFF_VIEWS_sgc_codec ?= $(TOP_PARTS)/sgc_codec/views
+HANDOFF_LAYOUT_sgc_lane ?= $(TOP_PART_sgc_lane)/layout
+HANDOFF_LAYOUT_sgc_codec ?= $(TOP_PART_sgc_codec)/layout
+HANDOFF_VIEWS_sgc_lane ?= $(TOP_PART_sgc_lane)/views
+HANDOFF_VIEWS_sgc_codec ?= $(TOP_PART_sgc_codec)/views
 handoff_part_views = $(foreach level,$(HANDOFF_PARTITIONS),$(HANDOFF_VIEWS_$(level))/$(level)$(1))
 
 handoff_kit = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
@@ -299,19 +298,4 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_VIEWS) $(HANDOFF)/reports/clock_latency.rpt $
 
 handoff: $(HANDOFF)/manifest.tsv
 
-# the release candidate: the codec after its metal-only ECO, the top rebuilt in all layers on the codec's ECO'd views,
-# and the released lane, each read against its own sign-off runs, with the checks' flat timing, clock tables and spare
-# lists of the candidate (flow/metal_eco.mk, flow/top_rebuild.mk)
-HANDOFF_CANDIDATE ?= $(BUILD)/handoff_candidate
-HANDOFF_CANDIDATE_VARS = HANDOFF=$(HANDOFF_CANDIDATE) HANDOFF_BUILD="release candidate 1.6" \
-  HANDOFF_LAYOUT_sgc_codec=$(ECO_OUT_codec) HANDOFF_VIEWS_sgc_codec=$(ECO_VIEWS_codec) \
-  HANDOFF_LAYOUT_sgc_top=$(REBUILD_LAYOUT_top) \
-  HANDOFF_SIGNOFF_NAME_sgc_codec=sgc_codec_eco HANDOFF_SIGNOFF_NAME_sgc_top=sgc_top_rebuilt \
-  HANDOFF_SOURCE_sgc_codec="metal-only ECO of release 1.5's layout ($(call eco_name,codec))" \
-  HANDOFF_SOURCE_sgc_top="rebuilt in all layers from the patched sources ($(call eco_name,top))" \
-  $(CANDIDATE_CHECK_VARS)
-
-handoff-candidate: metal-eco-codec rebuild-top
-	$(MAKE) handoff $(HANDOFF_CANDIDATE_VARS)
-
-.PHONY: handoff handoff-candidate
+.PHONY: handoff

@@ -46,7 +46,7 @@ $(BUILD)/$(1)/layout/2_global_place.def: $(BUILD)/$(1)/layout/1_floorplan.def co
 
 # spare cells for later metal-only fixes
 $(BUILD)/$(1)/layout/2_spares.def: $(BUILD)/$(1)/layout/2_global_place.def flow/spares.tcl
-	$$(call layout_stage,$(1),spares,spares)
+	$$(call layout_stage,$(1),spares,spares,$$(SPARES_ENV_$(1)))
 
 $(BUILD)/$(1)/layout/3_place.def: $(BUILD)/$(1)/layout/2_spares.def flow/place_detail.tcl flow/report_placed.tcl
 	$$(call layout_stage,$(1),place_detail,place_detail)
@@ -77,6 +77,11 @@ check-floorplan-$(2): $(BUILD)/$(1)/layout/2_global_place.def
 .PHONY: floorplan-$(2) place-global-$(2) spares-$(2) place-$(2) abstract-$(2) picture-$(2) check-floorplan-$(2)
 endef
 
+# the top plans its spare groups for a reach of 28 um over every free row site, not only where logic stands, since
+# a repair buffer of its first layout with the close lay 31.4 um from the nearest group. the check still holds every
+# cell to 30 um, and the partitions keep the plan of release 1.5.
+SPARES_ENV_sgc_top := SPARE_PLAN_REACH=28
+
 LANE_LAYOUT := $(BUILD)/sgc_lane/layout
 CODEC_LAYOUT := $(BUILD)/sgc_codec/layout
 
@@ -88,14 +93,16 @@ $(eval $(call layout_level,sgc_codec,codec,$(CODEC_SYNTH)/netlist.v,\
   $(call platform_lefs,fakeregfile_64x64),\
   $(call platform_libs,fakeregfile_64x64),$(call platform_libs,fakeregfile_64x64),partition,flow/south_edge.tcl))
 
-# the top reads the routed partitions as blocks, from the views that the back end writes, in this build folder or in
-# another one that hands finished partitions in
-TOP_PARTS ?= $(BUILD)
-TOP_BLOCK_VIEWS := $(foreach level,sgc_lane sgc_codec,$(foreach view,.lef _slow.lib _fast.lib,$(TOP_PARTS)/$(level)/views/$(level)$(view)))
+# the top reads the routed partitions as blocks, from the views that the back end writes: the lane's own, and the
+# codec's after its metal-only ECO (flow/metal_eco.mk). another build folder may hand either in.
+TOP_PART_sgc_lane ?= $(BUILD)/sgc_lane
+TOP_PART_sgc_codec ?= $(ECO_DIR_codec)
+top_part_views = $(foreach level,sgc_lane sgc_codec,$(TOP_PART_$(level))/views/$(level)$(1))
+TOP_BLOCK_VIEWS := $(foreach view,.lef _slow.lib _fast.lib,$(call top_part_views,$(view)))
 $(eval $(call layout_level,sgc_top,top,$(TOP_SYNTH)/netlist.v,\
-  $(call platform_lefs,fakeregfile_128x64) $(TOP_PARTS)/sgc_lane/views/sgc_lane.lef $(TOP_PARTS)/sgc_codec/views/sgc_codec.lef,\
-  $(call platform_libs,fakeregfile_128x64) $(TOP_PARTS)/sgc_lane/views/sgc_lane_slow.lib $(TOP_PARTS)/sgc_codec/views/sgc_codec_slow.lib,\
-  $(call platform_libs,fakeregfile_128x64) $(TOP_PARTS)/sgc_lane/views/sgc_lane_fast.lib $(TOP_PARTS)/sgc_codec/views/sgc_codec_fast.lib,top,\
+  $(call platform_lefs,fakeregfile_128x64) $(call top_part_views,.lef),\
+  $(call platform_libs,fakeregfile_128x64) $(call top_part_views,_slow.lib),\
+  $(call platform_libs,fakeregfile_128x64) $(call top_part_views,_fast.lib),top,\
   flow/south_edge.tcl $(TOP_BLOCK_VIEWS)))
 
 # the lane's flow through global placement, its shift constraints and the floorplan check, as CI runs them

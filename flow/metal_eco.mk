@@ -1,10 +1,17 @@
-# metal-only ECO of a level: an RTL patch from eco/ on a copy of the sources, synthesized as the release is, and
-# mapped onto the spare cells of the level's released layout. the lane keeps its rehearsal patch, and the codec and
-# the top take the candidate's change. ECO_NAME, where given, serves every level.
+# metal-only ECO of a level: an RTL patch from eco/ on a copy of the sources that the released layout was built from,
+# synthesized as the release is, and mapped onto the spare cells of that layout. the codec takes the close command
+# onto release 1.5's layout, and the lane keeps its rehearsal patch. the top has none, since release 1.6 builds it
+# from rtl/; ECO_NAME, where given, serves every level.
 ECO_NAME_lane ?= lane_rehearsal
 ECO_NAME_codec ?= slot_close
-ECO_NAME_top ?= slot_close
 eco_name = $(or $(ECO_NAME),$(ECO_NAME_$(1)))
+
+# the sources that each patch applies to: the close's are release 1.5's (flow/synth.mk), and the patched copy must
+# then equal rtl/, which carries the close
+ECO_BASE_slot_close := $(RTL_1_5_DIR)/rtl
+ECO_BASE_STAMP_slot_close := $(RTL_1_5_DIR)/.reversed
+ECO_IN_RTL_slot_close := yes
+eco_base = $(or $(ECO_BASE_$(call eco_name,$(1))),rtl)
 
 ECO_RTL_lane := $(LANE_RTL)
 ECO_RTL_codec := $(CODEC_RTL)
@@ -14,9 +21,9 @@ ECO_MACROS_lane := fakeram7_64x256 fakeram_256x64
 ECO_MACROS_codec := fakeregfile_64x64
 ECO_MACROS_top := fakeregfile_128x64
 
-# the top's ECO reads the codec's ECO'd views and layout and the released lane's
+# the top's ECO reads the codec's ECO'd views and layout and the released lane's; ECO_DIR_codec is set in
+# flow/synth.mk, since the codec's release synthesis lies there
 ECO_DIR_lane ?= $(BUILD)/sgc_lane_eco
-ECO_DIR_codec ?= $(BUILD)/sgc_codec_eco
 ECO_DIR_top ?= $(BUILD)/sgc_top_eco
 ECO_CODEC_VIEWS ?= $(ECO_DIR_codec)/views
 ECO_CODEC_LAYOUT ?= $(ECO_DIR_codec)/layout
@@ -67,22 +74,19 @@ ECO_NETLIST_$(1) ?= $$(ECO_SYNTH_$(1))/netlist.v
 ECO_OUT_$(1) ?= $$(ECO_DIR_$(1))/layout
 ECO_VIEWS_$(1) ?= $$(ECO_DIR_$(1))/views
 
-# patched sources: the whole of rtl/, since one patch may change several levels
-$$(ECO_RTL_DIR_$(1))/.patched: $$(wildcard rtl/*.sv) $$(ECO_PATCH_$(1))
+# patched sources: the whole of the base, since one patch may change several levels
+$$(ECO_RTL_DIR_$(1))/.patched: $$(wildcard rtl/*.sv) $$(ECO_PATCH_$(1)) $$(ECO_BASE_STAMP_$$(call eco_name,$(1)))
 	rm -rf $$(ECO_RTL_DIR_$(1)) && mkdir -p $$(ECO_RTL_DIR_$(1))
-	cp rtl/*.sv $$(ECO_RTL_DIR_$(1))/
+	cp $$(call eco_base,$(1))/*.sv $$(ECO_RTL_DIR_$(1))/
 	patch -p1 -d $$(ECO_DIR_$(1)) --no-backup-if-mismatch --quiet < $$(ECO_PATCH_$(1))
+	$$(if $$(ECO_IN_RTL_$$(call eco_name,$(1))),diff -r rtl $$(ECO_RTL_DIR_$(1)))
 	touch $$@
 
 $$(ECO_SYNTH_$(1))/netlist.v: $$(ECO_RTL_DIR_$(1))/.patched constraints/$(2)_func.sdc $$(CORE_PERIOD_FILE) tools/synth.tcl \
   tools/tools.mk
 	$$(call synthesize,$(2),$$(ECO_SYNTH_$(1)),constraints/$(2)_func.sdc,$$(ECO_BOXES_$(1)),$$(ECO_SOURCES_$(1)))
 
-# the design's description for sign-off, on the patched sources
-$$(ECO_DIR_$(1))/$(2).json: designs/$(2).json $$(ECO_RTL_DIR_$(1))/.patched flow/metal_eco_design.py
-	$$(PYTHON) flow/metal_eco_design.py --design $$< --sources $$(ECO_RTL_DIR_$(1)) -o $$@
-
-eco-rtl-$(1): $$(ECO_RTL_DIR_$(1))/.patched $$(ECO_DIR_$(1))/$(2).json
+eco-rtl-$(1): $$(ECO_RTL_DIR_$(1))/.patched
 eco-synth-$(1): $$(ECO_SYNTH_$(1))/netlist.v
 
 # released setup slack of every net, on sign-off's extraction at the build's period, by which the rectified nets are
@@ -225,7 +229,7 @@ $$(ECO_VIEWS_$(1))/$(2)_fast.lib: $$(ECO_OUT_$(1))/6_final.odb $$(ECO_OUT_$(1))/
 ECO_VIEW_FILES_$(1) := $$(foreach view,$(2).lef $(2)_slow.lib $(2)_typical.lib $(2)_fast.lib,$$(ECO_VIEWS_$(1))/$$(view))
 
 metal-eco-$(1): $$(ECO_OUT_$(1))/6_final.odb $$(ECO_OUT_$(1))/6_final.gds $$(ECO_OUT_$(1))/6_final_rcx.spef \
-  $$(ECO_OUT_$(1))/timing.rpt $$(ECO_VIEW_FILES_$(1)) $$(ECO_DIR_$(1))/$(2).json
+  $$(ECO_OUT_$(1))/timing.rpt $$(ECO_VIEW_FILES_$(1))
 
 .PHONY: metal-eco-$(1)
 endef
@@ -244,12 +248,9 @@ $(ECO_OUT_top)/6_final.gds: $(ECO_OUT_top)/6_final.def $(ECO_PART_GDS) $(call ec
 	@tail -n 1 $(ECO_OUT_top)/gds.log
 
 metal-eco-top: $(ECO_OUT_top)/6_final.odb $(ECO_OUT_top)/6_final.gds $(ECO_OUT_top)/6_final_rcx.spef \
-  $(ECO_OUT_top)/timing.rpt $(ECO_DIR_top)/sgc_top.json
+  $(ECO_OUT_top)/timing.rpt
 
-# the candidate: the codec, then the top on the codec's ECO'd views
-metal-eco: metal-eco-codec metal-eco-top
-
-.PHONY: metal-eco-top metal-eco
+.PHONY: metal-eco-top
 
 # directed test of the lane rehearsal: it must fail on the released sources and pass on the patched ones and on the
 # netlist that the stage writes
@@ -312,65 +313,14 @@ eco-bench-top: $(CHECK_CELL_MODELS) $(ECO_RTL_DIR_lane)/.patched
 
 .PHONY: eco-test-lane-released eco-test-lane-rtl eco-test-lane-netlist eco-test-lane eco-bench-lane eco-bench-top
 
-# the block read flat by the project's own check, in both modes and at each grade's period: with the ECO'd lane in all
-# four instances, or with the candidate's ECO'd codec and top and the released lanes
+# the block read flat by the project's own check, in both modes and at each grade's period, with the ECO'd lane in
+# all four instances
 eco-flat-lane: $(ECO_OUT_lane)/6_final.v $(ECO_OUT_lane)/6_final_rcx.spef $(ECO_VIEW_FILES_lane)
 	$(MAKE) $(foreach period,$(GRADE_PERIODS),check-flat-p$(period)) CHECKS=$(ECO_DIR_lane)/checks \
 	  CHECK_NETLIST_sgc_lane=$(ECO_OUT_lane)/6_final.v CHECK_SPEF_sgc_lane=$(ECO_OUT_lane)/6_final_rcx.spef \
 	  CHECK_VIEWS_sgc_lane=$(ECO_VIEWS_lane)/sgc_lane
 
-ECO_CHECK_VARS = CHECKS=$(ECO_DIR_top)/checks \
-  CHECK_NETLIST_sgc_codec=$(ECO_OUT_codec)/6_final.v CHECK_SPEF_sgc_codec=$(ECO_OUT_codec)/6_final_rcx.spef \
-  CHECK_DEF_sgc_codec=$(ECO_OUT_codec)/6_final.def CHECK_VIEWS_sgc_codec=$(ECO_VIEWS_codec)/sgc_codec \
-  CHECK_SPARES_USED_sgc_codec=$(ECO_OUT_codec)/spares_used.tsv CHECK_SPARES_USED_sgc_top=$(ECO_OUT_top)/spares_used.tsv \
-  CHECK_NETLIST_sgc_top=$(ECO_OUT_top)/6_final.v CHECK_SPEF_sgc_top=$(ECO_OUT_top)/6_final_rcx.spef \
-  CHECK_DEF_sgc_top=$(ECO_OUT_top)/6_final.def
-
-eco-flat: metal-eco-codec metal-eco-top
-	$(MAKE) $(foreach period,$(GRADE_PERIODS),check-flat-p$(period)) $(ECO_CHECK_VARS)
-
-# every check of the project on the candidate's netlists and parasitics, at both grades
-eco-checks-grades: metal-eco-codec metal-eco-top
-	$(MAKE) checks-grades $(ECO_CHECK_VARS)
-
-.PHONY: eco-flat-lane eco-flat eco-checks-grades
-
-# sign-off of each ECO'd level on its own configurations, one whole run at a time: the lane rehearsal, and the
-# candidate's codec and top, the top reading the codec's ECO'd views and the released lanes. the top of a grade reads
-# the partitions' runs of that grade. the rehearsal's top timing checks read the ECO'd lane in all four instances.
-ECO_TIMING_CHECKS := corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions
-eco_signoff_vars = -D build=$(BUILD) -D eco=$(ECO_DIR_$(1)) -D layout=$(ECO_OUT_$(1)) -D start=$(ECO_START_$(1))
-
-define eco_grade
-signoff-eco-lane-$(1): metal-eco-lane
-	signoff run signoff/sgc_lane_eco$(GRADE_SUFFIX_$(1)).toml $$(call eco_signoff_vars,lane) \
-	  -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $$(BUILD)/signoff/sgc_lane_eco$(GRADE_SUFFIX_$(1))
-
-signoff-eco-codec-$(1): metal-eco-codec
-	signoff run signoff/sgc_codec_eco$(GRADE_SUFFIX_$(1)).toml $$(call eco_signoff_vars,codec) \
-	  -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $$(BUILD)/signoff/sgc_codec_eco$(GRADE_SUFFIX_$(1))
-
-signoff-eco-top-$(1): metal-eco-top
-	signoff run signoff/sgc_top_eco$(GRADE_SUFFIX_$(1)).toml $$(call eco_signoff_vars,top) -D codec=$$(ECO_DIR_codec) \
-	  -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out $$(BUILD)/signoff/sgc_top_eco$(GRADE_SUFFIX_$(1))
-
-timing-top-eco-lane-$(1): $$(ECO_VIEW_FILES_lane)
-	signoff run signoff/sgc_top_lane_eco$(GRADE_SUFFIX_$(1)).toml -D build=$$(BUILD) -D eco=$$(ECO_DIR_lane) -j $$(THREADS) \
-	  --only $$(ECO_TIMING_CHECKS) --out $$(BUILD)/signoff/sgc_top_lane_eco$(GRADE_SUFFIX_$(1))
-
-.PHONY: signoff-eco-lane-$(1) signoff-eco-codec-$(1) signoff-eco-top-$(1) timing-top-eco-lane-$(1)
-endef
-$(foreach grade,$(GRADES),$(eval $(call eco_grade,$(grade))))
-
-# one grade after the other, the second also where the first fails, and the target fails if either did
-define eco_grades
-$(1):
-	@failed=""; for grade in $$(GRADES); do $$(MAKE) $(1)-$$$$grade || failed="$$$$failed $$$$grade"; done; \
-	  test -z "$$$$failed" || { echo "$(1) failed at grade$$$$failed"; exit 1; }
-
-.PHONY: $(1)
-endef
-$(foreach target,signoff-eco-lane signoff-eco-codec signoff-eco-top timing-top-eco-lane,$(eval $(call eco_grades,$(target))))
+.PHONY: eco-flat-lane
 
 # the whole rehearsal but for the sign-off runs
 eco-rehearsal-lane: metal-eco-lane eco-test-lane eco-bench-lane eco-bench-top eco-flat-lane

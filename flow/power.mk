@@ -11,24 +11,12 @@ $(foreach grade,$(GRADES),$(eval $(call power_grade,$(grade))))
 
 power-breakdown: $(foreach grade,$(GRADES),power-breakdown-$(grade))
 
-# the release candidate: the codec's ECO and the rebuilt top beside the released lane
-define power_candidate_grade
-power-breakdown-candidate-$(1):
-	$(PYTHON) scripts/power_breakdown.py --build $(BUILD) --suffix "$(GRADE_SUFFIX_$(1))" --run sgc_codec=sgc_codec_eco \
-	  --run sgc_top=sgc_top_rebuilt --out $(POWER_OUT)/candidate_$(1)
-
-.PHONY: power-breakdown-candidate-$(1)
-endef
-$(foreach grade,$(GRADES),$(eval $(call power_candidate_grade,$(grade))))
-
-power-breakdown-candidate: $(foreach grade,$(GRADES),power-breakdown-candidate-$(grade))
-
 # leakage at the slow corner, one power run a level; the top reads the partitions' runs of its grade in $(BUILD)/signoff
 POWER_SS_OUT ?= $(BUILD)/signoff
 POWER_SS_JOBS ?= 4
 
 # $(call power_ss_run,CONFIGURATION)
-power_ss_run = signoff run signoff/power_ss/$(1).toml -D build=$(BUILD) -j $(POWER_SS_JOBS) --only power \
+power_ss_run = signoff run signoff/power_ss/$(1).toml $(call signoff_vars,$(1)) -j $(POWER_SS_JOBS) --only power \
   --out $(POWER_SS_OUT)/$(1).power_ss
 
 define power_ss_grade
@@ -50,4 +38,4 @@ power-ss-lane power-ss-codec power-ss-top: power-ss-%:
 	@failed=""; for grade in $(GRADES); do $(MAKE) power-ss-$*-$$grade || failed="$$failed $$grade"; done; \
 	  test -z "$$failed" || { echo "power-ss-$* failed at grade$$failed"; exit 1; }
 
-.PHONY: power-breakdown power-breakdown-candidate power-ss-lane power-ss-codec power-ss-top
+.PHONY: power-breakdown power-ss-lane power-ss-codec power-ss-top

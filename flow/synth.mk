@@ -68,10 +68,12 @@ LANE_PROVED ?= $(LANE_SYNTH)/netlist.v
 equivalence-lane: $(LANE_SYNTH)/netlist.v $(LANE_PROVED) flow/drop_ports.py tools/equivalence.yaml
 	$(call prove,sgc_lane,$(LANE_RTL),$(LANE_SYNTH),$(LANE_PROVED),$(BUILD)/sgc_lane/equivalence,clk ring_clk)
 
-# the codec's netlist against its RTL, in the same way
-CODEC_PROVED ?= $(CODEC_SYNTH)/netlist.v
-equivalence-codec: $(CODEC_SYNTH)/netlist.v $(CODEC_PROVED) flow/drop_ports.py tools/equivalence.yaml
-	$(call prove,sgc_codec,$(CODEC_RTL),$(CODEC_SYNTH),$(CODEC_PROVED),$(BUILD)/sgc_codec/equivalence,clk ring_clk)
+# the codec's synthesis of rtl/, which its metal-only ECO maps onto release 1.5's layout, against its RTL
+ECO_DIR_codec ?= $(BUILD)/sgc_codec_eco
+CODEC_RELEASE_SYNTH := $(ECO_DIR_codec)/synth
+CODEC_PROVED ?= $(CODEC_RELEASE_SYNTH)/netlist.v
+equivalence-codec: $(CODEC_RELEASE_SYNTH)/netlist.v $(CODEC_PROVED) flow/drop_ports.py tools/equivalence.yaml
+	$(call prove,sgc_codec,$(CODEC_RTL),$(CODEC_RELEASE_SYNTH),$(CODEC_PROVED),$(BUILD)/sgc_codec/equivalence,clk ring_clk)
 
 # the same proof on the stitched netlist after global placement, the last netlist of the flow that CI runs
 LANE_PLACED := $(BUILD)/sgc_lane/layout/2_global_place

@@ -1,8 +1,7 @@
-# the partitions' views and layouts, which another build folder may hand in
-TOP_PARTS ?= $(BUILD)
+# the partitions' views and layouts (flow/layout.mk)
 TOP_LAYOUT := $(BUILD)/sgc_top/layout
-top_views = $(foreach level,sgc_lane sgc_codec,$(TOP_PARTS)/$(level)/views/$(level)$(1))
-TOP_BLOCK_GDS := $(foreach level,sgc_lane sgc_codec,$(TOP_PARTS)/$(level)/layout/6_final.gds)
+top_views = $(call top_part_views,$(1))
+TOP_BLOCK_GDS := $(foreach level,sgc_lane sgc_codec,$(TOP_PART_$(level))/layout/6_final.gds)
 
 sgc_top_BACKEND_ENV := $(sgc_top_LAYOUT_ENV) SHIFT_SDC_FILE=constraints/sgc_top_shift.sdc \
   RCX_RULES=$(LAYOUT_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(BACKEND_FILL)" \
