@@ -6,17 +6,24 @@ in metal alone. The layout keeps its cells, places and fill, and the change
 takes spare cells that the layout placed for the purpose (:doc:`plan`). Every
 level has a scripted stage for this, ``make metal-eco-lane``,
 ``metal-eco-codec`` and ``metal-eco-top``, which starts from the level's
-released layout and the netlist synthesized from the changed RTL. The frozen
-RTL and the release's scripts stay as they are, so that ``make`` still rebuilds
-the released databases. The change itself is a patch in ``eco/``, which
-``make`` applies to a copy of the whole of ``rtl/`` in the level's ECO folder,
-since one patch may change several levels.
+released layout and the netlist synthesized from the changed RTL. The change
+itself is a patch in ``eco/``, which ``make`` applies to a copy of the whole of
+the sources that the released layout was built from, in the level's ECO
+folder, since one patch may change several levels.
 
-The top's stage starts from the released top layout and reads the codec's
-ECO'd views and GDS and the released lane's, so ``make metal-eco-top`` runs the
-codec's stage first. The codec's pins do not move, since no stage changes a
-pin. The lane keeps the rehearsal change of :doc:`eco_rehearsal`, and the
-codec and the top take the candidate's change, ``eco/slot_close``.
+Release 1.6 takes the close command (``eco/slot_close``) this way at the
+codec. ``rtl/`` carries the close, and the codec's layout is still release
+1.5's, built from release 1.5's sources: ``make rtl-1.5`` writes them into
+``build/rtl_1_5`` as ``rtl/`` with the patch taken back out, and checks them
+against ``eco/slot_close/release_1_5.sha256``, the checksums of that release's
+``rtl/`` at 7287b97 (``make release-1-5-sums`` writes the file from the
+repository's history). The codec's stage applies the patch to that copy, checks
+that the result equals ``rtl/``, and maps it onto release 1.5's codec layout,
+which ``make`` builds byte for byte as that release did. The ECO'd layout and
+its views are the codec of the release, and the top is built from ``rtl/`` on
+them (see below). The codec's pins do not move, since no stage changes a pin.
+The lane keeps the rehearsal change of :doc:`eco_rehearsal`, which applies to
+``rtl/``.
 
 
 The stage
@@ -115,21 +122,17 @@ or the nearer ones taken by the patch's other gates, which it names.
    ==================================  ======================================================================
    name                                use
    ==================================  ======================================================================
-   ``eco-rtl-<level>``                 the patched copy of the RTL and the level's design description for sign-off
+   ``rtl-1.5``                         release 1.5's sources, ``rtl/`` without the close, checked by checksum
+   ``eco-rtl-<level>``                 the patched copy of the sources
    ``eco-synth-<level>``               synthesis of the patched copy
    ``metal-eco-<level>``               the stage, with extraction, timing check and a partition's views
-   ``metal-eco``                       the codec's stage, then the top's
-   ``signoff-eco-<level>``             the ECO's whole sign-off runs, 1.0 GHz then 1.1 GHz (``-1g0``, ``-1g1``)
-   ``eco-flat``                        flat timing of the candidate at each grade's period
-   ``eco-checks-grades``               the project's checks on the candidate at both grades
    ``eco-test-lane``                   the rehearsal's directed test on the released and patched RTL and netlist
    ``eco-bench-lane``, ``eco-bench-top``  the lane and block testbenches on the rehearsal's patched lane RTL
    ``eco-flat-lane``                   flat timing with the rehearsal's ECO'd lane in all four instances
-   ``timing-top-eco-lane``             sign-off's timing checks of the top with the rehearsal's lane views
    ``eco-rehearsal-lane``              the lane rehearsal's stage and tests
    ``ECO_NAME``                        the patch folder in ``eco/`` for every level, in place of
-                                       ``ECO_NAME_lane`` (``lane_rehearsal``), ``ECO_NAME_codec`` and
-                                       ``ECO_NAME_top`` (``slot_close``)
+                                       ``ECO_NAME_lane`` (``lane_rehearsal``), ``ECO_NAME_codec``
+                                       (``slot_close``) and ``ECO_NAME_top`` (none)
    ``ECO_START_<level>``               the released layout (``build/sgc_<level>/layout``)
    ``ECO_DIR_<level>``                 the ECO's build folder (``build/sgc_<level>_eco``)
    ``ECO_CODEC_VIEWS``, ``ECO_LANE_VIEWS``  the partitions' views that the top's stage reads
@@ -137,48 +140,42 @@ or the nearer ones taken by the patch's other gates, which it names.
    ``ECO_REACH``                       the spare plan's reach in um (30)
    ``ECO_PLACE``                       ``nearest``, or ``farthest`` to place the patch badly on purpose
    ``ECO_SOLVER``                      the SMT solver for the vectors (``z3``)
-   ``rebuild-top``                     the top rebuilt in all layers from the patched RTL on the codec's ECO
-   ``signoff-rebuilt-top``             the rebuilt top's whole sign-off runs at both grades
-   ``candidate-checks-grades``         the project's checks on the candidate at both grades
    ==================================  ======================================================================
 
-Each ECO has sign-off configurations of its own at both grades:
-``signoff/sgc_lane_eco.toml`` for the rehearsal, and ``sgc_codec_eco.toml``
-and ``sgc_top_eco.toml`` for the candidate, with their 1.1 GHz files written
-by ``scripts/grade_configs.py``. Each includes the level's limits, takes the
-patched netlist as ``files.synth``, so that the equivalence check proves the
-ECO'd netlist against the patched RTL, and the patched RTL for the RTL and
-testbench checks, the testbench's own RTL around the codec included. Its
-``[frozen]`` table starts from the released level's DEF and keeps the base
-layers, placement, pins and outline. The top's configuration reads the codec's
-ECO'd views and GDS and the released lane's. The variables ``start``, ``eco``,
-``layout`` and, at the top, ``codec`` point them at another release or build.
-``signoff/sgc_top_lane_eco.toml`` times the released top with the rehearsal's
-ECO'd lane in all four instances.
+The codec's sign-off configurations, ``signoff/sgc_codec.toml`` and its
+1.1 GHz twin, take the ECO'd layout and the synthesis of ``rtl/`` as
+``files.synth``, so that the equivalence check proves the ECO'd netlist
+against ``rtl/``. Their ``[frozen]`` table starts from release 1.5's codec DEF
+in the same build and keeps the base layers, placement, pins and outline. The
+variables ``start`` and ``eco`` point them at another build; ``make`` passes
+both. The trial configurations of earlier ECOs (the lane rehearsal, the top
+with the rehearsal's lane, the candidate's codec, its metal-only top and its
+rebuilt top) were retired at release 1.6. Their records are
+``runs/eco_rehearsal*.rst`` and ``runs/functional_eco.rst``, and the files
+stand in the history up to 7287b97 and 5d79a97.
 
 
 A level rebuilt in all layers
 -----------------------------
 
 Where a level's spares cannot take its part of a change, that level alone is
-rebuilt from the patched RTL and closed to every target, and the levels below
-it keep their layouts. The candidate's top is such a level (the record
-``runs/functional_eco.rst`` gives the path and the cells that are missing).
-``make rebuild-top`` synthesizes the patched copy of the top and runs the
-release's own top flow in a folder of its own, ``build/sgc_top_rebuilt``, on
-the codec's ECO'd layout and views and the released lane, which it links into
-``build/sgc_top_rebuilt/parts``. Its sign-off configurations are
-``signoff/sgc_top_rebuilt.toml`` and its 1.1 GHz twin, which take the patched
-RTL and have no ``[frozen]`` table. ``make candidate-checks-grades`` and
-``make candidate-flat`` run the project's checks on the codec's ECO and the
-rebuilt top.
+rebuilt from the changed RTL and closed to every target, and the levels below
+it keep their layouts. The top of release 1.6 is such a level: its spares
+could not take the close (``runs/functional_eco.rst`` gives the path and the
+cells that are missing). It is built by the release's own top flow from
+``rtl/``, in ``build/sgc_top``, on the codec's ECO'd layout and views and the
+lane's, which ``TOP_PART_sgc_codec`` (``build/sgc_codec_eco``) and
+``TOP_PART_sgc_lane`` (``build/sgc_lane``) name. Its spare stage plans groups
+over every free row site within 28 um (``SPARES_ENV_sgc_top``), since a repair
+buffer of the first such build lay 31.4 um from the nearest group, where no
+logic had stood. Without that setting the stage is as before, and the
+partitions keep release 1.5's plan.
 
-``make signoff`` signs off the candidate from a clean checkout: the release 1.5
-layouts, the released lane's sign-off, the codec's ECO and its sign-off, the
-rebuilt top and its sign-off, each at 1.0 GHz and then at 1.1 GHz, and the
-project's checks on the candidate. ``make signoff-release`` signs off release
-1.5 itself. The top's metal-only stage and its configurations
-(``sgc_top_eco``) stay, for a change that the top's spares can take.
+``make signoff`` signs off release 1.6 from a clean checkout: the lane and
+release 1.5's codec layout, the codec's ECO and the top, each level's whole
+sign-off at 1.0 GHz and then at 1.1 GHz, and the project's checks. The top's
+metal-only stage stays for a change that its spares can take, with
+``ECO_NAME_top`` and ``ECO_START_top`` given.
 
 
 Rehearsal change
@@ -216,7 +213,8 @@ peer of mixed values, NaN first and last peers of zeros, and a slot at scale
 and exponent 254. It checks the three requantized blocks and reads ACC_SAT (3)
 and BLOCKS (8) over the ring. It fails on the released RTL, which gives the
 first block scale 128 and counts two ACC_SAT events, and passes on the
-patched RTL and on the netlist of the ECO'd layout. The sign-off
-configuration runs it as an extra bench of the lane. Every run of the lane
+patched RTL and on the netlist of the ECO'd layout. Its sign-off
+configuration ran it as an extra bench of the lane until release 1.6 retired
+that configuration. Every run of the lane
 testbench and of the block's testbench passes on the patched RTL, because no
 case there sends scale 255 to a lane.
