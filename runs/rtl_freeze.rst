@@ -113,6 +113,16 @@ Changes after the freeze
        not retire the slot of a finished collective, and a late or stray peer
        frame for it started a round that nobody awaited
        (:doc:`functional_eco`)
+   * - the close command in ``rtl/`` itself: the same patch applied to
+       ``sgc_codec_parser.sv``, ``sgc_codec_delta.sv`` and
+       ``sgc_top_tracker.sv``, so that release 1.6's sources hold it; release
+       1.5's sources are ``rtl/`` with the patch taken back out, checked
+       against the checksums of that release's ``rtl/`` (``make rtl-1.5``)
+     - 0c54684
+     - the same change request, released in 1.6: a build or a derivative
+       started from ``rtl/`` must not lose the close, and the hand-off's
+       netlists must prove equal to the sources that ``rtl/`` holds
+       (:doc:`release_1_6`)
 
 A memory model does nothing on an edge with its enable low, so the gates
 change no function. The locked benches pass unedited on the changed RTL,
@@ -126,3 +136,9 @@ release candidate 1.6, and every locked bench case but ``errors`` passes on
 them unedited; ``errors`` sends opens with bit 3 set, which are closes now,
 and stays open in ``signoff/pending`` beside its new values in
 ``tests/cases/errors_close``.
+
+In release 1.6 ``rtl/`` carries the close, and the locked case ``errors``
+holds the values that the model gives its stimulus under the close, so every
+locked bench case passes on ``rtl/``. Release 1.5 stays buildable from its
+own commit, but its benches now fail on ``errors``, as the function
+changed.
