@@ -1,33 +1,26 @@
-# directed runs of the close command (eco/slot_close): each must fail on the released sources and pass on the patched
-# sources and on the netlists of the candidate, at both grades' periods
-CLOSE_DIR ?= $(BUILD)/slot_close
+# directed runs of the close command: each must fail on release 1.5's sources and pass on rtl/ and on the release's
+# final netlists, at both grades' periods
+CLOSE_DIR ?= $(BUILD)/close
 CLOSE_PATCH := eco/slot_close/rtl.patch
-CLOSE_BENCH := eco/slot_close/sgc_top_close_tb.sv
-CLOSE_PROBE := eco/slot_close/close_probe.sv
+CLOSE_BENCH := tb/sgc_top_close_tb.sv
+CLOSE_PROBE := tb/close_probe.sv
 CLOSE_TESTS := closed abort after last_peer close_open lanes backpressure reset_core reset_ring op3 bit3 malformed \
   dec_adjacent lane_busy
 CLOSE_PERIODS ?= 1.0 0.909
 
-# patched sources of the block
-CLOSE_RTL := $(CLOSE_DIR)/rtl
-CLOSE_PATCHED_RTL = $(patsubst rtl/%,$(CLOSE_RTL)/%,$(CHECK_RTL_sgc_top))
+CLOSE_RTL := $(CHECK_RTL_sgc_top)
+CLOSE_RELEASED_RTL = $(call rtl_1_5,$(CHECK_RTL_sgc_top))
 
-$(CLOSE_RTL)/.patched: $(filter rtl/%,$(CHECK_RTL_sgc_top)) $(CLOSE_PATCH)
-	rm -rf $(CLOSE_RTL) && mkdir -p $(CLOSE_DIR)
-	cp -r rtl $(CLOSE_DIR)/
-	patch -p1 -d $(CLOSE_DIR) --no-backup-if-mismatch --quiet < $(CLOSE_PATCH)
-	touch $@
-
-# netlists of a gate-level run: the top's and the codec's after the ECO, the released lane, and the kit's cell models.
-# the top's and the codec's have no default, so that a run never takes the released ones for the candidate.
-CLOSE_NETLIST_sgc_top ?=
-CLOSE_NETLIST_sgc_codec ?=
+# netlists of a gate-level run: the release's final ones by default, and the kit's cell models
+CLOSE_NETLIST_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.v
+CLOSE_NETLIST_sgc_codec ?= $(BUILD)/sgc_codec_eco/layout/6_final.v
 CLOSE_NETLIST_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.v
 CLOSE_CELL_MODELS ?= $(CHECK_CELL_MODELS)
 CLOSE_NETLISTS = $(CLOSE_NETLIST_sgc_top) $(CLOSE_NETLIST_sgc_codec) $(CLOSE_NETLIST_sgc_lane) $(CHECK_RAMS)
 
-# the released layouts' netlists, on which every run must fail as on the released sources
-CLOSE_RELEASED_BUILD ?= $(BUILD)
+# release 1.5's final netlists, on which every run must fail as on its sources. The build has no default, because
+# this build's layouts are release 1.6's.
+CLOSE_RELEASED_BUILD ?=
 CLOSE_RELEASED_NETLISTS = $(foreach level,sgc_top sgc_codec sgc_lane,$(CLOSE_RELEASED_BUILD)/$(level)/layout/6_final.v) \
   $(CHECK_RAMS)
 
@@ -48,19 +41,19 @@ test -z "$$wrong" || { echo "close runs of $(1) that did not $(4):$$wrong, logs 
 @echo "every close run of $(1) did $(4), at $(CLOSE_PERIODS) ns"
 endef
 
-close-released: $(CHECK_CELL_MODELS) $(CLOSE_BENCH)
-	$(call close_runs,released,$(CHECK_RTL_sgc_top),$(CHECK_CELL_MODELS),fail)
+close-released: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(RTL_1_5_DIR)/.reversed
+	$(call close_runs,released,$(CLOSE_RELEASED_RTL),$(CHECK_CELL_MODELS),fail)
 
-close-rtl: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_RTL)/.patched
-	$(call close_runs,rtl,$(CLOSE_PATCHED_RTL),$(CHECK_CELL_MODELS),pass)
+close-rtl: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_RTL)
+	$(call close_runs,rtl,$(CLOSE_RTL),$(CHECK_CELL_MODELS),pass)
 
 close-netlist-released: $(CHECK_CELL_MODELS) $(CLOSE_BENCH)
+	@test -n "$(CLOSE_RELEASED_BUILD)" || \
+	  { echo "give CLOSE_RELEASED_BUILD, the build folder of release 1.5 that holds its final netlists"; exit 1; }
 	@for file in $(CLOSE_RELEASED_NETLISTS); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
 	$(call close_runs,netlist_released,$(CLOSE_RELEASED_NETLISTS),$(CHECK_CELL_MODELS),fail)
 
 close-netlist: $(CLOSE_CELL_MODELS) $(CLOSE_BENCH)
-	@test -n "$(CLOSE_NETLIST_sgc_top)" -a -n "$(CLOSE_NETLIST_sgc_codec)" || \
-	  { echo "give CLOSE_NETLIST_sgc_top and CLOSE_NETLIST_sgc_codec, the netlists of the ECO'd top and codec"; exit 1; }
 	@for file in $(CLOSE_NETLISTS) $(CLOSE_CELL_MODELS); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
 	$(call close_runs,netlist,$(CLOSE_NETLISTS),$(CLOSE_CELL_MODELS),pass)
 
@@ -68,11 +61,11 @@ close-tests: close-released close-rtl
 
 .PHONY: close-released close-rtl close-netlist-released close-netlist close-tests
 
-# where closes meet frames of their slot, from the probe bound into the patched sources; fails when no close met a
-# data frame or a command of its slot in the next or previous dec transfer
-close-probe: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_PROBE) $(CLOSE_RTL)/.patched
+# where closes meet frames of their slot, from the probe bound into rtl/; fails when no close met a data frame or a
+# command of its slot in the next or previous dec transfer
+close-probe: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_PROBE) $(CLOSE_RTL)
 	@mkdir -p $(CLOSE_DIR)/probe
-	@$(CHECK_TIMEOUT) $(call simulate,sgc_top_close_tb,,$(CLOSE_PATCHED_RTL) $(CLOSE_BENCH) $(CLOSE_PROBE),\
+	@$(CHECK_TIMEOUT) $(call simulate,sgc_top_close_tb,,$(CLOSE_RTL) $(CLOSE_BENCH) $(CLOSE_PROBE),\
 	  $(CHECK_CELL_MODELS),test=dec_adjacent) > $(CLOSE_DIR)/probe/dec_adjacent.log 2>&1 || \
 	  { tail -n 20 $(CLOSE_DIR)/probe/dec_adjacent.log; exit 1; }
 	@grep -h "^PROBE" $(CLOSE_DIR)/probe/dec_adjacent.log
@@ -82,52 +75,31 @@ close-probe: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_PROBE) $(CLOSE_RTL)/.pa
 
 .PHONY: close-probe
 
-# the block bench's runs on the patched sources. errors holds an open that sets bit 3, which the change reads as a
-# close, so it is expected to fail until its vectors are renewed, and is run only to show that.
-CLOSE_LOCKED_TESTS := workload backpressure residual hazards lockstep reset_core reset_ring reset_both ring boundary \
-  credits
-CLOSE_LOCKED_CHANGED := errors
-
-close-locked: $(CHECK_CELL_MODELS) $(CLOSE_RTL)/.patched
-	@mkdir -p $(CLOSE_DIR)/locked
-	@for test in $(CLOSE_LOCKED_TESTS); do \
-	  $(CHECK_TIMEOUT) $(call simulate,sgc_top_tb,,$(CLOSE_PATCHED_RTL) tb/sgc_top_tb.sv,$(CHECK_CELL_MODELS),test=$$test) \
-	    > $(CLOSE_DIR)/locked/$$test.log 2>&1 && grep -q "^BENCH PASS" $(CLOSE_DIR)/locked/$$test.log \
-	    || { tail -n 20 $(CLOSE_DIR)/locked/$$test.log; echo "block bench $$test fails on the patched sources"; exit 1; }; \
-	  echo "block bench $$test passes on the patched sources"; done
-	@for test in $(CLOSE_LOCKED_CHANGED); do \
-	  $(CHECK_TIMEOUT) $(call simulate,sgc_top_tb,,$(CLOSE_PATCHED_RTL) tb/sgc_top_tb.sv,$(CHECK_CELL_MODELS),test=$$test) \
-	    > $(CLOSE_DIR)/locked/$$test.log 2>&1; \
-	  echo "block bench $$test, whose case the change alters: $$(grep -c '^ERROR' $(CLOSE_DIR)/locked/$$test.log) errors"; \
-	  grep -m 2 -h "^ERROR" $(CLOSE_DIR)/locked/$$test.log; done
-
-.PHONY: close-locked
-
-# mutants of every line that the patch adds, each met by the close runs and then the block bench's runs on the patched
-# sources at 1.0 ns; a survivor that the script does not list as changing nothing at the ports fails the target.
+# mutants of every line that the close adds to release 1.5, each met by the close runs and then the block bench's
+# runs at 1.0 ns; a survivor that the script does not list as changing nothing at the ports fails the target. the
+# patch must reverse out of rtl/ to release 1.5's checksums, so that its added lines are those of rtl/.
 # CLOSE_MUTANTS_FLAGS=--every-run lists every run that catches each mutant.
 CLOSE_MUTANT_RUNS = $(foreach test,$(CLOSE_TESTS),sgc_top_close_tb:$(CLOSE_BENCH):test=$(test)) \
-  $(foreach test,$(CLOSE_LOCKED_TESTS),sgc_top_tb:tb/sgc_top_tb.sv:test=$(test))
+  $(foreach test,$(CLOSE_CASES_LOCKED_TESTS),sgc_top_tb:tb/sgc_top_tb.sv:test=$(test))
 
 CLOSE_MUTANTS_OUT ?= $(CLOSE_DIR)/mutants
 
-close-mutants: $(CHECK_CELL_MODELS) $(CLOSE_RTL)/.patched scripts/close_mutants.py $(CLOSE_BENCH)
-	$(PYTHON) scripts/close_mutants.py --patch $(CLOSE_PATCH) --patched $(CLOSE_RTL) \
-	  --sources "$(CHECK_RTL_sgc_top)" \
+close-mutants: $(CHECK_CELL_MODELS) $(RTL_1_5_DIR)/.reversed scripts/close_mutants.py $(CLOSE_BENCH)
+	$(PYTHON) scripts/close_mutants.py --patch $(CLOSE_PATCH) --patched rtl --sources "$(CLOSE_RTL)" \
 	  --command '$(call simulate,@TOP@,,@SOURCES@,$(CHECK_CELL_MODELS),@PLUSARGS@)' \
 	  $(addprefix --run ,$(CLOSE_MUTANT_RUNS)) --out $(CLOSE_MUTANTS_OUT) $(if $(CLOSE_MUTANTS_ONLY),--only $(CLOSE_MUTANTS_ONLY)) \
 	  $(CLOSE_MUTANTS_FLAGS)
 
 .PHONY: close-mutants
 
-# cover points of the patched lines, bound into the patched sources and summed over the close runs at 1.0 ns; fails
-# when a point is never reached
-CLOSE_COVER := eco/slot_close/close_coverage.sv
+# cover points of the close's lines, bound into rtl/ and summed over the close runs at 1.0 ns; fails when a point is
+# never reached
+CLOSE_COVER := tb/close_coverage.sv
 
-close-cover: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_COVER) $(CLOSE_RTL)/.patched
+close-cover: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_COVER) $(CLOSE_RTL)
 	@rm -rf $(CLOSE_DIR)/cover && mkdir -p $(CLOSE_DIR)/cover
 	@for test in $(CLOSE_TESTS); do \
-	  $(CHECK_TIMEOUT) $(call simulate,sgc_top_close_tb,,$(CLOSE_PATCHED_RTL) $(CLOSE_BENCH) $(CLOSE_COVER),\
+	  $(CHECK_TIMEOUT) $(call simulate,sgc_top_close_tb,,$(CLOSE_RTL) $(CLOSE_BENCH) $(CLOSE_COVER),\
 	    $(CHECK_CELL_MODELS),test=$$test) > $(CLOSE_DIR)/cover/$$test.log 2>&1 && \
 	    grep -q "^BENCH PASS" $(CLOSE_DIR)/cover/$$test.log || \
 	    { tail -n 20 $(CLOSE_DIR)/cover/$$test.log; echo "close run $$test fails with the cover points bound"; exit 1; }; \
@@ -137,21 +109,21 @@ close-cover: $(CHECK_CELL_MODELS) $(CLOSE_BENCH) $(CLOSE_COVER) $(CLOSE_RTL)/.pa
 	  END { if (count == 0) { print "no cover point was printed"; exit 1 } \
 	    for (i = 1; i <= count; i++) { printf "%-80s %d\n", names[i], hits[names[i]]; if (hits[names[i]] == 0) missed++ } \
 	    if (missed) { print missed " cover points never reached"; exit 1 } \
-	    print "every cover point of the patched lines reached, " count " points" }'
+	    print "every cover point of the close lines reached, " count " points" }'
 
 .PHONY: close-cover
 
-# line, branch, expression and toggle coverage of the close runs on the patched sources, in Verilator as sign-off runs
-# the benches, and the points that lie on the patched lines. the build takes about 7 minutes: the C++ is split and
-# compiled without optimization, since one unsplit file of the block took over 25 minutes.
+# line, branch, expression and toggle coverage of the close runs on rtl/, in Verilator as sign-off runs the benches,
+# and the points that lie on the close's lines. the build takes about 7 minutes: the C++ is split and compiled
+# without optimization, since one unsplit file of the block took over 25 minutes.
 CLOSE_VERILATOR ?= verilator
 CLOSE_COVERAGE_DIR := $(CLOSE_DIR)/coverage
 
-$(CLOSE_COVERAGE_DIR)/obj/Vsgc_top_close_tb: $(CLOSE_RTL)/.patched $(CLOSE_BENCH) $(CHECK_CELL_MODELS)
+$(CLOSE_COVERAGE_DIR)/obj/Vsgc_top_close_tb: $(CLOSE_RTL) $(CLOSE_BENCH) $(CHECK_CELL_MODELS) $(RTL_1_5_DIR)/.reversed
 	@mkdir -p $(CLOSE_COVERAGE_DIR)
 	$(CHECK_TIMEOUT) $(CLOSE_VERILATOR) --binary --timing --coverage-line --coverage-toggle --coverage-expr -Wno-fatal \
 	  -Wno-lint -Wno-style --timescale 1ns/1ps -j $(THREADS) -CFLAGS -O0 --output-split 20000 --output-split-cfuncs 500 \
-	  --top-module sgc_top_close_tb -Mdir $(CLOSE_COVERAGE_DIR)/obj $(CLOSE_PATCHED_RTL) -v $(CHECK_CELL_MODELS) \
+	  --top-module sgc_top_close_tb -Mdir $(CLOSE_COVERAGE_DIR)/obj $(CLOSE_RTL) -v $(CHECK_CELL_MODELS) \
 	  $(CLOSE_BENCH) > $(CLOSE_COVERAGE_DIR)/build.log 2>&1 || { tail -n 20 $(CLOSE_COVERAGE_DIR)/build.log; exit 1; }
 
 close-coverage: $(CLOSE_COVERAGE_DIR)/obj/Vsgc_top_close_tb scripts/close_coverage.py

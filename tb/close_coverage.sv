@@ -1,5 +1,5 @@
-// cover points of the lines that eco/slot_close/rtl.patch adds, bound into the patched RTL by checks/close.mk: each
-// condition of a patched line both ways where it decides, and the new signals both ways
+// cover points of the close command's lines (those that eco/slot_close/rtl.patch adds), bound into rtl/ by
+// checks/close.mk: each condition of such a line both ways where it decides, and the new signals both ways
 module close_parser_cover (
   input logic        clk,
   input logic        issue,
