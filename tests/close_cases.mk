@@ -1,26 +1,19 @@
-# the close command of eco/slot_close: the block's locked testbench on a patched copy of the sources, with the locked
-# cases and the cases that the model writes for the close, and the new cases again on the released sources, where
-# they must fail
-CLOSE_CASES_PATCH := eco/slot_close/rtl.patch
+# the block's locked testbench on its locked cases: every one on rtl/, and those with closes again on release 1.5's
+# sources, where they must fail
 CLOSE_CASES_DIR := $(BUILD)/close_cases
-CLOSE_CASES_RTL_DIR := $(CLOSE_CASES_DIR)/rtl
 CLOSE_CASES_RUN_DIR := $(CLOSE_CASES_DIR)/runs
-CLOSE_CASES_TOP_RTL := $(patsubst rtl/%,$(CLOSE_CASES_RTL_DIR)/%,$(CHECK_RTL_sgc_top))
+CLOSE_CASES_RTL = $(CHECK_RTL_sgc_top)
+CLOSE_CASES_RELEASED_RTL = $(call rtl_1_5,$(CHECK_RTL_sgc_top))
 CLOSE_CASES_TIMEOUT := timeout 300
 
-# locked cases that pass on the patched sources, and the one whose values the close changes (signoff/pending)
-CLOSE_CASES_LOCKED_TESTS := workload backpressure residual hazards lockstep reset_core reset_ring reset_both ring boundary credits
-CLOSE_CASES_RENEWED_TESTS := errors
+# the block bench's runs, each on the locked case of its name
+CLOSE_CASES_LOCKED_TESTS := workload backpressure errors residual hazards lockstep reset_core reset_ring reset_both ring \
+  boundary credits
 
-# new cases, each as CASE:RUN with the testbench run that drives it
-CLOSE_CASES_NEW := errors_close:errors workload_close:hazards workload_close:backpressure workload_close:errors \
+# cases with closes, each as CASE:RUN with the testbench run that drives it. errors holds closes since its opens
+# with bit 3 set became closes.
+CLOSE_CASES_CLOSE := errors:errors workload_close:hazards workload_close:backpressure workload_close:errors \
   workload_close:credits workload_close:ring reset_core_close:reset_core
-
-$(CLOSE_CASES_RTL_DIR)/.patched: $(wildcard rtl/*.sv) $(CLOSE_CASES_PATCH)
-	rm -rf $(CLOSE_CASES_RTL_DIR) && mkdir -p $(CLOSE_CASES_RTL_DIR)
-	cp rtl/*.sv $(CLOSE_CASES_RTL_DIR)/
-	patch -p1 -d $(CLOSE_CASES_DIR) --no-backup-if-mismatch --quiet < $(CLOSE_CASES_PATCH)
-	touch $@
 
 # $(call close_case_run,CASE,RUN,SOURCES,WHICH,VERDICT)
 # The testbench reads its vectors from tests/cases/RUN below its working folder and has no other way to take a case,
@@ -35,27 +28,24 @@ verdict=$$(grep -h "^BENCH \(PASS\|FAIL\)" $$folder/run.log | tail -n 1 | cut -d
 if grep -q "missing case file\|unknown test\|not a case file\|larger than the bench\|does not end where" $$folder/run.log; then \
   verdict=unusable; fi; \
 if [ "$(5)" = PASS ] && { [ $$status -ne 0 ] || [ "$$verdict" != PASS ]; }; then \
-  tail -n 20 $$folder/run.log; echo "close: $(1) under $(2) on the $(4) sources did not pass, see $$folder/run.log"; exit 1; fi; \
+  tail -n 20 $$folder/run.log; echo "close: $(1) under $(2) on $(4) did not pass, see $$folder/run.log"; exit 1; fi; \
 if [ "$(5)" = FAIL ] && { [ $$status -eq 0 ] || [ "$$verdict" != FAIL ]; }; then \
-  tail -n 20 $$folder/run.log; echo "close: $(1) under $(2) on the $(4) sources did not fail as it must, see $$folder/run.log"; \
+  tail -n 20 $$folder/run.log; echo "close: $(1) under $(2) on $(4) did not fail as it must, see $$folder/run.log"; \
   exit 1; fi; \
-echo "close: $(1) under $(2) on the $(4) sources: BENCH $$verdict ($$(grep -c '^ERROR' $$folder/run.log) errors)"
+echo "close: $(1) under $(2) on $(4): BENCH $$verdict ($$(grep -c '^ERROR' $$folder/run.log) errors)"
 endef
 
-close-cases-rtl: $(CLOSE_CASES_RTL_DIR)/.patched
+# every locked case on rtl/ under its own run, then the cases with closes under the other runs that drive them
+close-cases-rtl: $(CHECK_CELL_MODELS) $(CLOSE_CASES_RTL) tb/sgc_top_tb.sv
+	@for test in $(CLOSE_CASES_LOCKED_TESTS); do $(call close_case_run,$$test,$$test,$(CLOSE_CASES_RTL),rtl,PASS); done
+	@for pair in $(filter-out $(foreach test,$(CLOSE_CASES_LOCKED_TESTS),$(test):$(test)),$(CLOSE_CASES_CLOSE)); do \
+	  $(call close_case_run,$${pair%%:*},$${pair##*:},$(CLOSE_CASES_RTL),rtl,PASS); done
 
-# every locked case on the patched sources: all pass but the renewed one, which must still fail while its row stands
-close-cases-locked: $(CHECK_CELL_MODELS) $(CLOSE_CASES_RTL_DIR)/.patched
-	@for test in $(CLOSE_CASES_LOCKED_TESTS); do $(call close_case_run,$$test,$$test,$(CLOSE_CASES_TOP_RTL),patched,PASS); done
-	@for test in $(CLOSE_CASES_RENEWED_TESTS); do $(call close_case_run,$$test,$$test,$(CLOSE_CASES_TOP_RTL),patched,FAIL); done
+# the cases with closes on release 1.5's sources, once they have passed on rtl/
+close-cases-released: $(CHECK_CELL_MODELS) $(RTL_1_5_DIR)/.reversed close-cases-rtl
+	@for pair in $(CLOSE_CASES_CLOSE); do \
+	  $(call close_case_run,$${pair%%:*},$${pair##*:},$(CLOSE_CASES_RELEASED_RTL),release_1_5,FAIL); done
 
-close-cases-patched: $(CHECK_CELL_MODELS) $(CLOSE_CASES_RTL_DIR)/.patched
-	@for pair in $(CLOSE_CASES_NEW); do $(call close_case_run,$${pair%%:*},$${pair##*:},$(CLOSE_CASES_TOP_RTL),patched,PASS); done
+close-cases: close-cases-rtl close-cases-released
 
-# the new cases on the released sources, once they have passed on the patched ones
-close-cases-released: $(CHECK_CELL_MODELS) close-cases-patched
-	@for pair in $(CLOSE_CASES_NEW); do $(call close_case_run,$${pair%%:*},$${pair##*:},$(CHECK_RTL_sgc_top),released,FAIL); done
-
-close-cases: close-cases-locked close-cases-patched close-cases-released
-
-.PHONY: close-cases-rtl close-cases-locked close-cases-patched close-cases-released close-cases
+.PHONY: close-cases-rtl close-cases-released close-cases

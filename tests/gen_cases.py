@@ -1350,12 +1350,6 @@ LANE_CASES = [lane_workload, lane_latency, lane_rounds, lane_wbuf, lane_extremes
               lane_exponents, lane_entries, lane_pending]
 
 
-# locked cases whose expected values the close changes. the locked folder keeps release 1.5's values and is never
-# written, and the same stimulus with the new values goes to a folder of its own, which signoff/pending names
-RENEWED = {"errors": "errors_close"}
-STIMULUS_FILES = ["stream.hex", "beats.hex"]
-
-
 def compare(written, committed):
     differences = []
     for path in sorted(written.iterdir()):
@@ -1370,19 +1364,6 @@ def compare(written, committed):
     return differences
 
 
-def compare_locked(written, locked):
-    # the renewed case must drive the locked one's stimulus and expect other values
-    differences = []
-    for name in STIMULUS_FILES:
-        if not (locked / name).is_file() or (locked / name).read_bytes() != (written / name).read_bytes():
-            differences.append(f"{locked / name} is not the stimulus of {written.name}")
-    expected = [path.name for path in written.iterdir() if path.name not in STIMULUS_FILES]
-    if all((locked / name).is_file() and (locked / name).read_bytes() == (written / name).read_bytes()
-           for name in expected):
-        differences.append(f"{locked} expects what the model gives now, so {written.name} renews nothing")
-    return differences
-
-
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the reference model.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
@@ -1392,14 +1373,18 @@ def main():
     args = parser.parse_args()
     builders = {builder.__name__.removeprefix("case_"): builder for builder in TOP_CASES}
     builders.update({builder.__name__: builder for builder in LANE_CASES})
-    for locked, renewed in RENEWED.items():
-        builders[renewed] = builders.pop(locked)
-    locked_of = {renewed: locked for locked, renewed in RENEWED.items()}
     names = args.cases or list(builders)
     unknown = [name for name in names if name not in builders]
     if unknown:
         parser.error(f"unknown case: {', '.join(unknown)}")
     failed = []
+
+    # a folder that no case writes would go unchecked
+    if args.check and not args.cases and args.out.is_dir():
+        for folder in sorted(path for path in args.out.iterdir() if path.name not in builders):
+            print(f"{folder} is not written by the generator")
+            failed.append(folder.name)
+
     with tempfile.TemporaryDirectory() as scratch:
         for name in names:
             case = builders[name]()
@@ -1408,8 +1393,6 @@ def main():
                 shutil.rmtree(folder)
             case.write(folder)
             differences = compare(folder, args.out / name) if args.check else []
-            if name in locked_of:
-                differences += compare_locked(folder, args.out / locked_of[name])
             for difference in differences:
                 print(difference)
             if differences:
@@ -1417,7 +1400,7 @@ def main():
             if not args.check:
                 print(f"{name}: written to {folder.relative_to(ROOT) if folder.is_relative_to(ROOT) else folder}")
     if args.check:
-        print(f"{len(names) - len(failed)} passed, {len(failed)} failed")
+        print(f"{sum(name not in failed for name in names)} passed, {len(failed)} failed")
     sys.exit(1 if failed else 0)
 
 
