@@ -84,19 +84,14 @@ CI_JOBS ?= 12
 # what CI runs on every landing: the sources, benches, coverage and mutants of each level, the benches again with the memory gate
 # checker bound in (about 40 s), the lane through global placement with its floorplan check, the proof of that netlist and of the
 # codec's synthesized one (about 30 s), the grades' configurations, and the early sign-off of every level at both grades.
-# then the close of the release candidate: its directed runs on the released sources, which must fail, and on the
-# patched ones, the generated cases through the locked block bench (about a minute together), and the candidate's codec
-# and top configurations on their sources
+# then the close command's directed runs, which must fail on release 1.5's sources and pass on rtl/, and the block bench
+# on every locked case on rtl/ and on the cases with closes on release 1.5's sources (about a minute together)
 ci: check-memory-gates layout-ci equivalence-lane-placed equivalence-codec check-grade-configs early
 	for level in sgc_lane sgc_codec sgc_top; do \
 	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/$$level.ci || exit 1; \
 	done
-	$(MAKE) close-released close-rtl close-cases eco-rtl-codec eco-rtl-top
-	signoff run signoff/sgc_codec_eco.toml -D build=$(BUILD) -D eco=$(ECO_DIR_codec) -j $(CI_JOBS) \
-	  --only lock,design,bench --out $(BUILD)/signoff/sgc_codec_eco.ci
-	signoff run signoff/sgc_top_rebuilt.toml -D build=$(BUILD) -D eco=$(ECO_DIR_top) -j $(CI_JOBS) \
-	  --only lock,design,bench --out $(BUILD)/signoff/sgc_top_rebuilt.ci
+	$(MAKE) close-released close-rtl close-cases
 
 .PHONY: ci
 
