@@ -42,6 +42,10 @@ MUTANTS = [
      "count select stuck at 1"),
     ("sgc_codec_delta.sv", "aligned_header[15:8], aligned_header[2]};", "aligned_header[15:8], aligned_header[3]};",
      "op bit 2 to bit 3"),
+    ("sgc_codec_delta.sv", "aligned_beat[0] || close};", "aligned_beat[0] && close};", "|| to && in the beat"),
+    ("sgc_codec_delta.sv", "aligned_beat[0] || close};", "aligned_beat[0] || !close};", "close mark inverted"),
+    ("sgc_codec_delta.sv", "aligned_beat[0] || close};", "aligned_beat[0] || 1'b0};", "close mark stuck at 0"),
+    ("sgc_codec_delta.sv", "aligned_beat[0] || close};", "aligned_beat[0] || 1'b1};", "beat bit 0 stuck at 1"),
     ("sgc_top_tracker.sv", "assign is_open = open_flags[frame.slot] && (current.expected != 8'd0);",
      "assign is_open = open_flags[frame.slot] && (current.expected == 8'd0);", "expected test inverted"),
     ("sgc_top_tracker.sv", "assign is_open = open_flags[frame.slot] && (current.expected != 8'd0);",
@@ -54,18 +58,18 @@ MUTANTS = [
      "assign is_open = 1'b1 && (current.expected != 8'd0);", "open flag stuck at 1"),
     ("sgc_top_tracker.sv", "assign is_open = open_flags[frame.slot] && (current.expected != 8'd0);",
      "assign is_open = open_flags[frame.slot] && (stored.expected != 8'd0);", "expected count without forwarding"),
-    ("sgc_top_tracker.sv", "assign is_close = is_open_command && (frame.count == 8'd0);",
-     "assign is_close = is_open_command && (frame.count != 8'd0);", "count test inverted"),
-    ("sgc_top_tracker.sv", "assign is_close = is_open_command && (frame.count == 8'd0);",
-     "assign is_close = is_open_command || (frame.count == 8'd0);", "&& to ||"),
-    ("sgc_top_tracker.sv", "assign is_close = is_open_command && (frame.count == 8'd0);",
-     "assign is_close = is_open_command && 1'b1;", "count test stuck at 1"),
-    ("sgc_top_tracker.sv", "assign is_close = is_open_command && (frame.count == 8'd0);",
-     "assign is_close = is_open_command && 1'b0;", "count test stuck at 0"),
-    ("sgc_top_tracker.sv", "assign is_close = is_open_command && (frame.count == 8'd0);",
-     "assign is_close = is_open_command && (frame.count == 8'd1);", "count constant 0 to 1"),
-    ("sgc_top_tracker.sv", "assign is_close = is_open_command && (frame.count == 8'd0);",
-     "assign is_close = 1'b1 && (frame.count == 8'd0);", "open command test stuck at 1"),
+    ("sgc_top_tracker.sv", "assign is_close = is_open_command && frame.beat[0];",
+     "assign is_close = is_open_command && !frame.beat[0];", "beat test inverted"),
+    ("sgc_top_tracker.sv", "assign is_close = is_open_command && frame.beat[0];",
+     "assign is_close = is_open_command || frame.beat[0];", "&& to ||"),
+    ("sgc_top_tracker.sv", "assign is_close = is_open_command && frame.beat[0];",
+     "assign is_close = is_open_command && 1'b1;", "beat test stuck at 1"),
+    ("sgc_top_tracker.sv", "assign is_close = is_open_command && frame.beat[0];",
+     "assign is_close = is_open_command && 1'b0;", "beat test stuck at 0"),
+    ("sgc_top_tracker.sv", "assign is_close = is_open_command && frame.beat[0];",
+     "assign is_close = is_open_command && frame.beat[1];", "beat bit 0 to bit 1"),
+    ("sgc_top_tracker.sv", "assign is_close = is_open_command && frame.beat[0];",
+     "assign is_close = 1'b1 && frame.beat[0];", "open command test stuck at 1"),
     ("sgc_top_tracker.sv", "|| (is_open_command && !is_close) ||", "|| (is_open_command && is_close) ||",
      "close test inverted in take"),
     ("sgc_top_tracker.sv", "|| (is_open_command && !is_close) ||", "|| (is_open_command && 1'b1) ||",
@@ -84,10 +88,15 @@ EQUIVALENT = {
         "the lane takes the close as an open and clears the residual of a slot that stays closed until an open, "
         "which clears it again; loads, saves and data of the closed slot are dropped before the lane, so no "
         "frame reads the residual in between",
-    "sgc_top_tracker.sv: count test stuck at 0":
+    "sgc_top_tracker.sv: beat test stuck at 0":
         "is_close is read only in take, so this pushes the close to its lane as the mutant above does",
     "sgc_top_tracker.sv: open command test stuck at 1":
         "is_close is read only in take, and there only beside is_open_command",
+    "sgc_codec_delta.sv: close mark stuck at 0":
+        "a command leaves the aligner with beat 0, so the close reaches the top as an open of no peers with beat 0, "
+        "which the top pushes to its lane as the beat test stuck at 0 does; the lane reads the beat only of a load",
+    "sgc_top_tracker.sv: beat bit 0 to bit 1":
+        "a command leaves the codec with beat bit 1 at 0, so is_close stays 0 as with the beat test stuck at 0",
 }
 
 
