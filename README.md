@@ -263,8 +263,7 @@ each step.
 | `make test` | the test command: the reference model's tests, the benches with the memory gate checker bound in, the lane through global placement with its floorplan check and proof, the check of the grades' configurations, early sign-off of every level at both grades, and the sources, benches, coverage and mutants of every level |
 | `make synth-lane`, `synth-codec`, `synth-top` | synthesis of one level |
 | `make place-lane`, `final-lane`, `views-lane` (and `codec`, `top`) | layout stages, GDS and hand-off views |
-| `make signoff` | release candidate 1.6 from a clean checkout: release 1.5's layouts, the lane's whole sign-off, the codec's metal-only ECO and its sign-off, the rebuilt top and its sign-off, each at 1.0 GHz and at 1.1 GHz, then `make candidate-checks-grades` (`SIGNOFF_FLAGS=--record` or `--release`) |
-| `make signoff-release` | release 1.5 itself: every level to GDS, its whole sign-off at both grades and `make checks-grades` |
+| `make signoff` | release 1.6 from a clean checkout: the lane and release 1.5's codec to GDS, the codec's metal-only ECO to `rtl/`, the top from `rtl/` on the codec's ECO'd views, the whole sign-off of each level at 1.0 GHz and at 1.1 GHz, then `make checks-grades` (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make signoff-lane`, `signoff-lane-1g0`, `signoff-lane-1g1` (and `codec`, `top`) | the sign-off of one level at both grades, one after the other, or at one grade |
 | `make checks` | the project's own checks: four-state reset, scan shift, the memory clock gates in every bench run and in shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing, utilization and spare cells of the final layouts, timed at the build's period or `CHECK_PERIOD` |
 | `make checks-grades` | `make checks`, and the checks that read the core period at the other grade's period too |
@@ -272,11 +271,11 @@ each step.
 | `make path-classes-lane` (`-codec`, `-top`), `CLASS_STAGE=cts`, `grt` or `final` | every end that misses setup in func at SS at that stage of the build, with its path's cells, grouped by class with each class's worst slack and total (`build/classes/`) |
 | `make power-breakdown` | each level's and the block's power by unit and kind from a build's sign-off runs of each grade, with the ten largest consumers (`build/power/1g0`, `build/power/1g1`) |
 | `make power-ss-lane` (and `codec`, `top`) | leakage at the slow corner at both grades, one power run each |
-| `make metal-eco-lane`, `metal-eco-codec`, `metal-eco-top` | the metal-only ECO of a released level onto its spares (`doc/eco.rst`); `make eco-rehearsal-lane` and `signoff-eco-lane` test and sign off the lane rehearsal, `signoff-eco-codec` the candidate's codec |
-| `make rebuild-top`, `signoff-rebuilt-top` | the candidate's top rebuilt in all layers from the patched RTL on the codec's ECO, and its sign-off at both grades |
-| `make candidate-checks-grades`, `candidate-flat`, `candidate-pictures`, `power-breakdown-candidate` | the project's checks, flat timing, pictures and power breakdown of the candidate |
-| `make close-released`, `close-rtl`, `close-netlist`, `close-cases`, `close-cover`, `close-coverage`, `close-mutants` | the close's directed runs on the released RTL (each must fail), on the patched RTL and on given netlists, the generated cases through the locked block bench, and coverage and mutants of the patched lines |
-| `make handoff`, `handoff-candidate` | the hand-off views and reports of release 1.5, and of the candidate (`build/handoff_candidate`) |
+| `make rtl-1.5` | release 1.5's sources, `rtl/` with the close taken back out and checked against that release's checksums, from which the codec's base layout is built |
+| `make metal-eco-lane`, `metal-eco-codec`, `metal-eco-top` | the metal-only ECO of a released level onto its spares (`doc/eco.rst`); the codec's is part of the release, and `make eco-rehearsal-lane` tests the lane rehearsal |
+| `make check-release-1-5-layouts RELEASE_1_5_BUILD=DIR`, `check-candidate-layouts CANDIDATE_BUILD=DIR` | the layouts that release 1.6 keeps, held to a build of release 1.5 and of the release candidate |
+| `make close-released`, `close-rtl`, `close-netlist`, `close-cases`, `close-cover`, `close-coverage`, `close-mutants` | the close's directed runs (`tb/sgc_top_close_tb.sv`) on release 1.5's sources (each must fail), on `rtl/` and on the final netlists, the block bench on every locked case on `rtl/` and on the cases with closes on release 1.5's sources, and coverage and mutants of the close's lines |
+| `make handoff` | the hand-off views and reports of release 1.6 |
 | `make picture-final-lane` (and `codec`, `top`) | a picture of the final GDS |
 | `signoff run signoff/sgc_lane.toml` | the sign-off of one level at 1.0 GHz (`sgc_lane_1g1.toml` at 1.1 GHz) |
 
@@ -291,8 +290,8 @@ Builds go to `build/`, which CI starts empty.
 | `tb/`, `tests/` | testbenches, the case generator and its vectors, model tests |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/`, `scripts/`, `checks/` | synthesis, layout and back-end scripts, the floorplan check, the project's own checks |
-| `eco/` | RTL patches for the metal-only ECO stage, with their directed tests: the lane rehearsal, which no release carries, and the close of release candidate 1.6 (`eco/slot_close`) |
-| `signoff/` | sign-off configurations of both grades (`sgc_lane`, `sgc_codec`, `sgc_top`, the lane rehearsal's `sgc_lane_eco` and `sgc_top_lane_eco`, and the candidate's `sgc_codec_eco`, `sgc_top_rebuilt` and the metal-only top's `sgc_top_eco` at 1.0 GHz, the same names with `_1g1` at 1.1 GHz, written by `scripts/grade_configs.py`), the specification's limits and the pending list |
+| `eco/` | RTL patches for the metal-only ECO stage: the close (`eco/slot_close`, which `rtl/` carries since release 1.6, with the checksums of release 1.5's sources), and the lane rehearsal, which no release carries, with its directed test |
+| `signoff/` | sign-off configurations of release 1.6 at both grades (`sgc_lane`, `sgc_codec`, `sgc_top` at 1.0 GHz, the same names with `_1g1` at 1.1 GHz, written by `scripts/grade_configs.py`), the specification's limits and the pending list |
 | `doc/` | the specification: plan, interface, floorplan, budgets, integration notes, verification, design review |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
 | `tools/` | everything that names the synthesis tool, the router, the simulator and the equivalence checker |
