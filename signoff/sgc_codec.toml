@@ -44,8 +44,9 @@ vars = { CORE_PERIOD = "1000" }
 name = "shift"
 sdc = ["constraints/sgc_codec_shift.sdc"]
 
-# directed runs that the locked bench has no place for: STATUS of every node in a core reset, and resets
-# through the test-mode bypass; the rest of the block's RTL stands around the codec as in the locked bench
+# directed runs that the locked bench has no place for: STATUS of every node in a core reset, resets through
+# the test-mode bypass, and in_ready under ingress gaps while egress back-pressure fills the codec's four beats;
+# the rest of the block's RTL stands around the codec as in the locked bench
 [[extra_bench]]
 top = "sgc_top_directed_tb"
 files = [
@@ -80,7 +81,7 @@ files = [
   "tb/sgc_top_directed_tb.sv"
 ]
 timescale = "1ns/1ps"
-plusargs = ["+test=status", "+test=test_mode"]
+plusargs = ["+test=status", "+test=test_mode", "+test=ingress_gaps"]
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -52,13 +52,13 @@ gds = "$build/sgc_lane/layout/6_final.gds"
 lib = { slow = "$build/sgc_lane/views/sgc_lane_slow.lib", typical = "$build/sgc_lane/views/sgc_lane_typical.lib", fast = "$build/sgc_lane/views/sgc_lane_fast.lib" }
 report = "$build/signoff/sgc_lane/report.json"
 
-# directed runs that the locked bench has no place for: STATUS of every node in a core reset, and resets
-# through the test-mode bypass
+# directed runs that the locked bench has no place for: STATUS of every node in a core reset, resets through
+# the test-mode bypass, and in_ready under ingress gaps while egress back-pressure fills the codec's four beats
 [[extra_bench]]
 top = "sgc_top_directed_tb"
 files = ["tb/sgc_top_directed_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=status", "+test=test_mode"]
+plusargs = ["+test=status", "+test=test_mode", "+test=ingress_gaps"]
 
 # the locked bench's reset_core again with the core clock at 0.75 ns against its ring clock of 5.016 ns, so
 # that the seed push after the core reset takes a third more core cycles than at 1.0 ns

@@ -363,6 +363,70 @@ module sgc_top_directed_tb;
       fail($sformatf("%s: TRACK_DATA of slot %0d reads %08h, open %0d expected", what, slot, reply_data, open));
   endtask
 
+  // The codec's count of held beats rises only when a beat is taken, so in_ready never falls at an edge that took
+  // none. Checked only in the run that sends the traffic, away from resets.
+  bit ready_watch = 1'b0;
+  logic ready_before = 1'b0;
+  logic valid_before = 1'b0;
+  int ingress_taken = 0;
+  int egress_taken = 0;
+
+  always @(posedge clk) begin
+    if (ready_watch && ready_before === 1'b1 && valid_before === 1'b0 && in_ready !== 1'b1)
+      fail("in_ready fell at an edge that took no beat");
+    if (in_valid === 1'b1 && in_ready === 1'b1) ingress_taken++;
+    if (out_valid === 1'b1 && out_ready === 1'b1) egress_taken++;
+    ready_before = in_ready;
+    valid_before = in_valid;
+  end
+
+  // dense data frames, one to a beat with a pad behind it, each offered from a falling edge until taken
+  task automatic send_block(input logic [7:0] slot, input logic [7:0] scale, input int gap);
+    int waited;
+    logic [127:0] values;
+    for (int word = 0; word < 4; word++) values[32*word +: 32] = $urandom();
+    @(negedge clk);
+    in_data = {96'b0, values, 5'b0, 3'd0, scale, slot, 6'd32, 2'd1};
+    in_valid = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (in_ready !== 1'b1 && waited < 5000);
+    if (in_ready !== 1'b1) fail($sformatf("a data frame of slot %0d is not taken", slot));
+    @(negedge clk);
+    in_valid = 1'b0;
+    in_data = '0;
+    repeat (gap) @(negedge clk);
+  endtask
+
+  // one-peer rounds on eight slots of every lane, with one or two idle cycles between beats, while out_ready is
+  // dropped for long enough that the codec fills its four beats and stops the sender
+  task automatic test_ingress_gaps();
+    int sent;
+    for (int slot = 8; slot < 16; slot++) open_slot(8'(slot));
+    ready_watch = 1'b1;
+    sent = 0;
+    for (int phase = 0; phase < 12; phase++) begin
+      fork
+        begin
+          @(negedge clk);
+          out_ready = 1'b0;
+          repeat (150 + 23 * phase) @(negedge clk);
+          out_ready = 1'b1;
+        end
+        for (int beat = 0; beat < 40 + phase; beat++) begin
+          send_block(8'(8 + sent % 8), 8'(100 + sent % 50), (sent / 7) % 2);
+          sent++;
+        end
+      join
+    end
+    repeat (400) @(negedge clk);
+    ready_watch = 1'b0;
+    $display("ingress_gaps: %0d data frames sent, %0d ingress and %0d egress beats", sent, ingress_taken, egress_taken);
+    if (egress_taken == 0) fail("no egress beat left the block");
+  endtask
+
   // what a step leaves: both handshakes idle, the core out of reset, the counter copies and the slots that the core
   // reset closed
   task automatic check_after_reset(input int kind, input int hop, input logic [7:0] slot_before,
@@ -474,6 +538,7 @@ module sgc_top_directed_tb;
       "status": test_status();
       "test_mode": test_test_mode();
       "resets": test_resets();
+      "ingress_gaps": test_ingress_gaps();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
