@@ -53,12 +53,13 @@ lib = { slow = "$build/sgc_lane/views/sgc_lane_slow.lib", typical = "$build/sgc_
 report = "$build/signoff/sgc_lane/report.json"
 
 # directed runs that the locked bench has no place for: STATUS of every node in a core reset, resets through
-# the test-mode bypass, and in_ready under ingress gaps while egress back-pressure fills the codec's four beats
+# the test-mode bypass, in_ready under ingress gaps while egress back-pressure fills the codec's four beats, and
+# FRAMES_OUT past 2^18 frames (about 10 s, the longest run)
 [[extra_bench]]
 top = "sgc_top_directed_tb"
 files = ["tb/sgc_top_directed_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=status", "+test=test_mode", "+test=ingress_gaps"]
+plusargs = ["+test=status", "+test=test_mode", "+test=ingress_gaps", "+test=frames_out"]
 
 # the locked bench's reset_core again with the core clock at 0.75 ns against its ring clock of 5.016 ns, so
 # that the seed push after the core reset takes a third more core cycles than at 1.0 ns

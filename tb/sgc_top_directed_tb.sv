@@ -105,7 +105,7 @@ module sgc_top_directed_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    if (test_name == "resets") #(2000000.0);
+    if (test_name == "resets" || test_name == "frames_out") #(2000000.0);
     else #(200000.0);
     fail("watchdog: run too long");
     finish_run();
@@ -427,6 +427,35 @@ module sgc_top_directed_tb;
     if (egress_taken == 0) fail("no egress beat left the block");
   endtask
 
+  // FRAMES_OUT past bit 18: 32,771 beats of eight empty data frames each, one-peer rounds on slots 8 to 15, so
+  // every frame completes and leaves as an egress frame
+  localparam logic [7:0] REG_FRAMES_OUT = 8'h12;
+  localparam int LONG_BEATS = 32771;
+
+  task automatic test_frames_out();
+    logic [BEAT_BITS-1:0] beat;
+    int frames;
+    for (int slot = 8; slot < 16; slot++) open_slot(8'(slot));
+    frames = 0;
+    @(negedge clk);
+    in_valid = 1'b1;
+    for (int count = 0; count < LONG_BEATS; count++) begin
+      for (int place = 0; place < 8; place++)
+        beat[32*place +: 32] = {5'b0, 3'd0, 8'(frames % 200), 8'(8 + place), 6'd0, 2'd1};
+      in_data = beat;
+      do @(posedge clk); while (in_ready !== 1'b1);
+      frames += 8;
+      @(negedge clk);
+    end
+    in_valid = 1'b0;
+    in_data = '0;
+    repeat (200) @(negedge clk);
+    repeat (30) @(posedge ring_clk);
+    ring_expect(1, REG_FRAMES_IN, 32'(frames + 8), 1'b0, "FRAMES_IN");
+    ring_expect(1, REG_FRAMES_OUT, 32'(frames), 1'b0, "FRAMES_OUT");
+    $display("frames_out: %0d data frames sent", frames);
+  endtask
+
   // what a step leaves: both handshakes idle, the core out of reset, the counter copies and the slots that the core
   // reset closed
   task automatic check_after_reset(input int kind, input int hop, input logic [7:0] slot_before,
@@ -539,6 +568,7 @@ module sgc_top_directed_tb;
       "test_mode": test_test_mode();
       "resets": test_resets();
       "ingress_gaps": test_ingress_gaps();
+      "frames_out": test_frames_out();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
