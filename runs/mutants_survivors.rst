@@ -379,3 +379,161 @@ Open
   need a way to read a new case folder and to take the directed runs, and the
   top-level bench's 12 runs leave no room for ``reset_core`` at 0.75 ns unless
   one of them changes.
+
+Release 1.6
+-----------
+
+Release 1.6 carries the close command in ``rtl/``, and the locked case
+``errors`` holds the close's values. The locked benches pass on ``rtl/``
+(``signoff run signoff/sgc_codec.toml --only bench`` and the same for the
+top, 16 of 16 items each), so coverage and mutants give figures again. They
+were run at 0c54684 with ``signoff run CONFIG -D build=build -j 4 --only
+coverage,mutants`` for ``sgc_codec``, ``sgc_codec_1g1``, ``sgc_top`` and
+``sgc_top_1g1``. The two grades differ only in the core period, and they drew
+the same mutants and gave the same verdicts.
+
+The codec and the top have the same six survivors as release 1.5. The top's
+survivor that the candidate's record names, the reset value of lane 0's
+ACC_SAT ``low_full`` flag (``sgc_lane_counter.sv:13``), is caught again by
+``test=errors`` with the renewed values. Equivalent mutants (codec 92 and 98,
+top 97 and 100) and those set aside (top 4 and 103) are replaced in the draw
+and are not survivors.
+
+Codec 2 and top 10
+~~~~~~~~~~~~~~~~~~
+
+Both change ``held`` in ``sgc_codec_ingress.sv:48``. Codec 2 holds
+``written[0]`` at 1, and top 10 holds ``oldest[0]`` at 0, so ``held`` reads
+one beat more when ``written`` is even or ``oldest`` is odd. ``in_ready``
+takes ``room`` only in a cycle after ``in_valid`` was low, so with three beats
+held after an idle cycle it falls for one cycle, and the next beat is taken a
+cycle later. No beat is lost. Earlier releases left them open, since the
+cycle at which ``in_ready`` rises again depends on the parser's progress.
+
+The interface specification needs no cycle-true parser for a test. It keeps
+``in_ready`` high while the codec holds fewer than four beats, counted from
+the oldest beat that the parser still needs. That beat never moves back, so
+the count rises only when a beat is taken, and ``in_ready`` never falls at an
+edge that took no beat. The new run ``ingress_gaps`` of
+``tb/sgc_top_directed_tb.sv`` checks this. It opens slots 8 to 15 with
+one expected peer and sends 546 dense data frames, one to a beat, with one or
+two idle cycles between beats. In each of 12 phases ``out_ready`` is held low
+for 150 to 403 cycles, so the egress credits run out, the lanes stop, and the
+codec fills its four beats. Both mutants, written by hand into a copy of
+``rtl/`` outside the repository, fail it with 8 or 9 errors at core periods
+of 0.75, 0.909, 1.0 and 1.25 ns and seeds 1, 7 and 23 (``in_ready fell at an
+edge that took no beat`` at 730.5 ns first), and ``rtl/`` passes all 12 of
+these runs.
+
+Top 8
+~~~~~
+
+Bit 18 of the next FRAMES_OUT count is held at 0
+(``sgc_codec_regs.sv:35``), so the count returns to 0 at 262,144 egress
+frames. The new run ``frames_out`` opens slots 8 to 15 with one expected peer
+and sends 32,771 beats of eight empty data frames (``n`` = 0), which complete
+262,168 rounds. FRAMES_IN must then read 262,176 and FRAMES_OUT 262,168. The
+run takes two core cycles per frame, 525 us of simulated time in 9.7 s of CPU
+on the RTL. The mutant written by hand fails it with ``FRAMES_OUT of codec
+reads 00000018, expected 00040018``. It is an extra run of the top only,
+since the codec's draw has no FRAMES_OUT mutant.
+
+Codec 19
+~~~~~~~~
+
+``taken_residual`` (``sgc_codec_encoder.sv:96``) becomes true for kinds 0 and
+2 instead of 2. It has no effect at the codec's ports for any input that the
+``enc`` table of the interface allows, which was proved. The original and the
+mutated ``sgc_codec_encoder`` were compared at their ports by Yosys's
+``equiv_make``, ``equiv_simple -seq 5`` and ``equiv_induct -seq 5``, with
+``scan_en`` at 0, each clock gate written as the enable of the flops that it
+clocks, and ``enc_kind`` taken as 1 wherever a stimulus offers kind 0 with
+``enc_valid``. All 5,673 equivalence points were proven. With ``enc_kind``
+left free, ``taken_residual`` stays unproven, so the proof does rest on the
+restriction. In the block the top never offers kind 0. ``enc_kind`` is loaded
+from the head of a lane queue that holds at least one entry
+(``sgc_top_collect.sv:101`` to ``156``), entries are written only with
+``lo_valid``, and a lane loads ``lo_kind`` with ``KIND_DATA`` or
+``KIND_RESIDUAL`` in every cycle that sets ``lo_valid``
+(``sgc_lane_output.sv:55`` to ``62``). That last step is argued from the RTL
+and was not proved.
+
+Long counters
+~~~~~~~~~~~~~
+
+Codec 105 holds bit 28 of FRAMES_IN at 0 (``sgc_codec_regs.sv:34``), which
+shows from 268,435,456 parsed frames. The parser takes at most one frame a
+cycle, so a run would need over 80 minutes at the speed of ``frames_out``
+(54,000 cycles a second).
+Top 1 holds bit 31 of lane 2's counter copy (``sgc_handshake.sv:45``), which
+is bit 31 of ACC_SAT and needs 2,147,483,648 saturating blocks. Both stay
+survivors with no test.
+
+Figures
+~~~~~~~
+
+The runs after the new tests used ``--only bench,coverage,mutants`` with the
+same options, the codec at 1.0 GHz at 109150b and the others at a77cabe. The
+extra runs do not count at a release, and with the locked benches alone the
+figures are unchanged: 90.0% and 95.0% in the codec, 90.0% and 90.0% in the
+top.
+
+.. list-table:: Mutants and coverage of release 1.6 (both grades alike)
+   :header-rows: 1
+
+   * - level
+     - run
+     - all
+     - control
+     - survivors
+     - lines and branches
+     - mutants run time
+   * - codec
+     - 0c54684
+     - 28 of 30, 93.3%
+     - 19 of 20, 95.0%
+     - 2, 19, 105
+     - 100% and 99.5%
+     - 248 s, 223 s at 1.1 GHz
+   * - codec
+     - 109150b, a77cabe
+     - 29 of 30, 96.7%
+     - 19 of 20, 95.0%
+     - 19, 105
+     - 100% and 99.5%
+     - 272 s, 245 s
+   * - top
+     - 0c54684
+     - 27 of 30, 90.0%
+     - 20 of 20, 100%
+     - 1, 8, 10
+     - 99.8% and 99.6%
+     - 718 s, 703 s
+   * - top
+     - a77cabe
+     - 29 of 30, 96.7%
+     - 20 of 20, 100%
+     - 1
+     - 100% and 99.8%
+     - 693 s, 628 s
+
+``frames_out`` also reaches the step of a lane counter's upper half
+(``sgc_lane_counter.sv:18`` and ``19``), which raises the top's coverage. The
+branch left in both levels, ``pending > 8'd15`` in ``sgc_codec_skid.sv:148``,
+cannot be reached from reset. ``pending`` takes at most 3 early credits and 1
+left beat in a cycle, and every cycle returns all of it up to 15, so it never
+exceeds 4.
+
+Not run
+~~~~~~~
+
+The whole sign-off was not run, nor the lane's coverage and mutants, since
+the lane is release 1.5's. Gate-level simulation was not run, so
+``ingress_gaps`` and ``frames_out`` ran on the RTL only. ``ingress_gaps``
+checks ``in_ready`` and that egress beats leave, but not the egress frames'
+values, which the locked runs check. The proof of codec 19 ran from a scratch
+folder and its files are not in the repository. The memory clock-gate check
+(``checks/memory_gates.mk``) repeats sign-off's extra runs but does not list
+the two new ones yet. Both passed it, with the reset length checker, when
+added to it from outside the repository. Codec 105 and top 1 stay
+survivors.
