@@ -421,9 +421,9 @@ two idle cycles between beats. In each of 12 phases ``out_ready`` is held low
 for 150 to 403 cycles, so the egress credits run out, the lanes stop, and the
 codec fills its four beats. Both mutants, written by hand into a copy of
 ``rtl/`` outside the repository, fail it with 8 or 9 errors at core periods
-of 0.75, 0.909, 1.0 and 1.25 ns and seeds 1, 7 and 23 (``in_ready fell at an
-edge that took no beat`` at 730.5 ns first), and ``rtl/`` passes all 12 of
-these runs.
+of 0.75, 0.909, 1.0 and 1.25 ns and seeds 1, 7 and 23 (at 1.0 ns the first
+is ``in_ready fell at an edge that took no beat`` at 730.5 ns), and ``rtl/``
+passes all 12 of these runs.
 
 Top 8
 ~~~~~
