@@ -86,7 +86,7 @@ CI_JOBS ?= 12
 # codec's synthesized one (about 30 s), the grades' configurations, and the early sign-off of every level at both grades.
 # then the close command's directed runs, which must fail on release 1.5's sources and pass on rtl/, and the block bench
 # on every locked case on rtl/ and on the cases with closes on release 1.5's sources (about a minute together)
-ci: check-memory-gates layout-ci equivalence-lane-placed equivalence-codec check-grade-configs early
+ci: check-memory-gates check-mutant-proofs layout-ci equivalence-lane-placed equivalence-codec check-grade-configs early
 	for level in sgc_lane sgc_codec sgc_top; do \
 	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/$$level.ci || exit 1; \

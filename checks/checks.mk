@@ -306,3 +306,9 @@ check-candidate-layouts: metal-eco-codec final-top scripts/compare_layouts.py
 	  --report $(CHECKS)/candidate_layouts.rpt
 
 .PHONY: check-release-1-5-layouts check-candidate-layouts
+
+# surviving mutants that have no effect at the ports, each proved so and seen to differ where it may
+check-mutant-proofs: rtl/sgc_pkg.sv rtl/sgc_codec_encoder.sv $(wildcard checks/mutant_proofs/*)
+	checks/mutant_proofs/prove_encoder.sh $(CHECKS)/mutant_proofs
+
+.PHONY: check-mutant-proofs

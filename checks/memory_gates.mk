@@ -44,7 +44,7 @@ MEMORY_GATE_LANE_TESTS := workload latency rounds wbuf extremes reset ring holds
 MEMORY_GATE_LANE_DIRECTED_TESTS := pending seed test_mode counters
 MEMORY_GATE_TOP_TESTS := workload backpressure errors residual hazards lockstep reset_core reset_ring reset_both ring boundary \
   credits
-MEMORY_GATE_TOP_DIRECTED_TESTS := status test_mode resets
+MEMORY_GATE_TOP_DIRECTED_TESTS := status test_mode resets ingress_gaps frames_out
 
 $(foreach test,$(MEMORY_GATE_LANE_TESTS),\
   $(eval $(call memory_gate_run,lane_$(test),sgc_lane_tb,test=$(test),$(RESET_LENGTH_SOURCES))))

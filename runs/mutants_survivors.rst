@@ -450,7 +450,9 @@ mutated ``sgc_codec_encoder`` were compared at their ports by Yosys's
 clocks, and ``enc_kind`` taken as 1 wherever a stimulus offers kind 0 with
 ``enc_valid``. All 5,673 equivalence points were proven. With ``enc_kind``
 left free, ``taken_residual`` stays unproven, so the proof does rest on the
-restriction. In the block the top never offers kind 0. ``enc_kind`` is loaded
+restriction. ``make check-mutant-proofs`` (CI) runs both proofs
+(``checks/mutant_proofs/``) and fails unless the first holds and the second
+does not. In the block the top never offers kind 0. ``enc_kind`` is loaded
 from the head of a lane queue that holds at least one entry
 (``sgc_top_collect.sv:101`` to ``156``), entries are written only with
 ``lo_valid``, and a lane loads ``lo_kind`` with ``KIND_DATA`` or
