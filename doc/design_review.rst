@@ -877,3 +877,93 @@ has the run that covers it, and the record is :doc:`functional_eco`.
        logic cell lies 23.6 um from a group. Without the variable the
        spare stage is as before.
      - ``make check-spares`` on the candidate, the candidate's hand-off
+
+
+Review of release candidate 1.6
+-------------------------------
+
+Release candidate 1.6 was signed off with only the locked case ``errors``
+open. Its review asked that the close be released from one clean build of one
+commit, from sources that hold it, with plain sign-off configurations. Each
+finding below has the run that covers it, and the record is
+:doc:`release_1_6`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L-1
+     - ``rtl/`` held release 1.5 and the close existed only as a patch, so
+       a full rebuild or a derivative started from ``rtl/`` lost the close,
+       and the hand-off's netlists proved equal to sources that ``rtl/``
+       did not hold.
+     - moderate
+     - ``rtl/`` carries the close. Release 1.5's sources, from which the
+       codec's base layout is built, are ``rtl/`` with the patch taken back
+       out, checked against the checksums of that release's ``rtl/``. The
+       ECO's patched copy must equal ``rtl/``. The close's directed bench
+       moved to ``tb/``. Sign-off's equivalence proves every level's final
+       netlist against ``rtl/``.
+     - ``make rtl-1.5 check-release-1-5-layouts close-released close-rtl
+       close-netlist``, sign-off's ``equiv`` and ``rtl`` checks
+   * - L-2
+     - Twenty sign-off configurations, six of them trials that no release
+       carries, and ``sgc_codec.toml`` and ``sgc_top.toml`` signing off
+       release 1.5, so a reader could not tell which file signs off the
+       release.
+     - moderate
+     - ``sgc_lane``, ``sgc_codec`` and ``sgc_top`` with their 1.1 GHz
+       twins sign off release 1.6, the codec's with its ``[frozen]`` table
+       against release 1.5's base. The trial configurations are retired,
+       their records kept in ``runs/``. ``tests/cases/errors`` holds the
+       renewed values, ``errors_close`` is gone, and the pending list keeps
+       only the ``tool:`` row.
+     - ``make check-grade-configs``, ``signoff lock``, the release's
+       sign-off runs
+   * - L-3
+     - The rebuilt top's mutants caught fell from 90% to 86.7%, measured
+       with ``errors`` left out, and no record said which survived or why.
+     - moderate
+     - Sign-off's coverage and mutants of the codec and the top at both
+       grades with the locked case passing: the top catches 27 of 30 as at
+       release 1.5, since ``errors`` catches the survivor that its absence
+       had added. Two new runs of the directed
+       top bench catch three survivors (``in_ready`` under ingress gaps,
+       FRAMES_OUT past 2^18 frames). Codec 19 is proved without effect
+       while ``enc`` carries no kind 0, and the two long counters stay
+       survivors with no test.
+     - ``runs/mutants_survivors.rst``, ``make check-mutant-proofs``
+   * - L-4
+     - The candidate's figures came from a clean clone brought forward two
+       commits, with a script's date set back so that make kept the base
+       layouts.
+     - moderate
+     - One clean clone of one commit, ``make signoff`` with ``--record``,
+       the release runs, the project's checks at both periods, the power
+       breakdown and the hand-off, with no date changed and no commit
+       brought forward. The layouts kept from release 1.5 and from the
+       candidate are compared file by file.
+     - ``runs/release_1_6.rst``
+   * - L-5
+     - ``make close-mutants`` had not run since the close took its final
+       form: its mutant table still described the first form, a test on the
+       count, so the script stopped before any mutant ran, and CI does not
+       run it.
+     - moderate
+     - The table follows the patch as it stands, with mutants of the beat
+       mark and of the new ``partial_beat`` line: 38 of 44 caught and 6
+       without effect at the ports, two of those by argument and not by
+       proof.
+     - ``make close-mutants``
+   * - L-6
+     - The memory gate checker ran every sign-off run of the directed top
+       bench but the two new ones, so a memory gate fault that only they
+       reach would pass.
+     - minor
+     - ``ingress_gaps`` and ``frames_out`` run with the checker bound in.
+     - ``make check-memory-gates`` (CI)
