@@ -231,7 +231,12 @@ ECO_VIEW_FILES_$(1) := $$(foreach view,$(2).lef $(2)_slow.lib $(2)_typical.lib $
 metal-eco-$(1): $$(ECO_OUT_$(1))/6_final.odb $$(ECO_OUT_$(1))/6_final.gds $$(ECO_OUT_$(1))/6_final_rcx.spef \
   $$(ECO_OUT_$(1))/timing.rpt $$(ECO_VIEW_FILES_$(1))
 
-.PHONY: metal-eco-$(1)
+$$(ECO_OUT_$(1))/$(2)_final.png: $$(ECO_OUT_$(1))/6_final.gds flow/gds_picture.py
+	$$(PYTHON_EXE) flow/gds_picture.py --gds $$< --layers $$(LAYOUT_PLATFORM)/KLayout/asap7.lyp --out $$@
+
+picture-metal-eco-$(1): $$(ECO_OUT_$(1))/$(2)_final.png
+
+.PHONY: metal-eco-$(1) picture-metal-eco-$(1)
 endef
 
 $(eval $(call eco_partition,lane,sgc_lane))
