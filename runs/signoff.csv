@@ -6,14 +6,14 @@ sgc_codec,core_area_um2,11762.2
 sgc_codec,die_area_um2,12032.8
 sgc_codec,excepted_endpoints,408
 sgc_codec,exceptions,16
-sgc_codec,hold_slack_ns,0.001718
+sgc_codec,hold_slack_ns,0.001762
 sgc_codec,max_delays_ns,1.75
 sgc_codec,period_ns,1
-sgc_codec,power_mw,11.4737
-sgc_codec,setup_slack_ns,0.034536
-sgc_codec,synth_cells,25950
+sgc_codec,power_mw,11.4797
+sgc_codec,setup_slack_ns,0.034421
+sgc_codec,synth_cells,25923
 sgc_codec,timed_endpoints,30752
-sgc_codec,wire_length_um,214623
+sgc_codec,wire_length_um,215744
 sgc_codec_1g1,bench_lane_coords_per_cycle,8
 sgc_codec_1g1,bench_merged_coords_per_cycle,31.949
 sgc_codec_1g1,cell_area_um2,4437.73
@@ -21,14 +21,14 @@ sgc_codec_1g1,core_area_um2,11762.2
 sgc_codec_1g1,die_area_um2,12032.8
 sgc_codec_1g1,excepted_endpoints,408
 sgc_codec_1g1,exceptions,16
-sgc_codec_1g1,hold_slack_ns,0.001718
+sgc_codec_1g1,hold_slack_ns,0.001762
 sgc_codec_1g1,max_delays_ns,2.659
 sgc_codec_1g1,period_ns,0.909
-sgc_codec_1g1,power_mw,12.0288
-sgc_codec_1g1,setup_slack_ns,0.007536
-sgc_codec_1g1,synth_cells,25950
+sgc_codec_1g1,power_mw,12.0352
+sgc_codec_1g1,setup_slack_ns,0.007421
+sgc_codec_1g1,synth_cells,25923
 sgc_codec_1g1,timed_endpoints,30752
-sgc_codec_1g1,wire_length_um,214623
+sgc_codec_1g1,wire_length_um,215744
 sgc_codec_eco,bench_lane_coords_per_cycle,8
 sgc_codec_eco,bench_merged_coords_per_cycle,31.949
 sgc_codec_eco,cell_area_um2,4437.73
@@ -121,36 +121,36 @@ sgc_lane_eco_1g1,timed_endpoints,34169
 sgc_lane_eco_1g1,wire_length_um,277663
 sgc_top,bench_lane_coords_per_cycle,8
 sgc_top,bench_merged_coords_per_cycle,31.949
-sgc_top,cell_area_um2,2731.69
+sgc_top,cell_area_um2,2762.08
 sgc_top,core_area_um2,121156
 sgc_top,die_area_um2,121928
 sgc_top,excepted_endpoints,780
 sgc_top,exceptions,16
-sgc_top,hold_slack_ns,0.003954
+sgc_top,hold_slack_ns,0.001753
 sgc_top,max_delays_ns,1.9
 sgc_top,merge_rate,0.998406
 sgc_top,period_ns,1
-sgc_top,power_mw,126.935
-sgc_top,setup_slack_ns,0.080764
-sgc_top,synth_cells,11929
+sgc_top,power_mw,126.93
+sgc_top,setup_slack_ns,0.072703
+sgc_top,synth_cells,11920
 sgc_top,timed_endpoints,26572
-sgc_top,wire_length_um,239936
+sgc_top,wire_length_um,241776
 sgc_top_1g1,bench_lane_coords_per_cycle,8
 sgc_top_1g1,bench_merged_coords_per_cycle,31.949
-sgc_top_1g1,cell_area_um2,2731.69
+sgc_top_1g1,cell_area_um2,2762.08
 sgc_top_1g1,core_area_um2,121156
 sgc_top_1g1,die_area_um2,121928
 sgc_top_1g1,excepted_endpoints,780
 sgc_top_1g1,exceptions,16
-sgc_top_1g1,hold_slack_ns,0.003954
+sgc_top_1g1,hold_slack_ns,0.001753
 sgc_top_1g1,max_delays_ns,2.809
 sgc_top_1g1,merge_rate,0.998406
 sgc_top_1g1,period_ns,0.909
-sgc_top_1g1,power_mw,131.512
-sgc_top_1g1,setup_slack_ns,0.025709
-sgc_top_1g1,synth_cells,11929
+sgc_top_1g1,power_mw,131.504
+sgc_top_1g1,setup_slack_ns,0.022599
+sgc_top_1g1,synth_cells,11920
 sgc_top_1g1,timed_endpoints,26572
-sgc_top_1g1,wire_length_um,239936
+sgc_top_1g1,wire_length_um,241776
 sgc_top_rebuilt,bench_lane_coords_per_cycle,8
 sgc_top_rebuilt,bench_merged_coords_per_cycle,31.949
 sgc_top_rebuilt,cell_area_um2,2762.08
