@@ -3,7 +3,8 @@ POWER_OUT ?= $(BUILD)/power
 
 define power_grade
 power-breakdown-$(1):
-	$(PYTHON) scripts/power_breakdown.py --build $(BUILD) --suffix "$(GRADE_SUFFIX_$(1))" --out $(POWER_OUT)/$(1)
+	$(PYTHON) scripts/power_breakdown.py --build $(BUILD) --suffix "$(GRADE_SUFFIX_$(1))" --out $(POWER_OUT)/$(1) \
+	  $(foreach level,sgc_lane sgc_codec,--views $(level)=$(TOP_PART_$(level))/views)
 
 .PHONY: power-breakdown-$(1)
 endef

@@ -665,8 +665,8 @@ class Level:
         locations = read_def_locations(os.path.join(run, "layout", "final.def"), named)
         lane = next(name for name in self.partitions if self.instances[name].cell == "sgc_lane")
         codec = next(name for name in self.partitions if self.instances[name].cell == "sgc_codec")
-        lane_size = lef_size(os.path.join(self.args.build, "sgc_lane", "views", "sgc_lane.lef"), "sgc_lane")
-        codec_size = lef_size(os.path.join(self.args.build, "sgc_codec", "views", "sgc_codec.lef"), "sgc_codec")
+        lane_size = lef_size(os.path.join(self.args.views["sgc_lane"], "sgc_lane.lef"), "sgc_lane")
+        codec_size = lef_size(os.path.join(self.args.views["sgc_codec"], "sgc_codec.lef"), "sgc_codec")
         codec_x, codec_y, _ = locations[codec]
         west_lane = min((locations[name][0], name) for name in self.partitions
                         if self.instances[name].cell == "sgc_lane")[1]
@@ -998,6 +998,8 @@ def main():
     parser.add_argument("--root", default=".")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
                         help="read the level from the sign-off run NAME, such as sgc_codec=sgc_codec_eco")
+    parser.add_argument("--views", action="append", default=[], metavar="LEVEL=FOLDER", dest="view_folders",
+                        help="the partition's views that the top reads, such as sgc_codec=build/sgc_codec_eco/views")
     parser.add_argument("--clock-slew-ps", type=float, default=30.0)
     args = parser.parse_args()
     args.runs = {}
@@ -1006,6 +1008,12 @@ def main():
         if level not in LEVELS or not name:
             fail(f"--run {entry}: give LEVEL=NAME with a level of {', '.join(LEVELS)}")
         args.runs[level] = name
+    args.views = {level: os.path.join(args.build, level, "views") for level in PARTITIONS}
+    for entry in args.view_folders:
+        level, _, folder = entry.partition("=")
+        if level not in PARTITIONS or not folder:
+            fail(f"--views {entry}: give LEVEL=FOLDER with a partition of {', '.join(PARTITIONS)}")
+        args.views[level] = folder
     out = args.out or os.path.join(args.build, "power")
     try:
         levels = {}
