@@ -967,3 +967,12 @@ finding below has the run that covers it, and the record is
      - minor
      - ``ingress_gaps`` and ``frames_out`` run with the checker bound in.
      - ``make check-memory-gates`` (CI)
+   * - L-7
+     - ``make power-breakdown`` failed on the release build: it took the
+       codec's outline from ``build/sgc_codec/views``, which the release
+       flow no longer writes, since the codec's views are those of its ECO.
+     - minor
+     - The breakdown reads each partition's views where the top reads
+       them (``--views``, from ``TOP_PART_sgc_lane`` and
+       ``TOP_PART_sgc_codec``).
+     - ``make power-breakdown`` on the release build

@@ -166,10 +166,10 @@ partitions' lists hold each lane once, in the lane's own coordinates. A fix
 that uses a spare must take its inputs off the tie nets, and keep the tie
 cells in place.
 
-In release candidate 1.6 the close took 24 spares of the codec, so the
-codec's paths through its parser and delta stage now pass spare gates. The
-top was rebuilt in all layers with spare groups of its own, and the lanes
-are those of release 1.5.
+In release 1.6 the close took 24 spares of the codec, so the codec's paths
+through its parser and delta stage now pass spare gates. The top was built
+again in all layers with spare groups of its own, and the lanes are those of
+release 1.5.
 
 Power
 -----
@@ -181,7 +181,7 @@ each partition and 2% in the top. Signals stay on M7 and below.
 
 The power below is sign-off's on the workload of the top bench, at the
 typical corner in functional mode with ``ring_clk`` at 200 MHz, from the
-release 1.5 build (a clean clone of 6befb4a), at each grade. Every memory
+release 1.6 build (a clean clone of 26d30ce), at each grade. Every memory
 counts at its view's power plus the specification's estimate for it (lane
 15.0 mW, codec 3.2 mW, tracker 0.8 mW), and each partition counts at the top
 at its own run's power. Every memory clock pin has a clock gate that is
@@ -206,24 +206,24 @@ enabled only in the cycles in which the memory is accessed, and opened by
      - 0.80
      - 0.29% (0.27%)
    * - ``sgc_codec``
-     - 12.03 (11.47)
+     - 12.04 (11.48)
      - 4.52 (4.49)
      - 3.20
      - 7.51 (6.99)
      - 0.55
      - 0.15% (0.14%)
    * - ``sgc_top``, own cells and tracker
-     - 7.32 (6.95)
+     - 7.30 (6.94)
      - 3.49 (3.37)
      - 0.80
-     - 3.83 (3.58)
+     - 3.82 (3.57)
      - 0.14
      - 1.23% (1.19%)
    * - block
-     - 131.51 (126.94)
-     - 91.93 (90.26)
+     - 131.50 (126.93)
+     - 91.92 (90.26)
      - 64.00
-     - 39.58 (36.68)
+     - 39.58 (36.67)
      - 3.90
      - 1.52% at most, top and partition added
 
@@ -501,29 +501,23 @@ out, and so are the resets in ``func``, where only the level's inner bounds
 time them. The results are in ``runs/handoff.rst`` and
 ``runs/handoff_hold.rst``.
 
-Release candidate 1.6
-~~~~~~~~~~~~~~~~~~~~~
+Release 1.6
+~~~~~~~~~~~
 
-``make handoff-candidate`` builds the views of release candidate 1.6 into
-``build/handoff_candidate`` (the make variable ``HANDOFF_CANDIDATE`` names
-another folder), with the files, names and reads of the release's hand-off.
-The codec is release 1.5's layout after its metal-only ECO, handed over with
-the views that the ECO stage writes. The top is rebuilt in all layers from
-the patched sources on those views, and the lanes are those of release 1.5.
-Each level is read against the sign-off runs of its own configuration
-(``sgc_lane``, ``sgc_codec_eco`` and ``sgc_top_rebuilt``, with their 1.1 GHz
-twins), and the flat timing, the clock latency report and the spare lists
-come from the project's checks on the candidate's netlists and parasitics.
-The manifest names the candidate and where each level's layout comes from.
-The block's outline and pins and the partitions' pins are those of release
-1.5, so a chip built around release 1.5 takes the candidate's abstracts
-unchanged.
+Release 1.6 hands over the codec as release 1.5's layout after its
+metal-only ECO, with the views that the ECO stage writes, the top built from
+``rtl/`` on those views, and the lanes of release 1.5. ``make handoff``
+builds them with the files, names and reads above, each level read against
+the sign-off runs of its own configuration, and the manifest names the
+release and where each level's layout comes from. The block's outline and
+pins and the partitions' pins are those of release 1.5, so a chip built
+around release 1.5 takes release 1.6's abstracts unchanged.
 
-.. list-table:: Figures of the candidate, ``func``, at 1.1 GHz and (in brackets) at 1.0 GHz
+.. list-table:: Figures of release 1.6, ``func``, at 1.1 GHz and (in brackets) at 1.0 GHz
    :header-rows: 1
 
    * - figure
-     - candidate
+     - release 1.6
      - release 1.5
    * - setup at SS, lane, codec, top
      - +8.3, +7.4, +22.6 ps (+35.3, +34.4, +72.7 ps)
@@ -548,6 +542,7 @@ unchanged.
      - 0.29%, 0.15%, 1.23% (0.27%, 0.14%, 1.19%)
      - the same
 
-The figures come from the candidate's whole sign-off runs and from ``make
-candidate-checks-grades`` on the same build (``runs/functional_eco.rst``).
-Every read of the candidate's hand-off is held to those sign-off runs.
+The figures come from the release's whole sign-off runs and from ``make
+checks-grades`` on the same build (``runs/release_1_6.rst``). Every read of
+the hand-off is held to those sign-off runs. The release candidate's
+hand-off, ``make handoff-candidate`` at 5d79a97, gave the same layouts.
