@@ -8,7 +8,8 @@ total. Area is standard cells alone, in um2. A dash marks a figure that the
 stage does not give.
 
 The RTL is frozen at commit 628e460, as :doc:`rtl_freeze` records with the
-runs that called for its last changes.
+runs that called for its last changes, the close command of release 1.6
+among them.
 
 .. list-table::
    :header-rows: 1
@@ -661,6 +662,42 @@ runs that called for its last changes.
      - 0
      - 0
      - 2,762
+   * - :doc:`release_1_6`
+     - lane
+     - release 1.5's layout byte for byte; SIGNOFF PASS at 1.1 and 1.0 GHz, recorded and released, 28.04 / 27.13 mW
+     - +8.3
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,275
+   * - :doc:`release_1_6`
+     - codec
+     - release 1.5's layout with the close in metal, 24 spares; SIGNOFF PASS at 1.1 and 1.0 GHz, recorded and released, 12.04 / 11.48 mW
+     - +7.4
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 4,438
+   * - :doc:`release_1_6`
+     - top
+     - built from rtl/ on the codec's ECO; SIGNOFF PASS at 1.1 and 1.0 GHz, recorded and released, block 131.50 / 126.93 mW
+     - +22.6
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 2,762
+   * - :doc:`release_1_6`
+     - all
+     - flat timing at 909 and 1000 ps on sign-off's parasitics, own checks pass at both periods
+     - +13.9
+     - 0
+     - +2.5
+     - -
+     - -
+     - -
 
 Pictures
 --------
@@ -673,12 +710,14 @@ Pictures
      - build
    * - ``sgc_top_final.png``
      - the routed top with the partitions as blocks and its clock nets
-     - release build of 6befb4a (:doc:`release_1_5`), ``make picture-final-top``
+     - release build of 26d30ce (:doc:`release_1_6`), ``make picture-final-top``
    * - ``sgc_top_gds.png``, ``sgc_lane_final.png``, ``sgc_codec_final.png``
      - M4 and M6 of each level's final GDS, the block's with the partitions
-       merged
-     - release build of 6befb4a (:doc:`release_1_5`), ``make
-       picture-final-top``, ``-lane`` and ``-codec``
+       merged, the codec's after its metal-only ECO
+     - release build of 26d30ce (:doc:`release_1_6`), ``make
+       picture-final-top`` and ``-lane``, and the codec's picture drawn by
+       the command that ``make picture-metal-eco-codec`` runs since 44b40ba;
+       the lane's is the same file as release 1.5's
    * - ``sgc_top_rebuilt_final.png``, ``sgc_top_rebuilt_gds.png``, ``sgc_codec_eco_final.png``
      - release candidate 1.6: the rebuilt top with its clock nets and its GDS with the partitions merged, and M4
        and M6 of the codec's GDS after its metal-only ECO
