@@ -82,7 +82,8 @@ def main():
     parser.add_argument("--work", default="work", help="folder of intermediate files, left out")
     parser.add_argument("--stamps", required=True, help="folder with the commit that built each file")
     parser.add_argument("--build", required=True, help="the release or candidate that the views hand over")
-    parser.add_argument("--source", nargs="+", required=True, metavar="LEVEL=TEXT", help="where each level's layout comes from")
+    parser.add_argument("--source", action="append", required=True, metavar="LEVEL=TEXT",
+                        help="where a level's layout comes from, once for each level")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -92,6 +93,8 @@ def main():
             level, _, text = entry.partition("=")
             if not level or not text.strip():
                 raise ManifestError(f"no source given for '{entry}'")
+            if level in dict(sources):
+                raise ManifestError(f"two sources given for {level}")
             sources.append((level, text.strip()))
         head = git("rev-parse", "HEAD")
         described = git("describe", "--always", "--dirty", "--abbrev=12")
