@@ -976,3 +976,11 @@ finding below has the run that covers it, and the record is
        them (``--views``, from ``TOP_PART_sgc_lane`` and
        ``TOP_PART_sgc_codec``).
      - ``make power-breakdown`` on the release build
+   * - L-8
+     - The hand-off manifest took only the last ``--source`` that make
+       passed, so the candidate's manifest and the first of release 1.6
+       named the codec's source alone, not the top's or the lane's.
+     - minor
+     - Each ``--source`` adds a level, and a level given twice fails.
+       Release 1.6's manifest was written again with every level.
+     - ``make handoff`` (the manifest's second line)
