@@ -288,10 +288,21 @@ the specification's memory adders, 23.50 mW on the memory clock pins,
 tree and gates and 4.42 mW of memory access and leakage, and the tracker
 4.383 mW.
 
-Leakage at SS, as information (``make power-ss-lane`` and ``-codec``, one
-``--only power`` run a level and grade with ``signoff/power_ss/``), reads as at
-release 1.5: the lane 0.982 mW and the codec 0.769 mW (0.768 mW at 1.0 GHz).
-The top's run was still running at the declaration.
+.. table:: Leakage at SS, mW, as information (``make power-ss-LEVEL``, one ``--only power`` run a level and grade with ``signoff/power_ss/``)
+
+   =========================  =========  =========  =====================
+   level                      1.1 GHz    1.0 GHz    release 1.5, 1.1 GHz
+   =========================  =========  =========  =====================
+   sgc_lane                   0.982      0.982      0.982
+   sgc_codec                  0.769      0.768      0.769
+   sgc_top, own cells         0.244      0.244      0.229
+   block                      4.941      4.940      4.926
+   =========================  =========  =========  =====================
+
+The lane and the codec leak as at release 1.5, since their cells are
+release 1.5's and the codec's ECO only wires spares that were placed. The
+top's own cells leak 0.015 mW more, since its layout was built again (17,231
+placed cells). The top's runs ended after the declaration of this release.
 
 
 Hand-off
@@ -329,3 +340,11 @@ locked benches still reset ``rst_n`` for 17 cycles at every period, fewer
 than the 19 that 1.1 GHz needs. The close's mutants were not run again on this
 build (``make close-mutants`` ran on ``rtl/`` before it). The hand-off LEF carries no antenna data, and no LVS was run on the
 hand-off files.
+
+
+CI
+--
+
+``make test`` (CI) passed on a clean clone of 14f7faa, the declaration of
+this release, with an empty home folder, in 16 minutes (945 s), beside the
+top's leakage runs.

@@ -33,9 +33,9 @@ level and grade, the power breakdown and `make handoff`. The breakdown
 failed at 26d30ce on a view that the release flow no longer writes, and ran
 on the same build with the fix of 51cdf3e; the hand-off's manifest was
 written again with the fix of 2bc5ddf, which names every level's source.
-`make test` (CI) passed on a clean clone of fdbacc1 (18 minutes, with an
-empty home folder), and its run on the declaration is named in
-`runs/release_1_6.rst`, the record. The records of releases 1.0 to 1.5 and of
+`make test` (CI) passed on clean clones of fdbacc1 (18 minutes) and of
+14f7faa, the declaration of this release (16 minutes), each with an empty
+home folder. The record is `runs/release_1_6.rst`. The records of releases 1.0 to 1.5 and of
 the release candidate (`runs/functional_eco.rst`) stand as they were.
 
 | level | how it changed from release 1.5 | sign-off at 1.0 and 1.1 GHz |
@@ -136,8 +136,8 @@ Open items:
 - The power recovered rests on the memory views' clock pin energy, which
   the views charge on every edge; a real memory with its enable low would not
   draw all of it. Further recovery was not tried. Leakage at SS, read as
-  information, is that of release 1.5 in the lane and the codec
-  (`runs/release_1_6.rst`).
+  information, is 4.94 mW in the block at both grades (4.93 mW at release
+  1.5), 0.015 mW more in the top's own cells, whose layout was built again.
 - The top's channels hold no spare group, since their tracks carry the
   partition buses and the clock trunks.
 - The locked benches pass with some wrong memory clock gates, which only the
