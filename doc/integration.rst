@@ -124,6 +124,25 @@ now a close, and its slot ends up closed. A save that sets bit 3 (op 3) is
 still a save. Bits [7:4] of every command and bits [31:16] of a save or a
 close are reserved and sent as 0.
 
+Residual order
+--------------
+
+The lane adds a slot's error-feedback residual to the first peer of each
+round and not, as the requirements describe, when the last expected peer
+arrives. Software that models the block must follow the order of
+:doc:`interface` (Accumulation). The two orders give the same result unless
+a contribution or a partial sum of the round clamps to 32 bits, which the
+lane counts in ACC_SAT. The residual memory has one port, and the first peer
+reads it so that a completion only writes it, which keeps the merge rate at
+0.99 or more.
+
+For example, take a slot of two expected peers with bucket exponent ``e``,
+residual exponent 15 and residual 32767 at coordinate 0. A first peer of 7
+at scale ``e + 29`` and a last peer of -8 at scale ``e + 28``, every other
+coordinate zero, leave the lane as -1 at scale ``e``. Adding the residual
+last would give 1,073,709,055 and a block of 7 at scale ``e + 27``. A chip
+whose software counts ACC_SAT can tell which rounds may differ.
+
 Register ring
 -------------
 

@@ -50,3 +50,14 @@ def test_round_and_residual_exponent_examples():
     assert egress == [data_frame(46, 30, sparse({2: 7, 3: -3, 4: 1}))]
     assert unpack_int4(block.lo_log[2][-1].data)[:5] == [0, 0, 7, -3, 1]
     assert block.feed_frames([save_frame(46)]) == [residual_frame(46, 5, sparse({2: 250, 3: -5000}))]
+
+
+def test_residual_with_first_peer_example():
+    block = Block()
+    block.feed_frames([open_frame(0, 2, 100),
+                       residual_frame(0, 15, sparse({0: 32767})),
+                       data_frame(0, 129, sparse({0: 7})),
+                       data_frame(0, 128, sparse({0: -8}))])
+    completed = block.completed_blocks()
+    assert [(frame.scale, frame.values) for frame in completed] == [(100, (-1,))]
+    assert block.counters()["lane0"]["ACC_SAT"] == 1

@@ -59,6 +59,7 @@ the release candidate (`runs/functional_eco.rst`) stand as they were.
 | static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.29%, codec 0.15%, top 1.23% | lane 0.27%, codec 0.14%, top 1.19% | the same at each grade |
 | merge rate (top bench, workload) | at least 0.99 | 0.998 | 0.998 | 0.998 |
 | requantization latency, stall between peers (lane bench) | 12 cycles, 0 | 10 cycles, 0 | 10 cycles, 0 | 10 cycles, 0 |
+| residual added when the last expected peer arrives (requirements) | as the requirements | not met: the lane adds it with the first peer of a round, so a round whose contribution or sum clamps (ACC_SAT) gives another result | the same | the same |
 | power on the workload (sign-off, typical corner) | block at most 177.3 mW | block 131.50 mW, lane 28.04 mW, codec 12.04 mW | block 126.93 mW, lane 27.13 mW, codec 11.48 mW | 131.51 mW (126.94 mW) |
 | mutants caught (all, control): sign-off's figure, and in brackets the locked bench's alone, which binds at a release | 85%, 70% | lane 100%, 95% (90%, 85%); codec 96.7%, 95% (90%, 95%); top 96.7%, 100% (90%, 90%) | the same | lane 100%, 95%; codec 93.3%, 95%; top 90%, 100% |
 | line and branch coverage | 90%, 90% | lane 100%, 100%; codec 100%, 99.5%; top 100%, 99.8% | the same | lane 100%, 100%; codec 100%, 99.5%; top 99.8%, 99.6% |
@@ -87,6 +88,16 @@ and the case holds the close's values.
 
 Open items:
 
+- The lane adds a slot's residual with the first peer of a round, where the
+  requirements add it when the last expected peer arrives. The two orders
+  agree unless a contribution or a sum of the round clamps to 32 bits, which
+  ACC_SAT counts. For example, with `r` = 15 and residual 32767, a first peer
+  of 7 at scale e + 29 and a last peer of -8 at scale e + 28 leave the lane
+  as -1 at scale e, where the requirements' order gives 7 at scale e + 27.
+  The residual memory has one port, and a completion that read it as well as
+  writing it would hold the merge rate below 0.99 (review item DR-16), so the
+  first peer reads it and a completion only writes (`doc/interface.rst`,
+  Accumulation; `doc/integration.rst`, Residual order).
 - Sign-off's electrical check judges clock pins by the Liberty limit and not
   by the constraints' clock path limit, so `signoff/pending` lists the item
   with a 'tool:' reason, and `make check-clock-slew` (in `make checks`) is
