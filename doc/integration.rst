@@ -68,7 +68,7 @@ Resets and start-up
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins, active low, and can
 be driven in any order. They must be held low for the lengths below, with the
-clocks running and ``ring_clk`` at 188 MHz or more. The derivation is in
+clocks running and ``ring_clk`` from 188 to 200 MHz. The derivation is in
 :doc:`interface`. Each domain can be reset alone while the other keeps
 running.
 

@@ -48,6 +48,10 @@ raise and drop ``in_valid`` and change ``in_data`` in any cycle. Once
 taken. The only exception is a core reset, which drops ``out_valid`` at once
 (see Resets).
 
+The figures in cycles in this chapter hold with ``clk`` at its grade and
+``ring_clk`` from 188 to 200 MHz, and the reset lengths also with a slower
+``clk`` (see Resets).
+
 ``in_ready`` is high while the codec holds fewer than four beats, counted from
 the oldest beat that the parser still needs. Beats that lie wholly inside a
 malformed frame that is being skipped are taken and dropped.
@@ -174,6 +178,7 @@ scale. The longest egress data frame is 228 bits (``n`` = 28, ``w`` = 3).
 Frames are packed back to back with the same rule on the last 31 bits of a
 beat as on ingress. In every cycle in which the packer receives no new frame,
 it sends the partly filled beat at once with the rest zero, which is a pad.
+Every egress beat holds frame bits.
 Egress beat boundaries therefore depend on timing, and a checker compares
 frames, not beats. A saved residual reaches the packer in four consecutive
 cycles, so a residual frame is never cut by such a pad.
@@ -631,7 +636,7 @@ stalls internally as needed, and the stall is not visible except as time.
      - outcome
    * - two data frames of one slot in consecutive cycles
      - stream order, the second sees the first's tracker update and accumulator sum, with no stall within a round
-   * - data frames of the two slots of one tracker word in consecutive cycles
+   * - data frames of the two slots of one tracker word (slots 2i and 2i + 1) in consecutive cycles
      - stream order, each slot keeps its own fields
    * - open followed at once by data of that slot
      - the data is the first peer of the new round
@@ -689,8 +694,9 @@ lane, because each of its blocks both reads and writes the residual memory.
 
 A lane serves only its own slots. When consecutive data frames go to one lane,
 for example from peers in lockstep whose slots differ by multiples of four, the
-block runs at that lane's rate and the dispatch queues of the other lanes run
-empty. The specification guarantees the results in that case and no rate.
+dispatch queues of the other lanes run empty. Peers of one slot within a round
+are still taken every four cycles, and other streams that load one lane get
+their results and no rate.
 
 The requantized block of a completing block leaves its lane at most 12 cycles
 after the lane accepted that block. The latency is counted in rising edges of
@@ -733,7 +739,8 @@ mapped, when a write goes to a read-only register, or when the node's core
 domain is in reset. Otherwise a write that finds the register's handshake
 still busy sets ``busy``. A write with neither flag is taken. A read replaces
 the two data words with the register value, which is the ring copy during a
-core reset and zero for an unmapped address. Packets with ``done`` = 1 pass
+core reset and zero for an unmapped address. A write returns its data words
+unchanged. Packets with ``done`` = 1 pass
 unchanged, and a packet that returns with ``done`` = 0 had a hop count above 5.
 
 .. table:: Registers
@@ -742,7 +749,8 @@ unchanged, and a packet that returns with ``done`` = 0 had a hop count above 5.
    address  name             node   access  cleared by   meaning
    =======  ===============  =====  ======  ===========  ============================================================
    0x00     ID               all    ro      constant     0x53470100 top, 0x53470200 codec, 0x53470308 lane
-   0x01     STATUS           all    ro      live         bit 0 core domain in reset, bit 1 handshake busy
+   0x01     STATUS           all    ro      live         bit 0 core domain in reset, bit 1 handshake busy,
+                                                         bits [31:2] read 0
    0x02     SEED             lane   rw      ring_rst_n   generator seed
    0x04     TRACK_SLOT       top    rw      ring_rst_n   a write starts a read of that slot's tracker entry
    0x05     TRACK_DATA       top    ro      ring_rst_n   ``{7'b0, open, exponent, arrived, expected}`` of the
@@ -778,7 +786,8 @@ TRACK_SLOT holds the slot number in bits [7:0], and its other bits read as
 zero. After a TRACK_SLOT write, STATUS bit 1 of the top's node stays 1 until
 TRACK_DATA holds the entry of that slot as it stood when the write reached the
 core, so a read of TRACK_DATA after the bit has fallen returns it. The fields
-of a slot that was never opened or closed since power-up are unknown. After a
+of a slot that was never opened or closed since power-up are unknown, except
+the open bit, which reads 0 after a core reset. After a
 close the entry reads open 0, ``expected`` 0, ``arrived`` 0 and the close's
 bits [31:24] as exponent, which a conforming sender sets to zero. For a slot
 that was already closed this read-back is the only trace of the close. A core
@@ -790,7 +799,8 @@ STATUS bit 1 reads 0.
 
 Every register has one owner domain. SEED and TRACK_SLOT live in ``ring_clk``
 flops and reach the core through a four-phase request and acknowledge
-handshake. A write is refused as busy from the moment it is taken until that
+handshake. A write is taken when its header passes its node. A write is
+refused as busy from the moment it is taken until that
 handshake has completed and its acknowledge has fallen again, and also while a
 push that a reset started is still running. STATUS bit 1 shows the busy flag
 of the node's handshake, and STATUS bit 0 the core reset as the ring side sees
@@ -802,7 +812,8 @@ without pause. ``ring_rst_n`` clears the copies. A read returns the latest
 copy, so a read shortly after an event or after a core reset can return the
 earlier value. The copy is refreshed about every 8 ``ring_clk`` cycles, and a
 read at least 20 ``ring_clk`` cycles after the last event returns the final
-count, at either grade. "both" in the table means that each reset
+count, at either grade. A read from 20 ``ring_clk`` cycles after
+``ring_rst_n`` rises returns the count. "both" in the table means that each reset
 clears its own side.
 
 
@@ -904,7 +915,8 @@ Ring reset alone
 
 ``ring_rst_n`` clears the ring nodes, the ring copies of the counters, SEED
 and TRACK_SLOT, and the ``ring_clk`` side of every handshake. The core keeps
-running and no stream transfer is lost. Packets inside the ring are lost. After
+running and no stream transfer is lost. Packets inside the ring are lost, and
+``ring_out`` is 0 while the ring is in reset. After
 the ring reset ends, every lane pushes its SEED of 0 to the core, which
 reseeds its generator only if its copy differs from 0.
 
@@ -916,7 +928,7 @@ so a packet that the top's node takes is served throughout the ring.
 
 When ``ring_rst_n`` cuts a SEED handshake, the core may or may not have taken
 the new seed. The push of 0 that follows the ring reset reloads the generator
-with seed 0 in the first case and changes nothing in the second.
+with seed 0 unless the core's copy is already 0.
 
 When ``ring_rst_n`` cuts a TRACK_SLOT read, the reply is dropped. After the
 ring reset TRACK_SLOT and TRACK_DATA both read 0 until the next accepted
@@ -932,7 +944,7 @@ Minimum reset lengths
 
 The minimum length of ``rst_n`` depends on the speed grade, because the core
 reset must last a time that ``ring_clk`` sets. The lengths below hold while
-``ring_clk`` runs at 188 MHz or more, which leaves the ring clock 6% of
+``ring_clk`` runs from 188 to 200 MHz, which leaves the ring clock 6% of
 tolerance below its 200 MHz. A core clock slower than its grade only makes the
 cycles longer, so the row of the grade still holds.
 
