@@ -28,9 +28,10 @@ module sgc_handshake #(
     .q   (acknowledge_seen)
   );
 
-  // busy until the acknowledge of the last request has fallen again, also after a source reset
+  // busy until the acknowledge of the last request has fallen again, also after a source reset.
+  // nothing launches in reset, so source_data holds while the destination may still capture it.
   assign src_busy = request || acknowledge_seen;
-  assign launch = src_start && !src_busy;
+  assign launch = src_start && !src_busy && !src_rst;
 
   always_ff @(posedge src_clk) begin
     if (src_rst) begin
