@@ -65,7 +65,6 @@ module sgc_top_tracker
   logic        take;
   logic        write;
 
-  logic        write_valid;
   logic        write_enable;
   logic [7:0]  write_slot;
   slot_entry_t write_entry;
@@ -86,10 +85,10 @@ module sgc_top_tracker
     end
   end
 
-  // read stage
+  // read stage. only updates that are written are forwarded, since the memory holds the rest.
   assign lookup_slot = debug_pending ? requested_slot : head.slot;
-  assign match_newer = frame_valid && (frame.slot == lookup_slot);
-  assign match_older = write_valid && (write_slot == lookup_slot);
+  assign match_newer = write && (frame.slot == lookup_slot);
+  assign match_older = write_enable && (write_slot == lookup_slot);
 
   sgc_tracker_ram u_ram (
     .clk     (clk),
@@ -214,10 +213,8 @@ module sgc_top_tracker
   // write stage, and the update written at the previous edge
   always_ff @(posedge clk) begin
     if (rst) begin
-      write_valid <= 1'b0;
       write_enable <= 1'b0;
     end else begin
-      write_valid <= frame_valid;
       write_enable <= write;
     end
   end
