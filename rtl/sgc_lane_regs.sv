@@ -35,6 +35,7 @@ module sgc_lane_regs
   logic        core_in_reset;
   logic        core_was_in_reset;
   logic        push_pending;
+  logic        reg_busy;
   logic        seed_start;
   logic        seed_busy;
   logic [31:0] seed_register;
@@ -59,7 +60,7 @@ module sgc_lane_regs
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
     .reg_rdata (reg_rdata),
-    .reg_busy  (seed_busy),
+    .reg_busy  (reg_busy),
     .reg_error (core_in_reset)
   );
 
@@ -83,11 +84,15 @@ module sgc_lane_regs
     end
   end
 
-  // a push is owed after the ring reset and after every core reset
+  // a push is owed after the ring reset, after every core reset and for a write
+  // that finds the handshake busy. an owed push sends seed_register, which by then
+  // holds the last write.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       push_pending <= 1'b1;
     end else if (core_was_in_reset && !core_in_reset) begin
+      push_pending <= 1'b1;
+    end else if (reg_write && seed_busy) begin
       push_pending <= 1'b1;
     end else if (seed_start && !seed_busy) begin
       push_pending <= 1'b0;
@@ -95,6 +100,7 @@ module sgc_lane_regs
   end
 
   assign seed_start = reg_write || push_pending;
+  assign reg_busy = seed_busy || push_pending;
 
   sgc_handshake #(
     .WIDTH (32)
@@ -162,7 +168,7 @@ module sgc_lane_regs
   always_comb begin
     case (reg_addr)
       ADDR_ID: reg_rdata = LANE_ID;
-      ADDR_STATUS: reg_rdata = {30'h0, seed_busy, core_in_reset};
+      ADDR_STATUS: reg_rdata = {30'h0, reg_busy, core_in_reset};
       ADDR_SEED: reg_rdata = seed_register;
       ADDR_ACC_SAT: reg_rdata = counter_copy[31:0];
       ADDR_SCALE_SAT: reg_rdata = counter_copy[63:32];
