@@ -371,6 +371,7 @@ module sgc_lane
     .rst             (rst),
     .ring_clk        (ring_clk),
     .ring_rst        (ring_rst),
+    .ring_rst_n      (ring_rst_n),
     .ring_in         (ring_in),
     .ring_out        (ring_out),
     .acc_sat_event   (acc_sat_event),

@@ -5,6 +5,7 @@ module sgc_lane_regs
   input  logic                 rst,
   input  logic                 ring_clk,
   input  logic                 ring_rst,
+  input  logic                 ring_rst_n,
 
   input  logic [RING_BITS-1:0] ring_in,
   output logic [RING_BITS-1:0] ring_out,
@@ -36,6 +37,8 @@ module sgc_lane_regs
   logic        core_was_in_reset;
   logic        push_pending;
   logic        reg_busy;
+  logic        ring_hold;
+  logic        seed_reset;
   logic        seed_start;
   logic        seed_busy;
   logic [31:0] seed_register;
@@ -102,6 +105,16 @@ module sgc_lane_regs
   assign seed_start = reg_write || push_pending;
   assign reg_busy = seed_busy || push_pending;
 
+  // the core side stays in reset from the ring reset pin until the ring's reset has ended
+  sgc_ring_hold u_ring_hold (
+    .clk        (clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_rst   (ring_rst),
+    .hold       (ring_hold)
+  );
+
+  assign seed_reset = rst || ring_hold;
+
   sgc_handshake #(
     .WIDTH (32)
   ) u_seed_handshake (
@@ -111,7 +124,7 @@ module sgc_lane_regs
     .src_data  (reg_write ? reg_wdata : seed_register),
     .src_busy  (seed_busy),
     .dst_clk   (clk),
-    .dst_rst   (rst),
+    .dst_rst   (seed_reset),
     .dst_valid (seed_valid),
     .dst_data  (seed)
   );

@@ -237,6 +237,7 @@ module sgc_top_hub
     .rst             (rst),
     .ring_clk        (ring_clk),
     .ring_rst        (ring_rst),
+    .ring_rst_n      (ring_rst_n),
     .ring_in         (ring_in),
     .ring_out        (ring_out),
     .closed_drop     (closed_drop),

@@ -6,6 +6,7 @@ module sgc_top_regs
   input  logic                 rst,
   input  logic                 ring_clk,
   input  logic                 ring_rst,
+  input  logic                 ring_rst_n,
 
   input  logic [RING_BITS-1:0] ring_in,
   output logic [RING_BITS-1:0] ring_out,
@@ -44,7 +45,7 @@ module sgc_top_regs
   logic [7:0]   track_slot;
   logic         track_pending;
   logic         track_request_busy;
-  logic         ring_in_reset;
+  logic         ring_hold;
   logic         track_reset;
   logic         result_pending;
   logic         result_busy;
@@ -122,16 +123,18 @@ module sgc_top_regs
     end
   end
 
-  // the core side of a tracker read is also reset while the ring is in reset, so
-  // that no reply to a request from before a ring reset is launched or raised
-  // after it. a destination that leaves reset would otherwise take it again.
-  sgc_sync u_ring_reset_sync (
-    .clk (clk),
-    .d   (ring_rst),
-    .q   (ring_in_reset)
+  // the core side of a tracker read is also reset from the ring reset pin until
+  // the ring's reset has ended, so that no reply to a request from before a ring
+  // reset is launched or raised after it. a destination that leaves reset would
+  // otherwise take it again.
+  sgc_ring_hold u_ring_hold (
+    .clk        (clk),
+    .ring_rst_n (ring_rst_n),
+    .ring_rst   (ring_rst),
+    .hold       (ring_hold)
   );
 
-  assign track_reset = rst || ring_in_reset;
+  assign track_reset = rst || ring_hold;
 
   sgc_handshake #(
     .WIDTH (8)
