@@ -16,6 +16,7 @@
     "rtl/sgc_codec_skid.sv",
     "rtl/sgc_handshake.sv",
     "rtl/sgc_reset_sync.sv",
+    "rtl/sgc_ring_hold.sv",
     "rtl/sgc_ring_node.sv",
     "rtl/sgc_skid_ram.sv",
     "rtl/sgc_sync.sv"

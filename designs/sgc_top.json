@@ -34,6 +34,7 @@
     "rtl/sgc_lane_round.sv",
     "rtl/sgc_res_ram.sv",
     "rtl/sgc_reset_sync.sv",
+    "rtl/sgc_ring_hold.sv",
     "rtl/sgc_ring_node.sv",
     "rtl/sgc_skid_ram.sv",
     "rtl/sgc_sync.sv",

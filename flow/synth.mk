@@ -1,4 +1,4 @@
-SHARED_RTL := rtl/sgc_pkg.sv rtl/sgc_sync.sv rtl/sgc_reset_sync.sv rtl/sgc_clock_gate.sv rtl/sgc_handshake.sv rtl/sgc_ring_node.sv
+SHARED_RTL := rtl/sgc_pkg.sv rtl/sgc_sync.sv rtl/sgc_reset_sync.sv rtl/sgc_clock_gate.sv rtl/sgc_handshake.sv rtl/sgc_ring_node.sv rtl/sgc_ring_hold.sv
 # a level's own package goes ahead of its units
 units = $(filter %_pkg.sv,$(wildcard rtl/$(1)_*.sv)) $(filter-out %_pkg.sv,$(wildcard rtl/$(1)_*.sv)) rtl/$(1).sv
 LANE_RTL := $(SHARED_RTL) rtl/sgc_acc_ram.sv rtl/sgc_res_ram.sv $(call units,sgc_lane)
