@@ -107,7 +107,7 @@ load_ff = 10.0
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer in sgc_reset_sync"
+reason = "asynchronous reset pins, each into its own domain's two-flop synchronizer in sgc_reset_sync, and ring_rst_n also into the core clock's two-flop synchronizer in sgc_ring_hold, which holds the core's side of the ring-to-core handshakes in reset"
 
 [[crossing]]
 scheme = "other"
@@ -117,8 +117,8 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds the r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*.request", "*.acknowledge", "u_core_reset.rst_q"]
-reason = "handshake request and acknowledge, and the core's reset as the ring node reads it, each into a two-flop sgc_sync"
+from = ["*.request", "*.acknowledge", "u_core_reset.rst_q", "u_ring_reset.rst_q"]
+reason = "handshake request and acknowledge, the core's reset as the ring node reads it, and the ring's reset as sgc_ring_hold reads it in the core clock, each into a two-flop sgc_sync"
 
 [[crossing]]
 scheme = "qualified"

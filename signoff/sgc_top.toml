@@ -93,7 +93,7 @@ reason = "the scan inputs reach only the partitions' scan_in pins, behind which 
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into its own two-flop synchronizer in sgc_reset_sync"
+reason = "asynchronous reset pins, each into its own domain's two-flop synchronizer in sgc_reset_sync, and ring_rst_n also into the core clock's two-flop synchronizer in sgc_ring_hold, which holds the core's side of the ring-to-core handshakes in reset"
 
 [[crossing]]
 scheme = "other"
@@ -104,7 +104,7 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds the r
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.request", "*.acknowledge", "u_hub.u_core_reset.rst_q", "u_hub.u_ring_reset.rst_q"]
-reason = "handshake request and acknowledge, the core's reset as the ring node reads it, and the ring's reset as the tracker debug handshake reads it, each into a two-flop sgc_sync"
+reason = "handshake request and acknowledge, the core's reset as the ring node reads it, and the ring's reset as sgc_ring_hold reads it in the core clock for the tracker debug handshake, each into a two-flop sgc_sync"
 
 [[crossing]]
 scheme = "qualified"
