@@ -367,10 +367,14 @@ Loading a seed sets ``x = {32'h9E3779B9, seed}``. A core reset sets
 ``x = {32'h9E3779B9, 32'h0}`` and the core's copy of the seed to 0. The ring
 side of a lane pushes SEED to the core after every accepted SEED write (with
 the written value), when ``ring_rst_n`` ends, and when it sees the core reset
-end through its synchronizer. The core reloads the generator only when the
+end through its synchronizer. A write that finds a push still running is
+pushed after it, so when a write meets a push that a reset started, the
+written value is in force. The core reloads the generator only when the
 pushed value differs from its copy, and then stores it as its copy. A reload
 falls between two completing blocks, never inside one, so every completing
-block takes its four outputs from one sequence. After a core reset the lane
+block takes its four outputs from one sequence. A pushed seed is in force for
+every completing block that the lane accepts after the push has arrived, at
+most 9 ``ring_clk`` and 6 ``clk`` cycles after the write is taken. After a core reset the lane
 takes no transfer until the first push after that reset has arrived, whether
 or not its value differs from the copy, so a seed written before the reset is
 in force for the first block after it.
@@ -802,8 +806,7 @@ flops and reach the core through a four-phase request and acknowledge
 handshake. A write is taken when its header passes its node. A write is
 refused as busy from the moment it is taken until that
 handshake has completed and its acknowledge has fallen again, and also while a
-push that a reset started is still running. STATUS bit 1 shows the busy flag
-of the node's handshake, and STATUS bit 0 the core reset as the ring side sees
+push is running or owed. STATUS bit 1 shows the node's busy flag, and STATUS bit 0 the core reset as the ring side sees
 it through its synchronizer.
 
 The counters are 32 bits wide, wrap, count in ``clk`` flops that ``rst_n``
@@ -932,12 +935,19 @@ with seed 0 unless the core's copy is already 0.
 
 When ``ring_rst_n`` cuts a TRACK_SLOT read, the reply is dropped. After the
 ring reset TRACK_SLOT and TRACK_DATA both read 0 until the next accepted
-TRACK_SLOT write, which is answered as usual. The core sees the ring reset
-through a two-flop synchronizer and holds its side of the TRACK_SLOT
-handshakes in reset while it lasts, so no reply from before the ring reset is
-sent after it. The ring side also loads TRACK_DATA only from a reply that
+TRACK_SLOT write, which is answered as usual. No reply from before the ring
+reset is sent after it, because the core holds its side of the TRACK_SLOT
+handshakes in reset as described below. The ring side also loads TRACK_DATA only from a reply that
 arrives while a read is pending, and the ring reset clears that flag. The
 minimum length of ``ring_rst_n`` is therefore unchanged by this path.
+
+The core sees ``ring_rst_n`` through a two-flop synchronizer of its own. From
+the pin's fall until it sees the ring's internal reset end, it holds its side
+of every transfer from the ring, the SEED pushes and the TRACK_SLOT reads, in
+reset. A request from before the ring reset, or from the ring's state at
+power-up, is therefore never taken. A ``ring_rst_n`` pulse shorter than its
+minimum can leave that hold set until the next ring reset, and the lanes then
+take no seed push.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -968,7 +978,8 @@ reset no more than one cycle apart, which the reset wire bounds derived in
 Every flop that needs a reset is reset synchronously, so one edge of internal
 reset clears the pipelines and queues. The longer lengths come from the
 handshakes between the domains. A handshake source that is reset drops its
-request, and it must stay in reset until its destination can no longer see
+request and launches nothing until its reset ends, so its data holds, and it
+must stay in reset until its destination can no longer see
 the old request, which takes three destination cycles (two synchronizer flops
 and the capture flop). Otherwise the destination could take the old request
 after the source has raised a new one with new data, and capture data that is
@@ -1016,4 +1027,6 @@ old one and dropped. With the cycle lost at the pin, ``ring_rst_n`` needs 4
 ``ring_clk`` cycles at both grades.
 
 With both resets together, each domain follows its own rule above, and the
-order in which the two pins rise is free.
+order in which the two pins rise is free. Whatever the state at power-up, no
+lane takes a block before the push that follows both resets, and every lane
+rounds with seed 0 until a SEED write.
