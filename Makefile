@@ -23,23 +23,18 @@ GRADE_PERIODS := $(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade)))
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
-include tools/eco.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/backend.mk
 include flow/top.mk
 
-# the build folders that each level's configurations read beside $(BUILD): the codec's metal-only ECO and release 1.5's
-# layout that it started from, and at the top the codec's ECO'd views
-signoff_config_level = $(firstword $(subst _1g, ,$(1)))
-signoff_vars_sgc_codec = -D start=$(CODEC_LAYOUT) -D eco=$(ECO_DIR_codec)
-signoff_vars_sgc_top = -D codec=$(ECO_DIR_codec)
-signoff_vars = -D build=$(BUILD) $(signoff_vars_$(call signoff_config_level,$(1)))
+# every level's configurations read the build folder alone
+signoff_vars = -D build=$(BUILD)
 
 # early sign-off of each level: constraints and taps on the synthesized netlist, or on a placed DEF that the layout
-# hands in; the codec's on its synthesis of rtl/
+# hands in
 LANE_EARLY ?= $(LANE_SYNTH)/netlist.v
-CODEC_EARLY ?= $(CODEC_RELEASE_SYNTH)/netlist.v
+CODEC_EARLY ?= $(CODEC_SYNTH)/netlist.v
 TOP_EARLY ?= $(TOP_SYNTH)/netlist.v
 
 # $(call early_run,CONFIGURATION,NETLIST OR DEF)
@@ -104,9 +99,9 @@ test: test-model ci
 
 .PHONY: test test-model
 
-# the whole sign-off from a clean checkout: the lane and release 1.5's codec to GDS, the codec's metal-only ECO to
-# rtl/ with its views, the top built from rtl/ on those very layouts, each signed off, then the project's own checks,
-# every run at both grades on the one build. one whole run at a time, since a run of the top takes about 25 GB.
+# the whole sign-off from a clean checkout: every level built from rtl/ to GDS, the partitions with their views and
+# the top on those very layouts, each signed off, then the project's own checks, every run at both grades on the one
+# build. one whole run at a time, since a run of the top takes about 25 GB.
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -120,7 +115,7 @@ define signoff_grade
 signoff-lane-$(1): final-lane views-lane
 	$$(call signoff_run,sgc_lane$(GRADE_SUFFIX_$(1)))
 
-signoff-codec-$(1): final-codec metal-eco-codec
+signoff-codec-$(1): final-codec views-codec
 	$$(call signoff_run,sgc_codec$(GRADE_SUFFIX_$(1)))
 
 signoff-top-$(1): final-top
@@ -153,6 +148,5 @@ include checks/memory_gates.mk
 include tests/close_cases.mk
 include checks/close.mk
 include flow/handoff.mk
-include flow/metal_eco.mk
 include flow/power.mk
 include flow/classes.mk

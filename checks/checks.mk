@@ -19,7 +19,7 @@ CHECK_RTL_sgc_top := $(TOP_RTL) $(filter-out $(TOP_RTL),$(LANE_RTL) $(CODEC_RTL)
 
 # final netlists of each level
 CHECK_NETLIST_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.v
-CHECK_NETLIST_sgc_codec ?= $(ECO_DIR_codec)/layout/6_final.v
+CHECK_NETLIST_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.v
 CHECK_NETLIST_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.v
 CHECK_BLOCK_NETLISTS = $(CHECK_NETLIST_sgc_top) $(CHECK_NETLIST_sgc_lane) $(CHECK_NETLIST_sgc_codec)
 
@@ -94,13 +94,13 @@ CHECK_CORNERS := slow fast
 CHECK_CLOCK_CORNERS := slow typical fast
 CHECK_SDC_DIR ?= constraints
 CHECK_DEF_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.def
-CHECK_DEF_sgc_codec ?= $(ECO_DIR_codec)/layout/6_final.def
+CHECK_DEF_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.def
 CHECK_DEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.def
 CHECK_SPEF_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final_rcx.spef
-CHECK_SPEF_sgc_codec ?= $(ECO_DIR_codec)/layout/6_final_rcx.spef
+CHECK_SPEF_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final_rcx.spef
 CHECK_SPEF_sgc_top ?= $(BUILD)/sgc_top/layout/6_final_rcx.spef
 CHECK_VIEWS_sgc_lane ?= $(BUILD)/sgc_lane/views/sgc_lane
-CHECK_VIEWS_sgc_codec ?= $(ECO_DIR_codec)/views/sgc_codec
+CHECK_VIEWS_sgc_codec ?= $(BUILD)/sgc_codec/views/sgc_codec
 CHECK_PARTITION_SPEFS = u_codec $(CHECK_SPEF_sgc_codec) $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_SPEF_sgc_lane))
 
 # kit views of each level, with the partitions as blocks at the top
@@ -229,7 +229,7 @@ CHECK_INSERTED_sgc_codec ?= $(BUILD)/sgc_codec/layout/2_spares.def
 CHECK_INSERTED_sgc_top ?= $(BUILD)/sgc_top/layout/2_spares.def
 # the spares that a metal-only ECO took, where a level has one: their outputs drive the patch, and the list marks them
 CHECK_SPARES_USED_sgc_lane ?=
-CHECK_SPARES_USED_sgc_codec ?= $(ECO_DIR_codec)/layout/spares_used.tsv
+CHECK_SPARES_USED_sgc_codec ?=
 CHECK_SPARES_USED_sgc_top ?=
 
 define spare_level
@@ -284,28 +284,6 @@ checks: check-reset-x check-reset-x-netlist check-scan check-clocks check-clocks
 checks-grades: checks $(foreach period,$(filter-out $(CHECK_PERIOD),$(GRADE_PERIODS)),checks-timing-p$(period))
 
 .PHONY: checks checks-grades check-flat
-
-# the layouts that release 1.6 keeps, against another build: release 1.5's (RELEASE_1_5_BUILD) for the lane with its
-# views and the base of the codec's ECO, and the release candidate's (CANDIDATE_BUILD) for the codec's ECO with its
-# views and the top, which the candidate built in sgc_top_rebuilt
-RELEASE_1_5_BUILD ?=
-CANDIDATE_BUILD ?=
-
-check-release-1-5-layouts: final-lane views-lane final-codec scripts/compare_layouts.py
-	@test -n "$(RELEASE_1_5_BUILD)" || { echo "give RELEASE_1_5_BUILD, a build folder of release 1.5"; exit 1; }
-	@mkdir -p $(CHECKS)
-	$(PYTHON_EXE) scripts/compare_layouts.py --ours $(BUILD) --theirs $(RELEASE_1_5_BUILD) --level sgc_lane --level sgc_codec \
-	  --layout-only sgc_codec --report $(CHECKS)/release_1_5_layouts.rpt
-
-check-candidate-layouts: metal-eco-codec final-top scripts/compare_layouts.py
-	@test -n "$(CANDIDATE_BUILD)" || { echo "give CANDIDATE_BUILD, the build folder of the release candidate"; exit 1; }
-	@mkdir -p $(CHECKS)
-	$(PYTHON_EXE) scripts/compare_layouts.py --ours $(BUILD) --theirs $(CANDIDATE_BUILD) --level sgc_codec --level sgc_top \
-	  --ours-folder sgc_codec=$(notdir $(ECO_DIR_codec)) --theirs-folder sgc_codec=sgc_codec_eco \
-	  --theirs-folder sgc_top=sgc_top_rebuilt/sgc_top --final-only sgc_codec --layout-only sgc_top \
-	  --report $(CHECKS)/candidate_layouts.rpt
-
-.PHONY: check-release-1-5-layouts check-candidate-layouts
 
 # surviving mutants that have no effect at the ports, each proved so and seen to differ where it may
 check-mutant-proofs: rtl/sgc_pkg.sv rtl/sgc_codec_encoder.sv $(wildcard checks/mutant_proofs/*)

@@ -13,7 +13,7 @@ CLOSE_RELEASED_RTL = $(call rtl_1_5,$(CHECK_RTL_sgc_top))
 
 # netlists of a gate-level run: the release's final ones by default, and the kit's cell models
 CLOSE_NETLIST_sgc_top ?= $(BUILD)/sgc_top/layout/6_final.v
-CLOSE_NETLIST_sgc_codec ?= $(BUILD)/sgc_codec_eco/layout/6_final.v
+CLOSE_NETLIST_sgc_codec ?= $(BUILD)/sgc_codec/layout/6_final.v
 CLOSE_NETLIST_sgc_lane ?= $(BUILD)/sgc_lane/layout/6_final.v
 CLOSE_CELL_MODELS ?= $(CHECK_CELL_MODELS)
 CLOSE_NETLISTS = $(CLOSE_NETLIST_sgc_top) $(CLOSE_NETLIST_sgc_codec) $(CLOSE_NETLIST_sgc_lane) $(CHECK_RAMS)

@@ -13,16 +13,16 @@ handoff_period = $(if $(call handoff_grade,$(1)),$(GRADE_PERIOD_$(call handoff_g
 handoff_period_env = $(if $(call handoff_grade,$(1)),CORE_PERIOD=$(call handoff_period,$(1)),-u CORE_PERIOD)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_BUILD ?= release 1.6
-HANDOFF_SOURCE_sgc_top ?= release 1.6, built from rtl/
-HANDOFF_SOURCE_sgc_lane ?= release 1.5's layout
-HANDOFF_SOURCE_sgc_codec ?= release 1.5's layout with the metal-only ECO of the close ($(call eco_name,codec))
+HANDOFF_SOURCE_sgc_top ?= built from rtl/
+HANDOFF_SOURCE_sgc_lane ?= built from rtl/
+HANDOFF_SOURCE_sgc_codec ?= built from rtl/
 HANDOFF_TIMEOUT := timeout 1800
 STA ?= sta
 
 # the commit that the views are built from, marked when the working tree differs from it
 HANDOFF_COMMIT := $(shell git rev-parse --short=12 HEAD)$(if $(shell git status --porcelain),-dirty)
 
-# the layout of each level and the partitions' views that the top reads, the codec's after its metal-only ECO
+# the layout of each level and the partitions' views that the top reads
 HANDOFF_LAYOUT_sgc_top ?= $(TOP_LAYOUT)
 HANDOFF_LAYOUT_sgc_lane ?= $(TOP_PART_sgc_lane)/layout
 HANDOFF_LAYOUT_sgc_codec ?= $(TOP_PART_sgc_codec)/layout

@@ -83,7 +83,6 @@ endef
 SPARES_ENV_sgc_top := SPARE_PLAN_REACH=28
 
 LANE_LAYOUT := $(BUILD)/sgc_lane/layout
-CODEC_LAYOUT := $(BUILD)/sgc_codec/layout
 
 $(eval $(call layout_level,sgc_lane,lane,$(LANE_SYNTH)/netlist.v,\
   $(call platform_lefs,fakeram7_64x256 fakeram_256x64),\
@@ -93,10 +92,10 @@ $(eval $(call layout_level,sgc_codec,codec,$(CODEC_SYNTH)/netlist.v,\
   $(call platform_lefs,fakeregfile_64x64),\
   $(call platform_libs,fakeregfile_64x64),$(call platform_libs,fakeregfile_64x64),partition,flow/south_edge.tcl))
 
-# the top reads the routed partitions as blocks, from the views that the back end writes: the lane's own, and the
-# codec's after its metal-only ECO (flow/metal_eco.mk). another build folder may hand either in.
+# the top reads the routed partitions as blocks, from the views that the back end writes. another build folder may
+# hand either in.
 TOP_PART_sgc_lane ?= $(BUILD)/sgc_lane
-TOP_PART_sgc_codec ?= $(ECO_DIR_codec)
+TOP_PART_sgc_codec ?= $(BUILD)/sgc_codec
 top_part_views = $(foreach level,sgc_lane sgc_codec,$(TOP_PART_$(level))/views/$(level)$(1))
 TOP_BLOCK_VIEWS := $(foreach view,.lef _slow.lib _fast.lib,$(call top_part_views,$(view)))
 $(eval $(call layout_level,sgc_top,top,$(TOP_SYNTH)/netlist.v,\

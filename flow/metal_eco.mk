@@ -1,3 +1,5 @@
+# ran at commit 252f968 and is not part of the build
+
 # metal-only ECO of a level: an RTL patch from eco/ on a copy of the sources that the released layout was built from,
 # synthesized as the release is, and mapped onto the spare cells of that layout. the codec takes the close command
 # onto release 1.5's layout, and the lane keeps its rehearsal patch. the top has none, since release 1.6 builds it
@@ -21,9 +23,9 @@ ECO_MACROS_lane := fakeram7_64x256 fakeram_256x64
 ECO_MACROS_codec := fakeregfile_64x64
 ECO_MACROS_top := fakeregfile_128x64
 
-# the top's ECO reads the codec's ECO'd views and layout and the released lane's; ECO_DIR_codec is set in
-# flow/synth.mk, since the codec's release synthesis lies there
+# the top's ECO reads the codec's ECO'd views and layout and the released lane's
 ECO_DIR_lane ?= $(BUILD)/sgc_lane_eco
+ECO_DIR_codec ?= $(BUILD)/sgc_codec_eco
 ECO_DIR_top ?= $(BUILD)/sgc_top_eco
 ECO_CODEC_VIEWS ?= $(ECO_DIR_codec)/views
 ECO_CODEC_LAYOUT ?= $(ECO_DIR_codec)/layout

@@ -40,10 +40,8 @@ TOP_SYNTH := $(BUILD)/sgc_top/synth
 $(LANE_SYNTH)/netlist.v: $(LANE_RTL) constraints/sgc_lane_func.sdc $(CORE_PERIOD_FILE) tools/synth.tcl tools/tools.mk
 	$(call synthesize,sgc_lane,$(LANE_SYNTH),constraints/sgc_lane_func.sdc,,$(LANE_RTL))
 
-# the codec's layout is release 1.5's, and rtl/ reaches it by the metal-only ECO (flow/metal_eco.mk)
-$(CODEC_SYNTH)/netlist.v: $(RTL_1_5_DIR)/.reversed constraints/sgc_codec_func.sdc $(CORE_PERIOD_FILE) tools/synth.tcl \
-  tools/tools.mk
-	$(call synthesize,sgc_codec,$(CODEC_SYNTH),constraints/sgc_codec_func.sdc,,$(call rtl_1_5,$(CODEC_RTL)))
+$(CODEC_SYNTH)/netlist.v: $(CODEC_RTL) constraints/sgc_codec_func.sdc $(CORE_PERIOD_FILE) tools/synth.tcl tools/tools.mk
+	$(call synthesize,sgc_codec,$(CODEC_SYNTH),constraints/sgc_codec_func.sdc,,$(CODEC_RTL))
 
 $(TOP_SYNTH)/netlist.v: $(TOP_RTL) constraints/sgc_top_func.sdc $(CORE_PERIOD_FILE) tools/synth.tcl tools/tools.mk
 	$(call synthesize,sgc_top,$(TOP_SYNTH),constraints/sgc_top_func.sdc,sgc_codec sgc_lane,$(TOP_RTL))
@@ -68,12 +66,9 @@ LANE_PROVED ?= $(LANE_SYNTH)/netlist.v
 equivalence-lane: $(LANE_SYNTH)/netlist.v $(LANE_PROVED) flow/drop_ports.py tools/equivalence.yaml
 	$(call prove,sgc_lane,$(LANE_RTL),$(LANE_SYNTH),$(LANE_PROVED),$(BUILD)/sgc_lane/equivalence,clk ring_clk)
 
-# the codec's synthesis of rtl/, which its metal-only ECO maps onto release 1.5's layout, against its RTL
-ECO_DIR_codec ?= $(BUILD)/sgc_codec_eco
-CODEC_RELEASE_SYNTH := $(ECO_DIR_codec)/synth
-CODEC_PROVED ?= $(CODEC_RELEASE_SYNTH)/netlist.v
-equivalence-codec: $(CODEC_RELEASE_SYNTH)/netlist.v $(CODEC_PROVED) flow/drop_ports.py tools/equivalence.yaml
-	$(call prove,sgc_codec,$(CODEC_RTL),$(CODEC_RELEASE_SYNTH),$(CODEC_PROVED),$(BUILD)/sgc_codec/equivalence,clk ring_clk)
+CODEC_PROVED ?= $(CODEC_SYNTH)/netlist.v
+equivalence-codec: $(CODEC_SYNTH)/netlist.v $(CODEC_PROVED) flow/drop_ports.py tools/equivalence.yaml
+	$(call prove,sgc_codec,$(CODEC_RTL),$(CODEC_SYNTH),$(CODEC_PROVED),$(BUILD)/sgc_codec/equivalence,clk ring_clk)
 
 # the same proof on the stitched netlist after global placement, the last netlist of the flow that CI runs
 LANE_PLACED := $(BUILD)/sgc_lane/layout/2_global_place

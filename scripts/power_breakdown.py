@@ -997,9 +997,9 @@ def main():
     parser.add_argument("--suffix", default="", help="of each level's sign-off run, as the grade's configurations name it")
     parser.add_argument("--root", default=".")
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=NAME",
-                        help="read the level from the sign-off run NAME, such as sgc_codec=sgc_codec_eco")
+                        help="read the level from the sign-off run NAME of the build, in place of its own name")
     parser.add_argument("--views", action="append", default=[], metavar="LEVEL=FOLDER", dest="view_folders",
-                        help="the partition's views that the top reads, such as sgc_codec=build/sgc_codec_eco/views")
+                        help="the partition's views that the top reads, such as sgc_codec=build/sgc_codec/views")
     parser.add_argument("--clock-slew-ps", type=float, default=30.0)
     args = parser.parse_args()
     args.runs = {}

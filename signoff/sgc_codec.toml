@@ -18,21 +18,13 @@ model = ["ram/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["ram/fakeram_256x64.sv"]
 
-# release 1.5's layout, and its metal-only ECO to rtl/ in a build folder of its own
 [vars]
 build = "build"
-start = "build/sgc_codec/layout"
-eco = "build/sgc_codec_eco"
 
 [files]
-synth = "$eco/synth/netlist.v"
-def = "$eco/layout/6_final.def"
-gds = "$eco/layout/6_final.gds"
-
-[frozen]
-start = "$start/6_final.def"
-keep = ["base_layers", "placement", "pins", "outline"]
-reason = "a metal-only ECO: the close command takes spare cells that release 1.5's layout placed, and only wires change"
+synth = "$build/sgc_codec/synth/netlist.v"
+def = "$build/sgc_codec/layout/6_final.def"
+gds = "$build/sgc_codec/layout/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -17,10 +17,8 @@ model = ["ram/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["ram/fakeregfile_64x64.sv"]
 
-# the codec's layout after its metal-only ECO
 [vars]
 build = "build"
-codec = "build/sgc_codec_eco"
 
 [files]
 synth = "$build/sgc_top/synth/netlist.v"
@@ -40,9 +38,9 @@ sdc = ["constraints/sgc_top_shift.sdc"]
 # hardened partitions
 [[macro]]
 name = "sgc_codec"
-lef = "$codec/views/sgc_codec.lef"
-gds = "$codec/layout/6_final.gds"
-lib = { slow = "$codec/views/sgc_codec_slow.lib", typical = "$codec/views/sgc_codec_typical.lib", fast = "$codec/views/sgc_codec_fast.lib" }
+lef = "$build/sgc_codec/views/sgc_codec.lef"
+gds = "$build/sgc_codec/layout/6_final.gds"
+lib = { slow = "$build/sgc_codec/views/sgc_codec_slow.lib", typical = "$build/sgc_codec/views/sgc_codec_typical.lib", fast = "$build/sgc_codec/views/sgc_codec_fast.lib" }
 report = "$build/signoff/sgc_codec/report.json"
 
 [[macro]]
