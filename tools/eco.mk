@@ -1,3 +1,5 @@
+# ran at commit 252f968 and is not part of the build
+
 # $(call map_patch,SOURCE,CELLS,NETLIST,ARRIVALS)
 # synthesis of a metal-only ECO patch onto the free spare cells that the file CELLS names, one cell a line, for
 # speed where an SDC of the inputs' arrivals is given
