@@ -23,6 +23,7 @@ GRADE_PERIODS := $(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade)))
 .DELETE_ON_ERROR:
 
 include tools/tools.mk
+include checks/releases.mk
 include flow/synth.mk
 include flow/layout.mk
 include flow/backend.mk

@@ -6,33 +6,6 @@ CODEC_RTL := $(SHARED_RTL) rtl/sgc_skid_ram.sv $(call units,sgc_codec)
 # the top reads the partitions' own files only for their ports
 TOP_RTL := $(SHARED_RTL) rtl/sgc_tracker_ram.sv $(call units,sgc_top) rtl/sgc_codec.sv rtl/sgc_lane.sv
 
-# release 1.5's sources: rtl/ without the close command, whose patch is taken back out. The codec's layout of
-# release 1.5 is the base of its metal-only ECO, and the checksums, written from that release's commit, show the
-# copy to be that release's sources.
-RTL_1_5_DIR := $(BUILD)/rtl_1_5
-RTL_1_5_PATCH := eco/slot_close/rtl.patch
-RTL_1_5_SUMS := eco/slot_close/release_1_5.sha256
-RTL_1_5_COMMIT := 7287b97
-rtl_1_5 = $(patsubst rtl/%,$(RTL_1_5_DIR)/rtl/%,$(1))
-
-$(RTL_1_5_DIR)/.reversed: $(wildcard rtl/*.sv) $(RTL_1_5_PATCH) $(RTL_1_5_SUMS)
-	rm -rf $(RTL_1_5_DIR) && mkdir -p $(RTL_1_5_DIR)
-	cp -r rtl $(RTL_1_5_DIR)/
-	patch -R -p1 -d $(RTL_1_5_DIR) --no-backup-if-mismatch --quiet < $(RTL_1_5_PATCH)
-	cd $(RTL_1_5_DIR) && sha256sum --strict --quiet -c $(abspath $(RTL_1_5_SUMS))
-	test "$$(ls $(RTL_1_5_DIR)/rtl | wc -l)" = "$$(grep -c '  rtl/' $(RTL_1_5_SUMS))"
-	touch $@
-
-rtl-1.5: $(RTL_1_5_DIR)/.reversed
-
-# the checksums above, from the release's commit in this repository's history
-release-1-5-sums:
-	{ echo "# release 1.5's rtl/ at $(RTL_1_5_COMMIT), written by make release-1-5-sums"; \
-	  for file in $$(git ls-tree --name-only $(RTL_1_5_COMMIT) rtl/); do \
-	    echo "$$(git show $(RTL_1_5_COMMIT):$$file | sha256sum | cut -d ' ' -f 1)  $$file"; done; } > $(RTL_1_5_SUMS)
-
-.PHONY: rtl-1.5 release-1-5-sums
-
 LANE_SYNTH := $(BUILD)/sgc_lane/synth
 CODEC_SYNTH := $(BUILD)/sgc_codec/synth
 TOP_SYNTH := $(BUILD)/sgc_top/synth
