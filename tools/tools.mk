@@ -55,6 +55,10 @@ endef
 simulate = $(SIMULATOR) sim --threads $(THREADS) --seed 1 --top $(1) $(addprefix +define+,$(2)) $(3) \
   -nospecify $(addprefix -v ,$(4)) $(addprefix +,$(5))
 
+# $(call random_start,SEED,MODULE): simulator options under which every instance of MODULE starts from a random
+# two-state value drawn from SEED, among the sources of a simulate call
+random_start = --two-state=random:$(1) --two-state-module $(2)
+
 # the checker's own names for the equivalence targets
 eqcheck-lane: equivalence-lane
 eqcheck-lane-placed: equivalence-lane-placed
