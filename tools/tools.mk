@@ -56,8 +56,9 @@ simulate = $(SIMULATOR) sim --threads $(THREADS) --seed 1 --top $(1) $(addprefix
   -nospecify $(addprefix -v ,$(4)) $(addprefix +,$(5))
 
 # $(call random_start,SEED,MODULE): simulator options under which every instance of MODULE starts from a random
-# two-state value drawn from SEED, among the sources of a simulate call
-random_start = --two-state=random:$(1) --two-state-module $(2)
+# two-state value drawn from SEED, among the sources of a simulate call. MODULE's own assertions are dropped, because
+# they wait for a reset pin that is low from the start, and a power-up run starts with the pins high.
+random_start = --two-state=random:$(1) --two-state-module $(2) --two-state-no-assert
 
 # the checker's own names for the equivalence targets
 eqcheck-lane: equivalence-lane
