@@ -35,6 +35,9 @@ module sgc_lane_directed_tb;
   localparam logic [31:0] SEED_OTHER = 32'h0DD0_0000;
 
   localparam real RING_PERIOD_NS = 5.016;
+  localparam real RING_SLOW_NS = 5.319;
+  localparam logic [31:0] GOLDEN = 32'h9E37_79B9;
+  localparam logic [7:0] ROUND_EXP = 8'd100;
 
   // the internal core reset must cover three ring_clk periods at 188 MHz and the setup time, and the pin can lose a
   // cycle, so the minimum follows the core period: 17 cycles at 1.0 ns and 19 at 0.909 ns
@@ -59,13 +62,65 @@ module sgc_lane_directed_tb;
     forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
+  // bench random numbers, seeded by +start=N in the power-up runs
+  logic [31:0] random_state = 32'h2545_F491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int pick(input int range);
+    return int'(next_random() % range);
+  endfunction
+
+  // the power-up runs draw the ring clock's phase and period, the pins' fall times and the ring reset's length
+  real ring_period_ns = RING_PERIOD_NS;
+  real ring_phase_ns = 2.11;
+  bit power_up_run;
+  bit drawn = 1'b0;
+  real core_fall_ns;
+  real ring_fall_ns;
+  int ring_held_cycles;
+  int start_seed = 1;
+
+  function automatic void draw_power_up();
+    string name;
+    if (drawn) return;
+    drawn = 1'b1;
+    name = "pending";
+    void'($value$plusargs("test=%s", name));
+    power_up_run = name == "power_up" || name == "power_up_ring_held";
+    if (!power_up_run) return;
+    read_timing();
+    void'($value$plusargs("start=%d", start_seed));
+    random_state ^= 32'(start_seed) * 32'h9E37_79B9;
+    repeat (3) void'(next_random());
+    ring_phase_ns = 0.01 * pick(500);
+    ring_period_ns = RING_PERIOD_NS + 0.001 * pick(int'((RING_SLOW_NS - RING_PERIOD_NS) * 1000.0) + 1);
+    core_fall_ns = 0.1 * pick(40) * clk_period_ns;
+    ring_fall_ns = core_fall_ns + 0.1 * (pick(21) - 10) * clk_period_ns;
+    if (ring_fall_ns < 0.0) ring_fall_ns = 0.0;
+    ring_held_cycles = name == "power_up_ring_held" ? 5 + pick(40) : ring_reset_cycles;
+  endfunction
+
   initial begin
-    #(2.11);
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    draw_power_up();
+    #(ring_phase_ns);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
-  logic rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
+  // the power-up runs start with both pins high
+  logic rst_n;
+  logic ring_rst_n;
+
+  initial begin
+    draw_power_up();
+    rst_n = power_up_run;
+    ring_rst_n = power_up_run;
+  end
   logic test_mode = 1'b0;
   logic li_valid = 1'b0;
   logic li_ready;
@@ -255,9 +310,33 @@ module sgc_lane_directed_tb;
   logic [PAYLOAD_BITS-1:0] probe_data;
   int probes_seen = 0;
 
+  // requantized blocks that the bench's model expects, per slot: scale and block
+  logic [135:0] model_queue [64][$];
+  string model_note [64][$];
+  bit model_checks = 1'b0;
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge clk) if (rst_n === 1'b0) core_reset_seen = 1'b1;
+
   always @(posedge clk) begin
     int index;
-    if (output_checks && lo_valid === 1'b1) begin
+    logic [135:0] expected;
+    string note;
+    if (model_checks) begin
+      if (core_reset_seen && rst_n === 1'b1 && lo_valid === 1'b1) begin
+        outputs_received++;
+        last_progress = cycle;
+        if (model_queue[lo_slot].size() == 0)
+          fail($sformatf("lo transfer of kind %0d for slot %0d that the model does not send", lo_kind, lo_slot));
+        else begin
+          expected = model_queue[lo_slot].pop_front();
+          note = model_note[lo_slot].pop_front();
+          if (lo_kind !== 2'd1 || lo_beat !== 2'd0 || {lo_scale, lo_data} !== expected)
+            fail($sformatf("lo block of slot %0d (%s): kind %0d beat %0d scale %0d data %032h, expected scale %0d data %032h",
+                           lo_slot, note, lo_kind, lo_beat, lo_scale, lo_data, expected[135:128], expected[127:0]));
+        end
+      end else if (core_reset_seen && rst_n === 1'b1 && lo_valid !== 1'b0) fail("lo_valid is unknown");
+    end else if (output_checks && lo_valid === 1'b1) begin
       outputs_received++;
       last_progress = cycle;
       if (probe_only) begin
@@ -329,8 +408,12 @@ module sgc_lane_directed_tb;
     end
   end
 
+  bit ring_reset_seen = 1'b0;
+
+  always @(posedge ring_clk) if (ring_rst_n === 1'b0) ring_reset_seen = 1'b1;
+
   always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1) monitor_word = 0;
+    if (!ring_reset_seen || ring_rst_n !== 1'b1) monitor_word = 0;
     else begin
       case (monitor_word)
         0: begin
@@ -401,7 +484,7 @@ module sgc_lane_directed_tb;
         output_checks = 1'b1;
       end
       begin
-        #(ring_reset_cycles * RING_PERIOD_NS);
+        #(ring_reset_cycles * ring_period_ns);
         ring_rst_n = 1'b1;
       end
     join
@@ -509,6 +592,248 @@ module sgc_lane_directed_tb;
     end
   endtask
 
+  // the lane's generator as the specification gives it
+  logic [63:0] generator;
+
+  function automatic logic [63:0] step(input logic [63:0] x);
+    x ^= x << 13;
+    x ^= x >> 7;
+    x ^= x << 17;
+    return x;
+  endfunction
+
+  function automatic int clamp4(input int value);
+    if (value < -8) return -8;
+    if (value > 7) return 7;
+    return value;
+  endfunction
+
+  task automatic requantize(input int sums [32], input logic [7:0] exponent, output logic [127:0] block,
+                            output logic [7:0] scale);
+    logic [63:0] words [4];
+    logic [30:0] maximum;
+    logic [31:0] fraction;
+    logic [7:0] top_bits;
+    logic [7:0] random_byte;
+    int length;
+    int k;
+    int q;
+    maximum = '0;
+    for (int i = 0; i < 32; i++) maximum |= 31'(sums[i] ^ (sums[i] >>> 31));
+    length = 0;
+    while (length < 31 && (maximum >> length) != 0) length++;
+    k = length + 1 - 4;
+    if (k < 0) k = 0;
+    if (int'(exponent) + k > 254) k = 254 - int'(exponent);
+    scale = 8'(int'(exponent) + k);
+    for (int o = 0; o < 4; o++) begin
+      generator = step(generator);
+      words[o] = generator;
+    end
+    for (int i = 0; i < 32; i++) begin
+      random_byte = words[i / 8][8 * (i % 8) +: 8];
+      if (k == 0) q = clamp4(sums[i]);
+      else begin
+        fraction = 32'(sums[i]) & ((32'd1 << k) - 32'd1);
+        top_bits = k >= 8 ? 8'(fraction >> (k - 8)) : 8'(fraction << (8 - k));
+        q = clamp4((sums[i] >>> k) + ((int'(top_bits) + int'(random_byte) >= 256) ? 1 : 0));
+      end
+      block[4*i +: 4] = 4'(q);
+    end
+  endtask
+
+  function automatic logic [191:0] peer_record(input logic [5:0] slot, input logic [7:0] scale, input bit first,
+                                               input bit last, input logic [127:0] block);
+    logic [191:0] record;
+    record = '0;
+    record[156:155] = 2'd1;
+    record[153:148] = slot;
+    record[147:140] = scale;
+    record[139:132] = ROUND_EXP;
+    record[131] = first;
+    record[130] = last;
+    record[127:0] = block;
+    return record;
+  endfunction
+
+  // an open and two peers at shifts 12 and 8, whose fractions use the generator's bytes
+  task automatic send_round(input logic [5:0] slot, input string note);
+    logic [127:0] first;
+    logic [127:0] second;
+    logic [127:0] result;
+    logic [7:0] scale;
+    int sums [32];
+    int value;
+    for (int i = 0; i < 32; i++) begin
+      value = i == 0 ? 7 : pick(15) - 7;
+      first[4*i +: 4] = 4'(value);
+      sums[i] = value * 4096;
+      value = pick(15) - 8;
+      if (value >= 0) value++;
+      second[4*i +: 4] = 4'(value);
+      sums[i] += value * 256;
+    end
+    requantize(sums, ROUND_EXP, result, scale);
+    model_queue[slot].push_back({scale, result});
+    model_note[slot].push_back(note);
+    outputs_expected++;
+    offer(open_record(slot));
+    offer(peer_record(slot, ROUND_EXP + 8'd12, 1'b1, 1'b0, first));
+    offer(peer_record(slot, ROUND_EXP + 8'd8, 1'b0, 1'b1, second));
+  endtask
+
+  // one access with whatever flags it is answered
+  task automatic ring_send(input bit write, input logic [7:0] address, input logic [31:0] value, input string what);
+    int waited;
+    returned.delete();
+    send_queue.push_back({1'b1, 3'd0, write, 3'b000, address, value});
+    waited = 0;
+    while (returned.size() == 0 && waited < 60) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (returned.size() == 0) begin
+      fail({what, ": ring packet did not return"});
+      finish_run();
+    end
+    reply_header = returned[0][47:32];
+    reply_data = returned[0][31:0];
+    if ((reply_header & 16'hFCFF) !== {1'b1, 3'd0, write, 1'b1, 2'b00, address})
+      fail($sformatf("%s: ring reply header %04h", what, reply_header));
+  endtask
+
+  // STATUS until the core is out of reset and the handshake idle, without error
+  task automatic ring_settle_reset();
+    int tries;
+    tries = 0;
+    do begin
+      repeat (2) @(posedge ring_clk);
+      ring_send(1'b0, REG_STATUS, 32'h0, "STATUS");
+      tries++;
+    end while ((reply_header[9:8] !== 2'b00 || reply_data[1:0] !== 2'b00) && tries < 40);
+    if (reply_header[9:8] !== 2'b00 || reply_data[1:0] !== 2'b00)
+      fail($sformatf("the lane does not settle after a core reset: STATUS reply %04h %08h", reply_header, reply_data));
+  endtask
+
+  // R-1: a SEED write whose header passes the lane's node in every ring cycle from the start of a core reset to 40
+  // cycles after it; a taken write is in force for every later block, a refused one leaves the old seed
+  int outcome_count [3];
+
+  task automatic seed_sweep(input real ring_ns);
+    logic [31:0] old_seed;
+    logic [31:0] new_seed;
+    logic [31:0] in_force;
+    logic [1:0] flags;
+    string outcome;
+    int lead;
+    ring_period_ns = ring_ns;
+    repeat (4) @(posedge ring_clk);
+    for (int offset = -4; offset <= 44; offset++) begin
+      old_seed = 32'h5EED_0000 ^ 32'(offset * 16) ^ 32'(int'(ring_ns * 1000.0) << 12);
+      new_seed = ~old_seed;
+      ring_check(1'b1, REG_SEED, old_seed, 3'b100, "SEED write ahead of the core reset");
+      ring_settle();
+
+      // the header passes the node one edge after the driver puts it on ring_in
+      @(posedge ring_clk);
+      lead = offset < 0 ? -offset : 0;
+      returned.delete();
+      fork
+        begin
+          repeat (lead) @(posedge ring_clk);
+          #(0.2 + 0.13 * (offset & 7));
+          rst_n = 1'b0;
+          #(core_reset_cycles * clk_period_ns);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (offset > 0 ? offset - 1 : 0) @(posedge ring_clk);
+          send_queue.push_back({1'b1, 3'd0, 1'b1, 3'b000, REG_SEED, new_seed});
+        end
+      join
+      for (int waited = 0; waited < 100 && returned.size() == 0; waited++) @(posedge ring_clk);
+      if (returned.size() == 0) begin
+        fail("the SEED write in the sweep did not return");
+        finish_run();
+      end
+      flags = returned[0][41:40];
+      case (flags)
+        2'b00: begin
+          in_force = new_seed;
+          outcome = "taken";
+          outcome_count[0]++;
+        end
+        2'b10: begin
+          in_force = old_seed;
+          outcome = "busy";
+          outcome_count[1]++;
+        end
+        2'b01: begin
+          in_force = old_seed;
+          outcome = "error";
+          outcome_count[2]++;
+        end
+        default: begin
+          in_force = old_seed;
+          outcome = "busy and error";
+          fail("SEED write answered with both busy and error");
+        end
+      endcase
+      $display("ring %0.3f ns: SEED write at edge %0d of the core reset: %s", ring_ns, offset, outcome);
+      ring_settle_reset();
+      ring_expect(REG_SEED, in_force, $sformatf("SEED after a write at edge %0d", offset));
+      generator = {GOLDEN, in_force};
+      @(negedge clk);
+      for (int round = 0; round < 2; round++)
+        send_round(6'((2 * (offset + 4) + round) % 64), $sformatf("ring %0.3f ns, write at edge %0d answered %s, seed %08h",
+                                                               ring_ns, offset, outcome, in_force));
+      wait_outputs();
+    end
+  endtask
+
+  task automatic test_seed_reset();
+    model_checks = 1'b1;
+    power_on(32'h1234_5678);
+    seed_sweep(RING_PERIOD_NS);
+    seed_sweep(RING_SLOW_NS);
+    $display("seed_reset: %0d writes taken, %0d refused as busy, %0d in error", outcome_count[0], outcome_count[1],
+             outcome_count[2]);
+    if (outcome_count[0] == 0 || outcome_count[2] == 0) fail("the sweep did not meet both a taken and an error write");
+  endtask
+
+  // R-2: both resets together from the power-up state, no SEED written, rounds from the first cycle that li_ready
+  // is high, every one from seed 0
+  task automatic test_power_up();
+    draw_power_up();
+    $display("power_up: start %0d, ring_clk %0.3f ns from %0.2f ns, rst_n falls at %0.3f ns for %0d cycles, ring_rst_n at %0.3f ns for %0d cycles",
+             start_seed, ring_period_ns, ring_phase_ns, core_fall_ns, core_reset_cycles, ring_fall_ns,
+             ring_held_cycles);
+    model_checks = 1'b1;
+    generator = {GOLDEN, 32'h0};
+    fork
+      begin
+        #(core_fall_ns);
+        rst_n = 1'b0;
+        #(core_reset_cycles * clk_period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        #(ring_fall_ns);
+        ring_rst_n = 1'b0;
+        #(ring_held_cycles * ring_period_ns);
+        ring_rst_n = 1'b1;
+      end
+    join_none
+    #(core_fall_ns + core_reset_cycles * clk_period_ns);
+    @(negedge clk);
+    for (int slot = 0; slot < 12; slot++) send_round(6'(slot), "after both resets, seed 0");
+    wait_outputs();
+    wait (ring_rst_n === 1'b1);
+    wait (ring_release_edges >= RING_FIRST_EDGE);
+    ring_settle();
+    ring_expect(REG_SEED, 32'h0, "SEED after both resets");
+  endtask
+
   // resets through the test-mode bypass, with test_mode held until the synchronized resets have ended
   task automatic test_test_mode();
     power_on(TEST_MODE_SEED);
@@ -558,6 +883,9 @@ module sgc_lane_directed_tb;
       "counters": test_counters();
       "seed": test_seed();
       "test_mode": test_test_mode();
+      "seed_reset": test_seed_reset();
+      "power_up": test_power_up();
+      "power_up_ring_held": test_power_up();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
