@@ -15,6 +15,10 @@ REPAIRS_RUNS := top/seed_reset top/track_closed top/track_reset top/copy_reset t
   top/power_up_ring_held:1-48 lane/seed_reset lane/power_up:1-64 lane/power_up_ring_held:1-64
 REPAIRS_FOUR_STATE_RUNS := top/power_up lane/power_up
 
+# at gate level a power-up state of the block takes about 30 s, so the netlists take fewer of them
+REPAIRS_NETLIST_RUNS := $(filter-out %:1-128 %:1-48 %:1-64,$(REPAIRS_RUNS)) top/power_up:1-6 top/power_up_ring_held:1-6 \
+  lane/power_up:1-16 lane/power_up_ring_held:1-16
+
 REPAIRS_RTL = $(CHECK_RTL_sgc_top)
 REPAIRS_LANE_RTL = $(CHECK_RTL_sgc_lane)
 REPAIRS_RELEASED_RTL = $(call rtl_1_6,$(CHECK_RTL_sgc_top))
@@ -74,7 +78,7 @@ repairs-rtl: $(CHECK_CELL_MODELS) $(REPAIRS_BENCH) $(REPAIRS_LANE_BENCH) $(REPAI
 
 repairs-netlist: $(REPAIRS_CELL_MODELS) $(REPAIRS_BENCH) $(REPAIRS_LANE_BENCH)
 	@for file in $(REPAIRS_NETLISTS) $(REPAIRS_CELL_MODELS); do test -f $$file || { echo "$$file is missing"; exit 1; }; done
-	$(call repairs_runs,netlist,$(REPAIRS_RUNS) $(REPAIRS_FOUR_STATE_RUNS),$(REPAIRS_NETLISTS),$(REPAIRS_LANE_NETLISTS),,\
+	$(call repairs_runs,netlist,$(REPAIRS_NETLIST_RUNS) $(REPAIRS_FOUR_STATE_RUNS),$(REPAIRS_NETLISTS),$(REPAIRS_LANE_NETLISTS),,\
 	  $(REPAIRS_CELL_MODELS),pass)
 
 repairs-tests: repairs-released repairs-rtl

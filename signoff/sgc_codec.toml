@@ -75,6 +75,46 @@ files = [
 timescale = "1ns/1ps"
 plusargs = ["+test=status", "+test=test_mode", "+test=ingress_gaps"]
 
+# core resets in every cycle of the counter copies, with a checker in every handshake that fails when its data
+# changes while the destination can capture it, in the rest of the block's RTL as above
+[[extra_bench]]
+top = "sgc_top_repairs_tb"
+files = [
+  "rtl/sgc_top_pkg.sv",
+  "rtl/sgc_acc_ram.sv",
+  "rtl/sgc_lane.sv",
+  "rtl/sgc_lane_accum.sv",
+  "rtl/sgc_lane_add.sv",
+  "rtl/sgc_lane_align.sv",
+  "rtl/sgc_lane_counter.sv",
+  "rtl/sgc_lane_error.sv",
+  "rtl/sgc_lane_input.sv",
+  "rtl/sgc_lane_issue.sv",
+  "rtl/sgc_lane_narrow.sv",
+  "rtl/sgc_lane_output.sv",
+  "rtl/sgc_lane_random.sv",
+  "rtl/sgc_lane_regs.sv",
+  "rtl/sgc_lane_requant.sv",
+  "rtl/sgc_lane_residual.sv",
+  "rtl/sgc_lane_round.sv",
+  "rtl/sgc_res_ram.sv",
+  "rtl/sgc_top.sv",
+  "rtl/sgc_top_admit.sv",
+  "rtl/sgc_top_collect.sv",
+  "rtl/sgc_top_dispatch.sv",
+  "rtl/sgc_top_egress.sv",
+  "rtl/sgc_top_hub.sv",
+  "rtl/sgc_top_ingress.sv",
+  "rtl/sgc_top_regs.sv",
+  "rtl/sgc_top_tracker.sv",
+  "rtl/sgc_tracker_ram.sv",
+  "tb/sgc_top_repairs_tb.sv",
+  "tb/handshake_stable_check.sv",
+  "tb/handshake_stable_binds.sv"
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=copy_reset"]
+
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }

@@ -67,6 +67,24 @@ files = ["tb/sgc_top_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=reset_core +period_ns=0.75"]
 
+# the ring registers and resets: a SEED write to every lane in every ring cycle around a core reset, both resets
+# together from power-up, and TRACK_DATA of a slot closed by a close and by a core reset while a dropped frame of it
+# passes the tracker
+[[extra_bench]]
+top = "sgc_top_repairs_tb"
+files = ["tb/sgc_top_repairs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=seed_reset", "+test=power_up", "+test=power_up_ring_held +start=4", "+test=track_closed",
+  "+test=track_reset"]
+
+# core resets in every cycle of the counter copies, with a checker in every handshake that fails when its data
+# changes while the destination can capture it
+[[extra_bench]]
+top = "sgc_top_repairs_tb"
+files = ["tb/sgc_top_repairs_tb.sv", "tb/handshake_stable_check.sv", "tb/handshake_stable_binds.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=copy_reset"]
+
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
