@@ -12,11 +12,11 @@ REPAIRS_TIMEOUT := timeout 300
 # power_up runs pass on release 1.6, whose fault needs a power-up state with a request raised, so the released
 # set leaves them out.
 REPAIRS_RUNS := top/seed_reset top/track_closed top/track_reset top/copy_reset top/power_up:1-128 \
-  top/power_up_ring_held:1-48 lane/seed_reset lane/power_up:1-64 lane/power_up_ring_held:1-64
+  top/power_up_ring_held:1-48 lane/seed_reset lane/power_up:1-160 lane/power_up_ring_held:1-128
 REPAIRS_FOUR_STATE_RUNS := top/power_up lane/power_up
 
 # at gate level a power-up state of the block takes about 30 s, so the netlists take fewer of them
-REPAIRS_NETLIST_RUNS := $(filter-out %:1-128 %:1-48 %:1-64,$(REPAIRS_RUNS)) top/power_up:1-6 top/power_up_ring_held:1-6 \
+REPAIRS_NETLIST_RUNS := $(filter-out %:1-160 %:1-128 %:1-48,$(REPAIRS_RUNS)) top/power_up:1-6 top/power_up_ring_held:1-6 \
   lane/power_up:1-16 lane/power_up_ring_held:1-16
 
 REPAIRS_RTL = $(CHECK_RTL_sgc_top)
