@@ -715,7 +715,7 @@ module sgc_lane_directed_tb;
       fail($sformatf("the lane does not settle after a core reset: STATUS reply %04h %08h", reply_header, reply_data));
   endtask
 
-  // R-1: a SEED write whose header passes the lane's node in every ring cycle from the start of a core reset to 40
+  // a SEED write whose header passes the lane's node in every ring cycle from the start of a core reset to 40
   // cycles after it; a taken write is in force for every later block, a refused one leaves the old seed
   int outcome_count [3];
 
@@ -801,7 +801,7 @@ module sgc_lane_directed_tb;
     if (outcome_count[0] == 0 || outcome_count[2] == 0) fail("the sweep did not meet both a taken and an error write");
   endtask
 
-  // R-2: both resets together from the power-up state, no SEED written, rounds from the first cycle that li_ready
+  // both resets together from the power-up state, no SEED written, rounds from the first cycle that li_ready
   // is high, every one from seed 0
   task automatic test_power_up();
     draw_power_up();

@@ -652,7 +652,7 @@ module sgc_top_repairs_tb;
     for (int lane = 0; lane < LANES; lane++) load_seed(lane, 32'h0);
   endtask
 
-  // R-1: SEED writes of every lane whose headers pass the lane's node in every ring cycle from the start of a core
+  // SEED writes of every lane whose headers pass the lane's node in every ring cycle from the start of a core
   // reset to 40 cycles after it; a taken write is in force for every later block, a refused one leaves the old seed
   int outcome_count [3];
 
@@ -758,7 +758,7 @@ module sgc_top_repairs_tb;
     if (outcome_count[0] == 0 || outcome_count[2] == 0) fail("the sweep did not meet both a taken and an error write");
   endtask
 
-  // R-2: both resets together from the power-up state, no SEED written, rounds from the first cycle that in_ready
+  // both resets together from the power-up state, no SEED written, rounds from the first cycle that in_ready
   // is high, every one from seed 0
   task automatic test_power_up();
     draw_power_up();
@@ -798,7 +798,7 @@ module sgc_top_repairs_tb;
     for (int lane = 0; lane < LANES; lane++) ring_expect(2 + lane, REG_SEED, 32'h0, "SEED after both resets");
   endtask
 
-  // R-3: core resets started in each clk cycle of the counter copies of the lanes, the codec and the hub, after a
+  // core resets started in each clk cycle of the counter copies of the lanes, the codec and the hub, after a
   // round on every lane; a read after the reset returns the count before it or zero, and later zero
   task automatic test_copy_reset();
     int span;
@@ -835,7 +835,7 @@ module sgc_top_repairs_tb;
     end
   endtask
 
-  // R-4: TRACK_SLOT = 77 written while a data frame of the closed slot 77 passes the tracker, the frame swept over
+  // TRACK_SLOT = 77 written while a data frame of the closed slot 77 passes the tracker, the frame swept over
   // every cycle around the read's lookup; the dropped frame changes nothing that the read shows
   localparam logic [7:0] TRACK_SLOT = 8'd77;
 
