@@ -6,13 +6,16 @@ RTL_1_6_DIR := $(BUILD)/rtl_1_6
 RTL_1_6_PATCH := tests/repairs/rtl.patch
 RTL_1_6_SUMS := tests/repairs/release_1_6.sha256
 RTL_1_6_COMMIT := 252f968
-rtl_1_6 = $(patsubst rtl/%,$(RTL_1_6_DIR)/rtl/%,$(1))
+# a list of sources maps onto a release's copy, less the files that came after it
+release_files = $(shell sed -n 's|^[0-9a-f]*  \(rtl/.*\)$$|\1|p' $(1))
+release_sources = $(patsubst rtl/%,$(2)/rtl/%,$(filter $(call release_files,$(3)) $(filter-out rtl/%,$(1)),$(1)))
+rtl_1_6 = $(call release_sources,$(1),$(RTL_1_6_DIR),$(RTL_1_6_SUMS))
 
 RTL_1_5_DIR := $(BUILD)/rtl_1_5
 RTL_1_5_PATCH := eco/slot_close/rtl.patch
 RTL_1_5_SUMS := eco/slot_close/release_1_5.sha256
 RTL_1_5_COMMIT := 7287b97
-rtl_1_5 = $(patsubst rtl/%,$(RTL_1_5_DIR)/rtl/%,$(1))
+rtl_1_5 = $(call release_sources,$(1),$(RTL_1_5_DIR),$(RTL_1_5_SUMS))
 
 # $(call release_check,FOLDER,SUMS): every file of the copy has its release's checksum, and no file is extra
 release_check = cd $(1) && sha256sum --strict --quiet -c $(abspath $(2)) && \

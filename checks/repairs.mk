@@ -56,10 +56,10 @@ define repairs_runs
     runs=$$((runs + 1)); \
     if [ $$status = 0 ] && grep -q "^BENCH PASS" $$log; then :; \
     elif [ $$status != 0 ] && grep -q "^BENCH FAIL" $$log; then \
-      failed=$$((failed + 1)); [ $$verdict = "no verdict" ] || verdict=fail; \
+      failed=$$((failed + 1)); [ "$$verdict" = "no verdict" ] || verdict=fail; \
       [ -n "$$message" ] || message="$$([ $$seed = none ] || echo "start $$seed: ")$$(grep -m 1 -h '^ERROR' $$log | cut -c 1-150)"; \
     else verdict="no verdict"; message="no verdict in $$log"; fi; \
-    if [ $(7) = fail ] && [ $$verdict = fail ]; then break; fi; \
+    if [ $(7) = fail ] && [ "$$verdict" = fail ]; then break; fi; \
   done; \
   printf "%-34s %-10s %3s of %-3s %s\n" $$name "$$verdict" $$failed $$runs "$$message"; \
   [ "$$verdict" = $(7) ] || wrong="$$wrong $$name"; \
