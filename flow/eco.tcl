@@ -148,6 +148,48 @@ proc mend_end {pin} {
   return [concat $kept "left at [format %.1f $best] ps"]
 }
 
+# A clock gate whose enable comes from a port can miss setup by a few ps where the tree hangs the gate early on its
+# leaf, since the gate's setup time is 60 ps. The gate then tries the kit's other clock gates, whose setup times
+# differ by size and threshold, and after them a clock buffer in front, as the tree gives early memory gates, which
+# also delays the flops behind it. A change is kept only if it raises the end's lesser slack and leaves the block's
+# worst setup better and its worst hold no lower, or at 4 ps or more.
+set gate_clock_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+proc gate_change_kept {name best setup hold} {
+  expr {[end_score $name] > $best && [worst_slack -max] > $setup && [worst_slack -min] >= min($hold, 4.0)}
+}
+
+proc mend_gate_enable {pin} {
+  global gate_clock_cells eco_cells
+  set name [get_full_name $pin]
+  set best [end_score $name]
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [[$gate getMaster] getName]
+  foreach drive {1 2 3} {
+    foreach flavor {SL L R} {
+      set size ICGx${drive}_ASAP7_75t_$flavor
+      $gate swapMaster [[ord::get_db] findMaster $size]
+      if {[gate_change_kept $name $best $setup $hold]} {
+        return "as $size, [format %.1f [end_score $name]] ps"
+      }
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $master]
+  set clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+  foreach cell $gate_clock_cells {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $clock_pin -buffer_name eco_gate_[incr eco_cells] \
+      -net_name eco_gate_net_$eco_cells]
+    if {[gate_change_kept $name $best $setup $hold]} {
+      return "clock behind $cell, [format %.1f [end_score $name]] ps"
+    }
+    take_out_buffer [sta::sta_to_db_inst $buffer]
+  }
+  return "left at [format %.1f $best] ps"
+}
+
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICGx*" *] -filter "lib_pin_name == ENA"]
+
 set eco_cells 0
 set mended {}
 for {set round 1} {$round <= 3} {incr round} {
@@ -160,6 +202,11 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach pin [all_registers -data_pins] {
     if {[get_property $pin slack_min] < 4.0 || [get_property $pin slack_max] < 4.0} {
       lappend mended "[get_full_name $pin] [mend_end $pin]"
+    }
+  }
+  foreach pin $gate_enables {
+    if {[get_property $pin slack_max] < 4.0} {
+      lappend mended "[get_full_name $pin] [mend_gate_enable $pin]"
     }
   }
   repair_design -slew_margin 5
