@@ -71,6 +71,66 @@ foreach clock [all_clocks] {
       [$buffer getName] [lindex $best 0] [lindex $best 1]]
   }
 }
+# hold behind the input ports
+# Sign-off times an input's budget from a register of its clock that it picks at each corner, on wires that it
+# extracts itself. The end of ring_rst_n at the hub's ring reset synchronizer read 8.1 ps of hold at FF in shift
+# here and -0.3 ps at sign-off: its reference register came 9.9 ps later and the capture clock 18.2 ps later, on
+# other branches of the ring clock's trunk. The top's own register ends behind an input port therefore keep 14 ps
+# of hold, each delay cell kept only if it raises the end's hold and leaves it 4 ps of setup.
+set port_hold 14.0
+set port_cells {HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set port_ends {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin slack_min] >= $port_hold
+      || [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    continue
+  }
+  set paths [find_timing_paths -to $pin -path_delay min]
+  if {[llength $paths] == 0} {
+    continue
+  }
+  set start [get_property [get_property [lindex $paths 0] startpoint] full_name]
+  if {[llength [get_ports -quiet $start]] > 0} {
+    lappend port_ends [get_full_name $pin]
+  }
+}
+set padded 0
+foreach name $port_ends {
+  set hold [get_property [get_pins $name] slack_min]
+  if {$hold >= $port_hold} {
+    continue
+  }
+  set cells {}
+  foreach cell $port_cells {
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $name -buffer_name port_hold_[incr padded] \
+      -net_name port_hold_net_$padded]
+    set pin [get_pins $name]
+    if {[get_property $pin slack_min] > $hold && [get_property $pin slack_max] >= 4.0} {
+      set hold [get_property $pin slack_min]
+      lappend cells $cell
+    } else {
+      set inst [sta::sta_to_db_inst $buffer]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    if {$hold >= $port_hold} {
+      break
+    }
+  }
+  if {[llength $cells] > 0} {
+    lappend resized $name
+  }
+  puts [format "eco: %s behind a port, hold %.1f ps with %s" $name $hold [expr {[llength $cells] ? $cells : "nothing"}]]
+}
+
 detailed_placement
 global_route -end_incremental
 if {[llength $resized] > 0} {
