@@ -29,13 +29,14 @@ sdc = ["constraints/sgc_lane_shift.sdc"]
 
 # directed runs for what the locked bench cannot offer: a case of its own, SEED writes during completions,
 # resets in test mode, counters past their low halves, a SEED write in every ring cycle around a core reset, and
-# both resets together from power-up with the ring reset at its minimum and held to 44 cycles
+# both resets together from power-up with the ring reset at its minimum and held to 44 cycles, and both resets
+# together in each ring cycle after a SEED write
 [[extra_bench]]
 top = "sgc_lane_directed_tb"
 files = ["tb/sgc_lane_directed_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=pending", "+test=seed", "+test=test_mode", "+test=counters", "+test=seed_reset", "+test=power_up",
-  "+test=power_up_ring_held +start=50"]
+  "+test=power_up_ring_held +start=50", "+test=reset_write"]
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

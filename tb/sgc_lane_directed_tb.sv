@@ -43,6 +43,9 @@ module sgc_lane_directed_tb;
   // cycle, so the minimum follows the core period: 17 cycles at 1.0 ns and 19 at 0.909 ns
   localparam real CORE_RESET_NS = 15.99;
 
+  // ring reset lengths of the reset_write run, in ring_clk cycles
+  localparam int RESET_WRITE_HELD [2] = '{4, 12};
+
   real clk_period_ns = 1.0;
   int core_reset_cycles;
   int ring_reset_cycles = 4;
@@ -834,6 +837,60 @@ module sgc_lane_directed_tb;
     ring_expect(REG_SEED, 32'h0, "SEED after both resets");
   endtask
 
+  // both resets together while a SEED write is on its way to the core: the pins fall in each of the first ring
+  // cycles after the write's packet, so that the request is raised before the ring's reset has acted and is still
+  // raised when the core's reset ends. the ring reset clears SEED and no request from before it is taken, so every
+  // block after the resets rounds from seed 0, with ring_rst_n at its minimum and held longer.
+  task automatic test_reset_write();
+    logic [31:0] written;
+    int held;
+    int round_slot;
+    model_checks = 1'b1;
+    power_on(32'h1234_5678);
+    round_slot = 0;
+    foreach (RESET_WRITE_HELD[pass]) begin
+      held = RESET_WRITE_HELD[pass];
+      for (int lead = 0; lead < 4; lead++) begin
+        for (int step = 0; step < 5; step++) begin
+          written = 32'hABA8_DF67 ^ 32'(16 * pass + 4 * lead + step);
+          ring_settle();
+          returned.delete();
+          @(negedge ring_clk);
+          send_queue.push_back({1'b1, 3'd0, 1'b1, 3'b000, REG_SEED, written});
+          repeat (3 + lead) @(posedge ring_clk);
+          #(0.3 + 0.95 * step);
+          fork
+            begin
+              rst_n = 1'b0;
+              #(core_reset_cycles * clk_period_ns);
+              rst_n = 1'b1;
+            end
+            begin
+              #(0.4 * clk_period_ns);
+              ring_rst_n = 1'b0;
+              #(held * ring_period_ns);
+              ring_rst_n = 1'b1;
+            end
+          join_none
+          #(core_reset_cycles * clk_period_ns);
+          @(negedge clk);
+          generator = {GOLDEN, 32'h0};
+          for (int round = 0; round < 2; round++) begin
+            send_round(6'(round_slot), $sformatf("both resets %0d ring cycles long, pins %0d cycles and %0.2f ns after a SEED write of %08h, seed 0",
+                                                  held, lead, 0.3 + 0.95 * step, written));
+            round_slot = (round_slot + 1) % 64;
+          end
+          wait_outputs();
+          wait (ring_rst_n === 1'b1);
+          wait (ring_release_edges >= RING_FIRST_EDGE);
+          ring_settle();
+          ring_expect(REG_SEED, 32'h0, "SEED after both resets cut a SEED write");
+        end
+      end
+    end
+    $display("reset_write: %0d rounds after both resets, all from seed 0", outputs_expected);
+  endtask
+
   // resets through the test-mode bypass, with test_mode held until the synchronized resets have ended
   task automatic test_test_mode();
     power_on(TEST_MODE_SEED);
@@ -886,6 +943,7 @@ module sgc_lane_directed_tb;
       "seed_reset": test_seed_reset();
       "power_up": test_power_up();
       "power_up_ring_held": test_power_up();
+      "reset_write": test_reset_write();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
