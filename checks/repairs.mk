@@ -12,7 +12,8 @@ REPAIRS_TIMEOUT := timeout 300
 # power_up runs pass on release 1.6, whose fault needs a power-up state with a request raised, so the released
 # set leaves them out.
 REPAIRS_RUNS := top/seed_reset top/track_closed top/track_reset top/copy_reset top/power_up:1-128 \
-  top/power_up_ring_held:1-48 lane/seed_reset lane/power_up:1-160 lane/power_up_ring_held:1-128
+  top/power_up_ring_held:1-48 top/reset_write lane/seed_reset lane/power_up:1-160 lane/power_up_ring_held:1-128 \
+  lane/reset_write
 REPAIRS_FOUR_STATE_RUNS := top/power_up lane/power_up
 
 # at gate level a power-up state of the block takes about 30 s, so the netlists take fewer of them

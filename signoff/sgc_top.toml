@@ -68,14 +68,16 @@ timescale = "1ns/1ps"
 plusargs = ["+test=reset_core +period_ns=0.75"]
 
 # the ring registers and resets: a SEED write to every lane in every ring cycle around a core reset, both resets
-# together from power-up, and TRACK_DATA of a slot closed by a close and by a core reset while a dropped frame of it
-# passes the tracker
+# together from power-up, TRACK_DATA of a slot closed by a close and by a core reset while a dropped frame of it
+# passes the tracker, and both resets together while SEED writes are on their way to the lanes. the last runs at
+# the faster grade's core period, where a seed taken too early reaches a lane's first rounding with more cycles to
+# spare than at 1.0 ns.
 [[extra_bench]]
 top = "sgc_top_repairs_tb"
 files = ["tb/sgc_top_repairs_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=seed_reset", "+test=power_up", "+test=power_up_ring_held +start=4", "+test=track_closed",
-  "+test=track_reset"]
+  "+test=track_reset", "+test=reset_write +period_ns=0.909"]
 
 # core resets in every cycle of the counter copies, with a checker in every handshake that fails when its data
 # changes while the destination can capture it

@@ -798,6 +798,67 @@ module sgc_top_repairs_tb;
     for (int lane = 0; lane < LANES; lane++) ring_expect(2 + lane, REG_SEED, 32'h0, "SEED after both resets");
   endtask
 
+  // both resets together while SEED writes to every lane are on their way to the cores: the pins fall in each
+  // ring cycle of the batch, so that each lane's request is raised before its ring reset has acted and is still
+  // raised when its core reset ends. the ring reset clears SEED and no request from before it is taken, so every
+  // block after the resets rounds from seed 0, with ring_rst_n at its minimum and held longer.
+  // the ring runs at its slowest, ring_rst_n falls just after a ring edge and rst_n a core cycle before it. a seed
+  // taken when the core sees the pin rise is then replaced by the ring's push about 26 ns later, and only a first
+  // block that is rounded within that time shows it.
+  localparam int RESET_WRITE_HELD [2] = '{4, 12};
+
+  task automatic test_reset_write();
+    logic [47:0] packets [$];
+    logic [31:0] written;
+    int held;
+    int round;
+    ring_period_ns = RING_SLOW_NS;
+    power_on();
+    round = 0;
+    foreach (RESET_WRITE_HELD[pass]) begin
+      held = RESET_WRITE_HELD[pass];
+      for (int lead = 2; lead < 18; lead++) begin
+        for (int step = 0; step < 2; step++) begin
+          packets.delete();
+          for (int lane = 0; lane < LANES; lane++) begin
+            written = 32'hABA8_DF67 ^ 32'(256 * lane + 32 * pass + 2 * lead + step);
+            packets.push_back(packet(2 + lane, 1'b1, REG_SEED, written));
+          end
+          @(negedge ring_clk);
+          returned.delete();
+          foreach (packets[i]) send_queue.push_back(packets[i]);
+          repeat (lead - 1) @(posedge ring_clk);
+          #(ring_period_ns + 0.1 + 2.5 * step - 0.9 * clk_period_ns);
+          fork
+            core_pulse();
+            begin
+              #(0.9 * clk_period_ns);
+              ring_rst_n = 1'b0;
+              #(held * ring_period_ns);
+              ring_rst_n = 1'b1;
+            end
+          join_none
+          for (int lane = 0; lane < LANES; lane++) load_seed(lane, 32'h0, packets[lane][31:0]);
+          for (int lane = 0; lane < LANES; lane++)
+            send_round(8'(4 * (round % 64) + lane), $sformatf("lane %0d, both resets %0d ring cycles long from %0d ring cycles and %0.1f ns after the SEED writes, seed 0",
+                                                            lane, held, lead, 0.1 + 2.5 * step));
+          round++;
+          end_beat();
+          drive_hold = 1'b1;
+          #(core_reset_cycles * clk_period_ns);
+          @(negedge clk);
+          drive_hold = 1'b0;
+          wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+          wait_egress();
+          wait (ring_release_edges >= RING_FIRST_EDGE);
+          ring_settle_all();
+          for (int lane = 0; lane < LANES; lane++)
+            ring_expect(2 + lane, REG_SEED, 32'h0, "SEED after both resets cut a SEED write");
+        end
+      end
+    end
+  endtask
+
   // core resets started in each clk cycle of the counter copies of the lanes, the codec and the hub, after a
   // round on every lane; a read after the reset returns the count before it or zero, and later zero
   task automatic test_copy_reset();
@@ -899,6 +960,7 @@ module sgc_top_repairs_tb;
       "power_up": test_power_up();
       "power_up_ring_held": test_power_up();
       "copy_reset": test_copy_reset();
+      "reset_write": test_reset_write();
       "track_closed": test_track_closed();
       "track_reset": test_track_reset();
       default: fail({"unknown test ", test_name});
