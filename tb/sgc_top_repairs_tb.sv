@@ -810,52 +810,54 @@ module sgc_top_repairs_tb;
   task automatic test_reset_write();
     logic [47:0] packets [$];
     logic [31:0] written;
+    int trials;
     int held;
-    int round;
+    int lead;
+    int step;
     ring_period_ns = RING_SLOW_NS;
     power_on();
-    round = 0;
-    foreach (RESET_WRITE_HELD[pass]) begin
-      held = RESET_WRITE_HELD[pass];
-      for (int lead = 2; lead < 18; lead++) begin
-        for (int step = 0; step < 2; step++) begin
-          packets.delete();
-          for (int lane = 0; lane < LANES; lane++) begin
-            written = 32'hABA8_DF67 ^ 32'(256 * lane + 32 * pass + 2 * lead + step);
-            packets.push_back(packet(2 + lane, 1'b1, REG_SEED, written));
-          end
-          @(negedge ring_clk);
-          returned.delete();
-          foreach (packets[i]) send_queue.push_back(packets[i]);
-          repeat (lead - 1) @(posedge ring_clk);
-          #(ring_period_ns + 0.1 + 2.5 * step - 0.9 * clk_period_ns);
-          fork
-            core_pulse();
-            begin
-              #(0.9 * clk_period_ns);
-              ring_rst_n = 1'b0;
-              #(held * ring_period_ns);
-              ring_rst_n = 1'b1;
-            end
-          join_none
-          for (int lane = 0; lane < LANES; lane++) load_seed(lane, 32'h0, packets[lane][31:0]);
-          for (int lane = 0; lane < LANES; lane++)
-            send_round(8'(4 * (round % 64) + lane), $sformatf("lane %0d, both resets %0d ring cycles long from %0d ring cycles and %0.1f ns after the SEED writes, seed 0",
-                                                            lane, held, lead, 0.1 + 2.5 * step));
-          round++;
-          end_beat();
-          drive_hold = 1'b1;
-          #(core_reset_cycles * clk_period_ns);
-          @(negedge clk);
-          drive_hold = 1'b0;
-          wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
-          wait_egress();
-          wait (ring_release_edges >= RING_FIRST_EDGE);
-          ring_settle_all();
-          for (int lane = 0; lane < LANES; lane++)
-            ring_expect(2 + lane, REG_SEED, 32'h0, "SEED after both resets cut a SEED write");
-        end
+
+    // one trial for each ring reset length, lead of 2 to 17 ring cycles and place in the cycle. the count is a
+    // variable so that the simulator keeps the loop instead of copying its body for every trial.
+    trials = 2 * 16 * 2;
+    for (int trial = 0; trial < trials; trial++) begin
+      held = RESET_WRITE_HELD[trial / 32];
+      lead = 2 + (trial / 2) % 16;
+      step = trial % 2;
+      packets.delete();
+      for (int lane = 0; lane < LANES; lane++) begin
+        written = 32'hABA8_DF67 ^ 32'(256 * lane + trial);
+        packets.push_back(packet(2 + lane, 1'b1, REG_SEED, written));
       end
+      @(negedge ring_clk);
+      returned.delete();
+      foreach (packets[i]) send_queue.push_back(packets[i]);
+      repeat (lead - 1) @(posedge ring_clk);
+      #(ring_period_ns + 0.1 + 2.5 * step - 0.9 * clk_period_ns);
+      fork
+        core_pulse();
+        begin
+          #(0.9 * clk_period_ns);
+          ring_rst_n = 1'b0;
+          #(held * ring_period_ns);
+          ring_rst_n = 1'b1;
+        end
+      join_none
+      for (int lane = 0; lane < LANES; lane++) load_seed(lane, 32'h0, packets[lane][31:0]);
+      for (int lane = 0; lane < LANES; lane++)
+        send_round(8'(4 * (trial % 64) + lane), $sformatf("lane %0d, both resets %0d ring cycles long from %0d ring cycles and %0.1f ns after the SEED writes, seed 0",
+                                                        lane, held, lead, 0.1 + 2.5 * step));
+      end_beat();
+      drive_hold = 1'b1;
+      #(core_reset_cycles * clk_period_ns);
+      @(negedge clk);
+      drive_hold = 1'b0;
+      wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+      wait_egress();
+      wait (ring_release_edges >= RING_FIRST_EDGE);
+      ring_settle_all();
+      for (int lane = 0; lane < LANES; lane++)
+        ring_expect(2 + lane, REG_SEED, 32'h0, "SEED after both resets cut a SEED write");
     end
   endtask
 
