@@ -175,6 +175,7 @@ module sgc_top_repairs_tb;
 
   // sparse data frame at the smallest delta width; coordinate i of a block at bits [4i+3:4i]
   function automatic frame_t data_frame(input logic [7:0] slot, input logic [7:0] scale, input logic [127:0] block);
+    /*verilator no_inline_task*/
     frame_t frame;
     int indices [$];
     int width;
@@ -209,6 +210,7 @@ module sgc_top_repairs_tb;
 
   function automatic frame_t command_frame(input logic [1:0] op, input logic [7:0] slot, input logic [7:0] expected,
                                            input logic [7:0] exponent);
+    /*verilator no_inline_task*/
     frame_t frame;
     frame.bits = '0;
     frame.bits[31:0] = {exponent, expected, slot, 4'd0, op, KIND_COMMAND};
@@ -402,7 +404,10 @@ module sgc_top_repairs_tb;
   logic [63:0] generator [LANES];
   logic [63:0] other_generator [LANES];
 
+  // the pure helpers stay out of line in Verilator, which sign-off runs: inlined at every call, the rounding loops
+  // made one 32 MB C++ function that took over half an hour to compile in each mutant build
   function automatic logic [63:0] step(input logic [63:0] x);
+    /*verilator no_inline_task*/
     x ^= x << 13;
     x ^= x >> 7;
     x ^= x << 17;
@@ -415,6 +420,7 @@ module sgc_top_repairs_tb;
   endtask
 
   function automatic int clamp4(input int value);
+    /*verilator no_inline_task*/
     if (value < -8) return -8;
     if (value > 7) return 7;
     return value;
@@ -423,6 +429,7 @@ module sgc_top_repairs_tb;
   // the new scale and INT4 block of a completing block, with four outputs of its lane's generator
   task automatic requantize(inout logic [63:0] state, input int sums [32], input logic [7:0] exponent,
                             output logic [127:0] block, output logic [7:0] scale);
+    /*verilator no_inline_task*/
     logic [63:0] outputs [4];
     logic [30:0] maximum;
     logic [31:0] fraction;
