@@ -13,6 +13,7 @@ memory_gate_instances_sgc_lane_tb := 6
 memory_gate_instances_sgc_lane_directed_tb := 6
 memory_gate_instances_sgc_top_tb := 29
 memory_gate_instances_sgc_top_directed_tb := 29
+memory_gate_instances_sgc_top_repairs_tb := 29
 
 # $(call memory_gate_run,NAME,BENCH,PLUSARGS[,MORE_SOURCES])
 define memory_gate_run
@@ -41,10 +42,11 @@ RESET_LENGTH_SOURCES := tb/reset_length_check.sv tb/reset_length_binds.sv
 
 # the sign-off runs of the lane and of the block, the extra runs among them
 MEMORY_GATE_LANE_TESTS := workload latency rounds wbuf extremes reset ring holds exponents entries
-MEMORY_GATE_LANE_DIRECTED_TESTS := pending seed test_mode counters
+MEMORY_GATE_LANE_DIRECTED_TESTS := pending seed test_mode counters seed_reset power_up reset_write
 MEMORY_GATE_TOP_TESTS := workload backpressure errors residual hazards lockstep reset_core reset_ring reset_both ring boundary \
   credits
 MEMORY_GATE_TOP_DIRECTED_TESTS := status test_mode resets ingress_gaps frames_out
+MEMORY_GATE_TOP_REPAIRS_TESTS := seed_reset power_up track_closed track_reset copy_reset
 
 $(foreach test,$(MEMORY_GATE_LANE_TESTS),\
   $(eval $(call memory_gate_run,lane_$(test),sgc_lane_tb,test=$(test),$(RESET_LENGTH_SOURCES))))
@@ -55,6 +57,16 @@ $(foreach test,$(MEMORY_GATE_TOP_TESTS),\
 $(eval $(call memory_gate_run,top_reset_core_slow_ring,sgc_top_tb,test=reset_core period_ns=0.75))
 $(foreach test,$(MEMORY_GATE_TOP_DIRECTED_TESTS),\
   $(eval $(call memory_gate_run,top_directed_$(test),sgc_top_directed_tb,test=$(test),$(RESET_LENGTH_SOURCES))))
+
+$(foreach test,$(MEMORY_GATE_TOP_REPAIRS_TESTS),\
+  $(eval $(call memory_gate_run,top_repairs_$(test),sgc_top_repairs_tb,test=$(test),$(RESET_LENGTH_SOURCES))))
+# the runs that sign-off takes with a start or a period of their own
+$(eval $(call memory_gate_run,lane_directed_power_up_ring_held,sgc_lane_directed_tb,test=power_up_ring_held start=50,\
+  $(RESET_LENGTH_SOURCES)))
+$(eval $(call memory_gate_run,top_repairs_power_up_ring_held,sgc_top_repairs_tb,test=power_up_ring_held start=4,\
+  $(RESET_LENGTH_SOURCES)))
+$(eval $(call memory_gate_run,top_repairs_reset_write,sgc_top_repairs_tb,test=reset_write period_ns=0.909,\
+  $(RESET_LENGTH_SOURCES)))
 
 # the reset sweep and the test-mode resets again at the 1.1 GHz grade, with the core reset at its minimum of 19 cycles
 MEMORY_GATE_1G1 := period_ns=0.909 core_reset_cycles=19
@@ -73,7 +85,9 @@ check-resets-1g1: memory-gates-top_directed_resets_1g1 memory-gates-top_directed
 
 MEMORY_GATE_RUNS := $(addprefix lane_,$(MEMORY_GATE_LANE_TESTS)) $(addprefix lane_directed_,$(MEMORY_GATE_LANE_DIRECTED_TESTS)) \
   $(addprefix top_,$(MEMORY_GATE_TOP_TESTS)) top_reset_core_slow_ring $(addprefix top_directed_,$(MEMORY_GATE_TOP_DIRECTED_TESTS)) \
-  top_directed_resets_1g1 top_directed_test_mode_1g1 lane_directed_test_mode_1g1
+  top_directed_resets_1g1 top_directed_test_mode_1g1 lane_directed_test_mode_1g1 \
+  $(addprefix top_repairs_,$(MEMORY_GATE_TOP_REPAIRS_TESTS)) lane_directed_power_up_ring_held \
+  top_repairs_power_up_ring_held top_repairs_reset_write
 
 # the same pins on the RTL in shift, where the benches above hold scan_en low
 memory-gates-shift: $(CHECK_CELL_MODELS) tb/memory_shift_tb.sv tb/memory_shift_check.sv tb/memory_shift_binds.sv
