@@ -81,14 +81,15 @@ CI_JOBS ?= 12
 # checker bound in (about 40 s), the lane through global placement with its floorplan check, the proof of that netlist and of the
 # codec's synthesized one (about 30 s), the grades' configurations, and the early sign-off of every level at both grades.
 # then the close command's directed runs, which must fail on release 1.5's sources and pass on rtl/, and the block bench
-# on every locked case on rtl/ and on the cases with closes on release 1.5's sources (about a minute together), and the
-# directed runs of the ring registers and resets, which must fail on release 1.6's sources and pass on rtl/
+# on every locked case on rtl/ and on the cases with closes on release 1.5's sources, and the directed runs of the ring
+# registers and resets, which must fail on release 1.6's sources and pass on rtl/. these five run side by side, since
+# the repairs' runs over power-up states alone take about four minutes.
 ci: check-memory-gates check-mutant-proofs layout-ci equivalence-lane-placed equivalence-codec check-grade-configs early
 	for level in sgc_lane sgc_codec sgc_top; do \
 	  signoff run signoff/$$level.toml -D build=$(BUILD) -j $(CI_JOBS) --only lock,design,bench,coverage,mutants \
 	    --out $(BUILD)/signoff/$$level.ci || exit 1; \
 	done
-	$(MAKE) close-released close-rtl close-cases repairs-released repairs-rtl
+	$(MAKE) -j 5 --output-sync=target close-released close-rtl close-cases repairs-released repairs-rtl
 
 .PHONY: ci
 
