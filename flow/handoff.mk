@@ -12,7 +12,7 @@ handoff_grade = $(word 2,$(subst _, ,$(1)))
 handoff_period = $(if $(call handoff_grade,$(1)),$(GRADE_PERIOD_$(call handoff_grade,$(1))))
 handoff_period_env = $(if $(call handoff_grade,$(1)),CORE_PERIOD=$(call handoff_period,$(1)),-u CORE_PERIOD)
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_BUILD ?= release 1.6
+HANDOFF_BUILD ?= release 1.7
 HANDOFF_SOURCE_sgc_top ?= built from rtl/
 HANDOFF_SOURCE_sgc_lane ?= built from rtl/
 HANDOFF_SOURCE_sgc_codec ?= built from rtl/
