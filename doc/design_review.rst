@@ -984,3 +984,64 @@ finding below has the run that covers it, and the record is
      - Each ``--source`` adds a level, and a level given twice fails.
        Release 1.6's manifest was written again with every level.
      - ``make handoff`` (the manifest's second line)
+
+Review of release 1.6
+---------------------
+
+The review of release 1.6 found four faults at the ring registers and the
+resets, each shown on the RTL at the ports. Each is repaired in ``rtl/``, and
+its directed runs (``tb/sgc_top_repairs_tb.sv`` and the lane's directed
+bench) fail on release 1.6's sources and pass on ``rtl/`` and on the final
+netlists, at both grades' periods. The record is :doc:`ring_repairs`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 37 9 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - A SEED write whose header passed the lane's node in the first ring
+       cycles after the core reset ended was taken, but reached the push
+       handshake while the reset's own push ran, so it was never pushed and
+       the lane rounded from the old seed. STATUS bit 1 also read 0 while a
+       push was owed.
+     - serious
+     - A write that finds the handshake busy owes a push, which sends the
+       register's value once the running push is over. The busy flag, in
+       STATUS bit 1 and in the refusal, covers an owed push.
+     - ``top/seed_reset``, ``lane/seed_reset``: the write swept over every
+       ring cycle from the start of the core reset to 40 cycles after it
+   * - R-2
+     - With both resets applied from power-up, the ring side ran on its
+       power-up state for up to four ``ring_clk`` edges after
+       ``ring_rst_n`` fell, longer than a minimum core reset, and a lane
+       could take a seed from that state and round blocks with it before
+       any push made after the resets.
+     - serious
+     - ``sgc_ring_hold``: the core sees the ring reset pin through a
+       synchronizer of its own and holds its side of the seed push and of
+       the TRACK_SLOT read in reset until it sees the ring's reset end.
+     - ``top/power_up``, ``top/power_up_ring_held``, ``lane/power_up``,
+       ``lane/power_up_ring_held`` from random power-up states, and the
+       four-state runs with traffic straight after the resets
+   * - R-3
+     - A core reset that cut a counter copy let the handshake launch a new
+       one at once, so the source register changed while the ring side
+       could still capture it.
+     - minor
+     - A handshake source launches nothing while it is in reset, so its
+       data holds from a request until the acknowledge has fallen, as the
+       crossing's reason and the reset derivation assume.
+     - ``top/copy_reset``, with a checker of the source data bound into
+       every handshake, a core reset started in each ``clk`` cycle of a copy
+   * - R-4
+     - A TRACK_DATA read one or two lookups behind a data frame dropped for
+       a closed slot showed that frame's ``arrived + 1``.
+     - minor
+     - The tracker forwards to later lookups only updates that it writes.
+     - ``top/track_closed``, ``top/track_reset``: the frame swept over
+       every cycle around the debug read's lookup

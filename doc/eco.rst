@@ -11,19 +11,16 @@ itself is a patch in ``eco/``, which ``make`` applies to a copy of the whole of
 the sources that the released layout was built from, in the level's ECO
 folder, since one patch may change several levels.
 
-Release 1.6 takes the close command (``eco/slot_close``) this way at the
-codec. ``rtl/`` carries the close, and the codec's layout is still release
-1.5's, built from release 1.5's sources: ``make rtl-1.5`` writes them into
-``build/rtl_1_5`` as ``rtl/`` with the patch taken back out, and checks them
-against ``eco/slot_close/release_1_5.sha256``, the checksums of that release's
-``rtl/`` at 7287b97 (``make release-1-5-sums`` writes the file from the
-repository's history). The codec's stage applies the patch to that copy, checks
-that the result equals ``rtl/``, and maps it onto release 1.5's codec layout,
-which ``make`` builds byte for byte as that release did. The ECO'd layout and
-its views are the codec of the release, and the top is built from ``rtl/`` on
-them (see below). The codec's pins do not move, since no stage changes a pin.
-The lane keeps the rehearsal change of :doc:`eco_rehearsal`, which applies to
-``rtl/``.
+Release 1.6 took the close command (``eco/slot_close``) this way at the
+codec, on release 1.5's codec layout built from release 1.5's sources, and
+the top was built from ``rtl/`` on the ECO'd codec. Release 1.7 lays every
+level out again from ``rtl/``, so the stage is no longer part of the build or
+of CI: the Makefile does not include ``flow/metal_eco.mk`` or
+``tools/eco.mk``, and the stage and its layout comparisons
+(``checks/compare_layouts.mk``) run at commit 252f968, where they made
+release 1.6. The lane rehearsal of :doc:`eco_rehearsal` stays in ``eco/`` with
+them. The close's patch still serves to make release 1.5's sources for the
+close's released runs (``make rtl-1.5``).
 
 
 The stage

@@ -123,6 +123,19 @@ Changes after the freeze
        started from ``rtl/`` must not lose the close, and the hand-off's
        netlists must prove equal to the sources that ``rtl/`` holds
        (:doc:`release_1_6`)
+   * - the repairs of the ring registers and resets: a handshake source
+       launches nothing in reset (``sgc_handshake.sv``), a SEED write that
+       finds the push busy owes one and the busy flag covers it
+       (``sgc_lane_regs.sv``), the core holds its side of every transfer
+       from the ring in reset from the ring reset pin until the ring's reset
+       has ended (new ``sgc_ring_hold.sv`` in the lanes and the hub), and the
+       tracker forwards only written updates (``sgc_top_tracker.sv``);
+       release 1.6's sources are ``rtl/`` with ``tests/repairs/rtl.patch``
+       taken back out (``make rtl-1.6``)
+     - c3cd436, a82f244, 11f421c, 4f4f7f3
+     - faults R-1 to R-4 of the review of release 1.6, each shown by a
+       directed run that fails on release 1.6's sources
+       (:doc:`ring_repairs`)
 
 A memory model does nothing on an edge with its enable low, so the gates
 change no function. The locked benches pass unedited on the changed RTL,
@@ -142,3 +155,8 @@ holds the values that the model gives its stimulus under the close, so every
 locked bench case passes on ``rtl/``. Release 1.5 stays buildable from its
 own commit, but its benches now fail on ``errors``, as the function
 changed.
+
+The repairs of release 1.7 change the function only where release 1.6 broke
+its own specification. Every locked bench case passes on them unedited, and
+the directed runs of :doc:`ring_repairs` fail on release 1.6's sources and
+pass on ``rtl/``.
