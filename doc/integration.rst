@@ -168,7 +168,7 @@ Spare cells
 
 Every level holds groups of spare cells for fixes in the metal layers alone,
 planned in :doc:`plan` and placed as :doc:`floorplan` describes: 13 groups in
-each lane, 8 in the codec and 7 in the top's hub, 15 cells each. Their
+each lane, 8 in the codec and 10 in the top's hub, 15 cells each. Their
 instances are named ``spare_gNN_FUNCTION_K``, and the inputs of a free spare
 are on its group's tie nets ``spare_gNN_lo`` and ``spare_gNN_hi``, with its
 output open. The spare flops are clocked by the core clock tree and are in no
@@ -185,10 +185,8 @@ partitions' lists hold each lane once, in the lane's own coordinates. A fix
 that uses a spare must take its inputs off the tie nets, and keep the tie
 cells in place.
 
-In release 1.6 the close took 24 spares of the codec, so the codec's paths
-through its parser and delta stage now pass spare gates. The top was built
-again in all layers with spare groups of its own, and the lanes are those of
-release 1.5.
+Release 1.7 lays every level out anew from ``rtl/``, so every spare is free
+and no path passes a spare gate.
 
 Power
 -----
@@ -200,7 +198,7 @@ each partition and 2% in the top. Signals stay on M7 and below.
 
 The power below is sign-off's on the workload of the top bench, at the
 typical corner in functional mode with ``ring_clk`` at 200 MHz, from the
-release 1.6 build (a clean clone of 26d30ce), at each grade. Every memory
+release 1.7 build (:doc:`release_1_7`), at each grade. Every memory
 counts at its view's power plus the specification's estimate for it (lane
 15.0 mW, codec 3.2 mW, tracker 0.8 mW), and each partition counts at the top
 at its own run's power. Every memory clock pin has a clock gate that is
@@ -218,33 +216,33 @@ enabled only in the cycles in which the memory is accessed, and opened by
      - leakage, cells and memories
      - static IR drop
    * - ``sgc_lane`` (each of four)
-     - 28.04 (27.13)
-     - 20.98 (20.60)
+     - 28.10 (27.18)
+     - 20.98 (20.61)
      - 15.00
-     - 7.06 (6.53)
-     - 0.80
-     - 0.29% (0.27%)
+     - 7.12 (6.57)
+     - 0.81
+     - 0.42% (0.39%)
    * - ``sgc_codec``
-     - 12.04 (11.48)
+     - 11.92 (11.37)
      - 4.52 (4.49)
      - 3.20
-     - 7.51 (6.99)
-     - 0.55
-     - 0.15% (0.14%)
+     - 7.39 (6.88)
+     - 0.54
+     - 0.19% (0.17%)
    * - ``sgc_top``, own cells and tracker
-     - 7.30 (6.94)
-     - 3.49 (3.37)
+     - 7.30 (6.95)
+     - 3.47 (3.37)
      - 0.80
-     - 3.82 (3.57)
+     - 3.83 (3.58)
      - 0.14
      - 1.23% (1.19%)
    * - block
-     - 131.50 (126.93)
-     - 91.92 (90.26)
+     - 131.63 (127.04)
+     - 91.91 (90.30)
      - 64.00
-     - 39.58 (36.67)
-     - 3.90
-     - 1.52% at most, top and partition added
+     - 39.70 (36.74)
+     - 3.92
+     - 1.65% at most, top and partition added
 
 In release 1.3's power runs at the slow corner the cells leaked about 7.8
 times more than at the typical one. The memories' views have one corner
@@ -520,48 +518,54 @@ out, and so are the resets in ``func``, where only the level's inner bounds
 time them. The results are in ``runs/handoff.rst`` and
 ``runs/handoff_hold.rst``.
 
-Release 1.6
+Release 1.7
 ~~~~~~~~~~~
 
-Release 1.6 hands over the codec as release 1.5's layout after its
-metal-only ECO, with the views that the ECO stage writes, the top built from
-``rtl/`` on those views, and the lanes of release 1.5. ``make handoff``
-builds them with the files, names and reads above, each level read against
-the sign-off runs of its own configuration, and the manifest names the
-release and where each level's layout comes from. The block's outline and
-pins and the partitions' pins are those of release 1.5, so a chip built
-around release 1.5 takes release 1.6's abstracts unchanged.
+Release 1.7 hands over every level laid out anew from ``rtl/``, with the
+repairs of the ring registers and resets (``runs/ring_repairs.rst``). ``make
+handoff`` builds the files, names and reads above from that build, each level
+read against the sign-off runs of its own configuration, and the manifest
+names the release. The block's outline and pins and the partitions' pins are
+those of release 1.6, so a chip built around release 1.6 takes release 1.7's
+abstracts unchanged. Each lane's ``ring_rst_n`` pin now also enters a
+core-clock synchronizer, so the lane's view times it against ``clk`` as well,
+and the top's reset wire bound to it keeps +1.9 ps.
 
-.. list-table:: Figures of release 1.6, ``func``, at 1.1 GHz and (in brackets) at 1.0 GHz
+A chip's software sees the repairs at the ring. A SEED write that meets a
+push still running is pushed after it, and STATUS bit 1 stays set until then,
+so a host that waits for the bit to fall after a write finds the written seed
+in force. After both resets, whatever the state at power-up, the lanes take
+no block until the push that follows the resets.
+
+.. list-table:: Figures of release 1.7, ``func``, at 1.1 GHz and (in brackets) at 1.0 GHz
    :header-rows: 1
 
    * - figure
+     - release 1.7
      - release 1.6
-     - release 1.5
    * - setup at SS, lane, codec, top
+     - +12.7, +14.4, +1.9 ps, the top's on its reset wire bound and +40.9 ps
+       on its clock paths (+39.7, +41.4, +1.9 and +131.9 ps)
      - +8.3, +7.4, +22.6 ps (+35.3, +34.4, +72.7 ps)
-     - +8.3, +7.5, +25.7 ps (+35.3, +34.5, +80.8 ps)
    * - hold at FF, lane, codec, top
-     - +2.5, +1.8, +1.8 ps (the same)
-     - +2.5, +1.7, +4.0 ps
+     - +3.7, +2.5, +2.4 ps (the same)
+     - +2.5, +1.8, +1.8 ps
    * - flat setup at SS, flat hold at FF
+     - +32.6 ps (+102.5 ps), +4.4 ps
      - +13.9 ps (+99.7 ps), +2.5 ps
-     - +21.6 ps (+80.8 ps), +2.5 ps
    * - clock insertion and skew at SS, flat
+     - 375.6 to 480.4 ps, 85.3 ps
      - 365.3 to 462.8 ps, 78.3 ps
-     - 369.8 to 470.2 ps, 80.8 ps
    * - spares used and free
-     - codec 24 used, 96 free, 8 of the used beyond the reach (58.3 um at
-       most); top 165 free in 11 groups; lane 195 free
-     - all free; top 105 in 7 groups
+     - all free: lane 195 in 13 groups, codec 120 in 8, top 150 in 10
+     - codec 24 used, 96 free; top 165 free in 11 groups; lane 195 free
    * - power on the workload, block
+     - 131.63 mW (127.04 mW)
      - 131.50 mW (126.93 mW)
-     - 131.51 mW (126.94 mW)
    * - static IR drop, lane, codec, top
+     - 0.42%, 0.19%, 1.23% (0.39%, 0.17%, 1.19%)
      - 0.29%, 0.15%, 1.23% (0.27%, 0.14%, 1.19%)
-     - the same
 
 The figures come from the release's whole sign-off runs and from ``make
-checks-grades`` on the same build (``runs/release_1_6.rst``). Every read of
-the hand-off is held to those sign-off runs. The release candidate's
-hand-off, ``make handoff-candidate`` at 5d79a97, gave the same layouts.
+checks-grades`` on the same build (:doc:`release_1_7`). Every read of the
+hand-off is held to those sign-off runs.

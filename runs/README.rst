@@ -9,7 +9,7 @@ stage does not give.
 
 The RTL is frozen at commit 628e460, as :doc:`rtl_freeze` records with the
 runs that called for its last changes, the close command of release 1.6
-among them.
+and the repairs of release 1.7 among them.
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +698,51 @@ among them.
      - -
      - -
      - -
+   * - :doc:`ring_repairs`
+     - all
+     - the repairs' directed runs: every run fails on release 1.6's sources, passes on rtl/ and on the final netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - :doc:`release_1_7`
+     - lane
+     - laid out anew from rtl/, the held block's clock gate at LVT by the ECO stage; SIGNOFF PASS at 1.1 and 1.0 GHz, recorded and released, 28.10 / 27.18 mW
+     - +12.7
+     - 0
+     - +3.7
+     - 0
+     - 0
+     - 4,258
+   * - :doc:`release_1_7`
+     - codec
+     - laid out anew from rtl/; SIGNOFF PASS at 1.1 and 1.0 GHz, recorded and released, 11.92 / 11.37 mW
+     - +14.4
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 4,444
+   * - :doc:`release_1_7`
+     - top
+     - laid out anew on the new views, 14 ps of hold behind its input ports; SIGNOFF PASS at 1.1 and 1.0 GHz, recorded and released, block 131.63 / 127.04 mW
+     - +1.9
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 2,749
+   * - :doc:`release_1_7`
+     - all
+     - flat timing at 909 and 1000 ps on sign-off's parasitics, own checks pass at both periods
+     - +32.6
+     - 0
+     - +4.4
+     - -
+     - -
+     - -
 
 Pictures
 --------
@@ -710,14 +755,12 @@ Pictures
      - build
    * - ``sgc_top_final.png``
      - the routed top with the partitions as blocks and its clock nets
-     - release build of 26d30ce (:doc:`release_1_6`), ``make picture-final-top``
+     - release build of ac9d312 (:doc:`release_1_7`), ``make picture-final-top``
    * - ``sgc_top_gds.png``, ``sgc_lane_final.png``, ``sgc_codec_final.png``
      - M4 and M6 of each level's final GDS, the block's with the partitions
-       merged, the codec's after its metal-only ECO
-     - release build of 26d30ce (:doc:`release_1_6`), ``make
-       picture-final-top`` and ``-lane``, and the codec's picture drawn by
-       the command that ``make picture-metal-eco-codec`` runs since 44b40ba;
-       the lane's is the same file as release 1.5's
+       merged
+     - release build of ac9d312 (:doc:`release_1_7`), ``make
+       picture-final-top``, ``-lane`` and ``-codec``
    * - ``sgc_top_rebuilt_final.png``, ``sgc_top_rebuilt_gds.png``, ``sgc_codec_eco_final.png``
      - release candidate 1.6: the rebuilt top with its clock nets and its GDS with the partitions merged, and M4
        and M6 of the codec's GDS after its metal-only ECO

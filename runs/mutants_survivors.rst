@@ -539,3 +539,51 @@ folder and its files are not in the repository. The memory clock-gate check
 the two new ones yet. Both passed it, with the reset length checker, when
 added to it from outside the repository. Codec 105 and top 1 stay
 survivors.
+
+Release 1.7
+-----------
+
+Release 1.7 changes the RTL of every level (:doc:`ring_repairs`), so sign-off
+draws its mutants again. The figures are from the recorded runs of the
+release build, with the extra benches of the repairs in the draw's runs; the
+two grades of a level drew the same mutants and gave the same verdicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, caught
+     - control, caught
+     - survivors
+     - the locked bench alone (all, control)
+   * - lane
+     - 30 of 30
+     - 19 of 20
+     - 90 (control): the reset of ``u_regs.u_acc_sat_counter`` held at 0 in
+       the condition of ``sgc_lane_requant.sv:109``, as at release 1.6
+     - 86.7%, 85%
+   * - codec
+     - 29 of 30
+     - 19 of 20
+     - 19 and 105, as at release 1.6
+     - 90%, 95%
+   * - top
+     - 29 of 30
+     - 20 of 20
+     - 1, bit 31 of lane 2's ACC_SAT copy held at 0
+       (``sgc_handshake.sv:46``), as at release 1.6
+     - 90%, 85%
+
+The first runs of the repaired RTL, before the repairs' benches were in the
+draw's runs, left two new survivors in ``sgc_ring_hold.sv:32``: lane 3, the
+hold expression inverted, and top 102, the release term held at 0. Sign-off
+simulates from no random start state, so the random power-up runs could not
+reach them there. The run ``reset_write`` of the lane's and the block's
+directed benches reaches the state that matters from the ports, a SEED
+request raised before the ring's reset acts and still raised when the core's
+reset ends. In the release build's draws lane 3 is caught by the lane's
+``reset_write`` and top 102 (in lane 1's copy) by the block's ``reset_write``
+at 0.909 ns, and both, written by hand into a copy of ``rtl/`` outside the
+repository, also fail it at 1.0 ns in the project's simulator. The lane's
+figure by its locked bench alone fell from 90% to 86.7%, since the draw now
+holds lines of the repairs, which only the directed runs reach.
