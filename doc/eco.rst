@@ -139,41 +139,30 @@ or the nearer ones taken by the patch's other gates, which it names.
    ``ECO_SOLVER``                      the SMT solver for the vectors (``z3``)
    ==================================  ======================================================================
 
-The codec's sign-off configurations, ``signoff/sgc_codec.toml`` and its
-1.1 GHz twin, take the ECO'd layout and the synthesis of ``rtl/`` as
-``files.synth``, so that the equivalence check proves the ECO'd netlist
-against ``rtl/``. Their ``[frozen]`` table starts from release 1.5's codec DEF
-in the same build and keeps the base layers, placement, pins and outline. The
-variables ``start`` and ``eco`` point them at another build; ``make`` passes
-both. The trial configurations of earlier ECOs (the lane rehearsal, the top
-with the rehearsal's lane, the candidate's codec, its metal-only top and its
+At release 1.6 the codec's sign-off configurations took the ECO'd layout and
+the synthesis of ``rtl/`` as ``files.synth``, so that the equivalence check
+proved the ECO'd netlist against ``rtl/``, and their ``[frozen]`` table
+started from release 1.5's codec DEF in the same build and kept the base
+layers, placement, pins and outline (``signoff/sgc_codec.toml`` at 252f968).
+The trial configurations of earlier ECOs (the lane rehearsal, the top with
+the rehearsal's lane, the candidate's codec, its metal-only top and its
 rebuilt top) were retired at release 1.6. Their records are
 ``runs/eco_rehearsal*.rst`` and ``runs/functional_eco.rst``, and the files
 stand in the history up to 7287b97 and 5d79a97.
-
 
 A level rebuilt in all layers
 -----------------------------
 
 Where a level's spares cannot take its part of a change, that level alone is
 rebuilt from the changed RTL and closed to every target, and the levels below
-it keep their layouts. The top of release 1.6 is such a level: its spares
+it keep their layouts. The top of release 1.6 was such a level: its spares
 could not take the close (``runs/functional_eco.rst`` gives the path and the
-cells that are missing). It is built by the release's own top flow from
-``rtl/``, in ``build/sgc_top``, on the codec's ECO'd layout and views and the
-lane's, which ``TOP_PART_sgc_codec`` (``build/sgc_codec_eco``) and
-``TOP_PART_sgc_lane`` (``build/sgc_lane``) name. Its spare stage plans groups
-over every free row site within 28 um (``SPARES_ENV_sgc_top``), since a repair
-buffer of the first such build lay 31.4 um from the nearest group, where no
-logic had stood. Without that setting the stage is as before, and the
-partitions keep release 1.5's plan.
-
-``make signoff`` signs off release 1.6 from a clean checkout: the lane and
-release 1.5's codec layout, the codec's ECO and the top, each level's whole
-sign-off at 1.0 GHz and then at 1.1 GHz, and the project's checks. The top's
-metal-only stage stays for a change that its spares can take, with
-``ECO_NAME_top`` and ``ECO_START_top`` given.
-
+cells that are missing), and it was built from ``rtl/`` on the codec's ECO'd
+layout and views. Its spare stage plans groups over every free row site
+within 28 um (``SPARES_ENV_sgc_top``), since a repair buffer of the first such
+build lay 31.4 um from the nearest group, where no logic had stood. The
+partitions keep release 1.5's plan. Release 1.7 rebuilt every level in all
+layers (``runs/release_1_7.rst``).
 
 Rehearsal change
 ----------------
