@@ -22,49 +22,55 @@ routed metals of each level are in `runs/sgc_lane_final.png`,
 
 ## Status
 
-Release 1.6. It is release 1.5 with the close command (command op 2), which
-retires a slot without a core reset (`doc/interface.rst`), and `rtl/`
-carries it. Every figure below comes from one build of a clean clone of
-26d30ce, with no file's date changed and no commit brought forward: `make
--j3 final-top views-lane metal-eco-codec final-codec`, then `make signoff
-SIGNOFF_FLAGS=--record` (every level's whole sign-off at 1.0 GHz and at
-1.1 GHz, and `make checks-grades`), then `signoff run --release` at every
-level and grade, the power breakdown and `make handoff`. The breakdown
-failed at 26d30ce on a view that the release flow no longer writes, and ran
-on the same build with the fix of 51cdf3e; the hand-off's manifest was
-written again with the fix of 2bc5ddf, which names every level's source.
-`make test` (CI) passed on clean clones of fdbacc1 (18 minutes) and of
-14f7faa, the declaration of this release (16 minutes), each with an empty
-home folder. The record is `runs/release_1_6.rst`. The records of releases 1.0 to 1.5 and of
-the release candidate (`runs/functional_eco.rst`) stand as they were.
+Release 1.7. It is release 1.6 with four repairs of the ring registers and
+the resets (`runs/ring_repairs.rst`): a SEED write that meets a running push
+is pushed after it, no lane takes a seed or a block from the ring side's
+power-up state, a handshake source takes no new data while it is in reset,
+and a TRACK_DATA read shows no count of a dropped frame. Every level is laid
+out anew from `rtl/`, and the codec's metal-only ECO of release 1.6 is no
+longer part of the build. Every figure below comes from one build of a clean
+clone of main (`make -j3 final-top views-lane views-codec` at 6a5dcd0, 17
+minutes), brought forward through the two fixes of the ECO stage that it
+needed, 17b3ea0 for the lane and 1cf2756 for the top, with `make` redoing
+the stages whose inputs changed (the ECO stage of every level, and the top
+from its floorplan on the lane's new views). It was then signed off at ac9d312 with `make
+signoff SIGNOFF_FLAGS=--record` (every level's whole sign-off at 1.0 GHz and
+at 1.1 GHz, and `make checks-grades`, 103 minutes), `signoff run --release`
+at every level and grade, the power breakdown and `make handoff`. A second
+clean clone of ac9d312 built all three levels again to the same final DEFs
+and views byte for byte, and to the same GDS apart from their dates. `make test` (CI) passed on a clean
+clone of 23364be with an empty home folder (25 minutes beside the release
+runs), whose files are the declaration's but for the README and the record.
+The record is `runs/release_1_7.rst`. The records of releases 1.0 to 1.6 and
+of the release candidate (`runs/functional_eco.rst`) stand as they were.
 
-| level | how it changed from release 1.5 | sign-off at 1.0 and 1.1 GHz |
+| level | how it changed from release 1.6 | sign-off at 1.0 and 1.1 GHz |
 |---|---|---|
-| lane | not at all: its layout and views are release 1.5's byte for byte | SIGNOFF PASS, 28 passed (`--record`), and PASS with `--release` (29) at both grades |
-| codec | metal alone: 24 spare cells and 51 routed nets on release 1.5's cells, places, fill and base layers, which are built byte for byte from release 1.5's sources (sign-off's `frozen` check: 0 changes) | SIGNOFF PASS, 29 passed with `frozen` (`--record`), and PASS with `--release` (30) at both grades |
-| top | all layers, built from `rtl/` on the codec's ECO'd views, because its spares cannot take its part in time (-294.0 ps at 909 ps in metal); the same layout as the release candidate's, byte for byte | SIGNOFF PASS, 29 passed with `levels` (`--record`), and PASS with `--release` (30) at both grades |
+| lane | laid out anew from `rtl/`; the ECO stage gave the input clock gate of the held block a faster threshold, since its enable missed setup by 4.6 ps at 909 ps | SIGNOFF PASS, 28 passed (`--record`), and PASS with `--release` (29) at both grades |
+| codec | laid out anew from `rtl/`, where release 1.6 was release 1.5's layout with a metal-only ECO | SIGNOFF PASS, 28 passed (`--record`), and PASS with `--release` (29) at both grades |
+| top | laid out anew from `rtl/` on the partitions' new views; the ECO stage keeps 14 ps of hold at its own ends behind an input port, since sign-off read the end of `ring_rst_n` at the hub's synchronizer 8.4 ps below the back end | SIGNOFF PASS, 29 passed with `levels` (`--record`), and PASS with `--release` (30) at both grades |
 
-| target (specification) | limit | 1.1 GHz (909 ps) | 1.0 GHz (1000 ps) | release 1.5, 1.1 GHz (1.0 GHz) |
+| target (specification) | limit | 1.1 GHz (909 ps) | 1.0 GHz (1000 ps) | release 1.6, 1.1 GHz (1.0 GHz) |
 |---|---|---|---|---|
-| setup at SS, 5% OCV, 30 ps uncertainty | no violation | lane +8.3, codec +7.4, top +22.6, flat +13.9 ps | lane +35.3, codec +34.4, top +72.7, flat +99.7 ps | lane +8.3, codec +7.5, top +25.7, flat +21.6 ps (+35.3, +34.5, +80.8, +80.8) |
-| hold at FF, both modes | no violation | lane +2.5, codec +1.8, top +1.8, flat +2.5 ps | the same | lane +2.5, codec +1.7, top +4.0, flat +2.5 ps |
-| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 365.3 to 462.8 ps | the same | 369.8 to 470.2 ps |
-| clock skew, partition boundaries included, SS with derates | at most 100 ps | 78.3 ps | the same | 80.8 ps |
-| clock slew, every clock tree pin of every level, each corner and mode (project limit) | 70 ps | 62.5 ps at SS, lane and codec | the same | 62.5 ps |
-| hold buffers | under 10% of cell area | 0.8% of the block | the same | 0.8% |
-| SLVT share | at most 32% of cells | 7.7% of the block | the same | 7.6% |
-| utilization (cells, taps and macros over the core rows, signed-off layout) | lane 54%, codec 46% | lane 54.44%, codec 46.23% (54.17% and 45.16% at placement) | the same | the same |
+| setup at SS, 5% OCV, 30 ps uncertainty | no violation | lane +12.7, codec +14.4, top +1.9 (clock paths +40.9), flat +32.6 ps | lane +39.7, codec +41.4, top +1.9 (clock paths +131.9), flat +102.5 ps | lane +8.3, codec +7.4, top +22.6, flat +13.9 ps (+35.3, +34.4, +72.7, +99.7) |
+| hold at FF, both modes | no violation | lane +3.7, codec +2.5, top +2.4, flat +4.4 ps | the same | lane +2.5, codec +1.8, top +1.8, flat +2.5 ps |
+| clock insertion, block port to any flop or SRAM clock pin, SS | at most 600 ps | 375.6 to 480.4 ps | the same | 365.3 to 462.8 ps |
+| clock skew, partition boundaries included, SS with derates | at most 100 ps | 85.3 ps | the same | 78.3 ps |
+| clock slew, every clock tree pin of every level, each corner and mode (project limit) | 70 ps | 63.1 ps at SS, lane | the same | 62.5 ps |
+| hold buffers | under 10% of cell area | 0.7% of the block | the same | 0.8% |
+| SLVT share | at most 32% of cells | 8.7% of the block | the same | 7.7% |
+| utilization (cells, taps and macros over the core rows, signed-off layout) | lane 54%, codec 46% | lane 54.37%, codec 46.28% (54.13% and 45.17% at placement) | the same | lane 54.44%, codec 46.23% |
 | outline | 4:3, long side south | 403.2 x 302.4 um | the same | the same |
 | top channels | at most 12 um | 12 um | the same | the same |
-| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.29%, codec 0.15%, top 1.23% | lane 0.27%, codec 0.14%, top 1.19% | the same at each grade |
+| static IR drop, 3% per rail shared | partitions 1%, top 2% | lane 0.42%, codec 0.19%, top 1.23% | lane 0.39%, codec 0.17%, top 1.19% | lane 0.29%, codec 0.15%, top 1.23% (0.27%, 0.14%, 1.19%) |
 | merge rate (top bench, workload) | at least 0.99 | 0.998 | 0.998 | 0.998 |
 | requantization latency, stall between peers (lane bench) | 12 cycles, 0 | 10 cycles, 0 | 10 cycles, 0 | 10 cycles, 0 |
 | residual added when the last expected peer arrives (requirements) | as the requirements | not met: the lane adds it with the first peer of a round, so a round whose contribution or sum clamps (ACC_SAT) gives another result | the same | the same |
-| power on the workload (sign-off, typical corner) | block at most 177.3 mW | block 131.50 mW, lane 28.04 mW, codec 12.04 mW | block 126.93 mW, lane 27.13 mW, codec 11.48 mW | 131.51 mW (126.94 mW) |
-| mutants caught (all, control): sign-off's figure, and in brackets the locked bench's alone, which binds at a release | 85%, 70% | lane 100%, 95% (90%, 85%); codec 96.7%, 95% (90%, 95%); top 96.7%, 100% (90%, 90%) | the same | lane 100%, 95%; codec 93.3%, 95%; top 90%, 100% |
-| line and branch coverage | 90%, 90% | lane 100%, 100%; codec 100%, 99.5%; top 100%, 99.8% | the same | lane 100%, 100%; codec 100%, 99.5%; top 99.8%, 99.6% |
-| cells | about 116,000 planned | 136,100 logic cells over all levels as sign-off counts them, 151,876 placed | the same | 136,136 and 151,592 |
-| spare cells (project plan) | within 30 um of every logic cell | farthest cell lane 29.5 um (13 groups), codec 28.8 um (8), top 23.7 um (11); codec 24 used by the close, 96 free | the same | 29.5, 28.8 and 28.4 um, all free |
+| power on the workload (sign-off, typical corner) | block at most 177.3 mW | block 131.63 mW, lane 28.10 mW, codec 11.92 mW | block 127.04 mW, lane 27.18 mW, codec 11.37 mW | block 131.50 mW, lane 28.04 mW, codec 12.04 mW (126.93, 27.13, 11.48 mW) |
+| mutants caught (all, control): sign-off's figure, and in brackets the locked bench's alone, which binds at a release | 85%, 70% | lane 100%, 95% (86.7%, 85%); codec 96.7%, 95% (90%, 95%); top 96.7%, 100% (90%, 85%) | the same | lane 100%, 95% (90%, 85%); codec 96.7%, 95% (90%, 95%); top 96.7%, 100% (90%, 90%) |
+| line and branch coverage | 90%, 90% | lane 100%, 100%; codec 100%, 99.5%; top 100%, 99.8% | the same | the same |
+| cells | about 116,000 planned | 135,085 logic cells over all levels as sign-off counts them, 151,510 placed | the same | 136,100 and 151,876 |
+| spare cells (project plan) | within 30 um of every logic cell | farthest cell lane 29.7 um (13 groups), codec 29.3 um (8), top 24.5 um (10); all free | the same | 29.5, 28.8 and 23.7 um; codec 24 used by the close |
 
 Flat timing and the clock figures are read on sign-off's parasitics. The
 specification gives the utilization targets in whole percent, so a
@@ -72,19 +78,19 @@ signed-off figure that rounds to its target meets it (lane 53.5% to 54.4%,
 codec 45.5% to 46.4%). The spare check allows 2% on the reach for cells that
 repair and legalization move after the spare stage.
 
-Closed in release 1.6: the close in `rtl/`, with release 1.5's sources made
-from it and checked by checksum; the locked case `errors` with its renewed
-values, which every level's bench passes; the release's own sign-off
-configurations, the trial ones retired; the close's directed bench in `tb/`,
-whose 28 runs fail on release 1.5's sources and pass on `rtl/` and on the
-final netlists; the surviving mutants of the codec and the top, three of them
-caught by new directed runs and one proved without effect
-(`runs/mutants_survivors.rst`); one clean build signed off, released and
-handed over.
+Closed in release 1.7: the four faults of the ring registers and resets,
+each repaired in `rtl/` with directed runs that fail on release 1.6's
+sources (made from `rtl/` and checked by checksum) and pass on `rtl/` and on
+the final netlists; every level laid out once from `rtl/`, signed off,
+released and handed over; the two mutants of the repairs that survived the
+first runs, caught by a new directed run (`runs/mutants_survivors.rst`);
+the interface's twelve missing or false sentences of issue 37; and the
+residual order, which the design keeps and which is now listed below as a
+departure from the requirements.
 
-Release 1.5 stays buildable from its own commit (7287b97), but its benches
-now fail on the locked case `errors`, since the close changed the function
-and the case holds the close's values.
+Release 1.6 stays buildable from its own commit (252f968), with the codec
+built by the metal-only ECO stage that this release leaves out of the build
+(`doc/eco.rst`). Its sources fail the repairs' directed runs.
 
 Open items:
 
@@ -102,23 +108,15 @@ Open items:
   by the constraints' clock path limit, so `signoff/pending` lists the item
   with a 'tool:' reason, and `make check-clock-slew` (in `make checks`) is
   the check of the 70 ps limit. Tried again with sign-off 1.6d on the lane
-  that release 1.6 keeps: its electrical check passed with the limit set to
-  40 ps.
-- The top's part of the close cannot be made in metal with the spares that
-  it has: the groups beside the tracker lack a fast AND2 or AOI21 and NOR4
-  gates (`runs/functional_eco.rst`), so the top changed in all layers. Its
-  hold at FF is +1.8 ps (release 1.5 +4.0 ps) and the flat setup at 909 ps
-  +13.9 ps (release 1.5 +21.6 ps).
-- The codec's ECO uses 8 spares beyond the 30 um reach (at most 58.3 um),
-  since each group has two NAND2 and the patch needs ten. The spare gates
-  are in no scan chain, so a spare that a fix takes into use is not
-  scan-tested.
+  of release 1.7: its electrical check passed with the limit set to 40 ps.
 - Two mutants survive with no test, both bits of long counters (codec
   FRAMES_IN bit 28, top ACC_SAT bit 31 of lane 2's copy), and codec 19 is
   without effect only while `enc` carries no kind 0, which the top never
   offers by an argument from the RTL that was not proved. The figures that
-  bind at a release, the locked bench's alone, are codec 90%, 95% and top
-  90%, 90%; sign-off's figures with the extra benches are above them.
+  bind at a release, the locked bench's alone, are lane 86.7%, 85%, codec
+  90%, 95% and top 90%, 85%; sign-off's figures with the extra benches are
+  above them. The spare gates are in no scan chain, so a spare that a fix
+  takes into use is not scan-tested.
 - Two of the close's own mutants without effect at the ports rest on
   argument and not on proof (`make close-mutants`).
 - The 1.1 GHz configurations cannot hold the clock to 909 ps themselves:
@@ -139,16 +137,32 @@ Open items:
 - The limit's insertion bound was derived at twelve stages. The top's relay
   buffers make the deepest path fifteen, at which the same bound gives 60 ps
   (`doc/plan.rst`). The insertion stays well inside its limit.
-- Hold margins stay thin: lane 2.5 ps, codec 1.8 ps, top 1.8 ps, flat
-  2.5 ps, at both grades. Setup at 1.1 GHz is +7.4 ps in the codec and
-  +8.3 ps in the lane.
-- The lane reads 54.44% of its core, 0.01 points inside the project's
-  reading of its band (54.4%).
+- Margins are thin. Hold at FF is +3.7 ps in the lane, +2.5 ps in the codec,
+  +2.4 ps at the top and +4.4 ps flat, at both grades. At the top the reset
+  wire bound from `ring_rst_n` to lane 2 keeps +1.9 ps at SS, since each
+  lane's `ring_rst_n` now also enters a core-clock synchronizer, and its
+  clock paths +40.9 ps at 909 ps. The lane reads 54.37% of its core, 0.03
+  points inside the project's reading of its band, and its farthest logic
+  cell lies 29.7 um from a spare group.
+- The back end and sign-off read some port ends apart by up to 8.4 ps of
+  hold, since sign-off picks a port budget's reference register at each
+  corner and extracts the wires itself. The top's ECO stage therefore keeps
+  14 ps at its own ends behind an input port, and the partitions keep their
+  4 ps rule, which held at this build.
+- Sign-off simulates from no random start state, so its runs reach the
+  power-up fault of R-2 only through `reset_write`, which raises the SEED
+  request from the ports. The runs over random power-up states run in the
+  project's simulator (`make repairs-rtl`, CI) and leave out the design's own
+  assertions, which judge the state before the first reset. At gate level
+  `top/copy_reset` checks the counter reads alone, since a netlist has no
+  handshake to bind its checker to.
+- A `ring_rst_n` pulse shorter than its minimum can leave the core's hold of
+  the ring's transfers set until the next ring reset, and the lanes then take
+  no seed push (`doc/interface.rst`, Ring reset alone).
 - The power recovered rests on the memory views' clock pin energy, which
   the views charge on every edge; a real memory with its enable low would not
   draw all of it. Further recovery was not tried. Leakage at SS, read as
-  information, is 4.94 mW in the block at both grades (4.93 mW at release
-  1.5), 0.015 mW more in the top's own cells, whose layout was built again.
+  information, was 4.94 mW in the block at release 1.6.
 - The top's channels hold no spare group, since their tracks carry the
   partition buses and the clock trunks.
 - The locked benches pass with some wrong memory clock gates, which only the
@@ -163,9 +177,6 @@ Open items:
 - The memories have typical-only timing views, timed with a 10% derate, so
   every figure that passes through a memory, the hand-off Liberty included,
   is an estimate.
-- The hand-off manifest marks its files' commit as 26d30ce with the working
-  tree dirty, since sign-off's `--record` had rewritten `runs/signoff.csv` in
-  the build's clone; that file alone differs from the commit.
 
 ## Hand-off
 
@@ -193,10 +204,10 @@ each step.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: the reference model's tests, the benches with the memory gate checker bound in, the lane through global placement with its floorplan check and proof, the check of the grades' configurations, early sign-off of every level at both grades, and the sources, benches, coverage and mutants of every level |
+| `make test` | the test command: the reference model's tests, the benches with the memory gate checker bound in, the lane through global placement with its floorplan check and proof, the check of the grades' configurations, early sign-off of every level at both grades, the sources, benches, coverage and mutants of every level, and the directed runs of the close and of the ring registers and resets on their released sources and on `rtl/` |
 | `make synth-lane`, `synth-codec`, `synth-top` | synthesis of one level |
 | `make place-lane`, `final-lane`, `views-lane` (and `codec`, `top`) | layout stages, GDS and hand-off views |
-| `make signoff` | release 1.6 from a clean checkout: the lane and release 1.5's codec to GDS, the codec's metal-only ECO to `rtl/`, the top from `rtl/` on the codec's ECO'd views, the whole sign-off of each level at 1.0 GHz and at 1.1 GHz, then `make checks-grades` (`SIGNOFF_FLAGS=--record` or `--release`) |
+| `make signoff` | release 1.7 from a clean checkout: every level to GDS from `rtl/`, the top on the partitions' own views, the whole sign-off of each level at 1.0 GHz and at 1.1 GHz, then `make checks-grades` (`SIGNOFF_FLAGS=--record` or `--release`) |
 | `make signoff-lane`, `signoff-lane-1g0`, `signoff-lane-1g1` (and `codec`, `top`) | the sign-off of one level at both grades, one after the other, or at one grade |
 | `make checks` | the project's own checks: four-state reset, scan shift, the memory clock gates in every bench run and in shift, clock targets flat and by level, clock slew at every tree pin, cell mix, flat timing, utilization and spare cells of the final layouts, timed at the build's period or `CHECK_PERIOD` |
 | `make checks-grades` | `make checks`, and the checks that read the core period at the other grade's period too |
@@ -204,12 +215,11 @@ each step.
 | `make path-classes-lane` (`-codec`, `-top`), `CLASS_STAGE=cts`, `grt` or `final` | every end that misses setup in func at SS at that stage of the build, with its path's cells, grouped by class with each class's worst slack and total (`build/classes/`) |
 | `make power-breakdown` | each level's and the block's power by unit and kind from a build's sign-off runs of each grade, with the ten largest consumers (`build/power/1g0`, `build/power/1g1`) |
 | `make power-ss-lane` (and `codec`, `top`) | leakage at the slow corner at both grades, one power run each |
-| `make rtl-1.5` | release 1.5's sources, `rtl/` with the close taken back out and checked against that release's checksums, from which the codec's base layout is built |
-| `make metal-eco-lane`, `metal-eco-codec`, `metal-eco-top` | the metal-only ECO of a released level onto its spares (`doc/eco.rst`); the codec's is part of the release, and `make eco-rehearsal-lane` tests the lane rehearsal |
-| `make check-release-1-5-layouts RELEASE_1_5_BUILD=DIR`, `check-candidate-layouts CANDIDATE_BUILD=DIR` | the layouts that release 1.6 keeps, held to a build of release 1.5 and of the release candidate |
+| `make rtl-1.6`, `rtl-1.5` | release 1.6's sources, `rtl/` with the repairs taken back out (`tests/repairs/rtl.patch`), and release 1.5's, release 1.6's with the close taken back out, each checked against its release's checksums |
+| `make repairs-released`, `repairs-rtl`, `repairs-netlist` | the directed runs of the ring registers and resets (`tb/sgc_top_repairs_tb.sv` and the lane's directed testbench) on release 1.6's sources (each must fail), on `rtl/` and on the final netlists |
 | `make close-released`, `close-rtl`, `close-netlist`, `close-cases`, `close-cover`, `close-coverage`, `close-mutants` | the close's directed runs (`tb/sgc_top_close_tb.sv`) on release 1.5's sources (each must fail), on `rtl/` and on the final netlists, the block bench on every locked case on `rtl/` and on the cases with closes on release 1.5's sources, and coverage and mutants of the close's lines |
-| `make handoff` | the hand-off views and reports of release 1.6 |
-| `make picture-final-lane`, `picture-final-top`, `picture-metal-eco-codec` | a picture of the final GDS of each level, the codec's after its metal-only ECO |
+| `make handoff` | the hand-off views and reports of release 1.7 |
+| `make picture-final-lane`, `picture-final-codec`, `picture-final-top` | a picture of the final GDS of each level |
 | `signoff run signoff/sgc_lane.toml` | the sign-off of one level at 1.0 GHz (`sgc_lane_1g1.toml` at 1.1 GHz) |
 
 Builds go to `build/`, which CI starts empty.
@@ -220,11 +230,11 @@ Builds go to `build/`, which CI starts empty.
 |---|---|
 | `rtl/`, `ram/` | SystemVerilog of the three levels, and the memory models |
 | `model/` | the bit-exact reference model in Python |
-| `tb/`, `tests/` | testbenches, the case generator and its vectors, model tests |
+| `tb/`, `tests/` | testbenches, the case generator and its vectors, model tests, and the patch and checksums that make release 1.6's sources (`tests/repairs`) |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/`, `scripts/`, `checks/` | synthesis, layout and back-end scripts, the floorplan check, the project's own checks |
-| `eco/` | RTL patches for the metal-only ECO stage: the close (`eco/slot_close`, which `rtl/` carries since release 1.6, with the checksums of release 1.5's sources), and the lane rehearsal, which no release carries, with its directed test |
-| `signoff/` | sign-off configurations of release 1.6 at both grades (`sgc_lane`, `sgc_codec`, `sgc_top` at 1.0 GHz, the same names with `_1g1` at 1.1 GHz, written by `scripts/grade_configs.py`), the specification's limits and the pending list |
+| `eco/` | RTL patches of the metal-only ECO stage, which is not part of the build since release 1.7 and runs at 252f968 (`flow/metal_eco.mk`, `tools/eco.mk`): the close (`eco/slot_close`, which `rtl/` carries since release 1.6, with the checksums of release 1.5's sources), and the lane rehearsal, which no release carries, with its directed test |
+| `signoff/` | sign-off configurations of release 1.7 at both grades (`sgc_lane`, `sgc_codec`, `sgc_top` at 1.0 GHz, the same names with `_1g1` at 1.1 GHz, written by `scripts/grade_configs.py`), the specification's limits and the pending list |
 | `doc/` | the specification: plan, interface, floorplan, budgets, integration notes, verification, design review |
 | `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
 | `tools/` | everything that names the synthesis tool, the router, the simulator and the equivalence checker |
