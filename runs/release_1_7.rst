@@ -239,7 +239,9 @@ at 1.1 GHz, of which the memories' adder of the specification is 64.0 mW
 ``make test`` (CI) passed on a clean clone of 23364be with an empty home
 folder in 25.4 minutes, beside the release runs and with ``CI_JOBS=8``. That
 commit holds every file of the declaration of this release but the README
-and this record.
+and this record. On the declaration itself, 2668522, ``make test`` passed on
+a clean clone with an empty home folder in 20.0 minutes, alone on the
+machine and with the default jobs.
 
 The residual order was kept. Adding the residual when the last peer
 arrives, as the requirements describe, would make a completion read the

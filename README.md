@@ -38,9 +38,9 @@ signoff SIGNOFF_FLAGS=--record` (every level's whole sign-off at 1.0 GHz and
 at 1.1 GHz, and `make checks-grades`, 103 minutes), `signoff run --release`
 at every level and grade, the power breakdown and `make handoff`. A second
 clean clone of ac9d312 built all three levels again to the same final DEFs
-and views byte for byte, and to the same GDS apart from their dates. `make test` (CI) passed on a clean
-clone of 23364be with an empty home folder (25 minutes beside the release
-runs), whose files are the declaration's but for the README and the record.
+and views byte for byte, and to the same GDS apart from their dates. `make test` (CI) passed on clean
+clones of 23364be (25 minutes beside the release runs) and of 2668522, the
+declaration of this release (20 minutes), each with an empty home folder.
 The record is `runs/release_1_7.rst`. The records of releases 1.0 to 1.6 and
 of the release candidate (`runs/functional_eco.rst`) stand as they were.
 
